@@ -1,0 +1,187 @@
+Interface
+=========
+
+This document specifies what is seen at the ports and registers of ``hrp_demod``. The arithmetic and the frame
+format are in the plan (HRP BPM-BPSK RAKE demodulator). Every budget counts from the mean clock arrival at the
+block's registers. Inputs are driven by sg13g2_buf_4 and outputs see 20 fF.
+
+Ports
+-----
+
+=====  =================  ===  =====  =========  ==============  ===============================================
+edge   port               dir  width  clock      budget          function
+=====  =================  ===  =====  =========  ==============  ===============================================
+west   smp_clk            in   1                                 sample clock, 124.8 MHz
+west   smp_rst_n          in   1      async                      sample domain reset, active low
+west   smp_data           in   64     smp_clk    in 5.2 ns       four samples, sample k in bits 16k+15:16k
+west   smp_valid          in   1      smp_clk    in 5.2 ns       smp_data holds a beat
+west   smp_overflow       out  1      smp_clk    out 5.2 ns      the last beat overwrote an unreleased row
+north  cir_wr_en          in   1      core_clk   in 3.75 ns      CIR write strobe
+north  cir_wr_addr        in   9      core_clk   in 3.75 ns      CIR tap address
+north  cir_wr_data        in   32     core_clk   in 3.75 ns      CIR tap, I in 15:0, Q in 31:16
+north  cir_sfd            in   1      core_clk   in 3.75 ns      SFD event, one cycle per event
+north  cir_sfd_sample     in   16     core_clk   in 3.75 ns      first PHR sample, valid with cir_sfd
+east   mac_data           out  8      core_clk   out 3.3 ns      payload byte
+east   mac_valid          out  1      core_clk   out 3.3 ns      mac_data, mac_last and mac_err are valid
+east   mac_last           out  1      core_clk   out 3.3 ns      last byte of a frame
+east   mac_err            out  1      core_clk   out 3.3 ns      the frame has an error, only with mac_last
+east   mac_ready          in   1      core_clk   in 3.3 ns       the MAC takes the byte
+east   hclk               in   1                                 AHB clock, 50 MHz
+east   hresetn            in   1      hclk       in 10 ns        AHB reset, active low, released synchronously
+east   hsel ... hready    in          hclk       in 10 ns        AHB-Lite slave inputs (hsel, haddr[11:0],
+                                                                 htrans[1:0], hwrite, hsize[2:0], hwdata[31:0],
+                                                                 hready)
+east   hreadyout, hresp,  out         hclk       out 10 ns       AHB-Lite slave outputs and interrupt
+       hrdata[31:0], irq                                       
+south  core_clk           in   1                                 core clock, 120 MHz; 25 MHz in shift mode
+south  core_rst_n         in   1      async                      core domain reset, active low
+south  test_mode          in   1      static                     1 in scan modes; bypasses reset synchronizers
+                                                                 and takes core_clk to every register
+south  scan_en            in   1      core_clk   25% of period   scan shift enable, clock gate test enable
+south  scan_in            in   8      per chain  25% of period   scan chain inputs
+south  scan_out           out  8      per chain  25% of period   scan chain outputs
+=====  =================  ===  =====  =========  ==============  ===============================================
+
+Scan chains 0 to 5 are on core_clk, chain 6 on smp_clk and chain 7 on hclk. In shift mode every port is timed
+against core_clk at 40 ns, with 25% of the period in and out.
+
+Sample bus
+----------
+
+A beat is accepted at each rising edge of smp_clk at which smp_valid is high, from the fourth rising edge after
+``smp_rst_n`` rises. The sender keeps smp_valid low until then. Sample k of beat m is sample ``4 m + k``. The ring
+keeps the last 2,048 samples. smp_overflow is updated at each accepted beat and is high after a beat that
+overwrote a row which the core had not released. It keeps its value between beats and is low after reset.
+
+CIR write port and SFD event
+----------------------------
+
+A CIR write is accepted at each rising edge of core_clk at which cir_wr_en is high, and an SFD event at each edge
+at which cir_sfd is high, both from the fourth rising edge after ``core_rst_n`` rises. The sender keeps cir_wr_en
+and cir_sfd low until then. The CIR taps of a frame are written before its SFD event. cir_sfd_sample gives the
+first PHR sample, counted as on the sample bus (modulo 65,536). It must lie no more than 1,024 samples before
+the count of samples written when the event is taken, or the frame ends as a late SFD.
+
+Byte stream
+-----------
+
+A byte is transferred at each rising edge of core_clk at which mac_valid and mac_ready are both high. While
+mac_valid is high and mac_ready low, mac_data, mac_last and mac_err hold. mac_err is high only together with
+mac_last. mac_valid is low while the core domain is in reset and until a byte is ready.
+
+The byte FIFO holds 64 bytes. A frame that completes sends exactly L bytes, the last with mac_last, and with
+mac_err when one of its RS blocks was uncorrectable. A frame that is aborted after some of its bytes have entered
+the FIFO is closed: the newest of its bytes still in the FIFO gets mac_last and mac_err, or, when the MAC has
+already taken them all, one byte 0x00 with mac_last and mac_err follows. A frame aborted before any of its bytes
+entered the FIFO sends nothing. A frame whose next byte finds the FIFO full (mac_ready held low for longer than
+the FIFO covers) is aborted in this way.
+
+AHB-Lite slave
+--------------
+
+The slave has no wait states and always answers OKAY (hreadyout and hresp are 1 and 0). A transfer is taken when
+hsel, htrans[1] and hready are high at a rising edge of hclk. The register is selected by haddr[11:2]. Only word
+transfers are supported; a transfer of another size reads or writes the whole register. A write takes effect at
+the end of its data phase, so a read that follows at once returns the new value. Unmapped addresses read 0 and
+ignore writes, and reserved bits read 0. While hresetn is low no transfer is taken and hreadyout is 1. A transfer
+in the first cycle after hresetn rises is taken.
+
+irq is high while a bit of IRQ_STATUS and the same bit of IRQ_ENABLE are both set.
+
+Registers
+---------
+
+=======  ================  ======  ===========  ================================================================
+offset   name              access  reset        fields
+=======  ================  ======  ===========  ================================================================
+0x000    ID                RO      0x48524430   block identifier
+0x004    CTRL              RW      0x00000001   [0] ENABLE: SFD events start frames
+0x008    SCR_SEED          RW      0x00005A5A   [14:0] scrambler seed
+0x00C    SPAN_PRE          RW      0x00000008   [4:0] taps kept ahead of the CIR peak
+0x010    PHR_LOOP          RW      0x0A07120A   [3:0] PD_SHIFT, [12:8] KP_SHIFT, [20:16] KI_SHIFT,
+                                                [27:24] SOFT_SHIFT, for the PHR
+0x014    PAY_LOOP          RW      0x070A1207   the same fields for the payload
+0x018    PHR_TE_THRESHOLD  RW      0x00040000   [23:0] timing accumulator threshold, PHR
+0x01C    PAY_TE_THRESHOLD  RW      0x00010000   [23:0] timing accumulator threshold, payload
+0x020    NCO_FREQ_INIT     RW      0x00000000   [31:0] NCO frequency at the start of a frame
+0x024    IRQ_ENABLE        RW      0x00000000   [0] DONE, [1] ERROR
+0x028    IRQ_STATUS        RW1C    0x00000000   [0] DONE: a frame ended, [1] ERROR: a frame ended with an error
+0x030    STATUS            RO      0x00000000   [2:0] LAST_STATUS, [14:8] LAST_LENGTH, [16] BUSY
+0x034    FRAME_COUNT       RO      0x00000000   [15:0] frames ended
+0x038    ERROR_COUNT       RO      0x00000000   [15:0] frames ended with an error
+0x03C    SFD_IGNORED       RO      0x00000000   [15:0] SFD events that started no frame
+0x040    COMB_CYCLES       RO      0x00000000   [31:0] combiner cycles spent on payload symbols
+0x044    PAY_SYMBOLS       RO      0x00000000   [31:0] payload symbols decided
+0x048    TIMING_STEPS      RO      0x00000000   [15:0] EARLY steps, [31:16] LATE steps
+0x04C    RS_COUNTS         RO      0x00000000   [15:0] symbols corrected, [31:16] uncorrectable blocks
+0x050    NCO_FREQ          RO      0x00000000   [31:0] NCO frequency of the carrier loop
+=======  ================  ======  ===========  ================================================================
+
+The reset values of the loop registers are the defaults of the plan's loops (PHR: PD_SHIFT 10, KP_SHIFT 18,
+KI_SHIFT 7, SOFT_SHIFT 10; payload: 7, 18, 10, 7). LAST_STATUS codes are 0 ok, 1 bad PHR, 2 RS block
+uncorrectable, 3 late SFD, 4 ring overflow, 5 byte FIFO overflow, 6 sample domain reset. LAST_LENGTH is the PHR's
+L, or 0 when the PHR was not decoded. Counters count in the core domain from its reset and wrap.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+The registers from CTRL to NCO_FREQ_INIT are the configuration. The core works from its own copy, which a
+request and acknowledge handshake loads from the register file. A write to any configuration register marks a copy
+as due. The copy takes the register values at the time it starts and is loaded only while the core is idle, so a
+frame never sees a change. A copy is also due when the core domain leaves reset. With the core idle, a write
+reaches the core's copy within 1 us. A write made during a frame is loaded after that frame ends.
+
+Status copy
+~~~~~~~~~~~
+
+The registers from STATUS to NCO_FREQ are a copy of the core's status, renewed by a second handshake that repeats
+without pause. Each renewal loads all of them in one hclk cycle, so a read never mixes two renewals. The copy lags
+the core by at most 1 us. A renewal that carries a frame end sets IRQ_STATUS.DONE, and ERROR as well when the
+frame had an error. Each frame end sets these bits once.
+
+Requests that meet
+------------------
+
+==============================================  ================================================================
+case                                            outcome
+==============================================  ================================================================
+a CIR write while the finger selector reads     the write is made in that cycle and the selector's read waits one
+                                                cycle; whether the selector sees the new value of that tap is free
+CIR writes between cir_sfd and the end of       stored, but they do not count towards the next span's peak
+finger selection
+cir_sfd during a frame, while ENABLE is 0 or    ignored and counted in SFD_IGNORED
+while the sample domain is in reset
+a ring read of a beat being written             never happens: a window is read only after its last beat is
+                                                counted as written
+an AHB write to IRQ_STATUS in the cycle in      the event's bit is set; a written 1 clears only bits with no
+which a renewal sets a bit                      event in that cycle
+an AHB write to a configuration register        the running copy keeps the values it started with, and the write
+while a copy is under way                       makes another copy due
+an AHB read while a status renewal loads        the read returns the old or the new renewal whole
+mac_ready low for long                          see Byte stream
+an SFD event during finger selection            ignored and counted
+==============================================  ================================================================
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+================  ==========================================================================================
+reset alone       outcome
+================  ==========================================================================================
+smp_rst_n         The sample domain clears its write count and smp_overflow. Sample 0 is the first beat taken
+                  after release. The core sees the reset through a synchronizer: it aborts the frame in progress
+                  (status 6, bytes closed as under Byte stream), clears its written count W and its release count
+                  R, and holds its ring-ready flag low until the sample domain has left reset. While ring-ready is
+                  low the sample domain flags no overflow.
+core_rst_n        The core domain clears everything it holds: the frame in progress and the byte FIFO are
+                  dropped and mac_valid falls at once, the counters clear, and the configuration copy returns to
+                  its defaults until a copy from the register file arrives, which is due when the core leaves
+                  reset. The core then seeds W from the synchronized write count and R from W (holding no row)
+                  before it raises ring-ready. The register file keeps its last status copy until the next
+                  renewal.
+hresetn           The register file returns to its reset values and irq falls. The core keeps its configuration
+                  copy, and no copy is due until the next configuration write. The status renewal resumes once
+                  hresetn rises, and the next one brings the core's current status back.
+================  ==========================================================================================

@@ -1,0 +1,295 @@
+HRP BPM-BPSK RAKE demodulator
+=============================
+
+The block ``hrp_demod`` demodulates the data part of an HRP UWB frame on IHP SG13G2. Samples arrive on the
+west edge at chip rate and are held in a ring of eight two-port SRAMs. When the front end reports the SFD, twelve
+RAKE fingers are taken from the channel impulse response (CIR) in a single-port SRAM, and both candidate bursts
+of every symbol are combined over those fingers. A carrier loop and a timing loop track the signal. The 0.85 Mb/s
+PHR and the 6.81 Mb/s payload are decoded (Viterbi, then RS(63,55) for the payload), and the payload bytes leave
+on the east edge under valid/ready. Software sees an AHB-Lite register file.
+
+The block is one flat level, closed at 120 MHz at the slow corner (slow_1p08V_125C) with hold also checked at
+the fast corner (fast_1p32V_m40C). A sky130 netlist of the same RTL is synthesized as the reference and must give
+the same byte stream on the same testbench. Ports, registers and the behaviour at each reset are specified in
+the interface document (Interface, all sections). This document fixes the arithmetic, the schedule, the
+floorplan and the clocking.
+
+Numbers follow these conventions. Samples, weights and metrics are two's complement. ``x >>> n`` is an
+arithmetic right shift (rounding towards minus infinity). ``sat_n(x)`` limits x to the range -(2^(n-1)-1) to
+2^(n-1)-1. Sample indices are counted modulo 65,536 and ring rows modulo 8,192.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  ============  ======================  ==============================================
+clock      port        period        setup / hold uncert.    contents
+=========  ==========  ============  ======================  ==============================================
+core_clk   core_clk    8.333 ns      0.250 / 0.050 ns        all logic not listed below, ring read ports,
+                                                             CIR macro
+smp_clk    smp_clk     8.012 ns      0.241 / 0.050 ns        sample input registers, ring write ports,
+                                                             write pointer, overflow flag
+hclk       hclk        20.0 ns       0.600 / 0.050 ns        AHB-Lite slave and register file
+=========  ==========  ============  ======================  ==============================================
+
+The three clocks are asynchronous to each other. Setup uncertainty is 3% of each period. Each domain has its
+own active-low reset, asserted asynchronously. ``core_rst_n`` and ``smp_rst_n`` are released through a two-stage
+reset synchronizer. ``hresetn`` is released synchronously to hclk, as AMBA requires, and resets the AHB block
+directly. The outcome of each reset alone is given in the interface document (Resets).
+
+=====  =========  =======  ===============================================================================
+mode   test_mode  scan_en  clocking
+=====  =========  =======  ===============================================================================
+func   0          0        the three clocks above
+shift  1          1        core_clk at 40 ns (25 MHz) clocks every register; the smp_clk and hclk trees take
+                           it through scan clock muxes; uncertainty 1.2 / 0.05 ns
+=====  =========  =======  ===============================================================================
+
+Signal format
+-------------
+
+One sample is taken per chip (499.2 Msample/s). Sample k of a beat (k = 0..3) is ``smp_data[16k+15:16k]``, with
+I in the low byte and Q in the high byte. Sample 0 is the first beat accepted after ``smp_rst_n`` is released.
+
+Frame layout
+~~~~~~~~~~~~
+
+The frame after the SFD has two segments, both coded with the same convolutional code and modulated with
+BPM-BPSK.
+
+=============================  =========  =========
+                               PHR        payload
+=============================  =========  =========
+bit rate                       0.85 Mb/s  6.81 Mb/s
+chips per symbol (Nsym)        512        64
+chips per burst (Ncpb)         16         2
+hop positions                  8          8
+symbols                        21         6 (n + 8 b) + 2
+=============================  =========  =========
+
+A symbol has two halves of Nsym/2 chips. Each half has eight hop positions of Ncpb chips followed by eight guard
+positions. The PHR has 19 bits and two zero tail bits. The payload is L bytes, RS coded into b blocks with n
+message symbols in all (see RS code below), followed by two zero tail bits. Every segment starts the encoder
+from state zero.
+
+Symbol k of the frame is counted over both segments (PHR symbols 0 to 20, payload symbols from 21). Its chips
+begin at
+
+* ``symbol_start(k) = base + 512 k`` for the PHR, and
+* ``symbol_start(k) = base + 21 * 512 + 64 (k - 21)`` for the payload,
+
+where ``base = cir_sfd_sample + span_start`` and span_start is the first CIR address of the finger span
+(Finger selection). A symbol with position bit p, polarity bit q and hop position h sends Ncpb chips of value
+``(1 - 2 q) * sign_j`` starting at chip ``p * Nsym/2 + h * Ncpb`` of the symbol, and nothing elsewhere.
+
+Scrambler
+~~~~~~~~~
+
+A 15-bit LFSR with polynomial 1 + x^14 + x^15 gives the hop positions and chip signs. Its state s[14:0] is loaded
+with SCR_SEED before PHR symbol 0 and runs on without reload to the end of the frame. Each step outputs
+``o = s[13] ^ s[14]`` and then shifts, ``s = {s[13:0], o}``. Symbol k takes 3 + Ncpb steps: the first three
+outputs give the hop position ``h = o0 + 2 o1 + 4 o2``, and output 3 + j gives the sign of chip j
+(``sign_j = -1`` when it is 1, else +1).
+
+Convolutional code
+~~~~~~~~~~~~~~~~~~
+
+The code has rate 1/2 and constraint length 3. For input bit b_k and state (b_{k-1}, b_{k-2}), the position bit is
+``p_k = b_k ^ b_{k-1} ^ b_{k-2}`` (generator 111) and the polarity bit is ``q_k = b_k ^ b_{k-2}`` (generator 101).
+
+PHR
+~~~
+
+The PHR bits are numbered in the order sent.
+
+========  ===========================================================
+bits      field
+========  ===========================================================
+0, 1      rate, ``d0 + 2 d1``; only 1 (6.81 Mb/s payload) is accepted
+2 to 8    payload length L in bytes, least significant bit first
+9         ranging
+10        header extension
+11, 12    preamble duration
+13 to 17  check bits C0 to C4
+18        check bit C5
+========  ===========================================================
+
+Data bits d0 to d12 (PHR bits 0 to 12) take the Hamming positions 3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17 and
+18. Check bit Ci (i = 0..4) is the XOR of the data bits whose position has bit i set. C5 is the XOR of d0 to d12
+and C0 to C4. The decoder forms the syndrome s (bit i set when the received Ci differs from the one recomputed
+from the received data) and the parity of all 19 received bits.
+
+=========  ==============================  =========================================
+parity     syndrome                        outcome
+=========  ==============================  =========================================
+even       zero                            no error
+odd        zero, or a power of two         a check bit is wrong, data accepted
+odd        a data bit's position           that data bit is inverted
+odd        any other value                 uncorrectable
+even       not zero                        uncorrectable
+=========  ==============================  =========================================
+
+A PHR that is uncorrectable, has a rate other than 1, or has L = 0 is a bad PHR.
+
+RS code
+~~~~~~~
+
+The payload uses RS(63,55) over GF(64), with the field generated by x^6 + x + 1 (alpha a root) and the code
+generator ``g(x) = (x - alpha)(x - alpha^2) ... (x - alpha^8)``. The L bytes are sent least significant bit first.
+The bit stream is cut into 6-bit symbols, the first bit being the symbol's least significant bit, and the last
+symbol is padded with zero bits, giving ``n = ceil(8 L / 6)`` message symbols. They are split into
+``b = ceil(n / 55)`` blocks of 55 symbols, the last block holding the remainder (a shortened code). A block of k
+message symbols is sent as its k message symbols followed by 8 parity symbols. Its first symbol is the
+coefficient of x^(k+7); the parity is ``m(x) x^8 mod g(x)``, highest coefficient first.
+
+The decoder corrects up to four symbol errors in a block. A block is uncorrectable when the error locator's
+degree is above four, or when the number of its roots among the block's k + 8 positions differs from its degree.
+An uncorrectable block is passed on as received. The bytes are cut from the corrected message bits, and the pad
+bits are dropped.
+
+Sample ring
+-----------
+
+Sample n (counted from sample 0, modulo 2,048) lives in bank ``n mod 8`` at address ``(n div 8) mod 256``. A beat
+writes banks 0 to 3 or 4 to 7 in turn, all at one address. The write pointer counts beats (14 bits), is Gray
+coded in smp_clk and crosses to core_clk through a two-stage synchronizer. ``W``, four times the synchronized
+beat count, is the count of written samples seen by the core.
+
+The core releases rows of eight samples through a release count R (13 bits), Gray coded in core_clk and crossing
+to smp_clk. R advances by at most one row per cycle, and only towards its target T while ``(T - R) mod 8192`` lies
+between 1 and 4,095.
+
+* Between frames, ``T = (W div 8) - 128``, so 1,024 samples of history stay in the ring for the SFD event.
+* In a frame, ``T = H div 8``, where the hold sample ``H = symbol_start(k) - 16`` of the symbol k that the fetch
+  is working on.
+
+The smp_clk side flags an overflow when it writes a beat whose row lies 256 or more rows past the synchronized R,
+while the core's ring-ready flag is set (interface document, Resets). The core aborts a frame with a ring
+overflow when ``(W div 8) - (H div 8)``, taken modulo 8,192 and read as unsigned below 4,096, reaches 256.
+
+A window that starts at sample s reads six rows. Read r (r = 0..5) addresses bank b at
+``(s + 8 r)[10:3] + (b < (s + 8 r)[2:0])`` and returns samples ``s + 8 r`` to ``s + 8 r + 7``, which a rotation by
+s[2:0] puts in order. A window is read only when ``W - (s + 48)``, taken modulo 65,536, is below 32,768, so a
+beat that is being written is never read.
+
+Finger selection
+----------------
+
+CIR tap a (a = 0..511) is written to CIR address a, with I in bits 15:0 and Q in bits 31:16. Tap a is the
+channel's response at a delay of a samples from ``cir_sfd_sample``. Its magnitude is ``|I| + |Q|`` (17 bits).
+
+While the CIR is written, the selector keeps the address of the largest magnitude written since the last
+selection (the first write of the largest value wins). The span starts at that address less SPAN_PRE, limited to
+0 to 480.
+
+After ``cir_sfd`` the selector reads the 32 taps of the span in address order. It keeps the 12 strongest in a list
+ordered by magnitude. A tap enters while the list has fewer than 12 entries or when its magnitude is strictly
+larger than the smallest kept one, and it is placed after every entry of equal or larger magnitude. Finger 0 is
+the strongest. Each finger keeps its delay ``d = a - span_start`` (0 to 31) and its weight. With m0 the magnitude
+of finger 0, the weight shift K is the smallest value for which ``m0 >> K`` is at most 127, and the weight is
+``(I >>> K, Q >>> K)`` in 8 bits each.
+
+Combining
+---------
+
+Candidate c (c = 0, 1) of symbol k starts at ``start = symbol_start(k) + c Nsym/2 + h_k Ncpb + toff_k``, and its
+window holds the 48 samples from ``start - 1``. The combined metric is
+
+``M = sum over j < Ncpb, f < 12 of sign_j * conj(w_f) * r[start + j + d_f]``
+
+with ``conj(w) r = (wI rI + wQ rQ) + i (wI rQ - wQ rI)``, summed exactly in 26 bits. The early and late arms use
+finger 0 alone:
+
+``E = sum over j in J of sign_j * conj(w_0) * r[start + j + d_0 - 1]``,
+``L = sum over j in J of sign_j * conj(w_0) * r[start + j + d_0 + 1]``,
+
+where J holds the chips j < Ncpb with ``j + d_0 <= 45``. Only a PHR candidate whose finger 0 lies at delay 31
+leaves a chip out (its last), because the late sample of that chip lies beyond the window.
+
+LANES complex multiply-accumulate lanes share the work. Each cycle lane l takes finger ``g LANES + l`` of chip j,
+for ``g = 0 .. ceil(12 / LANES) - 1``, through a crossbar from the window buffer. A PHR candidate takes
+``16 ceil(12 / LANES)`` lane cycles and a payload candidate ``2 ceil(12 / LANES)``. Two window buffers are used in
+turn, so the fetch fills one while the lanes work on the other.
+
+Carrier loop
+------------
+
+The NCO holds a 32-bit phase theta (2^32 is one turn) and a 32-bit frequency f in phase units per chip. At the
+start of a frame ``theta_0 = 0`` and ``f_0 = NCO_FREQ_INIT``. Both candidates of symbol k are derotated by
+``theta_k``. With ``a = theta_k[31:24]``, ``C = round(127 cos(2 pi a / 256))`` and
+``S = round(127 sin(2 pi a / 256))`` from a generated table, the derotated metric D of M is
+
+``D_I = (M_I C + M_Q S) >>> 7`` and ``D_Q = (M_Q C - M_I S) >>> 7`` (27 bits each).
+
+The decision takes both candidates of the symbol.
+
+* Position metric ``P = |D1_I| - |D0_I|``. The position bit is 1 when P > 0.
+* The decided candidate Dd is D1 when the position bit is 1, else D0. The polarity bit is 1 when Dd_I < 0.
+* Phase error ``e = sat_12((Dd_Q * sgn(Dd_I)) >>> PD_SHIFT)``, where sgn(x) is -1 for x < 0 and +1 otherwise.
+* ``theta_{k+1} = theta_k + (f_k << log2(Nsym)) + (e << KP_SHIFT)`` and ``f_{k+1} = f_k + (e << KI_SHIFT)``, both
+  modulo 2^32, with e sign-extended and the gains and Nsym of symbol k's segment.
+
+So the NCO's state carries from the PHR into the payload unchanged. The loop closes in at most 7 cycles, counted
+from the cycle in which the later candidate's combined metric is registered to the cycle in which theta_{k+1} is
+registered. An assertion in the RTL checks it, and the derotation of symbol k+1 waits for theta_{k+1}.
+
+Timing loop
+-----------
+
+For the decided candidate of symbol k, the timing error is
+``te = (|E_I| + |E_Q|) - (|L_I| + |L_Q|)``. A 32-bit accumulator, cleared at the start of each frame, adds te. When
+it exceeds TE_THRESHOLD of the symbol's segment, step_k = -1 (a step early) and the accumulator is cleared. When
+it falls below -TE_THRESHOLD, step_k = +1 (a step late) and it is cleared. Otherwise step_k = 0. The timing offset
+of symbol k is ``toff_k = step_0 + ... + step_{k-2}`` (toff_0 = toff_1 = 0), so a step decided on symbol k moves
+the windows from symbol k+2 on. The fetch of symbol k+2 waits for the decision of symbol k.
+
+Symbol metrics and Viterbi decoder
+----------------------------------
+
+The soft inputs of symbol k are ``soft_pos = sat_8(P >>> SOFT_SHIFT)`` and ``soft_pol = sat_8((-Dd_I) >>> SOFT_SHIFT)``,
+with the segment's shift. A positive value favours bit 1.
+
+The Viterbi decoder has four states ``s = 2 b_{k-1} + b_{k-2}``. The branch metric of the branch with bits (p, q)
+is ``(p ? soft_pos : -soft_pos) + (q ? soft_pol : -soft_pol)``. Path metrics are 16 bits, start at
+(0, -4096, -4096, -4096) at the start of each segment, and after each step the new metric of state 0 is
+subtracted from all four. State ``s' = 2 b + c`` has the predecessors ``2 c + x`` for x = 0, 1. The larger sum wins,
+and x = 0 wins a tie. Each state keeps a 16-bit survivor register, shifted left with b entered at bit 0.
+
+After symbol i of a segment (counted from 0) and from i = 15 on, bit i - 15 of the segment is bit 15 of the
+survivor of the state with the largest metric (the lowest state number on a tie). After the last symbol of a
+segment of N symbols, the bits N - 15 to N - 3 are bits 14 down to 2 of the survivor of state 0, and the two tail
+bits are dropped. A segment of N symbols so gives N - 2 bits.
+
+Frame control
+-------------
+
+An SFD event starts a frame when the block is idle and ENABLE is set. Otherwise it is counted in SFD_IGNORED and
+has no other effect. A frame runs through these steps.
+
+1. Finger selection reads the span (about 40 cycles).
+2. The fetch checks that sample ``base - 1`` is not older than the release count (row ``(base - 1) div 8`` at or
+   after R). Otherwise the frame ends as a late SFD.
+3. The 21 PHR symbols are combined and decoded. A bad PHR ends the frame. Otherwise the payload symbol count
+   ``6 (n + 8 b) + 2`` follows from L.
+4. The payload symbols are combined and decoded, and the bytes enter the byte FIFO.
+5. The frame ends when its last byte enters the FIFO, with mac_err set on that byte if an RS block was
+   uncorrectable.
+
+A frame is aborted by a late SFD, a bad PHR, a ring overflow, a byte offered to a full byte FIFO, or a reset of
+the smp_clk domain. The bytes already sent are then closed as the interface document describes (Byte stream).
+
+Performance counters
+--------------------
+
+COMB_CYCLES counts the core cycles in which the lanes work on a payload window or the fetch reads the ring for a
+payload window. PAY_SYMBOLS counts the payload symbols decided. Their ratio is the combiner's cost of one payload
+symbol, which must not exceed 15.38 cycles (120 MHz over 7.8 Msymbol/s). At LANES = 4 the lanes take 12 cycles and
+the fetch 12 reads, overlapped.
+
+Scan and clock gating
+---------------------
+
+Every functional register is scanned. The eight chains follow the clock domains: chains 0 to 5 on core_clk
+(balanced), chain 6 on smp_clk and chain 7 on hclk. In func mode each scan port is timed against its chain's
+clock. Synchronizer stages are stitched in order, so that each stage feeds only the next, and no chain ends on a
+first stage. Register groups with a common enable of eight bits or more are clocked through the clock_gate
+wrapper, whose test enable is scan_en. Reset synchronizers are bypassed by test_mode.
