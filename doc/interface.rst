@@ -98,11 +98,11 @@ offset   name              access  reset        fields
 0x004    CTRL              RW      0x00000001   [0] ENABLE: SFD events start frames
 0x008    SCR_SEED          RW      0x00005A5A   [14:0] scrambler seed
 0x00C    SPAN_PRE          RW      0x00000008   [4:0] taps kept ahead of the CIR peak
-0x010    PHR_LOOP          RW      0x0A07120A   [3:0] PD_SHIFT, [12:8] KP_SHIFT, [20:16] KI_SHIFT,
+0x010    PHR_LOOP          RW      0x0A0A150A   [3:0] PD_SHIFT, [12:8] KP_SHIFT, [20:16] KI_SHIFT,
                                                 [27:24] SOFT_SHIFT, for the PHR
-0x014    PAY_LOOP          RW      0x070A1207   the same fields for the payload
-0x018    PHR_TE_THRESHOLD  RW      0x00040000   [23:0] timing accumulator threshold, PHR
-0x01C    PAY_TE_THRESHOLD  RW      0x00010000   [23:0] timing accumulator threshold, payload
+0x014    PAY_LOOP          RW      0x07081407   the same fields for the payload
+0x018    PHR_TE_THRESHOLD  RW      0x00080000   [23:0] timing accumulator threshold, PHR
+0x01C    PAY_TE_THRESHOLD  RW      0x00030000   [23:0] timing accumulator threshold, payload
 0x020    NCO_FREQ_INIT     RW      0x00000000   [31:0] NCO frequency at the start of a frame
 0x024    IRQ_ENABLE        RW      0x00000000   [0] DONE, [1] ERROR
 0x028    IRQ_STATUS        RW1C    0x00000000   [0] DONE: a frame ended, [1] ERROR: a frame ended with an error
@@ -117,8 +117,8 @@ offset   name              access  reset        fields
 0x050    NCO_FREQ          RO      0x00000000   [31:0] NCO frequency of the carrier loop
 =======  ================  ======  ===========  ================================================================
 
-The reset values of the loop registers are the defaults of the plan's loops (PHR: PD_SHIFT 10, KP_SHIFT 18,
-KI_SHIFT 7, SOFT_SHIFT 10; payload: 7, 18, 10, 7). LAST_STATUS codes are 0 ok, 1 bad PHR, 2 RS block
+The reset values of the loop registers are the defaults of the plan's loops (PHR: PD_SHIFT 10, KP_SHIFT 21,
+KI_SHIFT 10, SOFT_SHIFT 10; payload: 7, 20, 8, 7). LAST_STATUS codes are 0 ok, 1 bad PHR, 2 RS block
 uncorrectable, 3 late SFD, 4 ring overflow, 5 byte FIFO overflow, 6 sample domain reset. LAST_LENGTH is the PHR's
 L, or 0 when the PHR was not decoded. Counters count in the core domain from its reset and wrap.
 

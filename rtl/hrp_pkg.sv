@@ -28,18 +28,18 @@ package hrp_pkg;
 
   localparam loop_gains_t PHR_GAINS_DEFAULT = '{
     pd_shift: 4'd10,
-    kp_shift: 5'd18,
-    ki_shift: 5'd7,
+    kp_shift: 5'd21,
+    ki_shift: 5'd10,
     soft_shift: 4'd10,
-    te_threshold: 24'd262144
+    te_threshold: 24'h080000
   };
 
   localparam loop_gains_t PAY_GAINS_DEFAULT = '{
     pd_shift: 4'd7,
-    kp_shift: 5'd18,
-    ki_shift: 5'd10,
+    kp_shift: 5'd20,
+    ki_shift: 5'd8,
     soft_shift: 4'd7,
-    te_threshold: 24'd65536
+    te_threshold: 24'h030000
   };
 
   localparam cfg_t CFG_DEFAULT = '{

@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from dataclasses import dataclass
+
+import numpy as np
+
+import hrp_cases as cases
+import hrp_channel as channel
+import hrp_rx as rx
+import hrp_tx as tx
+from hrp_config import Config
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+SAMPLE_RATE_HZ = channel.CHIP_RATE_HZ
+BEAT_SAMPLES = 4
+SFD_LATENCY = 256
+FRAME_TAIL = 192
+RING_SAMPLES = 2048
+RING_HISTORY = 1024
+FIFO_BYTES = 64
+SELECT_CYCLES = 40
+CORE_PERIOD_PS = 8333
+
+STATUS_OK = 0
+STATUS_BAD_PHR = 1
+STATUS_RS_FAIL = 2
+STATUS_LATE_SFD = 3
+STATUS_RING_OVERFLOW = 4
+STATUS_FIFO_OVERFLOW = 5
+STATUS_SMP_RESET = 6
+STATUS_DROPPED = 7
+
+NONE = cases.NONE
+
+
+class ModelError(Exception):
+    """A frame whose outcome the model can't predict with margin."""
+
+
+def kit_lanes():
+    """LANES of the IHP kit package, which sets the combiner's speed."""
+    with open(os.path.join(REPO, "rtl", "ihp", "hrp_kit_pkg.sv")) as stream:
+        return int(re.search(r"LANES\s*=\s*(\d+)", stream.read()).group(1))
+
+
+# transmitter side
+
+
+@dataclass
+class Synthesis:
+    frame: tx.TxFrame
+    sample_i: np.ndarray
+    sample_q: np.ndarray
+    cir: list
+    lead: int
+    sfd_at_beat: int
+
+
+def synthesize(payload, config, link, rng, sfd_at_beat=640, sfd_latency=SFD_LATENCY, phr_flips=(),
+               rs_errors=(), phr_fields=None):
+    """Samples and CIR of one frame; its PHR starts sfd_latency samples before the SFD event."""
+    frame = tx.build_frame(payload, config.scr_seed, phr_fields=phr_fields, phr_flips=phr_flips,
+                           rs_errors=rs_errors)
+    lead = BEAT_SAMPLES * sfd_at_beat - sfd_latency
+    count = lead + frame.chip_span + int(max(d for d, _ in link.paths)) + FRAME_TAIL
+    count += -count % BEAT_SAMPLES
+    sample_i, sample_q = link.render(frame.chips(), count, lead, rng)
+    return Synthesis(frame, sample_i, sample_q, link.cir(rng), lead, sfd_at_beat)
+
+
+# receiver side and frame outcome
+
+
+def late_sfd(base, event_sample, history_start):
+    """True when sample base - 1 has left the ring by the time the fetch checks it."""
+    oldest = max(history_start, event_sample - RING_HISTORY)
+    if base - 1 >= oldest + 200:
+        return False
+    if base - 1 < oldest - 600:
+        return True
+    raise ModelError(f"SFD event too close to the late limit ({base - 1 - oldest} samples)")
+
+
+def overflow_symbol(base, event_sample, symbols, period_ps, lanes, phr_extra, pay_cycles):
+    """First symbol at which the ring runs 2,048 samples ahead of the fetch, or None.
+
+    A coarse schedule of the combiner: only its throughput matters here.
+    """
+    period = (period_ps or CORE_PERIOD_PS) * 1e-12
+    groups = -(-rx.FINGERS // lanes)
+    now = event_sample / SAMPLE_RATE_HZ + SELECT_CYCLES * period
+    for k in range(symbols):
+        nsym, ncpb = tx.segment_shape(k)
+        if k < tx.PHR_SYMBOLS:
+            cycles = 2 * ncpb * groups + phr_extra
+        else:
+            cycles = max(2 * ncpb * groups + 1, pay_cycles)
+        start = base + tx.symbol_offset(k)
+        now = max(now, (start + 7 * ncpb + rx.WINDOW) / SAMPLE_RATE_HZ)
+        if now * SAMPLE_RATE_HZ - (start - 16) >= RING_SAMPLES:
+            return k
+        now += cycles * period
+        now = max(now, (start + nsym // 2 + 7 * ncpb + rx.WINDOW) / SAMPLE_RATE_HZ + cycles / 2 * period)
+    return None
+
+
+@dataclass
+class FrameContext:
+    first_sample: int
+    history_start: int
+    lanes: int
+
+
+def frame_outcome(config, fields, store, cir, context, trace=None, title=""):
+    """Expectation and receiver result of one frame as the testbench plays it."""
+    if fields.core_reset_at_beat != NONE:
+        return cases.Expectation(STATUS_DROPPED, 0, []), None
+
+    sfd_sample = context.first_sample + ((fields.sfd_sample - context.first_sample) & 0xFFFF)
+    event_sample = context.first_sample + BEAT_SAMPLES * fields.sfd_at_beat
+    result = rx.Receiver(config).receive(store, sfd_sample, cir)
+    if trace is not None:
+        rx.write_trace(trace, result, title)
+
+    if late_sfd(result.base, event_sample, context.history_start):
+        return cases.Expectation(STATUS_LATE_SFD, 0, [], 0, 0, NONE, 0, 0), result
+
+    symbols = len(result.symbols)
+    slow = overflow_symbol(result.base, event_sample, symbols, fields.core_period_ps, context.lanes, 20, 14)
+    fast = overflow_symbol(result.base, event_sample, symbols, fields.core_period_ps, context.lanes, 4, 12)
+    if slow is not None or fast is not None:
+        if slow is None or fast is None:
+            raise ModelError("ring overflow depends on the combiner's overhead")
+        decoded = [k > tx.PHR_SYMBOLS for k in (slow, fast)]
+        if decoded[0] != decoded[1] or min(slow, fast) == tx.PHR_SYMBOLS:
+            raise ModelError("ring overflow too close to the end of the PHR")
+        length = result.length if decoded[0] and result.phr_ok else 0
+        return cases.Expectation(STATUS_RING_OVERFLOW, length, []), result
+
+    if result.status == rx.STATUS_BAD_PHR:
+        return cases.Expectation(STATUS_BAD_PHR, 0, [], NONE, NONE, NONE, 0, 0), result
+
+    words = result.byte_words
+    if fields.smp_reset_at_beat != NONE:
+        reset_sample = context.first_sample + BEAT_SAMPLES * fields.smp_reset_at_beat
+        payload_start = result.base + tx.symbol_offset(tx.PHR_SYMBOLS)
+        payload_end = result.base + tx.symbol_offset(symbols)
+        if not payload_start + 64 * 64 <= reset_sample <= payload_end - 64 * 64:
+            raise ModelError("sample domain reset is not well inside the payload")
+        return cases.Expectation(STATUS_SMP_RESET, result.length, words), result
+
+    if fields.mac_hold and result.length > FIFO_BYTES:
+        return cases.Expectation(STATUS_FIFO_OVERFLOW, result.length, words), result
+
+    return cases.Expectation(result.status, result.length, words, result.steps_early, result.steps_late,
+                             result.nco_freq, result.rs_corrected, result.rs_failed), result
+
+
+class Timeline:
+    """Sample counts across the frames of a case, as the testbench sends them."""
+
+    def __init__(self):
+        self.count = 0
+        self.history_start = 0
+
+    def place(self, fields):
+        first = self.count + BEAT_SAMPLES * fields.gap_beats
+        context = FrameContext(first, self.history_start, 0)
+        if fields.smp_reset_at_beat != NONE:
+            self.count = 0
+            self.history_start = 0
+        else:
+            self.count = first + BEAT_SAMPLES * fields.n_beats
+        if fields.core_reset_at_beat != NONE:
+            self.history_start = first + BEAT_SAMPLES * (fields.core_reset_at_beat + 8)
+        return context
+
+
+def frame_store(context, beats):
+    sample_i = []
+    sample_q = []
+    for word in beats:
+        i, q = cases.unpack_beat(word)
+        sample_i += i
+        sample_q += q
+    return rx.SampleStore(context.first_sample, sample_i, sample_q)
+
+
+def run_case(folder, trace_path=None, only=None, lanes=None):
+    """Demodulate every frame of a case and compare with its expect.hex; returns the mismatch count."""
+    case = cases.read_case(folder)
+    config = Config.from_writes(case.config_writes)
+    lanes = lanes or kit_lanes()
+    timeline = Timeline()
+    trace = open(trace_path, "w") if trace_path else None
+    position = 0
+    misses = 0
+    name = os.path.basename(os.path.normpath(folder))
+    for index, fields in enumerate(case.frames):
+        context = timeline.place(fields)
+        context.lanes = lanes
+        beats = case.beats[position:position + fields.n_beats]
+        position += fields.n_beats
+        if only is not None and index != only:
+            continue
+        store = frame_store(context, beats)
+        expected, result = frame_outcome(config, fields, store, case.cirs[index], context,
+                                         trace=trace, title=f"{name} frame {index}")
+        recorded = case.expectations[index]
+        same = expected.words() == recorded.words() and expected.byte_words == recorded.byte_words
+        misses += not same
+        detail = ""
+        if result is not None:
+            detail = (f" L {result.length} steps {result.steps_early}/{result.steps_late} "
+                      f"nco {result.nco_freq:08x} rs {result.rs_corrected}/{result.rs_failed}")
+        print(f"{name} frame {index}: status {expected.status}{detail} {'match' if same else 'MISMATCH'}")
+    if trace:
+        trace.close()
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Demodulate a test case and compare with its expect.hex.")
+    parser.add_argument("case", help="case folder, e.g. tests/cases/basic")
+    parser.add_argument("--trace", nargs="?", const="", help="write per-symbol values (default build/model/CASE.trace)")
+    parser.add_argument("--frame", type=int, help="only this frame")
+    parser.add_argument("--lanes", type=int, help="combiner lanes (default: the IHP kit package)")
+    args = parser.parse_args()
+
+    trace_path = args.trace
+    if trace_path == "":
+        os.makedirs(os.path.join(REPO, "build", "model"), exist_ok=True)
+        name = os.path.basename(os.path.normpath(args.case))
+        trace_path = os.path.join(REPO, "build", "model", f"{name}.trace")
+    misses = run_case(args.case, trace_path, args.frame, args.lanes)
+    if trace_path:
+        print(f"trace written to {trace_path}")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

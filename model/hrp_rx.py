@@ -1,0 +1,263 @@
+import math
+
+import numpy as np
+
+import hrp_fec as fec
+import hrp_tx as tx
+
+FINGERS = 12
+SPAN = 32
+SPAN_START_MAX = 480
+WINDOW = 48
+LATE_ARM_LAST = WINDOW - 3
+MASK32 = 0xFFFFFFFF
+
+STATUS_OK = 0
+STATUS_BAD_PHR = 1
+STATUS_RS_FAIL = 2
+
+
+def nco_table():
+    """Cosine and sine entries for phase[31:24], rounded half away from zero."""
+    cosine = []
+    sine = []
+    for a in range(256):
+        angle = 2.0 * math.pi * a / 256.0
+        cosine.append(_round(127.0 * math.cos(angle)))
+        sine.append(_round(127.0 * math.sin(angle)))
+    return cosine, sine
+
+
+def _round(x):
+    return int(math.floor(abs(x) + 0.5)) * (1 if x >= 0 else -1)
+
+
+COS_TABLE, SIN_TABLE = nco_table()
+
+
+class SampleStore:
+    """Samples by absolute index; anything outside the stored range reads as zero."""
+
+    def __init__(self, origin, sample_i, sample_q):
+        self.origin = origin
+        self.sample_i = np.asarray(sample_i, dtype=np.int64)
+        self.sample_q = np.asarray(sample_q, dtype=np.int64)
+
+    def read(self, index):
+        index = np.asarray(index, dtype=np.int64) - self.origin
+        valid = (index >= 0) & (index < len(self.sample_i))
+        safe = np.where(valid, index, 0)
+        return (np.where(valid, self.sample_i[safe], 0), np.where(valid, self.sample_q[safe], 0))
+
+
+class Fingers:
+    def __init__(self, peak, span_start, entries, shift):
+        self.peak = peak
+        self.span_start = span_start
+        self.entries = entries
+        self.shift = shift
+        self.delay = np.array([e[1] - span_start for e in entries], dtype=np.int64)
+        self.weight_i = np.array([e[2] >> shift for e in entries], dtype=np.int64)
+        self.weight_q = np.array([e[3] >> shift for e in entries], dtype=np.int64)
+
+
+def select_fingers(cir, span_pre):
+    """Peak, span and the twelve strongest taps; cir holds 512 (I, Q) pairs."""
+    magnitude = [abs(i) + abs(q) for i, q in cir]
+    peak = 0
+    for address, value in enumerate(magnitude):
+        if value > magnitude[peak]:
+            peak = address
+    span_start = min(max(peak - span_pre, 0), SPAN_START_MAX)
+
+    entries = []
+    for address in range(span_start, span_start + SPAN):
+        value = magnitude[address]
+        if len(entries) < FINGERS or value > entries[-1][0]:
+            place = sum(1 for e in entries if e[0] >= value)
+            entries.insert(place, (value, address, cir[address][0], cir[address][1]))
+            del entries[FINGERS:]
+
+    shift = 0
+    while entries[0][0] >> shift > 127:
+        shift += 1
+    return Fingers(peak, span_start, entries, shift)
+
+
+def sgn(x):
+    return -1 if x < 0 else 1
+
+
+class SymbolRecord:
+    __slots__ = ("k", "phr", "hop", "toff", "start", "m0", "m1", "e0", "l0", "e1", "l1", "theta", "f",
+                 "d0", "d1", "position", "polarity", "error", "te", "accumulator", "step", "soft_pos",
+                 "soft_pol")
+
+    def __init__(self, **values):
+        for key, value in values.items():
+            setattr(self, key, value)
+
+
+class RxResult:
+    def __init__(self):
+        self.status = STATUS_OK
+        self.length = 0
+        self.phr_ok = False
+        self.phr_bits = []
+        self.payload = b""
+        self.pay_bits = []
+        self.rs_blocks = []
+        self.steps_early = 0
+        self.steps_late = 0
+        self.nco_freq = 0
+        self.rs_corrected = 0
+        self.rs_failed = 0
+        self.symbols = []
+        self.fingers = None
+        self.base = 0
+
+    @property
+    def byte_words(self):
+        """expect.hex words: bit 9 mac_err, bit 8 mac_last, bits 7:0 data."""
+        words = list(self.payload)
+        if words:
+            words[-1] |= 0x100 | (0x200 if self.status == STATUS_RS_FAIL else 0)
+        return words
+
+
+class Receiver:
+    def __init__(self, config):
+        self.config = config
+
+    def combine(self, samples, start, signs, fingers, ncpb):
+        chips = np.arange(ncpb, dtype=np.int64)
+        sign = np.array(signs, dtype=np.int64)
+        index = start + chips[:, None] + fingers.delay[None, :]
+        rx_i, rx_q = samples.read(index)
+        wi = fingers.weight_i[None, :]
+        wq = fingers.weight_q[None, :]
+        metric_i = int(np.sum(sign[:, None] * (wi * rx_i + wq * rx_q)))
+        metric_q = int(np.sum(sign[:, None] * (wi * rx_q - wq * rx_i)))
+
+        d0 = int(fingers.delay[0])
+        used = chips[chips + d0 <= LATE_ARM_LAST]
+        arms = []
+        for offset in (-1, 1):
+            arm_i, arm_q = samples.read(start + used + d0 + offset)
+            w0i = int(fingers.weight_i[0])
+            w0q = int(fingers.weight_q[0])
+            arms.append((int(np.sum(sign[used] * (w0i * arm_i + w0q * arm_q))),
+                         int(np.sum(sign[used] * (w0i * arm_q - w0q * arm_i)))))
+        for value in (metric_i, metric_q) + arms[0] + arms[1]:
+            if not -(1 << 25) <= value < (1 << 25):
+                raise OverflowError("combined metric outside 26 bits")
+        return (metric_i, metric_q), arms[0], arms[1]
+
+    def receive(self, samples, sfd_sample, cir):
+        """Demodulate one frame whose SFD event gave sfd_sample (absolute sample index)."""
+        config = self.config
+        result = RxResult()
+        fingers = select_fingers(cir, config.span_pre)
+        result.fingers = fingers
+        base = sfd_sample + fingers.span_start
+        result.base = base
+
+        scrambler = tx.Scrambler(config.scr_seed)
+        theta = 0
+        freq = config.nco_freq_init & MASK32
+        accumulator = 0
+        steps = []
+
+        def run_segment(first, count, gains):
+            nonlocal theta, freq, accumulator
+            viterbi = fec.Viterbi()
+            for k in range(first, first + count):
+                nsym, ncpb = tx.segment_shape(k)
+                hop, signs = scrambler.symbol(ncpb)
+                toff = sum(steps[:k - 1]) if k >= 2 else 0
+                start0 = base + tx.symbol_offset(k) + hop * ncpb + toff
+                m0, e0, l0 = self.combine(samples, start0, signs, fingers, ncpb)
+                m1, e1, l1 = self.combine(samples, start0 + nsym // 2, signs, fingers, ncpb)
+
+                angle = theta >> 24
+                cosine = COS_TABLE[angle]
+                sine = SIN_TABLE[angle]
+                d0 = ((m0[0] * cosine + m0[1] * sine) >> 7, (m0[1] * cosine - m0[0] * sine) >> 7)
+                d1 = ((m1[0] * cosine + m1[1] * sine) >> 7, (m1[1] * cosine - m1[0] * sine) >> 7)
+
+                pos_metric = abs(d1[0]) - abs(d0[0])
+                position = 1 if pos_metric > 0 else 0
+                decided = d1 if position else d0
+                early, late = (e1, l1) if position else (e0, l0)
+                polarity = 1 if decided[0] < 0 else 0
+                error = fec.sat((decided[1] * sgn(decided[0])) >> gains.pd_shift, 12)
+
+                theta_k = theta
+                freq_k = freq
+                theta = (theta + (freq << int(math.log2(nsym))) + (error << gains.kp_shift)) & MASK32
+                freq = (freq + (error << gains.ki_shift)) & MASK32
+
+                te = (abs(early[0]) + abs(early[1])) - (abs(late[0]) + abs(late[1]))
+                accumulator = fec.wrap_signed(accumulator + te, 32)
+                step = 0
+                if accumulator > gains.te_threshold:
+                    step = -1
+                    accumulator = 0
+                elif accumulator < -gains.te_threshold:
+                    step = 1
+                    accumulator = 0
+                steps.append(step)
+
+                soft_pos = fec.sat(pos_metric >> gains.soft_shift, 8)
+                soft_pol = fec.sat((-decided[0]) >> gains.soft_shift, 8)
+                viterbi.step(soft_pos, soft_pol, last=k == first + count - 1)
+
+                result.symbols.append(SymbolRecord(
+                    k=k, phr=k < tx.PHR_SYMBOLS, hop=hop, toff=toff, start=start0, m0=m0, m1=m1,
+                    e0=e0, l0=l0, e1=e1, l1=l1, theta=theta_k, f=freq_k, d0=d0, d1=d1,
+                    position=position, polarity=polarity, error=error, te=te,
+                    accumulator=accumulator, step=step, soft_pos=soft_pos, soft_pol=soft_pol))
+            return viterbi.bits
+
+        result.phr_bits = run_segment(0, tx.PHR_SYMBOLS, config.phr)
+        ok, length, _ = fec.phr_decode(result.phr_bits)
+        result.phr_ok = ok
+        if ok:
+            result.length = length
+            result.pay_bits = run_segment(tx.PHR_SYMBOLS, fec.payload_symbols(length), config.pay)
+            result.payload, result.rs_blocks = fec.rs_decode_payload(result.pay_bits, length)
+            result.rs_corrected = sum(b.corrected for b in result.rs_blocks)
+            result.rs_failed = sum(1 for b in result.rs_blocks if b.failed)
+            result.status = STATUS_RS_FAIL if result.rs_failed else STATUS_OK
+        else:
+            result.status = STATUS_BAD_PHR
+
+        result.steps_early = steps.count(-1)
+        result.steps_late = steps.count(1)
+        result.nco_freq = freq
+        return result
+
+
+TRACE_COLUMNS = ("k", "seg", "hop", "toff", "start", "m0_i", "m0_q", "m1_i", "m1_q", "e0_i", "e0_q", "l0_i",
+                 "l0_q", "e1_i", "e1_q", "l1_i", "l1_q", "theta", "f", "d0_i", "d0_q", "d1_i", "d1_q", "pos",
+                 "pol", "e", "te", "acc", "step", "soft_pos", "soft_pol")
+
+
+def write_trace(stream, result, title):
+    """Per-symbol values of one frame; theta and f in hex, everything else in decimal."""
+    fingers = result.fingers
+    stream.write(f"# {title}\n")
+    stream.write(f"# peak {fingers.peak} span_start {fingers.span_start} shift {fingers.shift} "
+                 f"base {result.base} (mod 65536: {result.base & 0xFFFF})\n")
+    for f, entry in enumerate(fingers.entries):
+        stream.write(f"# finger {f} address {entry[1]} delay {fingers.delay[f]} magnitude {entry[0]} "
+                     f"tap {entry[2]} {entry[3]} weight {fingers.weight_i[f]} {fingers.weight_q[f]}\n")
+    stream.write(f"# status {result.status} length {result.length} steps_early {result.steps_early} "
+                 f"steps_late {result.steps_late} nco_freq {result.nco_freq:08x} "
+                 f"rs_corrected {result.rs_corrected} rs_failed {result.rs_failed}\n")
+    stream.write(" ".join(TRACE_COLUMNS) + "\n")
+    for s in result.symbols:
+        row = [s.k, "phr" if s.phr else "pay", s.hop, s.toff, s.start & 0xFFFF, *s.m0, *s.m1, *s.e0,
+               *s.l0, *s.e1, *s.l1, f"{s.theta:08x}", f"{s.f:08x}", *s.d0, *s.d1, s.position,
+               s.polarity, s.error, s.te, s.accumulator, s.step, s.soft_pos, s.soft_pol]
+        stream.write(" ".join(str(v) for v in row) + "\n")

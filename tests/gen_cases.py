@@ -1,0 +1,412 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "model"))
+
+import hrp_cases as cases
+import hrp_channel as channel
+import hrp_config as config
+import hrp_model as model
+import hrp_rx as rx
+import hrp_tx as tx
+
+CASES = os.path.join(HERE, "cases")
+NONE = cases.NONE
+
+# gains that track the cases' offsets; the cases write them instead of relying on the reset values
+TRACKING = [
+    (config.PHR_LOOP, 0x0A0A150A),
+    (config.PAY_LOOP, 0x07081407),
+    (config.PHR_TE_THRESHOLD, 0x80000),
+    (config.PAY_TE_THRESHOLD, 0x30000),
+]
+
+
+def nco_word(ppm):
+    return int(round(ppm * channel.NCO_UNITS_PER_PPM)) & 0xFFFFFFFF
+
+
+def payload_bytes(rng, length):
+    return bytes(rng.integers(0, 256, length).tolist())
+
+
+def phase(rng):
+    return complex(np.exp(1j * rng.uniform(0.0, 2.0 * np.pi)))
+
+
+# the strongest path is kept within 0.1 sample of a whole sample: the timing error is zero on the
+# sample grid, so a path between samples makes the loop step away and back
+
+
+def los_paths(rng, delay=30):
+    return [(float(delay), 1.0),
+            (delay + 3.0 + rng.uniform(0.0, 2.0), 0.25 * phase(rng)),
+            (delay + 8.0 + rng.uniform(0.0, 4.0), 0.15 * phase(rng))]
+
+
+def moderate_paths(rng):
+    return channel.on_grid(channel.dense_paths(rng, 28.0, 6, 2.5, 6.0), rng.uniform(-0.1, 0.1))
+
+
+def dense_paths(rng):
+    return channel.on_grid(channel.dense_paths(rng, 40.0, 20, 1.2, 8.0, rise=5), rng.uniform(-0.1, 0.1))
+
+
+@dataclass
+class FrameRequest:
+    length: int
+    paths: object
+    seed: int
+    gap_beats: int = 2000
+    cfo_ppm: float = 0.0
+    sco_ppm: float = 0.0
+    noise: float = 0.0
+    amplitude: float = 48.0
+    sfd_at_beat: int = 640
+    sfd_latency: int = model.SFD_LATENCY
+    phr_flips: tuple = ()
+    rs_errors: tuple = ()
+    smp_reset_symbol: int = None
+    core_reset_symbol: int = None
+    hclk_reset_symbol: int = None
+    core_period_ps: int = 0
+    mac_hold: int = 0
+    status: int = model.STATUS_OK
+    seeds: int = 1
+    accept: object = None
+
+
+@dataclass
+class Built:
+    fields: cases.FrameFields
+    beats: list
+    cir: list
+    expectation: cases.Expectation
+    result: object
+    store: object
+    context: object
+    synthesis: object
+    seed: int = 0
+
+
+@dataclass
+class CaseBuilder:
+    name: str
+    writes: list
+    lanes: int
+    frames: list = field(default_factory=list)
+
+    def __post_init__(self):
+        self.config = config.Config.from_writes(self.writes)
+        self.timeline = model.Timeline()
+
+    def beat_of_symbol(self, synthesis, k, span_start):
+        return (synthesis.lead + span_start + tx.symbol_offset(k)) // model.BEAT_SAMPLES
+
+    def build(self, request, seed):
+        rng = np.random.default_rng(seed)
+        paths = request.paths(rng) if callable(request.paths) else request.paths
+        link = channel.Channel(paths, cfo_ppm=request.cfo_ppm, sco_ppm=request.sco_ppm, phase=rng.uniform(0, 6.28),
+                               amplitude=request.amplitude, noise_sigma=request.noise)
+        payload = payload_bytes(rng, request.length)
+        synthesis = model.synthesize(payload, self.config, link, rng, sfd_at_beat=request.sfd_at_beat,
+                                     sfd_latency=request.sfd_latency, phr_flips=request.phr_flips,
+                                     rs_errors=request.rs_errors)
+        span_start = rx.select_fingers(synthesis.cir, self.config.span_pre).span_start
+        n_beats = len(synthesis.sample_i) // model.BEAT_SAMPLES
+
+        resets = {}
+        for key in ("smp_reset", "core_reset", "hclk_reset"):
+            symbol = getattr(request, key + "_symbol")
+            resets[key] = NONE if symbol is None else self.beat_of_symbol(synthesis, symbol, span_start)
+        if resets["core_reset"] != NONE:
+            n_beats = resets["core_reset"] + 8
+
+        first = self.timeline.count + model.BEAT_SAMPLES * request.gap_beats
+        fields = cases.FrameFields(request.gap_beats, n_beats, request.sfd_at_beat, (first + synthesis.lead) & 0xFFFF,
+                                   resets["smp_reset"], resets["core_reset"], resets["hclk_reset"],
+                                   request.core_period_ps, request.mac_hold)
+        samples = n_beats * model.BEAT_SAMPLES
+        sample_i = synthesis.sample_i[:samples]
+        sample_q = synthesis.sample_q[:samples]
+        context = model.FrameContext(first, self.timeline.history_start, self.lanes)
+        store = rx.SampleStore(first, sample_i, sample_q)
+        expectation, result = model.frame_outcome(self.config, fields, store, synthesis.cir, context)
+        beats = [cases.pack_beat(sample_i[k:k + 4], sample_q[k:k + 4]) for k in range(0, samples, 4)]
+        return Built(fields, beats, synthesis.cir, expectation, result, store, context, synthesis)
+
+    def add(self, request):
+        """Build the frame from the first of its seeds that meets the request.
+
+        Some multipath channels are lost to timing steps, so a request may try a few consecutive seeds.
+        """
+        reasons = []
+        for seed in range(request.seed, request.seed + request.seeds):
+            saved = (self.timeline.count, self.timeline.history_start)
+            try:
+                built = self.build(request, seed)
+                problem = self.check(request, built)
+            except model.ModelError as error:
+                problem = str(error)
+            if problem is None:
+                built.seed = seed
+                self.timeline.place(built.fields)
+                self.frames.append(built)
+                return built
+            reasons.append(f"seed {seed}: {problem}")
+            self.timeline.count, self.timeline.history_start = saved
+        raise SystemExit(f"{self.name} frame {len(self.frames)}: no seed meets the request\n  " + "\n  ".join(reasons))
+
+    def check(self, request, built):
+        expectation = built.expectation
+        result = built.result
+        if expectation.status != request.status:
+            return f"status {expectation.status}, wanted {request.status}"
+        sent = built.synthesis.frame.payload
+        if expectation.status in (model.STATUS_OK, model.STATUS_FIFO_OVERFLOW, model.STATUS_SMP_RESET):
+            if result.payload != sent or result.rs_failed:
+                return "payload not decoded"
+        if expectation.status == model.STATUS_RS_FAIL:
+            for block in result.rs_blocks:
+                if block.locator_length != block.locator_degree:
+                    return "error locator length and degree differ"
+        if request.accept is not None:
+            return request.accept(self, built)
+        return None
+
+    def case(self):
+        return cases.Case([b.fields for b in self.frames], [w for b in self.frames for w in b.beats],
+                          [b.cir for b in self.frames], list(self.writes), [b.expectation for b in self.frames])
+
+
+def differs_with(builder, built, **changes):
+    """True when the frame's expected words change with another configuration or receiver rule."""
+    saved = {}
+    for key, value in changes.items():
+        if key == "late_arm_last":
+            saved[key] = rx.LATE_ARM_LAST
+            rx.LATE_ARM_LAST = value
+    alternative = builder.config
+    for offset, value in changes.get("writes", []):
+        alternative = alternative.write(offset, value)
+    try:
+        expectation, _ = model.frame_outcome(alternative, built.fields, built.store, built.cir, built.context)
+    finally:
+        if "late_arm_last" in saved:
+            rx.LATE_ARM_LAST = saved["late_arm_last"]
+    return expectation.words() != built.expectation.words() or expectation.byte_words != built.expectation.byte_words
+
+
+def raw_errors(built):
+    sent = built.synthesis.frame.symbols
+    return sum((s.position != p) + (s.polarity != q) for s, (p, q, _, _) in zip(built.result.symbols, sent))
+
+
+# cases
+
+
+def case_basic(lanes):
+    builder = CaseBuilder("basic", [], lanes)
+    paths = [(32.0, 1.0), (35.3, 0.3j), (41.7, -0.2 + 0.05j)]
+    builder.add(FrameRequest(12, paths, seed=101, gap_beats=200))
+    builder.add(FrameRequest(20, paths, seed=102))
+    return builder
+
+
+def case_multipath(lanes):
+    writes = TRACKING + [(config.SPAN_PRE, 31), (config.NCO_FREQ_INIT, nco_word(2.7))]
+    builder = CaseBuilder("multipath", writes, lanes)
+
+    def accept(builder, built):
+        if built.result.fingers.delay[0] != 31:
+            return "finger 0 is not the last tap of the span"
+        if not differs_with(builder, built, late_arm_last=rx.WINDOW - 2):
+            return "outcome does not depend on the PHR's late-arm exclusion"
+        return None
+
+    for index, length in enumerate((16, 24, 32)):
+        builder.add(FrameRequest(length, dense_paths, seed=200 + 100 * index, seeds=60, gap_beats=200 if index == 0 else 2000,
+                                 cfo_ppm=3.0, noise=9.0, accept=accept))
+    return builder
+
+
+def case_workload(lanes):
+    writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(1.0))]
+    builder = CaseBuilder("workload", writes, lanes)
+    for index in range(4):
+        builder.add(FrameRequest(127, moderate_paths, seed=300 + 100 * index, seeds=30,
+                                 gap_beats=200 if index == 0 else 1500, cfo_ppm=1.2, sco_ppm=5.0, noise=4.0))
+    return builder
+
+
+def case_idle_long(lanes):
+    writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(2.0))]
+    builder = CaseBuilder("idle_long", writes, lanes)
+    builder.add(FrameRequest(127, los_paths, seed=400, seeds=20, gap_beats=16000, cfo_ppm=2.0, sco_ppm=10.0,
+                             noise=4.0))
+    return builder
+
+
+def case_timing_steps(lanes):
+    writes = TRACKING + [(config.SPAN_PRE, 0), (config.NCO_FREQ_INIT, nco_word(1.5))]
+    builder = CaseBuilder("timing_steps", writes, lanes)
+
+    def steps(late):
+        def accept(builder, built):
+            result = built.result
+            if result.fingers.delay[0] != 0:
+                return "finger 0 is not the first tap of the span"
+            wanted, other = (result.steps_late, result.steps_early) if late else (result.steps_early, result.steps_late)
+            if wanted < 2 or other:
+                return f"steps {result.steps_early} early, {result.steps_late} late"
+            return None
+        return accept
+
+    builder.add(FrameRequest(90, los_paths, seed=500, seeds=30, gap_beats=200, cfo_ppm=1.5, sco_ppm=40.0,
+                             noise=4.0, accept=steps(True)))
+    builder.add(FrameRequest(90, los_paths, seed=550, seeds=30, cfo_ppm=1.5, sco_ppm=-40.0, noise=4.0,
+                             accept=steps(False)))
+    return builder
+
+
+def case_smp_reset(lanes):
+    writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(1.0))]
+    builder = CaseBuilder("smp_reset", writes, lanes)
+    builder.add(FrameRequest(60, los_paths, seed=600, seeds=20, gap_beats=200, cfo_ppm=1.0, noise=4.0,
+                             smp_reset_symbol=tx.PHR_SYMBOLS + 470, status=model.STATUS_SMP_RESET))
+    builder.add(FrameRequest(20, los_paths, seed=650, seeds=20, gap_beats=300, cfo_ppm=1.0, noise=4.0))
+    return builder
+
+
+# the last of three PAY_LOOP writes counts; it differs from the reset value and from TRACKING
+CORE_RESET_PAY_LOOP = [0x07081407, 0x06091306, 0x07091307]
+
+
+def case_core_reset(lanes):
+    writes = [w for w in TRACKING if w[0] != config.PAY_LOOP] + [(config.PAY_LOOP, v) for v in CORE_RESET_PAY_LOOP]
+    builder = CaseBuilder("core_reset", writes, lanes)
+
+    def accept(builder, built):
+        if not differs_with(builder, built, writes=[(config.PAY_LOOP, config.PAY_GAINS.register)]):
+            return "outcome does not depend on PAY_LOOP"
+        return None
+
+    builder.add(FrameRequest(20, los_paths, seed=700, seeds=20, gap_beats=200, cfo_ppm=3.0, noise=4.0,
+                             core_reset_symbol=10, status=model.STATUS_DROPPED))
+    builder.add(FrameRequest(20, los_paths, seed=750, seeds=20, gap_beats=0, cfo_ppm=3.0, sco_ppm=20.0, noise=4.0,
+                             accept=accept))
+    return builder
+
+
+HCLK_RESET_GAINS = [
+    (config.PHR_LOOP, 0x0A09150A),
+    (config.PAY_LOOP, 0x07091307),
+    (config.PHR_TE_THRESHOLD, 0x70000),
+    (config.PAY_TE_THRESHOLD, 0x28000),
+    (config.NCO_FREQ_INIT, nco_word(2.5)),
+]
+
+
+def case_hclk_reset(lanes):
+    builder = CaseBuilder("hclk_reset", list(HCLK_RESET_GAINS), lanes)
+    defaults = [(config.PHR_LOOP, config.PHR_GAINS.register), (config.PAY_LOOP, config.PAY_GAINS.register),
+                (config.PHR_TE_THRESHOLD, config.PHR_GAINS.te_threshold),
+                (config.PAY_TE_THRESHOLD, config.PAY_GAINS.te_threshold), (config.NCO_FREQ_INIT, 0)]
+
+    def accept(builder, built):
+        if not differs_with(builder, built, writes=defaults):
+            return "outcome does not depend on the written gains"
+        return None
+
+    builder.add(FrameRequest(24, los_paths, seed=800, seeds=20, gap_beats=200, cfo_ppm=3.0, sco_ppm=15.0, noise=4.0,
+                             hclk_reset_symbol=tx.PHR_SYMBOLS + 60, accept=accept))
+    builder.add(FrameRequest(20, los_paths, seed=850, seeds=20, cfo_ppm=3.0, sco_ppm=15.0, noise=4.0, accept=accept))
+    return builder
+
+
+def case_errors(lanes):
+    writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(1.0))]
+    builder = CaseBuilder("errors", writes, lanes)
+
+    # the two inverted bits are L bits 0 and 1 of L = 3, so the received length is 0 however it is read
+    builder.add(FrameRequest(3, los_paths, seed=900, seeds=10, gap_beats=200, cfo_ppm=1.0, noise=4.0,
+                             phr_flips=(2, 3), status=model.STATUS_BAD_PHR))
+
+    def rs_counts(builder, built):
+        if (built.result.rs_corrected, built.result.rs_failed) != (2, 1):
+            return f"rs counts {built.result.rs_corrected}/{built.result.rs_failed}"
+        return None
+
+    errors = tuple((0, symbol, pattern) for symbol, pattern in
+                   ((3, 0x15), (11, 0x3F), (19, 0x01), (27, 0x22), (40, 0x0C), (52, 0x31))) + ((1, 5, 0x2A), (1, 17, 0x07))
+    builder.add(FrameRequest(60, los_paths, seed=920, seeds=10, cfo_ppm=1.0, noise=4.0, rs_errors=errors,
+                             status=model.STATUS_RS_FAIL, accept=rs_counts))
+    builder.add(FrameRequest(20, los_paths, seed=940, seeds=10, cfo_ppm=1.0, noise=4.0, sfd_latency=1900,
+                             status=model.STATUS_LATE_SFD))
+    builder.add(FrameRequest(20, los_paths, seed=960, seeds=10, cfo_ppm=1.0, noise=4.0))
+    return builder
+
+
+def case_overflow(lanes):
+    writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(1.0))]
+    builder = CaseBuilder("overflow", writes, lanes)
+    # at 60 MHz the CIR writes take about 1,070 beats, so the SFD event comes later
+    builder.add(FrameRequest(12, los_paths, seed=1000, seeds=10, gap_beats=200, sfd_at_beat=1200, cfo_ppm=1.0,
+                             noise=4.0, core_period_ps=16667, status=model.STATUS_RING_OVERFLOW))
+    builder.add(FrameRequest(100, los_paths, seed=1020, seeds=10, gap_beats=4000, sfd_at_beat=1000, cfo_ppm=1.0,
+                             noise=4.0, mac_hold=1, status=model.STATUS_FIFO_OVERFLOW))
+    builder.add(FrameRequest(12, los_paths, seed=1040, seeds=10, gap_beats=3000, cfo_ppm=1.0, noise=4.0))
+    return builder
+
+
+def case_carrier(lanes):
+    writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(9.0))]
+    builder = CaseBuilder("carrier", writes, lanes)
+    builder.add(FrameRequest(40, los_paths, seed=1100, seeds=20, gap_beats=200, cfo_ppm=12.0, sco_ppm=8.0, noise=4.0))
+    builder.add(FrameRequest(60, moderate_paths, seed=1150, seeds=30, cfo_ppm=11.0, sco_ppm=-8.0, noise=4.0))
+    return builder
+
+
+CASE_BUILDERS = {
+    "basic": case_basic,
+    "multipath": case_multipath,
+    "workload": case_workload,
+    "idle_long": case_idle_long,
+    "timing_steps": case_timing_steps,
+    "smp_reset": case_smp_reset,
+    "core_reset": case_core_reset,
+    "hclk_reset": case_hclk_reset,
+    "errors": case_errors,
+    "overflow": case_overflow,
+    "carrier": case_carrier,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=CASES, help="folder of the cases")
+    args = parser.parse_args()
+
+    lanes = model.kit_lanes()
+    for name in args.names or CASE_BUILDERS:
+        builder = CASE_BUILDERS[name](lanes)
+        folder = os.path.join(args.out, name)
+        cases.write_case(folder, builder.case())
+        for index, built in enumerate(builder.frames):
+            e = built.expectation
+            print(f"{name} frame {index}: status {e.status} L {e.last_length} bytes {len(e.byte_words)} "
+                  f"beats {built.fields.n_beats} seed {built.seed} raw errors {raw_errors(built) if built.result else '-'}")
+        if model.run_case(folder, lanes=lanes):
+            raise SystemExit(f"{name}: the written files do not reproduce the expectations")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,318 @@
+import itertools
+import os
+import shutil
+import sys
+
+import numpy as np
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "model"))
+
+import hrp_cases as cases
+import hrp_channel as channel
+import hrp_fec as fec
+import hrp_model as model
+import hrp_rx as rx
+import hrp_tx as tx
+from hrp_config import Config, PAY_LOOP, PHR_LOOP
+
+
+# galois field and rs code
+
+def test_field_is_generated_by_x6_x_1():
+    assert fec.gf_pow(6) == 0b000011
+    assert fec.gf_pow(63) == 1
+    assert sorted(fec.GF_EXP[:63]) == list(range(1, 64))
+
+
+def test_generator_roots_are_alpha_1_to_8():
+    assert len(fec.RS_GENERATOR) == 9 and fec.RS_GENERATOR[-1] == 1
+    for i in range(1, 9):
+        assert fec.poly_eval(fec.RS_GENERATOR, fec.gf_pow(i)) == 0
+    assert fec.poly_eval(fec.RS_GENERATOR, fec.gf_pow(9)) != 0
+
+
+def long_division_parity(message):
+    remainder = list(message) + [0] * 8
+    generator = fec.RS_GENERATOR[::-1]
+    for i in range(len(message)):
+        factor = remainder[i]
+        if factor:
+            for j, g in enumerate(generator):
+                remainder[i + j] ^= fec.gf_mul(factor, g)
+    return remainder[-8:]
+
+
+def test_rs_known_answer():
+    message = [(7 * i + 3) % 64 for i in range(55)]
+    codeword = fec.rs_encode_block(message)
+    assert codeword[:55] == message
+    assert codeword[55:] == long_division_parity(message)
+    assert codeword[55:] == [30, 40, 33, 25, 21, 6, 7, 2]
+    assert not any(fec.rs_syndromes(codeword))
+
+
+def test_rs_payload_layout():
+    assert fec.payload_layout(12) == (16, 1, [16])
+    assert fec.payload_layout(127) == (170, 4, [55, 55, 55, 5])
+    assert fec.payload_symbols(127) == 1214
+    assert fec.payload_symbols(20) == 212
+
+
+@pytest.mark.parametrize("size", [55, 25, 5, 1])
+def test_rs_corrects_up_to_four_errors(size):
+    rng = np.random.default_rng(size)
+    for trial in range(40):
+        codeword = fec.rs_encode_block(rng.integers(0, 64, size).tolist())
+        received = list(codeword)
+        count = trial % 5
+        for position in rng.choice(size + 8, count, replace=False):
+            received[position] ^= int(rng.integers(1, 64))
+        block = fec.rs_decode_block(received)
+        assert not block.failed
+        assert block.corrected == count
+        assert block.symbols == codeword
+
+
+def test_rs_five_or_more_errors_never_pass_silently():
+    rng = np.random.default_rng(7)
+    failed = 0
+    for trial in range(200):
+        codeword = fec.rs_encode_block(rng.integers(0, 64, 55).tolist())
+        received = list(codeword)
+        for position in rng.choice(63, 5 + trial % 3, replace=False):
+            received[position] ^= int(rng.integers(1, 64))
+        block = fec.rs_decode_block(received)
+        if block.failed:
+            failed += 1
+            assert block.symbols == received
+        else:
+            assert not any(fec.rs_syndromes(block.symbols))
+    assert failed > 180
+
+
+def test_rs_payload_round_trip_with_errors():
+    rng = np.random.default_rng(3)
+    data = bytes(rng.integers(0, 256, 127).tolist())
+    blocks = fec.rs_encode_payload(data)
+    blocks[0][4] ^= 0x11
+    blocks[2][60] ^= 0x3F
+    blocks[3][1] ^= 0x01
+    bits = fec.symbols_to_bits([s for b in blocks for s in b])
+    decoded, results = fec.rs_decode_payload(bits, 127)
+    assert decoded == data
+    assert [b.corrected for b in results] == [1, 0, 1, 1]
+
+
+# phr secded
+
+def test_secded_clean_single_and_double():
+    for data in itertools.islice(itertools.product((0, 1), repeat=13), 0, 8192, 97):
+        word = fec.secded_encode(list(data))
+        assert fec.secded_decode(word) == (list(data), fec.PHR_OK)
+        for i in range(19):
+            bad = list(word)
+            bad[i] ^= 1
+            fixed, outcome = fec.secded_decode(bad)
+            assert fixed == list(data)
+            assert outcome == (fec.PHR_DATA_FIXED if i < 13 else fec.PHR_CHECK_FIXED)
+        for i, j in itertools.combinations(range(19), 2):
+            bad = list(word)
+            bad[i] ^= 1
+            bad[j] ^= 1
+            assert fec.secded_decode(bad)[1] == fec.PHR_UNCORRECTABLE
+
+
+def test_phr_fields_and_bad_phr_rules():
+    bits = fec.phr_fields_to_bits(100, ranging=1, preamble=2)
+    assert bits[:2] == [1, 0]
+    assert sum(bits[2 + i] << i for i in range(7)) == 100
+    assert fec.phr_decode(bits)[:2] == (True, 100)
+    assert not fec.phr_decode(fec.phr_fields_to_bits(100, rate=2))[0]
+    assert not fec.phr_decode(fec.phr_fields_to_bits(0))[0]
+
+
+# scrambler and convolutional code
+
+def test_scrambler_sequence_and_period():
+    scrambler = tx.Scrambler(0x5A5A)
+    register = [(0x5A5A >> i) & 1 for i in range(15)]
+    for _ in range(200):
+        out = register[13] ^ register[14]
+        assert scrambler.step() == out
+        register = [out] + register[:14]
+    scrambler = tx.Scrambler(1)
+    period = 1
+    scrambler.step()
+    while scrambler.state != 1:
+        scrambler.step()
+        period += 1
+    assert period == 2 ** 15 - 1
+
+
+def test_scrambler_symbol_fields():
+    scrambler = tx.Scrambler(0x1234)
+    outputs = [tx.Scrambler(0x1234) for _ in range(1)][0]
+    bits = [outputs.step() for _ in range(19)]
+    hop, signs = scrambler.symbol(16)
+    assert hop == bits[0] + 2 * bits[1] + 4 * bits[2]
+    assert signs == [-1 if b else 1 for b in bits[3:]]
+
+
+def test_convolutional_code_generators():
+    assert fec.conv_encode([1, 0, 0]) == [(1, 1), (1, 0), (1, 1)]
+    assert fec.conv_encode([1, 1, 0, 0]) == [(1, 1), (0, 1), (0, 1), (1, 1)]
+
+
+@pytest.mark.parametrize("length", [21, 56, 200])
+def test_viterbi_noiseless(length):
+    rng = np.random.default_rng(length)
+    bits = rng.integers(0, 2, length - 2).tolist() + [0, 0]
+    soft = [(100 if p else -100, 100 if q else -100) for p, q in fec.conv_encode(bits)]
+    assert fec.viterbi_decode(soft) == bits[:-2]
+
+
+def test_viterbi_corrects_scattered_errors():
+    rng = np.random.default_rng(11)
+    bits = rng.integers(0, 2, 298).tolist() + [0, 0]
+    soft = [[100 if p else -100, 100 if q else -100] for p, q in fec.conv_encode(bits)]
+    for k in range(5, 300, 37):
+        soft[k][0] = -soft[k][0]
+    assert fec.viterbi_decode(soft) == bits[:-2]
+
+
+def test_viterbi_ties_and_output_count():
+    decoder = fec.Viterbi()
+    for k in range(30):
+        decoder.step(0, 0, last=k == 29)
+    assert len(decoder.bits) == 28
+    assert decoder.bits == [0] * 28
+    assert decoder.metrics == [0, 0, 0, 0]
+
+
+# receiver pieces
+
+def test_nco_table():
+    assert (rx.COS_TABLE[0], rx.SIN_TABLE[0]) == (127, 0)
+    assert (rx.COS_TABLE[64], rx.SIN_TABLE[64]) == (0, 127)
+    assert (rx.COS_TABLE[128], rx.SIN_TABLE[128]) == (-127, 0)
+    assert (rx.COS_TABLE[32], rx.SIN_TABLE[32]) == (90, 90)
+    assert rx.SIN_TABLE[192] == -127
+
+
+def test_finger_selection_rules():
+    cir = [(0, 0)] * 512
+    cir[100] = (3000, -1000)
+    cir[101] = (-2000, 2000)
+    cir[120] = (1000, 3000)
+    cir[90] = (100, 0)
+    for address in range(102, 112):
+        cir[address] = (50, 50)
+    fingers = rx.select_fingers(cir, 8)
+    assert fingers.peak == 100
+    assert fingers.span_start == 92
+    addresses = [entry[1] for entry in fingers.entries]
+    assert addresses[:3] == [100, 101, 120]
+    assert addresses[3:] == list(range(102, 111))
+    assert fingers.shift == 5
+    assert (fingers.weight_i[0], fingers.weight_q[0]) == (93, -32)
+    assert (fingers.weight_i[1], fingers.weight_q[1]) == (-63, 62)
+    assert list(fingers.delay[:3]) == [8, 9, 28]
+
+
+def test_span_limits():
+    cir = [(0, 0)] * 512
+    cir[3] = (500, 0)
+    assert rx.select_fingers(cir, 8).span_start == 0
+    cir[3] = (0, 0)
+    cir[510] = (500, 0)
+    assert rx.select_fingers(cir, 0).span_start == 480
+
+
+def clean_frame(length, seed, config=Config(), **link):
+    rng = np.random.default_rng(seed)
+    paths = [(30.0, 1.0), (34.0, 0.3j), (40.0, -0.2)]
+    synthesis = model.synthesize(bytes(rng.integers(0, 256, length).tolist()), config,
+                                 channel.Channel(paths, phase=0.9, **link), rng)
+    store = rx.SampleStore(0, synthesis.sample_i, synthesis.sample_q)
+    return synthesis, rx.Receiver(config).receive(store, synthesis.lead, synthesis.cir)
+
+
+@pytest.mark.parametrize("length", [1, 12, 55, 127])
+def test_receiver_clean_frame(length):
+    synthesis, result = clean_frame(length, length)
+    assert result.status == rx.STATUS_OK
+    assert result.payload == synthesis.frame.payload
+    assert (result.steps_early, result.steps_late, result.rs_corrected, result.rs_failed) == (0, 0, 0, 0)
+    assert len(result.symbols) == tx.PHR_SYMBOLS + fec.payload_symbols(length)
+    for record, (position, polarity, hop, _) in zip(result.symbols, synthesis.frame.symbols):
+        assert (record.position, record.polarity, record.hop) == (position, polarity, hop)
+
+
+def test_receiver_tracks_carrier_offset():
+    config = Config().write(PHR_LOOP, 0x0A0A150A).write(PAY_LOOP, 0x07081407)
+    synthesis, result = clean_frame(40, 5, config, cfo_ppm=4.0)
+    assert result.payload == synthesis.frame.payload
+    assert abs(fec.wrap_signed(result.nco_freq, 32) / channel.NCO_UNITS_PER_PPM - 4.0) < 0.3
+
+
+def test_receiver_bad_phr():
+    rng = np.random.default_rng(2)
+    synthesis = model.synthesize(b"\x55" * 3, Config(), channel.Channel([(30.0, 1.0)]), rng, phr_flips=(2, 3))
+    store = rx.SampleStore(0, synthesis.sample_i, synthesis.sample_q)
+    result = rx.Receiver(Config()).receive(store, synthesis.lead, synthesis.cir)
+    assert result.status == rx.STATUS_BAD_PHR
+    assert len(result.symbols) == tx.PHR_SYMBOLS
+
+
+def test_late_arm_leaves_out_last_phr_chip_at_delay_31():
+    cir = [(0, 0)] * 512
+    cir[131] = (10000, 0)
+    fingers = rx.select_fingers(cir, 31)
+    assert fingers.delay[0] == 31
+    sample_i = np.zeros(400, dtype=np.int64)
+    sample_i[100 + 31 + 16] = 100
+    store = rx.SampleStore(0, sample_i, np.zeros(400, dtype=np.int64))
+    receiver = rx.Receiver(Config())
+    _, _, late = receiver.combine(store, 100, [1] * 16, fingers, 16)
+    assert late == (0, 0)
+    sample_i[100 + 31 + 15] = 100
+    _, _, late = receiver.combine(store, 100, [1] * 16, fingers, 16)
+    assert late[0] != 0
+
+
+# case files
+
+def test_case_files_round_trip(tmp_path):
+    frame = cases.FrameFields(10, 2, 600, 1234, core_period_ps=16667)
+    expectation = cases.Expectation(2, 5, [0x12, 0x334], 1, 2, 0xDEADBEEF, 3, 1)
+    case = cases.Case([frame], [0x0123456789ABCDEF, 0xFEDCBA9876543210], [[(i - 256, -i) for i in range(512)]],
+                      [(0x14, 0x07081407)], [expectation])
+    cases.write_case(tmp_path, case)
+    again = cases.read_case(tmp_path)
+    assert again == case
+    assert cases.unpack_beat(cases.pack_beat([-128, 127, -1, 0], [1, -2, 3, -4])) == ([-128, 127, -1, 0], [1, -2, 3, -4])
+
+
+def test_committed_basic_case_matches_model():
+    assert model.run_case(os.path.join(HERE, "cases", "basic")) == 0
+
+
+def test_altered_case_is_reported(tmp_path):
+    folder = tmp_path / "basic"
+    shutil.copytree(os.path.join(HERE, "cases", "basic"), folder)
+    path = folder / "expect.hex"
+    lines = path.read_text().splitlines()
+    index = len(lines) - 1
+    lines[index] = f"{int(lines[index], 16) ^ 1:08x}"
+    path.write_text("\n".join(lines) + "\n")
+    assert model.run_case(str(folder)) == 1
+
+
+def test_trace_has_one_row_per_symbol(tmp_path):
+    trace = tmp_path / "basic.trace"
+    model.run_case(os.path.join(HERE, "cases", "basic"), str(trace), only=0)
+    rows = [line for line in trace.read_text().splitlines() if not line.startswith("#")]
+    assert rows[0].split() == list(rx.TRACE_COLUMNS)
+    assert len(rows) == 1 + tx.PHR_SYMBOLS + fec.payload_symbols(12)
