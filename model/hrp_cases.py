@@ -52,7 +52,7 @@ class Case:
 def pack_beat(sample_i, sample_q):
     word = 0
     for k in range(4):
-        word |= ((sample_q[k] & 0xFF) << 8 | (sample_i[k] & 0xFF)) << (16 * k)
+        word |= ((int(sample_q[k]) & 0xFF) << 8 | (int(sample_i[k]) & 0xFF)) << (16 * k)
     return word
 
 
@@ -85,7 +85,7 @@ def _write(path, lines, digits):
             if isinstance(line, str):
                 stream.write(line + "\n")
             else:
-                stream.write(f"{line:0{digits}x}\n")
+                stream.write(f"{int(line) & ((1 << (4 * digits)) - 1):0{digits}x}\n")
 
 
 def _read(path):
