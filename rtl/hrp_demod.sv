@@ -164,7 +164,9 @@ module hrp_demod
   logic                   win_valid;
   logic                   win_buf;
   win_desc_t              win_desc;
-  logic [1:0]             buf_busy;
+  logic [1:0]             buf_shift_ok;
+  logic [1:0][1:0]        buf_shift;
+  logic                   buf_pay_busy;
   logic [1:0]             buf_release;
 
   window_fetch u_fetch (
@@ -196,7 +198,9 @@ module hrp_demod
     .win_valid     (win_valid),
     .win_buf       (win_buf),
     .win_desc      (win_desc),
-    .buf_busy      (buf_busy),
+    .buf_shift_ok  (buf_shift_ok),
+    .buf_shift     (buf_shift),
+    .buf_pay_busy  (buf_pay_busy),
     .buf_release   (buf_release),
     .comb_busy     (comb_busy)
   );
@@ -228,7 +232,9 @@ module hrp_demod
     .win_valid     (win_valid),
     .win_buf       (win_buf),
     .win_desc      (win_desc),
-    .buf_busy      (buf_busy),
+    .buf_shift_ok  (buf_shift_ok),
+    .buf_shift     (buf_shift),
+    .buf_pay_busy  (buf_pay_busy),
     .buf_release   (buf_release),
     .met_valid     (met_valid),
     .met_ready     (met_ready),
