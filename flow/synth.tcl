@@ -1,0 +1,65 @@
+yosys -import
+
+source flow/config.tcl
+set out $::env(BUILD)
+set top $::env(TOP)
+
+foreach lib $slow_libs {
+  read_liberty -lib $lib
+}
+read_slang --top $top {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# kit cells of the wrappers stay as instantiated
+setattr -set keep 1 {*}[lmap cell $kit_cells { string cat */t:$cell }]
+
+synth -flatten -top $top -run :fine
+synth -top $top -run fine:check
+chformal -remove
+delete t:\$print
+
+# register names survive mapping, so equivalence matches them directly
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell $abc_driver"
+puts $constraints "set_load $abc_load"
+close $constraints
+abc -D $synth_clock_ps -script flow/abc.script -liberty [lindex $slow_libs 0] {*}$dont_use_args \
+  -constr $out/abc.constr
+
+splitnets
+opt_clean -purge
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+
+tee -o $out/synth_check.txt check
+set liberty_args {}
+foreach lib $slow_libs {
+  lappend liberty_args -liberty $lib
+}
+tee -o $out/synth_stat.txt stat {*}$liberty_args
+check -assert -mapped
+
+# cell count without buffers and ties
+set cells [split [string trim [tee -q -s result.string select -list t:*]] "\n"]
+set buffers [split [string trim [tee -q -s result.string select -list t:sg13g2_buf_*]] "\n"]
+set ties [split [string trim [tee -q -s result.string select -list t:sg13g2_tiehi t:sg13g2_tielo]] "\n"]
+set report [open $out/synth_cells.txt w]
+puts $report "cells [llength $cells]"
+puts $report "buffers [llength $buffers]"
+puts $report "ties [llength $ties]"
+puts $report "logic_cells [expr {[llength $cells] - [llength $buffers] - [llength $ties]}]"
+close $report
+
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
