@@ -55,7 +55,28 @@ DR-9   low       The carrier loop's 7 cycles were counted   The count starts whe
 DR-10  medium    Raising LANES for cell count adds logic    None: the requirements make the lane    the synthesis counts at
                  that the payload does not need, since      count the sizing parameter, and more    LANES = 4 and at the chosen
                  its 12 ring reads a symbol bound it.       lanes shorten the PHR.                  value, in the run records
+DR-11  high      The plan's timing error, the magnitude of  The error is referenced to the CIR      runs multipath,
+                 E less that of L, is zero when finger 0    through an on-time arm and five CIR     timing_steps, workload and
+                 sits on the sample grid, not at the CIR's  taps beside finger 0, with own          carrier: step counts and
+                 timing. A path between samples or a        references for the payload's two-chip   NCO frequency equal the
+                 neighbouring path biases it, and in the    bursts, a dead zone of about half a     model's
+                 payload the next chip leaks into the       sample, and only its sign counted.
+                 arms. Over six channels the model lost 34  Opposite-sign payload bursts and the
+                 of 96 frames, and with stepping off line   symbol after a step are left out. The
+                 of sight at 40 ppm lost 8 of 8.            model then lost 3 of 96 frames on the
+                                                            same channels and none of 64 on a two-
+                                                            ray and a stale-step channel.
+DR-12  medium    COMB_CYCLES counted only cycles in which   COMB_CYCLES counts every cycle from a   run workload: FIGURE
+                 the lanes or the fetch worked. A fetch     frame's first payload read to its last  payload_symbol_cycles
+                 stalled for a timing decision counts       payload decision, less the cycles
+                 neither, and a timing error formed after   spent waiting for samples. The terms
+                 the decision (about 7 stages) would put a  of the timing error are formed per
+                 payload symbol near 14 cycles while the    candidate.
+                 figure stayed at 12.
 =====  ========  =========================================  ======================================  ===========================
+
+DR-11 came from the reference model after the plan was fixed, and DR-12 from the review of its first fix, which
+also found the faults that the second fix answers.
 
 The address and control pins of the macros need about 0.85 ns of hold at the slow corner, which the hold repair
 must provide inside the one-cycle address path. The routed hold report covers it.

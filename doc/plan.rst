@@ -188,6 +188,18 @@ the strongest. Each finger keeps its delay ``d = a - span_start`` (0 to 31) and 
 of finger 0, the weight shift K is the smallest value for which ``m0 >> K`` is at most 127, and the weight is
 ``(I >>> K, Q >>> K)`` in 8 bits each.
 
+The timing loop needs references from the CIR around finger 0, whose address is ``a0 = span_start + d0``. After
+the list is complete, the selector reads the five taps a0 - 2 to a0 + 2 (a tap outside 0 to 511 reads as zero) and
+projects each on finger 0's weight, ``P(n) = w0I I(a0 + n) + w0Q Q(a0 + n)`` (23 bits, P(0) never negative). R is the
+smallest r (0 to 15) for which ``P(0) >> r`` is at most 127. The references are
+
+* for the PHR, ``c_on = P(0) >> R`` (0 to 127, unsigned) and ``c_diff = sat_10((P(-1) - P(1)) >>> R)``;
+* for the payload, whose two-chip bursts overlap through the channel,
+  ``c_on_pay = sat_10((2 P(0) + P(-1) + P(1)) >>> (R + 1))`` and
+  ``c_diff_pay = sat_10((2 (P(-1) - P(1)) + P(-2) - P(2)) >>> (R + 1))``.
+
+The PHR references are valid when c_on is at least 64, and the payload's when that holds and c_on_pay is at least 16.
+
 Combining
 ---------
 
@@ -203,7 +215,9 @@ finger 0 alone:
 ``L = sum over j in J of sign_j * conj(w_0) * r[start + j + d_0 + 1]``,
 
 where J holds the chips j < Ncpb with ``j + d_0 <= 45``. Only a PHR candidate whose finger 0 lies at delay 31
-leaves a chip out (its last), because the late sample of that chip lies beyond the window.
+leaves a chip out (its last), because the late sample of that chip lies beyond the window. The on-time arm
+``O = sum over j in J of sign_j * conj(w_0) * r[start + j + d_0]`` is finger 0's own share of M over the same chips,
+kept apart for the timing loop. All three arms are 26-bit sums.
 
 LANES complex multiply-accumulate lanes share the work. Each cycle lane l takes finger ``g LANES + l`` of chip j,
 for ``g = 0 .. ceil(12 / LANES) - 1``, through a crossbar from the window buffer. A PHR candidate takes
@@ -235,12 +249,33 @@ registered. An assertion in the RTL checks it, and the derotation of symbol k+1 
 Timing loop
 -----------
 
-For the decided candidate of symbol k, the timing error is
-``te = (|E_I| + |E_Q|) - (|L_I| + |L_Q|)``. A 32-bit accumulator, cleared at the start of each frame, adds te. When
-it exceeds TE_THRESHOLD of the symbol's segment, step_k = -1 (a step early) and the accumulator is cleared. When
-it falls below -TE_THRESHOLD, step_k = +1 (a step late) and it is cleared. Otherwise step_k = 0. The timing offset
-of symbol k is ``toff_k = step_0 + ... + step_{k-2}`` (toff_0 = toff_1 = 0), so a step decided on symbol k moves
-the windows from symbol k+2 on. The fetch of symbol k+2 waits for the decision of symbol k.
+The timing error of symbol k is formed from the arms of its decided candidate. S is the PD_SHIFT of the symbol's
+segment, and (c, cd, Z) is (c_on, c_diff, 20) in the PHR and (c_on_pay, c_diff_pay, 13) in the payload.
+
+* ``o = sat_10(O >>> S)`` and ``delta = sat_10((E - L) >>> S)``, each component.
+* ``p = delta_I o_I + delta_Q o_Q`` (21 bits) and ``q = o_I^2 + o_Q^2`` (19 bits, unsigned).
+* ``err = p c - q cd`` (30 bits) and the dead zone ``lim = (Z q c) >> 4`` (28 bits, unsigned).
+* te is +1 when err > lim, -1 when err < -lim, and 0 otherwise.
+
+te is forced to 0 when the segment's references are not valid, for a payload symbol whose two chips have opposite
+signs, and for the symbol after a step, which was combined at the old offset.
+
+err is zero when finger 0 keeps the timing at which the CIR was taken, not merely when it sits on the sample grid,
+so a path between two samples or a neighbouring path does not bias it. The dead zone is about half a sample wide,
+so a whole-sample step lands inside it and is not undone. Because te is only a sign, the loop's speed does not
+depend on the signal level. In a payload burst of two chips with opposite signs the on-time arm fades near half a
+sample, so those bursts are left out.
+
+A 25-bit accumulator adds te. It is cleared at the start of the PHR, at the start of the payload and after each
+step. When it exceeds TE_THRESHOLD of the symbol's segment, step_k = -1 (a step early), and when it falls below
+-TE_THRESHOLD, step_k = +1 (a step late). Otherwise step_k = 0. The defaults (4 in the PHR, 19 in the payload) let
+the timing drift about 0.1 sample past the dead zone before a step at a sample-clock offset of 40 ppm. The timing
+offset of symbol k is ``toff_k = step_0 + ... + step_{k-2}`` (toff_0 = toff_1 = 0), so a step decided on symbol k
+moves the windows from symbol k+2 on, and combining symbol k+2 waits for the decision of symbol k. In the PHR the
+fetch of symbol k+2 waits for it too. A payload window has room to spare, so the fetch reads symbol k+2's window
+one sample early with the offset of symbol k+1, and the step of symbol k moves the crossbar's index instead. The
+ring reads then never wait for a decision. To keep the lanes' wait short, the terms of te are formed for each
+candidate as its arms arrive, and the decision only selects one.
 
 Symbol metrics and Viterbi decoder
 ----------------------------------
@@ -280,10 +315,11 @@ the smp_clk domain. The bytes already sent are then closed as the interface docu
 Performance counters
 --------------------
 
-COMB_CYCLES counts the core cycles in which the lanes work on a payload window or the fetch reads the ring for a
-payload window. PAY_SYMBOLS counts the payload symbols decided. Their ratio is the combiner's cost of one payload
-symbol, which must not exceed 15.38 cycles (120 MHz over 7.8 Msymbol/s). At LANES = 4 the lanes take 12 cycles and
-the fetch 12 reads, overlapped.
+COMB_CYCLES counts the core cycles from the first ring read of a frame's first payload window to the decision of
+its last payload symbol, less the cycles in which the fetch waits for samples to be written. Stalls for a buffer,
+for a decision or for the carrier loop are counted. PAY_SYMBOLS counts the payload symbols decided. Their ratio is
+the cost of one payload symbol when samples are waiting, which must not exceed 15.38 cycles (120 MHz over
+7.8 Msymbol/s). At LANES = 4 the lanes take 12 cycles and the fetch 12 reads, overlapped.
 
 Scan and clock gating
 ---------------------

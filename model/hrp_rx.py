@@ -84,12 +84,69 @@ def select_fingers(cir, span_pre):
     return Fingers(peak, span_start, entries, shift)
 
 
+# timing detector: reference floors and dead zones in sixteenths of q c_on
+ON_MIN = 64
+ON_PAY_MIN = 16
+ZONE_PHR = 20
+ZONE_PAY = 13
+
+
+class TimingReferences:
+    def __init__(self, projections, shift):
+        p = projections
+        self.projections = p
+        self.shift = shift
+        self.c_on = p[2] >> shift
+        self.c_diff = fec.sat((p[1] - p[3]) >> shift, 10)
+        self.c_on_pay = fec.sat((2 * p[2] + p[1] + p[3]) >> (shift + 1), 10)
+        self.c_diff_pay = fec.sat((2 * (p[1] - p[3]) + p[0] - p[4]) >> (shift + 1), 10)
+        self.phr_valid = self.c_on >= ON_MIN
+        self.pay_valid = self.phr_valid and self.c_on_pay >= ON_PAY_MIN
+
+
+def cir_references(cir, fingers):
+    """Taps a0-2 to a0+2 projected on finger 0's weight, normalised by their own shift.
+
+    The payload pair describes a burst of two chips of one sign, whose chips overlap through the channel.
+    """
+    address = fingers.entries[0][1]
+    w0i = int(fingers.weight_i[0])
+    w0q = int(fingers.weight_q[0])
+
+    def project(a):
+        if not 0 <= a < len(cir):
+            return 0
+        i, q = cir[a]
+        return w0i * i + w0q * q
+
+    projections = [project(address + n) for n in range(-2, 3)]
+    shift = 0
+    while projections[2] >> shift > 127:
+        shift += 1
+    return TimingReferences(projections, shift)
+
+
+def timing_error(early, late, ontime, c_on, c_diff, shift, zone):
+    """Sign of the CIR-referenced early-late error outside a dead zone of zone/16 q c_on."""
+    on = [fec.sat(x >> shift, 10) for x in ontime]
+    delta = [fec.sat((e - l) >> shift, 10) for e, l in zip(early, late)]
+    projected = delta[0] * on[0] + delta[1] * on[1]
+    power = on[0] * on[0] + on[1] * on[1]
+    error = projected * c_on - power * c_diff
+    limit = (zone * power * c_on) >> 4
+    if error > limit:
+        return 1
+    if error < -limit:
+        return -1
+    return 0
+
+
 def sgn(x):
     return -1 if x < 0 else 1
 
 
 class SymbolRecord:
-    __slots__ = ("k", "phr", "hop", "toff", "start", "m0", "m1", "e0", "l0", "e1", "l1", "theta", "f",
+    __slots__ = ("k", "phr", "hop", "toff", "start", "m0", "m1", "e0", "l0", "e1", "l1", "o0", "o1", "theta", "f",
                  "d0", "d1", "position", "polarity", "error", "te", "accumulator", "step", "soft_pos",
                  "soft_pol")
 
@@ -115,6 +172,7 @@ class RxResult:
         self.symbols = []
         self.fingers = None
         self.base = 0
+        self.references = None
 
     @property
     def byte_words(self):
@@ -140,18 +198,22 @@ class Receiver:
         metric_q = int(np.sum(sign[:, None] * (wi * rx_q - wq * rx_i)))
 
         d0 = int(fingers.delay[0])
+        w0i = int(fingers.weight_i[0])
+        w0q = int(fingers.weight_q[0])
+
+        def arm(chosen, offset):
+            arm_i, arm_q = samples.read(start + chosen + d0 + offset)
+            return (int(np.sum(sign[chosen] * (w0i * arm_i + w0q * arm_q))),
+                    int(np.sum(sign[chosen] * (w0i * arm_q - w0q * arm_i))))
+
         used = chips[chips + d0 <= LATE_ARM_LAST]
-        arms = []
-        for offset in (-1, 1):
-            arm_i, arm_q = samples.read(start + used + d0 + offset)
-            w0i = int(fingers.weight_i[0])
-            w0q = int(fingers.weight_q[0])
-            arms.append((int(np.sum(sign[used] * (w0i * arm_i + w0q * arm_q))),
-                         int(np.sum(sign[used] * (w0i * arm_q - w0q * arm_i)))))
-        for value in (metric_i, metric_q) + arms[0] + arms[1]:
+        early = arm(used, -1)
+        late = arm(used, 1)
+        ontime = arm(used, 0)
+        for value in (metric_i, metric_q) + early + late + ontime:
             if not -(1 << 25) <= value < (1 << 25):
                 raise OverflowError("combined metric outside 26 bits")
-        return (metric_i, metric_q), arms[0], arms[1]
+        return (metric_i, metric_q), early, late, ontime
 
     def receive(self, samples, sfd_sample, cir):
         """Demodulate one frame whose SFD event gave sfd_sample (absolute sample index)."""
@@ -159,6 +221,8 @@ class Receiver:
         result = RxResult()
         fingers = select_fingers(cir, config.span_pre)
         result.fingers = fingers
+        references = cir_references(cir, fingers)
+        result.references = references
         base = sfd_sample + fingers.span_start
         result.base = base
 
@@ -171,13 +235,14 @@ class Receiver:
         def run_segment(first, count, gains):
             nonlocal theta, freq, accumulator
             viterbi = fec.Viterbi()
+            accumulator = 0
             for k in range(first, first + count):
                 nsym, ncpb = tx.segment_shape(k)
                 hop, signs = scrambler.symbol(ncpb)
                 toff = sum(steps[:k - 1]) if k >= 2 else 0
                 start0 = base + tx.symbol_offset(k) + hop * ncpb + toff
-                m0, e0, l0 = self.combine(samples, start0, signs, fingers, ncpb)
-                m1, e1, l1 = self.combine(samples, start0 + nsym // 2, signs, fingers, ncpb)
+                m0, e0, l0, o0 = self.combine(samples, start0, signs, fingers, ncpb)
+                m1, e1, l1, o1 = self.combine(samples, start0 + nsym // 2, signs, fingers, ncpb)
 
                 angle = theta >> 24
                 cosine = COS_TABLE[angle]
@@ -188,7 +253,7 @@ class Receiver:
                 pos_metric = abs(d1[0]) - abs(d0[0])
                 position = 1 if pos_metric > 0 else 0
                 decided = d1 if position else d0
-                early, late = (e1, l1) if position else (e0, l0)
+                early, late, ontime = (e1, l1, o1) if position else (e0, l0, o0)
                 polarity = 1 if decided[0] < 0 else 0
                 error = fec.sat((decided[1] * sgn(decided[0])) >> gains.pd_shift, 12)
 
@@ -197,7 +262,17 @@ class Receiver:
                 theta = (theta + (freq << int(math.log2(nsym))) + (error << gains.kp_shift)) & MASK32
                 freq = (freq + (error << gains.ki_shift)) & MASK32
 
-                te = (abs(early[0]) + abs(early[1])) - (abs(late[0]) + abs(late[1]))
+                # a symbol right after a step was combined at the old offset, so it is left out
+                if ncpb == tx.PHR_NCPB:
+                    usable = references.phr_valid
+                    te = timing_error(early, late, ontime, references.c_on, references.c_diff, gains.pd_shift,
+                                      ZONE_PHR)
+                else:
+                    usable = references.pay_valid and signs[0] == signs[1]
+                    te = timing_error(early, late, ontime, references.c_on_pay, references.c_diff_pay,
+                                      gains.pd_shift, ZONE_PAY)
+                if not usable or (steps and steps[-1]):
+                    te = 0
                 accumulator = fec.wrap_signed(accumulator + te, 32)
                 step = 0
                 if accumulator > gains.te_threshold:
@@ -214,7 +289,7 @@ class Receiver:
 
                 result.symbols.append(SymbolRecord(
                     k=k, phr=k < tx.PHR_SYMBOLS, hop=hop, toff=toff, start=start0, m0=m0, m1=m1,
-                    e0=e0, l0=l0, e1=e1, l1=l1, theta=theta_k, f=freq_k, d0=d0, d1=d1,
+                    e0=e0, l0=l0, e1=e1, l1=l1, o0=o0, o1=o1, theta=theta_k, f=freq_k, d0=d0, d1=d1,
                     position=position, polarity=polarity, error=error, te=te,
                     accumulator=accumulator, step=step, soft_pos=soft_pos, soft_pol=soft_pol))
             return viterbi.bits
@@ -239,7 +314,7 @@ class Receiver:
 
 
 TRACE_COLUMNS = ("k", "seg", "hop", "toff", "start", "m0_i", "m0_q", "m1_i", "m1_q", "e0_i", "e0_q", "l0_i",
-                 "l0_q", "e1_i", "e1_q", "l1_i", "l1_q", "theta", "f", "d0_i", "d0_q", "d1_i", "d1_q", "pos",
+                 "l0_q", "e1_i", "e1_q", "l1_i", "l1_q", "o0_i", "o0_q", "o1_i", "o1_q", "theta", "f", "d0_i", "d0_q", "d1_i", "d1_q", "pos",
                  "pol", "e", "te", "acc", "step", "soft_pos", "soft_pol")
 
 
@@ -249,6 +324,10 @@ def write_trace(stream, result, title):
     stream.write(f"# {title}\n")
     stream.write(f"# peak {fingers.peak} span_start {fingers.span_start} shift {fingers.shift} "
                  f"base {result.base} (mod 65536: {result.base & 0xFFFF})\n")
+    refs = result.references
+    if refs is not None:
+        stream.write(f"# references shift {refs.shift} c_on {refs.c_on} c_diff {refs.c_diff} c_on_pay {refs.c_on_pay} "
+                     f"c_diff_pay {refs.c_diff_pay} phr_valid {int(refs.phr_valid)} pay_valid {int(refs.pay_valid)}\n")
     for f, entry in enumerate(fingers.entries):
         stream.write(f"# finger {f} address {entry[1]} delay {fingers.delay[f]} magnitude {entry[0]} "
                      f"tap {entry[2]} {entry[3]} weight {fingers.weight_i[f]} {fingers.weight_q[f]}\n")
@@ -258,6 +337,6 @@ def write_trace(stream, result, title):
     stream.write(" ".join(TRACE_COLUMNS) + "\n")
     for s in result.symbols:
         row = [s.k, "phr" if s.phr else "pay", s.hop, s.toff, s.start & 0xFFFF, *s.m0, *s.m1, *s.e0,
-               *s.l0, *s.e1, *s.l1, f"{s.theta:08x}", f"{s.f:08x}", *s.d0, *s.d1, s.position,
+               *s.l0, *s.e1, *s.l1, *s.o0, *s.o1, f"{s.theta:08x}", f"{s.f:08x}", *s.d0, *s.d1, s.position,
                s.polarity, s.error, s.te, s.accumulator, s.step, s.soft_pos, s.soft_pol]
         stream.write(" ".join(str(v) for v in row) + "\n")

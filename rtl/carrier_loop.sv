@@ -48,10 +48,12 @@ module carrier_loop
   endfunction
 
   function automatic logic [34:0] booth_negate(input logic [2:0] digit);
-    return 35'(digit[2] & ~(digit[1] & digit[0]));
+    logic negate;
+    negate = digit[2] & ~(digit[1] & digit[0]);
+    return {34'd0, negate};
   endfunction
 
-  // radix-4 Booth rows of m * w; the +1 of a negated row sits in the empty low bits of the next row
+  // radix-4 Booth rows of m * w, with the +1 of a negated row in the empty low bits of the next row
   function automatic logic [3:0][34:0] booth_rows(input logic [25:0] m, input logic [7:0] w);
     logic [2:0] digit0;
     logic [2:0] digit1;
@@ -368,7 +370,7 @@ module carrier_loop
 
   // loop latency, from the later candidate's metric to the new theta
   logic       close_wait;
-  logic [3:0] close_cycles;
+  logic [4:0] close_cycles;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,18 +380,17 @@ module carrier_loop
       close_wait   <= 1'b0;
       close_cycles <= '0;
     end else if (close_wait) begin
-      if (close_cycles != 4'd15)
-        close_cycles <= close_cycles + 4'd1;
+      close_cycles <= close_cycles + 5'd1;
     end else if (met_valid & met_desc.cand) begin
       close_wait   <= 1'b1;
-      close_cycles <= 4'd1;
+      close_cycles <= 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (err_valid && !clear)
-      assert (close_wait && close_cycles <= 4'd6)
-      else $error("carrier loop closed in %0d cycles, limit 7", close_cycles + 4'd1);
+      assert (close_wait && close_cycles <= 5'd6)
+      else $error("carrier loop closed in %0d cycles, limit 7", close_cycles + 5'd1);
   end
 
 endmodule

@@ -135,6 +135,10 @@ module hrp_demod
   logic [FINGERS-1:0][4:0] finger_delay;
   logic [FINGERS-1:0][7:0] finger_wi;
   logic [FINGERS-1:0][7:0] finger_wq;
+  logic [6:0]              c_on;
+  logic [9:0]              c_diff;
+  logic [9:0]              c_on_pay;
+  logic [9:0]              c_diff_pay;
 
   finger_select u_fingers (
     .clk           (core_clk),
@@ -150,7 +154,11 @@ module hrp_demod
     .span_start    (span_start),
     .finger_delay  (finger_delay),
     .finger_wi     (finger_wi),
-    .finger_wq     (finger_wq)
+    .finger_wq     (finger_wq),
+    .c_on          (c_on),
+    .c_diff        (c_diff),
+    .c_on_pay      (c_on_pay),
+    .c_diff_pay    (c_diff_pay)
   );
 
   // window fetch
@@ -166,7 +174,6 @@ module hrp_demod
   win_desc_t              win_desc;
   logic [1:0]             buf_shift_ok;
   logic [1:0][1:0]        buf_shift;
-  logic                   buf_pay_busy;
   logic [1:0]             buf_release;
 
   window_fetch u_fetch (
@@ -200,7 +207,6 @@ module hrp_demod
     .win_desc      (win_desc),
     .buf_shift_ok  (buf_shift_ok),
     .buf_shift     (buf_shift),
-    .buf_pay_busy  (buf_pay_busy),
     .buf_release   (buf_release),
     .comb_busy     (comb_busy)
   );
@@ -215,6 +221,8 @@ module hrp_demod
   logic [25:0] early_q;
   logic [25:0] late_i;
   logic [25:0] late_q;
+  logic [25:0] ontime_i;
+  logic [25:0] ontime_q;
 
   rake_combiner u_combiner (
     .clk           (core_clk),
@@ -234,7 +242,6 @@ module hrp_demod
     .win_desc      (win_desc),
     .buf_shift_ok  (buf_shift_ok),
     .buf_shift     (buf_shift),
-    .buf_pay_busy  (buf_pay_busy),
     .buf_release   (buf_release),
     .met_valid     (met_valid),
     .met_ready     (met_ready),
@@ -244,7 +251,9 @@ module hrp_demod
     .early_i       (early_i),
     .early_q       (early_q),
     .late_i        (late_i),
-    .late_q        (late_q)
+    .late_q        (late_q),
+    .ontime_i      (ontime_i),
+    .ontime_q      (ontime_q)
   );
 
   // carrier loop
@@ -289,6 +298,10 @@ module hrp_demod
     .scan_en     (scan_en),
     .phr_gains   (cfg.phr),
     .pay_gains   (cfg.pay),
+    .c_on        (c_on),
+    .c_diff      (c_diff),
+    .c_on_pay    (c_on_pay),
+    .c_diff_pay  (c_diff_pay),
     .frame_start (frame_start),
     .frame_abort (frame_abort),
     .met_valid   (met_valid),
@@ -298,6 +311,8 @@ module hrp_demod
     .early_q     (early_q),
     .late_i      (late_i),
     .late_q      (late_q),
+    .ontime_i    (ontime_i),
+    .ontime_q    (ontime_q),
     .dec_valid   (dec_valid),
     .dec_pos     (dec_pos),
     .dec_phr     (dec_phr),

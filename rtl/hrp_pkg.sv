@@ -26,30 +26,13 @@ package hrp_pkg;
     logic [31:0] nco_freq_init;
   } cfg_t;
 
-  localparam loop_gains_t PHR_GAINS_DEFAULT = '{
-    pd_shift: 4'd10,
-    kp_shift: 5'd21,
-    ki_shift: 5'd10,
-    soft_shift: 4'd10,
-    te_threshold: 24'h080000
-  };
+  // packed in field order: pd_shift, kp_shift, ki_shift, soft_shift, te_threshold
+  localparam loop_gains_t PHR_GAINS_DEFAULT = {4'd10, 5'd21, 5'd10, 4'd10, 24'd4};
 
-  localparam loop_gains_t PAY_GAINS_DEFAULT = '{
-    pd_shift: 4'd7,
-    kp_shift: 5'd20,
-    ki_shift: 5'd8,
-    soft_shift: 4'd7,
-    te_threshold: 24'h030000
-  };
+  localparam loop_gains_t PAY_GAINS_DEFAULT = {4'd7, 5'd20, 5'd8, 4'd7, 24'd19};
 
-  localparam cfg_t CFG_DEFAULT = '{
-    enable: 1'b1,
-    scr_seed: 15'h5A5A,
-    span_pre: 5'd8,
-    phr: PHR_GAINS_DEFAULT,
-    pay: PAY_GAINS_DEFAULT,
-    nco_freq_init: 32'd0
-  };
+  // packed in field order: enable, scr_seed, span_pre, phr, pay, nco_freq_init
+  localparam cfg_t CFG_DEFAULT = {1'b1, 15'h5A5A, 5'd8, PHR_GAINS_DEFAULT, PAY_GAINS_DEFAULT, 32'd0};
 
   // frame end codes
   typedef enum logic [2:0] {

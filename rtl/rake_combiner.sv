@@ -24,7 +24,6 @@ module rake_combiner
   input  win_desc_t               win_desc,
   input  logic [1:0]              buf_shift_ok,
   input  logic [1:0][1:0]         buf_shift,
-  output logic                    buf_pay_busy,
   output logic [1:0]              buf_release,
 
   // metrics
@@ -36,7 +35,9 @@ module rake_combiner
   output logic [25:0]             early_i,
   output logic [25:0]             early_q,
   output logic [25:0]             late_i,
-  output logic [25:0]             late_q
+  output logic [25:0]             late_q,
+  output logic [25:0]             ontime_i,
+  output logic [25:0]             ontime_q
 );
 
   localparam int GROUPS     = (FINGERS + LANES - 1) / LANES;
@@ -132,81 +133,73 @@ module rake_combiner
   logic [3:0]            next_chip;
   logic [1:0]            next_group;
   logic                  next_buf;
-  logic                  next_phr;
-  logic [1:0]            next_shift;
   logic                  next_last;
-  logic [5:0]            next_release;
+  logic                  next_sign;
+  logic                  next_release;
   logic [UNITS-1:0][5:0] next_idx;
   logic [UNITS-1:0]      next_take;
+
+  logic [3:0]            cont_chip;
+  logic [1:0]            cont_group;
+  logic [UNITS-1:0][5:0] cont_idx;
+  logic [UNITS-1:0]      cont_take;
+  logic [UNITS-1:0][5:0] start_idx;
 
   assign at_end = (chip == (run_phr ? 4'd15 : 4'd1)) && (group == 2'(GROUPS - 1));
   assign start  = (!run || at_end) && ready[cur_buf] && buf_shift_ok[cur_buf] && (pending < 2'(DEPTH))
                   && fingers_valid && !frame_abort;
 
-  always_comb begin
-    next_run   = 1'b0;
-    next_pos   = pos;
-    next_chip  = chip;
-    next_group = group;
-    next_buf   = run_buf;
-    next_phr   = run_phr;
-    next_shift = run_shift;
-    if (start) begin
-      next_run   = 1'b1;
-      next_pos   = '0;
-      next_chip  = '0;
-      next_group = '0;
-      next_buf   = cur_buf;
-      next_phr   = desc[cur_buf].phr;
-      next_shift = buf_shift[cur_buf];
-    end else if (run && !at_end) begin
-      next_run = 1'b1;
-      next_pos = pos + 6'd1;
-      if (group == 2'(GROUPS - 1)) begin
-        next_group = '0;
-        next_chip  = chip + 4'd1;
-      end else begin
-        next_group = group + 2'd1;
-      end
-    end
-  end
+  assign cont_group = (group == 2'(GROUPS - 1)) ? 2'd0 : (group + 2'd1);
+  assign cont_chip  = (group == 2'(GROUPS - 1)) ? (chip + 4'd1) : chip;
 
-  assign next_last    = (next_chip == (next_phr ? 4'd15 : 4'd1)) && (next_group == 2'(GROUPS - 1));
-  assign next_release = next_phr ? 6'(PHR_CYCLES - 4) : 6'(PAY_CYCLES - 4);
+  assign next_run   = start || (run && !at_end);
+  assign next_pos   = start ? 6'd0 : (pos + 6'd1);
+  assign next_chip  = start ? 4'd0 : cont_chip;
+  assign next_group = start ? 2'd0 : cont_group;
+  assign next_buf   = start ? cur_buf : run_buf;
+
+  // last cycle, chip sign and release of the next cycle, formed alike
+  logic cont_last;
+  logic cont_sign;
+  logic cont_release;
+  logic start_release;
+
+  assign cont_last     = (cont_chip == (run_phr ? 4'd15 : 4'd1)) && (cont_group == 2'(GROUPS - 1));
+  assign cont_sign     = desc[run_buf].signs[cont_chip];
+  assign cont_release  = (pos + 6'd1) == (run_phr ? 6'(PHR_CYCLES - 4) : 6'(PAY_CYCLES - 4));
+  assign start_release = desc[cur_buf].phr ? (PHR_CYCLES == 4) : (PAY_CYCLES == 4);
+
+  assign next_last    = !start && run && !at_end && cont_last;
+  assign next_sign    = start ? desc[cur_buf].signs[0] : cont_sign;
+  assign next_release = start ? start_release : (run && !at_end && cont_release);
 
   // crossbar index: j + d + 1 + shift for the lanes; the arm takes the
-  // early sample (-1) in group 0 and the late one (+1) in group 1
+  // early sample (-1) in group 0 and the late one (+1) in group 1; the next
+  // cycle of a running window and the first of a new one are formed apart,
+  // so the late start decision only selects between them
   always_comb begin
     int         finger;
     logic [5:0] base;
-    base = 6'(next_chip) + 6'(next_shift);
+    base = 6'(cont_chip) + 6'(run_shift);
     for (int l = 0; l < LANES; l++) begin
-      finger       = int'(next_group) * LANES + l;
-      next_take[l] = next_run && (finger < FINGERS);
-      if (next_take[l])
-        next_idx[l] = base + 6'(finger_delay[finger]) + 6'd1;
-      else
-        next_idx[l] = '0;
+      finger       = int'(cont_group) * LANES + l;
+      cont_take[l] = (finger < FINGERS);
+      if (finger >= FINGERS)
+        finger = 0;
+      cont_idx[l]  = base + 6'(finger_delay[finger]) + 6'd1;
+      start_idx[l] = 6'(buf_shift[cur_buf]) + 6'(finger_delay[l]) + 6'd1;
     end
-    next_take[ARM] = next_run && (next_group < 2'd2) && ((7'(next_chip) + 7'(finger_delay[0])) <= 7'd45);
-    if (next_take[ARM])
-      next_idx[ARM] = base + 6'(finger_delay[0]) + {4'd0, next_group[0], 1'b0};
-    else
-      next_idx[ARM] = '0;
+    cont_take[ARM] = (cont_group < 2'd2) && ((7'(cont_chip) + 7'(finger_delay[0])) <= 7'd45);
+    cont_idx[ARM]  = base + 6'(finger_delay[0]) + {4'd0, cont_group[0], 1'b0};
+    start_idx[ARM] = 6'(buf_shift[cur_buf]) + 6'(finger_delay[0]);
   end
+
+  assign next_idx  = start ? start_idx : cont_idx;
+  assign next_take = start ? {UNITS{1'b1}} : (cont_take & {UNITS{run && !at_end}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run         <= 1'b0;
-      pos         <= '0;
-      chip        <= '0;
-      group       <= '0;
-      run_buf     <= 1'b0;
-      run_phr     <= 1'b0;
-      run_shift   <= '0;
-      run_first   <= 1'b0;
-      run_last    <= 1'b0;
-      run_sign    <= 1'b0;
       cur_buf     <= 1'b0;
       buf_release <= '0;
     end else if (frame_abort) begin
@@ -214,23 +207,39 @@ module rake_combiner
       cur_buf     <= 1'b0;
       buf_release <= '0;
     end else begin
-      run       <= next_run;
-      pos       <= next_pos;
-      chip      <= next_chip;
-      group     <= next_group;
-      run_buf   <= next_buf;
-      run_phr   <= next_phr;
-      run_shift <= next_shift;
-      run_first <= start;
-      run_last  <= next_run && next_last;
-      run_sign  <= desc[next_buf].signs[next_chip];
+      run <= next_run;
       if (start)
         cur_buf <= !cur_buf;
       for (int b = 0; b < 2; b++)
-        buf_release[b] <= next_run && (next_pos == next_release) && (next_buf == 1'(b));
+        buf_release[b] <= next_release && (next_buf == 1'(b));
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_first <= 1'b0;
+      run_last  <= 1'b0;
+      run_sign  <= 1'b0;
+    end else begin
+      run_first <= start;
+      run_last  <= next_last;
+      run_sign  <= next_sign;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_buf   <= 1'b0;
+      run_phr   <= 1'b0;
+      run_shift <= '0;
+    end else if (start) begin
+      run_buf   <= cur_buf;
+      run_phr   <= desc[cur_buf].phr;
+      run_shift <= buf_shift[cur_buf];
+    end
+  end
+
+  // position and crossbar index, loaded only for a lane cycle
   logic index_clk;
 
   clock_gate u_index_gate (
@@ -242,11 +251,17 @@ module rake_combiner
 
   always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
-      idx  <= '0;
-      take <= '0;
+      pos   <= '0;
+      chip  <= '0;
+      group <= '0;
+      idx   <= '0;
+      take  <= '0;
     end else begin
-      idx  <= next_idx;
-      take <= next_take;
+      pos   <= next_pos;
+      chip  <= next_chip;
+      group <= next_group;
+      idx   <= next_idx;
+      take  <= next_take;
     end
   end
 
@@ -259,46 +274,41 @@ module rake_combiner
       pending <= pending + 2'(start) - 2'(pop);
   end
 
-  assign buf_pay_busy = run && !run_phr;
-
   // control alongside the lanes: crossbar register, term, sum
   logic [2:0]       tok_run;
   logic [2:0]       tok_first;
   logic [2:0]       tok_last;
-  logic [2:0]       tok_sign;
   logic [2:0]       tok_buf;
   logic [1:0]       tok_arm;
   logic [1:0]       tok_late;
   logic [1:0]       tok_chip0;
-  logic [1:0]       x_group;
-  logic [LANES-1:0] x_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tok_run   <= '0;
+      tok_run <= '0;
+      tok_arm <= '0;
+    end else if (frame_abort) begin
+      tok_run <= '0;
+      tok_arm <= '0;
+    end else begin
+      tok_run <= {tok_run[1:0], run};
+      tok_arm <= {tok_arm[0], run && take[ARM]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       tok_first <= '0;
       tok_last  <= '0;
-      tok_sign  <= '0;
       tok_buf   <= '0;
-      tok_arm   <= '0;
       tok_late  <= '0;
       tok_chip0 <= '0;
-      x_group   <= '0;
-      x_take    <= '0;
-    end else if (frame_abort) begin
-      tok_run   <= '0;
-      tok_arm   <= '0;
     end else begin
-      tok_run   <= {tok_run[1:0], run};
       tok_first <= {tok_first[1:0], run_first};
       tok_last  <= {tok_last[1:0], run_last};
-      tok_sign  <= {tok_sign[1:0], run_sign};
       tok_buf   <= {tok_buf[1:0], run_buf};
-      tok_arm   <= {tok_arm[0], run && take[ARM]};
       tok_late  <= {tok_late[0], group[0]};
       tok_chip0 <= {tok_chip0[0], chip == 4'd0};
-      x_group   <= group;
-      x_take    <= take[LANES-1:0];
     end
   end
 
@@ -320,12 +330,12 @@ module rake_combiner
     end
   end
 
-  // weights follow the crossbar register; idle lanes get zero
+  // weights of the lane cycle; idle lanes get zero
   always_comb begin
     int finger;
     for (int l = 0; l < LANES; l++) begin
-      finger = int'(x_group) * LANES + l;
-      if (x_take[l] && (finger < FINGERS)) begin
+      finger = int'(group) * LANES + l;
+      if (take[l] && (finger < FINGERS)) begin
         lane_wi[l] = finger_wi[finger];
         lane_wq[l] = finger_wq[finger];
       end else begin
@@ -337,12 +347,18 @@ module rake_combiner
     lane_wq[ARM] = finger_wq[0];
   end
 
+  // the arm runs only in the cycles that it takes
+  logic [UNITS-1:0] lane_run;
+
+  assign lane_run = {run && take[ARM], {LANES{run}}};
+
   for (genvar u = 0; u < UNITS; u++) begin : g_lane
     rake_lane u_lane (
       .clk      (clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),
-      .run      (run),
+      .run      (lane_run[u]),
+      .negate   (run_sign),
       .sample   (lane_sample[u]),
       .weight_i (lane_wi[u]),
       .weight_q (lane_wq[u]),
@@ -387,7 +403,10 @@ module rake_combiner
     end
   end
 
-  // early and late arms of finger 0
+  // early, late and on-time arms of finger 0; lane 0 carries finger 0 in
+  // group 0, so the on-time arm is its share of M over the arm's chips
+  logic signed [25:0] acc_on_re;
+  logic signed [25:0] acc_on_im;
   logic signed [25:0] acc_early_re;
   logic signed [25:0] acc_early_im;
   logic signed [25:0] acc_late_re;
@@ -413,9 +432,13 @@ module rake_combiner
     if (!rst_n) begin
       acc_early_re <= '0;
       acc_early_im <= '0;
+      acc_on_re    <= '0;
+      acc_on_im    <= '0;
     end else begin
-      acc_early_re <= accumulate(acc_early_re, tok_chip0[1], tok_sign[1], 26'(signed'(term_re[ARM])));
-      acc_early_im <= accumulate(acc_early_im, tok_chip0[1], tok_sign[1], 26'(signed'(term_im[ARM])));
+      acc_early_re <= accumulate(acc_early_re, tok_chip0[1], 26'(signed'(term_re[ARM])));
+      acc_early_im <= accumulate(acc_early_im, tok_chip0[1], 26'(signed'(term_im[ARM])));
+      acc_on_re    <= accumulate(acc_on_re, tok_chip0[1], 26'(signed'(term_re[0])));
+      acc_on_im    <= accumulate(acc_on_im, tok_chip0[1], 26'(signed'(term_im[0])));
     end
   end
 
@@ -424,8 +447,8 @@ module rake_combiner
       acc_late_re <= '0;
       acc_late_im <= '0;
     end else begin
-      acc_late_re <= accumulate(acc_late_re, tok_chip0[1], tok_sign[1], 26'(signed'(term_re[ARM])));
-      acc_late_im <= accumulate(acc_late_im, tok_chip0[1], tok_sign[1], 26'(signed'(term_im[ARM])));
+      acc_late_re <= accumulate(acc_late_re, tok_chip0[1], 26'(signed'(term_re[ARM])));
+      acc_late_im <= accumulate(acc_late_im, tok_chip0[1], 26'(signed'(term_im[ARM])));
     end
   end
 
@@ -438,19 +461,17 @@ module rake_combiner
   logic               t_run;
   logic               t_first;
   logic               t_last;
-  logic               t_sign;
   logic               t_buf;
   logic               push;
 
   assign t_run   = tok_run[2];
   assign t_first = tok_first[2];
   assign t_last  = tok_last[2];
-  assign t_sign  = tok_sign[2];
   assign t_buf   = tok_buf[2];
   assign push    = t_run && t_last;
 
-  assign acc_re_next = accumulate(acc_re, t_first, t_sign, 26'(sum_re));
-  assign acc_im_next = accumulate(acc_im, t_first, t_sign, 26'(sum_im));
+  assign acc_re_next = accumulate(acc_re, t_first, 26'(sum_re));
+  assign acc_im_next = accumulate(acc_im, t_first, 26'(sum_im));
 
   clock_gate u_acc_gate (
     .clk         (clk),
@@ -478,6 +499,8 @@ module rake_combiner
     logic [25:0] early_q;
     logic [25:0] late_i;
     logic [25:0] late_q;
+    logic [25:0] ontime_i;
+    logic [25:0] ontime_q;
   } result_t;
 
   result_t [DEPTH-1:0] slot;
@@ -493,6 +516,8 @@ module rake_combiner
   assign result.early_q = acc_early_im;
   assign result.late_i  = acc_late_re;
   assign result.late_q  = acc_late_im;
+  assign result.ontime_i = acc_on_re;
+  assign result.ontime_q = acc_on_im;
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_slot
     result_t slot_q;
@@ -501,12 +526,12 @@ module rake_combiner
     logic    slot_clk;
 
     if (k < DEPTH - 1) begin : g_shift
-      assign above = slot[k+1];
+      assign above     = slot[k+1];
+      assign slot_load = pop || (push && (count == 2'(k)));
     end else begin : g_top
-      assign above = slot_q;
+      assign above     = result;
+      assign slot_load = push && (count == 2'(k + int'(pop)));
     end
-
-    assign slot_load = pop || (push && (count == 2'(k)));
 
     clock_gate u_slot_gate (
       .clk         (clk),
@@ -547,9 +572,11 @@ module rake_combiner
   assign early_q  = slot[0].early_q;
   assign late_i   = slot[0].late_i;
   assign late_q   = slot[0].late_q;
+  assign ontime_i = slot[0].ontime_i;
+  assign ontime_q = slot[0].ontime_q;
 
-  // The descriptor of a finished window is read from its buffer's entry, so
-  // the fetch must not announce the buffer again before the result is queued.
+  // the descriptor of a finished window is read from its buffer's entry, so
+  // the fetch must not announce that buffer again before the result is queued
   logic buf_in_use;
 
   assign buf_in_use = (run && (run_buf == win_buf)) || (tok_run[0] && (tok_buf[0] == win_buf))
@@ -560,11 +587,11 @@ module rake_combiner
       assert (!buf_in_use) else $error("window buffer announced while in use");
   end
 
-  function automatic logic [25:0] accumulate(input logic [25:0] acc, input logic first, input logic negate,
-                                             input logic [25:0] term);
-    logic [25:0] base;
-    base = first ? 26'd0 : acc;
-    return base + (term ^ {26{negate}}) + 26'(negate);
+  // the first term loads past the adder, so the select is not in series with it
+  function automatic logic [25:0] accumulate(input logic [25:0] acc, input logic first, input logic [25:0] term);
+    logic [25:0] sum;
+    sum = acc + term;
+    return first ? term : sum;
   endfunction
 
 endmodule

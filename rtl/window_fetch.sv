@@ -39,7 +39,6 @@ module window_fetch
   output win_desc_t        win_desc,
   output logic [1:0]       buf_shift_ok,
   output logic [1:0][1:0]  buf_shift,
-  input  logic             buf_pay_busy,
   input  logic [1:0]       buf_release,
   output logic             comb_busy
 );
@@ -59,7 +58,7 @@ module window_fetch
 
   // ring view
   logic [2:0]  settle;
-  logic        seed_due;
+  logic        seeded;
   logic        seed;
   logic [15:0] written;
   logic [12:0] released;
@@ -70,13 +69,13 @@ module window_fetch
   logic        release_load;
   logic        release_clk;
 
-  // A reset of the core alone seeds R from W once the write count has crossed
-  // afresh. smp_in_reset also reads high for two cycles after a core reset,
-  // so it restarts the settle count but leaves a pending seed in place.
+  // a reset of the core alone seeds R from W once the write count has crossed
+  // afresh; smp_in_reset also reads high for two cycles after a core reset,
+  // so it restarts the settle count but leaves a pending seed in place
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle     <= '0;
-      seed_due   <= 1'b1;
+      seeded     <= 1'b0;
       ring_ready <= 1'b0;
     end else if (smp_in_reset) begin
       settle     <= '0;
@@ -85,13 +84,13 @@ module window_fetch
       if (settle != 3'd7)
         settle <= settle + 3'd1;
       if (seed)
-        seed_due <= 1'b0;
+        seeded <= 1'b1;
       if (settle == 3'd7)
         ring_ready <= 1'b1;
     end
   end
 
-  assign seed = (settle == 3'd4) && seed_due;
+  assign seed = (settle == 3'd4) && !seeded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -130,6 +129,7 @@ module window_fetch
 
   // symbol parameters of the next window
   logic [10:0] sym;
+  logic        sym_pay;
   logic        sym_phr;
   logic        cand;
   logic [10:0] pay_index;
@@ -171,33 +171,32 @@ module window_fetch
     end
   end
 
-  assign hop   = scr_out[2:0];
-  assign signs = sym_phr ? scr_out[18:3] : {14'd0, scr_out[4:3]};
+  assign sym_phr = !sym_pay;
+  assign hop     = scr_out[2:0];
+  assign signs   = sym_phr ? scr_out[18:3] : {14'd0, scr_out[4:3]};
 
   always_ff @(posedge sym_clk or negedge rst_n) begin
     if (!rst_n) begin
       sym       <= '0;
-      sym_phr   <= 1'b1;
+      sym_pay   <= 1'b0;
       pay_index <= '0;
       sym_base  <= '0;
       scr       <= '0;
       target    <= '0;
     end else if (frame_start) begin
       sym       <= '0;
-      sym_phr   <= 1'b1;
+      sym_pay   <= 1'b0;
       pay_index <= '0;
       sym_base  <= frame_base;
       scr       <= scr_seed;
       target    <= '0;
     end else begin
       sym       <= sym + 11'd1;
-      sym_phr   <= sym_phr && (sym != 11'd20);
+      sym_pay   <= sym_pay || (sym == 11'd20);
       sym_base  <= sym_base + (sym_phr ? 16'd512 : 16'd64);
       scr       <= sym_phr ? scr_after_phr : scr_after_pay;
-      if (!sym_phr)
-        pay_index <= pay_index + 11'd1;
-      if ((sym != 11'd0) && (sym != 11'd20))
-        target <= target + 11'd1;
+      pay_index <= pay_index + 11'(sym_pay);
+      target    <= target + 11'((sym != 11'd0) && (sym != 11'd20));
     end
   end
 
@@ -221,15 +220,24 @@ module window_fetch
 
   assign step_now = {step_early, step_early || step_late};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic te_clk;
+
+  clock_gate u_te_gate (
+    .clk         (clk),
+    .enable      (frame_start || te_valid),
+    .test_enable (scan_en),
+    .gclk        (te_clk)
+  );
+
+  always_ff @(posedge te_clk or negedge rst_n) begin
     if (!rst_n) begin
       te_count  <= '0;
       step_hist <= '0;
     end else if (frame_start) begin
       te_count  <= '0;
-    end else if (te_valid) begin
-      te_count                  <= te_count + 11'd1;
-      step_hist[te_count[1:0]]  <= step_now;
+    end else begin
+      te_count                 <= te_count + 11'd1;
+      step_hist[te_count[1:0]] <= step_now;
     end
   end
 
@@ -264,10 +272,9 @@ module window_fetch
     end
   end
 
-  // Payload windows are read one sample earlier than the spec's window and
-  // with the offset of symbol k-1, so that their reads need not wait for the
-  // decision of symbol k-2. Its step moves the crossbar index instead
-  // (buf_shift), which leaves every metric unchanged.
+  // payload windows start one sample early and take the offset of symbol k-1,
+  // so their reads need not wait for the decision of symbol k-2; that step
+  // moves the crossbar index instead (buf_shift) and the sums are the same
   logic [15:0] cand_offset;
   logic [15:0] start_now;
   logic [7:0]  row_base;
@@ -297,31 +304,31 @@ module window_fetch
 
   // issue
   logic       fill_buf;
-  logic [1:0] buf_free;
+  logic [1:0] buf_full;
   logic       read_free;
   logic       sym_ok;
   logic [2:0] rd_row;
 
   assign read_free = !rd_en || (rd_row == 3'd5);
   assign sym_ok    = sym_phr || (pay_len_valid ? (pay_index < pay_symbols) : (pay_index < 11'd61));
-  assign issue     = (state == FETCH_RUN) && !frame_abort && read_free && (buf_free[fill_buf] || buf_release[fill_buf])
+  assign issue     = (state == FETCH_RUN) && !frame_abort && read_free && (!buf_full[fill_buf] || buf_release[fill_buf])
                      && settled && avail && (applied == target) && sym_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_buf <= 1'b0;
-      buf_free <= 2'b11;
+      buf_full <= '0;
     end else if (frame_start || frame_abort) begin
       fill_buf <= 1'b0;
-      buf_free <= 2'b11;
+      buf_full <= '0;
     end else begin
       if (issue)
         fill_buf <= !fill_buf;
       for (int b = 0; b < 2; b++) begin
         if (issue && (fill_buf == 1'(b)))
-          buf_free[b] <= 1'b0;
+          buf_full[b] <= 1'b1;
         else if (buf_release[b])
-          buf_free[b] <= 1'b1;
+          buf_full[b] <= 1'b0;
       end
     end
   end
@@ -397,7 +404,6 @@ module window_fetch
   logic       read_clk;
   logic [2:0] rd_phase;
   logic       rd_buf;
-  logic       rd_pay;
   win_desc_t  rd_desc;
 
   assign addr_load = issue || (rd_en && (rd_row != 3'd5));
@@ -436,12 +442,10 @@ module window_fetch
     if (!rst_n) begin
       rd_phase <= '0;
       rd_buf   <= 1'b0;
-      rd_pay   <= 1'b0;
       rd_desc  <= '0;
     end else begin
       rd_phase      <= start_now[2:0];
       rd_buf        <= fill_buf;
-      rd_pay        <= !sym_phr;
       rd_desc.phr   <= sym_phr;
       rd_desc.cand  <= cand;
       rd_desc.last  <= sym_last;
@@ -507,8 +511,8 @@ module window_fetch
       wb_data[k] = rd_data[3'(k + int'(pipe2_phase))];
   end
 
-  // The last row lands two cycles after this pulse, in time for the
-  // combiner's first crossbar read.
+  // the last row lands two cycles after this pulse, in time for the
+  // combiner's first crossbar read
   logic desc_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -539,7 +543,7 @@ module window_fetch
   logic [10:0]      step_index;
   logic             step_index_now;
   logic [1:0]       step_issue;
-  logic [1:0]       buf_phr;
+  logic [1:0]       buf_pay;
   logic [1:0]       buf_known;
   logic [1:0][1:0]  buf_extra;
   logic [1:0][10:0] buf_step_index;
@@ -570,11 +574,11 @@ module window_fetch
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        buf_phr[b]   <= 1'b1;
+        buf_pay[b]   <= 1'b0;
         buf_known[b] <= 1'b0;
         buf_extra[b] <= '0;
       end else if (issue && (fill_buf == 1'(b))) begin
-        buf_phr[b]   <= sym_phr;
+        buf_pay[b]   <= sym_pay;
         buf_known[b] <= sym_phr || (te_count > step_index) || step_index_now;
         buf_extra[b] <= step_issue + 2'd1;
       end else if (te_match[b] && !buf_known[b]) begin
@@ -583,16 +587,31 @@ module window_fetch
       end
     end
 
-    assign buf_shift_ok[b] = buf_phr[b] || buf_known[b] || te_match[b];
-    assign buf_shift[b]    = buf_phr[b] ? 2'd0 : (buf_known[b] ? buf_extra[b] : (step_now + 2'd1));
+    assign buf_shift_ok[b] = !buf_pay[b] || buf_known[b] || te_match[b];
+    assign buf_shift[b]    = !buf_pay[b] ? 2'd0 : (buf_known[b] ? buf_extra[b] : (step_now + 2'd1));
   end
 
-  // payload activity for the performance counter
+  // payload cost: from the first payload read to the decision of the last
+  // payload symbol, less the cycles in which the fetch waits for samples
+  logic pay_active;
+  logic starved;
+
+  assign starved = (state == FETCH_RUN) && read_free && (!buf_full[fill_buf] || buf_release[fill_buf])
+                   && settled && (applied == target) && sym_ok && !avail;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      comb_busy <= 1'b0;
-    else
-      comb_busy <= (rd_en && rd_pay) || buf_pay_busy;
+    if (!rst_n) begin
+      pay_active <= 1'b0;
+      comb_busy  <= 1'b0;
+    end else begin
+      if (frame_start || frame_abort)
+        pay_active <= 1'b0;
+      else if (issue && sym_pay)
+        pay_active <= 1'b1;
+      else if (te_valid && pay_len_valid && (te_count == 11'd20 + pay_symbols))
+        pay_active <= 1'b0;
+      comb_busy <= pay_active && !starved && !frame_abort;
+    end
   end
 
 endmodule

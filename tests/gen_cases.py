@@ -23,8 +23,8 @@ NONE = cases.NONE
 TRACKING = [
     (config.PHR_LOOP, 0x0A0A150A),
     (config.PAY_LOOP, 0x07081407),
-    (config.PHR_TE_THRESHOLD, 0x80000),
-    (config.PAY_TE_THRESHOLD, 0x30000),
+    (config.PHR_TE_THRESHOLD, 4),
+    (config.PAY_TE_THRESHOLD, 19),
 ]
 
 
@@ -220,7 +220,8 @@ def case_basic(lanes):
 
 
 def case_multipath(lanes):
-    writes = TRACKING + [(config.SPAN_PRE, 31), (config.NCO_FREQ_INIT, nco_word(2.7))]
+    # a low PHR threshold lets the one left-out chip move the step count, so the bench sees the exclusion
+    writes = TRACKING + [(config.SPAN_PRE, 31), (config.NCO_FREQ_INIT, nco_word(2.7)), (config.PHR_TE_THRESHOLD, 0)]
     builder = CaseBuilder("multipath", writes, lanes)
 
     def accept(builder, built):
@@ -307,8 +308,8 @@ def case_core_reset(lanes):
 HCLK_RESET_GAINS = [
     (config.PHR_LOOP, 0x0A09150A),
     (config.PAY_LOOP, 0x07091307),
-    (config.PHR_TE_THRESHOLD, 0x70000),
-    (config.PAY_TE_THRESHOLD, 0x28000),
+    (config.PHR_TE_THRESHOLD, 3),
+    (config.PAY_TE_THRESHOLD, 15),
     (config.NCO_FREQ_INIT, nco_word(2.5)),
 ]
 

@@ -275,11 +275,112 @@ def test_late_arm_leaves_out_last_phr_chip_at_delay_31():
     sample_i[100 + 31 + 16] = 100
     store = rx.SampleStore(0, sample_i, np.zeros(400, dtype=np.int64))
     receiver = rx.Receiver(Config())
-    _, _, late = receiver.combine(store, 100, [1] * 16, fingers, 16)
+    _, _, late, _ = receiver.combine(store, 100, [1] * 16, fingers, 16)
     assert late == (0, 0)
     sample_i[100 + 31 + 15] = 100
-    _, _, late = receiver.combine(store, 100, [1] * 16, fingers, 16)
+    _, _, late, _ = receiver.combine(store, 100, [1] * 16, fingers, 16)
     assert late[0] != 0
+
+
+def test_cir_references_of_a_symmetric_pulse():
+    cir = [(0, 0)] * 512
+    cir[99] = (3000, 0)
+    cir[100] = (10000, 0)
+    cir[101] = (3000, 0)
+    fingers = rx.select_fingers(cir, 8)
+    references = rx.cir_references(cir, fingers)
+    assert fingers.shift == 7
+    assert references.projections == [0, 78 * 3000, 78 * 10000, 78 * 3000, 0]
+    assert references.shift == 13
+    assert (references.c_on, references.c_diff) == ((78 * 10000) >> 13, 0)
+    assert (references.c_on_pay, references.c_diff_pay) == ((78 * 26000) >> 14, 0)
+    assert references.phr_valid and references.pay_valid
+    cir[101] = (1000, 0)
+    cir[102] = (-500, 0)
+    references = rx.cir_references(cir, fingers)
+    assert references.c_diff == (78 * 2000) >> 13
+    assert references.c_diff_pay == (78 * 4500) >> 14
+    assert references.c_on_pay == (78 * 24000) >> 14
+
+
+def test_cir_references_floors():
+    cir = [(0, 0)] * 512
+    cir[100] = (7, 3)
+    references = rx.cir_references(cir, rx.select_fingers(cir, 8))
+    assert references.shift == 0 and references.c_on == 58
+    assert not references.phr_valid and not references.pay_valid
+    cir[100] = (8, 3)
+    cir[101] = (-8, -3)
+    cir[99] = (-7, -3)
+    references = rx.cir_references(cir, rx.select_fingers(cir, 8))
+    assert references.c_on == 73 and references.phr_valid
+    assert references.c_on_pay == (146 - 73 - 65) >> 1
+    assert not references.pay_valid
+
+
+def test_cir_reference_of_the_strongest_tap_reaches_127():
+    cir = [(0, 0)] * 512
+    cir[100] = (181, 0)
+    references = rx.cir_references(cir, rx.select_fingers(cir, 8))
+    assert references.projections[2] == 90 * 181
+    assert (references.shift, references.c_on) == (7, 127)
+
+
+def test_timing_error_is_the_sign_outside_the_dead_zone():
+    ontime = (100 << 7, 0)
+    assert rx.timing_error((0, 0), (0, 0), ontime, 64, 0, 7, 13) == 0
+    assert rx.timing_error((81 << 7, 0), (0, 0), ontime, 64, 0, 7, 13) == 0
+    assert rx.timing_error((82 << 7, 0), (0, 0), ontime, 64, 0, 7, 13) == 1
+    assert rx.timing_error((0, 0), (82 << 7, 0), ontime, 64, 0, 7, 13) == -1
+    assert rx.timing_error((82 << 7, 0), (0, 0), ontime, 64, 0, 7, 20) == 0
+    assert rx.timing_error((82 << 7, 0), (0, 0), ontime, 64, 64, 7, 13) == 0
+    assert rx.timing_error((0, 0), (0, 0), (0, 0), 64, 30, 7, 13) == 0
+
+
+def test_timing_error_does_not_scale_with_amplitude():
+    for scale in (1, 4, 16):
+        ontime = (scale * 20 << 7, scale * 5 << 7)
+        early = (scale * 24 << 7, scale * 6 << 7)
+        assert rx.timing_error(early, (0, 0), ontime, 100, 0, 7, 13) == 1
+        assert rx.timing_error(early, (0, 0), ontime, 100, 110, 7, 13) == 0
+
+
+def frame_through(paths, cir_paths, length=30, amplitude=80.0, seed=5):
+    rng = np.random.default_rng(seed)
+    link = channel.Channel(paths, phase=0.4, amplitude=amplitude)
+    reference = channel.Channel(cir_paths, phase=0.4)
+    frame = tx.build_frame(bytes(rng.integers(0, 256, length).tolist()), Config().scr_seed)
+    lead = 2304
+    sample_i, sample_q = link.render(frame.chips(), lead + frame.chip_span + 300, lead, rng)
+    result = rx.Receiver(Config()).receive(rx.SampleStore(0, sample_i, sample_q), lead, reference.cir(rng))
+    return frame, result
+
+
+def test_two_ray_burst_gives_no_timing_error_on_time():
+    # a bounce one sample late at 0.95 and 180 degrees: the single-chip references bias every
+    # same-sign payload burst, and the loop runs away from the right timing
+    paths = [(30.0, 1.0), (31.0, -0.95)]
+    frame, result = frame_through(paths, paths)
+    references = result.references
+    assert references.c_diff_pay > references.c_on_pay > 0
+    assert all(s.te == 0 for s in result.symbols)
+    assert result.steps_early == result.steps_late == 0
+    assert result.status == rx.STATUS_OK and result.payload == frame.payload
+
+
+def test_stale_symbol_and_segment_change_clear_the_error():
+    paths = [(30.0, 1.0), (34.6, 0.25j), (40.2, -0.15)]
+    late_paths = [(d + 0.62, g) for d, g in paths]
+    frame, result = frame_through(late_paths, paths, length=20)
+    steps = [s.k for s in result.symbols if s.step]
+    assert steps and steps[0] < tx.PHR_SYMBOLS
+    assert [s.step for s in result.symbols if s.step] == [1]
+    for s in result.symbols[1:]:
+        if result.symbols[s.k - 1].step:
+            assert s.te == 0
+    first_payload = result.symbols[tx.PHR_SYMBOLS]
+    assert first_payload.accumulator == first_payload.te
+    assert result.status == rx.STATUS_OK and result.payload == frame.payload
 
 
 # case files

@@ -29,8 +29,8 @@ module cir_mem (
     .A_BIST_BM   (32'd0)
   );
 
-  // Bare capture at the read pins. It holds data only, which the caller
-  // qualifies two cycles after its read, so it has no reset.
+  // bare capture at the read pins; it holds data only, which the caller
+  // qualifies two cycles after its read, so it has no reset
   always_ff @(posedge clk) begin
     rdata <= dout;
   end

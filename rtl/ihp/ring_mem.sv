@@ -105,9 +105,9 @@ module ring_mem (
       rel_rows_smp <= gray_to_bin13(rel_gray_smp);
   end
 
-  // The synchronizers leave reset holding zero, not the core's flag, so the
-  // overflow compare waits until ring-ready has been seen low after the port
-  // opened. A short smp reset would otherwise meet the core's old count.
+  // the synchronizers leave reset at zero rather than at the core's flag, so
+  // the overflow compare waits until ring-ready has been seen low after the
+  // port opened; a short smp reset would otherwise meet the core's old count
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n)
       armed <= 1'b0;
