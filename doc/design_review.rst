@@ -73,10 +73,40 @@ DR-12  medium    COMB_CYCLES counted only cycles in which   COMB_CYCLES counts e
                  the decision (about 7 stages) would put a  of the timing error are formed per
                  payload symbol near 14 cycles while the    candidate.
                  figure stayed at 12.
+DR-13  high      The dead zone is a fixed share of q c, so  None before RTL freeze. The proposed    not covered: no bench case
+                 its width in samples follows the channel.  fix chooses among three CIR templates   has these channels
+                 With a second path two samples early at    for offsets -1, 0 and +1 with complex
+                 0.9 in phase the payload zone is -0.60 to  projections, which changes the loop's
+                 +1.78 samples, and at +40 ppm the window   arithmetic a third time and needs its
+                 stays a sample late for 906 of 1,235       own model study and review. The RTL
+                 symbols. A path a sample early in          keeps the plan's error, and the
+                 quadrature is dropped by the payload       weakness is listed in the README.
+                 references, which keep only the real
+                 projection. A single path 0.45 sample off
+                 the grid gives a zone of 0.9 sample, so
+                 steps are undone.
+DR-14  medium    The definition of COMB_CYCLES left open    The plan names the cycles subtracted:   run workload: FIGURE
+                 which waiting cycles are subtracted.       those in which the next ring read is    payload_symbol_cycles
+                 Subtracting every cycle before the         ready and only its samples are
+                 samples arrive would hide a fetch that     missing. The payload's ring reads
+                 waits for a decision, so the figure could  never wait for a decision, which a
+                 read 12.3 where the cost is 14.            unit bench of the fetch and combiner
+                                                            measured at 12.00 cycles a symbol with
+                                                            samples waiting.
+DR-15  low       Taps outside the CIR read as zero, so      The interface asks the front end to     not covered
+                 with finger 0 at address 0, 1, 510 or 511  keep the strongest tap at least two
+                 the references miss pulse energy that the  taps from either end of the CIR. A CIR
+                 window holds; with a path 0.45 sample      that breaks this leaves the references
+                 early at address 0 the error at the CIR    short; listed in the README.
+                 timing is 0.73 of the PHR zone.
+DR-16  low       o and delta are formed with an arithmetic  None: the bias is half an LSB of o and  not covered
+                 shift, which biases delta by half an LSB.  delta and matters only when finger 0's
+                 At a low level (o = 2) te is -1 from E -   arm is a few LSB after the carrier
+                 L of -2049 but +1 only from +3072.         loop's PD_SHIFT. Listed in the README.
 =====  ========  =========================================  ======================================  ===========================
 
-DR-11 came from the reference model after the plan was fixed, and DR-12 from the review of its first fix, which
-also found the faults that the second fix answers.
+DR-11 came from the reference model after the plan was fixed. DR-12 came from the review of its first fix, which
+also found the faults that the second fix answers, and DR-13 to DR-16 from the review of the second fix.
 
 The address and control pins of the macros need about 0.85 ns of hold at the slow corner, which the hold repair
 must provide inside the one-cycle address path. The routed hold report covers it.

@@ -58,7 +58,8 @@ CIR write port and SFD event
 
 A CIR write is accepted at each rising edge of core_clk at which cir_wr_en is high, and an SFD event at each edge
 at which cir_sfd is high, both from the fourth rising edge after ``core_rst_n`` rises. The sender keeps cir_wr_en
-and cir_sfd low until then. The CIR taps of a frame are written before its SFD event. cir_sfd_sample gives the
+and cir_sfd low until then. The CIR taps of a frame are written before its SFD event, with the strongest tap at
+least two taps from either end of the CIR. cir_sfd_sample gives the
 first PHR sample, counted as on the sample bus (modulo 65,536). It must lie no more than 1,024 samples before
 the count of samples written when the event is taken, or the frame ends as a late SFD.
 

@@ -261,8 +261,9 @@ te is forced to 0 when the segment's references are not valid, for a payload sym
 signs, and for the symbol after a step, which was combined at the old offset.
 
 err is zero when finger 0 keeps the timing at which the CIR was taken, not merely when it sits on the sample grid,
-so a path between two samples or a neighbouring path does not bias it. The dead zone is about half a sample wide,
-so a whole-sample step lands inside it and is not undone. Because te is only a sign, the loop's speed does not
+so a single path between two samples does not bias it. On a single path the dead zone is about half a sample wide,
+so a whole-sample step lands inside it and is not undone. Its width follows the channel, and on some two-path
+channels it is much wider or narrower (design review, DR-13). Because te is only a sign, the loop's speed does not
 depend on the signal level. In a payload burst of two chips with opposite signs the on-time arm fades near half a
 sample, so those bursts are left out.
 
@@ -316,10 +317,93 @@ Performance counters
 --------------------
 
 COMB_CYCLES counts the core cycles from the first ring read of a frame's first payload window to the decision of
-its last payload symbol, less the cycles in which the fetch waits for samples to be written. Stalls for a buffer,
-for a decision or for the carrier loop are counted. PAY_SYMBOLS counts the payload symbols decided. Their ratio is
-the cost of one payload symbol when samples are waiting, which must not exceed 15.38 cycles (120 MHz over
-7.8 Msymbol/s). At LANES = 4 the lanes take 12 cycles and the fetch 12 reads, overlapped.
+its last payload symbol, less the cycles in which the fetch has its next ring read ready but the samples of that
+read are not yet written. Stalls for a buffer, for a decision or for the carrier loop are counted. PAY_SYMBOLS
+counts the payload symbols decided. Their ratio is the cost of one payload symbol when samples are waiting, which
+must not exceed 15.38 cycles (120 MHz over 7.8 Msymbol/s). At LANES = 4 the lanes take 12 cycles and the fetch 12
+reads, overlapped, and the payload's ring reads never wait for a decision.
+
+Timing budgets
+--------------
+
+Every port budget counts from the mean clock arrival at the block's registers. The uncertainty is taken off every
+budget.
+
+==============================================  ==============================================================
+path                                            budget
+==============================================  ==============================================================
+smp_data pin to input register                  8.012 - 5.2 - 0.241 = 2.57 ns
+input register to ring write pins               one smp_clk period, less about 0.85 ns of macro setup
+ring read data to capture register              8.333 - 0.25 - 1.05 x 5.2 = 2.62 ns, less setup
+CIR read data to capture register               8.333 - 0.25 - 1.05 x 6.45 = 1.31 ns, less setup
+window address register to eight address pins   about 6.8 ns, of which about 1 ns is wire to the far channel
+overflow register to smp_overflow               8.012 - 5.2 - 0.241 = 2.57 ns
+``cir_`` pins to registers                        8.333 - 3.75 - 0.25 = 4.33 ns
+``mac_`` pins to and from registers               8.333 - 3.3 - 0.25 = 4.78 ns
+AHB pins to and from registers                  20.0 - 10.0 - 0.6 = 9.4 ns
+scan ports, func mode                           75% of the chain's clock period, less its uncertainty
+==============================================  ==============================================================
+
+The read access times (about 5.2 ns for the ring macros, about 6.45 ns for the CIR macro at the slow corner)
+leave no room for logic between a macro's read data and its register, so both are captured by bare registers and
+the CIR magnitude is formed in the next cycle. The macros' address and control pins need about 0.85 ns of hold at
+the slow corner, which the hold repair provides. Placed timing at the slow corner, with scan flops, clock gates,
+5% OCV and uncertainty in, must be within 5% of the period (0.42 ns on core_clk, 0.40 ns on smp_clk) before
+routing starts.
+
+Each crossing between clocks has a ``set_max_delay -ignore_clock_latency`` of 8.0 ns and a
+``set_false_path -hold``. There are no clock groups.
+
+=============================  =============  ====================================================================
+from                           to             what and how
+=============================  =============  ====================================================================
+smp_clk                        core_clk       write beat count, Gray coded, two-stage synchronizer
+core_clk                       smp_clk        release row count, Gray coded, and ring-ready, synchronizers
+smp_clk                        core_clk       sample domain in reset, synchronizer
+hclk                           core_clk       configuration, held registers qualified by a request and
+                                              acknowledge handshake
+core_clk                       hclk           status, counters and events, the same handshake; core domain in
+                                              reset, synchronizer
+core_rst_n, smp_rst_n          own domain     reset synchronizer, bypassed by test_mode
+=============================  =============  ====================================================================
+
+Floorplan
+---------
+
+The outline is a rectangle whose height is 1.5 times its width, with the long side west. The core is sized from
+the synthesized cell area and the macro area at 52% utilization, ``width = sqrt((cells + macros) / 0.52 / 1.5)``,
+with a 10 um margin to the die edge. The macros cover 539,884 um2. The outline follows each synthesis until RTL
+freeze, when it is fixed.
+
+The ring macros (419.95 x 136.97 um) form one column against the west edge, in four pairs. Pair p holds bank p,
+flipped (MX) so that its pins face up, and bank p+4 above it in R0, so that both face one channel of 70 um. A pair
+is ``2 x 136.97 + 70 = 343.94`` um tall, and with 20 um between pairs the column is ``4 x 343.94 + 3 x 20 = 1,435.76``
+um tall, centred on the west edge. Beat data for sample lane p goes to banks p and p+4 only, so the pins of
+``smp_data[16p+15:16p]`` sit at the west mouth of channel p, next to its input registers. Each channel also holds
+the read capture registers of its two banks, and a placement blockage of 50% density keeps room for them. The
+window address registers sit east of the column at mid-height, so their eight buses reach the four channels over
+about the same distance. Window buffers, crossbar and lanes follow to the east, then the loops and symbol metrics,
+then the FEC and byte output near the east edge, where the AHB block also sits.
+
+The CIR macro (416.64 x 191.34 um) lies against the north edge in R0 with its pins facing south, and the finger
+selector below it. The ``cir_`` pins are on the north edge beside the macro, not over it. Scan and test pins, core_clk
+and core_rst_n are on the south edge, smp_clk and smp_rst_n on the west edge. Every macro has a 10 um keep-out.
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails and vertical TopMetal1 straps, 6 um wide at a 100 um
+pitch, which are the block's supply pins. Metal5 straps, 4 um wide at a 50 um pitch, run across each SRAM, where
+they cross the macros' Metal4 supply pins and rise to TopMetal1. Over the logic, horizontal Metal5 straps would run
+parallel to the Metal1 rails without joining them, so the rails reach TopMetal1 through via stacks and Metal5 stays
+free for signals there. TopMetal2 is left to the chip. At an assumed 150 mW the estimated static drop is below
+2 mV of the 36 mV (3%) allowed per rail, leaving nearly all of the budget to the chip's grid, which feeds the
+block where its TopMetal2 straps cross the TopMetal1 straps.
+
+Sizing
+------
+
+The lane count sets the size, from 4 to 6. The first synthesis at LANES = 4 counted 47,086 cells without buffers
+and ties, above the estimate of about 33,000, so LANES stays at 4, the setting nearest the estimate. More lanes
+would shorten the PHR (96 cycles a symbol at 4 lanes, 64 at 6) but not the payload, whose 12 ring reads a symbol
+bound it. The counts are in the run records.
 
 Scan and clock gating
 ---------------------
