@@ -80,7 +80,7 @@
       "+test=idle_long",
       "+test=timing_steps +seed=5",
       "+test=smp_reset +seed=3",
-      "+test=core_reset",
+      "+test=core_reset +early_core",
       "+test=hclk_reset",
       "+test=errors +seed=7",
       "+test=overflow",

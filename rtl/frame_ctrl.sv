@@ -45,16 +45,19 @@ module frame_ctrl
 
   state_e state;
 
-  // north port input registers
+  // north port input registers, open from the fourth edge after the reset release
+  logic        port_open;
   logic        sfd_port;
   logic [15:0] sfd_sample_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      port_open       <= 1'b0;
       sfd_port        <= 1'b0;
       sfd_sample_port <= '0;
     end else begin
-      sfd_port        <= cir_sfd;
+      port_open       <= 1'b1;
+      sfd_port        <= cir_sfd & port_open;
       sfd_sample_port <= cir_sfd_sample;
     end
   end

@@ -40,6 +40,12 @@ module hrp_demod_tb;
   localparam int MAX_ERRORS = 10;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
+  // offers that the ports must ignore: a tap far beyond every case's paths, stronger than any of them
+  localparam logic [8:0]  JUNK_TAP_ADDRESS = 9'd400;
+  localparam logic [31:0] JUNK_TAP = 32'h7FFF_7FFF;
+  localparam int          STRAY_AFTER_BEATS = 200;
+  localparam int          STRAY_AFTER_CYCLES = 3;
+
   // frame classes of the byte stream
   localparam int CLASS_COMPLETE = 0;
   localparam int CLASS_SILENT   = 1;
@@ -91,6 +97,8 @@ module hrp_demod_tb;
     smp_rst_n = 1'b0;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
+    smp_valid = 1'b1;
+    smp_data = next_junk();
   end
 
   hrp_demod dut (
@@ -178,6 +186,19 @@ module hrp_demod_tb;
   realtime     stream_done_time = 0;
   int          core_edges = 0;
   int          smp_edges = 0;
+  int unsigned beats_accepted = 0;
+  bit          print_bytes = 1'b0;
+  bit          early_core_offers = 1'b0;
+  logic [63:0] junk_state = 64'h0123_4567_89AB_CDEF;
+
+  // SFD events that must start no frame, each counted in SFD_IGNORED
+  bit          stray_pending = 1'b0;
+  int          stray_frame = 0;
+  int          stray_wait = 0;
+  int          strays_sent = 0;
+  int          strays_of_frame [MAX_FRAMES];
+  bit          event_pending = 1'b0;
+  logic [15:0] event_sample = '0;
 
   bit          frame_end_seen [MAX_FRAMES];
   bit          sfd_raised [MAX_FRAMES];
@@ -204,6 +225,13 @@ module hrp_demod_tb;
   int unsigned sink_index = 0;
   bit          held_valid = 1'b0;
   logic [9:0]  held_word = '0;
+
+  function automatic logic [63:0] next_junk();
+    junk_state = junk_state ^ (junk_state << 13);
+    junk_state = junk_state ^ (junk_state >> 7);
+    junk_state = junk_state ^ (junk_state << 17);
+    return junk_state;
+  endfunction
 
   // reporting
   function automatic void fail(input string message);
@@ -535,20 +563,29 @@ module hrp_demod_tb;
       fail($sformatf("DR-3: ID read in the first cycle after hresetn rose returned 0x%08h", data));
   endtask
 
-  // a write is offered all through the reset, which must not take it
-  task automatic ahb_reset_pulse();
-    @(negedge hclk);
-    hresetn = 1'b0;
-    ahb_address(1'b1, REG_SCR_SEED, HSIZE_WORD);
-    hwdata = 32'h0000_1357;
-    #1;
-    if (irq !== 1'b0)
-      fail("irq did not fall with hresetn");
-    repeat (4) begin
+  // writes offered at every edge of the reset, which must take none of them
+  task automatic ahb_offer_in_reset(input int cycles);
+    logic [11:0] address [6];
+    logic [31:0] value [6];
+    address = '{REG_CTRL, REG_SCR_SEED, REG_SPAN_PRE, REG_NCO_FREQ_INIT, REG_IRQ_ENABLE, REG_PAY_TE_THRESHOLD};
+    value = '{32'h0, 32'h1357, 32'h15, 32'hDEAD_BEEF, 32'h3, 32'h77};
+    for (int c = 0; c < cycles; c++) begin
+      @(negedge hclk);
+      ahb_address(1'b1, address[c % 6], HSIZE_WORD);
+      hwdata = value[(c + 5) % 6];
       @(posedge hclk);
       if (hreadyout !== 1'b1)
         fail("hreadyout is not 1 while hresetn is low");
     end
+  endtask
+
+  task automatic ahb_reset_pulse();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #1;
+    if (irq !== 1'b0)
+      fail("irq did not fall with hresetn");
+    ahb_offer_in_reset(6);
     ahb_release_with_id_read();
   endtask
 
@@ -608,36 +645,53 @@ module hrp_demod_tb;
     end
   endtask
 
-  // sample bus
+  // sample bus, called at a rising edge; the sender's outputs change 1 ns after the edge, so that a
+  // port that samples on the other edge or one edge early takes a different beat
   task automatic send_beat(input logic [63:0] data);
-    @(negedge smp_clk);
+    #1;
     if (smp_edges < 3)
       fatal("bench error: a beat offered before the port accepts");
     smp_valid = 1'b1;
     smp_data = data;
     @(posedge smp_clk);
+    beats_accepted++;
   endtask
 
-  // release away from an edge, then wait for three edges so that the next beat meets the fourth
+  // DR-3: release after the falling edge, with beats offered to edges 1 to 3 that the port must ignore;
+  // the next beat meets the fourth edge and is sample 0
   task automatic smp_release();
     @(posedge smp_clk);
-    #(0.3 * smp_period_ns);
+    #(0.7 * smp_period_ns);
     smp_rst_n = 1'b1;
-    repeat (3)
+    smp_valid = 1'b1;
+    smp_data = next_junk();
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
       @(posedge smp_clk);
+      if (edge_count < 3) begin
+        #1;
+        smp_data = next_junk();
+      end
+    end
     if (smp_overflow !== 1'b0)
       fail("smp_overflow is not low after the sample domain reset");
+    beats_accepted = 0;
     smp_live = 1'b1;
   endtask
 
-  // DR-4: an smp reset alone in mid-frame; the next gap starts at the first accepting edge (DR-3)
-  task automatic smp_reset_pulse();
+  // DR-4: an smp reset alone in mid-frame; the next gap starts at the first accepting edge (DR-3).
+  // Beats are offered all through the reset, and an SFD event while the sample domain is in reset
+  // must be ignored and counted.
+  task automatic smp_reset_pulse(input int f);
     #1;
     smp_rst_n = 1'b0;
-    smp_valid = 1'b0;
-    smp_data = '0;
-    repeat (4)
+    smp_valid = 1'b1;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      smp_data = next_junk();
       @(posedge smp_clk);
+      if (edge_count == 2 && f + 1 < frame_total)
+        request_stray(f + 1, 0);
+      #1;
+    end
     smp_release();
   endtask
 
@@ -690,8 +744,10 @@ module hrp_demod_tb;
           hclk_reset_frame = f;
           hclk_reset_request = 1'b1;
         end
+        if (accepted == sfd_at_beat[f] + STRAY_AFTER_BEATS && stray_in_frame(f))
+          request_stray(f, 0);
         if (accepted == smp_reset_at[f]) begin
-          smp_reset_pulse();
+          smp_reset_pulse(f);
           break;
         end
       end
@@ -705,39 +761,67 @@ module hrp_demod_tb;
       send_beat(64'h0);
   end
 
-  // CIR writes and SFD events, offered only to edges that the port accepts
-  initial begin : cir_driver
-    forever begin
-      if (!cir_pending && !sfd_pending) begin
-        @(negedge core_clk);
-        cir_wr_en = 1'b0;
-        cir_sfd = 1'b0;
-        wait (cir_pending || sfd_pending);
-      end
-      @(negedge core_clk);
-      cir_wr_en = 1'b0;
-      cir_sfd = 1'b0;
-      if (core_rst_n && core_edges >= 3) begin
-        if (cir_pending) begin
-          cir_wr_en = 1'b1;
-          cir_wr_addr = 9'(cir_address);
-          cir_wr_data = cir_words[512 * cir_frame + cir_address];
-          cir_address++;
-          if (cir_address == 512)
-            cir_pending = 1'b0;
-        end else if (sfd_pending) begin
-          cir_sfd = 1'b1;
-          cir_sfd_sample = sfd_sample[sfd_frame];
-          sfd_pending = 1'b0;
-          sfd_raised[sfd_frame] = 1'b1;
-          sfd_time[sfd_frame] = $realtime;
-          $display("frame %0d: SFD at %0.1f ns", sfd_frame, $realtime);
+  // SFD events during a frame: one during finger selection, and one while the frame surely runs
+  function automatic bit stray_in_frame(input int f);
+    return frame_class(f) != CLASS_DROPPED && expected_status[f] != 3 && expected_status[f] != 4
+           && (smp_reset_at[f] == NONE || smp_reset_at[f] > sfd_at_beat[f] + STRAY_AFTER_BEATS + 64);
+  endfunction
 
-          // the release count needs a few microseconds at full clock to catch up after a slow frame
-          if (overflow_window >= 0 && sfd_frame > overflow_window)
-            overflow_window = -1;
-        end
+  function automatic void request_stray(input int f, input int cycles);
+    if (stray_pending)
+      $display("note: an ignored SFD event is still pending for frame %0d", stray_frame);
+    stray_pending = 1'b1;
+    stray_frame = f;
+    stray_wait = cycles;
+  endfunction
+
+  // CIR writes and SFD events. With +early_core, every edge before the fourth after core_rst_n rises is
+  // offered a CIR write of a tap stronger than any path and an SFD event, which the port must ignore.
+  always @(negedge core_clk) begin : cir_driver
+    cir_wr_en = 1'b0;
+    cir_sfd = 1'b0;
+    if (stray_wait > 0)
+      stray_wait--;
+    if (!core_rst_n || core_edges < 3) begin
+      if (early_core_offers) begin
+        cir_wr_en = 1'b1;
+        cir_wr_addr = JUNK_TAP_ADDRESS;
+        cir_wr_data = JUNK_TAP;
+        cir_sfd = 1'b1;
+        cir_sfd_sample = next_junk()[15:0];
       end
+    end else if (cir_pending) begin
+      cir_wr_en = 1'b1;
+      cir_wr_addr = 9'(cir_address);
+      cir_wr_data = cir_words[512 * cir_frame + cir_address];
+      cir_address++;
+      if (cir_address == 512)
+        cir_pending = 1'b0;
+    end else if (sfd_pending) begin
+      cir_sfd = 1'b1;
+      cir_sfd_sample = sfd_sample[sfd_frame];
+      sfd_pending = 1'b0;
+      sfd_raised[sfd_frame] = 1'b1;
+      sfd_time[sfd_frame] = $realtime;
+      $display("frame %0d: SFD at %0.1f ns", sfd_frame, $realtime);
+      if (frame_class(sfd_frame) != CLASS_DROPPED)
+        request_stray(sfd_frame, STRAY_AFTER_CYCLES);
+
+      // the release count needs a few microseconds at full clock to catch up after a slow frame
+      if (overflow_window >= 0 && sfd_frame > overflow_window)
+        overflow_window = -1;
+    end else if (event_pending) begin
+      cir_sfd = 1'b1;
+      cir_sfd_sample = event_sample;
+      event_pending = 1'b0;
+      $display("SFD event at %0.1f ns, sample %0d", $realtime, event_sample);
+    end else if (stray_pending && stray_wait == 0) begin
+      cir_sfd = 1'b1;
+      cir_sfd_sample = next_junk()[15:0];
+      stray_pending = 1'b0;
+      strays_sent++;
+      strays_of_frame[stray_frame]++;
+      $display("frame %0d: ignored SFD event at %0.1f ns", stray_frame, $realtime);
     end
   end
 
@@ -750,6 +834,9 @@ module hrp_demod_tb;
       f = core_reset_frame;
       #0.7;
       core_rst_n = 1'b0;
+      strays_sent = 0;
+      foreach (strays_of_frame[i])
+        strays_of_frame[i] = 0;
       #0.5;
       if (mac_valid !== 1'b0)
         fail("mac_valid did not fall at once with core_rst_n");
@@ -757,6 +844,7 @@ module hrp_demod_tb;
         @(posedge core_clk);
       #(0.35 * core_period_ns);
       core_rst_n = 1'b1;
+      $display("core_rst_n released at %0.1f ns", $realtime);
       last_core_reset_frame = f;
 
       // DR-3: the next frame's CIR writes start at the first accepting edge
@@ -874,8 +962,11 @@ module hrp_demod_tb;
         fail($sformatf("byte 0x%03h changed while mac_ready was low", held_word));
       if (mac_valid && mac_err && !mac_last)
         fail("mac_err without mac_last");
-      if (mac_valid && mac_ready)
+      if (mac_valid && mac_ready) begin
+        if (print_bytes)
+          $display("BYTE %0d %0d %02x %0d %0d", sink_frame, sink_index, mac_data, mac_last, mac_err);
         take_byte({mac_err, mac_last, mac_data});
+      end
       held_valid = mac_valid && !mac_ready;
       held_word = {mac_err, mac_last, mac_data};
       advance_sink();
@@ -947,7 +1038,7 @@ module hrp_demod_tb;
     #2000;
     check_read(REG_FRAME_COUNT, 32'h0, what);
     check_read(REG_ERROR_COUNT, 32'h0, what);
-    check_read(REG_SFD_IGNORED, 32'h0, what);
+    check_read(REG_SFD_IGNORED, 32'(strays_sent), what);
     check_read(REG_COMB_CYCLES, 32'h0, what);
     check_read(REG_PAY_SYMBOLS, 32'h0, what);
     check_read(REG_TIMING_STEPS, 32'h0, what);
@@ -976,6 +1067,7 @@ module hrp_demod_tb;
     logic        irq_seen;
     logic [15:0] delta;
     logic        is_error;
+    int          floor;
 
     // the status copy lags the core by up to 1 us
     forever begin
@@ -1054,8 +1146,12 @@ module hrp_demod_tb;
                      f, symbols - seen_pay_symbols));
     seen_pay_symbols = symbols;
 
-    if (ignored != 0)
-      fail($sformatf("frame %0d: SFD_IGNORED is %0d", f, ignored));
+    // every ignored event of this frame and the ones before it came before its end
+    floor = 0;
+    for (int i = 0; i <= f; i++)
+      floor += strays_of_frame[i];
+    if (ignored < floor || ignored > strays_sent)
+      fail($sformatf("MISMATCH frame %0d: SFD_IGNORED %0d, expected %0d to %0d", f, ignored, floor, strays_sent));
 
     // interrupt of this frame end, then cleared
     if (events !== {30'h0, is_error, 1'b1})
@@ -1070,6 +1166,68 @@ module hrp_demod_tb;
       fail($sformatf("frame %0d: irq stays high after IRQ_STATUS was cleared", f));
 
     frame_end_seen[f] = 1'b1;
+  endtask
+
+  // an SFD event while ENABLE is 0 is ignored and counted; once ENABLE is set again, an event whose
+  // first sample has left the ring ends as a late SFD
+  task automatic check_enable();
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] events;
+    logic [31:0] cleared;
+    realtime     deadline;
+
+    reg_write(REG_CTRL, 32'h0);
+    #1200;
+    event_sample = next_junk()[15:0];
+    event_pending = 1'b1;
+    wait (!event_pending);
+    #2000;
+    bus_acquire();
+    expect_read(REG_SFD_IGNORED, 32'(strays_sent + 1), "SFD event while ENABLE is 0");
+    expect_read(REG_FRAME_COUNT, {16'h0, seen_frames}, "SFD event while ENABLE is 0");
+    ahb_read(REG_STATUS, status);
+    bus_release();
+    if (status[16])
+      fail("STATUS.BUSY is set after an SFD event while ENABLE is 0");
+
+    reg_write(REG_CTRL, 32'h1);
+    #1200;
+    cir_frame = frame_total - 1;
+    cir_address = 0;
+    cir_pending = 1'b1;
+    wait (!cir_pending);
+    event_sample = 16'(4 * beats_accepted - 6000);
+    event_pending = 1'b1;
+    wait (!event_pending);
+
+    deadline = $realtime + 20000.0;
+    forever begin
+      reg_read(REG_FRAME_COUNT, count);
+      if (count[15:0] != seen_frames || $realtime > deadline)
+        break;
+      #250;
+    end
+    if (count[15:0] != seen_frames + 16'd1) begin
+      fail($sformatf("MISMATCH late SFD event after ENABLE was set again: FRAME_COUNT 0x%08h, expected %0d",
+                     count, seen_frames + 16'd1));
+      return;
+    end
+    bus_acquire();
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_ERROR_COUNT, errors);
+    expect_read(REG_SFD_IGNORED, 32'(strays_sent + 1), "late SFD event after ENABLE was set again");
+    ahb_read(REG_IRQ_STATUS, events);
+    ahb_write_read(REG_IRQ_STATUS, 32'h3, cleared);
+    bus_release();
+    if (status !== 32'h0000_0003)
+      fail($sformatf("MISMATCH late SFD event after ENABLE was set again: STATUS 0x%08h, expected 0x00000003",
+                     status));
+    if (errors[15:0] != seen_errors + 16'd1)
+      fail($sformatf("MISMATCH late SFD event: ERROR_COUNT %0d, expected %0d", errors[15:0], seen_errors + 16'd1));
+    if (events !== 32'h3 || cleared !== 32'h0)
+      fail($sformatf("late SFD event: IRQ_STATUS 0x%08h, then 0x%08h after the write of ones", events, cleared));
   endtask
 
   // run
@@ -1088,6 +1246,7 @@ module hrp_demod_tb;
       sfd_time[f] = 0;
       cir_started[f] = 1'b0;
       overflow_seen[f] = 1'b0;
+      strays_of_frame[f] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1099,6 +1258,10 @@ module hrp_demod_tb;
     if ($value$plusargs("period_ns=%s", argument))
       nominal_core_ns = argument.atoreal();
     core_period_ns = nominal_core_ns;
+    if ($test$plusargs("bytes"))
+      print_bytes = 1'b1;
+    if ($test$plusargs("early_core"))
+      early_core_offers = 1'b1;
     if ($value$plusargs("seed=%d", seed)) begin
       random_ready = 1'b1;
       random_state = 32'h9E37_79B9 ^ seed;
@@ -1123,11 +1286,8 @@ module hrp_demod_tb;
       end
     join_none
 
-    // hresetn is low from the start, with a write offered that must not be taken
-    ahb_address(1'b1, REG_SPAN_PRE, HSIZE_WORD);
-    hwdata = 32'h0000_0015;
-    repeat (5)
-      @(posedge hclk);
+    // hresetn is low from the start
+    ahb_offer_in_reset(6);
     ahb_live = 1'b1;
     bus_acquire();
     ahb_release_with_id_read();
@@ -1135,6 +1295,7 @@ module hrp_demod_tb;
 
     #3.1;
     core_rst_n = 1'b1;
+    $display("core_rst_n released at %0.1f ns", $realtime);
     repeat (4)
       @(posedge core_clk);
     core_live = 1'b1;
@@ -1178,8 +1339,10 @@ module hrp_demod_tb;
       if (expected_status[f] == 4 && !overflow_seen[f])
         fail($sformatf("frame %0d: ring overflow expected, smp_overflow never rose", f));
     reg_read(REG_SFD_IGNORED, ignored);
-    if (ignored != 0)
-      fail($sformatf("SFD_IGNORED is %0d at the end", ignored));
+    if (ignored != strays_sent)
+      fail($sformatf("MISMATCH SFD_IGNORED is %0d at the end, expected %0d", ignored, strays_sent));
+
+    check_enable();
 
     // DR-9: the carrier loop's own latency assertion stops any run with a frame, so it needs no check here
     if (error_count == 0) begin

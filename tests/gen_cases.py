@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(HERE), "model"))
 import hrp_cases as cases
 import hrp_channel as channel
 import hrp_config as config
+import hrp_fec as fec
 import hrp_model as model
 import hrp_rx as rx
 import hrp_tx as tx
@@ -73,6 +74,7 @@ class FrameRequest:
     phr_flips: tuple = ()
     rs_errors: tuple = ()
     smp_reset_symbol: int = None
+    smp_reset_offset: int = 0
     core_reset_symbol: int = None
     hclk_reset_symbol: int = None
     core_period_ps: int = 0
@@ -125,6 +127,8 @@ class CaseBuilder:
         for key in ("smp_reset", "core_reset", "hclk_reset"):
             symbol = getattr(request, key + "_symbol")
             resets[key] = NONE if symbol is None else self.beat_of_symbol(synthesis, symbol, span_start)
+        if resets["smp_reset"] != NONE:
+            resets["smp_reset"] += request.smp_reset_offset
         if resets["core_reset"] != NONE:
             n_beats = resets["core_reset"] + 8
 
@@ -203,9 +207,107 @@ def differs_with(builder, built, **changes):
     return expectation.words() != built.expectation.words() or expectation.byte_words != built.expectation.byte_words
 
 
+def same_at_lanes(lanes_list):
+    """Accept a frame whose expected words are the same at every one of these combiner widths."""
+    def accept(builder, built):
+        for lanes in lanes_list:
+            context = model.FrameContext(built.context.first_sample, built.context.history_start, lanes)
+            expectation, _ = model.frame_outcome(builder.config, built.fields, built.store, built.cir, context)
+            if expectation.words() != built.expectation.words():
+                return f"outcome at {lanes} lanes differs"
+        return None
+    return accept
+
+
+# The decoder's Berlekamp-Massey runs without inversion, so its locator is the normalised one scaled by a
+# product of discrepancies, and the Forney step inverts that scaled locator's odd part at each root. The
+# helpers below follow it, so that the error patterns can be chosen to address most of the inverse table.
+
+
+def berlekamp_massey_steps(received):
+    """Locator and previous locator before each iteration, and the final locator."""
+    syndromes = fec.rs_syndromes(received)
+    locator = [1] + [0] * fec.RS_PARITY
+    previous = [1] + [0] * fec.RS_PARITY
+    gamma = 1
+    length = 0
+    steps = []
+    for r in range(fec.RS_PARITY):
+        steps.append((locator, previous))
+        delta = 0
+        for i in range(r + 1):
+            delta ^= fec.gf_mul(locator[i], syndromes[r - i])
+        change = delta != 0 and 2 * length <= r
+        shifted = [0] + previous[:-1]
+        updated = [fec.gf_mul(gamma, a) ^ fec.gf_mul(delta, b) for a, b in zip(locator, shifted)]
+        previous = locator if change else shifted
+        if change:
+            length = r + 1 - length
+            gamma = delta
+        locator = updated
+    return steps, locator
+
+
+def scaled_locator(received):
+    return berlekamp_massey_steps(received)[1]
+
+
+def inverse_inputs(received):
+    """Values that the Forney step inverts for one correctable block."""
+    locator = scaled_locator(received)
+    normal, _ = fec.berlekamp_massey(fec.rs_syndromes(received))
+    scale = locator[0]
+    if any(fec.gf_mul(scale, c) != locator[i] for i, c in enumerate(normal)) or any(locator[len(normal):]):
+        raise SystemExit("scaled locator is not a multiple of the normalised one")
+    values = []
+    for p in range(len(received)):
+        x = fec.gf_pow(-p)
+        if fec.poly_eval(locator, x) == 0:
+            values.append(fec.gf_mul(locator[1], x) ^ fec.gf_mul(locator[3], fec.gf_pow(-3 * p)))
+    return values
+
+
+def covering_errors(rng, length, counts, covered, tries=400):
+    """RS symbol errors, counts[b] of them in block b, picked to reach inverse-table entries not yet used.
+
+    The syndromes depend on the errors alone, so an all-zero block stands in for the payload's.
+    """
+    _, _, sizes = fec.payload_layout(length)
+    errors = []
+    for b, (size, count) in enumerate(zip(sizes, counts)):
+        block = [0] * (size + fec.RS_PARITY)
+        best = None
+        for _ in range(tries):
+            positions = sorted(rng.choice(len(block), count, replace=False).tolist())
+            if b == 0:
+                positions[-1] = len(block) - 1 - int(rng.integers(0, fec.RS_PARITY))
+                positions = sorted(set(positions))
+                if len(positions) != count:
+                    continue
+            patterns = rng.integers(1, 64, count).tolist()
+            received = list(block)
+            for position, pattern in zip(positions, patterns):
+                received[position] ^= pattern
+            gain = len(set(inverse_inputs(received)) - covered)
+            if best is None or gain > best[0]:
+                best = (gain, positions, patterns, received)
+        _, positions, patterns, received = best
+        covered |= set(inverse_inputs(received))
+        errors += [(b, position, pattern) for position, pattern in zip(positions, patterns)]
+    return tuple(errors)
+
+
 def raw_errors(built):
     sent = built.synthesis.frame.symbols
     return sum((s.position != p) + (s.polarity != q) for s, (p, q, _, _) in zip(built.result.symbols, sent))
+
+
+def rs_all_corrected(count):
+    def accept(builder, built):
+        if (built.result.rs_corrected, built.result.rs_failed) != (count, 0):
+            return f"rs counts {built.result.rs_corrected}/{built.result.rs_failed}"
+        return None
+    return accept
 
 
 # cases
@@ -276,12 +378,41 @@ def case_timing_steps(lanes):
     return builder
 
 
+# A reset that lands in the RS decoder's last Berlekamp-Massey iteration, after it has loaded coefficient 2
+# of the previous locator into its carry (the payload symbol and extra beats were found on the RTL; the frame's
+# outcome does not depend on them). The next frame's first block then has a single error whose first
+# syndrome is the inverse of that coefficient, so a carry left over from the aborted block would cancel
+# the new locator's constant term.
+SMP_RESET_IN_DECODE = (396, 97)
+SMP_RESET_ERRORS = ((0, 2, 0x11), (0, 20, 0x2B), (0, 41, 0x05), (0, 60, 0x3C))
+
+
+def cancelling_error(aborted_errors, aborted_length, length, position):
+    _, _, sizes = fec.payload_layout(aborted_length)
+    block = [0] * (sizes[0] + fec.RS_PARITY)
+    for _, symbol, pattern in aborted_errors:
+        block[symbol] ^= pattern
+    steps, _ = berlekamp_massey_steps(block)
+    carry = steps[fec.RS_PARITY - 1][1][2]
+    _, _, sizes = fec.payload_layout(length)
+    top = sizes[0] + fec.RS_PARITY - 1
+    return (0, position, fec.gf_div(1, fec.gf_mul(carry, fec.gf_pow(top - position))))
+
+
 def case_smp_reset(lanes):
     writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(1.0))]
     builder = CaseBuilder("smp_reset", writes, lanes)
     builder.add(FrameRequest(60, los_paths, seed=600, seeds=20, gap_beats=200, cfo_ppm=1.0, noise=4.0,
                              smp_reset_symbol=tx.PHR_SYMBOLS + 470, status=model.STATUS_SMP_RESET))
     builder.add(FrameRequest(20, los_paths, seed=650, seeds=20, gap_beats=300, cfo_ppm=1.0, noise=4.0))
+
+    # a reset while the RS decoder works on the first block's four errors, then a frame whose first block
+    # starts the decoder from the aborted one's state
+    builder.add(FrameRequest(60, los_paths, seed=660, seeds=20, gap_beats=2000, cfo_ppm=1.0, noise=4.0,
+                             rs_errors=SMP_RESET_ERRORS, smp_reset_symbol=tx.PHR_SYMBOLS + SMP_RESET_IN_DECODE[0],
+                             smp_reset_offset=SMP_RESET_IN_DECODE[1], status=model.STATUS_SMP_RESET))
+    builder.add(FrameRequest(20, los_paths, seed=680, seeds=20, gap_beats=300, cfo_ppm=1.0, noise=4.0,
+                             rs_errors=(cancelling_error(SMP_RESET_ERRORS, 60, 20, 10),), accept=rs_all_corrected(1)))
     return builder
 
 
@@ -331,6 +462,10 @@ def case_hclk_reset(lanes):
     return builder
 
 
+# payload length and symbol errors in each of its blocks
+RS_CORRECTABLE = [(127, (4, 3, 4, 1)), (127, (2, 4, 4, 4)), (100, (4, 4, 3)), (100, (1, 4, 4))]
+
+
 def case_errors(lanes):
     writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(1.0))]
     builder = CaseBuilder("errors", writes, lanes)
@@ -351,16 +486,37 @@ def case_errors(lanes):
     builder.add(FrameRequest(20, los_paths, seed=940, seeds=10, cfo_ppm=1.0, noise=4.0, sfd_latency=1900,
                              status=model.STATUS_LATE_SFD))
     builder.add(FrameRequest(20, los_paths, seed=960, seeds=10, cfo_ppm=1.0, noise=4.0))
+
+    # double errors that pass for single ones: L bits 0 and 1 (Hamming positions 6 and 7) give syndrome 1,
+    # a check-bit error, and L bit 0 with the header extension bit (positions 6 and 15) give syndrome 9,
+    # L bit 2; taken as single errors they would give L = 15 and L = 9
+    for flips, seed in (((2, 3), 1000), ((2, 10), 1010)):
+        builder.add(FrameRequest(12, los_paths, seed=seed, seeds=10, cfo_ppm=1.0, noise=4.0, phr_flips=flips,
+                                 status=model.STATUS_BAD_PHR))
+
+    # every block with one to four symbol errors, message and parity, together addressing most of the
+    # decoder's inverse table
+    covered = set()
+    for index, (length, counts) in enumerate(RS_CORRECTABLE):
+        errors = covering_errors(np.random.default_rng(1100 + index), length, counts, covered)
+        builder.add(FrameRequest(length, los_paths, seed=1200 + 20 * index, seeds=10, cfo_ppm=1.0, noise=4.0,
+                                 rs_errors=errors, accept=rs_all_corrected(sum(counts))))
+    print(f"errors: the correctable RS frames invert {len(covered)} of the 63 nonzero values")
     return builder
 
 
 def case_overflow(lanes):
     writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(1.0))]
     builder = CaseBuilder("overflow", writes, lanes)
-    # at 60 MHz the CIR writes take about 1,070 beats, so the SFD event comes later
-    builder.add(FrameRequest(12, los_paths, seed=1000, seeds=10, gap_beats=200, sfd_at_beat=1200, cfo_ppm=1.0,
-                             noise=4.0, core_period_ps=16667, status=model.STATUS_RING_OVERFLOW))
-    builder.add(FrameRequest(100, los_paths, seed=1020, seeds=10, gap_beats=4000, sfd_at_beat=1000, cfo_ppm=1.0,
+    # at 40 MHz the CIR writes take about 1,600 beats, so the SFD event comes later; the outcome must not
+    # depend on the combiner's width, which differs between the netlists of this RTL
+    builder.add(FrameRequest(12, los_paths, seed=1000, seeds=10, gap_beats=200, sfd_at_beat=1700, cfo_ppm=1.0,
+                             noise=4.0, core_period_ps=25000, status=model.STATUS_RING_OVERFLOW,
+                             accept=same_at_lanes((4, 5, 6))))
+    # at 40 MHz the release count advances more slowly than the samples arrive, even between frames, so it
+    # falls about 10,000 samples behind by the next frame's first beat; at the normal clock it catches up in
+    # about 2,700 beats, before the SFD event
+    builder.add(FrameRequest(100, los_paths, seed=1020, seeds=10, gap_beats=200, sfd_at_beat=3400, cfo_ppm=1.0,
                              noise=4.0, mac_hold=1, status=model.STATUS_FIFO_OVERFLOW))
     builder.add(FrameRequest(12, los_paths, seed=1040, seeds=10, gap_beats=3000, cfo_ppm=1.0, noise=4.0))
     return builder
