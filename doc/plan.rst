@@ -301,7 +301,7 @@ Frame control
 An SFD event starts a frame when the block is idle and ENABLE is set. Otherwise it is counted in SFD_IGNORED and
 has no other effect. A frame runs through these steps.
 
-1. Finger selection reads the span (about 40 cycles).
+1. Finger selection reads the span and the taps beside finger 0 (about 85 cycles, at most 100).
 2. The fetch checks that sample ``base - 1`` is not older than the release count (row ``(base - 1) div 8`` at or
    after R). Otherwise the frame ends as a late SFD.
 3. The 21 PHR symbols are combined and decoded. A bad PHR ends the frame. Otherwise the payload symbol count

@@ -29,21 +29,56 @@ module finger_select
     PHASE_REFS   = 3'd4
   } phase_e;
 
+  // |I| + |Q|, each absolute value as the complement plus a carry
   function automatic logic [16:0] tap_magnitude(input logic [31:0] tap);
-    logic [15:0] abs_i;
-    logic [15:0] abs_q;
-    abs_i = tap[15] ? 16'(-tap[15:0]) : tap[15:0];
-    abs_q = tap[31] ? 16'(-tap[31:16]) : tap[31:16];
-    return {1'b0, abs_i} + {1'b0, abs_q};
+    logic [15:0] ones_i;
+    logic [15:0] ones_q;
+    ones_i = tap[15:0] ^ {16{tap[15]}};
+    ones_q = tap[31:16] ^ {16{tap[31]}};
+    return {1'b0, ones_i} + {1'b0, ones_q} + 17'(tap[15]) + 17'(tap[31]);
   endfunction
 
-  function automatic logic [9:0] saturate(input logic signed [26:0] value);
-    if (value > 27'sd511)
-      saturate = 10'sd511;
-    else if (value < -27'sd511)
-      saturate = -10'sd511;
-    else
-      saturate = value[9:0];
+  // a > b, as the carry out of a + ~b
+  function automatic logic greater(input logic [16:0] a, input logic [16:0] b);
+    logic carry;
+    carry = 1'b0;
+    for (int i = 0; i < 17; i++)
+      carry = (a[i] & ~b[i]) | ((a[i] | ~b[i]) & carry);
+    return carry;
+  endfunction
+
+  // value >>> shift for shift 0 to 17: the low ten bits, and whether sat_10 clips them; every stage notes
+  // whether a bit it drops above the window differs from the sign
+  function automatic logic [10:0] shift_saturate(input logic [26:0] value, input logic [4:0] shift);
+    logic [24:0] by16;
+    logic [16:0] by8;
+    logic [12:0] by4;
+    logic [10:0] by2;
+    logic [9:0]  bits;
+    logic        over;
+    by16 = shift[4] ? {{14{value[26]}}, value[26:16]} : value[24:0];
+    over = ~shift[4] & (value[25] ^ value[26]);
+    by8 = shift[3] ? by16[24:8] : by16[16:0];
+    over = over | (~shift[3] & (|(by16[24:17] ^ {8{value[26]}})));
+    by4 = shift[2] ? by8[16:4] : by8[12:0];
+    over = over | (~shift[2] & (|(by8[16:13] ^ {4{value[26]}})));
+    by2 = shift[1] ? by4[12:2] : by4[10:0];
+    over = over | (~shift[1] & (|(by4[12:11] ^ {2{value[26]}})));
+    bits = shift[0] ? by2[10:1] : by2[9:0];
+    over = over | (~shift[0] & (by2[10] ^ value[26]));
+    over = over | (bits[9] ^ value[26]) | (value[26] & (bits[8:0] == '0));
+    return {over, bits};
+  endfunction
+
+  // eight bits of value >>> shift, shift 0 to 10
+  function automatic logic [7:0] weight(input logic [15:0] value, input logic [3:0] shift);
+    logic [14:0] by8;
+    logic [10:0] by4;
+    logic [8:0]  by2;
+    by8 = shift[3] ? {{7{value[15]}}, value[15:8]} : value[14:0];
+    by4 = shift[2] ? by8[14:4] : by8[10:0];
+    by2 = shift[1] ? by4[10:2] : by4[8:0];
+    return shift[0] ? by2[8:1] : by2[7:0];
   endfunction
 
   phase_e phase;
@@ -51,52 +86,72 @@ module finger_select
 
   assign selecting = start | (phase != PHASE_IDLE);
 
-  // north port input registers
+  // north port input registers, open from the fourth edge after the reset release
+  logic        port_open;
   logic        port_wr_en;
   logic [8:0]  port_wr_addr;
   logic [31:0] port_wr_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      port_open    <= 1'b0;
       port_wr_en   <= 1'b0;
       port_wr_addr <= '0;
       port_wr_data <= '0;
     end else begin
-      port_wr_en   <= cir_wr_en;
+      port_open    <= 1'b1;
+      port_wr_en   <= cir_wr_en & port_open;
       port_wr_addr <= cir_wr_addr;
       port_wr_data <= cir_wr_data;
     end
   end
 
-  // CIR macro access, a port write wins over a span or reference read
+  // CIR macro access, a port write wins over any read
   logic [5:0]  read_count;
-  logic        span_issue;
-  logic        ref_issue;
-  logic        read_issue;
-  logic [8:0]  read_addr;
-  logic [8:0]  span_addr;
   logic [2:0]  ref_count;
-  logic [10:0] ref_tap_addr;
-  logic [8:0]  ref_addr;
-  logic        ref_zero;
+  logic [1:0]  ref_pace;
+  logic        read_want;
+  logic        read_issue;
+  logic        read_finger;
+  logic        read_ref;
+  logic [6:0]  read_offset;
+  logic [10:0] read_tap;
+  logic        read_outside;
   logic        mem_en;
   logic        mem_we;
   logic [8:0]  mem_addr;
   logic [31:0] mem_wdata;
   logic [31:0] mem_rdata;
 
-  assign span_issue = (phase == PHASE_READ) & ~read_count[5] & ~port_wr_en;
-  assign span_addr = span_start + 9'(read_count[4:0]);
+  // reference reads are four cycles apart, the time the projection takes per tap
+  always_comb begin
+    read_want = 1'b0;
+    read_finger = 1'b0;
+    read_ref = 1'b0;
+    read_offset = {2'd0, read_count[4:0]};
+    case (phase)
+      PHASE_READ: begin
+        read_want = ~read_count[5];
+      end
+      PHASE_WEIGHT: begin
+        read_want = (read_count < 6'd12);
+        read_finger = 1'b1;
+        read_offset = {2'd0, finger_delay[FINGERS-1]};
+      end
+      PHASE_REFS: begin
+        read_want = (ref_count < 3'd5) & (ref_pace == 2'd0);
+        read_ref = 1'b1;
+        read_offset = 7'({2'd0, finger_delay[0]} + {4'd0, ref_count}) - 7'd2;
+      end
+      default: begin
+        read_want = 1'b0;
+      end
+    endcase
+  end
 
-  // taps a0 - 2 to a0 + 2 around finger 0, zero outside the CIR
-  assign ref_issue = ((phase == PHASE_SHIFT) | (phase == PHASE_WEIGHT) | (phase == PHASE_REFS)) & (ref_count < 3'd5)
-                     & ~port_wr_en;
-  assign ref_tap_addr = 11'(span_start) + 11'(finger_delay[0]) + 11'(ref_count) - 11'd2;
-  assign ref_addr = ref_tap_addr[8:0];
-  assign ref_zero = ref_tap_addr[10] | ref_tap_addr[9];
-
-  assign read_issue = span_issue | ref_issue;
-  assign read_addr = span_issue ? span_addr : ref_addr;
+  assign read_issue = read_want & ~port_wr_en;
+  assign read_tap = 11'(span_start) + 11'($signed(read_offset));
+  assign read_outside = read_tap[10] | read_tap[9];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,7 +162,7 @@ module finger_select
     end else begin
       mem_en    <= port_wr_en | read_issue;
       mem_we    <= port_wr_en;
-      mem_addr  <= port_wr_en ? port_wr_addr : read_addr;
+      mem_addr  <= port_wr_en ? port_wr_addr : read_tap[8:0];
       mem_wdata <= port_wr_data;
     end
   end
@@ -121,43 +176,102 @@ module finger_select
     .rdata (mem_rdata)
   );
 
-  // peak of the writes since the last selection
-  logic        wr_mag_valid;
-  logic [16:0] wr_mag;
-  logic [8:0]  wr_mag_addr;
-  logic        wr_mag_gclk;
-  logic        peak_valid;
-  logic [16:0] peak_mag;
-  logic [8:0]  peak_addr;
-  logic        peak_update;
-  logic        peak_gclk;
+  // read pipeline to the capture register
+  logic [2:0]      read_valid;
+  logic [2:0]      read_fingers;
+  logic [2:0]      read_refs;
+  logic [2:0]      read_zero;
+  logic [2:0][4:0] read_delay;
+  logic            data_valid;
+  logic            span_data;
+  logic            finger_data;
+  logic            ref_data;
 
-  clock_gate u_gate_wr_mag (
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_valid <= '0;
+    else if (abort | start)
+      read_valid <= '0;
+    else
+      read_valid <= {read_valid[1:0], read_issue};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_fingers <= '0;
+      read_refs    <= '0;
+      read_zero    <= '0;
+      read_delay   <= '0;
+    end else begin
+      read_fingers <= {read_fingers[1:0], read_finger};
+      read_refs    <= {read_refs[1:0], read_ref};
+      read_zero    <= {read_zero[1:0], read_outside};
+      read_delay   <= {read_delay[1:0], (phase == PHASE_REFS) ? {2'd0, ref_count} : read_count[4:0]};
+    end
+  end
+
+  assign data_valid = read_valid[2];
+  assign span_data = data_valid & ~read_fingers[2] & ~read_refs[2];
+  assign finger_data = data_valid & read_fingers[2];
+  assign ref_data = data_valid & read_refs[2];
+
+  // one magnitude unit, for the writes of the peak search and for the span taps; writes taken during a
+  // selection do not count towards the next peak, so the two never meet
+  logic        mag_write;
+  logic        mag_tap;
+  logic [16:0] mag;
+  logic [8:0]  mag_addr;
+  logic        mag_gclk;
+  logic        mag_load;
+
+  assign mag_load = span_data | (port_wr_en & ~selecting);
+
+  clock_gate u_gate_mag (
     .clk         (clk),
-    .enable      (port_wr_en),
+    .enable      (mag_load),
     .test_enable (scan_en),
-    .gclk        (wr_mag_gclk)
+    .gclk        (mag_gclk)
   );
 
-  always_ff @(posedge wr_mag_gclk or negedge rst_n) begin
+  // a read's magnitude is formed in the cycle after its capture register
+  always_ff @(posedge mag_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_mag      <= '0;
-      wr_mag_addr <= '0;
+      mag      <= '0;
+      mag_addr <= '0;
+    end else if (span_data) begin
+      mag      <= tap_magnitude(mem_rdata);
+      mag_addr <= {4'd0, read_delay[2]};
     end else begin
-      wr_mag      <= tap_magnitude(port_wr_data);
-      wr_mag_addr <= port_wr_addr;
+      mag      <= tap_magnitude(port_wr_data);
+      mag_addr <= port_wr_addr;
     end
   end
 
   // a write taken after the SFD event would reach the compare after the selection has cleared the search
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      wr_mag_valid <= 1'b0;
+      mag_write <= 1'b0;
     else
-      wr_mag_valid <= port_wr_en & ~selecting;
+      mag_write <= port_wr_en & ~selecting;
   end
 
-  assign peak_update = wr_mag_valid & (~peak_valid | (wr_mag > peak_mag));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mag_tap <= 1'b0;
+    else if (abort | start)
+      mag_tap <= 1'b0;
+    else
+      mag_tap <= span_data;
+  end
+
+  // peak of the writes since the last selection
+  logic        peak_valid;
+  logic [16:0] peak_mag;
+  logic [8:0]  peak_addr;
+  logic        peak_update;
+  logic        peak_gclk;
+
+  assign peak_update = mag_write & (~peak_valid | greater(mag, peak_mag));
 
   clock_gate u_gate_peak (
     .clk         (clk),
@@ -171,8 +285,8 @@ module finger_select
       peak_mag  <= '0;
       peak_addr <= '0;
     end else begin
-      peak_mag  <= wr_mag;
-      peak_addr <= wr_mag_addr;
+      peak_mag  <= mag;
+      peak_addr <= mag_addr;
     end
   end
 
@@ -206,91 +320,30 @@ module finger_select
       span_start <= span_first;
   end
 
-  // read data pipeline
-  logic [2:0]      read_valid;
-  logic [2:0]      read_ref;
-  logic [2:0]      read_zero;
-  logic [2:0][4:0] read_delay;
-  logic            span_data;
-  logic            ref_data;
-  logic            tap_valid;
-  logic [16:0]     tap_mag;
-  logic [4:0]      tap_delay;
-  logic [31:0]     tap_data;
-  logic            tap_gclk;
-  logic            tap_last;
+  // sorted list of the strongest taps, magnitude and delay; the list turns once through its own shift path
+  // while the finger taps are read again for their weights, so finger 11 is always the one being read
+  logic                     tap_last;
+  logic                     turn;
+  logic [3:0]               list_count;
+  logic [FINGERS-1:0][16:0] list_mag;
+  logic [FINGERS-1:0]       move;
+  logic [FINGERS-1:0]       list_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid <= '0;
-      tap_valid  <= 1'b0;
-    end else if (abort | start) begin
-      read_valid <= '0;
-      tap_valid  <= 1'b0;
-    end else begin
-      read_valid <= {read_valid[1:0], read_issue};
-      tap_valid  <= span_data;
-    end
-  end
-
-  assign span_data = read_valid[2] & ~read_ref[2];
-  assign ref_data = read_valid[2] & read_ref[2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_ref   <= '0;
-      read_zero  <= '0;
-      read_delay <= '0;
-      tap_delay  <= '0;
-    end else begin
-      read_ref   <= {read_ref[1:0], ~span_issue};
-      read_zero  <= {read_zero[1:0], ref_zero};
-      read_delay <= {read_delay[1:0], span_issue ? read_count[4:0] : {2'd0, ref_count}};
-      tap_delay  <= read_delay[2];
-    end
-  end
-
-  // magnitude in the cycle after the capture register
-  clock_gate u_gate_tap (
-    .clk         (clk),
-    .enable      (span_data),
-    .test_enable (scan_en),
-    .gclk        (tap_gclk)
-  );
-
-  always_ff @(posedge tap_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      tap_mag  <= '0;
-      tap_data <= '0;
-    end else begin
-      tap_mag  <= tap_magnitude(mem_rdata);
-      tap_data <= mem_rdata;
-    end
-  end
-
-  assign tap_last = tap_valid & (tap_delay == 5'd31);
-
-  // sorted list of the strongest taps
-  logic [3:0]                list_count;
-  logic [FINGERS-1:0][16:0]  list_mag;
-  logic [FINGERS-1:0][31:0]  list_data;
-  logic [FINGERS-1:0]        move;
-  logic [FINGERS-1:0]        list_load;
+  assign tap_last = mag_tap & (mag_addr[4:0] == 5'd31);
+  assign turn = (phase == PHASE_WEIGHT) & read_issue;
 
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
-      move[f] = (list_count <= 4'(f)) | (tap_mag > list_mag[f]);
-      list_load[f] = tap_valid & move[f];
+      move[f] = (list_count <= 4'(f)) | greater(mag, list_mag[f]);
+      list_load[f] = (mag_tap & move[f]) | turn;
     end
   end
 
   for (genvar f = 0; f < FINGERS; f++) begin : g_list
     logic        entry_gclk;
     logic [16:0] entry_mag;
-    logic [31:0] entry_data;
     logic [4:0]  entry_delay;
     logic [16:0] shift_mag;
-    logic [31:0] shift_data;
     logic [4:0]  shift_delay;
     logic        shift_in;
 
@@ -302,35 +355,29 @@ module finger_select
     );
 
     if (f == 0) begin : g_head
-      assign shift_in = 1'b0;
-      assign shift_mag = '0;
-      assign shift_data = '0;
-      assign shift_delay = '0;
+      assign shift_in = turn;
+      assign shift_mag = list_mag[FINGERS-1];
+      assign shift_delay = finger_delay[FINGERS-1];
     end else begin : g_tail
-      assign shift_in = move[f-1];
+      assign shift_in = turn | move[f-1];
       assign shift_mag = list_mag[f-1];
-      assign shift_data = list_data[f-1];
       assign shift_delay = finger_delay[f-1];
     end
 
     always_ff @(posedge entry_gclk or negedge rst_n) begin
       if (!rst_n) begin
         entry_mag   <= '0;
-        entry_data  <= '0;
         entry_delay <= '0;
       end else if (shift_in) begin
         entry_mag   <= shift_mag;
-        entry_data  <= shift_data;
         entry_delay <= shift_delay;
       end else begin
-        entry_mag   <= tap_mag;
-        entry_data  <= tap_data;
-        entry_delay <= tap_delay;
+        entry_mag   <= mag;
+        entry_delay <= mag_addr[4:0];
       end
     end
 
     assign list_mag[f] = entry_mag;
-    assign list_data[f] = entry_data;
     assign finger_delay[f] = entry_delay;
   end
 
@@ -339,7 +386,7 @@ module finger_select
       list_count <= '0;
     else if (start)
       list_count <= '0;
-    else if (tap_valid && list_count != 4'(FINGERS))
+    else if (mag_tap && list_count != 4'(FINGERS))
       list_count <= list_count + 4'd1;
   end
 
@@ -362,19 +409,16 @@ module finger_select
       weight_shift <= shift_next;
   end
 
-  // finger weights
-  logic [FINGERS-1:0][7:0] weight_i;
-  logic [FINGERS-1:0][7:0] weight_q;
-  logic                    weight_gclk;
+  // finger weights, one finger a cycle as its tap comes back, shifted in from finger 0's end; the taps are
+  // read from finger 11 down, so each weight lands on its own finger
+  logic weight_gclk;
+  logic weight_push;
 
-  for (genvar f = 0; f < FINGERS; f++) begin : g_weight
-    assign weight_i[f] = 8'($signed(list_data[f][15:0]) >>> weight_shift);
-    assign weight_q[f] = 8'($signed(list_data[f][31:16]) >>> weight_shift);
-  end
+  assign weight_push = finger_data;
 
   clock_gate u_gate_weight (
     .clk         (clk),
-    .enable      (phase == PHASE_WEIGHT),
+    .enable      (weight_push),
     .test_enable (scan_en),
     .gclk        (weight_gclk)
   );
@@ -384,180 +428,282 @@ module finger_select
       finger_wi <= '0;
       finger_wq <= '0;
     end else begin
-      finger_wi <= weight_i;
-      finger_wq <= weight_q;
+      finger_wi <= {finger_wi[FINGERS-2:0], weight(mem_rdata[15:0], weight_shift)};
+      finger_wq <= {finger_wq[FINGERS-2:0], weight(mem_rdata[31:16], weight_shift)};
     end
   end
 
-  // projection of the reference taps on finger 0's weight
+  // projection P(n) of the reference taps on finger 0's weight, two Booth digits of each weight component
+  // a cycle, least significant first, with the sum shifted right as the digits go
   logic [31:0]        ref_tap;
-  logic               ref_prod_valid;
-  logic [2:0]         ref_prod_index;
-  logic signed [23:0] ref_prod_i;
-  logic signed [23:0] ref_prod_q;
-  logic               ref_prod_gclk;
-  logic               ref_proj_valid;
-  logic [2:0]         ref_proj_index;
-  logic signed [24:0] ref_proj;
-  logic               ref_proj_gclk;
+  logic               ref_tap_gclk;
+  logic               ref_take;
+  logic               proj_run;
+  logic [1:0]         proj_step;
+  logic [2:0]         proj_index;
+  logic signed [19:0] proj_high;
+  logic [5:0]         proj_low;
+  logic signed [19:0] proj_sum;
+  logic               proj_gclk;
+  logic               proj_done;
 
-  assign ref_tap = read_zero[2] ? '0 : mem_rdata;
+  assign ref_take = ref_data;
 
-  clock_gate u_gate_ref_prod (
+  clock_gate u_gate_ref_tap (
     .clk         (clk),
-    .enable      (ref_data),
+    .enable      (ref_take),
     .test_enable (scan_en),
-    .gclk        (ref_prod_gclk)
+    .gclk        (ref_tap_gclk)
   );
 
-  always_ff @(posedge ref_prod_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      ref_prod_index <= '0;
-      ref_prod_i     <= '0;
-      ref_prod_q     <= '0;
-    end else begin
-      ref_prod_index <= read_delay[2][2:0];
-      ref_prod_i     <= $signed(finger_wi[0]) * $signed(ref_tap[15:0]);
-      ref_prod_q     <= $signed(finger_wq[0]) * $signed(ref_tap[31:16]);
-    end
+  always_ff @(posedge ref_tap_gclk or negedge rst_n) begin
+    if (!rst_n)
+      ref_tap <= '0;
+    else
+      ref_tap <= read_zero[2] ? '0 : mem_rdata;
   end
-
-  clock_gate u_gate_ref_proj (
-    .clk         (clk),
-    .enable      (ref_prod_valid),
-    .test_enable (scan_en),
-    .gclk        (ref_proj_gclk)
-  );
-
-  always_ff @(posedge ref_proj_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      ref_proj_index <= '0;
-      ref_proj       <= '0;
-    end else begin
-      ref_proj_index <= ref_prod_index;
-      ref_proj       <= 25'(ref_prod_i) + 25'(ref_prod_q);
-    end
-  end
-
-  // sums of the projections P(-2) to P(2) that the references need
-  logic signed [24:0] ref_center;
-  logic signed [25:0] ref_sum_diff;
-  logic signed [26:0] ref_sum_on_pay;
-  logic signed [26:0] ref_sum_diff_pay;
-  logic signed [26:0] ref_single;
-  logic signed [26:0] ref_double;
-  logic               ref_sum_gclk;
-  logic               ref_summed;
-
-  assign ref_single = 27'(ref_proj);
-  assign ref_double = 27'(ref_proj) <<< 1;
-
-  clock_gate u_gate_ref_sum (
-    .clk         (clk),
-    .enable      (ref_proj_valid | (phase == PHASE_SHIFT)),
-    .test_enable (scan_en),
-    .gclk        (ref_sum_gclk)
-  );
-
-  always_ff @(posedge ref_sum_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      ref_center       <= '0;
-      ref_sum_diff     <= '0;
-      ref_sum_on_pay   <= '0;
-      ref_sum_diff_pay <= '0;
-    end else if (!ref_proj_valid) begin
-      ref_center       <= '0;
-      ref_sum_diff     <= '0;
-      ref_sum_on_pay   <= '0;
-      ref_sum_diff_pay <= '0;
-    end else begin
-      case (ref_proj_index)
-        3'd0: begin
-          ref_sum_diff_pay <= ref_sum_diff_pay + ref_single;
-        end
-        3'd1: begin
-          ref_sum_diff     <= ref_sum_diff + 26'(ref_proj);
-          ref_sum_on_pay   <= ref_sum_on_pay + ref_single;
-          ref_sum_diff_pay <= ref_sum_diff_pay + ref_double;
-        end
-        3'd2: begin
-          ref_center     <= ref_proj;
-          ref_sum_on_pay <= ref_sum_on_pay + ref_double;
-        end
-        3'd3: begin
-          ref_sum_diff     <= ref_sum_diff - 26'(ref_proj);
-          ref_sum_on_pay   <= ref_sum_on_pay + ref_single;
-          ref_sum_diff_pay <= ref_sum_diff_pay - ref_double;
-        end
-        default: begin
-          ref_sum_diff_pay <= ref_sum_diff_pay - ref_single;
-        end
-      endcase
-    end
-  end
-
-  // references scaled by R, the shift that brings P(0) to 127 or less
-  logic [4:0]         ref_scale;
-  logic signed [26:0] ref_diff_scaled;
-  logic signed [26:0] ref_on_pay_scaled;
-  logic signed [26:0] ref_diff_pay_scaled;
-  logic               ref_out_gclk;
 
   always_comb begin
-    ref_scale = '0;
-    for (int b = 7; b < 24; b++) begin
-      if (ref_center[b])
-        ref_scale = 5'(b - 6);
+    logic [2:0]         bits_i;
+    logic [2:0]         bits_q;
+    logic signed [17:0] part_i;
+    logic signed [17:0] part_q;
+    logic [8:0]         coded_i;
+    logic [8:0]         coded_q;
+    coded_i = {finger_wi[0], 1'b0};
+    coded_q = {finger_wq[0], 1'b0};
+    bits_i = coded_i[2*proj_step +: 3];
+    bits_q = coded_q[2*proj_step +: 3];
+    part_i = ((bits_i == 3'b011) | (bits_i == 3'b100)) ? 18'($signed(ref_tap[15:0])) <<< 1
+             : ((bits_i[1] ^ bits_i[0]) ? 18'($signed(ref_tap[15:0])) : '0);
+    part_q = ((bits_q == 3'b011) | (bits_q == 3'b100)) ? 18'($signed(ref_tap[31:16])) <<< 1
+             : ((bits_q[1] ^ bits_q[0]) ? 18'($signed(ref_tap[31:16])) : '0);
+    part_i = bits_i[2] ? ~part_i : part_i;
+    part_q = bits_q[2] ? ~part_q : part_q;
+    proj_sum = (proj_step == 2'd0 ? '0 : proj_high) + 20'(part_i) + 20'(part_q) + 20'(bits_i[2]) + 20'(bits_q[2]);
+  end
+
+  clock_gate u_gate_proj (
+    .clk         (clk),
+    .enable      (proj_run),
+    .test_enable (scan_en),
+    .gclk        (proj_gclk)
+  );
+
+  always_ff @(posedge proj_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      proj_high <= '0;
+      proj_low  <= '0;
+    end else begin
+      proj_high <= proj_sum >>> 2;
+      proj_low  <= {proj_sum[1:0], proj_low[5:2]};
     end
   end
 
-  assign ref_diff_scaled = 27'(ref_sum_diff) >>> ref_scale;
-  assign ref_on_pay_scaled = ref_sum_on_pay >>> (ref_scale + 5'd1);
-  assign ref_diff_pay_scaled = ref_sum_diff_pay >>> (ref_scale + 5'd1);
+  assign proj_done = proj_run & (proj_step == 2'd3);
 
-  clock_gate u_gate_ref_out (
+  // P(n) held while the sums take it
+  logic signed [23:0] proj;
+  logic [2:0]         proj_tap;
+  logic               proj_hold_gclk;
+
+  clock_gate u_gate_proj_hold (
     .clk         (clk),
-    .enable      (ref_summed),
+    .enable      (proj_done),
     .test_enable (scan_en),
-    .gclk        (ref_out_gclk)
+    .gclk        (proj_hold_gclk)
   );
 
-  always_ff @(posedge ref_out_gclk or negedge rst_n) begin
+  always_ff @(posedge proj_hold_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      c_on       <= '0;
-      c_diff     <= '0;
-      c_on_pay   <= '0;
-      c_diff_pay <= '0;
+      proj     <= '0;
+      proj_tap <= '0;
     end else begin
-      c_on       <= 7'(ref_center >>> ref_scale);
-      c_diff     <= saturate(ref_diff_scaled);
-      c_on_pay   <= saturate(ref_on_pay_scaled);
-      c_diff_pay <= saturate(ref_diff_pay_scaled);
+      proj     <= {proj_sum[17:0], proj_low};
+      proj_tap <= proj_index;
+    end
+  end
+
+  // the four sums P(0), P(-1) - P(1), 2 P(0) + P(-1) + P(1) and 2 (P(-1) - P(1)) + P(-2) - P(2) go round a
+  // ring of registers through one adder, each taking its share of P(n) as it passes
+  logic [3:0][26:0]   ring;
+  logic               ring_run;
+  logic               ring_out;
+  logic [1:0]         ring_step;
+  logic               ring_first;
+  logic signed [26:0] ring_term;
+  logic [26:0]        ring_sum;
+  logic               ring_gclk;
+  logic [1:0]         ring_coef;
+  logic               ring_negate;
+
+  // coefficient of P(n) in sum ring_step: {magnitude two, magnitude one}, with its sign
+  always_comb begin
+    ring_coef = 2'b00;
+    ring_negate = 1'b0;
+    case ({proj_tap, ring_step})
+      {3'd0, 2'd3}: ring_coef = 2'b01;
+      {3'd1, 2'd1}: ring_coef = 2'b01;
+      {3'd1, 2'd2}: ring_coef = 2'b01;
+      {3'd1, 2'd3}: ring_coef = 2'b10;
+      {3'd2, 2'd0}: ring_coef = 2'b01;
+      {3'd2, 2'd2}: ring_coef = 2'b10;
+      {3'd3, 2'd1}: begin
+        ring_coef = 2'b01;
+        ring_negate = 1'b1;
+      end
+      {3'd3, 2'd2}: ring_coef = 2'b01;
+      {3'd3, 2'd3}: begin
+        ring_coef = 2'b10;
+        ring_negate = 1'b1;
+      end
+      {3'd4, 2'd3}: begin
+        ring_coef = 2'b01;
+        ring_negate = 1'b1;
+      end
+      default: ring_coef = 2'b00;
+    endcase
+  end
+
+  assign ring_term = ring_coef[1] ? (27'(proj) <<< 1) : (ring_coef[0] ? 27'(proj) : '0);
+  assign ring_sum = (ring_first ? '0 : ring[0]) + (ring_negate ? ~ring_term : ring_term) + 27'(ring_negate);
+
+  clock_gate u_gate_ring (
+    .clk         (clk),
+    .enable      (ring_run | ring_out),
+    .test_enable (scan_en),
+    .gclk        (ring_gclk)
+  );
+
+  always_ff @(posedge ring_gclk or negedge rst_n) begin
+    if (!rst_n)
+      ring <= '0;
+    else
+      ring <= {ring_out ? ring[0] : ring_sum, ring[3:1]};
+  end
+
+  // R, the shift that brings P(0) to 127 or less, taken while P(0) is held
+  logic [4:0] ref_shift;
+  logic [4:0] shift_of_center;
+
+  always_comb begin
+    shift_of_center = '0;
+    for (int b = 7; b < 23; b++) begin
+      if (proj[b] && !proj[23])
+        shift_of_center = 5'(b - 6);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ref_shift <= '0;
+    else if (ring_run && ring_step == 2'd0 && proj_tap == 3'd2)
+      ref_shift <= shift_of_center;
+  end
+
+  // references: sat_10 of each sum shifted by R, or R + 1 for the payload pair, as it passes
+  logic [4:0]  out_shift;
+  logic [9:0]  out_bits;
+  logic        out_over;
+
+  assign out_shift = ref_shift + 5'(ring_step[1]);
+  assign {out_over, out_bits} = shift_saturate(ring[0], out_shift);
+
+  logic [9:0] out_saturated;
+  logic [3:0] out_gclk;
+
+  assign out_saturated = out_over ? (ring[0][26] ? 10'h201 : 10'h1FF) : out_bits;
+
+  for (genvar j = 0; j < 4; j++) begin : g_out_gate
+    clock_gate u_gate_out (
+      .clk         (clk),
+      .enable      (ring_out & (ring_step == 2'(j))),
+      .test_enable (scan_en),
+      .gclk        (out_gclk[j])
+    );
+  end
+
+  always_ff @(posedge out_gclk[0] or negedge rst_n) begin
+    if (!rst_n)
+      c_on <= '0;
+    else
+      c_on <= out_bits[6:0];
+  end
+
+  always_ff @(posedge out_gclk[1] or negedge rst_n) begin
+    if (!rst_n)
+      c_diff <= '0;
+    else
+      c_diff <= out_saturated;
+  end
+
+  always_ff @(posedge out_gclk[2] or negedge rst_n) begin
+    if (!rst_n)
+      c_on_pay <= '0;
+    else
+      c_on_pay <= out_saturated;
+  end
+
+  always_ff @(posedge out_gclk[3] or negedge rst_n) begin
+    if (!rst_n)
+      c_diff_pay <= '0;
+    else
+      c_diff_pay <= out_saturated;
+  end
+
+  // reference schedule: read, project, sum, then the references
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_prod_valid <= 1'b0;
-      ref_proj_valid <= 1'b0;
-      ref_summed     <= 1'b0;
+      proj_run   <= 1'b0;
+      proj_step  <= '0;
+      proj_index <= '0;
+      ring_run   <= 1'b0;
+      ring_out   <= 1'b0;
+      ring_step  <= '0;
+      ring_first <= 1'b0;
     end else if (abort | start) begin
-      ref_prod_valid <= 1'b0;
-      ref_proj_valid <= 1'b0;
-      ref_summed     <= 1'b0;
+      proj_run   <= 1'b0;
+      proj_step  <= '0;
+      proj_index <= '0;
+      ring_run   <= 1'b0;
+      ring_out   <= 1'b0;
+      ring_step  <= '0;
+      ring_first <= 1'b1;
     end else begin
-      ref_prod_valid <= ref_data;
-      ref_proj_valid <= ref_prod_valid;
-      ref_summed     <= ref_proj_valid & (ref_proj_index == 3'd4);
+      if (ref_take) begin
+        proj_run   <= 1'b1;
+        proj_index <= read_delay[2][2:0];
+      end else if (proj_done) begin
+        proj_run <= 1'b0;
+      end
+      if (proj_run)
+        proj_step <= proj_step + 2'd1;
+      if (ring_run | ring_out)
+        ring_step <= ring_step + 2'd1;
+      if (proj_done)
+        ring_run <= 1'b1;
+      else if (ring_step == 2'd3)
+        ring_run <= 1'b0;
+      if (ring_run && ring_step == 2'd3)
+        ring_first <= 1'b0;
+      if (ring_run && ring_step == 2'd3 && proj_tap == 3'd4)
+        ring_out <= 1'b1;
+      else if (ring_step == 2'd3)
+        ring_out <= 1'b0;
     end
   end
 
   // selection sequence
+  logic refs_done;
+
+  assign refs_done = ring_out & (ring_step == 2'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase         <= PHASE_IDLE;
       read_count    <= '0;
       ref_count     <= '0;
+      ref_pace      <= '0;
       fingers_valid <= 1'b0;
     end else if (abort) begin
       phase         <= PHASE_IDLE;
@@ -566,19 +712,26 @@ module finger_select
       phase         <= PHASE_READ;
       read_count    <= '0;
       ref_count     <= '0;
+      ref_pace      <= '0;
       fingers_valid <= 1'b0;
     end else begin
-      if (span_issue)
+      if (read_issue && phase != PHASE_REFS)
         read_count <= read_count + 6'd1;
-      if (ref_issue)
+      if (read_issue && phase == PHASE_REFS)
         ref_count <= ref_count + 3'd1;
+      if (read_issue && phase == PHASE_REFS)
+        ref_pace <= 2'd3;
+      else if (ref_pace != 2'd0)
+        ref_pace <= ref_pace - 2'd1;
       if (phase == PHASE_READ && tap_last)
         phase <= PHASE_SHIFT;
-      if (phase == PHASE_SHIFT)
-        phase <= PHASE_WEIGHT;
-      if (phase == PHASE_WEIGHT)
+      if (phase == PHASE_SHIFT) begin
+        phase      <= PHASE_WEIGHT;
+        read_count <= '0;
+      end
+      if (phase == PHASE_WEIGHT && read_count == 6'd12)
         phase <= PHASE_REFS;
-      if (phase == PHASE_REFS && ref_summed) begin
+      if (phase == PHASE_REFS && refs_done) begin
         phase         <= PHASE_IDLE;
         fingers_valid <= 1'b1;
       end
@@ -589,7 +742,7 @@ module finger_select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       peak_valid <= 1'b0;
-    else if ((phase == PHASE_REFS && ref_summed) || (abort && phase != PHASE_IDLE))
+    else if ((phase == PHASE_REFS && refs_done) || (abort && phase != PHASE_IDLE))
       peak_valid <= 1'b0;
     else if (peak_update)
       peak_valid <= 1'b1;

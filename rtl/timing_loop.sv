@@ -31,16 +31,69 @@ module timing_loop
   output logic [15:0] steps_late
 );
 
-  // sat_10 of a scaled arm, with the range taken from the bits above the result
-  function automatic logic signed [9:0] saturate(input logic signed [26:0] value);
-    logic in_range;
-    in_range = (value[26:9] == '0) | (value[26:9] == '1);
-    if (in_range && value[9:0] != 10'h200)
-      saturate = value[9:0];
-    else if (value[26])
-      saturate = -10'sd511;
-    else
-      saturate = 10'sd511;
+  // sat_10(value >>> shift) from a shifter that keeps only the ten result bits; every stage notes whether a
+  // bit it drops above the window differs from the sign
+  function automatic logic [9:0] shift_saturate(input logic [26:0] value, input logic [3:0] shift);
+    logic [16:0] by8;
+    logic [12:0] by4;
+    logic [10:0] by2;
+    logic [9:0]  by1;
+    logic        over;
+    by8 = shift[3] ? value[24:8] : value[16:0];
+    over = shift[3] ? (value[25] ^ value[26]) : (|(value[25:17] ^ {9{value[26]}}));
+    by4 = shift[2] ? by8[16:4] : by8[12:0];
+    over = over | (~shift[2] & (|(by8[16:13] ^ {4{value[26]}})));
+    by2 = shift[1] ? by4[12:2] : by4[10:0];
+    over = over | (~shift[1] & (|(by4[12:11] ^ {2{value[26]}})));
+    by1 = shift[0] ? by2[10:1] : by2[9:0];
+    over = over | (~shift[0] & (by2[10] ^ value[26]));
+    over = over | (by1[9] ^ value[26]) | (value[26] & (by1[8:0] == '0));
+    if (over)
+      return value[26] ? 10'h201 : 10'h1FF;
+    return by1;
+  endfunction
+
+  // radix-4 Booth digit: {negative, twice, once}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    return {bits[2], (bits == 3'b011) | (bits == 3'b100), bits[1] ^ bits[0]};
+  endfunction
+
+  // factor times a Booth-coded operand, modulo 2^21; rows carry the sign-extension constant and the +1 of
+  // the row below, and the top row takes the negated factor, so no carry is left over
+  function automatic logic [20:0] product(input logic [9:0] factor, input logic [14:0] digits);
+    logic [9:0]  negated;
+    logic [20:0] sum;
+    logic [2:0]  digit;
+    logic [9:0]  pick;
+    logic [10:0] row;
+    logic        carry;
+    negated = -factor;
+    sum = '0;
+    carry = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      digit = digits[3*k +: 3];
+      if (k == 4) begin
+        pick = digit[2] ? negated : factor;
+        row = digit[1] ? {pick, 1'b0} : (digit[0] ? {pick[9], pick} : '0);
+        sum = sum + (21'({2'b11, ~row[10], row[9:0], 1'b0, carry}) << 6);
+      end else begin
+        row = digit[1] ? {factor, 1'b0} : (digit[0] ? {factor[9], factor} : '0);
+        row = row ^ {11{digit[2]}};
+        if (k == 0)
+          sum = sum + 21'({~row[10], row[10], row[10], row[9:0]});
+        else
+          sum = sum + (21'({1'b1, ~row[10], row[9:0], 1'b0, carry}) << (2 * k - 2));
+      end
+      carry = digit[2];
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [14:0] booth_digits(input logic [9:0] value);
+    logic [10:0] coded;
+    coded = {value, 1'b0};
+    for (int k = 0; k < 5; k++)
+      booth_digits[3*k +: 3] = booth_digit(coded[2*k +: 3]);
   endfunction
 
   logic clear;
@@ -49,234 +102,358 @@ module timing_loop
   assign clear = frame_start | frame_abort;
   assign take = met_valid & met_ready;
 
-  // scaled arms at the metric transfer
-  logic [3:0]        arm_shift;
-  logic              arm_valid;
-  logic              arm_cand;
-  logic              arm_phr;
-  logic              arm_skip;
-  logic signed [9:0] on_i;
-  logic signed [9:0] on_q;
-  logic signed [9:0] delta_i;
-  logic signed [9:0] delta_q;
-  logic              arm_gclk;
+  // CIR references; they hold from fingers_valid to the end of the frame, because a selection starts only
+  // between frames. The dead zone factors 20 c_on and 13 c_on_pay are formed on the multiply-accumulate in
+  // the two cycles after frame_start, long before the first metric needs them.
+  logic        phr_ref_valid;
+  logic        pay_ref_valid;
+  logic [2:0]  zone_step;
+  logic [11:0] phr_ref_zone;
+  logic [13:0] pay_ref_zone;
+  logic        phr_zone_gclk;
+  logic        pay_zone_gclk;
 
-  assign arm_shift = met_desc.phr ? phr_gains.pd_shift : pay_gains.pd_shift;
+  assign phr_ref_valid = c_on[6];
+  assign pay_ref_valid = c_on[6] & ($signed(c_on_pay) >= 10'sd16);
 
-  clock_gate u_gate_arm (
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      zone_step <= '0;
+    else
+      zone_step <= {zone_step[1:0], frame_start};
+  end
+
+  clock_gate u_gate_phr_zone (
+    .clk         (clk),
+    .enable      (zone_step[1]),
+    .test_enable (scan_en),
+    .gclk        (phr_zone_gclk)
+  );
+
+  clock_gate u_gate_pay_zone (
+    .clk         (clk),
+    .enable      (zone_step[2]),
+    .test_enable (scan_en),
+    .gclk        (pay_zone_gclk)
+  );
+
+  // arms of the latest metric: on-time arm and early minus late
+  logic [25:0] raw_on_i;
+  logic [25:0] raw_on_q;
+  logic [26:0] raw_diff_i;
+  logic [26:0] raw_diff_q;
+  logic        raw_cand;
+  logic        raw_phr;
+  logic        raw_usable;
+  logic        raw_gclk;
+
+  clock_gate u_gate_raw (
     .clk         (clk),
     .enable      (take),
     .test_enable (scan_en),
-    .gclk        (arm_gclk)
+    .gclk        (raw_gclk)
   );
 
   // a payload burst whose two chips differ in sign gives no timing error
-  always_ff @(posedge arm_gclk or negedge rst_n) begin
+  always_ff @(posedge raw_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      arm_cand <= 1'b0;
-      arm_phr  <= 1'b0;
-      arm_skip <= 1'b0;
-      on_i     <= '0;
-      on_q     <= '0;
-      delta_i  <= '0;
-      delta_q  <= '0;
+      raw_on_i   <= '0;
+      raw_on_q   <= '0;
+      raw_diff_i <= '0;
+      raw_diff_q <= '0;
+      raw_cand   <= 1'b0;
+      raw_phr    <= 1'b0;
+      raw_usable <= 1'b0;
     end else begin
-      arm_cand <= met_desc.cand;
-      arm_phr  <= met_desc.phr;
-      arm_skip <= ~met_desc.phr & (met_desc.signs[0] ^ met_desc.signs[1]);
-      on_i     <= saturate(27'($signed(ontime_i)) >>> arm_shift);
-      on_q     <= saturate(27'($signed(ontime_q)) >>> arm_shift);
-      delta_i  <= saturate(($signed(27'($signed(early_i))) - $signed(27'($signed(late_i)))) >>> arm_shift);
-      delta_q  <= saturate(($signed(27'($signed(early_q))) - $signed(27'($signed(late_q)))) >>> arm_shift);
+      raw_on_i   <= ontime_i;
+      raw_on_q   <= ontime_q;
+      raw_diff_i <= 27'($signed(early_i)) - 27'($signed(late_i));
+      raw_diff_q <= 27'($signed(early_q)) - 27'($signed(late_q));
+      raw_cand   <= met_desc.cand;
+      raw_phr    <= met_desc.phr;
+      raw_usable <= met_desc.phr ? phr_ref_valid : (pay_ref_valid & (met_desc.signs[0] == met_desc.signs[1]));
     end
   end
 
-  // CIR references held for the frame, with the dead zone factors 20 c_on and 13 c_on_pay
-  logic signed [9:0]  phr_ref_on;
-  logic signed [9:0]  phr_ref_diff;
-  logic signed [13:0] phr_ref_zone;
-  logic               phr_ref_valid;
-  logic signed [9:0]  pay_ref_on;
-  logic signed [9:0]  pay_ref_diff;
-  logic signed [13:0] pay_ref_zone;
-  logic               pay_ref_valid;
-  logic               zone_gclk;
+  // terms of one candidate in five steps, a new candidate every third cycle at most:
+  // start: o, stage 1: delta and q, stage 2: p and -16 q cd, stage 3: + 16 p c, stage 4: dead zone
+  logic       pending;
+  logic       start;
+  logic [4:1] stage;
+  logic [4:1] stage_cand;
+  logic [3:1] stage_phr;
+  logic [4:1] stage_usable;
 
-  clock_gate u_gate_zone (
+  assign start = pending & ~stage[1] & ~stage[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending      <= 1'b0;
+      stage        <= '0;
+      stage_cand   <= '0;
+      stage_phr    <= '0;
+      stage_usable <= '0;
+    end else if (clear) begin
+      pending      <= 1'b0;
+      stage        <= '0;
+      stage_cand   <= '0;
+      stage_phr    <= '0;
+      stage_usable <= '0;
+    end else begin
+      pending      <= take | (pending & ~start);
+      stage        <= {stage[3:1], start};
+      stage_cand   <= {stage_cand[3:1], raw_cand};
+      stage_phr    <= {stage_phr[2:1], raw_phr};
+      stage_usable <= {stage_usable[3:1], raw_usable};
+    end
+  end
+
+  // the raw arms are read in the start cycle and the one after, so a metric must not arrive then
+  always_ff @(posedge clk) begin
+    if (!clear)
+      assert (!(take && (pending || start)))
+      else $error("timing loop: metric taken while the previous one was still being read");
+  end
+
+  // scaled arms: o in the start cycle, delta in stage 1; the dot product takes o, then delta, as its factor
+  logic [3:0]      arm_shift;
+  logic [9:0]      scaled_i;
+  logic [9:0]      scaled_q;
+  logic [1:0][14:0] on;
+  logic [1:0][9:0] factor;
+  logic            on_gclk;
+  logic            factor_gclk;
+
+  assign arm_shift = raw_phr ? phr_gains.pd_shift : pay_gains.pd_shift;
+  assign scaled_i = shift_saturate(stage[1] ? raw_diff_i : {raw_on_i[25], raw_on_i}, arm_shift);
+  assign scaled_q = shift_saturate(stage[1] ? raw_diff_q : {raw_on_q[25], raw_on_q}, arm_shift);
+
+  clock_gate u_gate_on (
     .clk         (clk),
-    .enable      (frame_start),
+    .enable      (start),
     .test_enable (scan_en),
-    .gclk        (zone_gclk)
+    .gclk        (on_gclk)
   );
 
-  always_ff @(posedge zone_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      phr_ref_on    <= '0;
-      phr_ref_diff  <= '0;
-      phr_ref_zone  <= '0;
-      phr_ref_valid <= 1'b0;
-      pay_ref_on    <= '0;
-      pay_ref_diff  <= '0;
-      pay_ref_zone  <= '0;
-      pay_ref_valid <= 1'b0;
-    end else begin
-      phr_ref_on    <= $signed({3'd0, c_on});
-      phr_ref_diff  <= c_diff;
-      phr_ref_zone  <= $signed(14'({c_on, 4'd0}) + 14'({c_on, 2'd0}));
-      phr_ref_valid <= c_on[6];
-      pay_ref_on    <= c_on_pay;
-      pay_ref_diff  <= c_diff_pay;
-      pay_ref_zone  <= ($signed(14'($signed(c_on_pay))) <<< 3) + ($signed(14'($signed(c_on_pay))) <<< 2)
-                       + $signed(14'($signed(c_on_pay)));
-      pay_ref_valid <= c_on[6] & ($signed(c_on_pay) >= 10'sd16);
-    end
-  end
-
-  // projection on the on-time arm and its power, and the references of the candidate's segment
-  logic               proj_valid;
-  logic               proj_cand;
-  logic               proj_usable;
-  logic signed [20:0] proj;
-  logic [18:0]        power;
-  logic signed [9:0]  proj_ref_on;
-  logic signed [9:0]  proj_ref_diff;
-  logic signed [13:0] proj_ref_zone;
-  logic               proj_gclk;
-
-  clock_gate u_gate_proj (
+  clock_gate u_gate_factor (
     .clk         (clk),
-    .enable      (arm_valid),
+    .enable      (start | stage[1]),
     .test_enable (scan_en),
-    .gclk        (proj_gclk)
+    .gclk        (factor_gclk)
   );
 
-  always_ff @(posedge proj_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      proj_cand     <= 1'b0;
-      proj_usable   <= 1'b0;
-      proj          <= '0;
-      power         <= '0;
-      proj_ref_on   <= '0;
-      proj_ref_diff <= '0;
-      proj_ref_zone <= '0;
-    end else begin
-      proj_cand     <= arm_cand;
-      proj_usable   <= ~arm_skip & (arm_phr ? phr_ref_valid : pay_ref_valid);
-      proj          <= 21'(delta_i * on_i) + 21'(delta_q * on_q);
-      power         <= 19'(on_i * on_i) + 19'(on_q * on_q);
-      proj_ref_on   <= arm_phr ? phr_ref_on : pay_ref_on;
-      proj_ref_diff <= arm_phr ? phr_ref_diff : pay_ref_diff;
-      proj_ref_zone <= arm_phr ? phr_ref_zone : pay_ref_zone;
-    end
+  always_ff @(posedge on_gclk or negedge rst_n) begin
+    if (!rst_n)
+      on <= '0;
+    else
+      on <= {booth_digits(scaled_q), booth_digits(scaled_i)};
   end
 
-  // error and dead zone terms
-  logic               ref_valid;
-  logic               ref_cand;
-  logic               ref_usable;
-  logic signed [31:0] ref_on;
-  logic signed [31:0] ref_diff;
-  logic signed [32:0] ref_zone;
-  logic               ref_gclk;
+  always_ff @(posedge factor_gclk or negedge rst_n) begin
+    if (!rst_n)
+      factor <= '0;
+    else
+      factor <= {scaled_q, scaled_i};
+  end
 
-  clock_gate u_gate_ref (
+  // q = o_I^2 + o_Q^2 in stage 1, p = delta_I o_I + delta_Q o_Q in stage 2
+  logic [20:0] dot;
+  logic [18:0] power;
+  logic        power_gclk;
+
+  assign dot = product(factor[0], on[0]) + product(factor[1], on[1]);
+
+  clock_gate u_gate_power (
     .clk         (clk),
-    .enable      (proj_valid),
+    .enable      (stage[1]),
     .test_enable (scan_en),
-    .gclk        (ref_gclk)
+    .gclk        (power_gclk)
   );
 
-  always_ff @(posedge ref_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      ref_cand   <= 1'b0;
-      ref_usable <= 1'b0;
-      ref_on     <= '0;
-      ref_diff   <= '0;
-      ref_zone   <= '0;
-    end else begin
-      ref_cand   <= proj_cand;
-      ref_usable <= proj_usable;
-      ref_on     <= 32'(proj) * 32'(proj_ref_on);
-      ref_diff   <= $signed({13'd0, power}) * 32'(proj_ref_diff);
-      ref_zone   <= $signed({14'd0, power}) * 33'(proj_ref_zone);
-    end
+  always_ff @(posedge power_gclk or negedge rst_n) begin
+    if (!rst_n)
+      power <= '0;
+    else
+      power <= dot[18:0];
   end
 
-  // sign of the error outside the dead zone
-  logic signed [32:0] err;
-  logic signed [32:0] limit;
-  logic signed [32:0] err_above;
-  logic signed [32:0] err_below;
-  logic [1:0]         te_next;
+  // one multiply-accumulate for the error terms: -16 q cd in stage 2, + 16 p c in stage 3 gives 16 err, and
+  // stage 4 sets it against the dead zone, 20 q c_on or 13 q c_on_pay. Factor and Booth digits are
+  // registered one stage ahead. The top digit of the 14-bit coefficient has no row above it for its +1: it
+  // enters as the addend in stage 2, and it is zero in stages 3 and 4, whose coefficients are not negative
+  // whenever the references are valid.
+  logic [20:0]     mac_factor;
+  logic [20:0]     mac_digits;
+  logic [13:0]     coef_next;
+  logic            coef_phr;
+  logic [20:0]     digits_next;
+  logic            operand_gclk;
+  logic [33:0]     mac_addend;
+  logic [33:0]     mac_sum;
+  logic [33:0]     acc;
+  logic            acc_gclk;
 
-  assign err = 33'(ref_on) - 33'(ref_diff);
-  assign limit = ref_zone >>> 4;
-  assign err_above = err - limit;
-  assign err_below = err + limit;
+  assign coef_phr = zone_step[0] | (stage[1] & stage_phr[1]) | (stage[2] & stage_phr[2]) | (stage[3] & stage_phr[3]);
+
+  // zone steps: 16 c_on times 20, then 16 c_on_pay times 13
+  always_comb begin
+    if (stage[1])
+      coef_next = {coef_phr ? c_diff : c_diff_pay, 4'd0};
+    else if (stage[2] | zone_step[0] | zone_step[1])
+      coef_next = coef_phr ? {3'd0, c_on, 4'd0} : {c_on_pay, 4'd0};
+    else
+      coef_next = coef_phr ? {2'd0, phr_ref_zone} : pay_ref_zone;
+  end
 
   always_comb begin
-    if (!ref_usable)
-      te_next = 2'b00;
-    else if (!err_above[32] && err_above != 0)
-      te_next = 2'b01;
-    else if (err_below[32])
-      te_next = 2'b11;
-    else
-      te_next = 2'b00;
+    logic [14:0] coded;
+    coded = {coef_next, 1'b0};
+    for (int k = 0; k < 7; k++)
+      digits_next[3*k +: 3] = booth_digit(coded[2*k +: 3]) ^ {stage[1], 2'b00};
   end
 
+  clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (stage[1] | stage[2] | stage[3] | zone_step[0] | zone_step[1]),
+    .test_enable (scan_en),
+    .gclk        (operand_gclk)
+  );
+
+  always_ff @(posedge operand_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_factor <= '0;
+      mac_digits <= '0;
+    end else begin
+      if (zone_step[0])
+        mac_factor <= 21'd20;
+      else if (zone_step[1])
+        mac_factor <= 21'd13;
+      else if (stage[3])
+        mac_factor <= {2'd0, power};
+      else
+        mac_factor <= dot;
+      mac_digits <= digits_next;
+    end
+  end
+
+  // stage 2 starts from the top digit's +1, and stage 4 takes the complement of a positive 16 err
+  assign mac_addend = (stage[2] | zone_step[1] | zone_step[2]) ? (34'(mac_digits[20]) << 12)
+                                                                 : (acc ^ {34{stage[4] & ~acc[33]}});
+
+  always_comb begin
+    logic [21:0] row;
+    mac_sum = mac_addend;
+    for (int k = 0; k < 7; k++) begin
+      row = mac_digits[3*k+1] ? {mac_factor, 1'b0} : (mac_digits[3*k] ? {mac_factor[20], mac_factor} : '0);
+      row = row ^ {22{mac_digits[3*k+2]}};
+      if (k == 0)
+        mac_sum = mac_sum + 34'({~row[21], row[21], row[21], row[20:0]});
+      else
+        mac_sum = mac_sum + (34'({1'b1, ~row[21], row[20:0], 1'b0, mac_digits[3*k-1]}) << (2 * k - 2));
+    end
+  end
+
+  clock_gate u_gate_acc_mac (
+    .clk         (clk),
+    .enable      (stage[2] | stage[3]),
+    .test_enable (scan_en),
+    .gclk        (acc_gclk)
+  );
+
+  always_ff @(posedge acc_gclk or negedge rst_n) begin
+    if (!rst_n)
+      acc <= '0;
+    else
+      acc <= mac_sum;
+  end
+
+  always_ff @(posedge phr_zone_gclk or negedge rst_n) begin
+    if (!rst_n)
+      phr_ref_zone <= '0;
+    else
+      phr_ref_zone <= mac_sum[15:4];
+  end
+
+  always_ff @(posedge pay_zone_gclk or negedge rst_n) begin
+    if (!rst_n)
+      pay_ref_zone <= '0;
+    else
+      pay_ref_zone <= mac_sum[17:4];
+  end
+
+  // te is the sign of 16 err where |16 err| passes the dead zone; the addend was 16 err when negative and
+  // its complement otherwise, so the zone is passed at a sum below zero or below -1 respectively. The sum's
+  // signs are kept per candidate and te is formed in the decision cycle, off the multiply-accumulate path.
   logic [1:0][1:0] te_cand;
 
   for (genvar c = 0; c < 2; c++) begin : g_cand
-    logic       cand_gclk;
-    logic [1:0] entry_te;
+    logic cand_gclk;
+    logic usable;
+    logic negative;
+    logic zone_negative;
+    logic zone_low_ones;
 
     clock_gate u_gate_cand (
       .clk         (clk),
-      .enable      (ref_valid & (ref_cand == c[0])),
+      .enable      (stage[4] & (stage_cand[4] == c[0])),
       .test_enable (scan_en),
       .gclk        (cand_gclk)
     );
 
     always_ff @(posedge cand_gclk or negedge rst_n) begin
-      if (!rst_n)
-        entry_te <= '0;
-      else
-        entry_te <= te_next;
+      if (!rst_n) begin
+        usable        <= 1'b0;
+        negative      <= 1'b0;
+        zone_negative <= 1'b0;
+        zone_low_ones <= 1'b0;
+      end else begin
+        usable        <= stage_usable[4];
+        negative      <= acc[33];
+        zone_negative <= mac_sum[33];
+        zone_low_ones <= &mac_sum[32:0];
+      end
     end
 
-    assign te_cand[c] = entry_te;
+    assign te_cand[c] = (usable & zone_negative & (negative | ~zone_low_ones)) ? {negative, 1'b1} : 2'b00;
   end
 
-  // accumulator step for the decided candidate, once the decision and both errors are in
-  logic               dec_seen;
-  logic               te_seen;
-  logic               decide;
-  logic               stepped;
-  logic               last_phr;
-  logic [1:0]         te_pick;
-  logic signed [24:0] accumulator;
-  logic signed [24:0] acc_base;
-  logic signed [24:0] sum_next;
-  logic signed [24:0] threshold;
-  logic               over;
-  logic               under;
+  // accumulator step for the decided candidate, once the decision and both errors are in. The accumulator
+  // is kept as magnitude and sign; it never leaves -threshold to threshold, because it is cleared at every
+  // step and at each segment, so a step is due exactly when it sits at the threshold and te moves it out.
+  logic        dec_seen;
+  logic        te_seen;
+  logic        decide;
+  logic        stepped;
+  logic        last_phr;
+  logic [1:0]  te_pick;
+  logic [23:0] count;
+  logic        count_neg;
+  logic [23:0] base;
+  logic        base_neg;
+  logic        base_zero;
+  logic [23:0] threshold;
+  logic        at_limit;
+  logic        toward_zero;
+  logic [23:0] count_next;
+  logic        over;
+  logic        under;
 
   assign decide = dec_seen & te_seen;
 
   // the symbol after a step was combined at the old offset, so its error is dropped
   assign te_pick = stepped ? 2'b00 : te_cand[dec_pos];
-  assign acc_base = (last_phr & ~dec_phr) ? '0 : accumulator;
-  assign sum_next = acc_base + 25'($signed(te_pick));
-  assign threshold = $signed({1'b0, dec_phr ? phr_gains.te_threshold : pay_gains.te_threshold});
-  assign over = sum_next > threshold;
-  assign under = sum_next < -threshold;
+  assign base = (last_phr & ~dec_phr) ? '0 : count;
+  assign base_neg = count_neg & ~(last_phr & ~dec_phr);
+  assign base_zero = (base == '0);
+  assign threshold = dec_phr ? phr_gains.te_threshold : pay_gains.te_threshold;
+  assign at_limit = (base == threshold);
+  assign over = te_pick[0] & ~te_pick[1] & at_limit & (~base_neg | base_zero);
+  assign under = te_pick[0] & te_pick[1] & at_limit & (base_neg | base_zero);
+  assign toward_zero = ~base_zero & (te_pick[1] ^ base_neg);
+  assign count_next = toward_zero ? base - 24'd1 : base + 24'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arm_valid  <= 1'b0;
-      proj_valid <= 1'b0;
-      ref_valid  <= 1'b0;
       dec_seen   <= 1'b0;
       te_seen    <= 1'b0;
       stepped    <= 1'b0;
@@ -285,9 +462,6 @@ module timing_loop
       step_early <= 1'b0;
       step_late  <= 1'b0;
     end else if (clear) begin
-      arm_valid  <= 1'b0;
-      proj_valid <= 1'b0;
-      ref_valid  <= 1'b0;
       dec_seen   <= 1'b0;
       te_seen    <= 1'b0;
       stepped    <= 1'b0;
@@ -296,9 +470,6 @@ module timing_loop
       step_early <= 1'b0;
       step_late  <= 1'b0;
     end else begin
-      arm_valid  <= take;
-      proj_valid <= arm_valid;
-      ref_valid  <= proj_valid;
       te_valid   <= decide;
       step_early <= decide & over;
       step_late  <= decide & under;
@@ -312,28 +483,35 @@ module timing_loop
         dec_seen <= 1'b1;
       if (decide)
         te_seen <= 1'b0;
-      else if (ref_valid & ref_cand)
+      else if (stage[4] & stage_cand[4])
         te_seen <= 1'b1;
     end
   end
 
   // accumulator, cleared at the start of each segment and after each step
-  logic acc_gclk;
+  logic count_gclk;
 
-  clock_gate u_gate_acc (
+  clock_gate u_gate_count (
     .clk         (clk),
     .enable      (clear | decide),
     .test_enable (scan_en),
-    .gclk        (acc_gclk)
+    .gclk        (count_gclk)
   );
 
-  always_ff @(posedge acc_gclk or negedge rst_n) begin
-    if (!rst_n)
-      accumulator <= '0;
-    else if (clear | over | under)
-      accumulator <= '0;
-    else
-      accumulator <= sum_next;
+  always_ff @(posedge count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      count     <= '0;
+      count_neg <= 1'b0;
+    end else if (clear | over | under) begin
+      count     <= '0;
+      count_neg <= 1'b0;
+    end else if (te_pick[0]) begin
+      count     <= count_next;
+      count_neg <= toward_zero ? base_neg : te_pick[1];
+    end else begin
+      count     <= base;
+      count_neg <= base_neg;
+    end
   end
 
   // cumulative step counters
