@@ -96,6 +96,12 @@ module timing_loop
       booth_digits[3*k +: 3] = booth_digit(coded[2*k +: 3]);
   endfunction
 
+  // 3:2 compressor on 34-bit rows: sum and carry
+  function automatic logic [1:0][33:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = {(a[32:0] & b[32:0]) | (a[32:0] & c[32:0]) | (b[32:0] & c[32:0]), 1'b0};
+  endfunction
+
   logic clear;
   logic take;
 
@@ -103,43 +109,46 @@ module timing_loop
   assign take = met_valid & met_ready;
 
   // CIR references; they hold from fingers_valid to the end of the frame, because a selection starts only
-  // between frames. The dead zone factors 20 c_on and 13 c_on_pay are formed on the multiply-accumulate in
-  // the two cycles after frame_start, long before the first metric needs them.
+  // between frames. The dead zone factors 20 c_on and 13 c_on_pay are taken in the cycle after frame_start.
   logic        phr_ref_valid;
   logic        pay_ref_valid;
-  logic [2:0]  zone_step;
+  logic        zone_load;
+  logic [11:0] phr_on;
+  logic [13:0] pay_on;
   logic [11:0] phr_ref_zone;
   logic [13:0] pay_ref_zone;
-  logic        phr_zone_gclk;
-  logic        pay_zone_gclk;
+  logic        zone_gclk;
 
   assign phr_ref_valid = c_on[6];
   assign pay_ref_valid = c_on[6] & ($signed(c_on_pay) >= 10'sd16);
+  assign phr_on = 12'(c_on);
+  assign pay_on = 14'($signed(c_on_pay));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      zone_step <= '0;
+      zone_load <= 1'b0;
     else
-      zone_step <= {zone_step[1:0], frame_start};
+      zone_load <= frame_start;
   end
 
-  clock_gate u_gate_phr_zone (
+  clock_gate u_gate_zone (
     .clk         (clk),
-    .enable      (zone_step[1]),
+    .enable      (zone_load),
     .test_enable (scan_en),
-    .gclk        (phr_zone_gclk)
+    .gclk        (zone_gclk)
   );
 
-  clock_gate u_gate_pay_zone (
-    .clk         (clk),
-    .enable      (zone_step[2]),
-    .test_enable (scan_en),
-    .gclk        (pay_zone_gclk)
-  );
+  always_ff @(posedge zone_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      phr_ref_zone <= '0;
+      pay_ref_zone <= '0;
+    end else begin
+      phr_ref_zone <= (phr_on << 4) + (phr_on << 2);
+      pay_ref_zone <= (pay_on << 3) + (pay_on << 2) + pay_on;
+    end
+  end
 
-  // arms of the latest metric: on-time arm and early minus late
-  logic [25:0] raw_on_i;
-  logic [25:0] raw_on_q;
+  // arms of the latest metric: early minus late
   logic [26:0] raw_diff_i;
   logic [26:0] raw_diff_q;
   logic        raw_cand;
@@ -157,16 +166,12 @@ module timing_loop
   // a payload burst whose two chips differ in sign gives no timing error
   always_ff @(posedge raw_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      raw_on_i   <= '0;
-      raw_on_q   <= '0;
       raw_diff_i <= '0;
       raw_diff_q <= '0;
       raw_cand   <= 1'b0;
       raw_phr    <= 1'b0;
       raw_usable <= 1'b0;
     end else begin
-      raw_on_i   <= ontime_i;
-      raw_on_q   <= ontime_q;
       raw_diff_i <= 27'($signed(early_i)) - 27'($signed(late_i));
       raw_diff_q <= 27'($signed(early_q)) - 27'($signed(late_q));
       raw_cand   <= met_desc.cand;
@@ -175,13 +180,14 @@ module timing_loop
     end
   end
 
-  // terms of one candidate in five steps, a new candidate every third cycle at most:
-  // start: o, stage 1: delta and q, stage 2: p and -16 q cd, stage 3: + 16 p c, stage 4: dead zone
+  // terms of one candidate in six steps, a new candidate every third cycle at most:
+  // transfer: o, start: delta and q, stage 1: p and -16 q cd, stage 2: + 16 p c, stage 3: 16 err and q times
+  // the zone factor, stage 4: dead zone
   logic       pending;
   logic       start;
   logic [4:1] stage;
   logic [4:1] stage_cand;
-  logic [3:1] stage_phr;
+  logic [2:1] stage_phr;
   logic [4:1] stage_usable;
 
   assign start = pending & ~stage[1] & ~stage[2];
@@ -203,60 +209,62 @@ module timing_loop
       pending      <= take | (pending & ~start);
       stage        <= {stage[3:1], start};
       stage_cand   <= {stage_cand[3:1], raw_cand};
-      stage_phr    <= {stage_phr[2:1], raw_phr};
+      stage_phr    <= {stage_phr[1], raw_phr};
       stage_usable <= {stage_usable[3:1], raw_usable};
     end
   end
 
-  // the raw arms are read in the start cycle and the one after, so a metric must not arrive then
+  // the arms are read up to the start cycle and the o digits in the cycle after it, so the next metric
+  // may arrive from that cycle on
   always_ff @(posedge clk) begin
     if (!clear)
       assert (!(take && (pending || start)))
       else $error("timing loop: metric taken while the previous one was still being read");
   end
 
-  // scaled arms: o in the start cycle, delta in stage 1; the dot product takes o, then delta, as its factor
-  logic [3:0]      arm_shift;
-  logic [9:0]      scaled_i;
-  logic [9:0]      scaled_q;
+  // scaled arms: o at the transfer, delta in the start cycle; the dot product takes o, then delta, as its
+  // factor
+  logic [3:0]       on_shift;
+  logic [3:0]       diff_shift;
+  logic [9:0]       on_scaled_i;
+  logic [9:0]       on_scaled_q;
+  logic [9:0]       diff_scaled_i;
+  logic [9:0]       diff_scaled_q;
   logic [1:0][14:0] on;
-  logic [1:0][9:0] factor;
-  logic            on_gclk;
-  logic            factor_gclk;
+  logic [1:0][9:0]  factor;
+  logic             factor_gclk;
 
-  assign arm_shift = raw_phr ? phr_gains.pd_shift : pay_gains.pd_shift;
-  assign scaled_i = shift_saturate(stage[1] ? raw_diff_i : {raw_on_i[25], raw_on_i}, arm_shift);
-  assign scaled_q = shift_saturate(stage[1] ? raw_diff_q : {raw_on_q[25], raw_on_q}, arm_shift);
-
-  clock_gate u_gate_on (
-    .clk         (clk),
-    .enable      (start),
-    .test_enable (scan_en),
-    .gclk        (on_gclk)
-  );
+  assign on_shift = met_desc.phr ? phr_gains.pd_shift : pay_gains.pd_shift;
+  assign on_scaled_i = shift_saturate({ontime_i[25], ontime_i}, on_shift);
+  assign on_scaled_q = shift_saturate({ontime_q[25], ontime_q}, on_shift);
+  assign diff_shift = raw_phr ? phr_gains.pd_shift : pay_gains.pd_shift;
+  assign diff_scaled_i = shift_saturate(raw_diff_i, diff_shift);
+  assign diff_scaled_q = shift_saturate(raw_diff_q, diff_shift);
 
   clock_gate u_gate_factor (
     .clk         (clk),
-    .enable      (start | stage[1]),
+    .enable      (take | start),
     .test_enable (scan_en),
     .gclk        (factor_gclk)
   );
 
-  always_ff @(posedge on_gclk or negedge rst_n) begin
+  always_ff @(posedge raw_gclk or negedge rst_n) begin
     if (!rst_n)
       on <= '0;
     else
-      on <= {booth_digits(scaled_q), booth_digits(scaled_i)};
+      on <= {booth_digits(on_scaled_q), booth_digits(on_scaled_i)};
   end
 
   always_ff @(posedge factor_gclk or negedge rst_n) begin
     if (!rst_n)
       factor <= '0;
+    else if (start)
+      factor <= {diff_scaled_q, diff_scaled_i};
     else
-      factor <= {scaled_q, scaled_i};
+      factor <= {on_scaled_q, on_scaled_i};
   end
 
-  // q = o_I^2 + o_Q^2 in stage 1, p = delta_I o_I + delta_Q o_Q in stage 2
+  // q = o_I^2 + o_Q^2 in the start cycle, p = delta_I o_I + delta_Q o_Q in stage 1
   logic [20:0] dot;
   logic [18:0] power;
   logic        power_gclk;
@@ -265,7 +273,7 @@ module timing_loop
 
   clock_gate u_gate_power (
     .clk         (clk),
-    .enable      (stage[1]),
+    .enable      (start),
     .test_enable (scan_en),
     .gclk        (power_gclk)
   );
@@ -277,29 +285,33 @@ module timing_loop
       power <= dot[18:0];
   end
 
-  // one multiply-accumulate for the error terms: -16 q cd in stage 2, + 16 p c in stage 3 gives 16 err, and
-  // stage 4 sets it against the dead zone, 20 q c_on or 13 q c_on_pay. Factor and Booth digits are
-  // registered one stage ahead. The top digit of the 14-bit coefficient has no row above it for its +1: it
-  // enters as the addend in stage 2, and it is zero in stages 3 and 4, whose coefficients are not negative
-  // whenever the references are valid.
-  logic [20:0]     mac_factor;
-  logic [20:0]     mac_digits;
-  logic [13:0]     coef_next;
-  logic            coef_phr;
-  logic [20:0]     digits_next;
-  logic            operand_gclk;
-  logic [33:0]     mac_addend;
-  logic [33:0]     mac_sum;
-  logic [33:0]     acc;
-  logic            acc_gclk;
+  // one multiply-accumulate for the error terms: -16 q cd in stage 1, + 16 p c in stage 2 gives 16 err in
+  // carry-save form, stage 3 resolves it and forms q times the zone factor, 20 c_on or 13 c_on_pay, and stage
+  // 4 sets 16 err against that dead zone. Factor and Booth digits are registered one stage ahead. The top
+  // digit of the 14-bit coefficient has no row above it for its +1: it enters as the addend in stage 1, and it
+  // is zero in stages 2 and 3, whose coefficients are not negative whenever the references are valid.
+  logic [20:0]      mac_factor;
+  logic [20:0]      mac_digits;
+  logic [13:0]      coef_next;
+  logic             coef_phr;
+  logic [20:0]      digits_next;
+  logic             operand_gclk;
+  logic [1:0][33:0] mac_addend;
+  logic [1:0][33:0] mac_tree;
+  logic [1:0][33:0] mac_save;
+  logic             save_gclk;
+  logic [33:0]      final_addend;
+  logic [1:0][33:0] final_rows;
+  logic [33:0]      mac_sum;
+  logic [33:0]      acc;
+  logic             acc_gclk;
 
-  assign coef_phr = zone_step[0] | (stage[1] & stage_phr[1]) | (stage[2] & stage_phr[2]) | (stage[3] & stage_phr[3]);
+  assign coef_phr = (start & raw_phr) | (stage[1] & stage_phr[1]) | (stage[2] & stage_phr[2]);
 
-  // zone steps: 16 c_on times 20, then 16 c_on_pay times 13
   always_comb begin
-    if (stage[1])
+    if (start)
       coef_next = {coef_phr ? c_diff : c_diff_pay, 4'd0};
-    else if (stage[2] | zone_step[0] | zone_step[1])
+    else if (stage[1])
       coef_next = coef_phr ? {3'd0, c_on, 4'd0} : {c_on_pay, 4'd0};
     else
       coef_next = coef_phr ? {2'd0, phr_ref_zone} : pay_ref_zone;
@@ -309,12 +321,12 @@ module timing_loop
     logic [14:0] coded;
     coded = {coef_next, 1'b0};
     for (int k = 0; k < 7; k++)
-      digits_next[3*k +: 3] = booth_digit(coded[2*k +: 3]) ^ {stage[1], 2'b00};
+      digits_next[3*k +: 3] = booth_digit(coded[2*k +: 3]) ^ {start, 2'b00};
   end
 
   clock_gate u_gate_operand (
     .clk         (clk),
-    .enable      (stage[1] | stage[2] | stage[3] | zone_step[0] | zone_step[1]),
+    .enable      (start | stage[1] | stage[2]),
     .test_enable (scan_en),
     .gclk        (operand_gclk)
   );
@@ -324,11 +336,7 @@ module timing_loop
       mac_factor <= '0;
       mac_digits <= '0;
     end else begin
-      if (zone_step[0])
-        mac_factor <= 21'd20;
-      else if (zone_step[1])
-        mac_factor <= 21'd13;
-      else if (stage[3])
+      if (stage[2])
         mac_factor <= {2'd0, power};
       else
         mac_factor <= dot;
@@ -336,26 +344,64 @@ module timing_loop
     end
   end
 
-  // stage 2 starts from the top digit's +1, and stage 4 takes the complement of a positive 16 err
-  assign mac_addend = (stage[2] | zone_step[1] | zone_step[2]) ? (34'(mac_digits[20]) << 12)
-                                                                 : (acc ^ {34{stage[4] & ~acc[33]}});
-
+  // stage 1 starts from the top digit's +1, stage 2 from the carry-save 16 q cd, stage 3 from zero
   always_comb begin
-    logic [21:0] row;
-    mac_sum = mac_addend;
+    mac_addend = '0;
+    if (stage[1])
+      mac_addend[0] = 34'(mac_digits[20]) << 12;
+    else if (stage[2])
+      mac_addend = mac_save;
+  end
+
+  // Booth rows and addends reduced to two rows by 3:2 compressors, four levels deep
+  always_comb begin
+    logic [21:0]      row;
+    logic [8:0][33:0] level0;
+    logic [5:0][33:0] level1;
+    logic [3:0][33:0] level2;
+    logic [2:0][33:0] level3;
     for (int k = 0; k < 7; k++) begin
       row = mac_digits[3*k+1] ? {mac_factor, 1'b0} : (mac_digits[3*k] ? {mac_factor[20], mac_factor} : '0);
       row = row ^ {22{mac_digits[3*k+2]}};
       if (k == 0)
-        mac_sum = mac_sum + 34'({~row[21], row[21], row[21], row[20:0]});
+        level0[k] = 34'({~row[21], row[21], row[21], row[20:0]});
       else
-        mac_sum = mac_sum + (34'({1'b1, ~row[21], row[20:0], 1'b0, mac_digits[3*k-1]}) << (2 * k - 2));
+        level0[k] = 34'({1'b1, ~row[21], row[20:0], 1'b0, mac_digits[3*k-1]}) << (2 * k - 2);
     end
+    level0[7] = mac_addend[0];
+    level0[8] = mac_addend[1];
+    level1[1:0] = compress(level0[0], level0[1], level0[2]);
+    level1[3:2] = compress(level0[3], level0[4], level0[5]);
+    level1[5:4] = compress(level0[6], level0[7], level0[8]);
+    level2[1:0] = compress(level1[0], level1[1], level1[2]);
+    level2[3:2] = compress(level1[3], level1[4], level1[5]);
+    level3[1:0] = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    mac_tree = compress(level3[0], level3[1], level3[2]);
   end
+
+  clock_gate u_gate_save (
+    .clk         (clk),
+    .enable      (stage[1] | stage[2] | stage[3]),
+    .test_enable (scan_en),
+    .gclk        (save_gclk)
+  );
+
+  always_ff @(posedge save_gclk or negedge rst_n) begin
+    if (!rst_n)
+      mac_save <= '0;
+    else
+      mac_save <= mac_tree;
+  end
+
+  // final add of the carry-save rows; stage 4 adds the complement of a positive 16 err
+  assign final_addend = stage[4] ? (acc ^ {34{~acc[33]}}) : '0;
+  assign final_rows = compress(final_addend, mac_save[0], mac_save[1]);
+  assign mac_sum = final_rows[0] + final_rows[1];
 
   clock_gate u_gate_acc_mac (
     .clk         (clk),
-    .enable      (stage[2] | stage[3]),
+    .enable      (stage[3]),
     .test_enable (scan_en),
     .gclk        (acc_gclk)
   );
@@ -365,20 +411,6 @@ module timing_loop
       acc <= '0;
     else
       acc <= mac_sum;
-  end
-
-  always_ff @(posedge phr_zone_gclk or negedge rst_n) begin
-    if (!rst_n)
-      phr_ref_zone <= '0;
-    else
-      phr_ref_zone <= mac_sum[15:4];
-  end
-
-  always_ff @(posedge pay_zone_gclk or negedge rst_n) begin
-    if (!rst_n)
-      pay_ref_zone <= '0;
-    else
-      pay_ref_zone <= mac_sum[17:4];
   end
 
   // te is the sign of 16 err where |16 err| passes the dead zone; the addend was 16 err when negative and
@@ -428,6 +460,9 @@ module timing_loop
   logic [1:0]  te_pick;
   logic [23:0] count;
   logic        count_neg;
+  logic        boundary;
+  logic [23:0] count_up;
+  logic [23:0] count_down;
   logic [23:0] base;
   logic        base_neg;
   logic        base_zero;
@@ -442,15 +477,20 @@ module timing_loop
 
   // the symbol after a step was combined at the old offset, so its error is dropped
   assign te_pick = stepped ? 2'b00 : te_cand[dec_pos];
-  assign base = (last_phr & ~dec_phr) ? '0 : count;
-  assign base_neg = count_neg & ~(last_phr & ~dec_phr);
-  assign base_zero = (base == '0);
+
+  // the segment change reaches only the last selects, so the count's own arithmetic does not wait for dec_phr
+  assign boundary = last_phr & ~dec_phr;
+  assign count_up = count + 24'd1;
+  assign count_down = count - 24'd1;
+  assign base = boundary ? '0 : count;
+  assign base_neg = count_neg & ~boundary;
+  assign base_zero = boundary | (count == '0);
   assign threshold = dec_phr ? phr_gains.te_threshold : pay_gains.te_threshold;
-  assign at_limit = (base == threshold);
+  assign at_limit = boundary ? (threshold == '0) : (count == threshold);
   assign over = te_pick[0] & ~te_pick[1] & at_limit & (~base_neg | base_zero);
   assign under = te_pick[0] & te_pick[1] & at_limit & (base_neg | base_zero);
   assign toward_zero = ~base_zero & (te_pick[1] ^ base_neg);
-  assign count_next = toward_zero ? base - 24'd1 : base + 24'd1;
+  assign count_next = boundary ? 24'd1 : (toward_zero ? count_down : count_up);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow. Records of the runs that decided something are in this folder, named in the last
+column. Timing is at the slow corner (slow_1p08V_125C) with scan, clock gates, 5% derates and uncertainty in; before
+the clock tree the clocks are ideal. Hold, overflow and DRC columns are empty until a run reaches the stage that
+gives them.
+
+=====================  ===============  ===========  ========  ========  =====  ========  =====  =============  ==========================
+RTL                    stage reached    clock        WNS (ns)  TNS (ns)  hold   overflow  DRC    logic cells    record
+=====================  ===============  ===========  ========  ========  =====  ========  =====  =============  ==========================
+working tree 23:06     placement        core_clk     -0.652    -9.715                            47,086         synthesis_lanes.rst
+working tree 23:31     placement        core_clk     +0.249    0                                 42,796
+working tree 23:41     placement        core_clk     -0.025    -0.025                            42,744
+af09230                placement        core_clk     -0.248    -0.393                            47,642         placement_af09230.rst
+af09230                placement        smp_clk      +1.620    0                                 47,642         placement_af09230.rst
+=====================  ===============  ===========  ========  ========  =====  ========  =====  =============  ==========================
+
+The runs on working trees came before the RTL was committed; they count cells and show the placement step's
+repair (the 23:06 run had no setup repair in placement, the later ones do). Runs of the reference model that
+decided the timing error are in timing_error_detector.rst.
