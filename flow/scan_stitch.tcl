@@ -116,11 +116,35 @@ proc split_by_count {segments parts} {
   set groups [lrepeat $parts {}]
   set taken 0
   foreach segment $segments {
-    set group [expr {min($parts - 1, int(double($taken) * $parts / $total))}]
+    set size [llength [lindex $segment 2]]
+    set group [expr {min($parts - 1, int((double($taken) + $size / 2.0) * $parts / $total))}]
     lset groups $group [concat [lindex $groups $group] [list $segment]]
-    incr taken [llength [lindex $segment 2]]
+    incr taken $size
   }
   return $groups
+}
+
+# Long delay lines (the RS block store) would keep the chains apart by their length, so a segment is cut
+# into pieces of at most piece_length registers. No cut falls after a synchronizer's first stage.
+set piece_length 24
+proc cut_segments {segments} {
+  global piece_length
+  set pieces {}
+  foreach segment $segments {
+    lassign $segment x y members
+    set piece {}
+    foreach inst $members {
+      lappend piece $inst
+      if {[llength $piece] >= $piece_length && ![string match *u_stage1* [$inst getName]]} {
+        lappend pieces [list $x $y $piece]
+        set piece {}
+      }
+    }
+    if {[llength $piece]} {
+      lappend pieces [list $x $y $piece]
+    }
+  }
+  return $pieces
 }
 
 set chain_order {}
@@ -134,7 +158,7 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
   if {![dict exists $segments $clock]} {
     error "no registers on $clock for chains $chains"
   }
-  set strips [split_by_count [lsort -real -index 0 [dict get $segments $clock]] [llength $chains]]
+  set strips [split_by_count [lsort -real -index 0 [cut_segments [dict get $segments $clock]]] [llength $chains]]
   foreach chain $chains strip $strips {
     lassign [split_by_count [lsort -real -index 0 $strip] 2] west east
     set order {}
@@ -160,6 +184,33 @@ proc output_net {inst} {
   }
   return [$iterm getNet]
 }
+proc remove_tie {net} {
+  if {[llength [$net getBTerms]]} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set master [[$driver getMaster] getName]
+  if {[regexp {^sg13g2_tie(lo|hi)$} $master]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  } elseif {[regexp {^sg13g2_buf_} $master]} {
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$upstream ne "NULL"} {
+      remove_tie $upstream
+    }
+  }
+}
 set report [open $build/scan_chains.txt w]
 puts $report "# written by flow/scan_stitch.tcl: registers of each chain in shift order, from scan_in to scan_out"
 foreach chain [lsort -integer [dict keys $chain_order]] {
@@ -175,20 +226,11 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
     set source [output_net $inst]
   }
 
-  # the RTL ties scan_out low until the chain drives it
+  # the RTL ties scan_out low until the chain drives it, through a tie cell and any buffers after it
   set tied [$output getNet]
   if {$tied ne "NULL"} {
     $output disconnect
-    if {![llength [$tied getBTerms]]} {
-      foreach iterm [$tied getITerms] {
-        if {[regexp {^sg13g2_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      if {![llength [$tied getITerms]]} {
-        odb::dbNet_destroy $tied
-      }
-    }
+    remove_tie $tied
   }
   $output connect $source
 
