@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all flow synth floorplan scan pdn place check-floorplan early clean-flow FORCE
+.PHONY: all flow synth floorplan scan pdn place cts grt route gds eco views clock-report signoff \
+  check-floorplan early clean-flow FORCE
 
 DESIGN ?= design.json
 BUILD ?= build/flow
@@ -24,12 +25,19 @@ $(HASH)/%.md5: % FORCE
 FORCE:
 hashed = $(patsubst %,$(HASH)/%.md5,$(1))
 
+# synthesis reads only the top and the file list of the design description
+$(HASH)/design.rtl: $(DESIGN) FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(d["top"], *d["files"])' | cmp -s - $@ \
+	  || python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(d["top"], *d["files"])' > $@
+
 FLOW_COMMON := flow/config.tcl flow/load.tcl
+ROUTE_COMMON := $(FLOW_COMMON) flow/config_route.tcl
 SDC := constraints/flow.sdc constraints/func.sdc
 
 # synthesis
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(call hashed,flow/synth.tcl flow/config.tcl flow/abc.script $(DESIGN) $(RTL_FILES))
+$(BUILD)/synth.v: $(call hashed,flow/synth.tcl flow/config.tcl flow/abc.script $(RTL_FILES)) $(HASH)/design.rtl
 	@mkdir -p $(BUILD)
 	$(call run,yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log,synth_run)
 	@cat $(BUILD)/synth_cells.txt
@@ -56,15 +64,127 @@ $(BUILD)/3_place.odb: $(call hashed,$(BUILD)/2_pdn.odb flow/place.tcl flow/scan_
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl,place)
 	@grep '^setup:' $(BUILD)/place.log
 
-flow: place
+# clock trees, then setup and hold repair at both corners
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(call hashed,$(BUILD)/3_place.odb flow/cts.tcl $(ROUTE_COMMON) $(SDC))
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+	@grep '^slack:' $(BUILD)/cts.log
+
+# global route, repair on its parasitics, antennas; stops on overflow or a setup miss past the limit
+GRT_SETUP_LIMIT ?= -0.1
+export GRT_SETUP_LIMIT
+grt: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(call hashed,$(BUILD)/4_cts.odb flow/grt.tcl $(ROUTE_COMMON) $(SDC))
+	$(call run,$(OPENROAD) flow/grt.tcl,grt)
+	@grep '^slack:' $(BUILD)/grt.log
+
+# fill, then detailed route
+$(BUILD)/5_2_route.odb: $(call hashed,$(BUILD)/5_1_grt.odb flow/route.tcl $(ROUTE_COMMON) $(SDC))
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+	@grep '^route:' $(BUILD)/route.log
+
+# final database, netlist, parasitics and picture
+route: $(BUILD)/6_final.odb
+$(BUILD)/6_final.odb: $(call hashed,$(BUILD)/5_2_route.odb flow/final.tcl $(ROUTE_COMMON) $(SDC))
+	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl,final)
+	@grep '^slack:' $(BUILD)/final.log
+
+# GDS from the kit's cell layouts and the SRAMs'
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))')
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef)
+STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+# the SRAM layouts hold empty placeholder cells of the bit-cell kit
+STREAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_.*
+stream = $(PYTHON_EXE) scripts/stream_gds.py --def $(1) --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+  --map $(PLATFORM_DIR)/sg13g2.map --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --allow-empty '$(STREAM_EMPTY)' --out $(2)
+
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(call hashed,$(BUILD)/6_final.odb scripts/stream_gds.py)
+	$(call run,$(call stream,$(BUILD)/6_final.def,$@),gds)
+	@grep '^stream:' $(BUILD)/gds.log
+
+# ECO on the routed database; a clean one passes through unchanged
+eco: $(BUILD)/7_eco.gds
+$(BUILD)/7_eco.odb: $(call hashed,$(BUILD)/6_final.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC) $(wildcard build/signoff/hrp_demod/parasitics/*.spef))
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+	@grep '^eco:' $(BUILD)/eco.log
+$(BUILD)/7_eco.gds: $(call hashed,$(BUILD)/7_eco.odb scripts/stream_gds.py)
+	$(call run,$(call stream,$(BUILD)/7_eco.def,$@),eco_gds)
+	@grep '^stream:' $(BUILD)/eco_gds.log
+
+flow: eco
+
+# hand-off views of the final database
+VIEWS ?= build/views
+CORNERS := slow fast
+.PHONY: views-gds views-lef views-lib views-netlist views-spef views-sdc
+views: views-gds views-lef views-lib views-netlist views-spef views-sdc
+views-gds: $(VIEWS)/$(TOP).gds
+views-lef: $(VIEWS)/$(TOP).lef
+views-lib: $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
+views-netlist: $(VIEWS)/$(TOP).v
+views-spef: $(CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
+views-sdc: $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+
+$(VIEWS)/$(TOP).gds: $(call hashed,$(BUILD)/7_eco.gds)
+	@mkdir -p $(@D)
+	cp $(BUILD)/7_eco.gds $@
+$(VIEWS)/$(TOP).v: $(call hashed,$(BUILD)/7_eco.gds)
+	@mkdir -p $(@D)
+	cp $(BUILD)/7_eco.v $@
+$(VIEWS)/$(TOP)_%.spef: $(call hashed,$(BUILD)/7_eco.gds)
+	@mkdir -p $(@D)
+	cp $(BUILD)/7_eco_$*.spef $@
+$(VIEWS)/%.sdc: $(call hashed,constraints/%.sdc)
+	@mkdir -p $(@D)
+	cp constraints/$*.sdc $@
+$(VIEWS)/$(TOP).lef: $(call hashed,$(BUILD)/7_eco.gds flow/abstract.tcl flow/config.tcl)
+	@mkdir -p $(@D)
+	$(call run,VIEWS=$(VIEWS) $(OPENROAD) flow/abstract.tcl,views_lef)
+
+# one corner a session, or every view takes the slow corner's clock-to-output
+$(VIEWS)/$(TOP)_%.lib: $(call hashed,$(BUILD)/7_eco.gds flow/timing_model.tcl flow/config.tcl $(VIEWS)/timing_model.sdc)
+	$(call run,VIEWS=$(VIEWS) CORNER=$* $(OPENROAD) flow/timing_model.tcl,views_lib_$*)
+
+# the timing model's arcs must not hold the ports' driving cell, which the integrating level supplies
+$(VIEWS)/timing_model.sdc: $(call hashed,constraints/func.sdc)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/func.sdc > $@
+
+# clock skew and insertion delay of the routed trees
+CLOCK_REPORT_DB ?= $(BUILD)/7_eco.odb
+clock-report: $(CLOCK_REPORT_DB)
+	DB=$(CLOCK_REPORT_DB) openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
+
+# whole flow from a clean checkout, then signoff and the project's own checks
+OWN_CHECKS ?= check-floorplan-final clock-report scan-sim fourstate
+.PHONY: check-floorplan-final $(OWN_CHECKS)
+signoff: gds eco
+	signoff run -j $(THREADS) signoff/hrp_demod.toml; verdict=$$?; \
+	  $(MAKE) -k $(OWN_CHECKS); checks=$$?; \
+	  exit $$(( verdict || checks ))
 
 # checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py --settings flow/config.tcl \
 	  --floorplan $(BUILD)/1_floorplan.odb --placed $(BUILD)/3_place.odb --chains $(BUILD)/scan_chains.txt
 
+check-floorplan-final: $(BUILD)/7_eco.odb
+	openroad -python -exit scripts/check_floorplan.py --settings flow/config.tcl \
+	  --floorplan $(BUILD)/1_floorplan.odb --placed $(BUILD)/7_eco.odb --chains $(BUILD)/scan_chains.txt
+
 early: $(BUILD)/3_place.odb
 	signoff run signoff/hrp_demod.toml --early $(BUILD)/3_place.odb
 
 clean-flow:
-	rm -rf $(BUILD)/hash $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/synth.v
+	rm -rf $(BUILD)/hash $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/synth.v $(BUILD)/*.gds $(BUILD)/*.def $(BUILD)/*.spef $(VIEWS)
+
+-include flow/sky130/reference.mk
+include flow/checks.mk
+
+# the checks that CI runs on every landing: model tests, function checks with mutants, flow through placement
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

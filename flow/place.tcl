@@ -77,7 +77,8 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -skip_last_gasp
+# rebuffering strings chains of dozens of buffers on side paths here, so setup repair sizes, swaps and clones only
+repair_timing -setup -skip_last_gasp -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -254,10 +254,10 @@ def clock_root(block, iterm):
 
 
 def root_net(net):
-    """The net behind any buffers that the flow added."""
+    """The net behind any buffers and hold delay cells that the flow added."""
     while net is not None:
         drivers = [i for i in net.getITerms() if i.isOutputSignal()]
-        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
             return net
         net = drivers[0].getInst().findITerm("A").getNet()
     return net

@@ -1,0 +1,134 @@
+source flow/load.tcl
+source flow/config_route.tcl
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# signoff's parasitics where a run has left them, else the flow's own extraction
+proc read_parasitics {} {
+  global build signoff_parasitics
+  set source signoff
+  foreach {corner spef} $signoff_parasitics {
+    if {![file exists $spef]} {
+      set source flow
+    }
+  }
+  foreach {corner spef} $signoff_parasitics {
+    if {$source eq "flow"} {
+      set spef $build/6_final_$corner.spef
+    }
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
+  puts "eco: parasitics from $source"
+}
+read_parasitics
+
+proc misses {} {
+  return [dict create \
+    setup [expr {min(0.0, [sta::worst_slack -max])}] \
+    hold [expr {min(0.0, [sta::worst_slack -min])}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+set before [misses]
+puts "eco: before $before"
+
+# a clean database passes through unchanged
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0 \
+  && [dict get $before capacitance] == 0} {
+  puts "eco: nothing to repair"
+  write_db $build/7_eco.odb
+  write_def $build/7_eco.def
+  write_verilog -remove_cells $fill_cells $build/7_eco.v
+  foreach {corner scale} $rc_spread {
+    file copy -force $build/6_final_$corner.spef $build/7_eco_$corner.spef
+  }
+  exit
+}
+
+# what each cell and net looked like before the repair
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
+}
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [cell_state $inst]
+}
+set nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set nets [$net getName] [net_pins $net]
+}
+
+# repairs on the routed database
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+# only new and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed or moved are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne [cell_state $inst]} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+set route_args [list -droute_end_iter $drt_iterations -or_seed 1 -verbose 1 -output_drc $build/7_eco_drc.rpt]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas $antenna_cell -iterations 1
+  check_placement -verbose
+  detailed_route {*}$route_args
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+puts "eco: [drt::detailed_route_num_drvs] violations from the router"
+
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+write_verilog -remove_cells $fill_cells $build/7_eco.v
+
+# the result, with the flow's extraction of the edited layout
+extract_corners $build/7_eco $rcx_rules $rc_spread
+puts "eco: after [misses]"
+report_slack $build/7_eco_slack.rpt

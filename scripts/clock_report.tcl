@@ -1,0 +1,147 @@
+source flow/load.tcl
+source flow/config_route.tcl
+set database $::env(DB)
+read_db $database
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# parasitics of the routed layout, else the placement estimate
+set prefix [file rootname $database]
+if {[file exists ${prefix}_slow.spef] && [file exists ${prefix}_fast.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+set problems {}
+
+# clock pins of registers and macros; a macro's BIST clock is tied off and has no arrival
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set sinks $pin 1
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[string match *_CLK $name] && ![string match *BIST* $name]} {
+      dict set sinks [sta::find_pin [$inst getName]/$name] 1
+    }
+  }
+}
+
+# a built tree drives no clock net beyond the fanout limit and puts buffers between the port and each sink
+set clock_nets {}
+foreach pin [dict keys $sinks] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} {
+    dict set clock_nets [$net getName] $net
+  }
+}
+set buffers 0
+set visited {}
+set pending [dict values $clock_nets]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    lappend problems "clock net [$net getName] has $loads loads, over the limit of 8"
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      incr buffers
+    }
+    if {![regexp {^sg13g2_(buf|inv|mux2|slgcp|lgcp)_} [[$driver getMaster] getName]]} continue
+    foreach input [$driver getITerms] {
+      if {[[$input getMTerm] getName] in {A A0 A1 CLK} && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+if {$buffers == 0} {
+  lappend problems "no clock buffer drives any register: the trees are not built"
+}
+
+# arrival of the active edge at each register and macro clock pin, midway between early and late
+proc pin_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+      dict lappend found [list $clock $corner] [sta::time_sta_ui [$path arrival]]
+    }
+    $paths finish
+  }
+  return $found
+}
+sta::worst_slack_cmd max
+set arrivals {}
+foreach pin [dict keys $sinks] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
+  dict for {key times} [pin_arrivals $pin] {
+    set mean [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    dict lappend arrivals [list {*}$key $kind] $mean
+  }
+}
+
+# clock tree figures
+puts [format "%-9s %-6s %-10s %6s %9s %9s %9s %9s" clock corner sinks count min_ns mean_ns max_ns skew_ns]
+foreach clock {core_clk smp_clk hclk} {
+  foreach corner {slow fast} {
+    foreach kind {registers macros} {
+      set key [list $clock $corner $kind]
+      if {![dict exists $arrivals $key]} {
+        if {$kind eq "registers" || $clock ne "hclk"} {
+          lappend problems "$clock has no propagated arrival at its $kind at the $corner corner"
+        }
+        continue
+      }
+      set times [dict get $arrivals $key]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts [format "%-9s %-6s %-10s %6d %9.3f %9.3f %9.3f %9.3f" $clock $corner $kind [llength $times] \
+        $low $mean $high [expr {$high - $low}]]
+      if {$high <= 0.0} {
+        lappend problems "$clock reaches its $kind at $corner with no insertion delay"
+      }
+    }
+  }
+}
+
+# utilization of the core by cells and macros, fill left out
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fill_cells} continue
+  set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+puts [format "utilization %.1f%% (%.0f um2 of %.0f um2 core), %d clock buffers" \
+  [expr {100.0 * $area / $core_area}] [expr {$area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] $buffers]
+
+foreach problem $problems {
+  puts "clock-report: $problem"
+}
+if {[llength $problems]} {
+  exit 1
+}
