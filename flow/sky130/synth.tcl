@@ -61,12 +61,12 @@ tee -o $out/reference_stat.txt stat {*}$liberty_args
 check -assert -mapped
 
 # instance counts, with and without buffers and ties
-proc count_cells {pattern} {
-  set names [split [tee -q -s result.string select -list $pattern] "\n"]
+proc count_cells {args} {
+  set names [split [tee -q -s result.string select -list {*}$args] "\n"]
   return [llength [lsearch -all -inline -not -exact $names {}]]
 }
 set cells [count_cells t:*]
-set buffers [count_cells t:sky130_fd_sc_hd__buf_*]
+set buffers [count_cells t:sky130_fd_sc_hd__buf_* t:sky130_fd_sc_hd__clkbuf_*]
 set ties [count_cells t:sky130_fd_sc_hd__conb_1]
 set report [open $out/reference_cells.txt w]
 puts $report "cells $cells"
