@@ -21,6 +21,7 @@ made. The figures below name the run and commit that made them.
 | coverage of lines and branches | 90% | passed (3 of 3 items) | signoff coverage, b70f007 |
 | mutants caught | 26 of 30, 14 of 20 control | see signoff/pending | signoff mutants, af09230 |
 | synthesized cells, LANES = 4 | about 33,000 (estimate) | 47,642 logic cells | synthesis, af09230 |
+| sky130 reference: same byte stream | all cases equal | 11 of 11 equal; 48,117 IHP against 62,956 sky130 cells | reference check, b70f007 |
 | placed setup, core_clk, slow corner | at least -0.42 ns | -0.248 ns | placement, af09230 |
 | placed setup, smp_clk, slow corner | at least -0.40 ns | +1.620 ns | placement, af09230 |
 | routed setup and hold, every mode and corner | no negative slack | not measured | |
@@ -34,7 +35,8 @@ the Python reference model and the generated bench cases; the whole RTL with LAN
 testbench with eleven runs, one for each design review finding that a bench run covers; constraints for the func
 and shift modes; synthesis, scan insertion in eight chains, floorplan, power grid and placement, with placed timing
 within 5% of the period on every clock; the CI entry; the scan shift simulation, the four-state simulation, the
-clock report and the floorplan check; the sky130 kit wrappers for the reference netlist.
+clock report and the floorplan check; the sky130 reference netlist (LANES = 6) and the reference check, which
+found equal byte streams on every bench case.
 
 Open, each with its reason in signoff/pending or below:
 
