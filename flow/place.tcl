@@ -65,6 +65,53 @@ global_placement -skip_io -density $place_density -overflow 0.3
 source flow/scan_stitch.tcl
 source flow/pins.tcl
 
+# The combiner's crossbar, the window registers and the 48:1 selects behind them, crowds Metal2 at
+# the first placement. The box that it takes then is held to a lower density for the second.
+set crossbar_registers {u_combiner.g_window*row_q*}
+set crossbar_density 0.7
+set crossbar {}
+foreach inst [$block getInsts] {
+  if {[string match $crossbar_registers [$inst getName]]} {
+    lappend crossbar $inst
+  }
+}
+if {![llength $crossbar]} {
+  error "no crossbar registers match $crossbar_registers"
+}
+set frontier $crossbar
+set seen [dict create]
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach input [[$output getNet] getITerms] {
+        set sink [$input getInst]
+        if {![$input isInputSignal] || [[$sink getMaster] isSequential] || [[$sink getMaster] isBlock] || [dict exists $seen [$sink getName]]} continue
+        dict set seen [$sink getName] 1
+        lappend next $sink
+      }
+    }
+  }
+  lappend crossbar {*}$next
+  set frontier $next
+}
+
+set xs {}
+set ys {}
+foreach inst $crossbar {
+  set box [$inst getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set xs [lsort -real $xs]
+set ys [lsort -real $ys]
+set low [expr {int(0.1 * [llength $xs])}]
+set high [expr {int(0.9 * [llength $xs])}]
+set crossbar_box [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+create_blockage -max_density [expr {int(100 * $crossbar_density)}] -region $crossbar_box
+puts [format "crossbar: %d cells, box %.0f %.0f %.0f %.0f um at density %.2f" [llength $crossbar] {*}$crossbar_box $crossbar_density]
+
 global_placement -timing_driven -density $place_density
 
 # the legalizer reads partial blockages as hard, so they guide only the global placer
