@@ -24,6 +24,8 @@ made. The figures below name the run and commit that made them.
 | sky130 reference: same byte stream | all cases equal | 11 of 11 equal; 48,117 IHP against 62,956 sky130 cells | reference check, b70f007 |
 | placed setup, core_clk, slow corner | at least -0.42 ns | -0.248 ns | placement, af09230 |
 | placed setup, smp_clk, slow corner | at least -0.40 ns | +1.620 ns | placement, af09230 |
+| setup at global route, core_clk, slow corner | (judged before detailed routing) | -0.333 ns, overflow 0 | global route, 73ce4f7 |
+| detailed route violations | 0 | 10,366 after the second pass (stopped) | detailed route, 73ce4f7 |
 | routed setup and hold, every mode and corner | no negative slack | not measured | |
 | static IR drop per rail | 3% | not measured | |
 | DRC and LVS | clean | not run | |
@@ -40,9 +42,10 @@ found equal byte streams on every bench case.
 
 Open, each with its reason in signoff/pending or below:
 
-* Routing. Global route reached overflow 0 on an older RTL, and the first detailed-route pass left 43,645
-  violations, mostly Metal2 shorts at the combiner's crossbar. The GDS, the hand-off views and a whole sign-off
-  run wait on a routed database, and so does RTL freeze.
+* Routing. Global route reaches overflow 0 with setup 0.333 ns short (the one-cycle window address), and the
+  detailed router was converging (26,445 violations after its first pass, 10,366 after its second, mostly Metal2
+  at the combiner's crossbar) when it was stopped for time (runs/route_73ce4f7.rst). The GDS, the hand-off views,
+  a whole sign-off run and its pending list wait on a routed database, and so does RTL freeze.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
 * Mutants: survivors that no port-level test can see are listed with their reasons in signoff/pending.
