@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/7_eco.odb"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "func"
