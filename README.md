@@ -19,7 +19,7 @@ made. The figures below name the run and commit that made them.
 | bench runs on the RTL | all pass | 11 of 11 | signoff bench, b70f007 |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, b70f007 |
 | coverage of lines and branches | 90% | passed (3 of 3 items) | signoff coverage, b70f007 |
-| mutants caught | 26 of 30, 14 of 20 control | see signoff/pending | signoff mutants, af09230 |
+| mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control (pending) | signoff mutants, b70f007 |
 | synthesized cells, LANES = 4 | about 33,000 (estimate) | 47,642 logic cells | synthesis, af09230 |
 | sky130 reference: same byte stream | all cases equal | 11 of 11 equal; 48,117 IHP against 62,956 sky130 cells | reference check, b70f007 |
 | placed setup, core_clk, slow corner | at least -0.42 ns | -0.248 ns | placement, af09230 |
