@@ -84,7 +84,8 @@
       "+test=hclk_reset",
       "+test=errors +seed=7",
       "+test=overflow",
-      "+test=carrier +seed=13"
+      "+test=carrier +seed=13",
+      "+test=cir_span"
     ]
   },
   "spec": "doc/plan.rst",

@@ -58,10 +58,39 @@ CIR write port and SFD event
 
 A CIR write is accepted at each rising edge of core_clk at which cir_wr_en is high, and an SFD event at each edge
 at which cir_sfd is high, both from the fourth rising edge after ``core_rst_n`` rises. The sender keeps cir_wr_en
-and cir_sfd low until then. The CIR taps of a frame are written before its SFD event, with the strongest tap at
-least two taps from either end of the CIR. cir_sfd_sample gives the
-first PHR sample, counted as on the sample bus (modulo 65,536). It must lie no more than 1,024 samples before
-the count of samples written when the event is taken, or the frame ends as a late SFD.
+and cir_sfd low until then. Every accepted write is stored.
+
+The CIR taps of a frame are written before its SFD event, with the strongest tap at least two taps from either
+end of the CIR, and only the writes accepted before the event set the frame's span. cir_sfd_sample is the sample,
+counted as on the sample bus (modulo 65,536), at which the PHR's first chip arrives through tap 0, so a path at tap
+a brings it a samples later and the frame is combined from ``cir_sfd_sample + span_start``. The span's 32 taps lie
+within taps 0 to 511 (span_start is limited to 0 to 480) and never wrap. cir_sfd_sample must lie no more than
+1,024 samples before the count of samples written when the event is taken, or the frame ends as a late SFD.
+
+Writes during finger selection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finger selector reads the CIR through the same single port as the writes. A write always takes the port, and
+a read that meets it is made in the next cycle without a write, so that no write and no read is lost. Counting
+the edge that takes the SFD event as cycle 0, the selector makes 49 reads in the order below, each in the first
+cycle at or after its earliest one in which no write is accepted.
+
+==========  ======================================  ===========================================================
+reads       taps, in order                          earliest cycle
+==========  ======================================  ===========================================================
+span        span_start to span_start + 31           2 for the first, then the cycle after the previous read
+fingers     the taps of fingers 11 down to 0        6 after the last span read, then the cycle after the
+                                                    previous read
+references  a0 - 2 to a0 + 2                        2 after the last finger read, then 4 after the previous read
+==========  ======================================  ===========================================================
+
+A read returns the tap as written by every write accepted in an earlier cycle. The fingers and references follow
+the plan (Finger selection) with the ranks taken from the span reads, the weights from the finger reads and the
+references from their own reads. A write accepted in cycle 0 or 1 is therefore seen by every read, and a write
+to a tap outside span_start - 2 to span_start + 33 leaves the fingers and references unchanged. Each write
+accepted during the selection delays its end by one cycle at most. The selection ends 16 cycles after its last
+read. Writes accepted from the SFD event until then count towards no span, and later writes count towards the
+next one.
 
 Byte stream
 -----------
@@ -75,7 +104,8 @@ mac_err when one of its RS blocks was uncorrectable. A frame that is aborted aft
 the FIFO is closed: the newest of its bytes still in the FIFO gets mac_last and mac_err, or, when the MAC has
 already taken them all, one byte 0x00 with mac_last and mac_err follows. A frame aborted before any of its bytes
 entered the FIFO sends nothing. A frame whose next byte finds the FIFO full (mac_ready held low for longer than
-the FIFO covers) is aborted in this way.
+the FIFO covers) is aborted in this way, with status 5. The decoder never waits for the FIFO, so a stalled MAC
+cannot hold back the ring: the sample count runs on and the next frame is decoded as usual.
 
 AHB-Lite slave
 --------------
@@ -120,8 +150,10 @@ offset   name              access  reset        fields
 
 The reset values of the loop registers are the defaults of the plan's loops (PHR: PD_SHIFT 10, KP_SHIFT 21,
 KI_SHIFT 10, SOFT_SHIFT 10; payload: 7, 20, 8, 7). LAST_STATUS codes are 0 ok, 1 bad PHR, 2 RS block
-uncorrectable, 3 late SFD, 4 ring overflow, 5 byte FIFO overflow, 6 sample domain reset. LAST_LENGTH is the PHR's
-L, or 0 when the PHR was not decoded. Counters count in the core domain from its reset and wrap.
+uncorrectable, 3 late SFD, 4 ring overflow, 5 byte FIFO overflow, 6 sample domain reset. A frame whose last byte
+enters the FIFO ends with 0 or 2, even when a cause of abort arises in the same cycle. When causes of abort meet
+in one cycle, the code is the first of 6, 3, 4, 1 and 5. LAST_LENGTH is the PHR's L, or 0 when the PHR was not
+decoded. Counters count in the core domain from its reset and wrap.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -146,10 +178,11 @@ Requests that meet
 ==============================================  ================================================================
 case                                            outcome
 ==============================================  ================================================================
-a CIR write while the finger selector reads     the write is made in that cycle and the selector's read waits one
-                                                cycle; whether the selector sees the new value of that tap is free
-CIR writes between cir_sfd and the end of       stored, but they do not count towards the next span's peak
-finger selection
+a CIR write while the finger selector reads     the write is stored and the read moves to the next cycle without
+                                                a write; what each read returns is given under Writes during
+                                                finger selection
+CIR writes between cir_sfd and the end of       stored, and seen by the reads that follow them; they count
+finger selection                                towards no span
 cir_sfd during a frame, while ENABLE is 0 or    ignored and counted in SFD_IGNORED
 while the sample domain is in reset
 a ring read of a beat being written             never happens: a window is read only after its last beat is

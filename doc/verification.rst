@@ -23,12 +23,15 @@ hrp_tx.py           scrambler, BPM-BPSK symbols and chip positions
 hrp_channel.py      multipath with fractional delays, a raised-cosine pulse, carrier and sample-clock offsets,
                     noise, 8-bit I/Q samples and the 16-bit CIR
 hrp_rx.py           the receiver, bit-exact to the plan: finger selection, combining, the arms, derotation,
-                    decision, NCO, timing loop and soft values, with a per-symbol trace
+                    decision, NCO, timing loop and soft values, with a per-symbol trace; the selector's read
+                    order, for CIR writes that meet it
 hrp_cases.py        reading and writing the case files
 ==================  ==============================================================================================
 
 tests/gen_cases.py writes the cases in tests/cases (generated files, marked so in their first line), and
-tests/test_model.py tests the model itself (``python3 -m pytest tests/test_model.py``).
+tests/test_model.py tests the model itself (``python3 -m pytest tests/test_model.py``). Besides the samples, CIR,
+configuration and expectations, a case can hold CIR writes made at given cycles after an SFD event (cir_late.hex)
+and, per frame, the number of bytes after which the MAC stops taking them.
 
 Bench runs
 ----------
@@ -58,9 +61,19 @@ test=hclk_reset                    hclk reset in a frame: registers read default
 test=errors +seed=7                bad PHRs, uncorrectable and correctable RS blocks, late SFD,
                                    then a good frame
 test=overflow                      ring overflow at a slow core clock, byte FIFO overflow with
-                                   mac_ready held low, then a good frame
+                                   mac_ready held low from the start, a good frame, a MAC that
+                                   stops after 20 of 100 bytes (status 5, byte 83 closes the
+                                   frame), then a good frame
 test=carrier +seed=13              a large carrier offset tracked through the PHR into the       DR-9
                                    payload, NCO_FREQ exact
+test=cir_span                      the strongest path 100 samples after cir_sfd_sample (span
+                                   from tap 92), at tap 488 (span from 480) and at tap 500
+                                   (span held at 480); CIR writes during finger selection at
+                                   the event, on a read's own cycle, between the read phases
+                                   and beside the reference reads, each changing the result if
+                                   seen otherwise, and a junk tap in the selection's last cycle
+                                   that would move the next frame's span if counted; the span
+                                   written again unchanged over 64 cycles
 =================================  ============================================================  ==================
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.

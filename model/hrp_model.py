@@ -115,14 +115,20 @@ class FrameContext:
     lanes: int
 
 
-def frame_outcome(config, fields, store, cir, context, trace=None, title=""):
-    """Expectation and receiver result of one frame as the testbench plays it."""
+def frame_outcome(config, fields, store, cir, context, trace=None, title="", late_writes=()):
+    """Expectation and receiver result of one frame as the testbench plays it.
+
+    late_writes holds the CIR writes taken from the frame's SFD event on, as (cycle, address, (I, Q)).
+    """
     if fields.core_reset_at_beat != NONE:
         return cases.Expectation(STATUS_DROPPED, 0, []), None
 
     sfd_sample = context.first_sample + ((fields.sfd_sample - context.first_sample) & 0xFFFF)
     event_sample = context.first_sample + BEAT_SAMPLES * fields.sfd_at_beat
-    result = rx.Receiver(config).receive(store, sfd_sample, cir)
+    selection = None
+    if late_writes:
+        selection = rx.select_with_writes(cir, config.span_pre, late_writes)[:2]
+    result = rx.Receiver(config).receive(store, sfd_sample, cir, selection)
     if trace is not None:
         rx.write_trace(trace, result, title)
 
@@ -153,7 +159,7 @@ def frame_outcome(config, fields, store, cir, context, trace=None, title=""):
             raise ModelError("sample domain reset is not well inside the payload")
         return cases.Expectation(STATUS_SMP_RESET, result.length, words), result
 
-    if fields.mac_hold and result.length > FIFO_BYTES:
+    if fields.mac_hold & cases.HOLD and result.length - fields.mac_hold // cases.HOLD_TAKEN > FIFO_BYTES:
         return cases.Expectation(STATUS_FIFO_OVERFLOW, result.length, words), result
 
     return cases.Expectation(result.status, result.length, words, result.steps_early, result.steps_late,
@@ -208,8 +214,9 @@ def run_case(folder, trace_path=None, only=None, lanes=None):
         if only is not None and index != only:
             continue
         store = frame_store(context, beats)
+        late = [(cycle, address, tap) for frame, cycle, address, tap in case.late_writes if frame == index]
         expected, result = frame_outcome(config, fields, store, case.cirs[index], context,
-                                         trace=trace, title=f"{name} frame {index}")
+                                         trace=trace, title=f"{name} frame {index}", late_writes=late)
         recorded = case.expectations[index]
         same = expected.words() == recorded.words() and expected.byte_words == recorded.byte_words
         misses += not same

@@ -84,6 +84,87 @@ def select_fingers(cir, span_pre):
     return Fingers(peak, span_start, entries, shift)
 
 
+# the selector's reads in core cycles after the SFD event: the span from cycle 2, the finger taps from six cycles
+# after the last span read, the five reference taps from two cycles after the last finger read and four apart
+SPAN_READ_FIRST = 2
+FINGER_READ_GAP = 6
+REFERENCE_READ_GAP = 2
+REFERENCE_READ_PACE = 4
+
+# the selection ends this many cycles after its last read, and writes until then count towards no span
+SELECTION_TAIL = 16
+
+
+class SelectionReads:
+    """The selector's reads of a CIR that is also written from the SFD event on.
+
+    writes holds (cycle, address, (I, Q)) with one write a cycle. A read takes the first cycle at or after its
+    earliest one in which no write is taken, and returns the tap with every write of an earlier cycle.
+    """
+
+    def __init__(self, cir, writes):
+        self.taps = list(cir)
+        self.writes = sorted(writes)
+        self.busy = {cycle for cycle, _, _ in self.writes}
+        if len(self.busy) != len(self.writes):
+            raise ValueError("two CIR writes in one cycle")
+        self.applied = 0
+        self.cycles = []
+
+    def read(self, earliest, address):
+        cycle = earliest
+        while cycle in self.busy:
+            cycle += 1
+        while self.applied < len(self.writes) and self.writes[self.applied][0] < cycle:
+            _, written, tap = self.writes[self.applied]
+            self.taps[written] = tap
+            self.applied += 1
+        self.cycles.append((cycle, address))
+        return cycle, (self.taps[address] if 0 <= address < len(self.taps) else (0, 0))
+
+
+def select_with_writes(cir, span_pre, writes):
+    """Fingers and references of a selection whose reads meet CIR writes taken from the SFD event on.
+
+    The span comes from cir, the taps written before the event. Ranks come from the span reads, weights from
+    the finger reads and the references from their own reads. Returns (fingers, references, read cycles).
+    """
+    plain = select_fingers(cir, span_pre)
+    span_start = plain.span_start
+    reads = SelectionReads(cir, writes)
+
+    entries = []
+    cycle = SPAN_READ_FIRST - 1
+    for address in range(span_start, span_start + SPAN):
+        cycle, (tap_i, tap_q) = reads.read(cycle + 1, address)
+        value = abs(tap_i) + abs(tap_q)
+        if len(entries) < FINGERS or value > entries[-1][0]:
+            place = sum(1 for e in entries if e[0] >= value)
+            entries.insert(place, (value, address, tap_i, tap_q))
+            del entries[FINGERS:]
+
+    shift = 0
+    while entries[0][0] >> shift > 127:
+        shift += 1
+
+    cycle += FINGER_READ_GAP - 1
+    weighted = list(entries)
+    for f in reversed(range(FINGERS)):
+        cycle, (tap_i, tap_q) = reads.read(cycle + 1, entries[f][1])
+        weighted[f] = (entries[f][0], entries[f][1], tap_i, tap_q)
+    fingers = Fingers(plain.peak, span_start, weighted, shift)
+
+    view = list(cir)
+    earliest = cycle + REFERENCE_READ_GAP
+    for n in range(-2, 3):
+        address = entries[0][1] + n
+        cycle, tap = reads.read(earliest, address)
+        if 0 <= address < len(view):
+            view[address] = tap
+        earliest = cycle + REFERENCE_READ_PACE
+    return fingers, cir_references(view, fingers), reads.cycles
+
+
 # timing detector: reference floors and dead zones in sixteenths of q c_on
 ON_MIN = 64
 ON_PAY_MIN = 16
@@ -215,13 +296,19 @@ class Receiver:
                 raise OverflowError("combined metric outside 26 bits")
         return (metric_i, metric_q), early, late, ontime
 
-    def receive(self, samples, sfd_sample, cir):
-        """Demodulate one frame whose SFD event gave sfd_sample (absolute sample index)."""
+    def receive(self, samples, sfd_sample, cir, selection=None):
+        """Demodulate one frame whose SFD event gave sfd_sample (absolute sample index).
+
+        selection, when given, holds the fingers and references of a selection that met CIR writes.
+        """
         config = self.config
         result = RxResult()
-        fingers = select_fingers(cir, config.span_pre)
+        if selection is None:
+            fingers = select_fingers(cir, config.span_pre)
+            references = cir_references(cir, fingers)
+        else:
+            fingers, references = selection
         result.fingers = fingers
-        references = cir_references(cir, fingers)
         result.references = references
         base = sfd_sample + fingers.span_start
         result.base = base

@@ -37,10 +37,11 @@ module hrp_demod_tb;
   localparam int MAX_FRAMES = 16;
   localparam int MAX_EXPECT = 1 << 14;
   localparam int MAX_CONFIG = 256;
+  localparam int MAX_LATE   = 256;
   localparam int MAX_ERRORS = 10;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
-  // offers that the ports must ignore: a tap far beyond every case's paths, stronger than any of them
+  // offers that the ports must ignore: a tap stronger than any path, away from the paths of the core_reset case
   localparam logic [8:0]  JUNK_TAP_ADDRESS = 9'd400;
   localparam logic [31:0] JUNK_TAP = 32'h7FFF_7FFF;
   localparam int          STRAY_AFTER_BEATS = 200;
@@ -146,6 +147,7 @@ module hrp_demod_tb;
   logic [31:0] cir_words [512 * MAX_FRAMES];
   logic [31:0] config_words [1 + 2 * MAX_CONFIG];
   logic [31:0] expect_words [MAX_EXPECT];
+  logic [31:0] late_words [1 + 4 * MAX_LATE];
 
   int          frame_total = 0;
   int unsigned gap_beats [MAX_FRAMES];
@@ -157,6 +159,7 @@ module hrp_demod_tb;
   logic [31:0] hclk_reset_at [MAX_FRAMES];
   int unsigned core_period_ps [MAX_FRAMES];
   bit          mac_hold [MAX_FRAMES];
+  int unsigned hold_after [MAX_FRAMES];
 
   logic [31:0] expected_status [MAX_FRAMES];
   logic [31:0] expected_length [MAX_FRAMES];
@@ -212,6 +215,7 @@ module hrp_demod_tb;
   bit          hclk_reset_request = 1'b0;
   int          overflow_window = -1;
   int          hold_frame = -1;
+  int          hold_armed = -1;
   realtime     hold_deadline = 0;
 
   bit          overflow_reported = 1'b0;
@@ -220,6 +224,12 @@ module hrp_demod_tb;
   int          cir_address = 0;
   bit          sfd_pending = 1'b0;
   int          sfd_frame = 0;
+
+  // CIR writes from an SFD event on, counted in cycles from the edge that takes the event
+  int          late_total = 0;
+  int          late_next = 0;
+  int          late_frame = -1;
+  int          late_cycle = 0;
 
   int          sink_frame = 0;
   int unsigned sink_index = 0;
@@ -338,6 +348,8 @@ module hrp_demod_tb;
       frame_words[i] = '0;
     foreach (cir_words[i])
       cir_words[i] = '0;
+    foreach (late_words[i])
+      late_words[i] = '0;
     foreach (name_list[i]) begin
       name = {case_dir, "/", test_name, "/", name_list[i]};
       if (!file_exists(name)) begin
@@ -350,6 +362,20 @@ module hrp_demod_tb;
     $readmemh({case_dir, "/", test_name, "/cir.hex"}, cir_words);
     $readmemh({case_dir, "/", test_name, "/config.hex"}, config_words);
     $readmemh({case_dir, "/", test_name, "/expect.hex"}, expect_words);
+
+    // older case folders have no late writes
+    name = {case_dir, "/", test_name, "/cir_late.hex"};
+    if (file_exists(name))
+      $readmemh(name, late_words);
+    late_total = int'(late_words[0]);
+    if (late_total > MAX_LATE) begin
+      fatal($sformatf("cir_late.hex gives %0d writes", late_total));
+      return;
+    end
+    for (int i = 1; i < late_total; i++)
+      if (late_words[4 * i + 1] < late_words[4 * i - 3]
+          || late_words[4 * i + 1] == late_words[4 * i - 3] && late_words[4 * i + 2] <= late_words[4 * i - 2])
+        fatal("cir_late.hex is not in order of frame and cycle");
 
     frame_total = int'(frame_words[0]);
     if (frame_total < 1 || frame_total > MAX_FRAMES) begin
@@ -372,6 +398,7 @@ module hrp_demod_tb;
       hclk_reset_at[f] = frame_words[7 + 9 * f];
       core_period_ps[f] = frame_words[8 + 9 * f];
       mac_hold[f] = frame_words[9 + 9 * f][0];
+      hold_after[f] = frame_words[9 + 9 * f][31:8];
 
       expected_status[f] = expect_words[position];
       expected_length[f] = expect_words[position + 1];
@@ -701,7 +728,7 @@ module hrp_demod_tb;
     if (expected_status[f] == 4)
       overflow_window = f;
     if (mac_hold[f]) begin
-      hold_frame = f;
+      hold_armed = f;
       hold_deadline = $realtime + real'(frame_beats[f]) * smp_period_ns + 50000.0;
     end
     if (!cir_started[f]) begin
@@ -782,6 +809,8 @@ module hrp_demod_tb;
     cir_sfd = 1'b0;
     if (stray_wait > 0)
       stray_wait--;
+    if (late_frame >= 0)
+      late_cycle++;
     if (!core_rst_n || core_edges < 3) begin
       if (early_core_offers) begin
         cir_wr_en = 1'b1;
@@ -804,6 +833,12 @@ module hrp_demod_tb;
       sfd_raised[sfd_frame] = 1'b1;
       sfd_time[sfd_frame] = $realtime;
       $display("frame %0d: SFD at %0.1f ns", sfd_frame, $realtime);
+      while (late_next < late_total && int'(late_words[1 + 4 * late_next]) < sfd_frame)
+        late_next++;
+      if (late_next < late_total && int'(late_words[1 + 4 * late_next]) == sfd_frame) begin
+        late_frame = sfd_frame;
+        late_cycle = 0;
+      end
       if (frame_class(sfd_frame) != CLASS_DROPPED)
         request_stray(sfd_frame, STRAY_AFTER_CYCLES);
 
@@ -822,6 +857,21 @@ module hrp_demod_tb;
       strays_sent++;
       strays_of_frame[stray_frame]++;
       $display("frame %0d: ignored SFD event at %0.1f ns", stray_frame, $realtime);
+    end
+
+    // writes that meet the finger selection of the frame whose SFD event was just taken
+    if (late_frame >= 0 && core_rst_n) begin
+      if (late_next < late_total && int'(late_words[1 + 4 * late_next]) == late_frame
+          && int'(late_words[2 + 4 * late_next]) == late_cycle) begin
+        if (cir_wr_en)
+          fatal($sformatf("bench: a late CIR write of frame %0d meets the frame's own CIR writes", late_frame));
+        cir_wr_en = 1'b1;
+        cir_wr_addr = late_words[3 + 4 * late_next][8:0];
+        cir_wr_data = late_words[4 + 4 * late_next];
+        late_next++;
+      end
+      if (late_next >= late_total || int'(late_words[1 + 4 * late_next]) != late_frame)
+        late_frame = -1;
     end
   end
 
@@ -909,10 +959,11 @@ module hrp_demod_tb;
           // the newest byte in the FIFO, or a 0x00 after all were taken
           expected = {2'b11, expected_byte(f, sink_index)[7:0]};
           if (mac_hold[f] && expected_status[f] == 5) begin
-            // nothing was taken, so the 64th byte in the FIFO closes the frame
-            if (sink_index != 63 || got !== expected)
-              fail($sformatf("MISMATCH frame %0d byte %0d: held MAC, expected closing byte 63 = 0x%03h, got 0x%03h",
-                             f, sink_index, {2'b11, expected_byte(f, 63)[7:0]}, got));
+            // the MAC stopped after hold_after bytes, so the 64th byte behind them closes the frame
+            if (sink_index != hold_after[f] + 63 || got !== expected)
+              fail($sformatf("MISMATCH frame %0d byte %0d: held MAC, expected closing byte %0d = 0x%03h, got 0x%03h",
+                             f, sink_index, hold_after[f] + 63,
+                             {2'b11, expected_byte(f, hold_after[f] + 63)[7:0]}, got));
           end else if (!(got === expected || got === 10'h300 && sink_index > 0)) begin
             fail($sformatf("MISMATCH frame %0d byte %0d: expected closing 0x%03h or 0x300, got 0x%03h",
                            f, sink_index, expected, got));
@@ -975,6 +1026,10 @@ module hrp_demod_tb;
 
   // ready: held low for a mac_hold frame, else seeded random in some runs
   always @(negedge core_clk) begin
+    if (hold_armed >= 0 && sink_frame == hold_armed && sink_index >= hold_after[hold_armed]) begin
+      hold_frame = hold_armed;
+      hold_armed = -1;
+    end
     if (hold_frame >= 0 && (frame_end_seen[hold_frame] || $realtime > hold_deadline))
       hold_frame = -1;
     if (hold_frame >= 0) begin

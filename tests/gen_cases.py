@@ -82,6 +82,7 @@ class FrameRequest:
     status: int = model.STATUS_OK
     seeds: int = 1
     accept: object = None
+    late_writes: object = None
 
 
 @dataclass
@@ -95,6 +96,7 @@ class Built:
     context: object
     synthesis: object
     seed: int = 0
+    late: list = field(default_factory=list)
 
 
 @dataclass
@@ -141,9 +143,11 @@ class CaseBuilder:
         sample_q = synthesis.sample_q[:samples]
         context = model.FrameContext(first, self.timeline.history_start, self.lanes)
         store = rx.SampleStore(first, sample_i, sample_q)
-        expectation, result = model.frame_outcome(self.config, fields, store, synthesis.cir, context)
+        late = request.late_writes(synthesis.cir, self.config.span_pre) if request.late_writes else []
+        expectation, result = model.frame_outcome(self.config, fields, store, synthesis.cir, context,
+                                                  late_writes=late)
         beats = [cases.pack_beat(sample_i[k:k + 4], sample_q[k:k + 4]) for k in range(0, samples, 4)]
-        return Built(fields, beats, synthesis.cir, expectation, result, store, context, synthesis)
+        return Built(fields, beats, synthesis.cir, expectation, result, store, context, synthesis, late=late)
 
     def add(self, request):
         """Build the frame from the first of its seeds that meets the request.
@@ -185,8 +189,9 @@ class CaseBuilder:
         return None
 
     def case(self):
+        late = [(index, cycle, address, tap) for index, b in enumerate(self.frames) for cycle, address, tap in b.late]
         return cases.Case([b.fields for b in self.frames], [w for b in self.frames for w in b.beats],
-                          [b.cir for b in self.frames], list(self.writes), [b.expectation for b in self.frames])
+                          [b.cir for b in self.frames], list(self.writes), [b.expectation for b in self.frames], late)
 
 
 def differs_with(builder, built, **changes):
@@ -200,7 +205,8 @@ def differs_with(builder, built, **changes):
     for offset, value in changes.get("writes", []):
         alternative = alternative.write(offset, value)
     try:
-        expectation, _ = model.frame_outcome(alternative, built.fields, built.store, built.cir, built.context)
+        expectation, _ = model.frame_outcome(alternative, built.fields, built.store, built.cir, built.context,
+                                             late_writes=built.late)
     finally:
         if "late_arm_last" in saved:
             rx.LATE_ARM_LAST = saved["late_arm_last"]
@@ -212,7 +218,8 @@ def same_at_lanes(lanes_list):
     def accept(builder, built):
         for lanes in lanes_list:
             context = model.FrameContext(built.context.first_sample, built.context.history_start, lanes)
-            expectation, _ = model.frame_outcome(builder.config, built.fields, built.store, built.cir, context)
+            expectation, _ = model.frame_outcome(builder.config, built.fields, built.store, built.cir, context,
+                                                 late_writes=built.late)
             if expectation.words() != built.expectation.words():
                 return f"outcome at {lanes} lanes differs"
         return None
@@ -519,6 +526,12 @@ def case_overflow(lanes):
     builder.add(FrameRequest(100, los_paths, seed=1020, seeds=10, gap_beats=200, sfd_at_beat=3400, cfo_ppm=1.0,
                              noise=4.0, mac_hold=1, status=model.STATUS_FIFO_OVERFLOW))
     builder.add(FrameRequest(12, los_paths, seed=1040, seeds=10, gap_beats=3000, cfo_ppm=1.0, noise=4.0))
+
+    # the MAC stops in mid-payload after 20 bytes: the decoder never waits for the FIFO, so the frame ends on
+    # the 85th byte as a FIFO overflow, and the next frame must still find its samples where they were
+    builder.add(FrameRequest(100, los_paths, seed=1060, seeds=10, gap_beats=200, cfo_ppm=1.0, noise=4.0,
+                             mac_hold=cases.HOLD + 20 * cases.HOLD_TAKEN, status=model.STATUS_FIFO_OVERFLOW))
+    builder.add(FrameRequest(12, los_paths, seed=1080, seeds=10, gap_beats=3000, cfo_ppm=1.0, noise=4.0))
     return builder
 
 
@@ -527,6 +540,124 @@ def case_carrier(lanes):
     builder = CaseBuilder("carrier", writes, lanes)
     builder.add(FrameRequest(40, los_paths, seed=1100, seeds=20, gap_beats=200, cfo_ppm=12.0, sco_ppm=8.0, noise=4.0))
     builder.add(FrameRequest(60, moderate_paths, seed=1150, seeds=30, cfo_ppm=11.0, sco_ppm=-8.0, noise=4.0))
+    return builder
+
+
+# CIR writes that meet the finger selector's reads. Each write is placed against the read schedule of the
+# writes before it: at the SFD event, on a read's own cycle, in the idle cycles between the phases and just
+# before or after a reference read. Taps are turned by a quarter turn or scaled down, so that no weight leaves
+# 8 bits, and the junk taps lie outside every tap that the selection reads.
+JUNK = (32767, 32767)
+
+
+def rotated(tap):
+    return (-tap[1], tap[0])
+
+
+def scaled(tap, factor):
+    return (int(tap[0] * factor), int(tap[1] * factor))
+
+
+def outside(span_start, index):
+    return (span_start + 200 + 7 * index) % 512
+
+
+def colliding_writes(cir, span_pre):
+    writes = []
+
+    def cycles():
+        return rx.select_with_writes(cir, span_pre, writes)[2]
+
+    fingers = rx.select_fingers(cir, span_pre)
+    span_start = fingers.span_start
+    finger_taps = [e[1] for e in fingers.entries]
+    a0 = finger_taps[0]
+    weak = next(a for a in range(span_start + 31, span_start, -1) if a not in finger_taps)
+
+    # at the event and the cycle after, ahead of every read; then four writes that hold the span reads
+    writes.append((0, weak, scaled(rotated(cir[a0]), 0.3)))
+    writes.append((1, finger_taps[1], rotated(cir[finger_taps[1]])))
+    writes += [(cycle, outside(span_start, cycle), JUNK) for cycle in range(6, 10)]
+
+    # on the cycle of a span read, which then waits and sees it
+    cycle = next(c for c, a in cycles() if a == finger_taps[2])
+    writes.append((cycle, finger_taps[2], rotated(cir[finger_taps[2]])))
+
+    # between the span reads and the finger reads: the rank stays, the weight changes
+    last_span = cycles()[rx.SPAN - 1][0]
+    writes.append((last_span + 2, finger_taps[3], rotated(cir[finger_taps[3]])))
+
+    # every other cycle through the finger reads
+    first_finger = last_span + rx.FINGER_READ_GAP
+    writes += [(first_finger + 2 * k, outside(span_start, 20 + k), JUNK) for k in range(6)]
+
+    # reference reads: just after the read of a0 - 1, just before that of a0 + 1, and on the cycle of a0 + 2
+    references = cycles()[rx.SPAN + rx.FINGERS:]
+    writes.append((references[1][0] + 1, a0 - 1, scaled(cir[a0], 0.15)))
+    writes.append((references[3][0] - 1, a0 + 1, scaled(cir[a0], 0.15)))
+    references = cycles()[rx.SPAN + rx.FINGERS:]
+    writes.append((references[4][0], a0 + 2, scaled(cir[a0], 0.15)))
+
+    # the last cycle of the selection, whose write counts towards no span; counted, it would outweigh the
+    # next frame's peak
+    last = cycles()[-1][0]
+    writes.append((last + rx.SELECTION_TAIL - 1, outside(span_start, 40), JUNK))
+    return sorted(writes)
+
+
+def seen_by_selection(cir, span_pre, writes, write):
+    """True when the selection reads the tap of this write after it."""
+    _, _, cycles = rx.select_with_writes(cir, span_pre, writes)
+    return any(address == write[1] and cycle > write[0] for cycle, address in cycles)
+
+
+def repeated_writes(cir, span_pre):
+    """The span and the taps beside it written again, unchanged, from the first read's cycle on."""
+    span_start = rx.select_fingers(cir, span_pre).span_start
+    first = max(span_start - 16, 0)
+    return [(rx.SPAN_READ_FIRST + k, first + k, cir[first + k]) for k in range(64)]
+
+
+def case_cir_span(lanes):
+    writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(1.0))]
+    builder = CaseBuilder("cir_span", writes, lanes)
+
+    def span(start, delay):
+        def accept(builder, built):
+            fingers = built.result.fingers
+            if (fingers.span_start, int(fingers.delay[0])) != (start, delay):
+                return f"span starts at {fingers.span_start}, finger 0 at delay {fingers.delay[0]}"
+            return None
+        return accept
+
+    # the strongest path 100 samples after cir_sfd_sample, then at the top of the span range and beyond it
+    builder.add(FrameRequest(16, lambda rng: los_paths(rng, 100), seed=1300, seeds=20, gap_beats=200, cfo_ppm=1.0,
+                             noise=4.0, accept=span(92, 8)))
+    builder.add(FrameRequest(12, lambda rng: los_paths(rng, 488), seed=1320, seeds=20, cfo_ppm=1.0, noise=4.0,
+                             sfd_latency=800, accept=span(480, 8)))
+    builder.add(FrameRequest(12, lambda rng: los_paths(rng, 500), seed=1340, seeds=20, cfo_ppm=1.0, noise=4.0,
+                             sfd_latency=800, accept=span(480, 20)))
+
+    # CIR writes during the selection; the frame's result changes if any one of them is seen when the
+    # schedule says it is not, or the other way round
+    def collide(builder, built):
+        for write in built.late:
+            if write[2] == JUNK:
+                continue
+            others = [w for w in built.late if w != write]
+            cir = list(built.cir)
+            if not seen_by_selection(built.cir, builder.config.span_pre, built.late, write):
+                cir[write[1]] = write[2]
+            flipped, _ = model.frame_outcome(builder.config, built.fields, built.store, cir, built.context,
+                                             late_writes=others)
+            if flipped.words() == built.expectation.words():
+                return f"the write {write[:2]} has no effect of its own"
+        return None
+
+    builder.add(FrameRequest(40, los_paths, seed=1360, seeds=40, cfo_ppm=1.0, sco_ppm=60.0, noise=4.0,
+                             late_writes=colliding_writes, accept=collide))
+    builder.add(FrameRequest(12, lambda rng: los_paths(rng, 100), seed=1380, seeds=20, cfo_ppm=1.0, noise=4.0,
+                             late_writes=repeated_writes))
     return builder
 
 
@@ -542,6 +673,7 @@ CASE_BUILDERS = {
     "errors": case_errors,
     "overflow": case_overflow,
     "carrier": case_carrier,
+    "cir_span": case_cir_span,
 }
 
 
