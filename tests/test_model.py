@@ -230,6 +230,28 @@ def test_span_limits():
     assert rx.select_fingers(cir, 0).span_start == 480
 
 
+def test_selection_reads_move_past_writes():
+    cir = [(0, 0)] * 512
+    cir[100] = (3000, -1000)
+    plain, plain_references, cycles = rx.select_with_writes(cir, 8, [])
+    assert [cycle for cycle, _ in cycles[:3]] == [2, 3, 4]
+    assert len(cycles) == 32 + 12 + 5
+    assert cycles[32][0] == cycles[31][0] + 6
+    assert cycles[44][0] == cycles[43][0] + 2
+    assert [b[0] - a[0] for a, b in zip(cycles[44:], cycles[45:])] == [4, 4, 4, 4]
+
+    # a write in a span read's cycle pushes that read and every later one by a cycle
+    fingers, references, moved = rx.select_with_writes(cir, 8, [(3, 300, (5, 5))])
+    assert moved[0][0] == 2 and moved[1][0] == 4
+    assert [a[0] + 1 for a in cycles[1:]] == [b[0] for b in moved[1:]]
+    assert fingers.entries == plain.entries
+
+    # finger 0's weight comes from its finger read, which follows a write made just before it
+    finger0_read = cycles[43][0]
+    fingers, _, _ = rx.select_with_writes(cir, 8, [(finger0_read - 1, 100, (-3000, 1000))])
+    assert (fingers.weight_i[0], fingers.weight_q[0]) == (-3000 >> plain.shift, 1000 >> plain.shift)
+
+
 def clean_frame(length, seed, config=Config(), **link):
     rng = np.random.default_rng(seed)
     paths = [(30.0, 1.0), (34.0, 0.3j), (40.0, -0.2)]
