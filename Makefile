@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 DESIGN ?= design.json
 BUILD ?= build/flow
-THREADS := 6
+THREADS := 8
 CORE_SIZE ?=
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
@@ -66,9 +66,14 @@ $(BUILD)/3_place.odb: $(call hashed,$(BUILD)/2_pdn.odb flow/place.tcl flow/scan_
 
 # clock trees, then setup and hold repair at both corners
 cts: $(BUILD)/4_cts.odb
-$(BUILD)/4_cts.odb: $(call hashed,$(BUILD)/3_place.odb flow/cts.tcl $(ROUTE_COMMON) $(SDC))
+$(BUILD)/4_1_cts.odb: $(call hashed,$(BUILD)/3_place.odb flow/cts.tcl $(ROUTE_COMMON) $(SDC))
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
 	@grep '^slack:' $(BUILD)/cts.log
+
+# hold in shift mode, where one core_clk edge clocks all three trees
+$(BUILD)/4_cts.odb: $(call hashed,$(BUILD)/4_1_cts.odb flow/cts_shift.tcl $(ROUTE_COMMON) constraints/shift.sdc)
+	$(call run,$(OPENROAD) flow/cts_shift.tcl,cts_shift)
+	@grep '^slack:' $(BUILD)/cts_shift.log
 
 # global route, repair on its parasitics, antennas; stops on overflow or a setup miss past the limit
 GRT_SETUP_LIMIT ?= -0.1
@@ -183,6 +188,7 @@ clean-flow:
 
 -include flow/sky130/reference.mk
 include flow/checks.mk
+include flow/trace.mk
 
 # the checks that CI runs on every landing: model tests, function checks with mutants, flow through placement
 .PHONY: ci

@@ -6,8 +6,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # shift mode
 # test_mode high puts the sample and AHB trees on core_clk through the clock muxes and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high selects the scan input of every flop and holds the clock gates open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that both shift and capture are timed; in capture one core_clk edge clocks all three
+# trees, and the paths between them carry no exception here
 
 # boundary conditions
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -33,7 +33,9 @@ test_mode is 0 in functional operation and 1 in the scan modes; scan_en is the s
 core_clk clocks every register, so scan shift runs at 25 MHz on core_clk alone while smp_clk and hclk may run or
 stop. There are eight chains: scan_in[i] to scan_out[i], chains 0 to 5 on core_clk, chain 6 on smp_clk and chain 7
 on hclk. The chain order is written by the flow to build/flow/scan_chains.txt. In functional mode the scan ports
-are timed against their chain's clock.
+are timed against their chain's clock. In the scan modes the block is timed with scan_en free, so capture
+cycles, in which one core_clk edge clocks the registers of all three domains, meet hold between the trees as
+well as the shift cycles do.
 
 Pins
 ----

@@ -6,8 +6,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set hold_margin 0.1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
-# global route; Metal2 and Metal3 carry the pin access, so they keep more room and the long wires go up
-set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+# antennas
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 

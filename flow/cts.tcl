@@ -21,6 +21,26 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -balance_levels -apply_ndr none -repair_clock_nets
+
+# The tree builder pads the test input of each scan clock mux with a string of delay buffers, which put the
+# sample and AHB trees 1.8 ns behind the core tree in shift mode. Without them the trees lie within 0.6 ns,
+# and the shift stage repairs hold on what is left.
+proc delay_string {mux} {
+  set names {}
+  set net [[[[ord::get_db_block] findInst $mux] findITerm A1] getNet]
+  while {1} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match delaybuf* [$inst getName]]} break
+    lappend names [$inst getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $names
+}
+set test_delays [concat [delay_string u_smp_clk_mux.u_mux] [delay_string u_hclk_mux.u_mux]]
+puts "cts: [llength $test_delays] delay buffers removed from the scan clock muxes' test inputs"
+if {[llength $test_delays]} {
+  remove_buffers {*}$test_delays
+}
 detailed_placement
 
 # port budgets now count from the tree's mean arrival
@@ -45,4 +65,4 @@ report_slack $build/4_cts_slack.rpt
 report_clock_skew > $build/4_cts_skew.rpt
 report_design_area
 
-write_db $build/4_cts.odb
+write_db $build/4_1_cts.odb

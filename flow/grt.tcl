@@ -6,7 +6,9 @@ read_constraints constraints/flow.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# signals on Metal2 to Metal5, with room kept on the crowded lower layers
+# Signals on Metal2 to Metal5. Metal2 and Metal3 carry the pin access, and the router's first pass at 0.5 and
+# 0.4 left 14,000 of its 26,000 violations on Metal2 at the crossbar, so they keep more room and long wires go up.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

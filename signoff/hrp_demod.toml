@@ -1,10 +1,14 @@
 include = "signoff/hrp_demod.limits.toml"
 design = "design.json"
 
+# the flow's build folder; another is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/7_eco.odb"
-gds = "build/flow/7_eco.gds"
+synth = "$build/synth.v"
+odb = "$build/7_eco.odb"
+gds = "$build/7_eco.gds"
 
 [[mode]]
 name = "func"
