@@ -40,9 +40,14 @@ directly. The outcome of each reset alone is given in the interface document (Re
 mode   test_mode  scan_en  clocking
 =====  =========  =======  ===============================================================================
 func   0          0        the three clocks above
-shift  1          1        core_clk at 40 ns (25 MHz) clocks every register; the smp_clk and hclk trees take
+shift  1          free     core_clk at 40 ns (25 MHz) clocks every register; the smp_clk and hclk trees take
                            it through scan clock muxes; uncertainty 1.2 / 0.05 ns
 =====  =========  =======  ===============================================================================
+
+In shift mode scan_en is left free, so that the shift paths and the capture paths are both timed. In a capture
+cycle one core_clk edge clocks all three trees, and the paths between them, which cross clock domains in func
+mode, are then timed for setup and hold like any other path. The flow repairs hold in this mode after building
+the clock trees.
 
 Signal format
 -------------
@@ -159,6 +164,8 @@ to smp_clk. R advances by at most one row per cycle, and only towards its target
 between 1 and 4,095.
 
 * Between frames, ``T = (W div 8) - 128``, so 1,024 samples of history stay in the ring for the SFD event.
+* From an accepted SFD event until the fetch takes its frame, ``T = (W div 8) - 240``. R so holds through finger
+  selection and moves only to keep the ring 16 rows short of an overflow.
 * In a frame, ``T = H div 8``, where the hold sample ``H = symbol_start(k) - 16`` of the symbol k that the fetch
   is working on.
 

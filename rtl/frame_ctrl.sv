@@ -11,6 +11,7 @@ module frame_ctrl
   input  logic        fingers_valid,
   input  logic [8:0]  span_start,
   output logic        frame_start,
+  output logic        frame_busy,
   output logic [15:0] frame_base,
   output logic        frame_abort,
   input  logic        frame_late,
@@ -70,6 +71,9 @@ module frame_ctrl
 
   assign sfd_accept = sfd_port & (state == STATE_IDLE) & enable & ~smp_in_reset;
   assign sfd_ignore = sfd_port & ~sfd_accept;
+
+  // the ring keeps its history from the accepted event until the fetch takes the frame
+  assign frame_busy = sfd_accept | (state != STATE_IDLE);
 
   clock_gate u_gate_sfd (
     .clk         (clk),

@@ -120,6 +120,7 @@ module hrp_demod
 
   // frame control
   logic        frame_start;
+  logic        frame_busy;
   logic        frame_abort;
   logic [15:0] frame_base;
   logic        fingers_start;
@@ -182,6 +183,7 @@ module hrp_demod
     .scan_en       (scan_en),
     .scr_seed      (cfg.scr_seed),
     .frame_start   (frame_start),
+    .frame_busy    (frame_busy),
     .frame_base    (frame_base),
     .frame_abort   (frame_abort),
     .pay_len_valid (pay_len_valid),
@@ -450,6 +452,7 @@ module hrp_demod
     .fingers_valid  (fingers_valid),
     .span_start     (span_start),
     .frame_start    (frame_start),
+    .frame_busy     (frame_busy),
     .frame_base     (frame_base),
     .frame_abort    (frame_abort),
     .frame_late     (frame_late),

@@ -8,6 +8,7 @@ module window_fetch
 
   // frame control
   input  logic             frame_start,
+  input  logic             frame_busy,
   input  logic [15:0]      frame_base,
   input  logic             frame_abort,
   input  logic             pay_len_valid,
@@ -102,7 +103,12 @@ module window_fetch
   end
 
   // release policy
-  assign release_target = in_frame ? hold_row : (written[15:3] - 13'd128);
+  // From the accepted SFD event to the frame's start, finger selection takes about 100 cycles, in which the
+  // history would otherwise be released row by row and the event's 1,024 samples shrink to about 700. So the
+  // release then only keeps the ring 16 rows short of an overflow.
+  assign release_target = in_frame   ? hold_row :
+                          frame_busy ? (written[15:3] - 13'd240) :
+                                       (written[15:3] - 13'd128);
   assign release_gap    = release_target - released;
   assign release_step   = ring_ready && (release_gap != 13'd0) && !release_gap[12];
   assign release_load   = smp_in_reset || seed || release_step;
