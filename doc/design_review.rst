@@ -110,3 +110,69 @@ also found the faults that the second fix answers, and DR-13 to DR-16 from the r
 
 The address and control pins of the macros need about 0.85 ns of hold at the slow corner, which the hold repair
 must provide inside the one-cycle address path. The routed hold report covers it.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements found the cases below, with nothing run. Each was then
+given a directed test or a timing check and run on the design as it stood.
+
+=====  ========  =========================================  ======================================  ===========================
+id     severity  failing case                               fix                                     covered by
+=====  ========  =========================================  ======================================  ===========================
+DR-17  medium    Tap addresses were not tied to the sample  The interface states that               run cir_span: paths at taps
+                 count. With every test span near tap 0, a  cir_sfd_sample is the PHR's arrival     100, 488 and 500, spans from
+                 base formed without span_start goes        through tap 0, that a frame is          92, 480 and 480 (held),
+                 unseen, and a path at tap 100 would move   combined from cir_sfd_sample plus       every byte checked
+                 every window by more than a payload        span_start, and that the span (0 to
+                 symbol.                                    480) never wraps. The RTL already did
+                                                            so.
+DR-18  low       Loop updates were not tied to symbols. A   Derotation of symbol k+1 waits for      make trace-check: per-symbol
+                 PHR hop 4 then 0 puts two windows 46       theta_{k+1}, a step decided on symbol   traces against the model at
+                 cycles apart against 38 cycles of fetch    k applies from k+2, and combining of    4 and 6 lanes, at 120 and
+                 and combining at six lanes and 54 at       k+2 waits for k's decision (plan,       93.5 MHz and with the sky130
+                 four, and a payload hop 7 then 0 puts      Carrier loop, Timing loop). The RTL     ring, on cases with both hop
+                 metrics 6 cycles apart against a carrier   already held these waits; the six-row   pairs next to timing steps
+                 loop of up to 7, so a netlist's lane       fetch keeps metrics 6 cycles apart,     and noisy metrics
+                 count or clock could move an update to     equal to the carrier loop's turn.
+                 another symbol.
+DR-19  medium    A payload window whose start is odd on     None in the RTL: the fetch reads only   trace-check runs ring_odd
+                 the sky130 ring takes one macro's          rows that all four macros hold, so it   and ring_even (three
+                 read-write port for all six reads, so      slows itself. Over the scrambler's      127-byte frames back to back
+                 both windows of a symbol give it 12 reads  whole sequence the worst hop pattern    at the worst seed), a FIFO
+                 and 8 row writes, 20 cycles against        fills 42 of the 60 rows that the row    lap and lost-sample monitor,
+                 15.38.                                     FIFO allows at 120 MHz. The margin is   and the reference check on
+                                                            gone below about 110 MHz, where a lap   the same cases
+                                                            is silent; listed in the README.
+DR-20  low       The effect of a ring overflow and of a     Every beat is written and counted, and  run overflow: a ring
+                 stalled MAC was open: a ring that drops    the core aborts on its own row count    overflow at 40 MHz, a FIFO
+                 beats loses its sample count, and a frame  (status 4). The decoder never waits     overflow, and a MAC that
+                 damaged by an overflow could end as good.  for the byte FIFO, so a stalled MAC     stops after 20 of 100 bytes
+                                                            ends the frame with status 5 and the    (status 5, byte 83 closes
+                                                            ring runs on. Causes that meet in one   the frame), each followed by
+                                                            cycle take a fixed order.               a good frame
+DR-21  medium    A CIR write during finger selection meets  A write always takes the port and the   run cir_span: 18 timed
+                 a read on the single-port macro, and the   read moves to the next cycle. The       writes at every boundary of
+                 north port has no ready. Whether the       interface states the read order and     the selection, each of which
+                 write or the read is lost, or which value  what each read returns, and that        would change the frame's
+                 the selector takes, was not given.         writes until 16 cycles after the last   result if seen the other way
+                                                            read count towards no span. The RTL
+                                                            already behaved so.
+DR-22  high      In capture (test_mode 1, scan_en 0) one    The shift constraints leave scan_en     the shift mode of the
+                 core_clk edge clocks all three trees, but  free, so capture paths between the      sign-off timing at both
+                 func mode waives hold between the          trees are timed, and the flow repairs   corners; the clock-tree
+                 domains and shift mode held scan_en at 1.  hold in that mode after the tree. The   stage's shift hold report
+                 The tree builder had also strung 34 and    delay strings on the muxes' test
+                 27 delay buffers on the scan clock muxes'  inputs are removed after the tree is
+                 test inputs, which put the sample and AHB  built.
+                 trees 1.8 ns behind the core tree: hold
+                 at global route read -3.70 ns at the slow
+                 corner.
+DR-23  high      Found by the schedule cases: the fetch     The release holds from the accepted     trace-check case sfd_margin:
+                 released ring rows until its frame         event and moves only to keep the ring   a PHR 800 samples before the
+                 started, about 100 cycles after the SFD    16 rows short of an overflow (plan,     SFD event, on every
+                 event, so of the 1,024 samples of history  Sample ring).                           configuration
+                 about 700 were left, and a PHR 800
+                 samples before the event ended as a late
+                 SFD.
+=====  ========  =========================================  ======================================  ===========================

@@ -379,8 +379,12 @@ Floorplan
 
 The outline is a rectangle whose height is 1.5 times its width, with the long side west. The core is sized from
 the synthesized cell area and the macro area at 52% utilization, ``width = sqrt((cells + macros) / 0.52 / 1.5)``,
-with a 10 um margin to the die edge. The macros cover 539,884 um2. The outline follows each synthesis until RTL
-freeze, when it is fixed.
+with a 10 um margin to the die edge, rounded up to whole sites and rows. The macros cover 539,884 um2.
+
+The RTL was frozen at commit 16d86ab. Its netlist has 48,156 logic cells of 819,394 um2, which with the macros
+give a core of 1,320.00 x 1,980.72 um at 52.0% and a die of 1,340.16 x 2,003.40 um (2.685 mm2), long side west.
+This outline is now fixed in the flow settings. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, given with the change.
 
 The ring macros (419.95 x 136.97 um) form one column against the west edge, in four pairs. Pair p holds bank p,
 flipped (MX) so that its pins face up, and bank p+4 above it in R0, so that both face one channel of 70 um. A pair

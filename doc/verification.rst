@@ -91,13 +91,22 @@ check                             what it does
 ``make check-floorplan``          holds the placed design and the flow settings to the floorplan and scan targets
 ``make clock-report``             skew, insertion delay and fanout of each routed clock tree
 ``make reference-check``          the sky130 reference and the IHP netlist on every case, byte streams compared
+``make trace-check``              a per-symbol trace of the RTL (window start, offset, arms, theta, decisions,
+                                  te, step and soft values) against the model on every case of tests/cases and
+                                  tests/cases_schedule, at 4 and 6 lanes, at 120 and 93.5 MHz and with the
+                                  sky130 ring, with a monitor of the sky130 row FIFO and of every sample that
+                                  reaches a window buffer
 ================================  ===============================================================================
+
+tests/gen_schedule_cases.py writes the schedule cases: hop pairs next to timing steps (hop_steps), the sky130
+ring's worst hop pattern at both parities (ring_odd, ring_even) and a PHR 800 samples before its SFD event
+(sfd_margin).
 
 Icarus cannot compile the RTL (named struct patterns in ahb_regs, packed-array parameters in gf64_inv and
 phr_decode, a non-constant part-select in rake_lane), so the four-state simulation runs the synthesized netlist,
 and must be rerun when it changes. Each check was seen to fail on a bad input: a netlist with two chain links
 swapped, a chains file with a wrong length, an RTL copy with the mac_valid reset removed, a settings file with a
-wrong macro orientation, and a placed database without a clock tree.
+wrong macro orientation, a placed database without a clock tree, and a saved trace with one theta changed.
 
 Mutants
 -------

@@ -29,7 +29,8 @@ set tie_low {sg13g2_tielo L_LO}
 set site CoreSite
 set core_utilization 0.52
 set core_aspect 1.5
-set core_size {}
+# fixed at RTL freeze, where 52% at 1.5:1 of the frozen netlist gave this core (die 1340.16 x 2003.40 um)
+set core_size {1320.00 1980.72}
 set core_margin 10.0
 set macro_halo 10.0
 set ring_channel 70.0
