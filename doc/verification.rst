@@ -111,5 +111,5 @@ wrong macro orientation, a placed database without a clock tree, and a saved tra
 Mutants
 -------
 
-At b70f007 the bench catches 25 of 30 mutants (26 are needed) and 18 of 20 in control logic. The survivors, and
+At 16d86ab, as at b70f007, the bench catches 25 of 30 mutants (26 are needed) and 18 of 20 in control logic. The survivors, and
 why no port-level test sees them, are listed in signoff/pending.

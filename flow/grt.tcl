@@ -6,9 +6,9 @@ read_constraints constraints/flow.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# Signals on Metal2 to Metal5. Metal2 and Metal3 carry the pin access, and the router's first pass at 0.5 and
-# 0.4 left 14,000 of its 26,000 violations on Metal2 at the crossbar, so they keep more room and long wires go up.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Signals on Metal2 to Metal5, with room kept on Metal2 and Metal3 for pin access. At 0.65 and 0.5 the router
+# started with a sixth fewer violations, but the reroute after repair overflowed on the frozen netlist.
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
