@@ -76,7 +76,9 @@ $(BUILD)/4_cts.odb: $(call hashed,$(BUILD)/4_1_cts.odb flow/cts_shift.tcl $(ROUT
 	@grep '^slack:' $(BUILD)/cts_shift.log
 
 # global route, repair on its parasitics, antennas; stops on overflow or a setup miss past the limit
-GRT_SETUP_LIMIT ?= -0.1
+# The limit is the placed-timing bar, 5% of the core_clk period. The routed database is repaired again by the
+# ECO stage, which took a route of 976e51b from -3.66 ns extracted to -0.004 ns before rerouting.
+GRT_SETUP_LIMIT ?= -0.42
 export GRT_SETUP_LIMIT
 grt: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_1_grt.odb: $(call hashed,$(BUILD)/4_cts.odb flow/grt.tcl $(ROUTE_COMMON) $(SDC))
@@ -164,7 +166,7 @@ clock-report: $(CLOCK_REPORT_DB)
 	DB=$(CLOCK_REPORT_DB) openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
 
 # whole flow from a clean checkout, then signoff and the project's own checks
-OWN_CHECKS ?= check-floorplan-final clock-report scan-sim fourstate
+OWN_CHECKS ?= check-floorplan-final clock-report scan-sim fourstate trace-check
 .PHONY: check-floorplan-final $(OWN_CHECKS)
 signoff: gds eco
 	signoff run -j $(THREADS) signoff/hrp_demod.toml; verdict=$$?; \
