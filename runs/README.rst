@@ -6,20 +6,29 @@ column. Timing is at the slow corner (slow_1p08V_125C) with scan, clock gates, 5
 the clock tree the clocks are ideal. Hold, overflow and DRC columns are empty until a run reaches the stage that
 gives them.
 
-=====================  ===============  ===========  ========  ========  ======  ========  ======  =============  ==========================
-RTL                    stage reached    clock        WNS (ns)  TNS (ns)  hold    overflow  DRC     logic cells    record
-=====================  ===============  ===========  ========  ========  ======  ========  ======  =============  ==========================
-working tree 23:06     placement        core_clk     -0.652    -9.715                              47,086         synthesis_lanes.rst
+=====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
+RTL and flow           stage reached    clock        WNS (ns)  TNS (ns)  hold    overflow  DRC     logic cells  area (um2)    record
+=====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
+working tree 23:06     placement        core_clk     -0.652    -9.715                              47,086                     synthesis_lanes.rst
 working tree 23:31     placement        core_clk     +0.249    0                                   42,796
 working tree 23:41     placement        core_clk     -0.025    -0.025                              42,744
-af09230                placement        core_clk     -0.248    -0.393                              47,642         placement_af09230.rst
-af09230                placement        smp_clk      +1.620    0                                   47,642         placement_af09230.rst
-f007a6d                global route     core_clk     -0.625    -2.121    +0.023  0                 48,117         global_route_f007a6d.rst
-73ce4f7                detailed route   core_clk     -0.333    -1.309    +0.016  0         10,366  48,117         route_73ce4f7.rst
-=====================  ===============  ===========  ========  ========  ======  ========  ======  =============  ==========================
+af09230                placement        core_clk     -0.248    -0.393                              47,642                     placement_af09230.rst
+af09230                placement        smp_clk      +1.620    0                                   47,642                     placement_af09230.rst
+f007a6d                global route     core_clk     -0.625    -2.121    +0.023  0                 48,117
+73ce4f7                detailed route   core_clk     -0.333    -1.309    +0.016  0         10,366  48,117                     route_73ce4f7.rst
+f007a6d, 976e51b       global route     core_clk     -0.593    -3.688    +0.098  0                 48,117       1,663,236     shift_hold_976e51b.rst
+f007a6d, 976e51b       final            core_clk     -3.656    -213.8    -0.341  0         0       48,117       1,663,236     route_16d86ab.rst
+16d86ab, 9d1ccd1       placement        core_clk     +0.153    0                                   48,156                     route_16d86ab.rst
+16d86ab, 9d1ccd1       clock tree       core_clk     -0.074    -0.074    +0.097                    48,156       1,650,386     route_16d86ab.rst
+16d86ab, 9d1ccd1       global route     core_clk     -0.377    -2.830    +0.099  0                 48,156       1,659,248     route_16d86ab.rst
+16d86ab, 9d1ccd1       final            core_clk     -2.480    -126.977  -0.051  0         0       48,156       1,659,433     route_16d86ab.rst
+=====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
-The runs on working trees came before the RTL was committed; they count cells and show the placement step's
-repair (the 23:06 run had no setup repair in placement, the later ones do). Runs of the reference model that
-decided the timing error are in timing_error_detector.rst. The detailed route of 73ce4f7 was stopped during the
-router's third pass. Its timing is that of global route, and its DRC count that of the router after the second
-pass.
+The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
+fast corner, area the design area (cells and macros) that the stage reports. The run of 976e51b took f007a6d's
+netlist and placement from the run of 73ce4f7 through the new clock tree and shift-mode stages; its final database
+went on to the ECO stage, which was stopped in its detailed route. The runs on working trees came before the RTL
+was committed; they count cells and show the placement step's repair (the 23:06 run had no setup repair in
+placement, the later ones do). Runs of the reference model that decided the timing error are in
+timing_error_detector.rst. The detailed route of 73ce4f7 was stopped during the router's third pass. Its timing is
+that of global route, and its DRC count that of the router after the second pass.
