@@ -38,3 +38,26 @@ on basic, byte 5 read 0x097 on IHP and 0x096 on sky130.
 The overflow case runs its first frame at a 40 MHz core clock, so that the ring overflows at every lane count
 from 4 to 6; at 60 MHz, 6 lanes decoded the PHR before the overflow on both netlists. The IHP netlist here is
 the synthesized one; the check has not yet run on a routed netlist.
+
+At the frozen RTL
+-----------------
+
+``make reference-check`` at 16d86ab, with the new case cir_span, again found equal streams::
+
+    case              bytes   IHP s  sky130 s  result
+    cir_span             92       6         9  equal
+    errors              534      14        25  equal
+    overflow            172       6        12  equal
+    workload            508      11        17  equal
+    ...                                        (12 of 12 equal)
+
+    instances                      IHP    sky130
+    without buffers, ties        48156     62666
+    with buffers, ties           49860     66493
+    reference_check: PASS (12 cases)
+
+The trace check's FIFO monitor shows that the sky130 ring's row FIFO laps throughout the overflow case's first
+frame, whose 40 MHz core clock is below the 62.4 million rows a second that the macros must take. Wrong samples
+are then combined until the frame is aborted, so the bytes agree only because both netlists abort it. The
+schedule cases (tests/cases_schedule) are not among the reference check's cases; the trace check ran hop_steps,
+ring_odd and ring_even on both netlists through the same machinery, with equal streams.
