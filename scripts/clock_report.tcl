@@ -48,9 +48,10 @@ while {[llength $pending]} {
   set pending [lassign $pending net]
   if {[dict exists $visited [$net getName]]} continue
   dict set visited [$net getName] 1
+  # antenna diodes load the net but are no fanout, as the sign-off electrical check counts them
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
       incr loads
     }
   }
