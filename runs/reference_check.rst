@@ -59,6 +59,10 @@ At the frozen RTL
 The trace check's FIFO monitor shows that the sky130 ring's row FIFO laps throughout the overflow case's first
 frame, whose 40 MHz core clock is below the 62.4 million rows a second that the macros must take. Wrong samples
 are then combined until the frame is aborted, so the bytes agree only because both netlists abort it. The
-schedule cases (tests/cases_schedule) are not among the reference check's cases. Run through the same machinery on
-the netlists of the RTL before the freeze, hop_steps, ring_odd and ring_even gave equal streams and sfd_margin
-failed on both (DR-23, fixed at 16d86ab); they have not been run on the frozen netlists.
+schedule cases (tests/cases_schedule) are not among the default cases. On the netlists of the RTL before the
+freeze, hop_steps, ring_odd and ring_even gave equal streams and sfd_margin failed on both (DR-23). On the frozen
+netlists all four give equal streams::
+
+    python3 scripts/reference_check.py --reference build/sky130/reference.v --ihp build/flow/synth.v \
+      --cases tests/cases_schedule --build build/sky130/check
+    reference_check: PASS (4 cases)
