@@ -29,8 +29,8 @@ record() {
 python3 -m pytest -q -p no:cacheprovider tests/test_model.py > "$LOGS/model.log" 2>&1
 record model $?
 
-# function checks and mutants, beside the flow: 8 cores here, 6 in the flow
-signoff run signoff/hrp_demod.toml --only lock,design,bench,coverage,mutants -j 8 \
+# function checks and mutants, beside the flow: 6 cores here, 8 in the flow
+signoff run signoff/hrp_demod.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci > "$LOGS/function.log" 2>&1 &
 function_pid=$!
 

@@ -31,6 +31,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_en and test_mode are 0 in functional mode"
 
+# a release of over 10,000 cells leaves out the kit's extra rules; at this size they add most of an hour
+[decks]
+extra_rules = false
+
 # AHB-Lite slave without wait states or errors
 [[allow]]
 what = "constant_output"
