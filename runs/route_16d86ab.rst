@@ -40,3 +40,10 @@ Global route estimated these nets well below what extraction finds, so the repai
 on them. The ECO stage repairs slew, capacitance and setup on the extracted database; on the route of 976e51b it
 brought the estimate from -3.55 to -0.004 ns with 266 cells resized, 31 buffers and 220 hold cells, but its
 detailed route had 12,191 violations at 30% of the first pass after 22 minutes and was stopped.
+
+The ECO stage on this database found the same picture (setup -2.480 ns, 145 slew and 46 capacitance misses,
+hold -0.051 ns) and marked 661 nets to route again, but its router's first pass found 11,662 violations in 40
+minutes and the stage was stopped for time. The whole sign-off run therefore judged the final database
+(signoff_16d86ab.rst). What the next run changes: the repair before detailed routing must see wire loads like
+the extracted ones on the crossbar, so that the ECO is left with little to move, and the sample tree's leaf
+clusters must stay within one channel of the ring column.
