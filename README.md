@@ -9,50 +9,78 @@ Software sees an AHB-Lite register file. The block is one flat level with three 
 120 MHz, smp_clk 124.8 MHz, hclk 50 MHz), closed at the IHP slow corner. A sky130 netlist of the same RTL is
 synthesized as a reference that must give the same byte stream on the same testbench.
 
-![placed layout at af09230](runs/place_af09230.png)
+![routed layout of 16d86ab](runs/route_16d86ab.png)
 
-**The block is not signed off.** It has not been routed to a clean database, and no whole sign-off run has been
-made. The figures below name the run and commit that made them.
+**The block is not signed off.** A whole sign-off run has been made on the routed database of the frozen RTL
+(16d86ab, flow of 9d1ccd1), and every miss it found stands in signoff/pending with its figure. That run judged
+the final database: the ECO stage, which repairs the misses below, was stopped for time, so the sign-off run read
+the final database in its place. The figures below name the run and commit that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 11 of 11 | signoff bench, b70f007 |
-| payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, b70f007 |
-| coverage of lines and branches | 90% | passed (3 of 3 items) | signoff coverage, b70f007 |
-| mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control (pending) | signoff mutants, b70f007 |
-| synthesized cells, LANES = 4 | about 33,000 (estimate) | 47,642 logic cells | synthesis, af09230 |
-| sky130 reference: same byte stream | all cases equal | 11 of 11 equal; 48,117 IHP against 62,956 sky130 cells | reference check, b70f007 |
-| placed setup, core_clk, slow corner | at least -0.42 ns | -0.248 ns | placement, af09230 |
-| placed setup, smp_clk, slow corner | at least -0.40 ns | +1.620 ns | placement, af09230 |
-| setup at global route, core_clk, slow corner | (judged before detailed routing) | -0.333 ns, overflow 0 | global route, 73ce4f7 |
-| detailed route violations | 0 | 10,366 after the second pass (stopped) | detailed route, 73ce4f7 |
-| routed setup and hold, every mode and corner | no negative slack | not measured | |
-| static IR drop per rail | 3% | not measured | |
-| DRC and LVS | clean | not run | |
+| bench runs on the RTL | all pass | 12 of 12 | sign-off bench, 16d86ab |
+| payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, 16d86ab |
+| coverage of lines and branches | 90% | passed (3 of 3 items) | sign-off coverage, 16d86ab |
+| mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control (pending) | sign-off mutants, 16d86ab |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 16 cases, 5 configurations, pass | trace check, 16d86ab |
+| synthesized cells, LANES = 4 | about 33,000 (estimate) | 48,156 logic cells | synthesis, 16d86ab |
+| sky130 reference: same byte stream | all cases equal | 12 of 12 and 4 of 4 schedule cases equal; 48,156 IHP against 62,666 sky130 cells | reference check, 16d86ab |
+| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um; 63.5% after routing | floorplan and final, 16d86ab |
+| detailed route violations | 0 | 0 after 8 passes and one antenna round | route, 16d86ab |
+| setup, core_clk, slow corner | no negative slack | -2.480 ns, 90 endpoints (pending) | sign-off, 16d86ab final |
+| hold, every mode and corner | no negative slack | -0.051 ns at the fast corner, 6 endpoints (pending) | sign-off, 16d86ab final |
+| slew and capacitance | Liberty and SDC limits | 145 slew, 45 capacitance misses at the slow corner (pending) | sign-off, 16d86ab final |
+| clock-pin slew at typ | 150 ps | 263 ps on 30 sample-tree pins (pending) | sign-off, 16d86ab final |
+| static IR drop per rail | 3% | passed | sign-off ir, 16d86ab final |
+| LVS | clean | passed (11 of 11) | sign-off lvs, 16d86ab final |
+| DRC | clean | passed (main rules; the extra rules left out as at a release, density not checked) | sign-off drc, 16d86ab final |
+| scan shift through the eight chains | all pass | 8 of 8 on the routed netlist | scan-sim, 16d86ab final |
+| floorplan and scan targets on the routed database | all pass | 27,585 passed, 0 failed | check-floorplan, 16d86ab final |
+| clock trees: fanout at most 8, skew and insertion delay | reported | pass; core_clk registers 3.02 ns mean, 1.15 ns spread at the slow corner | clock-report, 16d86ab final |
+| power at the bench's workload | reported | 48.6 mW | sign-off power, 16d86ab final |
+| unknowns after reset (four-state) | none on a control output | pass | fourstate, 16d86ab |
 
 ## Status
 
-Done: the specification (doc/plan.rst, doc/interface.rst) and the design review table (doc/design_review.rst);
-the Python reference model and the generated bench cases; the whole RTL with LANES = 4; the self-checking
-testbench with eleven runs, one for each design review finding that a bench run covers; constraints for the func
-and shift modes; synthesis, scan insertion in eight chains, floorplan, power grid and placement, with placed timing
-within 5% of the period on every clock; the CI entry; the scan shift simulation, the four-state simulation, the
-clock report and the floorplan check; the sky130 reference netlist (LANES = 6) and the reference check, which
-found equal byte streams on every bench case.
+RTL freeze was declared at 16d86ab (doc/plan.rst, Floorplan): the outline is fixed at a core of 1,320.00 x
+1,980.72 um and a die of 1,340.16 x 2,003.40 um. A later RTL change needs a reason from a report, a review or a
+failing test, given with the change.
+
+Done: the specification, interface and design review (DR-1 to DR-23, with a second review of the plan entered as
+DR-17 to DR-23); the reference model and the generated bench cases; the whole RTL with LANES = 4; the
+self-checking testbench with twelve runs; the per-symbol trace check at four and six lanes and with the sky130
+ring; constraints for the func and shift modes, with capture timed in shift mode; the flow from synthesis to GDS
+and ECO, with eight balanced scan chains, clock trees within the fanout limit of 8, a shift-mode hold stage,
+routing on Metal1 to Metal5 with antenna repair, and make targets for the hand-off views; the own checks (scan shift simulation,
+four-state simulation, clock report, floorplan check, trace check); the sky130 reference (LANES = 6) and the
+reference check; `make signoff`.
 
 Open, each with its reason in signoff/pending or below:
 
-* Routing. Global route reaches overflow 0 with setup 0.333 ns short (the one-cycle window address), and the
-  detailed router was converging (26,445 violations after its first pass, 10,366 after its second, mostly Metal2
-  at the combiner's crossbar) when it was stopped for time (runs/route_73ce4f7.rst). The GDS, the hand-off views,
-  a whole sign-off run and its pending list wait on a routed database, and so does RTL freeze.
+* Timing on the routed design. Global route estimated the combiner's crossbar select nets well below what
+  extraction finds, so weak gates were left on them: after routing, setup misses by 2.48 ns on 90 endpoints and
+  145 pins break the slew limit (runs/route_16d86ab.rst). The ECO stage repairs them on the extracted database
+  (on the route of 976e51b its repair reached -0.004 ns before rerouting), but its detailed route found 11,662
+  violations in its first pass and was stopped. Six ring capture paths miss hold by up to 0.051 ns at the fast
+  corner.
+* Clock-pin slew on 30 sample-tree pins (263 ps at typ against 150 ps): one leaf net of the sample tree runs
+  530 um along the ring column.
+* The hand-off views (`make views`) are made from the ECO database and have not been made from this route.
+  `make signoff` has not yet run end to end from a clean checkout.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
+* The sky130 reference's row FIFO laps without a flag below about 110 MHz (DR-19); the bench's overflow case runs
+  its first frame at 40 MHz, where the sky130 netlist combines wrong samples until the frame is aborted, so its
+  bytes agree with IHP's only because both abort.
+* The reference model gives a ring-overflow frame no bytes, so a case in which the ring overflows after some
+  payload bytes have left cannot be written yet. The interface's read order for finger selection ties it to the
+  selector's timing.
 * Mutants: survivors that no port-level test can see are listed with their reasons in signoff/pending.
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (named struct patterns, packed-array parameters, a non-constant part-select), so
   the four-state simulation runs the synthesized netlist.
 
+## Use
 ## Use
 
 The test command is `make ci`. It runs the model's tests, `signoff run signoff/hrp_demod.toml --only
@@ -63,10 +91,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply), the
 | target | what it makes |
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching (build/flow/3_place.odb) |
-| `make route`, `make gds`, `make eco` | clock tree, routing, final database, GDS, ECO on the routed database |
+| `make route`, `make gds`, `make eco` | clock tree, shift-mode hold, global and detailed routing, final database, GDS, ECO on the routed database |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC in build/views |
 | `make signoff` | the whole flow from a clean checkout, `signoff run` in full, then the project's own checks |
-| `make scan-sim`, `make fourstate`, `make clock-report`, `make check-floorplan` | the project's own checks |
+| `make scan-sim`, `make fourstate`, `make clock-report`, `make check-floorplan-final`, `make trace-check` | the project's own checks |
 | `make reference`, `make reference-check` | the sky130 reference netlist and the byte-stream comparison |
 | `python3 tests/gen_cases.py` | the bench cases in tests/cases, from the reference model |
 
