@@ -1,6 +1,9 @@
 Runs
 ====
 
+runs/signoff.csv is written by ``signoff run --record`` and holds the main figures of the last recorded sign-off
+run, to which the record check holds later runs.
+
 Each row is one run of the flow. Records of the runs that decided something are in this folder, named in the last
 column. Timing is at the slow corner (slow_1p08V_125C) with scan, clock gates, 5% derates and uncertainty in; before
 the clock tree the clocks are ideal. Hold, overflow and DRC columns are empty until a run reaches the stage that

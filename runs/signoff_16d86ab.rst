@@ -30,6 +30,12 @@ DRC ran the kit's main rules only (extra rules left out as at a release; density
 two SRAM macros as black boxes. Static IR drop was checked with ideal supplies on the 13 TopMetal1 pin shapes of
 each rail. The run took 29 minutes on 6 cores beside the CI run.
 
+The same run with ``--record`` on 8 cores (23 minutes) wrote runs/signoff.csv, the figures that later runs are
+held to, and ended::
+
+    SIGNOFF OPEN hrp_demod (not signed off): 25 passed; open: mutants, slack, clocks, electrical; not applicable:
+      frozen, rebuilt, levels, faults, record
+
 Misses
 ------
 

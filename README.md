@@ -12,7 +12,8 @@ synthesized as a reference that must give the same byte stream on the same testb
 ![routed layout of 16d86ab](runs/route_16d86ab.png)
 
 **The block is not signed off.** A whole sign-off run has been made on the routed database of the frozen RTL
-(16d86ab, flow of 9d1ccd1), and every miss it found stands in signoff/pending with its figure. That run judged
+(16d86ab, flow of 9d1ccd1). It ends SIGNOFF OPEN: 25 checks pass, among them drc, lvs, ir and crossings, and
+every miss stands in signoff/pending with its figure (runs/signoff_16d86ab.rst). That run judged
 the final database: the ECO stage, which repairs the misses below, was stopped for time, so the sign-off run read
 the final database in its place. The figures below name the run and commit that made them.
 
@@ -79,6 +80,9 @@ Open, each with its reason in signoff/pending or below:
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (named struct patterns, packed-array parameters, a non-constant part-select), so
   the four-state simulation runs the synthesized netlist.
+
+`make ci` passed at 954da19 on a clean clone with an empty HOME (5 passed, 0 failed, 13 minutes); the commits
+after it change only documents and run records.
 
 ## Use
 ## Use
