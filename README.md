@@ -13,9 +13,9 @@ synthesized as a reference that must give the same byte stream on the same testb
 
 **The block is not signed off.** A whole sign-off run has been made on the routed database of the frozen RTL
 (16d86ab, flow of 9d1ccd1). It ends SIGNOFF OPEN: 25 checks pass, among them drc, lvs, ir and crossings, and
-every miss stands in signoff/pending with its figure (runs/signoff_16d86ab.rst). That run judged
-the final database: the ECO stage, which repairs the misses below, was stopped for time, so the sign-off run read
-the final database in its place. The figures below name the run and commit that made them.
+every miss stands in signoff/pending with its figure (runs/signoff_16d86ab.rst). The ECO stage, which repairs
+the misses below, was stopped for time, so the sign-off run read the final database in its place. The figures
+below name the run and commit that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -116,6 +116,6 @@ pytest (tests/requirements.txt), the IHP SG13G2 and sky130 kits in `$PDK_ROOT`, 
 | model/, tests/ | reference model, case generator, model tests, bench cases |
 | constraints/ | SDC by mode; constraints/sky130 for the reference |
 | flow/ | flow scripts by stage, settings in flow/config.tcl and flow/config_route.tcl |
-| scripts/ | own checks and helpers of the flow |
+| scripts/ | own checks and the flow's utilities (GDS stream, NCO table) |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | runs/ | runs table, run records, layout pictures |
