@@ -32,8 +32,9 @@ check_placement -verbose
 global_connect
 check_antennas -report_file $build/5_1_grt_antennas.rpt
 
-# judged before detailed routing: the router stops on overflow, and setup may miss by little
-estimate_parasitics -global_routing
+# judged before detailed routing: the router stops on overflow, and setup may miss by little; the
+# estimate is kept to compare with extraction
+estimate_parasitics -global_routing -spef_file $build/5_1_grt.spef
 report_slack $build/5_1_grt_slack.rpt
 report_design_area
 set worst [sta::worst_slack -max]
