@@ -122,7 +122,6 @@ module rake_combiner
   logic                  run_first;
   logic                  run_last;
   logic                  run_sign;
-  logic [UNITS-1:0][5:0] idx;
   logic [UNITS-1:0]      take;
   logic [1:0]            pending;
   logic                  pop;
@@ -239,7 +238,7 @@ module rake_combiner
     end
   end
 
-  // position and crossbar index, loaded only for a lane cycle
+  // lane position, loaded only for a lane cycle
   logic index_clk;
 
   clock_gate u_index_gate (
@@ -254,13 +253,11 @@ module rake_combiner
       pos   <= '0;
       chip  <= '0;
       group <= '0;
-      idx   <= '0;
       take  <= '0;
     end else begin
       pos   <= next_pos;
       chip  <= next_chip;
       group <= next_group;
-      idx   <= next_idx;
       take  <= next_take;
     end
   end
@@ -312,21 +309,80 @@ module rake_combiner
     end
   end
 
-  // crossbar: the active buffer once, then 48:1 per lane
-  logic [47:0][15:0]      active;
+  // crossbar selects, decoded from the next index
+  logic [UNITS-1:0][47:0] next_select;
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++)
+      for (int i = 0; i < 48; i++)
+        next_select[u][i] = (next_idx[u] == 6'(i));
+  end
+
+  // crossbar, one slice per window row: buffer choice, then 8:1 per unit
+  logic [5:0][UNITS-1:0][15:0] row_sample;
+
+  for (genvar r = 0; r < 6; r++) begin : g_select
+    logic [UNITS-1:0][7:0] unit_i;
+    logic [UNITS-1:0][7:0] unit_q;
+    logic                  buffer_i [8];
+    logic                  buffer_q [8];
+
+    // each select is held twice, for the I and the Q byte, so that no register
+    // drives more than eight gates, and keep stops synthesis from merging the
+    // copies. The buffer copies are unpacked, because equal bits of one packed
+    // register are merged in spite of keep. Loading next_buf under the index
+    // gate leaves them equal to run_buf in every cycle
+    (* keep *)
+    always_ff @(posedge index_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unit_i   <= '0;
+        unit_q   <= '0;
+        buffer_i <= '{default: 1'b0};
+        buffer_q <= '{default: 1'b0};
+      end else begin
+        for (int u = 0; u < UNITS; u++) begin
+          unit_i[u] <= next_select[u][8*r +: 8];
+          unit_q[u] <= next_select[u][8*r +: 8];
+        end
+        for (int k = 0; k < 8; k++) begin
+          buffer_i[k] <= next_buf;
+          buffer_q[k] <= next_buf;
+        end
+      end
+    end
+
+    logic [7:0][15:0]       active;
+    logic [UNITS-1:0][15:0] share;
+
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        active[k][7:0]  = buffer_i[k] ? window[1][8*r+k][7:0] : window[0][8*r+k][7:0];
+        active[k][15:8] = buffer_q[k] ? window[1][8*r+k][15:8] : window[0][8*r+k][15:8];
+      end
+      for (int u = 0; u < UNITS; u++) begin
+        share[u] = '0;
+        for (int k = 0; k < 8; k++) begin
+          share[u][7:0]  = share[u][7:0] | ({8{unit_i[u][k]}} & active[k][7:0]);
+          share[u][15:8] = share[u][15:8] | ({8{unit_q[u][k]}} & active[k][15:8]);
+        end
+      end
+    end
+
+    assign row_sample[r] = share;
+  end
+
+  // lane samples, the rows' shares combined
   logic [UNITS-1:0][15:0] lane_sample;
   logic [UNITS-1:0][7:0]  lane_wi;
   logic [UNITS-1:0][7:0]  lane_wq;
   logic [UNITS-1:0][16:0] term_re;
   logic [UNITS-1:0][16:0] term_im;
 
-  assign active = window[run_buf];
-
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       lane_sample[u] = '0;
-      for (int i = 0; i < 48; i++)
-        lane_sample[u] = lane_sample[u] | ({16{idx[u] == 6'(i)}} & active[i]);
+      for (int r = 0; r < 6; r++)
+        lane_sample[u] = lane_sample[u] | row_sample[r][u];
     end
   end
 
