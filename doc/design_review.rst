@@ -136,14 +136,14 @@ DR-18  low       Loop updates were not tied to symbols. A   Derotation of symbol
                  loop of up to 7, so a netlist's lane       fetch keeps metrics 6 cycles apart,     and noisy metrics
                  count or clock could move an update to     equal to the carrier loop's turn.
                  another symbol.
-DR-19  medium    A payload window whose start is odd on     None in the RTL: the fetch reads only   trace-check runs ring_odd
-                 the sky130 ring takes one macro's          rows that all four macros hold, so it   and ring_even (three
-                 read-write port for all six reads, so      slows itself. Over the scrambler's      127-byte frames back to back
-                 both windows of a symbol give it 12 reads  whole sequence the worst hop pattern    at the worst seed), a FIFO
-                 and 8 row writes, 20 cycles against        fills 42 of the 60 rows that the row    lap and lost-sample monitor,
-                 15.38.                                     FIFO allows at 120 MHz. The margin is   and the reference check on
-                                                            gone below about 110 MHz, where a lap   the same cases
-                                                            is silent; listed in the README.
+DR-19  medium    A payload window whose start is odd on     The wrapper keeps the straddling        trace-check runs ring_odd
+                 the sky130 ring takes one macro's          macro's row from the previous read, so  and ring_even (worst seed,
+                 read-write port for all six reads, so      only a window's first read takes the    120 MHz) and ring_lap (85
+                 both windows of a symbol give it 12 reads  read-write port: at 85 MHz at most 10   MHz, lapped before the
+                 and 8 row writes, 20 cycles against        of 10.9 cycles a symbol. The FIFO has   fix), with a FIFO lap and
+                 15.38.                                     16 rows, and a lap, possible below      lost-sample monitor; the
+                                                            74.9 MHz, aborts the frame as a ring    reference check at 85 MHz
+                                                            overflow (plan, The sky130 reference).
 DR-20  low       The effect of a ring overflow and of a     Every beat is written and counted, and  run overflow: a ring
                  stalled MAC was open: a ring that drops    the core aborts on its own row count    overflow at 40 MHz, a FIFO
                  beats loses its sample count, and a frame  (status 4). The decoder never waits     overflow, and a MAC that

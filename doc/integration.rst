@@ -48,6 +48,9 @@ driver and outputs with 20 fF.
 The sky130 reference
 --------------------
 
-The same RTL with the sky130 kit wrappers (rtl/sky130) and LANES = 6 is synthesized to a reference netlist
-(``make reference-synth``). It is never placed or timed; ``make reference-check`` runs the testbench's cases on it
-and on the IHP netlist, compares the two byte streams and reports both instance counts.
+The same RTL with the sky130 kit wrappers (rtl/sky130) and LANES = 6 is synthesized to a reference netlist. It is
+never placed or timed. ``make reference`` writes it with its constraints for an 85 MHz core clock to
+build/views/reference (hrp_demod_sky130.v and hrp_demod_sky130.sdc, which reads no other file) and prints its
+instance count beside that of the IHP netlist. ``make reference-check`` runs every bench and schedule case on it,
+with core_clk at 85 MHz, and on the IHP netlist, and compares the two byte streams. At 85 MHz the reference
+decodes frames of up to about 30 bytes (plan, The sky130 reference).

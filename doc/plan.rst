@@ -424,3 +424,47 @@ Every functional register is scanned. The eight chains follow the clock domains:
 clock. Synchronizer stages are stitched in order, so that each stage feeds only the next, and no chain ends on a
 first stage. Register groups with a common enable of eight bits or more are clocked through the clock_gate
 wrapper, whose test enable is scan_en. Reset synchronizers are bypassed by test_mode.
+
+The sky130 reference
+--------------------
+
+The reference netlist is the same RTL with the sky130 kit wrappers (rtl/sky130) and LANES = 6, synthesized for
+sky130_fd_sc_hd with the constraints of the sky130 part, whose core clock runs at 85 MHz (11.765 ns). Only the
+ring differs in structure. It is built from four sky130_sram_1kbyte_1rw1r_32x256_8 macros on core_clk, each with
+a read-write port and a read port, behind a row FIFO that takes the crossing from smp_clk.
+
+Row r of macro m holds samples 8r + 2m in its low half and 8r + 2m + 1 in its high half. The FIFO joins two beats
+into a row, and each macro writes its word of the row in one cycle of its read-write port. The FIFO's row count
+crosses to core_clk in Gray code, and the core sees as written only the rows that all four macros hold.
+
+A window read takes one row from each macro on its read port. When s[2:0] is odd, macro m = (s[2:0] - 1) / 2
+straddles two rows: bank 2m needs row q + 1 and bank 2m + 1 needs row q, where q = (s + 8r)[10:3]. The read port
+reads row q + 1, and the high half of row q is the one that the read port returned for the previous read of the
+window, which the wrapper keeps with its row address. So only the first read of a window reads row q on the
+read-write port, and that macro's row write waits one cycle. A write to the kept row discards it.
+
+At 85 MHz a payload symbol (128.2 ns) lasts 10.90 core cycles. In that time each macro takes 8 rows from the
+FIFO, and the symbol's two windows can take its read-write port for two first reads, 10 cycles in all (92%). A
+window holds the read ports for 6 cycles, so at most one first read falls in any 6 cycles, and the sustained load
+is at most 8 + 10.90 / 6 = 9.8 cycles a symbol (90%). Writes keep up while 62.4 M rows/s plus f / 6 first reads
+stay below the core clock f, which holds down to 74.9 MHz (13.355 ns). A ring that reads every straddling row on
+the read-write port needs 8 + 12 = 20 cycles a symbol on one macro, and its FIFO laps below about 110 MHz
+(design review, DR-19).
+
+A row completed on smp_clk reaches the core after two synchronizer stages and a conversion register, and in those
+3 core cycles up to 3 more rows complete (a row takes 16.03 ns). A first read delays a macro's writes by one
+cycle, and in the 5 cycles before the next first read at most 4 rows arrive, so no macro is more than 2 rows
+behind the count that it sees. With the row being filled, at most 6 of the FIFO's slots are in use. The FIFO has
+16 rows, and a macro whose backlog passes 12 rows (16 less those that the crossing can hide) has lapped.
+
+Below 74.9 MHz the FIFO can lap a macro. Its write pointer then jumps to the oldest intact slot, and the rows that
+it skips keep the samples of the ring's previous turn. While the core's ring is ready, the wrapper keeps the
+range of skipped rows until the release count passes it. A window read that addresses a row in that range shows
+the core a write count 256 rows ahead for one cycle, so the fetch aborts the frame with a ring overflow
+(status 4). A lap while the ring is not ready, after a reset, only moves the pointers, because the core then seeds
+its counts afresh.
+
+The fetch itself does not keep the payload rate at 85 MHz. It reads 12 rows a payload symbol, one a cycle, which
+takes 141.2 ns against the symbol's 128.2 ns (design review, DR-7). It falls behind by about 0.8 rows a symbol and
+aborts a frame with a ring overflow after about 290 payload symbols, so at its own clock the reference decodes
+frames of up to about 30 bytes. At the testbench's clocks (core_clk at 120 MHz) it keeps up with every frame.

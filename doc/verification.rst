@@ -90,23 +90,38 @@ check                             what it does
                                   no control output may be unknown after its reset has acted
 ``make check-floorplan``          holds the placed design and the flow settings to the floorplan and scan targets
 ``make clock-report``             skew, insertion delay and fanout of each routed clock tree
-``make reference-check``          the sky130 reference and the IHP netlist on every case, byte streams compared
+``make reference-check``          the sky130 reference, with core_clk at 85 MHz, and the IHP netlist at the
+                                  testbench's clocks on every case of tests/cases and tests/cases_schedule,
+                                  byte streams compared
 ``make trace-check``              a per-symbol trace of the RTL (window start, offset, arms, theta, decisions,
                                   te, step and soft values) against the model on every case of tests/cases and
                                   tests/cases_schedule, at 4 and 6 lanes, at 120 and 93.5 MHz and with the
                                   sky130 ring, with a monitor of the sky130 row FIFO and of every sample that
-                                  reaches a window buffer
+                                  reaches a window buffer; the sky130 ring also runs basic, core_reset,
+                                  hclk_reset and ring_lap at 85 MHz
 ================================  ===============================================================================
 
 tests/gen_schedule_cases.py writes the schedule cases: hop pairs next to timing steps (hop_steps), the sky130
-ring's worst hop pattern at both parities (ring_odd, ring_even) and a PHR 800 samples before its SFD event
-(sfd_margin).
+ring's worst hop pattern at both parities (ring_odd, ring_even), three 16-byte frames at an odd base with that
+pattern at payload symbol 60 (ring_lap), and a PHR 800 samples before its SFD event (sfd_margin). ring_lap is
+short enough for the fetch at 85 MHz (plan, The sky130 reference). At that clock a sky130 ring that read every
+straddling row on its read-write port lapped its FIFO in the first frame, and the trace check failed with wrong
+samples in the window buffers.
+
+The trace check counts a lap of the sky130 FIFO, or a wrong sample, as a failure when the core period is at most
+13.355 ns (a clock of 74.9 MHz or more), at which the ring keeps up with any window pattern. Frames that the
+bench runs at a slower clock, such as the first frame of the overflow case at 40 MHz, are reported and left out.
+The reference check runs the sky130 netlist at 85 MHz, so cases with frames longer than about 30 bytes end in a
+ring overflow there and differ from the IHP stream. sfd_margin ends as a late SFD at that clock, because the
+bench holds each SFD event until its CIR writes are done, which takes longer. ``REF_PERIOD_NS=`` runs the check
+at the testbench's clocks instead.
 
 Icarus cannot compile the RTL (named struct patterns in ahb_regs, packed-array parameters in gf64_inv and
 phr_decode, a non-constant part-select in rake_lane), so the four-state simulation runs the synthesized netlist,
 and must be rerun when it changes. Each check was seen to fail on a bad input: a netlist with two chain links
 swapped, a chains file with a wrong length, an RTL copy with the mac_valid reset removed, a settings file with a
-wrong macro orientation, a placed database without a clock tree, and a saved trace with one theta changed.
+wrong macro orientation, a placed database without a clock tree, a saved trace with one theta changed, and the
+sky130 ring that reads every straddling row on its read-write port (ring_lap at 85 MHz).
 
 Mutants
 -------

@@ -66,3 +66,81 @@ netlists all four give equal streams::
     python3 scripts/reference_check.py --reference build/sky130/reference.v --ihp build/flow/synth.v \
       --cases tests/cases_schedule --build build/sky130/check
     reference_check: PASS (4 cases)
+
+At the sky130 part's own clock
+------------------------------
+
+The sky130 part ran its core at 85 MHz, but the reference had only been simulated at the bench's 120 MHz. At
+85 MHz its ring lost samples without a flag (DR-19). The trace check's FIFO monitor on ring_odd, with the bench
+given ``+period_ns=11.765``, shows the first lap early in the payload of the first frame::
+
+    TRACE LAP 0 3225 1 61 33 3 11765
+    TRACE W 0 3244 16866 ff00 fdf7 11765
+    TRACE FIFO 61 0 3225 193 0 61 61 61 61
+
+Each straddling window held one macro's read-write port for all six of its reads, 12 of a payload symbol's 10.9
+cycles, so that macro fell behind the FIFO. The wrapper now keeps the high half of the row that the read port
+returned for the previous read, so only a window's first read uses the read-write port, and the FIFO shrinks from
+64 rows to 16 (plan, The sky130 reference). A lap, now possible only below 74.9 MHz, aborts the frame as a ring
+overflow. On the same run the monitor's worst backlog is 2 rows, with no lap and no wrong sample.
+
+The new schedule case ring_lap has three 16-byte frames at an odd base with the scrambler's worst straddling
+pattern at payload symbol 60, short enough for the fetch at 85 MHz. The trace check's new configuration
+sky130_85 runs it with the sky130 ring at 85 MHz:
+
+=========================  ======================  ==========================================================
+sky130 ring                FIFO backlog (rows)     trace check, ring_lap at 85 MHz
+=========================  ======================  ==========================================================
+64-row FIFO, every         61 (lapped)             FAIL (3,028 problems): laps from cycle 3,241, wrong samples
+straddling read on the                             in the window buffers, the bench fails on NCO_FREQ
+read-write port
+16-row FIFO, kept row      2                       match, 609 symbols
+=========================  ======================  ==========================================================
+
+``make reference-check`` now runs every bench and schedule case and gives the sky130 netlist core_clk at
+85 MHz (``REF_PERIOD_NS``, empty for the bench's clocks). The IHP netlist is build/flow/synth.v of c26fc2d. The
+runs were made on c26fc2d with the new ring, before it was committed::
+
+    reference_check: sky130 netlist at core_clk at 11.765 ns
+    case              bytes   IHP s  sky130 s  result
+    basic                32       1         2  equal
+    carrier           100/0       2         2  byte 0: stream lengths 100 and 0; sky130 run fails: ...
+    ...
+    ring_lap             48       1         2  equal
+    sfd_margin         40/4       2         2  byte 0 (frame 0 byte 0): IHP 0x055, sky130 0x076; ...
+
+    instances                      IHP    sky130
+    without buffers, ties        48156     50701
+    with buffers, ties           49860     53544
+    reference_check: FAIL (13 of 17 cases)
+
+===================================  ===============  =======================  ===================
+sky130 ring                          sky130 logic     85 MHz                   bench's clocks
+                                     cells
+===================================  ===============  =======================  ===================
+64-row FIFO, every straddling read   62,666           ring_lap fails           16 of 16 equal
+on the read-write port                                                         (16d86ab)
+16-row FIFO, kept row                50,701           4 of 17 equal,           17 of 17 equal
+                                                      ring_lap among them
+===================================  ===============  =======================  ===================
+
+The old netlist was run at 85 MHz on ring_lap alone. Its 48 bytes equal IHP's, because the decoder corrects the
+damage, but its bench run fails on NCO_FREQ in all three frames and on smp_overflow rising outside an overflow
+frame::
+
+    ring_lap         48       1         3  sky130 run fails: ERROR at 58186.8 ns: DR-1: smp_overflow rose ...
+    reference_check: FAIL (1 of 1 cases)
+
+At 85 MHz only basic, core_reset, hclk_reset and ring_lap are equal. In the other cases, every sky130 frame of
+more than 290 payload symbols ends in a ring overflow (status 4) after 290 to 293 of them. That limit is the
+fetch's, not the ring's: it reads 12 rows a payload symbol, one a cycle, which takes 141.2 ns at 85 MHz against
+128.2 ns (DR-7). sfd_margin ends as a late SFD instead, because the bench holds each SFD event until its 512 CIR
+writes are done, which at 85 MHz puts the event 896 ns later and the PHR 1,248 samples before it, beyond the
+1,024 samples of history. The miss stands in signoff/pending. The IHP netlist was not run at 85 MHz. A run of the
+IHP RTL on ring_odd at that clock ended both long frames in the PHR with a ring overflow, since four lanes take
+96 cycles for a PHR symbol of 87.
+
+The counts come from the synthesized netlists. ``make reference`` now writes the reference netlist and its SDC
+to build/views/reference and prints the same two counts. OpenSTA reads that SDC on the netlist without an error,
+but it reports 2,745 register clock pins of the sample and AHB domains with two clocks, because the test_mode
+case analysis does not prune core_clk at the sky130 clock muxes. The reference is not timed, so this was left.

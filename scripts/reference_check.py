@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Runs the top-level testbench on the sky130 reference netlist and on the IHP netlist, case by case, and
-compares the byte streams that reach the MAC. Exits non-zero on any difference and on any run that fails."""
+compares the byte streams that reach the MAC. Exits non-zero on any difference and on any run that fails.
+With --counts it prints the two instance counts side by side and runs nothing."""
 
 import argparse
 import concurrent.futures
@@ -285,28 +286,73 @@ def compare(case, frames, ihp, reference, streamed):
     return count, ("equal" if not problems else "; ".join(problems))
 
 
+def count_table(counts, ihp, reference):
+    return "\n".join([
+        f"{'instances':<24}  {'IHP':>8}  {'sky130':>8}",
+        f"{'without buffers, ties':<24}  {counts['ihp']['without']:>8}  {counts['sky130']['without']:>8}",
+        f"{'with buffers, ties':<24}  {counts['ihp']['with']:>8}  {counts['sky130']['with']:>8}",
+        f"netlists: IHP {ihp}, sky130 {reference}"])
+
+
+def find_cases(roots, only):
+    """Case folders by name, from every root in turn."""
+    found = {}
+    for root in roots:
+        case_root = ROOT / root
+        if not case_root.is_dir():
+            raise CheckError(f"no case folder {root}")
+        for folder in sorted(p for p in case_root.iterdir() if (p / "expect.hex").exists()):
+            if folder.name in found:
+                raise CheckError(f"case {folder.name} is in {found[folder.name].parent.name} and in {root}")
+            found[folder.name] = folder
+    if only:
+        missing = sorted(set(only) - set(found))
+        if missing:
+            raise CheckError(f"no such case: {', '.join(missing)}")
+        found = {name: folder for name, folder in found.items() if name in only}
+    if not found:
+        raise CheckError(f"no cases in {', '.join(roots)}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", default="build/sky130/reference.v", help="sky130 reference netlist")
     parser.add_argument("--ihp", default="build/flow/synth.v", help="IHP netlist")
     parser.add_argument("--reference-design", default="designs/sky130.json")
     parser.add_argument("--design", default="design.json", help="the IHP design description, for the bench")
-    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--cases", nargs="+", default=["tests/cases", "tests/cases_schedule"])
     parser.add_argument("--only", nargs="*", help="run only these cases")
+    parser.add_argument("--reference-period-ns", type=float,
+                        help="core_clk period of the sky130 runs (default: the bench's own, as for IHP)")
+    parser.add_argument("--counts", action="store_true", help="print the instance counts only")
     parser.add_argument("--build", default="build/sky130/check")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
+    netlists = {"ihp": ROOT / args.ihp, "sky130": ROOT / args.reference}
+    if args.counts:
+        missing = [str(path) for path in netlists.values() if not path.exists()]
+        if missing:
+            print(f"reference_check: FAIL: no netlist {', '.join(missing)}")
+            return 1
+        counts = {name: instance_counts(path) for name, path in netlists.items()}
+        if not all(count["without"] for count in counts.values()):
+            print("reference_check: FAIL: a netlist holds no kit cells")
+            return 1
+        print(count_table(counts, args.ihp, args.reference))
+        return 0
+
     out = (ROOT / args.build).resolve()
     out.mkdir(parents=True, exist_ok=True)
     threads = max(1, args.threads)
+    clocks = {"ihp": None, "sky130": args.reference_period_ns}
 
     try:
         for tool in ("verilator", "yosys"):
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
-        netlists = {"ihp": ROOT / args.ihp, "sky130": ROOT / args.reference}
         for name, path in netlists.items():
             if not path.exists():
                 raise CheckError(f"the {name} netlist {path} does not exist")
@@ -315,15 +361,8 @@ def main():
         bench = design["bench"]
         streamed = STREAM_SUPPORT in "".join((ROOT / f).read_text() for f in bench["files"])
 
-        case_root = ROOT / args.cases
-        cases = sorted(p.name for p in case_root.iterdir() if (p / "expect.hex").exists())
-        if args.only:
-            missing = sorted(set(args.only) - set(cases))
-            if missing:
-                raise CheckError(f"no such case: {', '.join(missing)}")
-            cases = [case for case in cases if case in args.only]
-        if not cases:
-            raise CheckError(f"no cases in {case_root}")
+        folders = find_cases(args.cases, args.only)
+        cases = list(folders)
 
         # models
         models_dir = out / "models"
@@ -356,10 +395,11 @@ def main():
             for case in cases:
                 plusargs = case_plusargs(design, case)
                 if not any(arg.startswith("+cases=") for arg in plusargs):
-                    plusargs = plusargs + [f"+cases={args.cases}"]
+                    plusargs = plusargs + [f"+cases={folders[case].parent.relative_to(ROOT)}"]
                 for name in netlists:
-                    jobs[(case, name)] = pool.submit(run_case, binaries[name][0], case, plusargs, args.seed,
-                                                     logs / f"{case}.{name}.log")
+                    clock = [f"+period_ns={clocks[name]}"] if clocks[name] else []
+                    jobs[(case, name)] = pool.submit(run_case, binaries[name][0], case, plusargs + clock,
+                                                     args.seed, logs / f"{case}.{name}.log")
             results = {key: job.result() for key, job in jobs.items()}
     except CheckError as error:
         print(f"reference_check: FAIL: {error}")
@@ -370,20 +410,21 @@ def main():
     mode = "byte streams compared" if streamed else \
         f"the bench has no {STREAM_PLUSARG}: BENCH PASS and byte counts compared"
     print(f"reference_check: {len(cases)} cases, {mode}")
+    for name, label in (("ihp", "IHP"), ("sky130", "sky130")):
+        clock = f"core_clk at {clocks[name]} ns" if clocks[name] else "the bench's clocks"
+        print(f"reference_check: {label} netlist at {clock}")
     print(f"{'case':<{width}}  {'bytes':>9}  {'IHP s':>6}  {'sky130 s':>8}  result")
     failures = 0
     for case in cases:
-        frames = expected_frames(case_root / case)
+        frames = expected_frames(folders[case])
         ihp, reference = results[(case, "ihp")], results[(case, "sky130")]
         count, verdict = compare(case, frames, ihp, reference, streamed)
         if verdict != "equal":
             failures += 1
         print(f"{case:<{width}}  {count:>9}  {ihp['seconds']:>6.0f}  {reference['seconds']:>8.0f}  {verdict}")
     print()
-    print(f"{'instances':<24}  {'IHP':>8}  {'sky130':>8}")
-    print(f"{'without buffers, ties':<24}  {counts['ihp']['without']:>8}  {counts['sky130']['without']:>8}")
-    print(f"{'with buffers, ties':<24}  {counts['ihp']['with']:>8}  {counts['sky130']['with']:>8}")
-    print(f"netlists: IHP {args.ihp}, sky130 {args.reference}; logs in {out / 'logs'}")
+    print(count_table(counts, args.ihp, args.reference))
+    print(f"logs in {out / 'logs'}")
     if failures:
         print(f"reference_check: FAIL ({failures} of {len(cases)} cases)")
         return 1

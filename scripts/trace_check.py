@@ -39,11 +39,20 @@ RUN_TIMEOUT_S = 3600
 SLOW_PERIOD_NS = 10.7
 SLOW_SKIP = {"overflow": "its frames and the release count's catch-up are timed for the nominal core clock"}
 
+# The sky130 part's own core clock. The fetch's 12 reads a payload symbol then take 141 ns against 128.2 ns,
+# so only frames of up to about 290 payload symbols keep their samples, and the bench's CIR writes hold each
+# SFD event longer. These cases stay within both.
+SKY130_PERIOD_NS = 11.765
+SKY130_ONLY = ({"basic", "core_reset", "hclk_reset", "ring_lap"},
+               "a frame of over 290 payload symbols or an SFD event too late for its history at 85 MHz")
+
 # simulations: the design description, the kit package's lane count (None keeps the kit's), and plusargs
 CONFIGS = {
     "ihp4": {"design": "design.json", "lanes": None, "plusargs": []},
     "ihp6": {"design": "design.json", "lanes": 6, "plusargs": []},
     "sky130": {"design": "designs/sky130.json", "lanes": None, "plusargs": []},
+    "sky130_85": {"design": "designs/sky130.json", "lanes": None, "plusargs": [f"+period_ns={SKY130_PERIOD_NS}"],
+                  "binary": "sky130", "only": SKY130_ONLY},
     "ihp4_slow": {"design": "design.json", "lanes": None, "plusargs": [f"+period_ns={SLOW_PERIOD_NS}"],
                   "binary": "ihp4", "skip": SLOW_SKIP},
     "ihp6_slow": {"design": "design.json", "lanes": 6, "plusargs": [f"+period_ns={SLOW_PERIOD_NS}"],
@@ -51,9 +60,10 @@ CONFIGS = {
 }
 COMPLETE = {model.STATUS_OK, model.STATUS_RS_FAIL}
 
-# The sky130 ring writes one row per core cycle into its macros, and rows arrive at 62.4 M/s, so below that
-# core clock its FIFO must lap. Frames that the bench runs that slowly are left out of its data checks.
-ROW_PERIOD_PS = 16026
+# Rows arrive at 62.4 M/s, and a sky130 ring macro writes one in each cycle that a window read leaves it,
+# which is at least five in six, so below about 74.9 MHz its FIFO can lap. Frames that the bench runs that
+# slowly are left out of its data checks.
+LAP_FREE_PERIOD_PS = 13355
 
 RECORD = re.compile(r"^TRACE (\S+) (.*)$", re.MULTILINE)
 STREAM_LINE = re.compile(r"^BYTE (\d+) (\d+) ([0-9a-fA-F]{2}) ([01]) ([01])\s*$", re.MULTILINE)
@@ -306,21 +316,21 @@ def check_run(expected_frames, trace, sky130_ring):
     for fields in trace.samples:
         text = (f"frame {fields[0]} cycle {fields[1]}: sample {fields[2]} reached a window buffer as {fields[4]}, "
                 f"written as {fields[3]} (core period {fields[5]} ps)")
-        (notes if sky130_ring and int(fields[5]) > ROW_PERIOD_PS else problems).append(text)
+        (notes if sky130_ring and int(fields[5]) > LAP_FREE_PERIOD_PS else problems).append(text)
     for fields in trace.laps:
         text = (f"frame {fields[0]} cycle {fields[1]}: the ring FIFO lapped a macro (backlogs "
                 f"{' '.join(fields[2:6])}, core period {fields[6]} ps)")
-        (notes if int(fields[6]) > ROW_PERIOD_PS else problems).append(text)
+        (notes if int(fields[6]) > LAP_FREE_PERIOD_PS else problems).append(text)
     if trace.end is not None and (trace.end[1] or (trace.end[2] and not sky130_ring)):
         problems.append(f"{trace.end[1] + (0 if sky130_ring else trace.end[2])} samples reached a window buffer "
                         f"with a wrong value")
     if trace.end is not None and sky130_ring and trace.end[2]:
-        notes.append(f"{trace.end[2]} wrong samples at a core period above {ROW_PERIOD_PS} ps, not counted")
+        notes.append(f"{trace.end[2]} wrong samples at a core period above {LAP_FREE_PERIOD_PS} ps, not counted")
     if trace.fifo is not None and trace.fifo[3]:
         problems.append(f"the ring FIFO lapped a macro in {trace.fifo[3]} cycles")
     if trace.fifo is not None and trace.fifo[4]:
         notes.append(f"the ring FIFO lapped a macro in {trace.fifo[4]} cycles at a core period above "
-                     f"{ROW_PERIOD_PS} ps, not counted")
+                     f"{LAP_FREE_PERIOD_PS} ps, not counted")
 
     compared = 0
     cursor = 0
@@ -333,7 +343,7 @@ def check_run(expected_frames, trace, sky130_ring):
         for skipped in range(cursor, match):
             if any(trace.frames[skipped][kind] for kind in FIELDS):
                 problems.append(f"RTL frame {skipped} (base {trace.frames[skipped]['base']}) matches no case frame")
-        if sky130_ring and trace.frames[match]["period"] > ROW_PERIOD_PS:
+        if sky130_ring and trace.frames[match]["period"] > LAP_FREE_PERIOD_PS:
             notes.append(f"frame {number}: run at a core period of {trace.frames[match]['period']} ps, symbols "
                          f"not compared")
         else:
@@ -343,6 +353,16 @@ def check_run(expected_frames, trace, sky130_ring):
         if any(trace.frames[extra][kind] for kind in FIELDS):
             problems.append(f"RTL frame {extra} (base {trace.frames[extra]['base']}) matches no case frame")
     return problems, notes, compared
+
+
+def left_out(name, case):
+    """The reason why a configuration leaves a case out, or None."""
+    config = CONFIGS[name]
+    if case in config.get("skip", {}):
+        return config["skip"][case]
+    if "only" in config and case not in config["only"][0]:
+        return config["only"][1]
+    return None
 
 
 def byte_words(stream):
@@ -414,7 +434,7 @@ def main():
                 for case_root, case in runs:
                     for name in args.configs:
                         config = CONFIGS[name]
-                        if case in config.get("skip", {}):
+                        if left_out(name, case):
                             continue
                         plusargs = bench_plusargs(case_root, case) + config["plusargs"]
                         jobs[(case, name)] = pool.submit(simulate, binaries[config.get("binary", name)], plusargs,
@@ -434,9 +454,8 @@ def main():
         expected_frames = model_frames(case_root / case)
         streams = {}
         for name in args.configs:
-            if case in CONFIGS[name].get("skip", {}):
-                print(f"{case:<{width}}  {name:<9}  {'-':>7}  {'-':>5}  {'-':>4}  skipped: "
-                      f"{CONFIGS[name]['skip'][case]}")
+            if left_out(name, case):
+                print(f"{case:<{width}}  {name:<9}  {'-':>7}  {'-':>5}  {'-':>4}  skipped: {left_out(name, case)}")
                 continue
             log = logs / f"{case}.{name}.log"
             rc_file = logs / f"{case}.{name}.rc"

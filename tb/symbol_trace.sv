@@ -2,9 +2,10 @@
 // Every value is sampled at the falling edge of its clock, half a cycle after the registers moved, so
 // that the trace does not race the design's own edges.
 module symbol_trace #(
-  // rows of eight samples arrive at 62.4 M/s; a ring that writes one row per core cycle falls behind below it
-  parameter int unsigned ROW_PERIOD_PS = 16026,
-  parameter int unsigned CAUGHT_UP_ROWS = 16
+  // rows of eight samples arrive at 62.4 M/s, and a window read can take a sky130 macro's read-write port one
+  // cycle in six, so below about 74.9 MHz that ring can fall behind
+  parameter int unsigned LAP_FREE_PERIOD_PS = 13355,
+  parameter int unsigned CAUGHT_UP_ROWS = 4
 );
 
   timeunit 1ns;
@@ -199,7 +200,7 @@ module symbol_trace #(
       for (int k = 0; k < 8; k++) begin
         index = 16'(issued[hrp_demod_tb.dut.u_fetch.wb_buf].start_now + 8 * hrp_demod_tb.dut.u_fetch.wb_slot + k);
         got = hrp_demod_tb.dut.u_fetch.wb_data[k];
-        if (got !== shadow[index] && period_ps > ROW_PERIOD_PS) begin
+        if (got !== shadow[index] && period_ps > LAP_FREE_PERIOD_PS) begin
           slow_sample_errors++;
           if (slow_sample_errors <= 3)
             $display("TRACE W %0d %0d %0d %04h %04h %0d", frame, cycle, index, shadow[index], got, period_ps);
@@ -236,7 +237,7 @@ module symbol_trace #(
       backlog[3] = hrp_demod_tb.dut.u_ring.g_macro[3].backlog;
       lapped = {hrp_demod_tb.dut.u_ring.g_macro[3].lapped, hrp_demod_tb.dut.u_ring.g_macro[2].lapped,
                 hrp_demod_tb.dut.u_ring.g_macro[1].lapped, hrp_demod_tb.dut.u_ring.g_macro[0].lapped};
-      if (lapped != '0 && period_ps > ROW_PERIOD_PS) begin
+      if (lapped != '0 && period_ps > LAP_FREE_PERIOD_PS) begin
         slow_laps++;
         if (slow_laps <= 3)
           $display("TRACE LAP %0d %0d %0d %0d %0d %0d %0d", frame, cycle, backlog[0], backlog[1], backlog[2],
@@ -248,7 +249,7 @@ module symbol_trace #(
                    backlog[3], period_ps);
       end
       for (int m = 0; m < 4; m++) begin
-        if (period_ps > ROW_PERIOD_PS)
+        if (period_ps > LAP_FREE_PERIOD_PS)
           continue;
         if (primed[m] && backlog[m] > backlog_max[m])
           backlog_max[m] = backlog[m];
@@ -261,7 +262,7 @@ module symbol_trace #(
       for (int m = 0; m < 4; m++)
         if (backlog[m] < CAUGHT_UP_ROWS)
           primed[m] = 1'b1;
-      if (period_ps > ROW_PERIOD_PS)
+      if (period_ps > LAP_FREE_PERIOD_PS)
         primed = '0;
     end
   end

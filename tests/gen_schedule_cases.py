@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the cases that hold the loops and the ring to the symbol schedule: hop pairs that bring two windows
-close together while the timing loop steps, and long back-to-back frames whose payload windows do or do not
-straddle the sky130 ring's sample pairs."""
+close together while the timing loop steps, long back-to-back frames whose payload windows do or do not
+straddle the sky130 ring's sample pairs, and short straddling frames for the sky130 ring at 85 MHz."""
 
 import argparse
 import functools
@@ -55,10 +55,11 @@ def pairs(hop_list, first, last, pair):
     return [k for k in range(first, last - 1) if (hop_list[k], hop_list[k + 1]) == pair]
 
 
-# sky130 ring: a window at an odd start holds the read-write port of one macro for its six reads, and the
-# macro writes one row in each other cycle. The fetch waits until every macro holds the window's rows. This
-# counts the rows that wait in the crossing FIFO, at 15.38 core cycles a payload symbol, to find the hop
-# pattern that leaves the most behind.
+# sky130 ring: the search takes a ring in which a window at an odd start holds the read-write port of one
+# macro for all six reads, which weighs runs of windows that straddle the same macro most. The macro writes
+# one row in each other cycle, and the fetch waits until every macro holds the window's rows. This counts the
+# rows that wait in the crossing FIFO, at 15.38 core cycles a payload symbol, to find the hop pattern that
+# leaves the most behind.
 
 
 def ring_backlog(hop_list, phase):
@@ -220,18 +221,36 @@ def ring_case(name, odd, lanes):
     return builder
 
 
+# At 85 MHz the fetch's 12 reads a payload symbol take 141 ns against 128.2 ns, so a frame keeps its samples
+# for about 290 payload symbols. These frames have 182, with the worst straddling pattern at symbol 60. A ring
+# whose straddling reads all took the read-write port lapped its FIFO in the first frame.
+RING_LAP_SYMBOL = 60
+
+
+def case_ring_lap(lanes):
+    seed, _ = worst_ring_seed(RING_LAP_SYMBOL)
+    writes = base.TRACKING + [(config.SCR_SEED, seed), (config.NCO_FREQ_INIT, base.nco_word(1.0))]
+    builder = base.CaseBuilder("ring_lap", writes, lanes)
+    for index in range(3):
+        builder.add(base.FrameRequest(16, base.los_paths, seed=1900 + 40 * index, seeds=30, gap_beats=200,
+                                      sfd_latency=model.SFD_LATENCY + 1, cfo_ppm=1.0, noise=4.0,
+                                      accept=ring_frames(True)))
+    return builder
+
+
 CASE_BUILDERS = {
     "hop_steps": case_hop_steps,
     "sfd_margin": case_sfd_margin,
     "ring_odd": lambda lanes: ring_case("ring_odd", True, lanes),
     "ring_even": lambda lanes: ring_case("ring_even", False, lanes),
+    "ring_lap": case_ring_lap,
 }
 
 
 def write_case(folder, case):
     """The files as tests/gen_cases.py writes them, with this generator named in their first line."""
     cases.write_case(folder, case)
-    for name in ("samples.hex", "frames.hex", "cir.hex", "config.hex", "expect.hex"):
+    for name in ("samples.hex", "frames.hex", "cir.hex", "cir_late.hex", "config.hex", "expect.hex"):
         path = os.path.join(folder, name)
         with open(path) as stream:
             lines = stream.read().split("\n", 1)
@@ -246,9 +265,10 @@ def main():
     args = parser.parse_args()
 
     lanes = model.kit_lanes()
-    seed, rows = worst_ring_seed(RING_PAYLOAD_SYMBOL)
-    print(f"ring: SCR_SEED 0x{seed:04x} puts the worst straddling pattern ({rows} rows waiting in the count) "
-          f"at payload symbol {RING_PAYLOAD_SYMBOL}")
+    for symbol in (RING_PAYLOAD_SYMBOL, RING_LAP_SYMBOL):
+        seed, rows = worst_ring_seed(symbol)
+        print(f"ring: SCR_SEED 0x{seed:04x} puts the worst straddling pattern ({rows} rows waiting in the count) "
+              f"at payload symbol {symbol}")
     for name in args.names or CASE_BUILDERS:
         builder = CASE_BUILDERS[name](lanes)
         folder = os.path.join(args.out, name)

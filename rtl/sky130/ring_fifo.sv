@@ -1,5 +1,5 @@
 module ring_fifo #(
-  parameter int DEPTH = 64,
+  parameter int DEPTH = 16,
   parameter int SLOT_BITS = $clog2(DEPTH)
 ) (
   input  logic                      smp_clk,

@@ -145,14 +145,11 @@ module ring_mem (
       rel_gray <= rel_rows ^ (rel_rows >> 1);
   end
 
-  // Rows cross to core_clk through a FIFO of 64 rows. A macro falls behind
-  // only while straddling reads hold its read-write port, and the fetch reads
-  // only rows that every macro holds. Both windows of a payload symbol
-  // straddle the same macro, so a symbol then costs that macro 12 reads and 8
-  // writes, 20 cycles against 15.4 at the bench's clocks (2.4 rows). The hop
-  // sequence keeps one macro for at most 12 symbols: 29 rows on top of about
-  // 12 that the crossing and a window hold, inside the lap limit of 60.
-  localparam int DEPTH = 64;
+  // Rows cross to core_clk through a FIFO of 16 rows. A macro's read-write
+  // port writes one row in each cycle that no window read takes from it, and
+  // a window takes it at most once. At 85 MHz no macro falls more than two
+  // rows behind the count that it sees, and below about 75 MHz it can lap.
+  localparam int DEPTH = 16;
   localparam int SLOT_BITS = $clog2(DEPTH);
   localparam logic [12:0] LAP_LIMIT = 13'(DEPTH - 4);
 
@@ -186,30 +183,44 @@ module ring_mem (
       rd_capture <= rd_en;
   end
 
-  // Macro m holds banks 2m (low half) and 2m+1 (high half) of each row. Its
-  // read port reads bank 2m+1's row. When a window straddles the macro, bank
-  // 2m needs the next row, which the read-write port reads, and the FIFO's
-  // writes to that macro wait.
+  // Macro m holds banks 2m (low half) and 2m+1 (high half) of each row, and
+  // its read port reads bank 2m's row. In a window that straddles the macro,
+  // bank 2m+1 needs the row before, which the previous read of the window
+  // took on the read port and which is kept. Only the first read of a window
+  // falls back to the read-write port, and that cycle's row write waits.
   logic [3:0][12:0] row_written;
+  logic [3:0]       lap;
+  logic [12:0]      rows_all;
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     logic        straddle;
+    logic        held_hit;
+    logic        port_read;
     logic        straddle_read;
+    logic        held_read;
     logic [12:0] backlog;
     logic        lapped;
     logic        row_write;
     logic        row_load;
     logic        row_clk;
+    logic [7:0]  held_row;
+    logic        held_valid;
+    logic        held_drop;
+    logic        held_clk;
+    logic [15:0] held_high;
     logic [31:0] dout_write_port;
     logic [31:0] dout_read_port;
     logic [31:0] capture;
     logic        capture_clk;
 
     assign straddle  = rd_en && (rd_addr[2*m] != rd_addr[2*m+1]);
+    assign held_hit  = held_valid && (held_row == rd_addr[2*m+1]);
+    assign port_read = straddle && !held_hit;
     assign backlog   = rows_ready - row_written[m];
     assign lapped    = !smp_in_reset && (backlog > LAP_LIMIT);
-    assign row_write = !smp_in_reset && !lapped && !straddle && (backlog != 13'd0);
+    assign row_write = !smp_in_reset && !lapped && !port_read && (backlog != 13'd0);
     assign row_load  = smp_in_reset || lapped || row_write;
+    assign lap[m]    = lapped;
 
     // A backlog past the limit means that the FIFO has lapped this macro, as
     // at a core reset. The pointer then jumps to the oldest slot that is
@@ -236,23 +247,52 @@ module ring_mem (
 
     sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
       .clk0   (core_clk),
-      .csb0   (!(straddle || row_write)),
+      .csb0   (!(port_read || row_write)),
       .web0   (!row_write),
       .wmask0 (4'hF),
-      .addr0  (straddle ? rd_addr[2*m] : row_written[m][7:0]),
+      .addr0  (port_read ? rd_addr[2*m+1] : row_written[m][7:0]),
       .din0   (lane_word[m]),
       .dout0  (dout_write_port),
       .clk1   (core_clk),
       .csb1   (!rd_en),
-      .addr1  (rd_addr[2*m+1]),
+      .addr1  (rd_addr[2*m]),
       .dout1  (dout_read_port)
     );
 
+    // row last read on the read port; a later write to that row drops it
+    assign held_drop = row_write && (row_written[m][7:0] == (rd_en ? rd_addr[2*m] : held_row));
+
+    clock_gate u_held_gate (
+      .clk         (core_clk),
+      .enable      (rd_en),
+      .test_enable (scan_en),
+      .gclk        (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge core_rst_n) begin
+      if (!core_rst_n)
+        held_row <= '0;
+      else
+        held_row <= rd_addr[2*m];
+    end
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n)
+        held_valid <= 1'b0;
+      else if (smp_in_reset || held_drop)
+        held_valid <= 1'b0;
+      else if (rd_en)
+        held_valid <= 1'b1;
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
         straddle_read <= 1'b0;
-      else
-        straddle_read <= straddle;
+        held_read     <= 1'b0;
+      end else begin
+        straddle_read <= port_read;
+        held_read     <= straddle && held_hit;
+      end
     end
 
     // bare capture at the read pins, after the macro's falling-edge read
@@ -265,10 +305,14 @@ module ring_mem (
 
     always_ff @(posedge capture_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        capture <= '0;
+        capture   <= '0;
+        held_high <= '0;
       end else begin
-        capture[31:16] <= dout_read_port[31:16];
-        capture[15:0]  <= straddle_read ? dout_write_port[15:0] : dout_read_port[15:0];
+        capture[15:0]  <= dout_read_port[15:0];
+        capture[31:16] <= held_read     ? held_high :
+                          straddle_read ? dout_write_port[31:16] :
+                                          dout_read_port[31:16];
+        held_high      <= dout_read_port[31:16];
       end
     end
 
@@ -282,12 +326,81 @@ module ring_mem (
 
   assign rows_low  = earlier(row_written[0], row_written[1]);
   assign rows_high = earlier(row_written[2], row_written[3]);
+  assign rows_all  = earlier(rows_low, rows_high);
+
+  // rows lost to a lap
+  // Below about 75 MHz the FIFO can lap a macro while the core's ring is
+  // live, and the rows that the pointer skips keep stale data. The range is
+  // kept until the release count passes it, and a read inside it shows the
+  // core a write count 256 rows ahead for one cycle, so that the fetch ends
+  // the frame as a ring overflow rather than combine stale samples.
+  logic        lap_live;
+  logic        lost;
+  logic        lost_wide;
+  logic [12:0] lost_first;
+  logic [12:0] lost_end;
+  logic [12:0] lap_end;
+  logic [12:0] lap_span;
+  logic [12:0] lost_span;
+  logic [12:0] past_end;
+  logic        lost_clk;
+  logic [7:0]  lost_bank;
+  logic        lost_read;
+
+  assign lap_live  = ring_ready && !smp_in_reset && (lap != 4'd0);
+  assign lap_end   = rows_ready - LAP_LIMIT;
+  assign lap_span  = lap_end - (lost ? lost_first : rows_all);
+  assign lost_span = lost_end - lost_first;
+  assign past_end  = rel_rows - lost_end;
+
+  clock_gate u_lost_gate (
+    .clk         (core_clk),
+    .enable      (lap_live),
+    .test_enable (scan_en),
+    .gclk        (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lost_first <= '0;
+      lost_end   <= '0;
+    end else begin
+      if (!lost)
+        lost_first <= rows_all;
+      lost_end <= lap_end;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lost      <= 1'b0;
+      lost_wide <= 1'b0;
+    end else if (smp_in_reset) begin
+      lost      <= 1'b0;
+      lost_wide <= 1'b0;
+    end else if (lap_live) begin
+      lost      <= 1'b1;
+      lost_wide <= (lost && lost_wide) || (lap_span > 13'd255);
+    end else if (lost && !past_end[12]) begin
+      lost      <= 1'b0;
+      lost_wide <= 1'b0;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_lost
+    logic [7:0] into;
+
+    assign into         = rd_addr[b] - lost_first[7:0];
+    assign lost_bank[b] = lost_wide || (into < lost_span[7:0]);
+  end
+
+  assign lost_read = rd_en && lost && (lost_bank != 8'd0);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       wr_beats <= '0;
     else
-      wr_beats <= {earlier(rows_low, rows_high), 1'b0};
+      wr_beats <= {rows_all + (lost_read ? 13'd256 : 13'd0), 1'b0};
   end
 
   function automatic logic [12:0] earlier(input logic [12:0] a, input logic [12:0] b);

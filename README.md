@@ -23,9 +23,9 @@ below name the run and commit that made them.
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, 16d86ab |
 | coverage of lines and branches | 90% | passed (3 of 3 items) | sign-off coverage, 16d86ab |
 | mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control (pending) | sign-off mutants, 16d86ab |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 16 cases, 5 configurations, pass | trace check, 16d86ab |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations (sky130 ring at 85 MHz on 4 cases), pass | trace check, c26fc2d with the new sky130 ring |
 | synthesized cells, LANES = 4 | about 33,000 (estimate) | 48,156 logic cells | synthesis, 16d86ab |
-| sky130 reference: same byte stream | all cases equal | 12 of 12 and 4 of 4 schedule cases equal; 48,156 IHP against 62,666 sky130 cells | reference check, 16d86ab |
+| sky130 reference: same byte stream | all cases equal | at 85 MHz 4 of 17 cases equal (pending); at the bench's clocks 17 of 17; 48,156 IHP against 50,701 sky130 logic cells | reference check, c26fc2d with the new sky130 ring |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um; 63.5% after routing | floorplan and final, 16d86ab |
 | detailed route violations | 0 | 0 after 8 passes and one antenna round | route, 16d86ab |
 | setup, core_clk, slow corner | no negative slack | -2.480 ns, 90 endpoints (pending) | sign-off, 16d86ab final |
@@ -70,9 +70,10 @@ Open, each with its reason in signoff/pending or below:
   `make signoff` has not yet run end to end from a clean checkout.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
-* The sky130 reference's row FIFO laps without a flag below about 110 MHz (DR-19); the bench's overflow case runs
-  its first frame at 40 MHz, where the sky130 netlist combines wrong samples until the frame is aborted, so its
-  bytes agree with IHP's only because both abort.
+* At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes. The shared fetch
+  reads 12 ring rows a payload symbol, 141.2 ns against 128.2 ns (DR-7), so longer frames end in a ring overflow
+  after about 290 payload symbols, and 13 of the 17 cases differ from the IHP stream (signoff/pending). The sky130
+  ring itself keeps up down to 74.9 MHz (plan, The sky130 reference).
 * The reference model gives a ring-overflow frame no bytes, so a case in which the ring overflows after some
   payload bytes have left cannot be written yet. The interface's read order for finger selection ties it to the
   selector's timing.
@@ -99,7 +100,8 @@ constraint that matches nothing, an illegal macro or an unconnected supply), the
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC in build/views |
 | `make signoff` | the whole flow from a clean checkout, `signoff run` in full, then the project's own checks |
 | `make scan-sim`, `make fourstate`, `make clock-report`, `make check-floorplan-final`, `make trace-check` | the project's own checks |
-| `make reference`, `make reference-check` | the sky130 reference netlist and the byte-stream comparison |
+| `make reference` | the sky130 reference netlist and its 85 MHz SDC in build/views/reference, and both instance counts |
+| `make reference-check`, `make reference-check-85` | every bench and schedule case on the sky130 and IHP netlists, byte streams compared, at the bench's clocks and with the sky130 netlist at its own 85 MHz |
 | `python3 tests/gen_cases.py` | the bench cases in tests/cases, from the reference model |
 
 The project needs yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and
