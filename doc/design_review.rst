@@ -150,7 +150,10 @@ DR-20  low       The effect of a ring overflow and of a     Every beat is writte
                  damaged by an overflow could end as good.  for the byte FIFO, so a stalled MAC     stops after 20 of 100 bytes
                                                             ends the frame with status 5 and the    (status 5, byte 83 closes
                                                             ring runs on. Causes that meet in one   the frame), each followed by
-                                                            cycle take a fixed order.               a good frame
+                                                            cycle take a fixed order.               a good frame; a ring overflow
+                                                                                                    in the payload after the
+                                                                                                    first RS block's 41 bytes
+                                                                                                    have left
 DR-21  medium    A CIR write during finger selection meets  A write always takes the port and the   run cir_span: 18 timed
                  a read on the single-port macro, and the   read moves to the next cycle. The       writes at every boundary of
                  north port has no ready. Whether the       interface states the read order and     the selection, each of which

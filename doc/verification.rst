@@ -13,13 +13,20 @@ them, and decides each frame's expected outcome, including the late-SFD margin, 
 ring overflow, the byte FIFO limit and the resets. Run on a case folder, it decodes every frame from the files and
 compares the result with the case's expectations.
 
+A ring overflow in the payload keeps the bytes of every RS block that was decoded before the abort, and the
+frame is then closed as the interface describes (Byte stream). The interface gives no bound on the time from a
+block's last decision to its bytes, so the model assumes 64 payload symbols (768 cycles) and predicts the bytes
+only when the abort comes that much after the last decision that a block needs, or before that decision. The
+schedule brackets the abort between a slow and a fast combiner, and a frame whose outcome differs between the two
+is not written.
+
 ==================  ==============================================================================================
 module              contents
 ==================  ==============================================================================================
 hrp_config.py       configuration registers and the loop defaults
 hrp_fec.py          PHR SECDED, the K = 3 code, the register-exchange Viterbi decoder, RS(63,55) with
                     Berlekamp-Massey, Chien search and Forney
-hrp_tx.py           scrambler, BPM-BPSK symbols and chip positions
+hrp_tx.py           scrambler, BPM-BPSK symbols and chip positions, code bits inverted as channel errors
 hrp_channel.py      multipath with fractional delays, a raised-cosine pulse, carrier and sample-clock offsets,
                     noise, 8-bit I/Q samples and the 16-bit CIR
 hrp_rx.py           the receiver, bit-exact to the plan: finger selection, combining, the arms, derotation,
@@ -31,7 +38,8 @@ hrp_cases.py        reading and writing the case files
 tests/gen_cases.py writes the cases in tests/cases (generated files, marked so in their first line), and
 tests/test_model.py tests the model itself (``python3 -m pytest tests/test_model.py``). Besides the samples, CIR,
 configuration and expectations, a case can hold CIR writes made at given cycles after an SFD event (cir_late.hex)
-and, per frame, the number of bytes after which the MAC stops taking them.
+and, per frame, the number of bytes after which the MAC stops taking them, the beat from which core_clk runs at
+the frame's own period, and the number of bytes that an aborted frame sends before it is closed.
 
 Bench runs
 ----------
@@ -39,8 +47,9 @@ Bench runs
 Each run of tb/hrp_demod_tb.sv streams one case and checks every byte, mac_last and mac_err, the status registers
 after each frame end (deltas of the step and RS counters, NCO_FREQ, LAST_STATUS, LAST_LENGTH, FRAME_COUNT,
 ERROR_COUNT, SFD_IGNORED, PAY_SYMBOLS), the interrupt, the register reset values and that no output is unknown
-after reset. Every run also offers transfers on each port during its reset and at the first three edges after
-it, which must be ignored.
+after reset. An aborted frame may close after any prefix of its listed bytes unless the case gives the number
+that must leave first. Every run also offers transfers on each port during its reset and at the first three
+edges after it, which must be ignored.
 
 =================================  ============================================================  ==================
 run                                what it checks                                                design review
@@ -59,11 +68,17 @@ test=core_reset +early_core        core reset in the PHR; CIR writes at the firs
 test=hclk_reset                    hclk reset in a frame: registers read defaults, frames keep   DR-3, DR-5
                                    the written gains; ID read in the first cycle after release
 test=errors +seed=7                bad PHRs, uncorrectable and correctable RS blocks, late SFD,
-                                   then a good frame
-test=overflow                      ring overflow at a slow core clock, byte FIFO overflow with
+                                   then a good frame; a frame whose soft values saturate, with
+                                   inverted code bits that leave the decoder between paths of
+                                   equal or nearly equal metric, so that its RS counts change
+                                   with the tie rule or with a soft limit of 126 on either side
+test=overflow                      ring overflow at a slow core clock, byte FIFO overflow with   DR-20
                                    mac_ready held low from the start, a good frame, a MAC that
                                    stops after 20 of 100 bytes (status 5, byte 83 closes the
-                                   frame), then a good frame
+                                   frame), then a good frame; a ring overflow in the payload
+                                   (core_clk at 40 MHz from payload symbol 470) after the first
+                                   RS block's 41 bytes have left, closed by 0x00 with mac_last
+                                   and mac_err, then a good frame
 test=carrier +seed=13              a large carrier offset tracked through the PHR into the       DR-9
                                    payload, NCO_FREQ exact
 test=cir_span                      the strongest path 100 samples after cir_sfd_sample (span
@@ -73,7 +88,9 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
                                    and beside the reference reads, each changing the result if
                                    seen otherwise, and a junk tap in the selection's last cycle
                                    that would move the next frame's span if counted; the span
-                                   written again unchanged over 64 cycles
+                                   written again unchanged over 64 cycles; eight taps that rise
+                                   towards the peak in steps of 360, each entering the finger
+                                   list at its head, ahead of nearly equal entries
 =================================  ============================================================  ==================
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
@@ -101,6 +118,9 @@ check                             what it does
                                   hclk_reset and ring_lap at 85 MHz
 ================================  ===============================================================================
 
+On the sky130 ring the trace check leaves out the symbols of a frame that runs below the row rate for any part of
+it, because the row FIFO laps there (DR-19), and says so in a note.
+
 tests/gen_schedule_cases.py writes the schedule cases: hop pairs next to timing steps (hop_steps), the sky130
 ring's worst hop pattern at both parities (ring_odd, ring_even), three 16-byte frames at an odd base with that
 pattern at payload symbol 60 (ring_lap), and a PHR 800 samples before its SFD event (sfd_margin). ring_lap is
@@ -126,5 +146,40 @@ sky130 ring that reads every straddling row on its read-write port (ring_lap at 
 Mutants
 -------
 
-At 16d86ab, as at b70f007, the bench catches 25 of 30 mutants (26 are needed) and 18 of 20 in control logic. The survivors, and
-why no port-level test sees them, are listed in signoff/pending.
+With the RTL of 16d86ab and the current bench, the bench catches 27 of 30 mutants (26 are needed) and 19 of 20
+in control logic. Three frames were added for survivors of the same draw, and each was run against the mutants
+below.
+
+=======================================  ==============================================================================
+mutant                                   change, and the run and check that fail
+=======================================  ==============================================================================
+symbol_metric, soft_pos saturation       soft_pos saturates at 126 instead of 127; errors, the saturated frame: RS
+                                         symbols corrected 1, expected 0
+finger_select, list entry 1              the compare with list entry 1 reads its bit 10 as 1; cir_span, the rising
+                                         taps: NCO_FREQ 0x0000d01b, expected 0x0000cb1b
+finger_select, list entry 6 (control)    the compare with list entry 6 loses bit 13 of the new magnitude; cir_span,
+                                         the rising taps: NCO_FREQ 0x0000cc1b, expected 0x0000cb1b
+=======================================  ==============================================================================
+
+The check that an aborted frame sends its first bytes before it is closed failed on a copy of the overflow case
+whose sixth frame lists 42 bytes ("closed by byte 41, before its first 42 bytes had left").
+
+The survivors are left standing because no input reaches them at the ports.
+
+=======================================  ==============================================================================
+survivor                                 change, why no run fails, and the runs that meet it
+=======================================  ==============================================================================
+finger_select, finger_wi                 finger_wi has no reset. Every selection shifts in all 12 weights before the
+                                         combiner or the projection reads one, and a core reset restarts the
+                                         selection. Every run with a frame, and core_reset in mid-PHR, meet it.
+window_fetch, payload fetch limit        ``pay_index < 57`` for ``pay_index < 61``. The fetch waits for the timing
+                                         decisions and was 3 payload windows ahead when the payload length arrived
+                                         in every run (measured with a probe on 8 of the runs), so neither limit is
+                                         reached.
+sync_cell, core-state synchronizer       its second stage runs on the falling edge of hclk. The configuration copy
+                                         that a core reset makes due starts half an hclk cycle earlier, and the
+                                         interface bounds the copy only from above. core_reset and hclk_reset meet
+                                         it.
+rs_decode, previous locator (control)    one bit of the previous locator is taken from the carry when the locator's
+                                         length changes. Not analysed, as the control bar is met.
+=======================================  ==============================================================================

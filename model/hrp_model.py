@@ -9,6 +9,7 @@ import numpy as np
 
 import hrp_cases as cases
 import hrp_channel as channel
+import hrp_fec as fec
 import hrp_rx as rx
 import hrp_tx as tx
 from hrp_config import Config
@@ -61,10 +62,10 @@ class Synthesis:
 
 
 def synthesize(payload, config, link, rng, sfd_at_beat=640, sfd_latency=SFD_LATENCY, phr_flips=(),
-               rs_errors=(), phr_fields=None):
+               rs_errors=(), phr_fields=None, coded_flips=()):
     """Samples and CIR of one frame; its PHR starts sfd_latency samples before the SFD event."""
     frame = tx.build_frame(payload, config.scr_seed, phr_fields=phr_fields, phr_flips=phr_flips,
-                           rs_errors=rs_errors)
+                           rs_errors=rs_errors, coded_flips=coded_flips)
     lead = BEAT_SAMPLES * sfd_at_beat - sfd_latency
     count = lead + frame.chip_span + int(max(d for d, _ in link.paths)) + FRAME_TAIL
     count += -count % BEAT_SAMPLES
@@ -85,14 +86,33 @@ def late_sfd(base, event_sample, history_start):
     raise ModelError(f"SFD event too close to the late limit ({base - 1 - oldest} samples)")
 
 
-def overflow_symbol(base, event_sample, symbols, period_ps, lanes, phr_extra, pay_cycles):
+class CoreClock:
+    """core_clk of one frame as the testbench plays it: the nominal period up to the switch time (seconds),
+    then period_ps; with no switch, period_ps holds throughout."""
+
+    def __init__(self, period_ps, switch=None):
+        self.nominal = CORE_PERIOD_PS * 1e-12
+        self.period = (period_ps or CORE_PERIOD_PS) * 1e-12
+        self.switch = switch
+
+    def after(self, now, cycles):
+        """The time at which the given number of cycles from now have passed."""
+        if self.switch is None or now >= self.switch:
+            return now + cycles * self.period
+        end = now + cycles * self.nominal
+        if end <= self.switch:
+            return end
+        left = cycles - (self.switch - now) / self.nominal
+        return self.switch + left * self.period
+
+
+def overflow_symbol(base, event_sample, symbols, clock, lanes, phr_extra, pay_cycles):
     """First symbol at which the ring runs 2,048 samples ahead of the fetch, or None.
 
     A coarse schedule of the combiner: only its throughput matters here.
     """
-    period = (period_ps or CORE_PERIOD_PS) * 1e-12
     groups = -(-rx.FINGERS // lanes)
-    now = event_sample / SAMPLE_RATE_HZ + SELECT_CYCLES * period
+    now = clock.after(event_sample / SAMPLE_RATE_HZ, SELECT_CYCLES)
     for k in range(symbols):
         nsym, ncpb = tx.segment_shape(k)
         if k < tx.PHR_SYMBOLS:
@@ -103,9 +123,39 @@ def overflow_symbol(base, event_sample, symbols, period_ps, lanes, phr_extra, pa
         now = max(now, (start + 7 * ncpb + rx.WINDOW) / SAMPLE_RATE_HZ)
         if now * SAMPLE_RATE_HZ - (start - 16) >= RING_SAMPLES:
             return k
-        now += cycles * period
-        now = max(now, (start + nsym // 2 + 7 * ncpb + rx.WINDOW) / SAMPLE_RATE_HZ + cycles / 2 * period)
+        now = clock.after(now, cycles)
+        now = max(now, clock.after((start + nsym // 2 + 7 * ncpb + rx.WINDOW) / SAMPLE_RATE_HZ, cycles / 2))
     return None
+
+
+# The bytes of an RS block enter the byte FIFO after the decision of the last payload symbol that its bits
+# need (VITERBI_DEPTH symbols later, or the segment's end) and the block's decoding. The interface gives no
+# bound for the decoding, so the model assumes RS_DECODE_SYMBOLS payload symbols (768 cycles at 12 a symbol)
+# and predicts only an abort that comes well after a block's bytes or before its last decision. The fetch
+# runs at most DECISION_LAG symbols ahead of the decisions.
+VITERBI_DEPTH = 15
+DECISION_LAG = 4
+RS_DECODE_SYMBOLS = 64
+
+
+def entered_bytes(result, first, last):
+    """Bytes that enter the FIFO before a ring overflow found at the fetch of symbol first to last."""
+    _, _, sizes = fec.payload_layout(result.length)
+    count = fec.payload_symbols(result.length)
+    coded = 0
+    message = 0
+    entered = 0
+    for size in sizes:
+        coded += 6 * (size + fec.RS_PARITY)
+        message += 6 * size
+        decided = tx.PHR_SYMBOLS + min(coded - 1 + VITERBI_DEPTH, count - 1)
+        if decided + DECISION_LAG + RS_DECODE_SYMBOLS <= first:
+            entered = min(message // 8, result.length)
+        elif decided < last:
+            raise ModelError("ring overflow too close to the decoding of an RS block")
+        else:
+            break
+    return list(result.payload[:entered])
 
 
 @dataclass
@@ -136,16 +186,22 @@ def frame_outcome(config, fields, store, cir, context, trace=None, title="", lat
         return cases.Expectation(STATUS_LATE_SFD, 0, [], 0, 0, NONE, 0, 0), result
 
     symbols = len(result.symbols)
-    slow = overflow_symbol(result.base, event_sample, symbols, fields.core_period_ps, context.lanes, 20, 14)
-    fast = overflow_symbol(result.base, event_sample, symbols, fields.core_period_ps, context.lanes, 4, 12)
+    switch = None
+    if fields.period_from_beat:
+        switch = (context.first_sample + BEAT_SAMPLES * fields.period_from_beat) / SAMPLE_RATE_HZ
+    clock = CoreClock(fields.core_period_ps, switch)
+    slow = overflow_symbol(result.base, event_sample, symbols, clock, context.lanes, 20, 14)
+    fast = overflow_symbol(result.base, event_sample, symbols, clock, context.lanes, 4, 12)
     if slow is not None or fast is not None:
         if slow is None or fast is None:
             raise ModelError("ring overflow depends on the combiner's overhead")
         decoded = [k > tx.PHR_SYMBOLS for k in (slow, fast)]
         if decoded[0] != decoded[1] or min(slow, fast) == tx.PHR_SYMBOLS:
             raise ModelError("ring overflow too close to the end of the PHR")
-        length = result.length if decoded[0] and result.phr_ok else 0
-        return cases.Expectation(STATUS_RING_OVERFLOW, length, []), result
+        if not (decoded[0] and result.phr_ok):
+            return cases.Expectation(STATUS_RING_OVERFLOW, 0, []), result
+        entered = entered_bytes(result, slow, fast)
+        return cases.Expectation(STATUS_RING_OVERFLOW, result.length, entered, entered=len(entered)), result
 
     if result.status == rx.STATUS_BAD_PHR:
         return cases.Expectation(STATUS_BAD_PHR, 0, [], NONE, NONE, NONE, 0, 0), result

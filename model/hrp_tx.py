@@ -59,11 +59,12 @@ class TxFrame:
         return symbol_offset(len(self.symbols))
 
 
-def build_frame(payload, scr_seed, phr_fields=None, phr_flips=(), rs_errors=()):
+def build_frame(payload, scr_seed, phr_fields=None, phr_flips=(), rs_errors=(), coded_flips=()):
     """Encode a frame.
 
     phr_flips inverts PHR codeword bits before the convolutional code. rs_errors holds
-    (block, symbol, pattern) triples XORed into coded RS symbols.
+    (block, symbol, pattern) triples XORed into coded RS symbols. coded_flips holds (symbol, bit) pairs
+    that invert a code bit as sent, bit 0 the position and bit 1 the polarity, as a channel error would.
     """
     fields = {"length": len(payload)}
     fields.update(phr_fields or {})
@@ -77,6 +78,9 @@ def build_frame(payload, scr_seed, phr_fields=None, phr_flips=(), rs_errors=()):
     pay_bits = fec.symbols_to_bits([s for block in rs_blocks for s in block])
 
     coded = fec.conv_encode(phr_bits + [0, 0]) + fec.conv_encode(pay_bits + [0, 0])
+    for k, bit in coded_flips:
+        position, polarity = coded[k]
+        coded[k] = (position ^ int(bit == 0), polarity ^ int(bit == 1))
     scrambler = Scrambler(scr_seed)
     symbols = []
     for k, (position, polarity) in enumerate(coded):

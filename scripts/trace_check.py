@@ -244,6 +244,7 @@ def model_frames(folder):
             sfd_sample = context.first_sample + ((fields.sfd_sample - context.first_sample) & 0xFFFF)
             result = rx.Receiver(config).receive(store, sfd_sample, case.cirs[index])
         frames.append(expected_records(expectation.status, result))
+        frames[-1]["slowed"] = fields.core_period_ps if fields.period_from_beat else 0
     return frames
 
 
@@ -343,9 +344,9 @@ def check_run(expected_frames, trace, sky130_ring):
         for skipped in range(cursor, match):
             if any(trace.frames[skipped][kind] for kind in FIELDS):
                 problems.append(f"RTL frame {skipped} (base {trace.frames[skipped]['base']}) matches no case frame")
-        if sky130_ring and trace.frames[match]["period"] > LAP_FREE_PERIOD_PS:
-            notes.append(f"frame {number}: run at a core period of {trace.frames[match]['period']} ps, symbols "
-                         f"not compared")
+        period = max(trace.frames[match]["period"], expected["slowed"])
+        if sky130_ring and period > LAP_FREE_PERIOD_PS:
+            notes.append(f"frame {number}: run at a core period of {period} ps, symbols not compared")
         else:
             compared += compare_frame(number, expected, trace.frames[match], problems)
         cursor = match + 1

@@ -39,6 +39,7 @@ module hrp_demod_tb;
   localparam int MAX_CONFIG = 256;
   localparam int MAX_LATE   = 256;
   localparam int MAX_ERRORS = 10;
+  localparam int FRAME_WORDS = 10;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
   // offers that the ports must ignore: a tap stronger than any path, away from the paths of the core_reset case
@@ -143,7 +144,7 @@ module hrp_demod_tb;
   string       test_name = "";
   string       case_dir = "";
   logic [63:0] beat_words [MAX_BEATS];
-  logic [31:0] frame_words [1 + 9 * MAX_FRAMES];
+  logic [31:0] frame_words [1 + FRAME_WORDS * MAX_FRAMES];
   logic [31:0] cir_words [512 * MAX_FRAMES];
   logic [31:0] config_words [1 + 2 * MAX_CONFIG];
   logic [31:0] expect_words [MAX_EXPECT];
@@ -160,6 +161,7 @@ module hrp_demod_tb;
   int unsigned core_period_ps [MAX_FRAMES];
   bit          mac_hold [MAX_FRAMES];
   int unsigned hold_after [MAX_FRAMES];
+  int unsigned period_from_beat [MAX_FRAMES];
 
   logic [31:0] expected_status [MAX_FRAMES];
   logic [31:0] expected_length [MAX_FRAMES];
@@ -170,6 +172,7 @@ module hrp_demod_tb;
   logic [31:0] expected_rs_fixed [MAX_FRAMES];
   logic [31:0] expected_rs_failed [MAX_FRAMES];
   int unsigned expected_first_byte [MAX_FRAMES];
+  int unsigned expected_entered [MAX_FRAMES];
 
   // run state
   int          error_count = 0;
@@ -389,16 +392,17 @@ module hrp_demod_tb;
 
     position = 0;
     for (int f = 0; f < frame_total; f++) begin
-      gap_beats[f] = frame_words[1 + 9 * f];
-      frame_beats[f] = frame_words[2 + 9 * f];
-      sfd_at_beat[f] = frame_words[3 + 9 * f];
-      sfd_sample[f] = frame_words[4 + 9 * f][15:0];
-      smp_reset_at[f] = frame_words[5 + 9 * f];
-      core_reset_at[f] = frame_words[6 + 9 * f];
-      hclk_reset_at[f] = frame_words[7 + 9 * f];
-      core_period_ps[f] = frame_words[8 + 9 * f];
-      mac_hold[f] = frame_words[9 + 9 * f][0];
-      hold_after[f] = frame_words[9 + 9 * f][31:8];
+      gap_beats[f] = frame_words[1 + FRAME_WORDS * f];
+      frame_beats[f] = frame_words[2 + FRAME_WORDS * f];
+      sfd_at_beat[f] = frame_words[3 + FRAME_WORDS * f];
+      sfd_sample[f] = frame_words[4 + FRAME_WORDS * f][15:0];
+      smp_reset_at[f] = frame_words[5 + FRAME_WORDS * f];
+      core_reset_at[f] = frame_words[6 + FRAME_WORDS * f];
+      hclk_reset_at[f] = frame_words[7 + FRAME_WORDS * f];
+      core_period_ps[f] = frame_words[8 + FRAME_WORDS * f];
+      mac_hold[f] = frame_words[9 + FRAME_WORDS * f][0];
+      hold_after[f] = frame_words[9 + FRAME_WORDS * f][31:8];
+      period_from_beat[f] = frame_words[10 + FRAME_WORDS * f];
 
       expected_status[f] = expect_words[position];
       expected_length[f] = expect_words[position + 1];
@@ -408,6 +412,7 @@ module hrp_demod_tb;
       expected_nco[f] = expect_words[position + 5];
       expected_rs_fixed[f] = expect_words[position + 6];
       expected_rs_failed[f] = expect_words[position + 7];
+      expected_entered[f] = expect_words[position + 8];
       expected_first_byte[f] = position + 9;
       position += 9 + expected_bytes[f];
       if (position > MAX_EXPECT) begin
@@ -421,6 +426,12 @@ module hrp_demod_tb;
         fatal($sformatf("frame %0d: status 7 and a core reset go together", f));
       if (sfd_at_beat[f] >= frame_beats[f])
         fatal($sformatf("frame %0d: SFD at beat %0d of %0d", f, sfd_at_beat[f], frame_beats[f]));
+      if (expected_entered[f] > expected_bytes[f])
+        fatal($sformatf("frame %0d: %0d bytes must leave before the abort, of %0d", f, expected_entered[f],
+                        expected_bytes[f]));
+      if (period_from_beat[f] >= frame_beats[f] || period_from_beat[f] != 0 && core_period_ps[f] == 0)
+        fatal($sformatf("frame %0d: core_clk period changes at beat %0d of %0d", f, period_from_beat[f],
+                        frame_beats[f]));
     end
   endfunction
 
@@ -724,7 +735,10 @@ module hrp_demod_tb;
 
   task automatic frame_first_beat(input int f);
     $display("frame %0d: first beat at %0.1f ns", f, $realtime);
-    core_period_ns = core_period_ps[f] == 0 ? nominal_core_ns : real'(core_period_ps[f]) / 1000.0;
+    if (core_period_ps[f] == 0 || period_from_beat[f] != 0)
+      core_period_ns = nominal_core_ns;
+    else
+      core_period_ns = real'(core_period_ps[f]) / 1000.0;
     if (expected_status[f] == 4)
       overflow_window = f;
     if (mac_hold[f]) begin
@@ -770,6 +784,10 @@ module hrp_demod_tb;
         if (accepted == hclk_reset_at[f]) begin
           hclk_reset_frame = f;
           hclk_reset_request = 1'b1;
+        end
+        if (accepted == period_from_beat[f]) begin
+          core_period_ns = real'(core_period_ps[f]) / 1000.0;
+          $display("frame %0d: core_clk period %0.3f ns from %0.1f ns", f, core_period_ns, $realtime);
         end
         if (accepted == sfd_at_beat[f] + STRAY_AFTER_BEATS && stray_in_frame(f))
           request_stray(f, 0);
@@ -952,7 +970,7 @@ module hrp_demod_tb;
         fail($sformatf("MISMATCH frame %0d (status %0d) sends no bytes, got 0x%03h", f, expected_status[f], got));
       end
       CLASS_ABORTED: begin
-        if (sink_index >= expected_bytes[f]) begin
+        if (sink_index > expected_bytes[f] || sink_index == expected_bytes[f] && got !== 10'h300) begin
           fail($sformatf("MISMATCH frame %0d byte %0d: aborted frame sends more than its %0d bytes, got 0x%03h",
                          f, sink_index, expected_bytes[f], got));
         end else if (got[8]) begin
@@ -968,6 +986,9 @@ module hrp_demod_tb;
             fail($sformatf("MISMATCH frame %0d byte %0d: expected closing 0x%03h or 0x300, got 0x%03h",
                            f, sink_index, expected, got));
           end
+          if (sink_index + (got === expected ? 1 : 0) < expected_entered[f])
+            fail($sformatf("MISMATCH frame %0d: closed by byte %0d, before its first %0d bytes had left",
+                           f, sink_index, expected_entered[f]));
           $display("frame %0d: closed by byte %0d (0x%03h)", f, sink_index, got);
           close_sink_frame();
         end else begin
@@ -992,9 +1013,13 @@ module hrp_demod_tb;
     while (sink_frame < frame_total) begin
       if (frame_class(sink_frame) == CLASS_SILENT && frame_end_seen[sink_frame])
         close_sink_frame();
-      else if (frame_class(sink_frame) == CLASS_ABORTED && frame_end_seen[sink_frame] && sink_index == 0 && !mac_valid)
+      else if (frame_class(sink_frame) == CLASS_ABORTED && frame_end_seen[sink_frame] && sink_index == 0
+               && !mac_valid) begin
+        if (expected_entered[sink_frame] != 0)
+          fail($sformatf("MISMATCH frame %0d: aborted without bytes, expected its first %0d bytes",
+                         sink_frame, expected_entered[sink_frame]));
         close_sink_frame();
-      else if (frame_class(sink_frame) == CLASS_DROPPED && last_core_reset_frame >= sink_frame)
+      end else if (frame_class(sink_frame) == CLASS_DROPPED && last_core_reset_frame >= sink_frame)
         close_sink_frame();
       else
         break;

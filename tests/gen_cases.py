@@ -2,7 +2,7 @@
 import argparse
 import os
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -73,11 +73,13 @@ class FrameRequest:
     sfd_latency: int = model.SFD_LATENCY
     phr_flips: tuple = ()
     rs_errors: tuple = ()
+    coded_flips: tuple = ()
     smp_reset_symbol: int = None
     smp_reset_offset: int = 0
     core_reset_symbol: int = None
     hclk_reset_symbol: int = None
     core_period_ps: int = 0
+    period_from_symbol: int = None
     mac_hold: int = 0
     status: int = model.STATUS_OK
     seeds: int = 1
@@ -121,7 +123,7 @@ class CaseBuilder:
         payload = payload_bytes(rng, request.length)
         synthesis = model.synthesize(payload, self.config, link, rng, sfd_at_beat=request.sfd_at_beat,
                                      sfd_latency=request.sfd_latency, phr_flips=request.phr_flips,
-                                     rs_errors=request.rs_errors)
+                                     rs_errors=request.rs_errors, coded_flips=request.coded_flips)
         span_start = rx.select_fingers(synthesis.cir, self.config.span_pre).span_start
         n_beats = len(synthesis.sample_i) // model.BEAT_SAMPLES
 
@@ -133,11 +135,14 @@ class CaseBuilder:
             resets["smp_reset"] += request.smp_reset_offset
         if resets["core_reset"] != NONE:
             n_beats = resets["core_reset"] + 8
+        period_from_beat = 0
+        if request.period_from_symbol is not None:
+            period_from_beat = self.beat_of_symbol(synthesis, request.period_from_symbol, span_start)
 
         first = self.timeline.count + model.BEAT_SAMPLES * request.gap_beats
         fields = cases.FrameFields(request.gap_beats, n_beats, request.sfd_at_beat, (first + synthesis.lead) & 0xFFFF,
                                    resets["smp_reset"], resets["core_reset"], resets["hclk_reset"],
-                                   request.core_period_ps, request.mac_hold)
+                                   request.core_period_ps, request.mac_hold, period_from_beat)
         samples = n_beats * model.BEAT_SAMPLES
         sample_i = synthesis.sample_i[:samples]
         sample_q = synthesis.sample_q[:samples]
@@ -469,6 +474,100 @@ def case_hclk_reset(lanes):
     return builder
 
 
+# Code bits inverted in a frame whose soft values saturate. Each inverted group leaves the decoder between
+# two paths whose metrics are equal or a few units apart, which it settles towards the sent bits; decoded with
+# the other tie rule, or with any one soft value clipped at 126 instead of 127 on one side, some group comes
+# out wrong and the RS counts change. A changed rule is "tie", or a soft value (0 soft_pos, 1 soft_pol) and
+# the limit that replaces 127 or -127.
+DECODER_RULES = ("tie", (0, 126), (0, -126), (1, 126), (1, -126))
+
+
+class UpperWinsTies(fec.Viterbi):
+    """The decoder with x = 1 winning a tie."""
+
+    def step(self, soft_pos, soft_pol, last=False):
+        metrics = [0] * 4
+        survivors = [0] * 4
+        for state in range(4):
+            b = state >> 1
+            c = state & 1
+            best = None
+            for x in (0, 1):
+                branch = (soft_pos if b ^ c ^ x else -soft_pos) + (soft_pol if b ^ x else -soft_pol)
+                candidate = self.metrics[2 * c + x] + branch
+                if best is None or candidate >= best:
+                    best = candidate
+                    winner = 2 * c + x
+            metrics[state] = best
+            survivors[state] = ((self.survivors[winner] << 1) | b) & 0xFFFF
+        self.metrics = [m - metrics[0] for m in metrics]
+        self.survivors = survivors
+        if self.symbol >= 15:
+            best_state = max(range(4), key=lambda s: (self.metrics[s], -s))
+            self.bits.append((self.survivors[best_state] >> 15) & 1)
+        if last:
+            self.bits += [(self.survivors[0] >> i) & 1 for i in range(14, 1, -1)]
+        self.symbol += 1
+
+
+def viterbi_bits(soft, rule=None):
+    """Decoded bits of one segment's soft values, under the plan's rules or one rule changed."""
+    decoder = UpperWinsTies() if rule == "tie" else fec.Viterbi()
+    for index, values in enumerate(soft):
+        values = list(values)
+        if rule not in (None, "tie"):
+            which, limit = rule
+            values[which] = min(values[which], limit) if limit > 0 else max(values[which], limit)
+        decoder.step(*values, last=index == len(soft) - 1)
+    return decoder.bits
+
+
+def payload_soft(result):
+    return [(s.soft_pos, s.soft_pol) for s in result.symbols if not s.phr]
+
+
+def decoder_flips(builder, request):
+    """Groups of inverted code bits, chosen on the frame sent without them, that make every rule matter."""
+    clean = builder.build(request, request.seed)
+    soft = payload_soft(clean.result)
+    sent = viterbi_bits(soft)
+    rng = np.random.default_rng(request.seed)
+    chosen = []
+    covered = set()
+    for _ in range(4000):
+        if len(covered) == len(DECODER_RULES):
+            break
+        first = int(rng.integers(16, len(soft) - 48))
+        if any(abs(first - k) < 48 for k, _ in chosen):
+            continue
+        size = int(rng.integers(2, 5))
+        group = sorted({(first + int(rng.integers(0, 8)), int(rng.integers(0, 2))) for _ in range(size)})
+        trial = [list(values) for values in soft]
+        for k, bit in chosen + group:
+            trial[k][bit] = -trial[k][bit]
+        if viterbi_bits(trial) != sent:
+            continue
+        gained = {rule for rule in DECODER_RULES if rule not in covered and viterbi_bits(trial, rule) != sent}
+        if gained:
+            chosen += group
+            covered |= gained
+    if len(covered) != len(DECODER_RULES):
+        raise SystemExit("errors: no inverted code bits make every decoder rule matter")
+    return tuple((tx.PHR_SYMBOLS + k, bit) for k, bit in chosen)
+
+
+def decoder_rules_matter(builder, built):
+    result = built.result
+    for rule in DECODER_RULES:
+        payload, blocks = fec.rs_decode_payload(viterbi_bits(payload_soft(result), rule), result.length)
+        outcome = (payload, sum(b.corrected for b in blocks), sum(1 for b in blocks if b.failed))
+        if outcome == (result.payload, result.rs_corrected, result.rs_failed):
+            return f"decoder rule {rule} leaves the outcome unchanged"
+    if result.rs_corrected:
+        return f"{result.rs_corrected} RS symbols corrected"
+    return None
+
+
 # payload length and symbol errors in each of its blocks
 RS_CORRECTABLE = [(127, (4, 3, 4, 1)), (127, (2, 4, 4, 4)), (100, (4, 4, 3)), (100, (1, 4, 4))]
 
@@ -509,6 +608,11 @@ def case_errors(lanes):
         builder.add(FrameRequest(length, los_paths, seed=1200 + 20 * index, seeds=10, cfo_ppm=1.0, noise=4.0,
                                  rs_errors=errors, accept=rs_all_corrected(sum(counts))))
     print(f"errors: the correctable RS frames invert {len(covered)} of the 63 nonzero values")
+
+    # at this amplitude the soft values lie at or next to their limit of 127
+    saturated = FrameRequest(40, los_paths, seed=1280, gap_beats=300, cfo_ppm=1.0, noise=2.0, amplitude=115.0,
+                             accept=decoder_rules_matter)
+    builder.add(replace(saturated, coded_flips=decoder_flips(builder, saturated)))
     return builder
 
 
@@ -532,6 +636,21 @@ def case_overflow(lanes):
     builder.add(FrameRequest(100, los_paths, seed=1060, seeds=10, gap_beats=200, cfo_ppm=1.0, noise=4.0,
                              mac_hold=cases.HOLD + 20 * cases.HOLD_TAKEN, status=model.STATUS_FIFO_OVERFLOW))
     builder.add(FrameRequest(12, los_paths, seed=1080, seeds=10, gap_beats=3000, cfo_ppm=1.0, noise=4.0))
+
+    # core_clk falls to 40 MHz at payload symbol 470, after the first RS block's 41 bytes have left, and the
+    # ring overflows about 20 symbols later, long before the second block is decoded; the 41 bytes stay sent
+    # and a 0x00 byte with mac_last and mac_err closes the frame. The next SFD event waits at the normal clock
+    # until the release count has caught up.
+    def first_block_sent(builder, built):
+        if built.expectation.entered != 41:
+            return f"{built.expectation.entered} bytes leave before the overflow"
+        return same_at_lanes((4, 5, 6))(builder, built)
+
+    builder.add(FrameRequest(60, los_paths, seed=1400, seeds=10, gap_beats=200, cfo_ppm=1.0, noise=4.0,
+                             core_period_ps=25000, period_from_symbol=tx.PHR_SYMBOLS + 470,
+                             status=model.STATUS_RING_OVERFLOW, accept=first_block_sent))
+    builder.add(FrameRequest(12, los_paths, seed=1420, seeds=10, gap_beats=200, sfd_at_beat=1700, cfo_ppm=1.0,
+                             noise=4.0))
     return builder
 
 
@@ -658,6 +777,22 @@ def case_cir_span(lanes):
                              late_writes=colliding_writes, accept=collide))
     builder.add(FrameRequest(12, lambda rng: los_paths(rng, 100), seed=1380, seeds=20, cfo_ppm=1.0, noise=4.0,
                              late_writes=repeated_writes))
+
+    # eight paths of one phase rise towards the strongest in steps of 360 (tap magnitudes 9,000 to 11,520
+    # against 24,000), so that each enters the list at its head, just ahead of nearly equal entries, and moves
+    # them down the list as far as its seventh entry
+    def rising(rng):
+        ramp = [(92.0 + k, 0.375 + 0.015 * k) for k in range(8)]
+        return ramp + [(100.0, 1.0), (104.0 + rng.uniform(0.0, 2.0), 0.2 * phase(rng))]
+
+    def ranked(builder, built):
+        taps = [e[1] for e in built.result.fingers.entries[:9]]
+        if taps != list(range(100, 91, -1)):
+            return f"fingers 0 to 8 at taps {taps}"
+        return None
+
+    builder.add(FrameRequest(12, rising, seed=1390, seeds=20, gap_beats=300, cfo_ppm=1.0, noise=2.0, amplitude=24.0,
+                             accept=ranked))
     return builder
 
 

@@ -405,11 +405,73 @@ def test_stale_symbol_and_segment_change_clear_the_error():
     assert result.status == rx.STATUS_OK and result.payload == frame.payload
 
 
+# ring overflow in the payload
+
+def test_core_clock_switch():
+    clock = model.CoreClock(25000, switch=1e-6)
+    assert clock.after(0.0, 12) == pytest.approx(12 * 8.333e-9)
+    assert clock.after(1e-6 - 8.333e-9, 3) == pytest.approx(1e-6 + 2 * 25e-9)
+    assert clock.after(2e-6, 4) == pytest.approx(2e-6 + 4 * 25e-9)
+    assert model.CoreClock(25000).after(0.0, 2) == pytest.approx(50e-9)
+
+
+def slowed_frame_outcome(from_payload_symbol):
+    """A 60-byte frame whose core_clk falls to 40 MHz at the given payload symbol."""
+    synthesis, result = clean_frame(60, 60)
+    store = rx.SampleStore(0, synthesis.sample_i, synthesis.sample_q)
+    first = synthesis.lead + result.fingers.span_start + tx.symbol_offset(tx.PHR_SYMBOLS + from_payload_symbol)
+    fields = cases.FrameFields(0, len(synthesis.sample_i) // 4, synthesis.sfd_at_beat, synthesis.lead,
+                               core_period_ps=25000, period_from_beat=first // 4)
+    expectation, _ = model.frame_outcome(Config(), fields, store, synthesis.cir, model.FrameContext(0, 0, 4))
+    return synthesis.frame.payload, expectation
+
+
+def test_ring_overflow_after_the_first_rs_block_keeps_its_bytes():
+    payload, expectation = slowed_frame_outcome(470)
+    assert (expectation.status, expectation.last_length) == (model.STATUS_RING_OVERFLOW, 60)
+    assert expectation.byte_words == list(payload[:41])
+    assert expectation.entered == 41
+
+
+def test_ring_overflow_before_the_first_rs_block_sends_nothing():
+    _, expectation = slowed_frame_outcome(300)
+    assert (expectation.status, expectation.last_length) == (model.STATUS_RING_OVERFLOW, 60)
+    assert (expectation.byte_words, expectation.entered) == ([], 0)
+
+
+def test_ring_overflow_near_an_rs_block_is_not_predicted():
+    with pytest.raises(model.ModelError, match="RS block"):
+        slowed_frame_outcome(400)
+
+
+def test_entered_bytes_by_rs_block():
+    result = rx.RxResult()
+    result.length = 127
+    result.payload = bytes(range(127))
+    block = 6 * (55 + fec.RS_PARITY)
+    decided = tx.PHR_SYMBOLS + block - 1 + model.VITERBI_DEPTH
+    margin = model.DECISION_LAG + model.RS_DECODE_SYMBOLS
+    assert model.entered_bytes(result, decided + margin, decided + margin + 5) == list(range(41))
+    assert model.entered_bytes(result, decided + block + margin, decided + block + margin) == list(range(82))
+    assert model.entered_bytes(result, decided - 10, decided) == []
+    with pytest.raises(model.ModelError):
+        model.entered_bytes(result, decided + margin - 1, decided + margin)
+
+
+def test_coded_flips_invert_one_code_bit_each():
+    plain = tx.build_frame(b"\x5a" * 4, 0x5A5A)
+    flipped = tx.build_frame(b"\x5a" * 4, 0x5A5A, coded_flips=((3, 0), (30, 1)))
+    changed = [(k, a[:2], b[:2]) for k, (a, b) in enumerate(zip(plain.symbols, flipped.symbols)) if a != b]
+    assert [k for k, _, _ in changed] == [3, 30]
+    assert changed[0][2] == (1 - changed[0][1][0], changed[0][1][1])
+    assert changed[1][2] == (changed[1][1][0], 1 - changed[1][1][1])
+
+
 # case files
 
 def test_case_files_round_trip(tmp_path):
-    frame = cases.FrameFields(10, 2, 600, 1234, core_period_ps=16667)
-    expectation = cases.Expectation(2, 5, [0x12, 0x334], 1, 2, 0xDEADBEEF, 3, 1)
+    frame = cases.FrameFields(10, 2, 600, 1234, core_period_ps=16667, period_from_beat=1)
+    expectation = cases.Expectation(2, 5, [0x12, 0x334], 1, 2, 0xDEADBEEF, 3, 1, 1)
     case = cases.Case([frame], [0x0123456789ABCDEF, 0xFEDCBA9876543210], [[(i - 256, -i) for i in range(512)]],
                       [(0x14, 0x07081407)], [expectation])
     cases.write_case(tmp_path, case)

@@ -19,10 +19,10 @@ below name the run and commit that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 | sign-off bench, 16d86ab |
+| bench runs on the RTL | all pass | 12 of 12 | sign-off bench, RTL of 16d86ab with the current bench |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, 16d86ab |
-| coverage of lines and branches | 90% | passed (3 of 3 items) | sign-off coverage, 16d86ab |
-| mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control (pending) | sign-off mutants, 16d86ab |
+| coverage of lines and branches | 90% | 99.7% of lines, 98.4% of branches | sign-off coverage, RTL of 16d86ab with the current bench |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, RTL of 16d86ab with the current bench |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations (sky130 ring at 85 MHz on 4 cases), pass | trace check, c26fc2d with the new sky130 ring |
 | synthesized cells, LANES = 4 | about 33,000 (estimate) | 48,156 logic cells | synthesis, 16d86ab |
 | sky130 reference: same byte stream | all cases equal | at 85 MHz 4 of 17 cases equal (pending); at the bench's clocks 17 of 17; 48,156 IHP against 50,701 sky130 logic cells | reference check, c26fc2d with the new sky130 ring |
@@ -74,10 +74,11 @@ Open, each with its reason in signoff/pending or below:
   reads 12 ring rows a payload symbol, 141.2 ns against 128.2 ns (DR-7), so longer frames end in a ring overflow
   after about 290 payload symbols, and 13 of the 17 cases differ from the IHP stream (signoff/pending). The sky130
   ring itself keeps up down to 74.9 MHz (plan, The sky130 reference).
-* The reference model gives a ring-overflow frame no bytes, so a case in which the ring overflows after some
-  payload bytes have left cannot be written yet. The interface's read order for finger selection ties it to the
-  selector's timing.
-* Mutants: survivors that no port-level test can see are listed with their reasons in signoff/pending.
+* The interface gives no bound on the time from an RS block's last decision to its bytes. For a ring overflow in
+  the payload the model assumes 768 cycles (doc/verification.rst, Reference model). The interface's read order
+  for finger selection ties it to the selector's timing.
+* Mutants: three survivors that no port-level test can see are listed with their reasons and the runs that met
+  them in doc/verification.rst (Mutants).
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (named struct patterns, packed-array parameters, a non-constant part-select), so
   the four-state simulation runs the synthesized netlist.
@@ -85,7 +86,6 @@ Open, each with its reason in signoff/pending or below:
 `make ci` passed at 954da19 on a clean clone with an empty HOME (5 passed, 0 failed, 13 minutes); the commits
 after it change only documents and run records.
 
-## Use
 ## Use
 
 The test command is `make ci`. It runs the model's tests, `signoff run signoff/hrp_demod.toml --only
