@@ -20,6 +20,7 @@ set synth_clock_ps 8333
 set abc_driver sg13g2_buf_4
 set abc_load 6.0
 set kit_cells {sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_dfrbpq_1}
+set clock_gate_cell sg13g2_slgcp_1
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1
   sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp}
 set tie_high {sg13g2_tiehi L_HI}

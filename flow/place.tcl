@@ -121,6 +121,25 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# The placer leaves clock gates beside their enable logic, up to 750 um from the registers that they clock.
+# Each gate goes to the middle of its registers, so that its branch of the tree starts there.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr gates
+}
+puts "place: $gates clock gates moved to their registers"
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
