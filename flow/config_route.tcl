@@ -1,8 +1,10 @@
 # clock tree, within the kit's fanout limit of 8 at leaves and root
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_fanout_limit 8
+set cts_split_buffer sg13g2_buf_8
 set hold_margin 0.1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

@@ -127,6 +127,29 @@ foreach clock {core_clk smp_clk hclk} {
   }
 }
 
+# Skew between registers that exchange data: capture minus launch arrival on the worst setup path to each
+# register endpoint of the clock, from a register of the same clock, at the slow corner
+puts [format "%-9s %8s %9s %9s %9s" clock paths max_ns p99_ns over_0.3]
+foreach clock {core_clk smp_clk hclk} {
+  set skews {}
+  foreach end [sta::find_timing_paths -path_delay max -scenes slow -path_group $clock -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+    set start [[[$end path] start_path] pin]
+    if {[$start is_top_level_port] || [[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]} continue
+    set finish [sta::sta_to_db_inst [[$end pin] instance]]
+    if {$finish eq "NULL" || [[$finish getMaster] isBlock]} continue
+    lappend skews [expr {abs([sta::time_sta_ui [$end clk_skew]])}]
+  }
+  if {![llength $skews]} {
+    lappend problems "$clock has no path between registers"
+    continue
+  }
+  set skews [lsort -real $skews]
+  set over [llength [lmap skew $skews { if {$skew <= 0.3} continue; set skew }]]
+  puts [format "%-9s %8d %9.3f %9.3f %9d" $clock [llength $skews] [lindex $skews end] \
+    [lindex $skews [expr {int(0.99 * [llength $skews])}]] $over]
+}
+
 # utilization of the core by cells and macros, fill left out
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
