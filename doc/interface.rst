@@ -67,30 +67,44 @@ a brings it a samples later and the frame is combined from ``cir_sfd_sample + sp
 within taps 0 to 511 (span_start is limited to 0 to 480) and never wrap. cir_sfd_sample must lie no more than
 1,024 samples before the count of samples written when the event is taken, or the frame ends as a late SFD.
 
-Writes during finger selection
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Finger selection
+~~~~~~~~~~~~~~~~
 
-The finger selector reads the CIR through the same single port as the writes. A write always takes the port, and
-a read that meets it is made in the next cycle without a write, so that no write and no read is lost. Counting
-the edge that takes the SFD event as cycle 0, the selector makes 49 reads in the order below, each in the first
-cycle at or after its earliest one in which no write is accepted.
+An accepted SFD event starts a finger selection, which reads the CIR through the same single port as the writes.
+Cycles are counted from the rising edge that takes the event (cycle 0), and a write is accepted in cycle c when
+cir_wr_en is high at edge c. A write always takes the port. The selection makes 49 reads, numbered n = 0 to 48.
+Read n has an earliest cycle e(n), and it is made in r(n), the first cycle at or after e(n) in which no write is
+accepted. No write and no read is lost, and a read never shares its cycle with a write.
 
-==========  ======================================  ===========================================================
-reads       taps, in order                          earliest cycle
-==========  ======================================  ===========================================================
-span        span_start to span_start + 31           2 for the first, then the cycle after the previous read
-fingers     the taps of fingers 11 down to 0        6 after the last span read, then the cycle after the
-                                                    previous read
-references  a0 - 2 to a0 + 2                        2 after the last finger read, then 4 after the previous read
-==========  ======================================  ===========================================================
+==========  ========  ==============================  ==================================================
+reads       n         CIR address                     earliest cycle e(n)
+==========  ========  ==============================  ==================================================
+span        0 to 31   S + n                           2 for n = 0, else r(n - 1) + 1
+fingers     32 to 43  the address of rank 43 - n      r(31) + 6 for n = 32, else r(n - 1) + 1
+references  44 to 48  A + n - 46                      r(43) + 2 for n = 44, else r(n - 1) + 4
+==========  ========  ==============================  ==================================================
 
-A read returns the tap as written by every write accepted in an earlier cycle. The fingers and references follow
-the plan (Finger selection) with the ranks taken from the span reads, the weights from the finger reads and the
-references from their own reads. A write accepted in cycle 0 or 1 is therefore seen by every read, and a write
-to a tap outside span_start - 2 to span_start + 33 leaves the fingers and references unchanged. Each write
-accepted during the selection delays its end by one cycle at most. The selection ends 16 cycles after its last
-read. Writes accepted from the SFD event until then count towards no span, and later writes count towards the
-next one.
+The addresses follow from the writes alone:
+
+* S, the span's first tap, comes from the writes accepted before cycle 0 and since the end of the previous
+  selection, or since core_rst_n was released. The first of them with the largest ``|I| + |Q|`` gives the peak,
+  and S is its address less SPAN_PRE, limited to 0 to 480.
+* The ranks order the 32 values returned by the span reads by ``|I| + |Q|``, largest first, and equal magnitudes
+  by address, lowest first. Ranks 0 to 11 are fingers 0 to 11, so the finger reads go from finger 11 to finger 0.
+* A is the address of rank 0. A reference read of an address outside 0 to 511 returns zero and still takes its
+  cycle.
+
+A read returns the tap as written by every write accepted before its own cycle. A write accepted in a read's
+earliest cycle, to any address, moves the read to the next cycle without a write, and the read then returns the
+written value if the write was to its own address. The ranks and the weight shift K come from the span reads, the
+weights from the finger reads and the references from the reference reads, projected on finger 0's weight (plan,
+Finger selection). A write accepted in cycle 0 or 1 is therefore seen by every read. A write to an address outside
+S - 2 to S + 33 is read by none, and it can change the fingers and references only by moving the reads after it.
+
+The selection ends in cycle r(48) + 16. Writes accepted from cycle 0 to cycle r(48) + 15 count towards no span,
+and later writes count towards the next one. Each write accepted during the selection delays its end by one cycle
+at most. With no write during the selection, the reads take cycles 2 to 33, 39 to 50 and 52 to 68 (every fourth),
+and the selection ends in cycle 84.
 
 Byte stream
 -----------
@@ -98,6 +112,14 @@ Byte stream
 A byte is transferred at each rising edge of core_clk at which mac_valid and mac_ready are both high. While
 mac_valid is high and mac_ready low, mac_data, mac_last and mac_err hold. mac_err is high only together with
 mac_last. mac_valid is low while the core domain is in reset and until a byte is ready.
+
+The payload's bytes enter the byte FIFO one RS block at a time. Decoded bit i of the payload, counted from 0 over
+the message and parity bits in the order sent, is known once payload symbol i + 15 is decided, or once the
+payload's last symbol is decided if that comes first. A block's bytes are those whose last bit lies in its message
+symbols. Take as cycle 0 the cycle in which the payload symbol that completes a block's bits is decided. Every byte
+of the block is then in the FIFO by the end of cycle 296, within 297 core_clk cycles. The payload's last block
+takes the whole bound when it holds 55 message symbols and four corrected errors (plan, RS code). mac_ready has no
+effect on this timing.
 
 The byte FIFO holds 64 bytes. A frame that completes sends exactly L bytes, the last with mac_last, and with
 mac_err when one of its RS blocks was uncorrectable. A frame that is aborted after some of its bytes have entered
@@ -179,8 +201,8 @@ Requests that meet
 case                                            outcome
 ==============================================  ================================================================
 a CIR write while the finger selector reads     the write is stored and the read moves to the next cycle without
-                                                a write; what each read returns is given under Writes during
-                                                finger selection
+                                                a write; what each read returns is given under Finger
+                                                selection
 CIR writes between cir_sfd and the end of       stored, and seen by the reads that follow them; they count
 finger selection                                towards no span
 cir_sfd during a frame, while ENABLE is 0 or    ignored and counted in SFD_IGNORED

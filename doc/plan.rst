@@ -151,6 +151,35 @@ degree is above four, or when the number of its roots among the block's k + 8 po
 An uncorrectable block is passed on as received. The bytes are cut from the corrected message bits, and the pad
 bits are dropped.
 
+The decoder takes a block when its last symbol has arrived and works on one block at a time, one step a cycle.
+For a block of k message symbols in which the Chien search finds r roots, the table counts the cycles from the
+decision of the payload symbol that completes the block's bits (cycle 0) to the cycle at whose end the byte FIFO
+takes the block's last byte.
+
+====================================================  ==========================================================
+step                                                  cycles
+====================================================  ==========================================================
+soft values from the decision                         3
+Viterbi decoder to the block's last bit               3, or 16 for the payload's last block, whose last 13 bits
+                                                      leave in the flush after its last symbol
+6-bit symbol, syndromes and start of the decoder      3
+Berlekamp-Massey, iteration i in i + 1 and 9 cycles   108
+error evaluator, iteration i in i + 1 cycles          36
+degree check                                          1
+Chien search with Forney values                       k + 8, and 2 more for each root
+decision                                              1
+a short block moved to the end of its buffer          56 - k (1 for a full block)
+message symbols out                                   k
+byte register                                         1
+====================================================  ==========================================================
+
+The sum is 220 + k + 2 r, or 233 + k + 2 r for the payload's last block. Its largest value, 296 for a last block
+of 55 message symbols with four corrected errors, is the bound that the interface states (Byte stream). An
+uncorrectable block takes no longer, because its search finds fewer roots or is left out. A block never waits for
+the one before it. Even the shortest block, 54 bits, needs at least 41 decisions after the previous block's last
+one, and the lanes take at least 8 cycles a payload symbol (LANES = 6), so the decoder is idle again when it
+arrives. Two RTL assertions in the decoder check this.
+
 Sample ring
 -----------
 

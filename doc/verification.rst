@@ -14,11 +14,12 @@ ring overflow, the byte FIFO limit and the resets. Run on a case folder, it deco
 compares the result with the case's expectations.
 
 A ring overflow in the payload keeps the bytes of every RS block that was decoded before the abort, and the
-frame is then closed as the interface describes (Byte stream). The interface gives no bound on the time from a
-block's last decision to its bytes, so the model assumes 64 payload symbols (768 cycles) and predicts the bytes
-only when the abort comes that much after the last decision that a block needs, or before that decision. The
-schedule brackets the abort between a slow and a fast combiner, and a frame whose outcome differs between the two
-is not written.
+frame is then closed as the interface describes (Byte stream). The interface bounds the time from the decision
+that completes a block's bits to its bytes at 297 cycles (RS_BYTE_CYCLES in the model), and the fetch takes at
+least 12 cycles a payload symbol. The model so takes a block's bytes as sent when the fetch has gone 25 symbols
+past that decision, plus 4 for its lead over the decisions, and predicts nothing when the abort falls between the
+decision and that point. The schedule brackets the abort between a slow and a fast combiner, and a frame whose
+outcome differs between the two is not written.
 
 ==================  ==============================================================================================
 module              contents
@@ -94,6 +95,21 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
 =================================  ============================================================  ==================
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
+
+Two timings that the interface states are not seen at the ports, so no bench assertion checks them directly. The
+byte latency is checked through the overflow run's sixth frame, whose bytes must leave before it is closed. Its
+abort comes 1,430 cycles after the first block's last decision (measured with a probe), so it fails only on a
+latency above that. A frame built like it, with the model's margin cut to one symbol and core_clk slowed from
+payload symbol 380, expected 41 bytes and failed on the RTL ("aborted without bytes, expected its first 41
+bytes").
+
+The finger selector's read order is checked through the cir_span run, whose expectations come from the model's
+copy of the interface's order (Finger selection). Its fourth frame has 18 CIR writes timed against the reads: at
+the event, on a read's own cycle, between the read phases and beside the reference reads. Each write to a tap that
+the selection reads is chosen so that the frame's expected step counts, NCO_FREQ or bytes change if the read that
+it meets saw it when the order says it does not, or the other way round, and the other writes move the reads
+after them. Its fifth frame writes the span again, unchanged, in its first 64 cycles, which moves all 49 reads.
+The end of the selection is checked on one side only: a write in its last cycle must not move the next span.
 
 Own checks
 ----------

@@ -129,13 +129,15 @@ def overflow_symbol(base, event_sample, symbols, clock, lanes, phr_extra, pay_cy
 
 
 # The bytes of an RS block enter the byte FIFO after the decision of the last payload symbol that its bits
-# need (VITERBI_DEPTH symbols later, or the segment's end) and the block's decoding. The interface gives no
-# bound for the decoding, so the model assumes RS_DECODE_SYMBOLS payload symbols (768 cycles at 12 a symbol)
-# and predicts only an abort that comes well after a block's bytes or before its last decision. The fetch
-# runs at most DECISION_LAG symbols ahead of the decisions.
+# need (VITERBI_DEPTH symbols later, or the segment's end) and the block's decoding. The interface bounds that
+# time at RS_BYTE_CYCLES core cycles, and the fetch reads 12 ring rows a payload symbol, at most one a cycle, so
+# the bytes are in the FIFO RS_DECODE_SYMBOLS fetched symbols after the decision. The model predicts only an
+# abort that comes that much after a block's last decision, or before it. The fetch runs at most DECISION_LAG
+# symbols ahead of the decisions.
 VITERBI_DEPTH = 15
 DECISION_LAG = 4
-RS_DECODE_SYMBOLS = 64
+RS_BYTE_CYCLES = 297
+RS_DECODE_SYMBOLS = -(-RS_BYTE_CYCLES // 12)
 
 
 def entered_bytes(result, first, last):

@@ -74,11 +74,14 @@ Open, each with its reason in signoff/pending or below:
   reads 12 ring rows a payload symbol, 141.2 ns against 128.2 ns (DR-7), so longer frames end in a ring overflow
   after about 290 payload symbols, and 13 of the 17 cases differ from the IHP stream (signoff/pending). The sky130
   ring itself keeps up down to 74.9 MHz (plan, The sky130 reference).
-* The interface gives no bound on the time from an RS block's last decision to its bytes. For a ring overflow in
-  the payload the model assumes 768 cycles (doc/verification.rst, Reference model). The interface's read order
-  for finger selection ties it to the selector's timing.
 * Mutants: three survivors that no port-level test can see are listed with their reasons and the runs that met
   them in doc/verification.rst (Mutants).
+* The model and the RTL differ where the bench never goes: the model takes the span's peak over the final CIR
+  contents and the RTL over the writes (they differ when a tap is written twice or out of address order), and a
+  write that raises a finger's tap after its span read leaves the RTL with the low 8 bits of the weight. The
+  interface does not yet say which writes count towards the next span after a sample-domain reset aborts a
+  selection, nor the span of an SFD event with no CIR writes since the last selection (the RTL keeps the old
+  peak). The byte latency bound (297 cycles) is checked at the ports only loosely, above 1,430 cycles.
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (named struct patterns, packed-array parameters, a non-constant part-select), so
   the four-state simulation runs the synthesized netlist.
