@@ -28,11 +28,11 @@ hashed = $(patsubst %,$(HASH)/%.md5,$(1))
 # synthesis reads only the top and the file list of the design description
 $(HASH)/design.rtl: $(DESIGN) FORCE
 	@mkdir -p $(@D)
-	@python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(d["top"], *d["files"])' | cmp -s - $@ \
-	  || python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(d["top"], *d["files"])' > $@
+	@python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(d["top"], *d["files"])' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOW_COMMON := flow/config.tcl flow/load.tcl
-ROUTE_COMMON := $(FLOW_COMMON) flow/config_route.tcl
+ROUTE_COMMON := $(FLOW_COMMON) flow/config_route.tcl flow/rc.tcl
 SDC := constraints/flow.sdc constraints/func.sdc
 
 # synthesis
@@ -60,7 +60,7 @@ $(BUILD)/2_pdn.odb: $(call hashed,$(BUILD)/1_scan.odb flow/pdn.tcl $(FLOW_COMMON
 
 # placement and scan stitching
 place: $(BUILD)/3_place.odb
-$(BUILD)/3_place.odb: $(call hashed,$(BUILD)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl $(FLOW_COMMON) $(SDC))
+$(BUILD)/3_place.odb: $(call hashed,$(BUILD)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/rc.tcl $(FLOW_COMMON) $(SDC))
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl,place)
 	@grep '^setup:' $(BUILD)/place.log
 

@@ -2,7 +2,7 @@ source flow/load.tcl
 source flow/config_route.tcl
 read_db $build/3_place.odb
 read_constraints constraints/flow.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use
 
 # Setup repair with rebuffering strings chains of dozens of buffers on a side path and then misses on

@@ -3,7 +3,7 @@ source flow/config_route.tcl
 read_db $build/4_1_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/shift.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use
 estimate_parasitics -placement
 

@@ -3,7 +3,7 @@ source flow/config_route.tcl
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 

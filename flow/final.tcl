@@ -3,7 +3,7 @@ source flow/config_route.tcl
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 global_connect
 check_placement -verbose

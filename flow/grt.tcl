@@ -3,7 +3,7 @@ source flow/config_route.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use
 
 # Signals on Metal2 to Metal5, with room kept on Metal2 and Metal3 for pin access. At 0.65 and 0.5 the router

@@ -1,7 +1,7 @@
 source flow/load.tcl
 read_db $build/2_pdn.odb
 read_constraints constraints/flow.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 

@@ -3,7 +3,7 @@ source flow/config_route.tcl
 read_db $build/5_1_grt.odb
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 # fill first: placed before the router, plain fill stays clean
 filler_placement $fill_cells

@@ -4,7 +4,7 @@ set database $::env(DB)
 read_db $database
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 
 # parasitics of the routed layout, else the placement estimate
