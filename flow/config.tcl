@@ -79,3 +79,7 @@ set tm1_strap_pitch 100.0
 # placement and routing layers
 set signal_layers {Metal2 Metal5}
 set place_density 0.62
+# Slew and capacitance are repaired with room to spare before routing: on 16d86ab's route 145 pins broke the
+# slew limit after extraction, and weak gates left to drive long wires set the worst placed paths.
+set slew_margin 30
+set cap_margin 20
