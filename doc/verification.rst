@@ -32,7 +32,7 @@ hrp_channel.py      multipath with fractional delays, a raised-cosine pulse, car
                     noise, 8-bit I/Q samples and the 16-bit CIR
 hrp_rx.py           the receiver, bit-exact to the plan: finger selection, combining, the arms, derotation,
                     decision, NCO, timing loop and soft values, with a per-symbol trace; the selector's read
-                    order, for CIR writes that meet it
+                    order, for CIR writes that meet it; the window and crossbar position of every sample read
 hrp_cases.py        reading and writing the case files
 ==================  ==============================================================================================
 
@@ -61,7 +61,9 @@ test=multipath +seed=11            dense channel with RS corrections, SPAN_PRE =
 test=workload                      four 127-byte frames; prints FIGURE payload_symbol_cycles     DR-12, DR-14
 test=idle_long                     120 us idle, then a 127-byte frame; smp_overflow never rises  DR-1
 test=timing_steps +seed=5          line of sight, finger 0 at delay 0, sample-clock offsets of   DR-2, DR-11
-                                   both signs; step counts and NCO_FREQ equal the model's
+                                   both signs; step counts and NCO_FREQ equal the model's; a
+                                   weak frame with finger 0 at delay 19 (span held at 480),
+                                   whose early arm reads window row 2 through the crossbar
 test=smp_reset +seed=3             sample-domain reset in the payload: status 6, bytes closed;   DR-3, DR-4
                                    next beat at the fourth edge is sample 0
 test=core_reset +early_core        core reset in the PHR; CIR writes at the first accepting      DR-3, DR-4, DR-5
@@ -152,50 +154,77 @@ ring overflow there and differ from the IHP stream. sfd_margin ends as a late SF
 bench holds each SFD event until its CIR writes are done, which takes longer. ``REF_PERIOD_NS=`` runs the check
 at the testbench's clocks instead.
 
-Icarus cannot compile the RTL (named struct patterns in ahb_regs, packed-array parameters in gf64_inv and
-phr_decode, a non-constant part-select in rake_lane), so the four-state simulation runs the synthesized netlist,
-and must be rerun when it changes. Each check was seen to fail on a bad input: a netlist with two chain links
-swapped, a chains file with a wrong length, an RTL copy with the mac_valid reset removed, a settings file with a
-wrong macro orientation, a placed database without a clock tree, a saved trace with one theta changed, and the
-sky130 ring that reads every straddling row on its read-write port (ring_lap at 85 MHz).
+Icarus 13.0 cannot compile the RTL, so the four-state simulation runs the synthesized netlist, and must be
+rerun when it changes. With the flags of ``make fourstate`` it stops on:
+
+* the named struct pattern in rtl/ahb_regs.sv (line 230),
+* packed-array parameters in rtl/gf64_inv.sv (line 36) and rtl/phr_decode.sv (line 14),
+* the ``'{default: 1'b0}`` resets of the unpacked buffer-choice copies in rtl/rake_combiner.sv (lines 340
+  and 341).
+
+Each check was seen to fail on a bad input: a netlist with two chain links swapped, a chains file with a wrong
+length, an RTL copy with the mac_valid reset removed, a settings file with a wrong macro orientation, a placed
+database without a clock tree, a saved trace with one theta changed, and the sky130 ring that reads every
+straddling row on its read-write port (ring_lap at 85 MHz).
 
 Mutants
 -------
 
-With the RTL of 16d86ab and the current bench, the bench catches 27 of 30 mutants (26 are needed) and 19 of 20
-in control logic. Three frames were added for survivors of the same draw, and each was run against the mutants
-below.
+With the RTL of bd5629f and the current bench, the bench catches 27 of 30 mutants (26 are needed), and 3 more
+were proved equivalent. In control logic it catches 19 of 20 (14 are needed), and one more was set aside. The
+frames named below were added for survivors of this draw, and each was run against its mutant (numbers from
+the draw).
 
-=======================================  ==============================================================================
-mutant                                   change, and the run and check that fail
-=======================================  ==============================================================================
-symbol_metric, soft_pos saturation       soft_pos saturates at 126 instead of 127; errors, the saturated frame: RS
-                                         symbols corrected 1, expected 0
-finger_select, list entry 1              the compare with list entry 1 reads its bit 10 as 1; cir_span, the rising
-                                         taps: NCO_FREQ 0x0000d01b, expected 0x0000cb1b
-finger_select, list entry 6 (control)    the compare with list entry 6 loses bit 13 of the new magnitude; cir_span,
-                                         the rising taps: NCO_FREQ 0x0000cc1b, expected 0x0000cb1b
-=======================================  ==============================================================================
+============================================  ==============================================================================
+mutant                                        change, and the run and check that fail
+============================================  ==============================================================================
+symbol_metric, soft_pos saturation (5)        soft_pos saturates at 126 instead of 127; errors, the saturated frame: RS
+                                              symbols corrected 1, expected 0
+finger_select, list entry 1 (30)              the compare with list entry 1 reads its bit 10 as 1; cir_span, the rising
+                                              taps: NCO_FREQ 0x0000d01b, expected 0x0000cb1b
+finger_select, list entry 6 (96, control)     the compare with list entry 6 loses bit 13 of the new magnitude; cir_span, the
+                                              rising taps: NCO_FREQ 0x0000cc1b, expected 0x0000cb1b
+rake_combiner, crossbar row 2 (28)            Q bit 6 of the arm unit's share in window row 2 stuck at 0, which clears it
+                                              for the row's first six samples (16 to 21); timing_steps, the third frame:
+                                              LAST_STATUS 2, early steps 1, NCO_FREQ 0x00014b28, expected status 0, no steps
+                                              and 0x00014528
+============================================  ==============================================================================
+
+The arm unit carries the early and late reads of finger 0. At the usual finger delay of 8 the arm reads of a
+payload window (samples 9 to 12) miss row 2, and in the PHR the fault moves the arms of about 20 symbols a
+frame. With the fault modelled, no frame of the bench before this one changed its outcome, and at most one
+timing error value per frame changed. The third frame of timing_steps puts the strongest path at tap 499,
+which holds the span at 480 and finger 0 at delay 19. Only the early reads of a payload window then fall in
+samples 16 to 21. Its weak signal (amplitude 24) keeps every Q value between -37 and 36, so every negative one
+has bit 6 set. The generator models the fault in the receiver (ArmRowBit in tests/gen_cases.py) and accepts
+the frame only when its outcome changes, which rejected seeds 560 to 563. Under the fault the model gives
+status 2, one early step, NCO_FREQ 0x00014b28 and one failed RS block, exactly as the mutated RTL did.
 
 The check that an aborted frame sends its first bytes before it is closed failed on a copy of the overflow case
 whose sixth frame lists 42 bytes ("closed by byte 41, before its first 42 bytes had left").
 
 The survivors are left standing because no input reaches them at the ports.
 
-=======================================  ==============================================================================
-survivor                                 change, why no run fails, and the runs that meet it
-=======================================  ==============================================================================
-finger_select, finger_wi                 finger_wi has no reset. Every selection shifts in all 12 weights before the
-                                         combiner or the projection reads one, and a core reset restarts the
-                                         selection. Every run with a frame, and core_reset in mid-PHR, meet it.
-window_fetch, payload fetch limit        ``pay_index < 57`` for ``pay_index < 61``. The fetch waits for the timing
-                                         decisions and was 3 payload windows ahead when the payload length arrived
-                                         in every run (measured with a probe on 8 of the runs), so neither limit is
-                                         reached.
-sync_cell, core-state synchronizer       its second stage runs on the falling edge of hclk. The configuration copy
-                                         that a core reset makes due starts half an hclk cycle earlier, and the
-                                         interface bounds the copy only from above. core_reset and hclk_reset meet
-                                         it.
-rs_decode, previous locator (control)    one bit of the previous locator is taken from the carry when the locator's
-                                         length changes. Not analysed, as the control bar is met.
-=======================================  ==============================================================================
+============================================  ==============================================================================
+survivor                                      change, why no run fails, and the runs that meet it
+============================================  ==============================================================================
+finger_select, finger_wi (3)                  finger_wi has no reset. Every selection shifts in all 12 weights before the
+                                              combiner or the projection reads one, and a core reset restarts the selection.
+                                              Every run with a frame, and core_reset in mid-PHR, meet it.
+window_fetch, payload fetch limit (24)        ``pay_index < 57`` for ``pay_index < 61``. The fetch waits for the timing
+                                              decisions and was 3 payload windows ahead when the payload length arrived in
+                                              every run (measured with a probe on 8 of the runs), so neither limit is
+                                              reached.
+sync_cell, core-state synchronizer (10)       its second stage runs on the falling edge of hclk. The configuration copy that
+                                              a core reset makes due starts half an hclk cycle earlier, and the interface
+                                              bounds the copy only from above. core_reset and hclk_reset meet it.
+rs_decode, previous locator (110, control)    one bit of the previous locator is taken from the carry when the locator's
+                                              length changes. Not analysed, as the control bar is met.
+============================================  ==============================================================================
+
+Set aside by rule, not proved: 91 (control), rtl/timing_loop.sv:521 ``dec_seen <= 1'b0;``, with bit 0 of the
+constant inverted. The sign-off command sets a survivor aside, without a proof, and draws another in its place
+when all that it changes is a RAM's pins while idle, reads that no output uses, or one address bit inverted at
+every access, or when it shows only while a clock gate's test pin is raised, which the sign-off configuration
+holds at 0 (its ``[[inserted]]`` table). Its note does not say which of these it found for 91, and no run was
+made to tell.

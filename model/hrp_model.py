@@ -167,10 +167,11 @@ class FrameContext:
     lanes: int
 
 
-def frame_outcome(config, fields, store, cir, context, trace=None, title="", late_writes=()):
+def frame_outcome(config, fields, store, cir, context, trace=None, title="", late_writes=(), receiver=rx.Receiver):
     """Expectation and receiver result of one frame as the testbench plays it.
 
     late_writes holds the CIR writes taken from the frame's SFD event on, as (cycle, address, (I, Q)).
+    receiver is the receiver's class, which a test may replace with one that models a fault.
     """
     if fields.core_reset_at_beat != NONE:
         return cases.Expectation(STATUS_DROPPED, 0, []), None
@@ -180,7 +181,7 @@ def frame_outcome(config, fields, store, cir, context, trace=None, title="", lat
     selection = None
     if late_writes:
         selection = rx.select_with_writes(cir, config.span_pre, late_writes)[:2]
-    result = rx.Receiver(config).receive(store, sfd_sample, cir, selection)
+    result = receiver(config).receive(store, sfd_sample, cir, selection)
     if trace is not None:
         rx.write_trace(trace, result, title)
 

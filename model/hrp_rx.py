@@ -268,11 +268,22 @@ class Receiver:
     def __init__(self, config):
         self.config = config
 
-    def combine(self, samples, start, signs, fingers, ncpb):
+    def window_read(self, samples, index, first, arm=False):
+        """Samples at absolute indices, read from the window whose first sample is first.
+
+        arm marks the early and late reads, which the crossbar serves through a unit of their own. The window
+        and the unit do not change the samples; they let a test model a fault of the crossbar.
+        """
+        return samples.read(index)
+
+    def combine(self, samples, start, signs, fingers, ncpb, first=None):
+        """Metric and arms of one candidate; the window starts at first (default start - 1)."""
+        if first is None:
+            first = start - 1
         chips = np.arange(ncpb, dtype=np.int64)
         sign = np.array(signs, dtype=np.int64)
         index = start + chips[:, None] + fingers.delay[None, :]
-        rx_i, rx_q = samples.read(index)
+        rx_i, rx_q = self.window_read(samples, index, first)
         wi = fingers.weight_i[None, :]
         wq = fingers.weight_q[None, :]
         metric_i = int(np.sum(sign[:, None] * (wi * rx_i + wq * rx_q)))
@@ -283,7 +294,7 @@ class Receiver:
         w0q = int(fingers.weight_q[0])
 
         def arm(chosen, offset):
-            arm_i, arm_q = samples.read(start + chosen + d0 + offset)
+            arm_i, arm_q = self.window_read(samples, start + chosen + d0 + offset, first, arm=offset != 0)
             return (int(np.sum(sign[chosen] * (w0i * arm_i + w0q * arm_q))),
                     int(np.sum(sign[chosen] * (w0i * arm_q - w0q * arm_i))))
 
@@ -328,8 +339,15 @@ class Receiver:
                 hop, signs = scrambler.symbol(ncpb)
                 toff = sum(steps[:k - 1]) if k >= 2 else 0
                 start0 = base + tx.symbol_offset(k) + hop * ncpb + toff
-                m0, e0, l0, o0 = self.combine(samples, start0, signs, fingers, ncpb)
-                m1, e1, l1, o1 = self.combine(samples, start0 + nsym // 2, signs, fingers, ncpb)
+
+                # a payload window is fetched before the step of symbol k-2 is known, so it starts two samples
+                # ahead of the offset without that step, and the step moves the reads within it instead
+                lead = 1
+                if ncpb == tx.PAY_NCPB:
+                    lead = 2 + (steps[k - 2] if k >= 2 else 0)
+                m0, e0, l0, o0 = self.combine(samples, start0, signs, fingers, ncpb, start0 - lead)
+                m1, e1, l1, o1 = self.combine(samples, start0 + nsym // 2, signs, fingers, ncpb,
+                                              start0 + nsym // 2 - lead)
 
                 angle = theta >> 24
                 cosine = COS_TABLE[angle]

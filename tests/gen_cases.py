@@ -368,6 +368,30 @@ def case_idle_long(lanes):
     return builder
 
 
+# The crossbar ORs the eight samples of a window row into each unit's share in order, so a bit lost after
+# the sixth term is lost for the row's first six samples. ArmRowBit reads the early and late arms with Q bit 6
+# of window samples 16 to 21 taken as 0, a fault that the frame with finger 0 at delay 19 must show. Every
+# negative Q value down to -64 has that bit set, so a weak signal meets it on about half the reads.
+class ArmRowBit(rx.Receiver):
+    def window_read(self, samples, index, first, arm=False):
+        sample_i, sample_q = super().window_read(samples, index, first, arm)
+        if arm:
+            offset = np.asarray(index) - first
+            hit = (offset >= 16) & (offset <= 21) & (sample_q & 0x40 != 0)
+            sample_q = np.where(hit, sample_q - 64, sample_q)
+        return sample_i, sample_q
+
+
+def arm_row_bit_matters(builder, built):
+    if built.result.fingers.delay[0] != 19:
+        return f"finger 0 at delay {built.result.fingers.delay[0]}"
+    expectation, _ = model.frame_outcome(builder.config, built.fields, built.store, built.cir, built.context,
+                                         late_writes=built.late, receiver=ArmRowBit)
+    if expectation.words() == built.expectation.words():
+        return "outcome does not depend on Q bit 6 of the arms' samples 16 to 21"
+    return None
+
+
 def case_timing_steps(lanes):
     writes = TRACKING + [(config.SPAN_PRE, 0), (config.NCO_FREQ_INIT, nco_word(1.5))]
     builder = CaseBuilder("timing_steps", writes, lanes)
@@ -387,6 +411,11 @@ def case_timing_steps(lanes):
                              noise=4.0, accept=steps(True)))
     builder.add(FrameRequest(90, los_paths, seed=550, seeds=30, cfo_ppm=1.5, sco_ppm=-40.0, noise=4.0,
                              accept=steps(False)))
+
+    # the strongest path at tap 499 holds the span at 480, so finger 0 lies at delay 19 and a payload
+    # window's early arm reads window samples 20 and 21, the late arm 22 and 23
+    builder.add(FrameRequest(20, lambda rng: los_paths(rng, 499), seed=560, seeds=20, cfo_ppm=1.5, noise=4.0,
+                             amplitude=24.0, sfd_latency=800, accept=arm_row_bit_matters))
     return builder
 
 

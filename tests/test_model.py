@@ -15,7 +15,7 @@ import hrp_fec as fec
 import hrp_model as model
 import hrp_rx as rx
 import hrp_tx as tx
-from hrp_config import Config, PAY_LOOP, PHR_LOOP
+from hrp_config import Config, PAY_LOOP, PAY_TE_THRESHOLD, PHR_LOOP
 
 
 # galois field and rs code
@@ -376,6 +376,38 @@ def frame_through(paths, cir_paths, length=30, amplitude=80.0, seed=5):
     sample_i, sample_q = link.render(frame.chips(), lead + frame.chip_span + 300, lead, rng)
     result = rx.Receiver(Config()).receive(rx.SampleStore(0, sample_i, sample_q), lead, reference.cir(rng))
     return frame, result
+
+
+class WindowReads(rx.Receiver):
+    def __init__(self, config):
+        super().__init__(config)
+        self.offsets = []
+
+    def window_read(self, samples, index, first, arm=False):
+        self.offsets.append(np.asarray(index) - first)
+        return super().window_read(samples, index, first, arm)
+
+
+@pytest.mark.parametrize("sco_ppm", [60.0, -60.0])
+def test_payload_reads_move_with_the_step_of_symbol_k_minus_2(sco_ppm):
+    config = Config().write(PHR_LOOP, 0x0A0A150A).write(PAY_LOOP, 0x07081407).write(PAY_TE_THRESHOLD, 2)
+    rng = np.random.default_rng(3)
+    paths = [(30.0, 1.0), (34.0, 0.3j), (40.0, -0.2)]
+    synthesis = model.synthesize(bytes(rng.integers(0, 256, 40).tolist()), config,
+                                 channel.Channel(paths, phase=0.9, sco_ppm=sco_ppm), rng)
+    receiver = WindowReads(config)
+    result = receiver.receive(rx.SampleStore(0, synthesis.sample_i, synthesis.sample_q), synthesis.lead,
+                              synthesis.cir)
+    steps = [s.step for s in result.symbols]
+    assert any(steps[tx.PHR_SYMBOLS - 2:])
+    assert all(o.min() >= 0 and o.max() < rx.WINDOW for o in receiver.offsets)
+
+    # four reads a candidate (lanes, early, late, on time), two candidates a symbol
+    nearest = int(result.fingers.delay.min())
+    for k in range(tx.PHR_SYMBOLS, len(steps)):
+        shift = 1 + steps[k - 2]
+        assert receiver.offsets[8 * k].min() == nearest + 1 + shift
+        assert receiver.offsets[8 * k + 1].min() == int(result.fingers.delay[0]) + shift
 
 
 def test_two_ray_burst_gives_no_timing_error_on_time():

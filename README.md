@@ -19,10 +19,10 @@ below name the run and commit that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 | sign-off bench, RTL of 16d86ab with the current bench |
-| payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, 16d86ab |
-| coverage of lines and branches | 90% | 99.7% of lines, 98.4% of branches | sign-off coverage, RTL of 16d86ab with the current bench |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, RTL of 16d86ab with the current bench |
+| bench runs on the RTL | all pass | 12 of 12 | sign-off bench, RTL of bd5629f with the current bench |
+| payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, bd5629f |
+| coverage of lines and branches | 90% | 99.7% of lines, 98.4% of branches | sign-off coverage, RTL of bd5629f with the current bench |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, RTL of bd5629f with the current bench |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations (sky130 ring at 85 MHz on 4 cases), pass | trace check, c26fc2d with the new sky130 ring |
 | synthesized cells, LANES = 4 | about 33,000 (estimate) | 48,156 logic cells | synthesis, 16d86ab |
 | sky130 reference: same byte stream | all cases equal | at 85 MHz 4 of 17 cases equal (pending); at the bench's clocks 17 of 17; 48,156 IHP against 50,701 sky130 logic cells | reference check, c26fc2d with the new sky130 ring |
