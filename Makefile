@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all flow synth floorplan scan pdn place cts grt route gds eco views clock-report signoff \
+.PHONY: all flow synth floorplan scan pdn place cts grt route gds eco clock-report signoff \
   check-floorplan early clean-flow FORCE
 
 DESIGN ?= design.json
@@ -123,42 +123,8 @@ $(BUILD)/7_eco.gds: $(call hashed,$(BUILD)/7_eco.odb scripts/stream_gds.py)
 
 flow: eco
 
-# hand-off views of the final database
-VIEWS ?= build/views
-CORNERS := slow fast
-.PHONY: views-gds views-lef views-lib views-netlist views-spef views-sdc
-views: views-gds views-lef views-lib views-netlist views-spef views-sdc
-views-gds: $(VIEWS)/$(TOP).gds
-views-lef: $(VIEWS)/$(TOP).lef
-views-lib: $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
-views-netlist: $(VIEWS)/$(TOP).v
-views-spef: $(CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
-views-sdc: $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
-
-$(VIEWS)/$(TOP).gds: $(call hashed,$(BUILD)/7_eco.gds)
-	@mkdir -p $(@D)
-	cp $(BUILD)/7_eco.gds $@
-$(VIEWS)/$(TOP).v: $(call hashed,$(BUILD)/7_eco.gds)
-	@mkdir -p $(@D)
-	cp $(BUILD)/7_eco.v $@
-$(VIEWS)/$(TOP)_%.spef: $(call hashed,$(BUILD)/7_eco.gds)
-	@mkdir -p $(@D)
-	cp $(BUILD)/7_eco_$*.spef $@
-$(VIEWS)/%.sdc: $(call hashed,constraints/%.sdc)
-	@mkdir -p $(@D)
-	cp constraints/$*.sdc $@
-$(VIEWS)/$(TOP).lef: $(call hashed,$(BUILD)/7_eco.gds flow/abstract.tcl flow/config.tcl)
-	@mkdir -p $(@D)
-	$(call run,VIEWS=$(VIEWS) $(OPENROAD) flow/abstract.tcl,views_lef)
-
-# one corner a session, or every view takes the slow corner's clock-to-output
-$(VIEWS)/$(TOP)_%.lib: $(call hashed,$(BUILD)/7_eco.gds flow/timing_model.tcl flow/config.tcl $(VIEWS)/timing_model.sdc)
-	$(call run,VIEWS=$(VIEWS) CORNER=$* $(OPENROAD) flow/timing_model.tcl,views_lib_$*)
-
-# the timing model's arcs must not hold the ports' driving cell, which the integrating level supplies
-$(VIEWS)/timing_model.sdc: $(call hashed,constraints/func.sdc)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' constraints/func.sdc > $@
+# hand-off views and their read-back
+include flow/views.mk
 
 # clock skew and insertion delay of the routed trees
 CLOCK_REPORT_DB ?= $(BUILD)/7_eco.odb
@@ -186,7 +152,7 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/hrp_demod.toml --early $(BUILD)/3_place.odb
 
 clean-flow:
-	rm -rf $(BUILD)/hash $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/synth.v $(BUILD)/*.gds $(BUILD)/*.def $(BUILD)/*.spef $(VIEWS)
+	rm -rf $(BUILD)/hash $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/synth.v $(BUILD)/*.gds $(BUILD)/*.def $(BUILD)/*.spef $(VIEWS) $(VIEWS_WORK)
 
 -include flow/sky130/reference.mk
 include flow/checks.mk

@@ -66,7 +66,9 @@ Open, each with its reason in signoff/pending or below:
   corner.
 * Clock-pin slew on 30 sample-tree pins (263 ps at typ against 150 ps): one leaf net of the sample tree runs
   530 um along the ring column.
-* The hand-off views (`make views`) are made from the ECO database and have not been made from this route.
+* The hand-off views (`make views`) have been made and read back only from the final database of c26fc2d's
+  route, standing in for the ECO stage's output, which that run did not make (run record "Hand-off views of
+  c26fc2d's route"). Their read-back passed, with all twelve setup and hold figures equal to sign-off's.
   `make signoff` has not yet run end to end from a clean checkout.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
@@ -100,7 +102,9 @@ constraint that matches nothing, an illegal macro or an unconnected supply), the
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching (build/flow/3_place.odb) |
 | `make route`, `make gds`, `make eco` | clock tree, shift-mode hold, global and detailed routing, final database, GDS, ECO on the routed database |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC in build/views |
+| `make views` | GDS, LEF, netlist, and Liberty, SPEF and stand-alone SDC per corner in build/views |
+| `make views-signoff`, `make views-check` | sign-off's slack on the views' database, then every view read back against it |
+| `make views-doc` | the pin table of the integration notes, from the LEF |
 | `make signoff` | the whole flow from a clean checkout, `signoff run` in full, then the project's own checks |
 | `make scan-sim`, `make fourstate`, `make clock-report`, `make check-floorplan-final`, `make trace-check` | the project's own checks |
 | `make reference` | the sky130 reference netlist and its 85 MHz SDC in build/views/reference, and both instance counts |
