@@ -83,3 +83,6 @@ set place_density 0.62
 # slew limit after extraction, and weak gates left to drive long wires set the worst placed paths.
 set slew_margin 30
 set cap_margin 20
+# Wires over this length are buffered: on flow2's route the crossbar's row-to-lane OR and the window address
+# path kept o21ai_1 and nand2_1 gates driving 0.14 to 0.19 pF, which timing repair cannot buffer.
+set max_wire_length 300

@@ -148,7 +148,7 @@ read_constraints constraints/flow.sdc
 estimate_parasitics -placement
 
 # slew and capacitance, then setup and hold at both corners
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 
 # delay cells serve the macros' long hold at their address and control pins

@@ -17,7 +17,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt_c
 
 # repair with global-route parasitics, then reroute what moved
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -142,7 +142,7 @@ puts "place: $gates clock gates moved to their registers"
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 # rebuffering strings chains of dozens of buffers on side paths here, so setup repair sizes, swaps and clones only
 repair_timing -setup -skip_last_gasp -skip_buffering
 detailed_placement
