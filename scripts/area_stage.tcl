@@ -25,7 +25,7 @@ proc origin {inst master synth_names} {
   if {[dict exists $synth_names $name]} { return synthesized }
   foreach {pattern kind} {
     clkbuf* clock_tree clkload* clock_tree delaybuf* clock_tree clone* timing_clone
-    hold* hold_func hold_shift* hold_shift input* port_buffer output* port_buffer
+    hold* hold input* port_buffer output* port_buffer
     place* repair_design rebuffer* timing_rebuffer split* timing_split wire* repair_design
     gate_clone* timing_clone
   } {

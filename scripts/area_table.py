@@ -17,7 +17,7 @@ STAGES = [
     ("ECO", "7_eco.odb"),
 ]
 ORDER = ["synthesized", "port_buffer", "repair_design", "timing_rebuffer", "timing_split", "timing_clone",
-         "clock_tree", "hold_func", "hold_shift", "diode", "tap", "other"]
+         "clock_tree", "hold", "diode", "tap", "other"]
 
 
 def synth_names(netlist):

@@ -31,22 +31,30 @@ def read_paths(file):
 
 def read_spef(file):
     """Total capacitance (pF), summed resistance (kohm) and connected pins of every net."""
+    # cap_scale and res_scale come from the header, ahead of every net
     names = {}
     nets = {}
     section = None
     net = None
+    cap_unit = {"PF": 1.0, "FF": 1e-3}
+    res_unit = {"KOHM": 1.0, "OHM": 1e-3}
+    cap_scale = res_scale = None
     with open(file) as spef:
         for line in spef:
             words = line.split()
             if not words:
                 continue
             key = words[0]
-            if key == "*NAME_MAP":
+            if key == "*C_UNIT":
+                cap_scale = float(words[1]) * cap_unit[words[2]]
+            elif key == "*R_UNIT":
+                res_scale = float(words[1]) * res_unit[words[2]]
+            elif key == "*NAME_MAP":
                 section = "map"
             elif key == "*D_NET":
                 section = "net"
                 net = names.get(words[1], words[1]).replace("\\", "")
-                nets[net] = {"cap": float(words[2]), "res": 0.0, "pins": set()}
+                nets[net] = {"cap": float(words[2]) * cap_scale, "res": 0.0, "pins": set()}
             elif key in ("*CONN", "*CAP", "*RES"):
                 section = key
             elif key == "*END":
@@ -62,7 +70,7 @@ def read_spef(file):
                 pin = names.get(instance, instance) + ("/" + port if port else "")
                 nets[net]["pins"].add(pin.replace("\\", ""))
             elif section == "*RES" and len(words) == 4:
-                nets[net]["res"] += float(words[3])
+                nets[net]["res"] += float(words[3]) * res_scale
     if not nets:
         sys.exit(f"{file}: no nets")
     return nets
@@ -154,6 +162,16 @@ def main():
                 ratios[kind]["length"].append(wire[name] / guide[name])
 
     lines = summary
+    rows = list(csv.DictReader(open(out / "nets.csv")))
+    for kind in ("path", "sample"):
+        for low, high in ((0, 50), (50, 200), (200, 600), (600, float("inf"))):
+            band = [row for row in rows if row["class"] == kind and low <= float(row["wire_um"]) < high
+                    and float(row["cap_estimate_pf"]) > 0 and float(row["res_estimate_kohm"]) > 0]
+            if band:
+                lines.append(f"nets ({kind}, routed {low} to {high} um): {len(band)}, extracted over estimate: "
+                             f"capacitance {statistics.median(float(r['cap_extracted_pf']) / float(r['cap_estimate_pf']) for r in band):.2f}, "
+                             f"resistance {statistics.median(float(r['res_extracted_kohm']) / float(r['res_estimate_kohm']) for r in band):.2f}, "
+                             f"wire over guide {statistics.median(float(r['wire_um']) / max(float(r['guide_um']), 1e-9) for r in band):.2f}")
     for kind, values in ratios.items():
         for measure, series in values.items():
             if series:

@@ -5,7 +5,7 @@ set views $::env(VIEWS)
 set top $::env(TOP)
 set corner $::env(CORNER)
 set report [open $::env(REPORT) w]
-set cases tests/cases/views_top
+set cases tests/views_top
 
 proc result {name passed detail} {
   global report
