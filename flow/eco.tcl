@@ -112,6 +112,11 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
+# Each detailed_route call redoes pin access and track assignment for the whole block (10 and 5 minutes on
+# flow2's ECO), so the diodes for the rerouted nets go in from the global route, ahead of the one call.
+repair_antennas $antenna_cell -iterations $antenna_iterations
+check_placement -verbose
+
 set route_args [list -droute_end_iter $drt_iterations -or_seed 1 -verbose 1 -output_drc $build/7_eco_drc.rpt]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -128,7 +133,9 @@ write_db $build/7_eco.odb
 write_def $build/7_eco.def
 write_verilog -remove_cells $fill_cells $build/7_eco.v
 
-# the result, with the flow's extraction of the edited layout
+# the result, with the flow's extraction of the edited layout; on flow2's ECO the spread read "e" by this
+# point, though nothing in this script sets it, so the settings are read again
+source flow/config_route.tcl
 extract_corners $build/7_eco $rcx_rules $rc_spread
 puts "eco: after [misses]"
 report_slack $build/7_eco_slack.rpt

@@ -82,6 +82,9 @@ proc report_slack {file} {
 
 # extraction with the kit's nominal rules; each corner takes its spread of capacitance
 proc extract_corners {prefix rules spread} {
+  if {[llength $spread] % 2 || ![string is double -strict [lindex $spread 1]]} {
+    error "capacitance spread '$spread' is not a list of corners and scales"
+  }
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rules
   write_spef $prefix.spef
