@@ -25,6 +25,18 @@ f007a6d, 976e51b       final            core_clk     -3.656    -213.8    -0.341 
 16d86ab, 9d1ccd1       clock tree       core_clk     -0.074    -0.074    +0.097                    48,156       1,650,386     route_16d86ab.rst
 16d86ab, 9d1ccd1       global route     core_clk     -0.377    -2.830    +0.099  0                 48,156       1,659,248     route_16d86ab.rst
 16d86ab, 9d1ccd1       final            core_clk     -2.480    -126.977  -0.051  0         0       48,156       1,659,433     route_16d86ab.rst
+16d86ab, 47d7a52       final            core_clk     -2.480    -126.977  -0.051  0         0       48,156       1,659,433     estimate_16d86ab.rst
+bd5629f, d611806       placement        core_clk     -0.358    -1.065                              48,273       1,572,167     route_bd5629f.rst
+bd5629f, d611806       clock tree       core_clk     -0.189    -0.189    +0.100                    48,273       1,654,773     route_bd5629f.rst
+bd5629f, d611806       global route     core_clk     -0.348    -1.994    +0.030  0                 48,273       1,668,833     route_bd5629f.rst
+bd5629f, d611806       final            core_clk     -2.151    -12.105   +0.029  0         0       48,273       1,668,953     route_bd5629f.rst
+bd5629f, d611806       ECO, sign-off    core_clk     -1.351    -9.497    +0.014            0       48,273       1,671,562     signoff_flow2.rst
+bd5629f, e0073ce       placement        core_clk     -0.518    -2.044                              48,273       1,580,818
+bd5629f, e0073ce       clock tree       core_clk     -0.252    -1.631    +0.099                    48,273       1,666,093
+bd5629f, e0073ce       global route     core_clk     -1.126    -22.348   +0.089  0                 48,273       1,685,097
+bd5629f, 882bbb8       placement        core_clk     -0.004    -0.010                              49,720       1,627,635
+bd5629f, 882bbb8       clock tree       core_clk     -0.229    -0.754    +0.100                    49,720       1,720,017
+bd5629f, 882bbb8       global route     core_clk     -0.712    -8.794    -0.049  0                 49,720       1,762,246
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -35,3 +47,11 @@ was committed; they count cells and show the placement step's repair (the 23:06 
 placement, the later ones do). Runs of the reference model that decided the timing error are in
 timing_error_detector.rst. The detailed route of 73ce4f7 was stopped during the router's third pass. Its timing is
 that of global route, and its DRC count that of the router after the second pass.
+
+The run of 16d86ab with 47d7a52 rebuilt the frozen RTL's route in a new build folder, to compare the global-route
+estimate with extraction; its figures equal those of 9d1ccd1. The runs of bd5629f are in the build folders flow2
+(d611806), flow3 (e0073ce) and flow4 (882bbb8). From e0073ce on, the estimates are scaled per corner (587609d), so
+their placement and global-route figures are read with 1.35 times the wire capacitance at the slow corner and are
+not comparable with the earlier rows. flow3 and flow4 stopped at the global-route bar (-0.42 ns); flow3's route was
+stopped for time, and flow4's was carried on past the bar to judge the estimate against extraction. The sign-off
+row's area is the cell and macro area that sign-off reports; its hold is the worst over modes and corners.

@@ -9,37 +9,42 @@ Software sees an AHB-Lite register file. The block is one flat level with three 
 120 MHz, smp_clk 124.8 MHz, hclk 50 MHz), closed at the IHP slow corner. A sky130 netlist of the same RTL is
 synthesized as a reference that must give the same byte stream on the same testbench.
 
-![routed layout of 16d86ab](runs/route_16d86ab.png)
+![routed layout of the crossbar change, bd5629f](runs/route_bd5629f.png)
 
-**The block is not signed off.** A whole sign-off run has been made on the routed database of the frozen RTL
-(16d86ab, flow of 9d1ccd1). It ends SIGNOFF OPEN: 25 checks pass, among them drc, lvs, ir and crossings, and
-every miss stands in signoff/pending with its figure (runs/signoff_16d86ab.rst). The ECO stage, which repairs
-the misses below, was stopped for time, so the sign-off run read the final database in its place. The figures
-below name the run and commit that made them.
+**The block is not signed off.** The last whole sign-off run judged the ECO database of the crossbar change's
+route (RTL of bd5629f, flow of d611806, runs/signoff_flow2.rst; figures recorded in runs/signoff.csv). It ends
+with setup, clocks and electrical open, each standing in signoff/pending with its figure, and 26 checks passed,
+among them drc, lvs, ir, crossings, equiv, gatesim, mutants and the bench. The flow has changed since that route
+(estimate scaled per corner, long wires buffered, Kogge-Stone adders), and no route of the current flow has been
+judged by sign-off. The figures below name the run and commit that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 | sign-off bench, RTL of bd5629f with the current bench |
-| payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, bd5629f |
-| coverage of lines and branches | 90% | 99.7% of lines, 98.4% of branches | sign-off coverage, RTL of bd5629f with the current bench |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, RTL of bd5629f with the current bench |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations (sky130 ring at 85 MHz on 4 cases), pass | trace check, c26fc2d with the new sky130 ring |
-| synthesized cells, LANES = 4 | about 33,000 (estimate) | 48,156 logic cells | synthesis, 16d86ab |
-| sky130 reference: same byte stream | all cases equal | at 85 MHz 4 of 17 cases equal (pending); at the bench's clocks 17 of 17; 48,156 IHP against 50,701 sky130 logic cells | reference check, c26fc2d with the new sky130 ring |
-| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um; 63.5% after routing | floorplan and final, 16d86ab |
-| detailed route violations | 0 | 0 after 8 passes and one antenna round | route, 16d86ab |
-| setup, core_clk, slow corner | no negative slack | -2.480 ns, 90 endpoints (pending) | sign-off, 16d86ab final |
-| hold, every mode and corner | no negative slack | -0.051 ns at the fast corner, 6 endpoints (pending) | sign-off, 16d86ab final |
-| slew and capacitance | Liberty and SDC limits | 145 slew, 45 capacitance misses at the slow corner (pending) | sign-off, 16d86ab final |
-| clock-pin slew at typ | 150 ps | 263 ps on 30 sample-tree pins (pending) | sign-off, 16d86ab final |
-| static IR drop per rail | 3% | passed | sign-off ir, 16d86ab final |
-| LVS | clean | passed (11 of 11) | sign-off lvs, 16d86ab final |
-| DRC | clean | passed (main rules; the extra rules left out as at a release, density not checked) | sign-off drc, 16d86ab final |
-| scan shift through the eight chains | all pass | 8 of 8 on the routed netlist | scan-sim, 16d86ab final |
-| floorplan and scan targets on the routed database | all pass | 27,585 passed, 0 failed | check-floorplan, 16d86ab final |
-| clock trees: fanout at most 8, skew and insertion delay | reported | pass; core_clk registers 3.02 ns mean, 1.15 ns spread at the slow corner | clock-report, 16d86ab final |
-| power at the bench's workload | reported | 48.6 mW | sign-off power, 16d86ab final |
-| unknowns after reset (four-state) | none on a control output | pass | fourstate, 16d86ab |
+| bench runs on the RTL | all pass | 12 of 12 | sign-off bench, bd5629f RTL with the bench of 70a770a |
+| payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
+| coverage of lines and branches | 90% | 99.69% of lines, 98.39% of branches | sign-off coverage, same run |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, 54f8af6 |
+| synthesized cells, LANES = 4 | about 33,000 (estimate) | 48,273 logic cells (49,720 with the adders of 882bbb8) | synthesis, bd5629f |
+| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 48,273 IHP against 50,012 sky130 logic cells | reference check, 54f8af6 |
+| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 63.9% after routing | sign-off, flow2 ECO |
+| detailed route violations | 0 | 0 (route and ECO) | flow2 |
+| setup, core_clk, slow corner | no negative slack | -1.351 ns, 32 endpoints (pending) | sign-off, flow2 ECO |
+| hold, every mode and corner | no negative slack | met, worst +0.014 ns (shift, fast) | sign-off, flow2 ECO |
+| slew and capacitance | Liberty and SDC limits | 8 slew, 6 capacitance misses at the slow corner (pending) | sign-off, flow2 ECO |
+| clock-pin slew at typ | 150 ps | 215.7 ps on 30 pins (pending) | sign-off, flow2 ECO |
+| port skew | 0.5 ns core_clk, 0.6 ns hclk | 0.803 ns and 0.607 ns (pending) | sign-off, flow2 ECO |
+| static IR drop per rail | 3% | 0.196% (2.35 mV) | sign-off ir, flow2 ECO |
+| LVS | clean | passed (11 of 11) | sign-off lvs, flow2 ECO |
+| DRC | clean | passed (main rules; the extra rules left out as at a release, density not checked) | sign-off drc, flow2 ECO |
+| scan shift through the eight chains | all pass | 8 of 8 on the routed netlist | scan-sim, flow2 ECO |
+| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, flow2 ECO |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 2.38 ns mean, 1.62 ns spread; 1.95 ns worst between registers that exchange data (not met) | clock-report, flow2 final |
+| power at the bench's workload | reported | 49.4 mW | sign-off power, flow2 ECO |
+| unknowns after reset (four-state) | none on a control output | pass | fourstate, 54f8af6 |
+| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, 16d86ab's final database |
+
+flow2, flow3 and flow4 name build folders of the runs listed in runs/README.rst, which gives the commits of each.
 
 ## Status
 
@@ -54,22 +59,27 @@ ring; constraints for the func and shift modes, with capture timed in shift mode
 and ECO, with eight balanced scan chains, clock trees within the fanout limit of 8, a shift-mode hold stage,
 routing on Metal1 to Metal5 with antenna repair, and make targets for the hand-off views; the own checks (scan shift simulation,
 four-state simulation, clock report, floorplan check, trace check); the sky130 reference (LANES = 6) and the
-reference check; `make signoff`.
+reference check; `make signoff`. After the freeze the crossbar's selects were decoded ahead of their registers
+(bd5629f), for the sign-off report of 16d86ab's route; the hand-off views with their read-back and the
+integration notes (doc/integration.rst) are in place.
 
 Open, each with its reason in signoff/pending or below:
 
-* Timing on the routed design. Global route estimated the combiner's crossbar select nets well below what
-  extraction finds, so weak gates were left on them: after routing, setup misses by 2.48 ns on 90 endpoints and
-  145 pins break the slew limit (runs/route_16d86ab.rst). The ECO stage repairs them on the extracted database
-  (on the route of 976e51b its repair reached -0.004 ns before rerouting), but its detailed route found 11,662
-  violations in its first pass and was stopped. Six ring capture paths miss hold by up to 0.051 ns at the fast
-  corner.
-* Clock-pin slew on 30 sample-tree pins (263 ps at typ against 150 ps): one leaf net of the sample tree runs
-  530 um along the ring column.
-* The hand-off views (`make views`) have been made and read back only from the final database of c26fc2d's
-  route, standing in for the ECO stage's output, which that run did not make (run record "Hand-off views of
-  c26fc2d's route"). Their read-back passed, with all twelve setup and hold figures equal to sign-off's.
-  `make signoff` has not yet run end to end from a clean checkout.
+* Timing closure. Sign-off reads -1.351 ns of setup on the ECO database of flow2, on the window address path and
+  the crossbar's row-to-lane wires, where weak gates drive several hundred um (runs/signoff_flow2.rst). The flow
+  now buffers wires over 300 um and keeps slew and capacitance margins before routing (882bbb8, e0073ce), and its
+  estimate is scaled per corner from a comparison with extraction (runs/estimate_16d86ab.rst). With the scaled
+  estimate the global route of the current flow (flow4) reads -0.712 ns, short of the stage's bar of -0.42 ns;
+  flow3, without the wire buffering, read -1.126 ns. No route of the current flow has reached sign-off.
+* Port skew and clock trees. The tree settings of d611806 (buffers every 200 um) cut the insertion delay from
+  3.02 to 2.38 ns and the clock buffers by 418, but left the port registers up to 0.80 ns from the mean arrival
+  (limit 0.5 ns), and the skew between registers that exchange data is still up to 1.95 ns, against the aim of
+  0.3 ns: the tree builder balances each clock gate's subtree against the ungated registers with delay buffers,
+  and that balance is off by up to 1.6 ns (runs/route_bd5629f.rst). 30 clock pins from u_fetch.rd_buf see
+  215.7 ps at typ against 150 ps. The sample tree's 263 ps of 16d86ab is gone.
+* Slew and capacitance: 8 and 6 pins on the crossbar's row-to-lane wires of flow2.
+* `make signoff` has not run end to end from a clean checkout, and the hand-off views have been read back only
+  on 16d86ab's final database (runs/views_c26fc2d.rst).
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes. The shared fetch
@@ -85,11 +95,10 @@ Open, each with its reason in signoff/pending or below:
   selection, nor the span of an SFD event with no CIR writes since the last selection (the RTL keeps the old
   peak). The byte latency bound (297 cycles) is checked at the ports only loosely, above 1,430 cycles.
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
-* Icarus cannot compile the RTL (named struct patterns, packed-array parameters, a non-constant part-select), so
-  the four-state simulation runs the synthesized netlist.
+* Icarus cannot compile the RTL (doc/verification.rst lists the constructs), so the four-state simulation runs
+  the synthesized netlist.
 
-`make ci` passed at 954da19 on a clean clone with an empty HOME (5 passed, 0 failed, 13 minutes); the commits
-after it change only documents and run records.
+`make ci` passed at 954da19 on a clean clone with an empty HOME (5 passed, 0 failed, 13 minutes).
 
 ## Use
 
