@@ -114,8 +114,8 @@ global_route -end_incremental
 
 # Each detailed_route call redoes pin access and track assignment for the whole block, so an antenna round
 # costs as much as the first route (about 20 minutes on flow2's ECO). Diodes placed from the global route before
-# it landed under routed wires: the router's first pass then found 13,849 violations and stopped on a diode pin
-# without access (DRT-1231), so they go in after the route, as in the route stage.
+# it, most likely by moving cells whose wires were kept, left the router's first pass with 13,849 violations, and it
+# stopped on pins without access (DRT-1231), so they go in after the route, as in the route stage.
 
 set route_args [list -droute_end_iter $drt_iterations -or_seed 1 -verbose 1 -output_drc $build/7_eco_drc.rpt]
 detailed_route {*}$route_args

@@ -32,11 +32,16 @@ antenna round 1 (8 diodes)  240 ... 0     about 20
 ==========================  ============  ===========
 
 The router converged in five passes, but the antenna check then found 4 nets (5 pins) and the round that placed
-their 8 diodes called the router again, with a second pin access and track assignment. The stage now repairs
-antennas on the global route of the rerouted nets before its one detailed_route call, and keeps the loop after it
-for what is left. The stage's last step, extraction for its report, stopped with "e is not the name of a scene"
-because the capacitance spread read "e" at that point although nothing in the script sets it; the stage now reads
-its settings again before extraction, and the extraction checks the spread it is given.
+their 8 diodes called the router again, with a second pin access and track assignment. Placing the diodes from
+the global route ahead of the one detailed route was tried on the same database (10 diodes). Most likely because
+the legalizer moved cells whose wires were kept to make room, the router's first pass found 13,849 violations and
+stopped with DRT-1231 on pins without access point (_51418_/A1, a lane register's SCD). The stage therefore keeps the antenna round after
+its route. The stage's last step, extraction for its report, stopped with "e is not the name of a scene" because
+the capacitance spread read "e" at that point although nothing in the script sets it; the stage now reads its
+settings again before extraction, and the extraction checks the spread it is given. That fix has not yet run
+through a whole ECO.
 
-After the ECO (flow's parasitics of the final database, before the ECO's own extraction) setup stayed at about
--2.1 ns: the repair sizes and swaps gates but does not buffer, and the crossbar's long wires need buffers.
+Sign-off on the ECO's database read setup -1.351 ns, from -2.151 ns on the final database by the flow's
+extraction, with hold met and 8 slew and 6 capacitance misses left (runs/signoff_flow2.rst): the repair sizes and
+swaps gates and inserts buffers only for slew, capacitance and fanout, and the long crossbar and address wires
+need buffers on the timing paths.
