@@ -9,8 +9,10 @@ stage of the same commit. It ended::
     SIGNOFF FAIL hrp_demod (not signed off): 26 passed; failed: record; open: slack, clocks, electrical
 
 The record check failed only because the figures moved from those recorded on 16d86ab (setup -1.351 against
--2.480 ns, 65,779 timed endpoints against 62,012), and the run was made again with ``--record`` so that
-runs/signoff.csv holds this database's figures.
+-2.480 ns, 65,779 timed endpoints against 62,012). The run was made again with ``--record``, which wrote
+runs/signoff.csv from this database's figures and ended::
+
+    SIGNOFF OPEN hrp_demod (not signed off): 26 passed; open: slack, clocks, electrical
 
 ================  ==============================================  ============================================
 check             this run                                        16d86ab's final database
