@@ -36,7 +36,8 @@ bd5629f, e0073ce       clock tree       core_clk     -0.252    -1.631    +0.099 
 bd5629f, e0073ce       global route     core_clk     -1.126    -22.348   +0.089  0                 48,273       1,685,097
 bd5629f, 882bbb8       placement        core_clk     -0.004    -0.010                              49,720       1,627,635
 bd5629f, 882bbb8       clock tree       core_clk     -0.229    -0.754    +0.100                    49,720       1,720,017
-bd5629f, 882bbb8       global route     core_clk     -0.712    -8.794    -0.049  0                 49,720       1,762,246
+bd5629f, 882bbb8       global route     core_clk     -0.712    -8.794    -0.049  0                 49,720       1,762,246     route_882bbb8.rst
+bd5629f, 882bbb8       final            core_clk     +0.097    0         -0.163  0         0       49,720       1,762,284     route_882bbb8.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the

@@ -45,3 +45,30 @@ in-session figures of the stage are the safer ones.
 Fix (587609d): flow/rc.tcl scales the platform's layer and wire capacitance per corner in every stage, 1.35 at
 the slow corner, so that long nets are estimated as extracted and shorter ones high (safe for setup), and 0.70
 at the fast corner, so that short nets are estimated as extracted and longer ones low (safe for hold).
+
+After the fix
+-------------
+
+The first route with the scaled estimate and the flow of 882bbb8 (bd5629f's RTL, build/flow4) was compared in the
+same way, global-route SPEF against the flow's extraction of its final database::
+
+    setup: 100 worst paths after extraction; estimate against extraction of the arrival at the endpoint:
+      median +5.5%, range -5.2% to +15.8%, 92 within 10%; slack extracted minus estimated: median +0.316 ns
+    hold: 100 worst paths after extraction; estimate against extraction of the arrival at the endpoint:
+      median -3.2%, range -10.5% to +0.5%, 99 within 10%; slack extracted minus estimated: median -0.122 ns
+
+==========================  ======================  ======================
+                            16d86ab, platform RC    flow4, scaled RC
+==========================  ======================  ======================
+setup paths within 10%      17 of 100               92 of 100
+setup arrival, median       -16.3%                  +5.5%
+hold paths within 10%       4 of 100                99 of 100
+hold slack, median shift    -0.124 ns               -0.122 ns
+==========================  ======================  ======================
+
+Setup is now predicted within 10% on 92 of the worst 100 paths, on the safe side (the estimate is slower by 5.5% at
+the median). The stage's own in-session figure was more pessimistic still: -0.712 ns at global route against
++0.097 ns extracted. Hold arrivals agree, but extracted hold slack stays 0.12 ns below the estimate at the median,
+so the hold margin of 0.1 ns at global route does not cover it: flow4's final database misses hold by 0.163 ns at
+the fast corner. That shift is left to the next run (a larger hold margin at global route, or the clock nets'
+estimate at the fast corner).

@@ -15,8 +15,8 @@ synthesized as a reference that must give the same byte stream on the same testb
 route (RTL of bd5629f, flow of d611806, runs/signoff_flow2.rst; figures recorded in runs/signoff.csv). It ends
 with setup, clocks and electrical open, each standing in signoff/pending with its figure, and 26 checks passed,
 among them drc, lvs, ir, crossings, equiv, gatesim, mutants and the bench. The flow has changed since that route
-(estimate scaled per corner, long wires buffered, Kogge-Stone adders), and no route of the current flow has been
-judged by sign-off. The figures below name the run and commit that made them.
+(estimate scaled per corner, long wires buffered, Kogge-Stone adders); its first route meets setup by the flow's
+own extraction and misses hold (runs/route_882bbb8.rst), and has not been judged by sign-off. The figures below name the run and commit that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -67,10 +67,13 @@ Open, each with its reason in signoff/pending or below:
 
 * Timing closure. Sign-off reads -1.351 ns of setup on the ECO database of flow2, on the window address path and
   the crossbar's row-to-lane wires, where weak gates drive several hundred um (runs/signoff_flow2.rst). The flow
-  now buffers wires over 300 um and keeps slew and capacitance margins before routing (882bbb8, e0073ce), and its
-  estimate is scaled per corner from a comparison with extraction (runs/estimate_16d86ab.rst). With the scaled
-  estimate the global route of the current flow (flow4) reads -0.712 ns, short of the stage's bar of -0.42 ns;
-  flow3, without the wire buffering, read -1.126 ns. No route of the current flow has reached sign-off.
+  now buffers wires over 300 um, keeps slew and capacitance margins before routing and scales its estimate per
+  corner from a comparison with extraction (runs/estimate_16d86ab.rst, which now predicts 92 of the worst 100
+  setup paths within 10%). Its first route (flow4, runs/route_882bbb8.rst) meets setup at the slow corner by the
+  flow's extraction (+0.097 ns) but misses hold by 0.163 ns at the fast corner, where the estimate still reads
+  hold 0.12 ns too well; its global route read -0.712 ns, below the stage's bar of -0.42 ns, and was carried on by
+  hand. Its ECO and a sign-off run on it had not finished at this commit, so no route of the current flow has been
+  judged by sign-off.
 * Port skew and clock trees. The tree settings of d611806 (buffers every 200 um) cut the insertion delay from
   3.02 to 2.38 ns and the clock buffers by 418, but left the port registers up to 0.80 ns from the mean arrival
   (limit 0.5 ns), and the skew between registers that exchange data is still up to 1.95 ns, against the aim of
