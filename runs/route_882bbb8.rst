@@ -23,3 +23,9 @@ at the fast corner misses by 0.163 ns on core_clk (TNS -2.336 ns): the estimate 
 extraction. The design area is 1,762,284 um2 (67% of the core), 93,000 um2 more than flow2's, from the buffers on
 long wires and the wider adders. The ECO stage on this database found 656 hold endpoints and inserted 22 hold
 buffers; its route and the sign-off run on its output had not finished when this record was written.
+
+The clock report on the final database shows the tree's balance getting worse, not better: core_clk registers
+arrive between 1.684 and 3.815 ns at the slow corner (2.132 ns spread, 2.611 ns mean), and the skew between
+registers that exchange data reaches 2.191 ns (7,314 of 16,314 paths over 0.3 ns). At the fast corner the spread is
+1.011 ns, which is where the hold misses sit. The balance of the clock gates' subtrees is the open cause (record
+"Routed database of the new crossbar").

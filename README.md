@@ -78,7 +78,7 @@ Open, each with its reason in signoff/pending or below:
   3.02 to 2.38 ns and the clock buffers by 418, but left the port registers up to 0.80 ns from the mean arrival
   (limit 0.5 ns), and the skew between registers that exchange data is still up to 1.95 ns, against the aim of
   0.3 ns: the tree builder balances each clock gate's subtree against the ungated registers with delay buffers,
-  and that balance is off by up to 1.6 ns (runs/route_bd5629f.rst). 30 clock pins from u_fetch.rd_buf see
+  and that balance is off by up to 1.6 ns (runs/route_bd5629f.rst); on flow4's route the spread reached 2.13 ns. 30 clock pins from u_fetch.rd_buf see
   215.7 ps at typ against 150 ps. The sample tree's 263 ps of 16d86ab is gone.
 * Slew and capacitance: 8 and 6 pins on the crossbar's row-to-lane wires of flow2.
 * `make signoff` has not run end to end from a clean checkout, and the hand-off views have been read back only
