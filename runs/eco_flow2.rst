@@ -38,8 +38,12 @@ the legalizer moved cells whose wires were kept to make room, the router's first
 stopped with DRT-1231 on pins without access point (_51418_/A1, a lane register's SCD). The stage therefore keeps the antenna round after
 its route. The stage's last step, extraction for its report, stopped with "e is not the name of a scene" because
 the capacitance spread read "e" at that point although nothing in the script sets it; the stage now reads its
-settings again before extraction, and the extraction checks the spread it is given. That fix has not yet run
-through a whole ECO.
+settings again before extraction, and the extraction checks the spread it is given. With that fix (9aa8867) the
+stage ran through on the same database, to the same route (0 violations after its antenna round) and::
+
+    eco: after setup -1.351031325054548 hold 0.0 slew 8 capacitance 6
+
+which equals sign-off's figures for the ECO database.
 
 Sign-off on the ECO's database read setup -1.351 ns, from -2.151 ns on the final database by the flow's
 extraction, with hold met and 8 slew and 6 capacitance misses left (runs/signoff_flow2.rst): the repair sizes and
