@@ -76,9 +76,11 @@ $(BUILD)/4_cts.odb: $(call hashed,$(BUILD)/4_1_cts.odb flow/cts_shift.tcl $(ROUT
 	@grep '^slack:' $(BUILD)/cts_shift.log
 
 # global route, repair on its parasitics, antennas; stops on overflow or a setup miss past the limit
-# The limit is the placed-timing bar, 5% of the core_clk period. The routed database is repaired again by the
-# ECO stage, which took a route of 976e51b from -3.66 ns extracted to -0.004 ns before rerouting.
-GRT_SETUP_LIMIT ?= -0.42
+# The limit is 10% of the core_clk period, the estimate's own accuracy: with 1.35 times the wire capacitance at
+# the slow corner (flow/rc.tcl), 92 of the worst 100 setup paths of 882bbb8's route read within 10% of their
+# extracted delay, on the safe side, and its -0.712 ns at global route became +0.097 ns extracted
+# (runs/route_882bbb8.rst). The routed database is repaired again by the ECO stage.
+GRT_SETUP_LIMIT ?= -0.85
 export GRT_SETUP_LIMIT
 grt: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_1_grt.odb: $(call hashed,$(BUILD)/4_cts.odb flow/grt.tcl $(ROUTE_COMMON) $(SDC))
@@ -134,8 +136,10 @@ clock-report: $(CLOCK_REPORT_DB)
 # whole flow from a clean checkout, then signoff and the project's own checks
 OWN_CHECKS ?= check-floorplan-final clock-report scan-sim fourstate trace-check
 .PHONY: check-floorplan-final $(OWN_CHECKS)
+# a release passes SIGNOFF_ARGS=--release
+SIGNOFF_ARGS ?=
 signoff: gds eco
-	signoff run -j $(THREADS) signoff/hrp_demod.toml; verdict=$$?; \
+	signoff run -j $(THREADS) signoff/hrp_demod.toml $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -k $(OWN_CHECKS); checks=$$?; \
 	  exit $$(( verdict || checks ))
 

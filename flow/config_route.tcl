@@ -1,12 +1,27 @@
 # clock tree, within the kit's fanout limit of 8 at leaves and root
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 200
+set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_fanout_limit 8
 set cts_split_buffer sg13g2_buf_8
 set hold_margin 0.1
+# Hold at global route is repaired with more room: on 882bbb8's route extracted hold slack sat 0.12 ns below the
+# global-route estimate at the median, and the final database missed by 0.163 ns at the fast corner.
+set hold_margin_route 0.25
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# global route: signals on Metal2 to Metal5, with room kept on Metal2 and Metal3 for pin access; the ECO's
+# incremental route reads the same. At 0.65 and 0.5 the router started with a sixth fewer violations, but the
+# reroute after repair overflowed on the frozen netlist.
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+proc set_route_layers {} {
+  global signal_layers route_adjustments
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # antennas
 set antenna_cell sg13g2_antennanp

@@ -19,13 +19,14 @@ if {[llength $rebuffers]} {
 # clock trees of core_clk, smp_clk and hclk, through the scan clock muxes and clock gates
 repair_clock_inverters
 
-# Buffers every 100 um gave 9 to 16 buffers from the port to a register and 2.9 ns of insertion delay on
-# this 2 mm core; at 200 um it is 2.4 ns, with a quarter fewer clock cells. Dummy loads only pad the
-# balance. Without the macros' insertion delay the SRAMs are clocked about 0.5 ns before the registers,
-# which widens the ring's read window and the macros' hold margin; their address paths have slack to spare.
+# The tree of 16d86ab: buffers every 100 um, levels balanced across the clock gates, dummy loads and the
+# macros' insertion delay in. d611806 tried 200 um without level balancing, dummy loads or insertion delay
+# (2.4 ns in place of 2.9 ns, a quarter fewer clock cells), and core_clk's arrivals then spread over 2.13 ns at
+# the slow corner against 1.15 ns, the gated combiner registers 1 ns behind the free ones, so that port skew
+# read 0.803 ns against the 0.5 ns bar (runs/signoff_flow2.rst, runs/route_882bbb8.rst).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -apply_ndr none -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
+  -buf_list $cts_buffers -balance_levels -apply_ndr none -repair_clock_nets
 
 # sinks of a net regrouped, each group under a buffer of its own at its middle
 proc split_loads {net groups prefix} {

@@ -69,7 +69,8 @@ foreach net [$block getNets] {
   dict set nets [$net getName] [net_pins $net]
 }
 
-# repairs on the routed database
+# repairs on the routed database, with the layers and room of the route stage
+set_route_layers
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
@@ -92,7 +93,8 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# nets whose pins changed or moved are routed again
+# nets whose pins changed or moved are routed again; the resizer has already taken the wires of some of them
+set changed_nets 0
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -104,13 +106,18 @@ foreach net [$block getNets] {
       set changed 1
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
+  if {!$changed} continue
+  incr changed_nets
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
+puts "eco: $changed_nets nets changed, $rerouted of them still wired and unwired here"
+# The global router restores every other net from its guides, which are wider than the wires, so on flow4's
+# route the incremental pass ended in overflow (GRT-0116) around 22 hold buffers; the detailed router, which
+# sees the real wires, takes what overflows.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/7_eco_congestion.rpt
 
 # Each detailed_route call redoes pin access and track assignment for the whole block, so an antenna round
 # costs as much as the first route (about 20 minutes on flow2's ECO). Diodes placed from the global route before

@@ -6,13 +6,7 @@ read_constraints constraints/flow.sdc
 source flow/rc.tcl
 set_dont_use $dont_use
 
-# Signals on Metal2 to Metal5, with room kept on Metal2 and Metal3 for pin access. At 0.65 and 0.5 the router
-# started with a sixth fewer violations, but the reroute after repair overflowed on the frozen netlist.
-set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers
 global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
 
 # repair with global-route parasitics, then reroute what moved
@@ -20,7 +14,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_route
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
