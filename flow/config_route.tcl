@@ -6,13 +6,15 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_fanout_limit 8
 set cts_split_buffer sg13g2_buf_8
 set hold_margin 0.1
-# Hold at global route is repaired with more room: on 882bbb8's route extracted hold slack sat 0.12 ns below the
-# global-route estimate at the median, and the final database missed by 0.163 ns at the fast corner. With 0.25 ns
-# on fd7d29b's clock trees, 10,463 endpoints sat below the margin at the fast corner (7,862 below 0.2 ns, 1,799
-# below 0.15 ns: nearly every short register-to-register path), and the resizer's reroute overflowed in the
-# combiner after about 5,700 hold buffers (GRT-0232). At 0.15 ns the stage pads the 1,799 and the ECO repairs
-# the rest from extraction.
-set hold_margin_route 0.15
+# Hold at global route keeps the placement stages' margin; the ECO repairs what extraction shows. On fd7d29b's
+# clock trees the fast-corner estimate put 10,463 endpoints below 0.25 ns, 1,799 below 0.15 ns and 255 below
+# 0.1 ns (nearly every short register-to-register path lies between 0.15 and 0.25 ns). A margin of 0.25 ns put in
+# about 6,000 hold buffers and the resizer's reroute overflowed in the combiner (GRT-0232); 0.15 ns put in about
+# 3,000, which moved cells up to 161 um in legalization and pushed the crossbar's row wires into detours: setup
+# went from -0.628 ns after repair to -2.329 ns at the end of the stage (u_combiner.wb_data[53], 285 um between
+# its pins, 0.37 pF). On 882bbb8's route, with 0.1 ns here, the ECO found 656 hold endpoints and 22 buffers
+# repaired them.
+set hold_margin_route 0.1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # global route: signals on Metal2 to Metal5, with room kept on Metal2 and Metal3 for pin access; the ECO's
