@@ -79,7 +79,7 @@ $(BUILD)/4_cts.odb: $(call hashed,$(BUILD)/4_1_cts.odb flow/cts_shift.tcl $(ROUT
 # The limit is 10% of the core_clk period, the estimate's own accuracy: with 1.35 times the wire capacitance at
 # the slow corner (flow/rc.tcl), 92 of the worst 100 setup paths of 882bbb8's route read within 10% of their
 # extracted delay, on the safe side, and its -0.712 ns at global route became +0.097 ns extracted
-# (runs/route_882bbb8.rst). The routed database is repaired again by the ECO stage.
+# (run record "Route of the current flow, 882bbb8"). The routed database is repaired again by the ECO stage.
 GRT_SETUP_LIMIT ?= -0.85
 export GRT_SETUP_LIMIT
 grt: $(BUILD)/5_1_grt.odb

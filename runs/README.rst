@@ -38,6 +38,12 @@ bd5629f, 882bbb8       placement        core_clk     -0.004    -0.010           
 bd5629f, 882bbb8       clock tree       core_clk     -0.229    -0.754    +0.100                    49,720       1,720,017
 bd5629f, 882bbb8       global route     core_clk     -0.712    -8.794    -0.049  0                 49,720       1,762,246     route_882bbb8.rst
 bd5629f, 882bbb8       final            core_clk     +0.097    0         -0.163  0         0       49,720       1,762,284     route_882bbb8.rst
+bd5629f, fd7d29b       clock tree       core_clk     -0.260    -0.900    +0.096                    49,720       1,752,281     route_2101841.rst
+bd5629f, fd7d29b       global route     core_clk     (-0.628)  (-8.7)                              49,720                     route_2101841.rst
+bd5629f, 85cd806       global route     core_clk     -2.329    -41.501   +0.081  0                 49,720       1,813,894     route_2101841.rst
+bd5629f, 2101841       global route     core_clk     -0.666    -12.098   +0.042  0                 49,720       1,789,645     route_2101841.rst
+bd5629f, 2101841       final            core_clk     -1.074    -10.851   -0.046  0         0       49,720       1,789,656     route_2101841.rst
+bd5629f, 2101841       ECO, sign-off    core_clk     -0.286    -1.358    -0.192            0       49,711       1,798,318     route_2101841.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -56,3 +62,8 @@ their placement and global-route figures are read with 1.35 times the wire capac
 not comparable with the earlier rows. flow3 and flow4 stopped at the global-route bar (-0.42 ns); flow3's route was
 stopped for time, and flow4's was carried on past the bar to judge the estimate against extraction. The sign-off
 row's area is the cell and macro area that sign-off reports; its hold is the worst over modes and corners.
+
+The runs of fd7d29b, 85cd806 and 2101841 started from clean clones, with equal inputs up to the global-route
+stage, so their placement equals 882bbb8's row above and their clock trees are shown once. fd7d29b's global route stopped
+in its hold repair on an overflow (GRT-0232); its figures in brackets are those after setup repair, before the stop.
+85cd806's stopped at the stage's bar. The sign-off rows' logic cells are sign-off's count of the final netlist.

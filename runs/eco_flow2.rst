@@ -46,6 +46,6 @@ stage ran through on the same database, to the same route (0 violations after it
 which equals sign-off's figures for the ECO database.
 
 Sign-off on the ECO's database read setup -1.351 ns, from -2.151 ns on the final database by the flow's
-extraction, with hold met and 8 slew and 6 capacitance misses left (runs/signoff_flow2.rst): the repair sizes and
+extraction, with hold met and 8 slew and 6 capacitance misses left (record "Sign-off run on the ECO database of bd5629f's route"): the repair sizes and
 swaps gates and inserts buffers only for slew, capacitance and fanout, and the long crossbar and address wires
 need buffers on the timing paths.

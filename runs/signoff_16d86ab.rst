@@ -2,7 +2,7 @@ Whole sign-off run on 16d86ab's route
 =====================================
 
 ``signoff run signoff/hrp_demod.toml -D build=FOLDER -j 6``, where FOLDER holds the synthesized netlist and the
-final database and GDS of runs/route_16d86ab.rst under the names of the ECO stage's outputs, since that stage was
+final database and GDS of the route in record "Routed database of the frozen RTL, 16d86ab" under the names of the ECO stage's outputs, since that stage was
 stopped. It is the first sign-off run on a routed database of this block; both modes and all three corners were
 timed.
 
