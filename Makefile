@@ -114,9 +114,12 @@ $(BUILD)/6_final.gds: $(call hashed,$(BUILD)/6_final.odb scripts/stream_gds.py)
 	$(call run,$(call stream,$(BUILD)/6_final.def,$@),gds)
 	@grep '^stream:' $(BUILD)/gds.log
 
-# ECO on the routed database; a clean one passes through unchanged
+# ECO on the routed database; a clean one passes through unchanged. It reads sign-off's parasitics where a run has
+# left them, but they are not among its inputs: the own checks that follow sign-off in make signoff read the
+# ECO database, and with them as inputs the parasitics of that very sign-off run made the checks redo the ECO
+# stage and judge another database than sign-off had.
 eco: $(BUILD)/7_eco.gds
-$(BUILD)/7_eco.odb: $(call hashed,$(BUILD)/6_final.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC) $(wildcard build/signoff/hrp_demod/parasitics/*.spef))
+$(BUILD)/7_eco.odb: $(call hashed,$(BUILD)/6_final.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC))
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 	@grep '^eco:' $(BUILD)/eco.log
 $(BUILD)/7_eco.gds: $(call hashed,$(BUILD)/7_eco.odb scripts/stream_gds.py)

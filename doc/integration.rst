@@ -151,14 +151,14 @@ VDDARRAY! and VSS! pins are joined to VDD and VSS inside the block.
 The chip's TopMetal2 straps must run horizontally across the block and land on the TopMetal1 straps with TopVia2
 arrays wherever they cross them, anywhere along the straps' length (y = 11.12 to 1,992.28 um).
 
-The block's own static drop, from sign-off's ir check on the routed database at the testbench workload's power
-(48.6 mW at typ_1p20V_25C), is 1.82 mV on VDD and 1.84 mV on VSS, 0.15% of the 1.20 V supply. That check feeds
+The block's own static drop, from sign-off's ir check on the released database at the testbench workload's power
+(55.4 mW at typ_1p20V_25C), is 2.22 mV on VDD and 1.97 mV on VSS, at most 0.19% of the 1.20 V supply. That check feeds
 each rail along the whole length of its 13 TopMetal1 pins. Fed only where the chip's straps cross them, the
 TopMetal1 straps add the drop along their own length. Each strap carries the current of a 100 um wide column
-(40.5 mA on 2.69 mm2, or 15 nA/um2), and TopMetal1 has 0.021 ohm/sq, so with chip straps 200 um apart a 6 um
-strap adds ``15e-9 x 100 x 200^2 x 0.021 / (8 x 6) = 0.03`` mV. This grows with the square of the spacing, to
-0.1 mV at 400 um. Of the 3% (36 mV) allowed for each rail, the block therefore takes 2 mV, and the chip's grid
-must deliver the supply to the block's TopMetal1 pins within 34 mV (2.8%). The figure is an estimate in one
+(46.2 mA on 2.69 mm2, or 17 nA/um2), and TopMetal1 has 0.021 ohm/sq, so with chip straps 200 um apart a 6 um
+strap adds ``17e-9 x 100 x 200^2 x 0.021 / (8 x 6) = 0.03`` mV. This grows with the square of the spacing, to
+0.12 mV at 400 um. Of the 3% (36 mV) allowed for each rail, the block therefore takes 2.3 mV, and the chip's grid
+must deliver the supply to the block's TopMetal1 pins within 33.7 mV (2.8%). The figure is an estimate in one
 respect: the SRAMs draw the current of their typical Liberty power models through their abstract supply pins,
 since their internal grid is not part of the layout that the check reads.
 
@@ -227,8 +227,11 @@ Read-back
 * Every line of the SDC files must be a plain SDC command, with no source, variable or Tcl expression.
 
 A figure whose worst path starts or ends at an SRAM pin is marked as an estimate, because the SRAM is timed by
-its Liberty model and not from its layout. The views of c26fc2d's route passed every item, with the twelve slack
-figures equal to sign-off's (run record "Hand-off views of c26fc2d's route").
+its Liberty model and not from its layout. The views of the released database (2101841's route with the ECO of
+73e684b) passed every item, with the twelve slack figures equal to sign-off's; the func-mode hold figures at the
+slow and typical corners end at an SRAM and are marked as estimates (run record "Route of the release candidate,
+2101841 and 73e684b", Hand-off views). The same check had passed on c26fc2d's route (run record "Hand-off views
+of c26fc2d's route").
 
 The sky130 reference
 --------------------

@@ -88,6 +88,69 @@ fd7d29b brought back for it. The clock report of the same ``make`` (final databa
 skew between registers that exchange data up to 2.159 ns (99th percentile 1.050 ns, 9,219 of 16,314 pairs over
 0.3 ns): the aim of about 0.3 ns is not met.
 
+Sign-off of the second ECO database
+-----------------------------------
+
+``signoff run signoff/hrp_demod.toml --record --out build/signoff/record2 -j 8`` on the ECO database of 73e684b
+wrote runs/signoff.csv and ended::
+
+    SIGNOFF FAIL hrp_demod (not signed off): 25 passed; failed: electrical; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+electrical failed only on its pending row, under which nothing failed any more (19 of 20 items passed; the row
+was removed). What stays open:
+
+=============================  ============================================================================
+item                           figure
+=============================  ============================================================================
+setup, func, slow              -0.018832 ns, smp_data[26] to u_ring.beat_data[26]; 5 of 19,156 endpoints,
+                               -0.06146 ns in all (the flow's extraction read +0.034 ns on these paths)
+hold, shift                    -0.19252 ns slow (smp_data[56] to u_ring.beat_data[56]), -0.11464 ns typ,
+                               -0.068571 ns fast; 17 to 19 of 28,663 endpoints
+clock-pin slew, typ            392.98 ps at u_reg_cdc.core_alive[0]/CLK against 150 ps; 27 of 9,317 pins
+port skew, shift, core_clk     1.3511 ns against 1.2 ns (u_ring.beat_data[5] at 4.711 ns, mean 3.359 ns)
+=============================  ============================================================================
+
+Every other check passed: drc (590 KLayout rules, 0 violations), lvs, ir (2.22 mV on VDD, 1.97 mV on VSS,
+0.185%), routing, antenna, equiv, gatesim, bench (17 runs), coverage (99.69% of lines, 98.39% of branches),
+mutants (27 of 30, control 19 of 20), crossings, power (55.44 mW at the bench's workload, typ). The cell area is
+1,258,669 um2 and the macro area 539,884 um2, 68.8% of the core; the ECO stage added 5 driver buffers and the hold
+buffers to the final database's 1,789,656 um2 of design area.
+
+Hand-off views
+--------------
+
+``make views VIEWS_SOURCE=build/flow/7_eco`` and ``make views-check VIEWS_SOURCE=build/flow/7_eco
+VIEWS_SIGNOFF=build/signoff/record2`` on 4 threads made and read back every view of this database::
+
+    SDC, netlist and SPEF in OpenSTA against sign-off's slack (ns)
+      func   slow_1p08V_125C  setup   -0.018832  -0.018832 equal
+      func   slow_1p08V_125C  hold     0.122732   0.122732 equal    estimate: the worst path ends at an SRAM, ...
+      func   typ_1p20V_25C    hold     0.141435   0.141435 equal    estimate: the worst path ends at an SRAM, ...
+      shift  slow_1p08V_125C  hold    -0.192523  -0.192523 equal
+      ...                                                            (12 of 12 equal)
+    views check: 0 failed, 32 s
+
+The small top placed the block legally at each corner with 250 of 250 pins equal to the database's, Metal1 to
+Metal5 obstructed whole, 260 TopVia2 arrays on each supply and 415 timing arcs; the GDS has 250 of 250 pins
+labelled and 346 cells. The Liberty models have no port on SRAM timing. The pin table of the integration notes
+was generated again from this LEF (``scripts/pin_table.py``); smp_rst_n, smp_valid, smp_overflow and several
+CIR and AHB pins moved from the table of c26fc2d's route, since the pins are placed from the placement.
+
+Reference check
+---------------
+
+``make reference``, ``make reference-check`` and ``make reference-check-85`` on 2101841's synthesized netlist::
+
+    instances                      IHP    sky130
+    without buffers, ties        49720     50012
+    with buffers, ties           51424     52529
+    reference_check: PASS (17 cases)             at the bench's clocks
+    reference_check: FAIL (13 of 17 cases)       sky130 netlist at 11.765 ns (85 MHz)
+
+At 85 MHz basic, core_reset, hclk_reset and ring_lap are equal, as at c26fc2d; the other 13 sky130 runs end in
+a ring overflow or, for sfd_margin, a late SFD (run record "Reference check at b70f007", At the sky130 part's
+own clock).
+
 Causes of what stays open
 -------------------------
 

@@ -9,88 +9,79 @@ Software sees an AHB-Lite register file. The block is one flat level with three 
 120 MHz, smp_clk 124.8 MHz, hclk 50 MHz), closed at the IHP slow corner. A sky130 netlist of the same RTL is
 synthesized as a reference that must give the same byte stream on the same testbench.
 
-![routed layout of the crossbar change, bd5629f](runs/route_bd5629f.png)
+![routed layout of the release database, 2101841](runs/route_2101841.png)
 
-**The block is not signed off.** The last whole sign-off run judged the ECO database of the crossbar change's
-route (RTL of bd5629f, flow of d611806, runs/signoff_flow2.rst; figures recorded in runs/signoff.csv). It ends
-with setup, clocks and electrical open, each standing in signoff/pending with its figure, and 26 checks passed,
-among them drc, lvs, ir, crossings, equiv, gatesim, mutants and the bench. The flow has changed since that route
-(estimate scaled per corner, long wires buffered, Kogge-Stone adders); its first route meets setup by the flow's
-own extraction and misses hold (runs/route_882bbb8.rst), and has not been judged by sign-off. The figures below name the run and commit that made them.
+**The block is not signed off.** Release 1.0 is the ECO database of 2101841's route with the ECO stage of
+73e684b (RTL of bd5629f). Its release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+43e05e7, ends SIGNOFF FAIL: hold in shift mode and setup on the sample inputs, clock-pin slew and shift-mode
+port skew miss, each standing in signoff/pending with its figure and cause, and --release fails any open item.
+All other sign-off checks pass, among them drc, lvs, ir, routing, equiv, gatesim, electrical, crossings, mutants
+and the bench. The figures below come from the sign-off run on that database that wrote runs/signoff.csv (run
+record "Route of the release candidate, 2101841 and 73e684b"), which the release run repeats.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 | sign-off bench, bd5629f RTL with the bench of 70a770a |
+| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 43e05e7 |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
 | coverage of lines and branches | 90% | 99.69% of lines, 98.39% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, 54f8af6 |
-| synthesized cells, LANES = 4 | about 33,000 (estimate) | 48,273 logic cells (49,720 with the adders of 882bbb8) | synthesis, bd5629f |
-| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 48,273 IHP against 50,012 sky130 logic cells | reference check, 54f8af6 |
-| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 63.9% after routing | sign-off, flow2 ECO |
-| detailed route violations | 0 | 0 (route and ECO) | flow2 |
-| setup, core_clk, slow corner | no negative slack | -1.351 ns, 32 endpoints (pending) | sign-off, flow2 ECO |
-| hold, every mode and corner | no negative slack | met, worst +0.014 ns (shift, fast) | sign-off, flow2 ECO |
-| slew and capacitance | Liberty and SDC limits | 8 slew, 6 capacitance misses at the slow corner (pending) | sign-off, flow2 ECO |
-| clock-pin slew at typ | 150 ps | 215.7 ps on 30 pins (pending) | sign-off, flow2 ECO |
-| port skew | 0.5 ns core_clk, 0.6 ns hclk | 0.803 ns and 0.607 ns (pending) | sign-off, flow2 ECO |
-| static IR drop per rail | 3% | 0.196% (2.35 mV) | sign-off ir, flow2 ECO |
-| LVS | clean | passed (11 of 11) | sign-off lvs, flow2 ECO |
-| DRC | clean | passed (main rules; the extra rules left out as at a release, density not checked) | sign-off drc, flow2 ECO |
-| scan shift through the eight chains | all pass | 8 of 8 on the routed netlist | scan-sim, flow2 ECO |
-| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, flow2 ECO |
-| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 2.38 ns mean, 1.62 ns spread; 1.95 ns worst between registers that exchange data (not met) | clock-report, flow2 final |
-| power at the bench's workload | reported | 49.4 mW | sign-off power, flow2 ECO |
-| unknowns after reset (four-state) | none on a control output | pass | fourstate, 54f8af6 |
-| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, 16d86ab's final database |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, 2101841 |
+| synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, 2101841 |
+| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, 2101841 |
+| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 68.8% after routing | sign-off, 43e05e7 |
+| detailed route violations | 0 | 0 (route and ECO) | 2101841, 73e684b |
+| setup, slow corner, func | no negative slack | -0.019 ns on 5 sample-input paths (pending); core_clk's own paths +0.325 ns by the flow's extraction | sign-off, 43e05e7 |
+| hold, every mode and corner | no negative slack | func met (+0.086 ns fast); shift -0.193 ns slow, -0.069 ns fast on 19 sample-input paths (pending) | sign-off, 43e05e7 |
+| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, 43e05e7 |
+| clock-pin slew at typ | 150 ps | 393.0 ps on 27 pins (pending) | sign-off clocks, 43e05e7 |
+| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | func met (core_clk 0.361 ns); shift 1.351 ns (pending) | sign-off clocks, 43e05e7 |
+| static IR drop per rail | 3% | 0.185% (2.22 mV) | sign-off ir, 43e05e7 |
+| LVS | clean | passed (11 of 11) | sign-off lvs, 43e05e7 |
+| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 43e05e7 |
+| scan shift through the eight chains | all pass | 8 of 8 | scan-sim, 2101841 |
+| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, 2101841 |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.31 ns mean, 1.03 ns spread at the slow corner; 2.16 ns worst between registers that exchange data (not met) | clock-report, 2101841 |
+| power at the bench's workload | reported | 55.4 mW | sign-off power, 43e05e7 |
+| unknowns after reset (four-state) | none on a control output | pass | fourstate, 2101841 |
+| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, 43e05e7 database |
 
-flow2, flow3 and flow4 name build folders of the runs listed in runs/README.rst, which gives the commits of each.
+"2101841" names the clean-clone run of that commit through the flow and the project's own checks; "43e05e7" names
+the sign-off figures of the same database with the ECO of 73e684b (43e05e7 changes only records and pending rows).
+runs/README.rst lists every run and its record.
 
 ## Status
 
-RTL freeze was declared at 16d86ab (doc/plan.rst, Floorplan): the outline is fixed at a core of 1,320.00 x
+RTL freeze was declared at 16d86ab (plan, Floorplan): the outline is fixed at a core of 1,320.00 x
 1,980.72 um and a die of 1,340.16 x 2,003.40 um. A later RTL change needs a reason from a report, a review or a
 failing test, given with the change.
 
-Done: the specification, interface and design review (DR-1 to DR-23, with a second review of the plan entered as
-DR-17 to DR-23); the reference model and the generated bench cases; the whole RTL with LANES = 4; the
-self-checking testbench with twelve runs; the per-symbol trace check at four and six lanes and with the sky130
-ring; constraints for the func and shift modes, with capture timed in shift mode; the flow from synthesis to GDS
-and ECO, with eight balanced scan chains, clock trees within the fanout limit of 8, a shift-mode hold stage,
-routing on Metal1 to Metal5 with antenna repair, and make targets for the hand-off views; the own checks (scan shift simulation,
-four-state simulation, clock report, floorplan check, trace check); the sky130 reference (LANES = 6) and the
-reference check; `make signoff`. After the freeze the crossbar's selects were decoded ahead of their registers
-(bd5629f), for the sign-off report of 16d86ab's route; the hand-off views with their read-back and the
-integration notes (doc/integration.rst) are in place.
+Closed: the specification, interface and design review (DR-1 to DR-23); the reference model and the generated
+bench cases; the whole RTL with LANES = 4; the self-checking testbench; the per-symbol trace check at four and six
+lanes and with the sky130 ring; constraints for the func and shift modes; the flow from synthesis to GDS with an
+ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views with
+their read-back and the integration notes (Integration notes); `make signoff`. On the release database slew,
+capacitance and func-mode port skew are met, and setup of core_clk's own paths is met with 0.3 ns in hand by the
+flow's extraction.
 
-Open, each with its reason in signoff/pending or below:
+Open, each with its figure and cause in signoff/pending or below:
 
-* Timing closure. Sign-off reads -1.351 ns of setup on the ECO database of flow2, on the window address path and
-  the crossbar's row-to-lane wires, where weak gates drive several hundred um (runs/signoff_flow2.rst). The flow
-  now buffers wires over 300 um, keeps slew and capacitance margins before routing and scales its estimate per
-  corner from a comparison with extraction (runs/estimate_16d86ab.rst, which now predicts 92 of the worst 100
-  setup paths within 10%). Its first route (flow4, runs/route_882bbb8.rst) meets setup at the slow corner by the
-  flow's extraction (+0.097 ns) but misses hold by 0.163 ns at the fast corner, where the estimate still reads
-  hold 0.12 ns too well; its global route read -0.712 ns, below the stage's bar of -0.42 ns, and was carried on by
-  hand. Its ECO and a sign-off run on it had not finished at this commit, so no route of the current flow has been
-  judged by sign-off.
-* Port skew and clock trees. The tree settings of d611806 (buffers every 200 um) cut the insertion delay from
-  3.02 to 2.38 ns and the clock buffers by 418, but left the port registers up to 0.80 ns from the mean arrival
-  (limit 0.5 ns), and the skew between registers that exchange data is still up to 1.95 ns, against the aim of
-  0.3 ns: the tree builder balances each clock gate's subtree against the ungated registers with delay buffers,
-  and that balance is off by up to 1.6 ns (runs/route_bd5629f.rst); on flow4's route the spread reached 2.13 ns. 30 clock pins from u_fetch.rd_buf see
-  215.7 ps at typ against 150 ps. The sample tree's 263 ps of 16d86ab is gone.
-* Slew and capacitance: 8 and 6 pins on the crossbar's row-to-lane wires of flow2.
-* `make signoff` has not run end to end from a clean checkout, and the hand-off views have been read back only
-  on 16d86ab's final database (runs/views_c26fc2d.rst).
+* Hold in shift mode and setup in func mode on the sample inputs. In shift mode core_clk reaches the ring's beat
+  registers through the sample clock mux and the whole sample tree, up to 1.35 ns after the mean of the port
+  registers that the input delays count from; the same paths have about 0.03 ns of func-mode setup room, so a
+  data-path repair moves the miss from one mode to the other. The fix is in the clock trees (the beat registers'
+  branch in shift mode), which needs a new route.
+* Clock-pin slew: one leaf net of core_clk runs 1,880 um to a register that the placement keeps 600 um from its
+  cluster (u_reg_cdc.core_alive[0]); 27 pins see up to 393 ps at typ.
+* Skew between registers that exchange data: up to 2.16 ns on core_clk against the aim of about 0.3 ns; the tree
+  builder balances each clock gate's subtree against the ungated registers with delay buffers.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
-* At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes. The shared fetch
-  reads 12 ring rows a payload symbol, 141.2 ns against 128.2 ns (DR-7), so longer frames end in a ring overflow
-  after about 290 payload symbols, and 13 of the 17 cases differ from the IHP stream (signoff/pending). The sky130
-  ring itself keeps up down to 74.9 MHz (plan, The sky130 reference).
+* At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
+  12 ring rows a payload symbol, 141.2 ns against 128.2 ns (DR-7), so longer frames end in a ring overflow after
+  about 290 payload symbols, and 13 of the 17 cases differ from the IHP stream (signoff/pending). The sky130 ring
+  itself keeps up down to 74.9 MHz (plan, The sky130 reference).
 * Mutants: three survivors that no port-level test can see are listed with their reasons and the runs that met
-  them in doc/verification.rst (Mutants).
+  them (Verification, Mutants).
 * The model and the RTL differ where the bench never goes: the model takes the span's peak over the final CIR
   contents and the RTL over the writes (they differ when a tap is written twice or out of address order), and a
   write that raises a finger's tap after its span read leaves the RTL with the low 8 bits of the weight. The
@@ -98,10 +89,14 @@ Open, each with its reason in signoff/pending or below:
   selection, nor the span of an SFD event with no CIR writes since the last selection (the RTL keeps the old
   peak). The byte latency bound (297 cycles) is checked at the ports only loosely, above 1,430 cycles.
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
-* Icarus cannot compile the RTL (doc/verification.rst lists the constructs), so the four-state simulation runs
-  the synthesized netlist.
+* Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
+  synthesized netlist.
+* The own scan-shift check reads the final database before the ECO stage (6_final.odb), whose scan chains the ECO
+  does not change; it has not run on the ECO database.
+* Two flow scripts (flow/cts.tcl, flow/rc.tcl) cite run records by file name in comments; they were left as they
+  are so that the release's flow inputs stay those of the run.
 
-`make ci` passed at 954da19 on a clean clone with an empty HOME (5 passed, 0 failed, 13 minutes).
+`make ci` passed at fd7d29b on a clean clone with an empty HOME (5 passed, 0 failed, 11 minutes).
 
 ## Use
 
