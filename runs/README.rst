@@ -44,6 +44,7 @@ bd5629f, 85cd806       global route     core_clk     -2.329    -41.501   +0.081 
 bd5629f, 2101841       global route     core_clk     -0.666    -12.098   +0.042  0                 49,720       1,789,645     route_2101841.rst
 bd5629f, 2101841       final            core_clk     -1.074    -10.851   -0.046  0         0       49,720       1,789,656     route_2101841.rst
 bd5629f, 2101841       ECO, sign-off    core_clk     -0.286    -1.358    -0.192            0       49,711       1,798,318     route_2101841.rst
+bd5629f, 73e684b       ECO, sign-off    smp_clk      -0.019    -0.061    -0.193            0       49,711       1,798,554     release_1.0.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -66,4 +67,6 @@ row's area is the cell and macro area that sign-off reports; its hold is the wor
 The runs of fd7d29b, 85cd806 and 2101841 started from clean clones, with equal inputs up to the global-route
 stage, so their placement equals 882bbb8's row above and their clock trees are shown once. fd7d29b's global route stopped
 in its hold repair on an overflow (GRT-0232); its figures in brackets are those after setup repair, before the stop.
-85cd806's stopped at the stage's bar. The sign-off rows' logic cells are sign-off's count of the final netlist.
+85cd806's stopped at the stage's bar. The sign-off rows' logic cells are sign-off's count of the final netlist. The row of 73e684b is the ECO stage of that commit on 2101841's final database, judged by sign-off in the
+release run at ac82fb4; its worst setup path is a sample input's (smp_clk), and core_clk's own paths read +0.325 ns
+by the flow's extraction.

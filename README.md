@@ -11,42 +11,44 @@ synthesized as a reference that must give the same byte stream on the same testb
 
 ![routed layout of the release database, 2101841](runs/route_2101841.png)
 
-**The block is not signed off.** Release 1.0 is the ECO database of 2101841's route with the ECO stage of
-73e684b (RTL of bd5629f). Its release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
-43e05e7, ends SIGNOFF FAIL: hold in shift mode and setup on the sample inputs, clock-pin slew and shift-mode
-port skew miss, each standing in signoff/pending with its figure and cause, and --release fails any open item.
-All other sign-off checks pass, among them drc, lvs, ir, routing, equiv, gatesim, electrical, crossings, mutants
-and the bench. The figures below come from the sign-off run on that database that wrote runs/signoff.csv (run
-record "Route of the release candidate, 2101841 and 73e684b"), which the release run repeats.
+**The block is not signed off.** Release 1.0 (tag v1.0) is the ECO database of 2101841's route with the ECO
+stage of 73e684b (RTL of bd5629f). Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
+ac82fb4, ends `SIGNOFF FAIL hrp_demod (not signed off): 28 passed; failed: slack, clocks`: hold in shift mode and
+setup on the sample inputs, clock-pin slew and shift-mode port skew miss, each standing in signoff/pending with
+its figure and cause, and --release fails any open item. The other 28 checks pass, among them lock, drc, lvs,
+ir, routing, electrical, equiv, gatesim, crossings, mutants, the bench and record. The figures below are that
+run's (run record "Release 1.0"); they equal those of the sign-off run that wrote runs/signoff.csv (run record
+"Route of the release candidate, 2101841 and 73e684b").
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 43e05e7 |
+| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, ac82fb4 |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
 | coverage of lines and branches | 90% | 99.69% of lines, 98.39% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, 2101841 |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, ac82fb4 |
 | synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, 2101841 |
 | sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, 2101841 |
-| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 68.8% after routing | sign-off, 43e05e7 |
+| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 68.8% after routing | sign-off, ac82fb4 |
 | detailed route violations | 0 | 0 (route and ECO) | 2101841, 73e684b |
-| setup, slow corner, func | no negative slack | -0.019 ns on 5 sample-input paths (pending); core_clk's own paths +0.325 ns by the flow's extraction | sign-off, 43e05e7 |
-| hold, every mode and corner | no negative slack | func met (+0.086 ns fast); shift -0.193 ns slow, -0.069 ns fast on 19 sample-input paths (pending) | sign-off, 43e05e7 |
-| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, 43e05e7 |
-| clock-pin slew at typ | 150 ps | 393.0 ps on 27 pins (pending) | sign-off clocks, 43e05e7 |
-| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | func met (core_clk 0.361 ns); shift 1.351 ns (pending) | sign-off clocks, 43e05e7 |
-| static IR drop per rail | 3% | 0.185% (2.22 mV) | sign-off ir, 43e05e7 |
-| LVS | clean | passed (11 of 11) | sign-off lvs, 43e05e7 |
-| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 43e05e7 |
-| scan shift through the eight chains | all pass | 8 of 8 | scan-sim, 2101841 |
-| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, 2101841 |
-| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.31 ns mean, 1.03 ns spread at the slow corner; 2.16 ns worst between registers that exchange data (not met) | clock-report, 2101841 |
-| power at the bench's workload | reported | 55.4 mW | sign-off power, 43e05e7 |
-| unknowns after reset (four-state) | none on a control output | pass | fourstate, 2101841 |
-| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, 43e05e7 database |
+| setup, slow corner, func | no negative slack | -0.019 ns on 5 sample-input paths (pending); core_clk's own paths +0.325 ns by the flow's extraction | sign-off, ac82fb4 |
+| hold, every mode and corner | no negative slack | func met (+0.086 ns fast); shift -0.193 ns slow, -0.069 ns fast on 19 sample-input paths (pending) | sign-off, ac82fb4 |
+| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, ac82fb4 |
+| clock-pin slew at typ | 150 ps | 393.0 ps on 27 pins (pending) | sign-off clocks, ac82fb4 |
+| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | func met (core_clk 0.361 ns); shift 1.351 ns (pending) | sign-off clocks, ac82fb4 |
+| static IR drop per rail | 3% | 0.185% (2.22 mV) | sign-off ir, ac82fb4 |
+| LVS | clean | passed (11 of 11) | sign-off lvs, ac82fb4 |
+| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, ac82fb4 |
+| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, ac82fb4 |
+| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, ac82fb4 |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.32 ns mean, 1.03 ns spread at the slow corner; 2.16 ns worst between registers that exchange data (not met) | clock-report, ac82fb4 |
+| power at the bench's workload | reported | 55.4 mW | sign-off power, ac82fb4 |
+| unknowns after reset (four-state) | none on a control output | pass | fourstate, ac82fb4 |
+| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, release database |
 
-"2101841" names the clean-clone run of that commit through the flow and the project's own checks; "43e05e7" names
-the sign-off figures of the same database with the ECO of 73e684b (43e05e7 changes only records and pending rows).
+"2101841" names the clean-clone run of that commit through the flow and the project's own checks; "ac82fb4" names
+the release run on the same database with the ECO of 73e684b (ac82fb4 changes no input of a flow stage against
+73e684b).
 runs/README.rst lists every run and its record.
 
 ## Status
@@ -91,12 +93,10 @@ Open, each with its figure and cause in signoff/pending or below:
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
-* The own scan-shift check reads the final database before the ECO stage (6_final.odb), whose scan chains the ECO
-  does not change; it has not run on the ECO database.
 * Two flow scripts (flow/cts.tcl, flow/rc.tcl) cite run records by file name in comments; they were left as they
   are so that the release's flow inputs stay those of the run.
 
-`make ci` passed at fd7d29b on a clean clone with an empty HOME (5 passed, 0 failed, 11 minutes).
+`make ci` passed at ac82fb4, the release run's commit, on a clean clone with an empty HOME (5 passed, 0 failed, 451 s).
 
 ## Use
 
