@@ -8,9 +8,9 @@ set cts_split_buffer sg13g2_buf_8
 set hold_margin 0.1
 # Hold at global route keeps the placement stages' margin; the ECO repairs what extraction shows. On fd7d29b's
 # clock trees the fast-corner estimate put 10,463 endpoints below 0.25 ns, 1,799 below 0.15 ns and 255 below
-# 0.1 ns (nearly every short register-to-register path lies between 0.15 and 0.25 ns). A margin of 0.25 ns put in
-# about 6,000 hold buffers and the resizer's reroute overflowed in the combiner (GRT-0232); 0.15 ns put in about
-# 3,000, which moved cells up to 161 um in legalization and pushed the crossbar's row wires into detours: setup
+# 0.1 ns (nearly every short register-to-register path lies between 0.15 and 0.25 ns). A margin of 0.25 ns had
+# added 4,654 cells when the resizer's reroute overflowed in the combiner (GRT-0232); 0.15 ns added 1,596,
+# which moved cells up to 161 um in legalization and pushed the crossbar's row wires into detours: setup
 # went from -0.628 ns after repair to -2.329 ns at the end of the stage (u_combiner.wb_data[53], 285 um between
 # its pins, 0.37 pF). On 882bbb8's route, with 0.1 ns here, the ECO found 656 hold endpoints and 22 buffers
 # repaired them.

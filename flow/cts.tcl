@@ -23,7 +23,8 @@ repair_clock_inverters
 # macros' insertion delay in. d611806 tried 200 um without level balancing, dummy loads or insertion delay
 # (2.4 ns in place of 2.9 ns, a quarter fewer clock cells), and core_clk's arrivals then spread over 2.13 ns at
 # the slow corner against 1.15 ns, the gated combiner registers 1 ns behind the free ones, so that port skew
-# read 0.803 ns against the 0.5 ns bar (runs/signoff_flow2.rst, runs/route_882bbb8.rst).
+# read 0.803 ns against the 0.5 ns bar (run records "Sign-off run on the ECO database of bd5629f's route" and
+# "Route of the current flow, 882bbb8").
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -balance_levels -apply_ndr none -repair_clock_nets

@@ -1,6 +1,6 @@
 # Wire parasitics of the placement and global-route estimates. The platform's per-um values are kept for
 # vias, and each corner's layer capacitance is scaled from a comparison with extraction on 16d86ab's route
-# (runs/estimate_16d86ab.rst): nets of over 600 um on the worst setup paths carried 1.56 times the estimated
+# (run record "Global-route estimate against extraction"): nets of over 600 um on the worst setup paths carried 1.56 times the estimated
 # capacitance at the slow corner, while nets under 50 um, which set most hold paths, carried 0.6 to 0.8 times
 # it. So the slow estimate leans high for setup and the fast one low for hold.
 source $platform_dir/setRC.tcl

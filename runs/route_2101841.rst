@@ -198,4 +198,4 @@ A full global route of that database instead of the incremental one read -1.191 
 The cell counts are those of the legalizer's summaries in the stage's log (69,397 cells before the hold repair in
 all three runs); the resizer's own line reports only its last pass ("Inserted 6 hold buffers" at 0.15 ns). The
 comment in flow/config_route.tcl of 2101841 gives about 6,000 and about 3,000 hold buffers for the two larger
-margins; the logs count the 4,654 and 1,596 cells above.
+margins; the logs count the 4,654 and 1,596 cells above, and the comment was corrected after release 1.0.

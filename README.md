@@ -49,7 +49,9 @@ run's (run record "Release 1.0"); they equal those of the sign-off run that wrot
 "2101841" names the clean-clone run of that commit through the flow and the project's own checks; "ac82fb4" names
 the release run on the same database with the ECO of 73e684b (ac82fb4 changes no input of a flow stage against
 73e684b).
-runs/README.rst lists every run and its record.
+runs/README.rst lists every run and its record. The commit after v1.0 changes only comments of flow/cts.tcl,
+flow/rc.tcl and flow/config_route.tcl (file-name citations and two hold-buffer counts); the figures are those of
+v1.0's release run.
 
 ## Status
 
@@ -93,8 +95,6 @@ Open, each with its figure and cause in signoff/pending or below:
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
-* Two flow scripts (flow/cts.tcl, flow/rc.tcl) cite run records by file name in comments; they were left as they
-  are so that the release's flow inputs stay those of the run.
 
 `make ci` passed at ac82fb4, the release run's commit, on a clean clone with an empty HOME (5 passed, 0 failed, 451 s).
 
