@@ -66,12 +66,12 @@ $(BUILD)/3_place.odb: $(call hashed,$(BUILD)/2_pdn.odb flow/place.tcl flow/scan_
 
 # clock trees, then setup and hold repair at both corners
 cts: $(BUILD)/4_cts.odb
-$(BUILD)/4_1_cts.odb: $(call hashed,$(BUILD)/3_place.odb flow/cts.tcl $(ROUTE_COMMON) $(SDC))
+$(BUILD)/4_1_cts.odb: $(call hashed,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_tools.tcl $(ROUTE_COMMON) $(SDC))
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
 	@grep '^slack:' $(BUILD)/cts.log
 
 # hold in shift mode, where one core_clk edge clocks all three trees
-$(BUILD)/4_cts.odb: $(call hashed,$(BUILD)/4_1_cts.odb flow/cts_shift.tcl $(ROUTE_COMMON) constraints/shift.sdc)
+$(BUILD)/4_cts.odb: $(call hashed,$(BUILD)/4_1_cts.odb flow/cts_shift.tcl flow/clock_tools.tcl $(ROUTE_COMMON) constraints/shift.sdc)
 	$(call run,$(OPENROAD) flow/cts_shift.tcl,cts_shift)
 	@grep '^slack:' $(BUILD)/cts_shift.log
 

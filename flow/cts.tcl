@@ -29,46 +29,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -balance_levels -apply_ndr none -repair_clock_nets
 
-# sinks of a net regrouped, each group under a buffer of its own at its middle
-proc split_loads {net groups prefix} {
-  global cts_split_buffer
-  set index 0
-  foreach group $groups {
-    set xs 0
-    set ys 0
-    set pins {}
-    foreach iterm $group {
-      set box [[$iterm getInst] getBBox]
-      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2}]
-      set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2}]
-      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    set count [llength $group]
-    set name ${prefix}_$index
-    insert_buffer -net [sta::find_net [$net getName]] -load_pins $pins -buffer_cell $cts_split_buffer \
-      -location [list [expr {$xs / $count / 1000.0}] [expr {$ys / $count / 1000.0}]] \
-      -buffer_name $name -net_name ${name}_net
-    incr index
-  }
-}
-
-# a pin list halved across its longer side until each part holds at most the limit
-proc bisect {iterms limit} {
-  if {[llength $iterms] <= $limit} {
-    return [list $iterms]
-  }
-  set points {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lmap point [lsort -integer -index [expr {$wide ? 1 : 2}] $points] { lindex $point 0 }]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
-}
+source flow/clock_tools.tcl
 
 # The tree builder leaves the first net below some clock gates with 16 or 32 loads. Its loads are regrouped
 # under buffers of their own, so every path through that net gains the same one buffer.
@@ -142,6 +103,35 @@ puts "cts: [llength $test_delays] delay buffers removed from the scan clock muxe
 if {[llength $test_delays]} {
   remove_buffers {*}$test_delays
 }
+
+# Registers and macros far from their leaf's driver get buffers of their own. On 2101841's route the clock-pin
+# slew misses (27 pins over 150 ps at typ) were all such sinks: u_reg_cdc.core_alive[0] 600 um from its leaf
+# buffer, five ring SRAMs' A_CLK on one net along the ring column, and leaves of the fetch unit's gated trees
+# reaching registers 300 to 950 um away (run record "Route of the release candidate, 2101841 and 73e684b").
+set far_reach 100
+set far_span 80
+lassign [split_far_sinks $far_reach $far_span] nets moved
+puts "cts: $nets clock nets reaching a register or macro over $far_reach um away regrouped, $moved clock pins in all"
+
+# The scan clock muxes' test inputs are fed from the core tree at the depth that lines the sample and AHB trees
+# up with core_clk's registers in shift mode. On 2101841's route the sample mux hung on a core_clk leaf at 3.0 ns,
+# so that the beat registers came 1.35 ns after core_clk's mean in shift mode: port skew 1.351 ns against 1.2 ns,
+# and hold on the sample inputs, whose func-mode hold buffers then cost func-mode setup.
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+estimate_parasitics -placement
+set core_mean [lindex [dict get [register_arrivals] core_clk] 1]
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^((clknet|delaynet)_[0-9_]+_)?core_clk(_regs)?$} [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lappend taps $net
+}
+# a buffer every 250 um, about 0.14 ns each at the slow corner with its wire
+foreach {mux clock} {u_smp_clk_mux.u_mux smp_clk u_hclk_mux.u_mux hclk} {
+  feed_test_input $mux $clock $core_mean $taps 250.0 0.14
+}
 detailed_placement
 
 # port budgets now count from the tree's mean arrival
@@ -162,6 +152,7 @@ check_placement -verbose
 
 global_connect
 estimate_parasitics -placement
+report_register_arrivals func
 report_slack $build/4_cts_slack.rpt
 report_clock_skew > $build/4_cts_skew.rpt
 report_design_area

@@ -1,0 +1,208 @@
+# Clock-tree edits after the tree builder, and the arrivals that steer them. Sourced by the clock-tree stages.
+
+# sinks of a net regrouped, each group under a buffer of its own at its middle
+proc split_loads {net groups prefix} {
+  global cts_split_buffer
+  set index 0
+  foreach group $groups {
+    set xs 0
+    set ys 0
+    set pins {}
+    foreach iterm $group {
+      lassign [iterm_center $iterm] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set count [llength $group]
+    set name ${prefix}_$index
+    insert_buffer -net [sta::find_net [$net getName]] -load_pins $pins -buffer_cell $cts_split_buffer \
+      -location [list [expr {$xs / $count / 1000.0}] [expr {$ys / $count / 1000.0}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr index
+  }
+}
+
+# middle of an instance pin's cell, in database units; a macro's pin lies where its shapes are
+proc iterm_center {iterm} {
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a pin list halved across its longer side until each part holds at most the limit
+proc bisect {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set sorted [sort_across $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+# pins sorted along the longer side of their bounding box, and that box's half-perimeter in database units
+proc sort_across {iterms {span_var ""}} {
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list $iterm {*}[iterm_center $iterm]]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span_var ne ""} {
+    upvar 1 $span_var span
+    set span [expr {$dx + $dy}]
+  }
+  return [lmap point [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points] { lindex $point 0 }]
+}
+
+# a pin list halved across its longer side until each part spans at most the half-perimeter given
+proc bisect_span {iterms span_limit} {
+  set sorted [sort_across $iterms span]
+  if {[llength $iterms] <= 1 || $span <= $span_limit} {
+    return [list $iterms]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_span [lrange $sorted 0 [expr {$half - 1}]] $span_limit] \
+    [bisect_span [lrange $sorted $half end] $span_limit]]
+}
+
+# A clock net that reaches a register or macro far from its driver has its registers and macros regrouped by
+# place, each group under a buffer of its own at its middle, so that no register's clock pin hangs on a long leaf
+# wire: the near groups get one too, since the long wire to the far ones would slow their edge as well. Buffers
+# and gates on the net are left as they are.
+proc split_far_sinks {reach span_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [iterm_center $driver] dx dy
+    set sinks {}
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && ![$master isBlock]} continue
+      lappend sinks $iterm
+      lassign [iterm_center $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach * $dbu} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    split_loads $net [bisect_span $sinks [expr {$span_limit * $dbu}]] far_split_$nets
+    incr moved [llength $sinks]
+    incr nets
+  }
+  return [list $nets $moved]
+}
+
+# latest arrival of a rising clock edge at a pin at the slow corner, per clock; the session's SDC names the clocks
+proc clock_arrivals {pin} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
+      dict set found $clock $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc clock_arrival {pin_name clock} {
+  set found [clock_arrivals [sta::find_pin $pin_name]]
+  if {![dict exists $found $clock]} {
+    error "no $clock arrival at $pin_name"
+  }
+  return [dict get $found $clock]
+}
+
+# {clock {count mean min max}} over the registers' clock pins at the slow corner
+proc register_arrivals {} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    dict for {clock time} [clock_arrivals $pin] {
+      dict lappend times $clock $time
+    }
+  }
+  return [dict map {clock values} $times {
+    list [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+  }]
+}
+
+proc report_register_arrivals {label} {
+  dict for {clock figures} [register_arrivals] {
+    puts [format "arrival: %-12s %-9s %6d registers, mean %.3f ns, %.3f to %.3f ns at the slow corner" $label \
+      $clock {*}$figures]
+  }
+}
+
+# The test input of a scan clock mux is fed from the core_clk tree at the depth where core_clk, through the mux and
+# the tree below it, reaches that tree's registers when core_clk reaches its own: a string of buffers runs from a
+# tap net of the core tree to the mux, and the tap is the one whose arrival plus the string's delay lies nearest
+# the target. The tree builder treats the test input as a leaf, so that in shift mode the whole tree below the mux
+# came on top of core_clk's own insertion delay.
+proc feed_test_input {mux clock core_mean taps stage_reach stage_delay} {
+  global cts_split_buffer cts_fanout_limit
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $mux]
+  set select [$inst findITerm A1]
+  lassign [iterm_center $select] mx my
+
+  # the tree below the mux in functional mode, and the mux's own delay
+  sta::worst_slack_cmd max
+  set below [expr {[lindex [dict get [register_arrivals] $clock] 1] - [clock_arrival $mux/X $clock]}]
+  set through [expr {[clock_arrival $mux/X $clock] - [clock_arrival $mux/A0 $clock]}]
+  set target [expr {$core_mean - $below - $through}]
+
+  set old [$select getNet]
+  $select disconnect
+  set candidates {}
+  foreach net $taps {
+    set driver [$net getFirstOutput]
+    set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+    if {$loads >= $cts_fanout_limit} continue
+    lassign [iterm_center $driver] tx ty
+    set distance [expr {(abs($mx - $tx) + abs($my - $ty)) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($distance / $stage_reach)))}]
+    set at [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] core_clk]
+    lappend candidates [list [expr {abs($at + $stages * $stage_delay - $target)}] $net $tx $ty $stages $at]
+  }
+  if {![llength $candidates]} {
+    error "$mux: no core_clk tree net below the fanout limit to feed the test input"
+  }
+  lassign [lindex [lsort -real -index 0 $candidates] 0] miss net tx ty stages at
+  set feed $net
+  set master [[ord::get_db] findMaster $cts_split_buffer]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set name [string map {. _} $mux]_test_$stage
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {int($tx + ($mx - $tx) * $fraction)}] [expr {int($ty + ($my - $ty) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set feed $out
+  }
+  $select connect $feed
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set reached [clock_arrival $mux/A1 core_clk]
+  puts [format "cts: %s test input fed from %s (%.3f ns) through %d buffers, %.3f ns against a target of %.3f ns\
+    (tree below %.3f ns, mux %.3f ns, core registers' mean %.3f ns; it hung on %s)" $mux [$net getName] $at \
+    $stages $reached $target $below $through $core_mean [expr {$old eq "NULL" ? "nothing" : [$old getName]}]]
+  return [expr {$reached - $target}]
+}
