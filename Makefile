@@ -83,7 +83,7 @@ $(BUILD)/4_cts.odb: $(call hashed,$(BUILD)/4_1_cts.odb flow/cts_shift.tcl flow/c
 GRT_SETUP_LIMIT ?= -0.85
 export GRT_SETUP_LIMIT
 grt: $(BUILD)/5_1_grt.odb
-$(BUILD)/5_1_grt.odb: $(call hashed,$(BUILD)/4_cts.odb flow/grt.tcl $(ROUTE_COMMON) $(SDC))
+$(BUILD)/5_1_grt.odb: $(call hashed,$(BUILD)/4_cts.odb flow/grt.tcl flow/repair_tools.tcl $(ROUTE_COMMON) $(SDC))
 	$(call run,$(OPENROAD) flow/grt.tcl,grt)
 	@grep '^slack:' $(BUILD)/grt.log
 
@@ -119,7 +119,7 @@ $(BUILD)/6_final.gds: $(call hashed,$(BUILD)/6_final.odb scripts/stream_gds.py)
 # ECO database, and with them as inputs the parasitics of that very sign-off run made the checks redo the ECO
 # stage and judge another database than sign-off had.
 eco: $(BUILD)/7_eco.gds
-$(BUILD)/7_eco.odb: $(call hashed,$(BUILD)/6_final.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC))
+$(BUILD)/7_eco.odb: $(call hashed,$(BUILD)/6_final.odb flow/eco.tcl flow/repair_tools.tcl $(ROUTE_COMMON) $(SDC))
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 	@grep '^eco:' $(BUILD)/eco.log
 $(BUILD)/7_eco.gds: $(call hashed,$(BUILD)/7_eco.odb scripts/stream_gds.py)

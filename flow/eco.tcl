@@ -4,6 +4,7 @@ read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 source flow/rc.tcl
+source flow/repair_tools.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -73,46 +74,7 @@ foreach net [$block getNets] {
 set_route_layers
 global_route -start_incremental
 
-# A driver whose extracted slew or capacitance misses gets a buffer beside it. The resizer estimates each net
-# from its Steiner tree, not from its routed wire, so it saw nothing wrong with a detoured net and a gate that has
-# no larger size: on 2101841's route u_combiner.wb_data[49] ran 1,505 um (890 um of it on Metal5) between pins
-# 300 um apart, and its o21ai_1 drove 0.33 pF with a 4.96 ns slew; the stage left it so and setup ended at
-# -0.286 ns on it. The buffers are kept out of the resizer's removal.
-set eco_buffer_cell sg13g2_buf_4
-proc buffer_weak_drivers {} {
-  global eco_buffer_cell
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -violators
-  set report [utl::teeStringEnd]
-  set drivers {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $report] {
-    set pin_object [get_pins -quiet $pin]
-    if {$pin_object eq ""} continue
-    set net [get_nets -quiet -of_objects $pin_object]
-    if {$net eq ""} continue
-    set db_net [sta::sta_to_db_net $net]
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set drivers [$db_net getName] $iterm
-      }
-    }
-  }
-  set inserted {}
-  dict for {name iterm} $drivers {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set buffer eco_drv_buf_[llength $inserted]
-    insert_buffer -buffer_cell $eco_buffer_cell -net [get_nets $name] -buffer_name $buffer \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts "eco: buffer $buffer after [$inst getName] ([[$inst getMaster] getName]) on $name"
-    lappend inserted $buffer
-  }
-  if {[llength $inserted]} {
-    set_dont_touch [get_cells $inserted]
-  }
-  return [llength $inserted]
-}
-puts "eco: [buffer_weak_drivers] drivers buffered"
+puts "eco: [buffer_weak_drivers eco_drv_buf] drivers buffered"
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 unset_dont_use $hold_cells

@@ -4,6 +4,7 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 source flow/rc.tcl
+source flow/repair_tools.tcl
 set_dont_use $dont_use
 
 set_route_layers
@@ -19,6 +20,16 @@ set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_repair.rpt
+
+# The reroute detours some nets that the repair had judged on their Steiner estimate: on 5d41aa9's run the
+# crossbar's row wire that u_combiner's o21ai_1 _67842_ drives carried 0.32 pF with a 4.70 ns slew after it, and
+# setup fell from -0.778 ns after repair to -2.781 ns. A second repair_design there overflowed in its own reroute
+# (GRT-0232), so each driver that misses on its new route gets a buffer beside it, as in the ECO stage.
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "grt: [buffer_weak_drivers grt_drv_buf] drivers buffered after the reroute"
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_drivers.rpt
 
 # antennas
 repair_antennas $antenna_cell -iterations $antenna_iterations
