@@ -118,10 +118,16 @@ $(BUILD)/6_final.gds: $(call hashed,$(BUILD)/6_final.odb scripts/stream_gds.py)
 # left them, but they are not among its inputs: the own checks that follow sign-off in make signoff read the
 # ECO database, and with them as inputs the parasitics of that very sign-off run made the checks redo the ECO
 # stage and judge another database than sign-off had.
+# The func pass repairs setup, slew, capacitance and hold with the flow's constraints, the shift pass hold with the
+# shift-mode constraints.
 eco: $(BUILD)/7_eco.gds
-$(BUILD)/7_eco.odb: $(call hashed,$(BUILD)/6_final.odb flow/eco.tcl flow/repair_tools.tcl $(ROUTE_COMMON) $(SDC))
-	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+$(BUILD)/7_1_eco.odb: $(call hashed,$(BUILD)/6_final.odb flow/eco.tcl flow/repair_tools.tcl $(ROUTE_COMMON) $(SDC))
+	$(call run,ECO_MODE=func ECO_IN=6_final ECO_OUT=7_1_eco $(OPENROAD) flow/eco.tcl,eco)
 	@grep '^eco:' $(BUILD)/eco.log
+$(BUILD)/7_eco.odb: $(call hashed,$(BUILD)/7_1_eco.odb flow/eco.tcl flow/repair_tools.tcl $(ROUTE_COMMON) \
+  constraints/shift.sdc)
+	$(call run,ECO_MODE=shift ECO_IN=7_1_eco ECO_OUT=7_eco $(OPENROAD) flow/eco.tcl,eco_shift)
+	@grep '^eco:' $(BUILD)/eco_shift.log
 $(BUILD)/7_eco.gds: $(call hashed,$(BUILD)/7_eco.odb scripts/stream_gds.py)
 	$(call run,$(call stream,$(BUILD)/7_eco.def,$@),eco_gds)
 	@grep '^stream:' $(BUILD)/eco_gds.log

@@ -1,31 +1,42 @@
 source flow/load.tcl
 source flow/config_route.tcl
-read_db $build/6_final.odb
+
+# Two passes on the routed database: func with the flow's constraints (setup, slew, capacitance and hold), then
+# shift with the shift-mode constraints, for hold alone. On 5c6b718's route the shift-mode crossings from
+# u_reg_cdc.status_snapshot to status_hclk, which func mode does not time, missed hold by up to 0.105 ns at the
+# slow corner after extraction: both registers hang on core_clk in shift mode, 0.78 ns apart.
+set mode $::env(ECO_MODE)
+set source_db $::env(ECO_IN)
+set result $::env(ECO_OUT)
+if {$mode ni {func shift}} {
+  error "ECO_MODE is '$mode', not func or shift"
+}
+read_db $build/$source_db.odb
 set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
+read_constraints constraints/[expr {$mode eq "func" ? "flow" : "shift"}].sdc
 source flow/rc.tcl
 source flow/repair_tools.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# signoff's parasitics where a run has left them, else the flow's own extraction
+# In func mode signoff's parasitics where a run has left them, else the flow's own extraction of the input
 proc read_parasitics {} {
-  global build signoff_parasitics
+  global build signoff_parasitics mode source_db
   set source signoff
   foreach {corner spef} $signoff_parasitics {
-    if {![file exists $spef]} {
+    if {![file exists $spef] || $mode ne "func"} {
       set source flow
     }
   }
   foreach {corner spef} $signoff_parasitics {
     if {$source eq "flow"} {
-      set spef $build/6_final_$corner.spef
+      set spef $build/${source_db}_$corner.spef
     }
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     read_spef -corner $corner $spef
     sta::set_path_divider /
   }
-  puts "eco: parasitics from $source"
+  puts "eco: $mode mode, parasitics from $source"
 }
 read_parasitics
 
@@ -43,11 +54,11 @@ puts "eco: before $before"
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0 \
   && [dict get $before capacitance] == 0} {
   puts "eco: nothing to repair"
-  write_db $build/7_eco.odb
-  write_def $build/7_eco.def
-  write_verilog -remove_cells $fill_cells $build/7_eco.v
+  write_db $build/$result.odb
+  write_def $build/$result.def
+  write_verilog -remove_cells $fill_cells $build/$result.v
   foreach {corner scale} $rc_spread {
-    file copy -force $build/6_final_$corner.spef $build/7_eco_$corner.spef
+    file copy -force $build/${source_db}_$corner.spef $build/${result}_$corner.spef
   }
   exit
 }
@@ -74,9 +85,11 @@ foreach net [$block getNets] {
 set_route_layers
 global_route -start_incremental
 
-puts "eco: [buffer_weak_drivers eco_drv_buf] drivers buffered"
-repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+if {$mode eq "func"} {
+  puts "eco: [buffer_weak_drivers eco_drv_buf] drivers buffered"
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -120,14 +133,14 @@ puts "eco: $changed_nets nets changed, $rerouted of them still wired and unwired
 # The global router restores every other net from its guides, which are wider than the wires, so on flow4's
 # route the incremental pass ended in overflow (GRT-0116) around 22 hold buffers; the detailed router, which
 # sees the real wires, takes what overflows.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/7_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${result}_congestion.rpt
 
 # Each detailed_route call redoes pin access and track assignment for the whole block, so an antenna round
 # costs as much as the first route (about 20 minutes on flow2's ECO). Diodes placed from the global route before
 # it, most likely by moving cells whose wires were kept, left the router's first pass with 13,849 violations, and it
 # stopped on pins without access (DRT-1231), so they go in after the route, as in the route stage.
 
-set route_args [list -droute_end_iter $drt_iterations -or_seed 1 -verbose 1 -output_drc $build/7_eco_drc.rpt]
+set route_args [list -droute_end_iter $drt_iterations -or_seed 1 -verbose 1 -output_drc $build/${result}_drc.rpt]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $antenna_cell -iterations 1
@@ -139,13 +152,13 @@ check_placement -verbose
 global_connect
 puts "eco: [drt::detailed_route_num_drvs] violations from the router"
 
-write_db $build/7_eco.odb
-write_def $build/7_eco.def
-write_verilog -remove_cells $fill_cells $build/7_eco.v
+write_db $build/$result.odb
+write_def $build/$result.def
+write_verilog -remove_cells $fill_cells $build/$result.v
 
 # the result, with the flow's extraction of the edited layout; on flow2's ECO the spread read "e" by this
 # point, though nothing in this script sets it, so the settings are read again
 source flow/config_route.tcl
-extract_corners $build/7_eco $rcx_rules $rc_spread
+extract_corners $build/$result $rcx_rules $rc_spread
 puts "eco: after [misses]"
-report_slack $build/7_eco_slack.rpt
+report_slack $build/${result}_slack.rpt
