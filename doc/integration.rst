@@ -7,9 +7,8 @@ all four edges, and carries its own power grid up to TopMetal1, whose straps are
 left to the chip. The specification is the plan (HRP BPM-BPSK RAKE demodulator), and what is seen at the ports is
 specified in the interface document.
 
-The block is not signed off. The database from which the views are made misses setup by 2.48 ns at the slow
-corner on the combiner's crossbar selects, and hold by 51 ps at the fast corner and 27 ps at the typical corner on
-ring capture paths, all inside the block. The README lists every open item.
+The block is signed off: release 1.1 is the database from which the views are made, and its release run ends
+SIGNOFF PASS (README). The README lists what stays open outside sign-off.
 
 Hand-off views
 --------------
@@ -76,20 +75,22 @@ arrivals of the routed trees, from the clock port, are:
 ====================  ==================  ==================  ==================
 clock                 slow_1p08V_125C     typ_1p20V_25C       fast_1p32V_m40C
 ====================  ==================  ==================  ==================
-core_clk              3.021 ns            1.872 ns            1.238 ns
-smp_clk               1.654 ns            1.027 ns            0.674 ns
-hclk                  1.524 ns            0.943 ns            0.615 ns
-core_clk, shift mode  3.079 ns            1.908 ns            1.261 ns
+core_clk              3.434 ns            2.124 ns            1.407 ns
+smp_clk               1.816 ns            1.130 ns            0.748 ns
+hclk                  1.568 ns            0.970 ns            0.631 ns
+core_clk, shift mode  3.434 ns            2.122 ns            1.405 ns
 ====================  ==================  ==================  ==================
 
 The Liberty models give the spread of the insertion delay as the clock pins' ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (1.88 to 3.03 ns on core_clk at the slow corner), and their clock-to-output and setup
+``max_clock_tree_path`` arcs (2.57 to 3.74 ns on core_clk at the slow corner), and their clock-to-output and setup
 arcs already hold the block's own tree. The chip's tree can therefore be balanced to the block from the models
 alone.
 
 In shift mode core_clk runs at 25 MHz (40 ns) and, with test_mode at 1, clocks every register of the block,
 including those of the smp_clk and hclk domains, through the scan clock muxes. smp_clk and hclk may then run or
-stop.
+stop. The muxes' test inputs are fed from the core_clk tree at a depth that lines the sample and AHB trees up
+with core_clk's own registers, so that in shift mode every register clocks within 0.67 ns of the mean at the slow
+corner (sign-off's shift-mode port skew).
 
 Resets
 ------
@@ -152,12 +153,12 @@ The chip's TopMetal2 straps must run horizontally across the block and land on t
 arrays wherever they cross them, anywhere along the straps' length (y = 11.12 to 1,992.28 um).
 
 The block's own static drop, from sign-off's ir check on the released database at the testbench workload's power
-(55.4 mW at typ_1p20V_25C), is 2.22 mV on VDD and 1.97 mV on VSS, at most 0.19% of the 1.20 V supply. That check feeds
+(58.1 mW at typ_1p20V_25C), is 2.24 mV on VDD and 2.01 mV on VSS, at most 0.19% of the 1.20 V supply. That check feeds
 each rail along the whole length of its 13 TopMetal1 pins. Fed only where the chip's straps cross them, the
 TopMetal1 straps add the drop along their own length. Each strap carries the current of a 100 um wide column
-(46.2 mA on 2.69 mm2, or 17 nA/um2), and TopMetal1 has 0.021 ohm/sq, so with chip straps 200 um apart a 6 um
-strap adds ``17e-9 x 100 x 200^2 x 0.021 / (8 x 6) = 0.03`` mV. This grows with the square of the spacing, to
-0.12 mV at 400 um. Of the 3% (36 mV) allowed for each rail, the block therefore takes 2.3 mV, and the chip's grid
+(48.4 mA on 2.69 mm2, or 18 nA/um2), and TopMetal1 has 0.021 ohm/sq, so with chip straps 200 um apart a 6 um
+strap adds ``18e-9 x 100 x 200^2 x 0.021 / (8 x 6) = 0.03`` mV. This grows with the square of the spacing, to
+0.13 mV at 400 um. Of the 3% (36 mV) allowed for each rail, the block therefore takes 2.3 mV, and the chip's grid
 must deliver the supply to the block's TopMetal1 pins within 33.7 mV (2.8%). The figure is an estimate in one
 respect: the SRAMs draw the current of their typical Liberty power models through their abstract supply pins,
 since their internal grid is not part of the layout that the check reads.
@@ -227,11 +228,11 @@ Read-back
 * Every line of the SDC files must be a plain SDC command, with no source, variable or Tcl expression.
 
 A figure whose worst path starts or ends at an SRAM pin is marked as an estimate, because the SRAM is timed by
-its Liberty model and not from its layout. The views of the released database (2101841's route with the ECO of
-73e684b) passed every item, with the twelve slack figures equal to sign-off's; the func-mode hold figures at the
-slow and typical corners end at an SRAM and are marked as estimates (run record "Route of the release candidate,
-2101841 and 73e684b", Hand-off views). The same check had passed on c26fc2d's route (run record "Hand-off views
-of c26fc2d's route").
+its Liberty model and not from its layout. The views of the released database (5c6b718's route with the ECO of
+5a57ddb) passed every item, with the twelve slack figures equal to sign-off's; the hold figures of func mode at the
+slow and typical corners and of shift mode at the slow corner end at an SRAM and are marked as estimates (run
+record "Release 1.1", Hand-off views). The same check had passed on the routes of 2101841 and c26fc2d (run
+records "Route of the release candidate, 2101841 and 73e684b" and "Hand-off views of c26fc2d's route").
 
 The sky130 reference
 --------------------

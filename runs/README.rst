@@ -45,6 +45,11 @@ bd5629f, 2101841       global route     core_clk     -0.666    -12.098   +0.042 
 bd5629f, 2101841       final            core_clk     -1.074    -10.851   -0.046  0         0       49,720       1,789,656     route_2101841.rst
 bd5629f, 2101841       ECO, sign-off    core_clk     -0.286    -1.358    -0.192            0       49,711       1,798,318     route_2101841.rst
 bd5629f, 73e684b       ECO, sign-off    smp_clk      -0.019    -0.061    -0.193            0       49,711       1,798,554     release_1.0.rst
+bd5629f, 5d41aa9       clock tree       core_clk     -0.328    -0.954    +0.093                    49,720       1,774,277     route_5a57ddb.rst
+bd5629f, 5d41aa9       global route     core_clk     -2.781    -64.784   +0.067  0                 49,720                     route_5a57ddb.rst
+bd5629f, 5c6b718       global route     core_clk     -0.804    -42.612   +0.067  0                 49,720       1,814,206     route_5a57ddb.rst
+bd5629f, 5c6b718       final            core_clk     -0.812    -24.935   -0.020  0         0       49,720       1,814,228     route_5a57ddb.rst
+bd5629f, 5a57ddb       ECO, sign-off    core_clk     +0.010    0         +0.072            0       49,711       1,822,474     route_5a57ddb.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -70,3 +75,11 @@ in its hold repair on an overflow (GRT-0232); its figures in brackets are those 
 85cd806's stopped at the stage's bar. The sign-off rows' logic cells are sign-off's count of the final netlist. The row of 73e684b is the ECO stage of that commit on 2101841's final database, judged by sign-off in the
 release run at ac82fb4; its worst setup path is a sample input's (smp_clk), and core_clk's own paths read +0.325 ns
 by the flow's extraction.
+
+The runs of 5d41aa9 to 5a57ddb share 2101841's synthesis and placement (the placement database is the same byte
+for byte) and were redone from the stage that changed. 5d41aa9's global route stopped at the stage's bar after a
+detour in the incremental reroute; a run of the working tree between 5d41aa9 and 5c6b718, with a second
+repair_design after the reroute, stopped in that repair on congestion (GRT-0232) and is not a row. The final row
+is 5c6b718's route (its route and final stages equal 5a57ddb's); the sign-off row is the ECO stage of 5a57ddb on
+it, judged by the sign-off run that wrote runs/signoff.csv.
+

@@ -9,49 +9,44 @@ Software sees an AHB-Lite register file. The block is one flat level with three 
 120 MHz, smp_clk 124.8 MHz, hclk 50 MHz), closed at the IHP slow corner. A sky130 netlist of the same RTL is
 synthesized as a reference that must give the same byte stream on the same testbench.
 
-![routed layout of the release database, 2101841](runs/route_2101841.png)
+![routed layout of the release database, 5a57ddb](runs/route_5a57ddb.png)
 
-**The block is not signed off.** Release 1.0 (tag v1.0) is the ECO database of 2101841's route with the ECO
-stage of 73e684b (RTL of bd5629f). Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
-ac82fb4, ends `SIGNOFF FAIL hrp_demod (not signed off): 28 passed; failed: slack, clocks`: hold in shift mode and
-setup on the sample inputs, clock-pin slew and shift-mode port skew miss, each standing in signoff/pending with
-its figure and cause, and --release fails any open item. The other 28 checks pass, among them lock, drc, lvs,
-ir, routing, electrical, equiv, gatesim, crossings, mutants, the bench and record. The figures below are that
-run's (run record "Release 1.0"); they equal those of the sign-off run that wrote runs/signoff.csv (run record
-"Route of the release candidate, 2101841 and 73e684b").
+**The block is signed off.** Release 1.1 (tag v1.1) is the ECO database of 5a57ddb's flow on bd5629f's RTL: the
+route of 5c6b718 (clock trees of 5d41aa9) with the two ECO passes of 5a57ddb. Its release run, `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of 0ba820d, ends `SIGNOFF PASS` with the project's own checks
+passing (run record "Release 1.1"). The figures below are that run's; they equal those of the sign-off run that
+wrote runs/signoff.csv (run record "Route with the clock-tree repairs, 5d41aa9 to 5a57ddb"). Release 1.0 (tag
+v1.0, 73e684b's ECO on 2101841's route) was not signed off; its misses are in the run record "Release 1.0".
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, ac82fb4 |
+| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 0ba820d |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
 | coverage of lines and branches | 90% | 99.69% of lines, 98.39% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, ac82fb4 |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, 0ba820d |
 | synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, 2101841 |
 | sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, 2101841 |
-| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 68.8% after routing | sign-off, ac82fb4 |
-| detailed route violations | 0 | 0 (route and ECO) | 2101841, 73e684b |
-| setup, slow corner, func | no negative slack | -0.019 ns on 5 sample-input paths (pending); core_clk's own paths +0.325 ns by the flow's extraction | sign-off, ac82fb4 |
-| hold, every mode and corner | no negative slack | func met (+0.086 ns fast); shift -0.193 ns slow, -0.069 ns fast on 19 sample-input paths (pending) | sign-off, ac82fb4 |
-| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, ac82fb4 |
-| clock-pin slew at typ | 150 ps | 393.0 ps on 27 pins (pending) | sign-off clocks, ac82fb4 |
-| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | func met (core_clk 0.361 ns); shift 1.351 ns (pending) | sign-off clocks, ac82fb4 |
-| static IR drop per rail | 3% | 0.185% (2.22 mV) | sign-off ir, ac82fb4 |
-| LVS | clean | passed (11 of 11) | sign-off lvs, ac82fb4 |
-| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, ac82fb4 |
-| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, ac82fb4 |
-| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, ac82fb4 |
-| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.32 ns mean, 1.03 ns spread at the slow corner; 2.16 ns worst between registers that exchange data (not met) | clock-report, ac82fb4 |
-| power at the bench's workload | reported | 55.4 mW | sign-off power, ac82fb4 |
-| unknowns after reset (four-state) | none on a control output | pass | fourstate, ac82fb4 |
+| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.7% after routing | sign-off, 0ba820d |
+| detailed route violations | 0 | 0 (route and both ECO passes) | 5c6b718, 5a57ddb |
+| setup, slow corner, func | no negative slack | +0.0098 ns | sign-off, 0ba820d |
+| hold, every mode and corner | no negative slack | +0.0717 ns (shift, fast); func +0.0999 ns (fast) | sign-off, 0ba820d |
+| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, 0ba820d |
+| clock-pin slew at typ | 150 ps | 65.6 ps | sign-off clocks, 0ba820d |
+| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | core_clk 0.327 ns, hclk 0.525 ns, smp_clk 0.284 ns (func); 0.669 ns (shift) | sign-off clocks, 0ba820d |
+| static IR drop per rail | 3% | 0.187% (2.24 mV) | sign-off ir, 0ba820d |
+| LVS | clean | passed (11 of 11) | sign-off lvs, 0ba820d |
+| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 0ba820d |
+| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, 0ba820d |
+| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, 0ba820d |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.43 ns mean, 1.18 ns spread at the slow corner; 2.54 ns worst between registers that exchange data (not met) | clock-report, 0ba820d |
+| power at the bench's workload | reported | 58.1 mW | sign-off power, 0ba820d |
+| unknowns after reset (four-state) | none on a control output | pass | fourstate, 0ba820d |
 | hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, release database |
 
-"2101841" names the clean-clone run of that commit through the flow and the project's own checks; "ac82fb4" names
-the release run on the same database with the ECO of 73e684b (ac82fb4 changes no input of a flow stage against
-73e684b).
-runs/README.rst lists every run and its record. The commit after v1.0 changes only comments of flow/cts.tcl,
-flow/rc.tcl and flow/config_route.tcl (file-name citations and two hold-buffer counts); the figures are those of
-v1.0's release run.
+"0ba820d" names the release run on the ECO database of 5a57ddb; 0ba820d changes no input of a flow stage against
+5a57ddb. "2101841" names the clean-clone run whose synthesis and placement the later runs share.
+runs/README.rst lists every run and its record.
 
 ## Status
 
@@ -61,23 +56,16 @@ failing test, given with the change.
 
 Closed: the specification, interface and design review (DR-1 to DR-23); the reference model and the generated
 bench cases; the whole RTL with LANES = 4; the self-checking testbench; the per-symbol trace check at four and six
-lanes and with the sky130 ring; constraints for the func and shift modes; the flow from synthesis to GDS with an
-ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views with
-their read-back and the integration notes (Integration notes); `make signoff`. On the release database slew,
-capacitance and func-mode port skew are met, and setup of core_clk's own paths is met with 0.3 ns in hand by the
-flow's extraction.
+lanes and with the sky130 ring; constraints for the func and shift modes; the flow from synthesis to GDS with a
+two-pass ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views
+with their read-back and the integration notes (Integration notes); `make signoff`; sign-off of the release
+database: setup, hold in both modes, slew, capacitance, clock-pin slew and port skew in both modes are met.
 
 Open, each with its figure and cause in signoff/pending or below:
 
-* Hold in shift mode and setup in func mode on the sample inputs. In shift mode core_clk reaches the ring's beat
-  registers through the sample clock mux and the whole sample tree, up to 1.35 ns after the mean of the port
-  registers that the input delays count from; the same paths have about 0.03 ns of func-mode setup room, so a
-  data-path repair moves the miss from one mode to the other. The fix is in the clock trees (the beat registers'
-  branch in shift mode), which needs a new route.
-* Clock-pin slew: one leaf net of core_clk runs 1,880 um to a register that the placement keeps 600 um from its
-  cluster (u_reg_cdc.core_alive[0]); 27 pins see up to 393 ps at typ.
-* Skew between registers that exchange data: up to 2.16 ns on core_clk against the aim of about 0.3 ns; the tree
-  builder balances each clock gate's subtree against the ungated registers with delay buffers.
+* Skew between registers that exchange data: up to 2.54 ns on core_clk against the aim of about 0.3 ns (2.16 ns
+  on release 1.0's database); the tree builder balances each clock gate's subtree against the ungated registers
+  with delay buffers, and the buffers that the tree stage gives to far registers add a level to those leaves.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
@@ -92,6 +80,10 @@ Open, each with its figure and cause in signoff/pending or below:
   interface does not yet say which writes count towards the next span after a sample-domain reset aborts a
   selection, nor the span of an SFD event with no CIR writes since the last selection (the RTL keeps the old
   peak). The byte latency bound (297 cycles) is checked at the ports only loosely, above 1,430 cycles.
+* The ECO stage's first shift pass (at ffd8853) ended with `Error: eco.tcl, 165 invalid command name ','` after
+  its script's last line, and make deleted its database; the same pass inside a catch, and the release run's
+  build, ended clean. The cause is not known (run record "Route with the clock-tree repairs, 5d41aa9 to
+  5a57ddb").
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
