@@ -77,4 +77,5 @@ Nothing in sign-off. signoff/pending keeps the project's own rows: the locked ce
 skew between registers that exchange data (2.54 ns against the aim of about 0.3 ns) and the other items that the
 README lists stay open.
 
-CI_PLACEHOLDER
+``make ci`` (through .ci/run) on a clean clone of 0ba820d with an empty HOME and an empty build folder:
+``5 passed, 0 failed``, exit 0, in 393 s.

@@ -88,7 +88,7 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
 
-`make ci` passed at ac82fb4, the release run's commit, on a clean clone with an empty HOME (5 passed, 0 failed, 451 s).
+`make ci` passed at 0ba820d, the release run's commit, on a clean clone with an empty HOME (5 passed, 0 failed, 393 s).
 
 ## Use
 
@@ -100,7 +100,7 @@ constraint that matches nothing, an illegal macro or an unconnected supply), the
 | target | what it makes |
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching (build/flow/3_place.odb) |
-| `make route`, `make gds`, `make eco` | clock tree, shift-mode hold, global and detailed routing, final database, GDS, ECO on the routed database |
+| `make route`, `make gds`, `make eco` | clock tree, shift-mode hold, global and detailed routing, final database, GDS, ECO on the routed database (a func pass, then a shift-mode hold pass) |
 | `make views` | GDS, LEF, netlist, and Liberty, SPEF and stand-alone SDC per corner in build/views |
 | `make views-signoff`, `make views-check` | sign-off's slack on the views' database, then every view read back against it |
 | `make views-doc` | the pin table of the integration notes, from the LEF |
