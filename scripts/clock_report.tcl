@@ -91,14 +91,27 @@ proc pin_arrivals {pin} {
   }
   return $found
 }
+# arrival of a clock at a pin at the slow corner, midway between early and late
+proc clock_arrival {pin_name clock} {
+  set found [pin_arrivals [sta::find_pin $pin_name]]
+  set key [list $clock slow]
+  if {![dict exists $found $key]} {
+    error "no $clock arrival at $pin_name"
+  }
+  set times [dict get $found $key]
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
 sta::worst_slack_cmd max
 set arrivals {}
+set sink_arrival {}
 foreach pin [dict keys $sinks] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
   dict for {key times} [pin_arrivals $pin] {
     set mean [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
     dict lappend arrivals [list {*}$key $kind] $mean
+    dict set sink_arrival [list [$inst getName] {*}$key] $mean
   }
 }
 
@@ -127,27 +140,54 @@ foreach clock {core_clk smp_clk hclk} {
   }
 }
 
-# Skew between registers that exchange data: capture minus launch arrival on the worst setup path to each
-# register endpoint of the clock, from a register of the same clock, at the slow corner
-puts [format "%-9s %8s %9s %9s %9s" clock paths max_ns p99_ns over_0.3]
+# Skew between registers that exchange data, on the worst setup path to each register endpoint of the clock from
+# a register of the same clock at the slow corner: the difference of the two clock pins' arrivals (each midway
+# between early and late, so without the derates), and the path's own clock skew, which adds the derates on the
+# branches that the two do not share. A clock gate's enable is listed apart, because the gate's clock pin comes
+# ahead of its registers by the tree below it.
+puts [format "%-9s %-11s %8s %9s %9s %9s %9s %9s" clock endpoints paths max_ns p99_ns over_0.3 ocv_max ocv_p99]
 foreach clock {core_clk smp_clk hclk} {
-  set skews {}
+  set skews {registers {} {clock gates} {}}
+  set derated {registers {} {clock gates} {}}
   foreach end [sta::find_timing_paths -path_delay max -scenes slow -path_group $clock -group_path_count 1000000 \
     -endpoint_path_count 1] {
     set start [[[$end path] start_path] pin]
     if {[$start is_top_level_port] || [[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]} continue
     set finish [sta::sta_to_db_inst [[$end pin] instance]]
     if {$finish eq "NULL" || [[$finish getMaster] isBlock]} continue
-    lappend skews [expr {abs([sta::time_sta_ui [$end clk_skew]])}]
+    set launch [list [[sta::sta_to_db_inst [$start instance]] getName] $clock slow]
+    if {[regexp {^sg13g2_s?lgcp_} [[$finish getMaster] getName]]} {
+      set kind "clock gates"
+      set capture [clock_arrival [$finish getName]/CLK $clock]
+    } else {
+      set kind registers
+      set key [list [$finish getName] $clock slow]
+      if {![dict exists $sink_arrival $key]} {
+        lappend problems "$clock: no arrival at the clock pin of [$finish getName]"
+        continue
+      }
+      set capture [dict get $sink_arrival $key]
+    }
+    if {![dict exists $sink_arrival $launch]} {
+      lappend problems "$clock: no arrival at the clock pin of [lindex $launch 0]"
+      continue
+    }
+    dict lappend skews $kind [expr {abs($capture - [dict get $sink_arrival $launch])}]
+    dict lappend derated $kind [expr {abs([sta::time_sta_ui [$end clk_skew]])}]
   }
-  if {![llength $skews]} {
+  if {![llength [dict get $skews registers]]} {
     lappend problems "$clock has no path between registers"
     continue
   }
-  set skews [lsort -real $skews]
-  set over [llength [lmap skew $skews { if {$skew <= 0.3} continue; set skew }]]
-  puts [format "%-9s %8d %9.3f %9.3f %9d" $clock [llength $skews] [lindex $skews end] \
-    [lindex $skews [expr {int(0.99 * [llength $skews])}]] $over]
+  foreach kind {registers {clock gates}} {
+    set values [lsort -real [dict get $skews $kind]]
+    if {![llength $values]} continue
+    set over [llength [lmap skew $values { if {$skew <= 0.3} continue; set skew }]]
+    set with_ocv [lsort -real [dict get $derated $kind]]
+    set p99 [expr {int(0.99 * [llength $values])}]
+    puts [format "%-9s %-11s %8d %9.3f %9.3f %9d %9.3f %9.3f" $clock $kind [llength $values] [lindex $values end] \
+      [lindex $values $p99] $over [lindex $with_ocv end] [lindex $with_ocv $p99]]
+  }
 }
 
 # utilization of the core by cells and macros, fill left out
