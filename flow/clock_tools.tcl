@@ -208,9 +208,10 @@ proc feed_test_input {mux clock core_mean taps stage_reach stage_delay} {
 }
 
 # Each leaf earlier than the target gets delay ahead of the highest tree node whose leaves can all take it, so
-# that one string serves a whole gated branch. Leaves later than the target keep their arrival, and so do macros
-# and every node above a macro or a cell outside the tree.
-proc balance_leaves {clock target stage_cell stage_delay prefix} {
+# that one string serves a whole gated branch. A leaf takes no more than the setup slack of the paths that its
+# registers launch, less a reserve for the wires that the estimate does not yet see. Leaves later than the
+# target keep their arrival, and so do macros and every node above a macro or a cell outside the tree.
+proc balance_leaves {clock target setup_reserve stage_cell stage_delay prefix} {
   set block [ord::get_db_block]
   set leaf_means [leaf_arrivals $clock]
 
@@ -225,8 +226,16 @@ proc balance_leaves {clock target stage_cell stage_delay prefix} {
     set node [$driver getInst]
     set slack [expr {$target - $mean}]
     foreach iterm [[$block findNet $name] getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
         set slack 0.0
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set launch [get_property [sta::find_pin [$inst getName]/[[$output getMTerm] getName]] slack_max]
+        set slack [expr {min($slack, $launch - $setup_reserve)}]
       }
     }
     if {![dict exists $need $node] || $slack < [dict get $need $node]} {
