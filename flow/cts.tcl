@@ -113,36 +113,13 @@ set far_span 80
 lassign [split_far_sinks $far_reach $far_span] nets moved
 puts "cts: $nets clock nets reaching a register or macro over $far_reach um away regrouped, $moved clock pins in all"
 
-# The tree builder balances gated branches against free ones coarsely. On 5a57ddb's route core_clk's register
-# groups lay over 1 ns apart at the slow corner, so that registers that exchange data saw up to 1.57 ns of skew,
-# and hclk's spread over 0.8 ns (clock report on its ECO database). Every leaf of core_clk and hclk earlier than
-# its clock's target is brought to it by delay ahead of the highest tree node that serves it alone. The target is
-# the arrival that 90% of the clock's leaves reach or come before. A leaf takes no more delay than the setup slack
-# of the paths that its registers launch, less 0.7 ns: setup reads about 0.6 ns worse at global route than here,
-# and at e9969e5's global route the crossbar select paths from u_fetch.pipe2_phase, whose leaf had taken two
-# stages, fell from -0.804 to -1.350 ns. Two passes, since the first one's strings move the estimate of the wires
-# around them. A string stage is a buf_2 driving one clock input beside it, about 0.1 ns at the slow corner. The
-# sample tree, within 0.23 ns, is left as built.
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-estimate_parasitics -placement
-report_register_arrivals tree
-foreach clock {core_clk hclk} {
-  set leaf_times [lsort -real [dict values [leaf_arrivals $clock]]]
-  set target [lindex $leaf_times [expr {int(0.9 * ([llength $leaf_times] - 1))}]]
-  foreach pass {1 2} {
-    lassign [balance_leaves $clock $target 0.7 sg13g2_buf_2 0.1 clock_pad] leaves strings stages
-    puts [format "cts: %s pass %d, %d leaves aimed at %.3f ns, %d strings of %d buffers in all" $clock $pass \
-      $leaves $target $strings $stages]
-    estimate_parasitics -placement
-  }
-}
-report_register_arrivals balanced
-
 # The scan clock muxes' test inputs are fed from the core tree at the depth that lines the sample and AHB trees
 # up with core_clk's registers in shift mode. On 2101841's route the sample mux hung on a core_clk leaf at 3.0 ns,
 # so that the beat registers came 1.35 ns after core_clk's mean in shift mode: port skew 1.351 ns against 1.2 ns,
 # and hold on the sample inputs, whose func-mode hold buffers then cost func-mode setup.
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+estimate_parasitics -placement
 set core_mean [lindex [dict get [register_arrivals] core_clk] 1]
 set taps {}
 foreach net [$block getNets] {
@@ -151,7 +128,6 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
   lappend taps $net
 }
-
 # a buffer every 250 um, about 0.14 ns each at the slow corner with its wire
 foreach {mux clock} {u_smp_clk_mux.u_mux smp_clk u_hclk_mux.u_mux hclk} {
   feed_test_input $mux $clock $core_mean $taps 250.0 0.14
