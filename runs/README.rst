@@ -50,6 +50,9 @@ bd5629f, 5d41aa9       global route     core_clk     -2.781    -64.784   +0.067 
 bd5629f, 5c6b718       global route     core_clk     -0.804    -42.612   +0.067  0                 49,720       1,814,206     route_5a57ddb.rst
 bd5629f, 5c6b718       final            core_clk     -0.812    -24.935   -0.020  0         0       49,720       1,814,228     route_5a57ddb.rst
 bd5629f, 5a57ddb       ECO, sign-off    core_clk     +0.010    0         +0.072            0       49,711       1,822,474     route_5a57ddb.rst
+bd5629f, e9969e5       clock tree       core_clk     -0.256    -0.953    +0.095                    49,720       1,775,903     clock_balance_e9969e5.rst
+bd5629f, e9969e5       global route     core_clk     -1.350    -64.403   +0.025  0                 49,720       1,818,251     clock_balance_e9969e5.rst
+bd5629f, 75a842b       clock tree       core_clk     -0.281    -0.794    +0.095                    49,720       1,779,178     clock_balance_e9969e5.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the

@@ -39,7 +39,7 @@ v1.0, 73e684b's ECO on 2101841's route) was not signed off; its misses are in th
 | DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 0ba820d |
 | scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, 0ba820d |
 | floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, 0ba820d |
-| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.43 ns mean, 1.18 ns spread at the slow corner; 2.54 ns worst between registers that exchange data (not met) | clock-report, 0ba820d |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.43 ns mean, 1.18 ns spread at the slow corner; 1.038 ns worst between core_clk registers that exchange data, 0.520 ns at the 99th percentile (not met) | clock-report of 7d310b8 on the release database |
 | power at the bench's workload | reported | 58.1 mW | sign-off power, 0ba820d |
 | unknowns after reset (four-state) | none on a control output | pass | fourstate, 0ba820d |
 | hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, release database |
@@ -63,9 +63,13 @@ database: setup, hold in both modes, slew, capacitance, clock-pin slew and port 
 
 Open, each with its figure and cause in signoff/pending or below:
 
-* Skew between registers that exchange data: up to 2.54 ns on core_clk against the aim of about 0.3 ns (2.16 ns
-  on release 1.0's database); the tree builder balances each clock gate's subtree against the ungated registers
-  with delay buffers, and the buffers that the tree stage gives to far registers add a level to those leaves.
+* Skew between registers that exchange data: up to 1.038 ns on core_clk (hclk 0.756 ns) against the aim of about
+  0.3 ns, as the clock report measures it from 7d310b8 (arrival against arrival, clock-gate enables apart; the old
+  2.54 ns was a gate enable with the derates in). Three trees have missed it (run record "Clock-tree balancing,
+  e9969e5 and 75a842b"). Balancing every leaf brought it to 0.410 ns at the tree stage but lost 0.55 ns of setup
+  at global route, and bounding each leaf by its launch slack left it where it was: the crossbar select paths and
+  the widest control fan-outs close only with the early launch that the tree builder gives them, and the clock
+  estimate before global routing misses the routed clock wires by up to 0.65 ns.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
