@@ -55,6 +55,8 @@ clkbuf_5_22_0_core_clk_regs, whose net reached a node 600 um away and carried 0.
 the launch clock arrived at 4.53 ns and the capture clock of the row gate's subtree at 3.76 ns. Against the tree
 stage's estimate the global-route estimate moved each register's arrival by +0.175 ns on average, and by -0.09
 to +0.65 ns one by one, so a balance set on the placement estimate does not hold once the clock wires are routed.
+Release 1.1's own tree shows the same at extraction: the ECO database's arrivals differ from its tree stage's
+estimate by -0.41 to +0.36 ns register by register (mean -0.14 ns).
 On release 1.1's tree the same paths launch early, and that skew is part of what closes them.
 
 Attempt 2, 75a842b: the launch slack bounds each leaf

@@ -92,7 +92,9 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
 
-`make ci` passed at 0ba820d, the release run's commit, on a clean clone with an empty HOME (5 passed, 0 failed, 393 s).
+`make ci` passed at b81575a on a clean clone with an empty HOME (5 passed, 0 failed, 418 s), as it did at 0ba820d,
+the release run's commit. Between them only the clock report and the documents changed; `make clock-report`
+passes on the release database with the new report.
 
 ## Use
 
