@@ -178,4 +178,13 @@ DR-23  high      Found by the schedule cases: the fetch     The release holds fr
                  about 700 were left, and a PHR 800
                  samples before the event ended as a late
                  SFD.
+DR-24  medium    Found on a proposed fetch of five reads a  Not adopted: the fetch keeps six reads  run record "Payload fetch of
+                 payload window, for the sky130 reference   a window. The reference is checked at   five reads, tried for the
+                 at 85 MHz: a 40-sample window departs      the testbench's clocks; at 85 MHz it    reference at 85 MHz"
+                 from the requirements' one 48-sample       keeps the payload rate only for short
+                 window per candidate burst, and            frames (signoff/pending). The
+                 COMB_CYCLES then read 10.03 cycles         counter's dependence on the fetch is
+                 against the lanes' floor of 12, because    listed in the README.
+                 it leaves out the fetch's waits for
+                 samples while the lanes work.
 =====  ========  =========================================  ======================================  ===========================

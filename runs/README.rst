@@ -53,6 +53,7 @@ bd5629f, 5a57ddb       ECO, sign-off    core_clk     +0.010    0         +0.072 
 bd5629f, e9969e5       clock tree       core_clk     -0.256    -0.953    +0.095                    49,720       1,775,903     clock_balance_e9969e5.rst
 bd5629f, e9969e5       global route     core_clk     -1.350    -64.403   +0.025  0                 49,720       1,818,251     clock_balance_e9969e5.rst
 bd5629f, 75a842b       clock tree       core_clk     -0.281    -0.794    +0.095                    49,720       1,779,178     clock_balance_e9969e5.rst
+9356df7                floorplan                                                                  49,760                     fetch_five_reads.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -62,7 +63,8 @@ went on to the ECO stage, which was stopped in its detailed route. The runs on w
 was committed; they count cells and show the placement step's repair (the 23:06 run had no setup repair in
 placement, the later ones do). Runs of the reference model that decided the timing error are in
 timing_error_detector.rst. The detailed route of 73ce4f7 was stopped during the router's third pass. Its timing is
-that of global route, and its DRC count that of the router after the second pass.
+that of global route, and its DRC count that of the router after the second pass. 9356df7 lies on a side branch
+that was not landed, and its run was stopped in placement.
 
 The run of 16d86ab with 47d7a52 rebuilt the frozen RTL's route in a new build folder, to compare the global-route
 estimate with extraction; its figures equal those of 9d1ccd1. The runs of bd5629f are in the build folders flow2

@@ -75,7 +75,14 @@ Open, each with its figure and cause in signoff/pending or below:
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
   12 ring rows a payload symbol, 141.2 ns against 128.2 ns (DR-7), so longer frames end in a ring overflow after
   about 290 payload symbols, and 13 of the 17 cases differ from the IHP stream (signoff/pending). The sky130 ring
-  itself keeps up down to 74.9 MHz (plan, The sky130 reference).
+  itself keeps up down to 74.9 MHz (plan, The sky130 reference). The 12 reads follow from the requirements' one
+  48-sample window per candidate burst; a fetch of five reads a payload window gave 15 of 17 equal streams at
+  85 MHz but departs from that requirement and was not adopted (run record "Payload fetch of five reads, tried
+  for the reference at 85 MHz"). At 85 MHz the overflow case also stops on a ring overflow outside a frame at
+  frame 1's SFD event, with either fetch; its cause is not known.
+* The payload cost counter (COMB_CYCLES) leaves out each cycle in which the fetch waits for samples, even while
+  the lanes are working, so it measures the fetch. It matches the lanes' 12 cycles a symbol only because the fetch
+  also takes 12 (design review, DR-24).
 * Mutants: three survivors that no port-level test can see are listed with their reasons and the runs that met
   them (Verification, Mutants).
 * The model and the RTL differ where the bench never goes: the model takes the span's peak over the final CIR
