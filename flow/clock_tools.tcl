@@ -206,3 +206,162 @@ proc feed_test_input {mux clock core_mean taps stage_reach stage_delay} {
     $stages $reached $target $below $through $core_mean [expr {$old eq "NULL" ? "nothing" : [$old getName]}]]
   return [expr {$reached - $target}]
 }
+
+# Each leaf earlier than the target gets delay ahead of the highest tree node whose leaves can all take it, so
+# that one string serves a whole gated branch. A leaf takes no more than the setup slack of the paths that its
+# registers launch, less a reserve for the wires that the estimate does not yet see. Leaves later than the
+# target keep their arrival, and so do macros and every node above a macro or a cell outside the tree.
+proc balance_leaves {clock target setup_reserve stage_cell stage_delay prefix} {
+  set block [ord::get_db_block]
+  set leaf_means [leaf_arrivals $clock]
+
+  # the tree above the leaves: each buffer or gate and the clock input through which it is fed
+  set parent {}
+  set children {}
+  set need {}
+  set pending {}
+  dict for {name mean} $leaf_means {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set node [$driver getInst]
+    set slack [expr {$target - $mean}]
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set slack 0.0
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set launch [get_property [sta::find_pin [$inst getName]/[[$output getMTerm] getName]] slack_max]
+        set slack [expr {min($slack, $launch - $setup_reserve)}]
+      }
+    }
+    if {![dict exists $need $node] || $slack < [dict get $need $node]} {
+      dict set need $node $slack
+    }
+    lappend pending $node
+  }
+  set roots {}
+  while {[llength $pending]} {
+    set pending [lassign $pending node]
+    if {[dict exists $parent $node]} continue
+    set input [clock_input $node]
+    set above "NULL"
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver ne "NULL" && [clock_input [$driver getInst]] ne "NULL"} {
+        set above [$driver getInst]
+      }
+    }
+    dict set parent $node $above
+    if {$above eq "NULL"} {
+      lappend roots $node
+      continue
+    }
+    # a node that also drives a macro or a cell outside the tree is not delayed
+    foreach iterm [[$input getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ([clock_input [$iterm getInst]] eq "NULL" && ![$master isSequential])} {
+        dict set need $above -1e9
+      }
+    }
+    dict lappend children $above $node
+    lappend pending $above
+  }
+
+  # the smallest need below each node, then delay from the top down
+  set strings 0
+  set stages 0
+  set pending {}
+  foreach root $roots {
+    need_below $root
+    lappend pending [list $root 0.0]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item node given
+    set count [expr {int(floor(([dict get $need $node] - $given) / $stage_delay + 0.5))}]
+    if {$count > 0 && [dict get $parent $node] ne "NULL"} {
+      pad_input $node $count $stage_cell $prefix
+      set given [expr {$given + $count * $stage_delay}]
+      incr strings
+      incr stages $count
+    }
+    if {[dict exists $children $node]} {
+      foreach child [dict get $children $node] {
+        lappend pending [list $child $given]
+      }
+    }
+  }
+  return [list [dict size $leaf_means] $strings $stages]
+}
+
+# mean arrival of the registers on each leaf net of a clock at the slow corner
+proc leaf_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set leaf_times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set found [clock_arrivals $pin]
+    if {![dict exists $found $clock]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaf_times [$net getName] [dict get $found $clock]
+  }
+  return [dict map {name times} $leaf_times {
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+  }]
+}
+
+# smallest delay that the leaves below a tree node can take, kept for each node on the way
+proc need_below {node} {
+  upvar 1 need need children children
+  set least [expr {[dict exists $need $node] ? [dict get $need $node] : 1e9}]
+  if {[dict exists $children $node]} {
+    foreach child [dict get $children $node] {
+      set least [expr {min($least, [need_below $child])}]
+    }
+  }
+  dict set need $node $least
+  return $least
+}
+
+# clock input of a tree buffer, clock gate or inverter, else NULL
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    return [$inst findITerm A]
+  }
+  if {[regexp {^sg13g2_s?lgcp_} $master]} {
+    return [$inst findITerm CLK]
+  }
+  return "NULL"
+}
+
+# a string of buffers between a node's clock input and the net that fed it, beside the node
+proc pad_input {node count cell prefix} {
+  global pad_index
+  if {![info exists pad_index]} {
+    set pad_index 0
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set input [clock_input $node]
+  set feed [$input getNet]
+  $input disconnect
+  set box [$node getBBox]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name ${prefix}_$pad_index
+    incr pad_index
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set feed $out
+  }
+  $input connect $feed
+}

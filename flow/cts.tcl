@@ -113,13 +113,33 @@ set far_span 80
 lassign [split_far_sinks $far_reach $far_span] nets moved
 puts "cts: $nets clock nets reaching a register or macro over $far_reach um away regrouped, $moved clock pins in all"
 
+# The tree builder balances gated branches against free ones coarsely. On 5a57ddb's route hclk's registers
+# spread over 0.79 ns at the slow corner, with 0.756 ns of skew between registers that exchange data and a port
+# skew of 0.525 ns against 0.6 ns (clock report and sign-off on its ECO database). Every hclk leaf earlier than
+# the target, the arrival that 90% of the leaves reach or come before, gets delay ahead of the highest tree node
+# that serves it alone, in two passes, since the first one's strings move the estimate of the wires around them.
+# A string stage is a buf_2 driving one clock input beside it, about 0.1 ns at the slow corner. A leaf takes no
+# more than the setup slack of the paths that its registers launch, less 0.7 ns for the global-route loss.
+# core_clk is left as built: its crossbar select paths and widest control fan-outs close only with the early
+# launch that the tree builder gives them (run record "Clock-tree balancing, e9969e5 and 75a842b").
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+estimate_parasitics -placement
+report_register_arrivals tree
+set leaf_times [lsort -real [dict values [leaf_arrivals hclk]]]
+set target [lindex $leaf_times [expr {int(0.9 * ([llength $leaf_times] - 1))}]]
+foreach pass {1 2} {
+  lassign [balance_leaves hclk $target 0.7 sg13g2_buf_2 0.1 clock_pad] leaves strings stages
+  puts [format "cts: hclk pass %d, %d leaves aimed at %.3f ns, %d strings of %d buffers in all" $pass $leaves \
+    $target $strings $stages]
+  estimate_parasitics -placement
+}
+report_register_arrivals balanced
+
 # The scan clock muxes' test inputs are fed from the core tree at the depth that lines the sample and AHB trees
 # up with core_clk's registers in shift mode. On 2101841's route the sample mux hung on a core_clk leaf at 3.0 ns,
 # so that the beat registers came 1.35 ns after core_clk's mean in shift mode: port skew 1.351 ns against 1.2 ns,
 # and hold on the sample inputs, whose func-mode hold buffers then cost func-mode setup.
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-estimate_parasitics -placement
 set core_mean [lindex [dict get [register_arrivals] core_clk] 1]
 set taps {}
 foreach net [$block getNets] {
@@ -128,6 +148,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
   lappend taps $net
 }
+
 # a buffer every 250 um, about 0.14 ns each at the slow corner with its wire
 foreach {mux clock} {u_smp_clk_mux.u_mux smp_clk u_hclk_mux.u_mux hclk} {
   feed_test_input $mux $clock $core_mean $taps 250.0 0.14

@@ -85,39 +85,6 @@ foreach net [$block getNets] {
 set_route_layers
 global_route -start_incremental
 
-# A driver on a setup-violating path whose slew at the slow corner exceeds the limit gets a buffer beside it: a
-# gate with no larger size in the kit and a long wire, which the resizer neither sizes nor buffers with
-# -skip_buffering. On 5c6b718's route the func ECO ended at -0.059 ns with all five violating paths through one
-# sg13g2_xor2_1 (_67272_, 1.23 ns slew) in u_fetch's window address logic.
-proc buffer_slow_drivers {prefix slew_limit} {
-  global eco_buffer_cell
-  set drivers {}
-  foreach end [sta::find_timing_paths -path_delay max -scenes slow -group_path_count 10000 -endpoint_path_count 1 \
-    -sort_by_slack] {
-    if {[sta::time_sta_ui [$end slack]] >= 0} break
-    foreach pin [[$end path] pins] {
-      if {![$pin is_driver] || [$pin is_top_level_port]} continue
-      if {[get_property $pin slew_max] <= $slew_limit} continue
-      set db_pin [sta::sta_to_db_pin $pin]
-      dict set drivers [[$db_pin getNet] getName] $db_pin
-    }
-  }
-  set inserted {}
-  dict for {name iterm} $drivers {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set buffer ${prefix}_[llength $inserted]
-    insert_buffer -buffer_cell $eco_buffer_cell -net [get_nets $name] -buffer_name $buffer \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts "repair: buffer $buffer after [$inst getName] ([[$inst getMaster] getName]) on $name"
-    lappend inserted $buffer
-  }
-  if {[llength $inserted]} {
-    set_dont_touch [get_cells $inserted]
-  }
-  return [llength $inserted]
-}
-
 if {$mode eq "func"} {
   puts "eco: [buffer_weak_drivers eco_drv_buf] drivers buffered"
   puts "eco: [buffer_slow_drivers eco_slow_buf 0.8] slow drivers on violating paths buffered"
