@@ -19,26 +19,13 @@ source flow/repair_tools.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# In func mode signoff's parasitics where a run has left them, else the flow's own extraction of the input
-proc read_parasitics {} {
-  global build signoff_parasitics mode source_db
-  set source signoff
-  foreach {corner spef} $signoff_parasitics {
-    if {![file exists $spef] || $mode ne "func"} {
-      set source flow
-    }
-  }
-  foreach {corner spef} $signoff_parasitics {
-    if {$source eq "flow"} {
-      set spef $build/${source_db}_$corner.spef
-    }
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
-  }
-  puts "eco: $mode mode, parasitics from $source"
+# The flow's own extraction of the input database. Sign-off's parasitics belong to the database that it signed,
+# never this stage's input: a build folder that held release 1.1's sign-off run gave 9061d2a's func pass
+# release 1.1's parasitics on a different netlist, and it read setup at -1.461 ns against -0.334 ns.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/${source_db}_$corner.spef
 }
-read_parasitics
+puts "eco: $mode mode, parasitics of the flow's extraction"
 
 proc misses {} {
   return [dict create \
