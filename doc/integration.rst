@@ -7,7 +7,7 @@ all four edges, and carries its own power grid up to TopMetal1, whose straps are
 left to the chip. The specification is the plan (HRP BPM-BPSK RAKE demodulator), and what is seen at the ports is
 specified in the interface document.
 
-The block is signed off: release 1.1 is the database from which the views are made, and its release run ends
+The block is signed off: release 1.2 is the database from which the views are made, and its release run ends
 SIGNOFF PASS (README). The README lists what stays open outside sign-off.
 
 Hand-off views
@@ -75,14 +75,14 @@ arrivals of the routed trees, from the clock port, are:
 ====================  ==================  ==================  ==================
 clock                 slow_1p08V_125C     typ_1p20V_25C       fast_1p32V_m40C
 ====================  ==================  ==================  ==================
-core_clk              3.434 ns            2.124 ns            1.407 ns
-smp_clk               1.816 ns            1.130 ns            0.748 ns
-hclk                  1.568 ns            0.970 ns            0.631 ns
-core_clk, shift mode  3.434 ns            2.122 ns            1.405 ns
+core_clk              3.402 ns            2.105 ns            1.396 ns
+smp_clk               1.749 ns            1.088 ns            0.721 ns
+hclk                  1.734 ns            1.073 ns            0.700 ns
+core_clk, shift mode  3.386 ns            2.095 ns            1.389 ns
 ====================  ==================  ==================  ==================
 
 The Liberty models give the spread of the insertion delay as the clock pins' ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (2.57 to 3.74 ns on core_clk at the slow corner), and their clock-to-output and setup
+``max_clock_tree_path`` arcs (2.55 to 3.73 ns on core_clk at the slow corner), and their clock-to-output and setup
 arcs already hold the block's own tree. The chip's tree can therefore be balanced to the block from the models
 alone.
 
@@ -228,11 +228,12 @@ Read-back
 * Every line of the SDC files must be a plain SDC command, with no source, variable or Tcl expression.
 
 A figure whose worst path starts or ends at an SRAM pin is marked as an estimate, because the SRAM is timed by
-its Liberty model and not from its layout. The views of the released database (5c6b718's route with the ECO of
-5a57ddb) passed every item, with the twelve slack figures equal to sign-off's; the hold figures of func mode at the
-slow and typical corners and of shift mode at the slow corner end at an SRAM and are marked as estimates (run
-record "Release 1.1", Hand-off views). The same check had passed on the routes of 2101841 and c26fc2d (run
-records "Route of the release candidate, 2101841 and 73e684b" and "Hand-off views of c26fc2d's route").
+its Liberty model and not from its layout. The views of the released database (9061d2a's route with the ECO
+passes of af54819) passed every item, with the twelve slack figures equal to sign-off's; the hold figures of both
+modes at the slow and typical corners end at an SRAM and are marked as estimates (run record "Release 1.2",
+Hand-off views). The same check had passed on release 1.1's database and on the routes of 2101841 and c26fc2d
+(run records "Release 1.1", "Route of the release candidate, 2101841 and 73e684b" and "Hand-off views of
+c26fc2d's route").
 
 The sky130 reference
 --------------------

@@ -53,7 +53,11 @@ bd5629f, 5a57ddb       ECO, sign-off    core_clk     +0.010    0         +0.072 
 bd5629f, e9969e5       clock tree       core_clk     -0.256    -0.953    +0.095                    49,720       1,775,903     clock_balance_e9969e5.rst
 bd5629f, e9969e5       global route     core_clk     -1.350    -64.403   +0.025  0                 49,720       1,818,251     clock_balance_e9969e5.rst
 bd5629f, 75a842b       clock tree       core_clk     -0.281    -0.794    +0.095                    49,720       1,779,178     clock_balance_e9969e5.rst
-9356df7                floorplan                                                                  49,760                     fetch_five_reads.rst
+9356df7                floorplan                                                                   49,760                     fetch_five_reads.rst
+bd5629f, 9061d2a       clock tree       core_clk     -0.328    -0.956    +0.099                    49,720       1,769,637     route_9061d2a.rst
+bd5629f, 9061d2a       global route     core_clk     -0.826    -37.027   +0.018  0                 49,720       1,810,090     route_9061d2a.rst
+bd5629f, 9061d2a       final            core_clk     -0.334    -1.914    -0.048  0         0       49,720       1,810,100     route_9061d2a.rst
+bd5629f, af54819       ECO, sign-off    core_clk     +0.103    0         +0.088            0       49,711       1,816,645     route_9061d2a.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the

@@ -57,3 +57,43 @@ func, second (af54819)                 1 slow driver buffered, 2 cells resized, 
 shift                                  hold -0.037 ns before, 10 hold buffers, 80 nets rerouted, 0
                                        router violations; no miss
 =====================================  =========================================================
+
+Sign-off
+--------
+
+``signoff run signoff/hrp_demod.toml --record --out build/signoff/record -j 8`` on the ECO database wrote
+runs/signoff.csv (924d0eb) and ended::
+
+    SIGNOFF PASS hrp_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================  =============================  =============================================
+item                                release 1.1 (5a57ddb)          af54819
+==================================  =============================  =============================================
+setup, func, slow                   +0.0098 ns                     +0.1032 ns, u_combiner.g_lane[2].u_lane.x_wq[8]
+                                                                   to term_im[14] (a lane multiply)
+hold, func, fast                    +0.0999 ns                     +0.0937 ns
+hold, shift, slow / fast            +0.1328 / +0.0717 ns           +0.1264 / +0.0876 ns
+clock-pin slew, typ                 65.6 ps                        65.2 ps
+port skew, func, slow               core_clk 0.327 ns, hclk        core_clk 0.290 ns, hclk 0.197 ns, smp_clk
+                                    0.525 ns, smp_clk 0.284 ns     0.155 ns
+port skew, shift, slow              0.669 ns                       0.671 ns
+IR drop, VDD                        0.187% (2.24 mV)               0.183% (2.19 mV)
+power at the bench's workload       58.11 mW                       57.92 mW
+cell area                           1,282,590 um2                  1,276,761 um2
+==================================  =============================  =============================================
+
+The clock report on the ECO database (slow corner; exchange skew as the arrival difference, from 7d310b8)::
+
+    clock     corner sinks       count    min_ns   mean_ns    max_ns   skew_ns
+    core_clk  slow   registers    8620     2.900     3.402     4.057     1.157
+    smp_clk   slow   registers     139     1.596     1.749     1.905     0.309
+    hclk      slow   registers     558     1.537     1.734     1.865     0.329
+    clock     endpoints      paths    max_ns    p99_ns  over_0.3   ocv_max   ocv_p99
+    core_clk  registers      16198     0.995     0.516      1272     1.530     1.010
+    smp_clk   registers        196     0.163     0.099         0     0.436     0.433
+    hclk      registers        705     0.201     0.183         0     0.911     0.887
+
+On release 1.1's database the same report gave hclk 0.756 ns and core_clk 1.038 ns. core_clk's tree is the tree
+builder's, as on release 1.1, so its skew stays open.
+
+Not checked here: the shift pass's unexplained Tcl error of ffd8853 did not recur in any pass of this run.

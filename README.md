@@ -9,43 +9,44 @@ Software sees an AHB-Lite register file. The block is one flat level with three 
 120 MHz, smp_clk 124.8 MHz, hclk 50 MHz), closed at the IHP slow corner. A sky130 netlist of the same RTL is
 synthesized as a reference that must give the same byte stream on the same testbench.
 
-![routed layout of the release database, 5a57ddb](runs/route_5a57ddb.png)
+![routed layout of the release database, 9061d2a](runs/route_9061d2a.png)
 
-**The block is signed off.** Release 1.1 (tag v1.1) is the ECO database of 5a57ddb's flow on bd5629f's RTL: the
-route of 5c6b718 (clock trees of 5d41aa9) with the two ECO passes of 5a57ddb. Its release run, `make signoff
-SIGNOFF_ARGS=--release` in a clean checkout of 0ba820d, ends `SIGNOFF PASS` with the project's own checks
-passing (run record "Release 1.1"). The figures below are that run's; they equal those of the sign-off run that
-wrote runs/signoff.csv (run record "Route with the clock-tree repairs, 5d41aa9 to 5a57ddb"). Release 1.0 (tag
-v1.0, 73e684b's ECO on 2101841's route) was not signed off; its misses are in the run record "Release 1.0".
+**The block is signed off.** Release 1.2 (tag v1.2) is the ECO database of af54819's flow on bd5629f's RTL: the
+route of 9061d2a (the AHB clock tree balanced at the tree stage) with the three ECO passes of c969871 and
+af54819. Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of 924d0eb, ends `SIGNOFF
+PASS` with the project's own checks passing (run record "Release 1.2"). The figures below are that run's; they
+equal those of the sign-off run that wrote runs/signoff.csv (run record "Route with the balanced AHB tree,
+9061d2a"). Release 1.1 (tag v1.1, 5a57ddb's ECO on 5c6b718's route) was signed off too, with 0.010 ns of setup
+slack; release 1.0 (tag v1.0) was not, and its misses are in the run record "Release 1.0".
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 0ba820d |
+| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 924d0eb |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
 | coverage of lines and branches | 90% | 99.69% of lines, 98.39% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, 0ba820d |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, 924d0eb |
 | synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, 2101841 |
-| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, 2101841 |
-| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.7% after routing | sign-off, 0ba820d |
-| detailed route violations | 0 | 0 (route and both ECO passes) | 5c6b718, 5a57ddb |
-| setup, slow corner, func | no negative slack | +0.0098 ns | sign-off, 0ba820d |
-| hold, every mode and corner | no negative slack | +0.0717 ns (shift, fast); func +0.0999 ns (fast) | sign-off, 0ba820d |
-| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, 0ba820d |
-| clock-pin slew at typ | 150 ps | 65.6 ps | sign-off clocks, 0ba820d |
-| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | core_clk 0.327 ns, hclk 0.525 ns, smp_clk 0.284 ns (func); 0.669 ns (shift) | sign-off clocks, 0ba820d |
-| static IR drop per rail | 3% | 0.187% (2.24 mV) | sign-off ir, 0ba820d |
-| LVS | clean | passed (11 of 11) | sign-off lvs, 0ba820d |
-| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 0ba820d |
-| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, 0ba820d |
-| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, 0ba820d |
-| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.43 ns mean, 1.18 ns spread at the slow corner; 1.038 ns worst between core_clk registers that exchange data, 0.520 ns at the 99th percentile (not met) | clock-report of 7d310b8 on the release database |
-| power at the bench's workload | reported | 58.1 mW | sign-off power, 0ba820d |
-| unknowns after reset (four-state) | none on a control output | pass | fourstate, 0ba820d |
+| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, 2101841; 85 MHz check, bdf8971 |
+| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 924d0eb |
+| detailed route violations | 0 | 0 (route and the three ECO passes) | 9061d2a, af54819 |
+| setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, 924d0eb |
+| hold, every mode and corner | no negative slack | +0.0876 ns (shift, fast); func +0.0937 ns (fast) | sign-off, 924d0eb |
+| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, 924d0eb |
+| clock-pin slew at typ | 150 ps | 65.2 ps | sign-off clocks, 924d0eb |
+| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | core_clk 0.290 ns, hclk 0.197 ns, smp_clk 0.155 ns (func); 0.671 ns (shift) | sign-off clocks, 924d0eb |
+| static IR drop per rail | 3% | 0.183% (2.19 mV) | sign-off ir, 924d0eb |
+| LVS | clean | passed (11 of 11) | sign-off lvs, 924d0eb |
+| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 924d0eb |
+| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, 924d0eb |
+| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, 924d0eb |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.40 ns mean, 1.16 ns spread at the slow corner; between registers that exchange data 0.995 ns worst on core_clk (0.516 ns at the 99th percentile, not met), 0.201 ns on hclk, 0.163 ns on smp_clk | clock-report, 924d0eb |
+| power at the bench's workload | reported | 57.9 mW | sign-off power, 924d0eb |
+| unknowns after reset (four-state) | none on a control output | pass | fourstate, 924d0eb |
 | hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, release database |
 
-"0ba820d" names the release run on the ECO database of 5a57ddb; 0ba820d changes no input of a flow stage against
-5a57ddb. "2101841" names the clean-clone run whose synthesis and placement the later runs share.
+"924d0eb" names the release run on the ECO database of af54819's flow; 924d0eb changes no input of a flow stage
+against af54819. "2101841" names the clean-clone run whose synthesis and placement the later runs share.
 runs/README.rst lists every run and its record.
 
 ## Status
@@ -54,22 +55,23 @@ RTL freeze was declared at 16d86ab (plan, Floorplan): the outline is fixed at a 
 1,980.72 um and a die of 1,340.16 x 2,003.40 um. A later RTL change needs a reason from a report, a review or a
 failing test, given with the change.
 
-Closed: the specification, interface and design review (DR-1 to DR-23); the reference model and the generated
+Closed: the specification, interface and design review (DR-1 to DR-24); the reference model and the generated
 bench cases; the whole RTL with LANES = 4; the self-checking testbench; the per-symbol trace check at four and six
 lanes and with the sky130 ring; constraints for the func and shift modes; the flow from synthesis to GDS with a
-two-pass ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views
+three-pass ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views
 with their read-back and the integration notes (Integration notes); `make signoff`; sign-off of the release
 database: setup, hold in both modes, slew, capacitance, clock-pin slew and port skew in both modes are met.
 
 Open, each with its figure and cause in signoff/pending or below:
 
-* Skew between registers that exchange data: up to 1.038 ns on core_clk (hclk 0.756 ns) against the aim of about
-  0.3 ns, as the clock report measures it from 7d310b8 (arrival against arrival, clock-gate enables apart; the old
-  2.54 ns was a gate enable with the derates in). Three trees have missed it (run record "Clock-tree balancing,
-  e9969e5 and 75a842b"). Balancing every leaf brought it to 0.410 ns at the tree stage but lost 0.55 ns of setup
-  at global route, and bounding each leaf by its launch slack left it where it was: the crossbar select paths and
-  the widest control fan-outs close only with the early launch that the tree builder gives them, and the clock
-  estimate before global routing misses the routed clock wires by up to 0.65 ns.
+* Skew between registers that exchange data on core_clk: up to 0.995 ns against the aim of about 0.3 ns, as the
+  clock report measures it from 7d310b8 (arrival against arrival, clock-gate enables apart; the old 2.54 ns was a
+  gate enable with the derates in). hclk (0.201 ns, from 0.756 ns on release 1.1) and smp_clk (0.163 ns) meet it.
+  Three core_clk trees have missed it (run record "Clock-tree balancing, e9969e5 and 75a842b"). Balancing every
+  leaf brought it to 0.410 ns at the tree stage but lost 0.55 ns of setup at global route, and bounding each leaf
+  by its launch slack left it where it was: the crossbar select paths and the widest control fan-outs close only
+  with the early launch that the tree builder gives them, and the clock estimate before global routing misses the
+  routed clock wires by up to 0.65 ns.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
@@ -95,13 +97,14 @@ Open, each with its figure and cause in signoff/pending or below:
   its script's last line, and make deleted its database; the same pass inside a catch, and the release run's
   build, ended clean. The cause is not known (run record "Route with the clock-tree repairs, 5d41aa9 to
   5a57ddb").
+* flow/config_route.tcl still names sign-off's parasitics files for the ECO stage, which no longer reads them
+  (c969871); the setting goes with the next change of that file, which redoes every stage from the tree.
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
 
-`make ci` passed at b81575a on a clean clone with an empty HOME (5 passed, 0 failed, 418 s), as it did at 0ba820d,
-the release run's commit. Between them only the clock report and the documents changed; `make clock-report`
-passes on the release database with the new report.
+`make ci` passed at 924d0eb, the release run's commit, on a clean clone with an empty HOME (5 passed, 0 failed,
+562 s).
 
 ## Use
 
@@ -113,7 +116,7 @@ constraint that matches nothing, an illegal macro or an unconnected supply), the
 | target | what it makes |
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching (build/flow/3_place.odb) |
-| `make route`, `make gds`, `make eco` | clock tree, shift-mode hold, global and detailed routing, final database, GDS, ECO on the routed database (a func pass, then a shift-mode hold pass) |
+| `make route`, `make gds`, `make eco` | clock tree, shift-mode hold, global and detailed routing, final database, GDS, ECO on the routed database (two func passes, then a shift-mode hold pass) |
 | `make views` | GDS, LEF, netlist, and Liberty, SPEF and stand-alone SDC per corner in build/views |
 | `make views-signoff`, `make views-check` | sign-off's slack on the views' database, then every view read back against it |
 | `make views-doc` | the pin table of the integration notes, from the LEF |
