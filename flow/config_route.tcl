@@ -43,9 +43,3 @@ set image_height 800
 # extraction; the kit's rules are nominal, so each corner takes the spread of its min and max sets on capacitance
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set rc_spread {slow 1.12 fast 0.88}
-
-# ECO: signoff's parasitics by flow corner, when a signoff run has left them
-set signoff_parasitics {
-  slow build/signoff/hrp_demod/parasitics/slow_1p08V_125C.spef
-  fast build/signoff/hrp_demod/parasitics/fast_1p32V_m40C.spef
-}

@@ -97,8 +97,6 @@ Open, each with its figure and cause in signoff/pending or below:
   its script's last line, and make deleted its database; the same pass inside a catch, and the release run's
   build, ended clean, and so did the three passes of 9061d2a's route. The cause is not known (run record "Route
   with the clock-tree repairs, 5d41aa9 to 5a57ddb").
-* flow/config_route.tcl still names sign-off's parasitics files for the ECO stage, which no longer reads them
-  (c969871); the setting goes with the next change of that file, which redoes every stage from the tree.
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
