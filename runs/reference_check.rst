@@ -144,3 +144,68 @@ The counts come from the synthesized netlists. ``make reference`` now writes the
 to build/views/reference and prints the same two counts. OpenSTA reads that SDC on the netlist without an error,
 but it reports 2,745 register clock pins of the sample and AHB domains with two clocks, because the test_mode
 case analysis does not prune core_clk at the sky130 clock muxes. The reference is not timed, so this was left.
+
+The overflow case at 85 MHz
+---------------------------
+
+With the sky130 netlist at 85 MHz the overflow case stops at frame 1's SFD event, with the six-read fetch and
+with the five-read fetch of fetch5. The trace check's sky130 simulation (RTL with the sky130 ring), given
+``+period_ns=11.765``, stops on the same line at the same time, and so does the IHP RTL at that clock::
+
+    frame 1: first beat at 60101.7 ns
+    frame 1: SFD at 87350.6 ns
+    ERROR at 87358.5 ns: DR-1: smp_overflow rose outside a frame with a ring overflow
+
+smp_overflow does not rise there. A temporary probe of the ring counts (sampled at each falling smp_clk edge, in
+rows of eight samples) shows it high without a break from 10.1 us, in frame 0's 40 MHz stretch, until 109.7 us.
+The bench allows the flag from the first beat of a frame that is expected to overflow until the next frame's SFD
+event, and the first smp_clk edge after frame 1's event finds it still high. ``lead`` is the written row count
+less the release count R as seen in smp_clk, and the flag is set while it is 256 or more::
+
+    PROBE S 60089.7 beat_rows 3557 rel_smp 2182 lead 1375 ovf 1 ... | W_rows 3537 R 2184 T 3409 ... period 25000
+    PROBE D 87354.5 beat_rows 5259 rel_smp 4498 lead 761 ovf 1 ... | W_rows 5254 R 4500 T 5126 ... period 11765
+      ... | rows_ready 5257 written 5256 5256 5256 5256 rows_all 5256 lap 0000 lost 0
+    PROBE FALL 109740.1 beat_rows 6656 rel_smp 6400 lead 256 ovf 0 ... | W_rows 6652 R 6403 T 6627 ...
+
+From frame 0's first beat (4,674.7 ns) to frame 1's (60,101.7 ns) core_clk runs at 40 MHz. R then steps one row
+every cycle (the probe counts no cycle with R short of its target and not stepping), 40 M rows/s against the
+62.4 M rows/s written, so the lead grows by 22.4 M rows/s over 55.43 us, to 128 + 1,242 = 1,370 rows (1,375
+measured). At the full clock R gains f - 62.4 M rows/s until the lead is below 256. At 85 MHz that is 22.6 M
+rows/s (571 rows in the 25.25 us from 62.09 us to the event, as measured), so the 1,120 rows take 49.6 us and end
+at 109.7 us. Frame 1's event comes 27.25 us after the clock returns, which suffices only above
+62.4 + 1,120 / 27.25 = 103.5 MHz. At 120 MHz the flag falls at 79,614.9 ns, 7.7 us before the event.
+
+The sky130 ring is not the cause. Its FIFO laps all through the 40 MHz stretch, which puts its W about 17 rows
+behind the IHP ring's and adds 11 rows to the lead (761 against 750 at the event, 0.5 us of catch-up at 85 MHz).
+At 85 MHz its worst backlog is 3 rows, without a lap (``TRACE FIFO 3 0 2657 0 2807 3 3 3 3``), and its range of
+lost rows was cleared once R passed row 3,549. The release is the shared window_fetch logic and moves as the plan
+states (Sample ring). The cause is the case's timing: the bench ends the slow frame's allowance at the next SFD
+event, on the premise that the release catches up within a few microseconds at full clock, and this case meets
+that premise only above 103.5 MHz. The trace check already leaves overflow out at 93.5 MHz for this reason.
+
+Runs at 0bcb54c, overflow case, sky130 ring unless named:
+
+=====================  ===========  ===============  ==================  ========================================
+core_clk               R's gain     flag low again   frame 1 SFD event   bench
+=====================  ===========  ===============  ==================  ========================================
+120 MHz (8.333 ns)     57.6 M/s     79,614.9 ns      87,345.9 ns         pass
+104 MHz (9.615 ns)     41.6 M/s     87,082.1 ns      87,343.3 ns         pass; netlist pass, 226 bytes equal
+102 MHz (9.804 ns)     39.6 M/s     88,428.1 ns      87,343.2 ns         DR-1 at 87,350.5 ns; netlist the same
+93.5 MHz (10.7 ns)     31.1 M/s     96,215.8 ns      87,349.8 ns         DR-1 at 87,350.5 ns only
+85 MHz (11.765 ns)     22.6 M/s     109,740.1 ns     87,350.6 ns         DR-1 at 87,358.5 ns, then frames 1, 3
+                                                                         and 5 end at the fetch's limit (311
+                                                                         symbols); netlist the same four errors
+85 MHz, IHP RTL        22.6 M/s     109,259.3 ns     87,350.6 ns         DR-1 at 87,358.5 ns, then frames 1 to 3
+                                                                         end in a ring overflow in the PHR
+                                                                         (96 cycles a symbol at four lanes)
+=====================  ===========  ===============  ==================  ========================================
+
+No file was changed. The RTL is frozen and does what the plan states, and the case's timing is right for the
+bench's clocks. An allowance that lasts until the flag has been low for 64 beats was tried on a copy of the bench
+outside the repository. On the six-read fetch the overflow case then still fails at 85 MHz, on frames 1, 3 and 5
+(``ERROR at 148642.3 ns: DR-1 ...``, the fetch's limit of about 290 payload symbols), and with the five-read fetch
+of fetch5 it ends ``BENCH PASS``. Such an allowance has no bound, so a release that never caught up would pass, and
+the result of the 85 MHz check would not change. ``make reference-check-85`` at 0bcb54c (IHP synthesized netlist
+of 49,720 logic cells, sky130 of 50,012) gives ``reference_check: FAIL (13 of 17 cases)``, with basic, core_reset,
+hclk_reset and ring_lap equal as before. The full trace check, the check at the bench's clocks and the sign-off
+bench were not rerun, because nothing that they read was changed.
