@@ -80,8 +80,11 @@ Open, each with its figure and cause in signoff/pending or below:
   itself keeps up down to 74.9 MHz (plan, The sky130 reference). The 12 reads follow from the requirements' one
   48-sample window per candidate burst; a fetch of five reads a payload window gave 15 of 17 equal streams at
   85 MHz but departs from that requirement and was not adopted (run record "Payload fetch of five reads, tried
-  for the reference at 85 MHz"). At 85 MHz the overflow case also stops on a ring overflow outside a frame at
-  frame 1's SFD event, with either fetch; its cause is not known.
+  for the reference at 85 MHz"). At 85 MHz the overflow case also stops at frame 1's SFD event on smp_overflow,
+  which has stayed high since frame 0's 40 MHz stretch: the release count ends that stretch 1,375 rows behind
+  the writes and gains 22.6 M rows/s at 85 MHz, so it needs 49.6 us to catch up, while the case gives it 27.25 us.
+  The case's timing holds only above 103.5 MHz, and the IHP RTL stops on the same line at 85 MHz, so the cause is
+  the case, not the sky130 ring (run record "Reference check at b70f007", The overflow case at 85 MHz).
 * The payload cost counter (COMB_CYCLES) leaves out each cycle in which the fetch waits for samples, even while
   the lanes are working, so it measures the fetch. It matches the lanes' 12 cycles a symbol only because the fetch
   also takes 12 (design review, DR-24).
