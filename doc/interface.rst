@@ -61,7 +61,7 @@ at which cir_sfd is high, both from the fourth rising edge after ``core_rst_n`` 
 and cir_sfd low until then. Every accepted write is stored.
 
 The CIR taps of a frame are written before its SFD event, with the strongest tap at least two taps from either
-end of the CIR, and only the writes accepted before the event set the frame's span. cir_sfd_sample is the sample,
+end of the CIR, and only the writes accepted before the event set the frame's span (Span peak). cir_sfd_sample is the sample,
 counted as on the sample bus (modulo 65,536), at which the PHR's first chip arrives through tap 0, so a path at tap
 a brings it a samples later and the frame is combined from ``cir_sfd_sample + span_start``. The span's 32 taps lie
 within taps 0 to 511 (span_start is limited to 0 to 480) and never wrap. cir_sfd_sample must lie no more than
@@ -86,9 +86,8 @@ references  44 to 48  A + n - 46                      r(43) + 2 for n = 44, else
 
 The addresses follow from the writes alone:
 
-* S, the span's first tap, comes from the writes accepted before cycle 0 and since the end of the previous
-  selection, or since core_rst_n was released. The first of them with the largest ``|I| + |Q|`` gives the peak,
-  and S is its address less SPAN_PRE, limited to 0 to 480.
+* S, the span's first tap, is the address of the span peak as the writes accepted before cycle 0 leave it (Span
+  peak), less SPAN_PRE, limited to 0 to 480.
 * The ranks order the 32 values returned by the span reads by ``|I| + |Q|``, largest first, and equal magnitudes
   by address, lowest first. Ranks 0 to 11 are fingers 0 to 11, so the finger reads go from finger 11 to finger 0.
 * A is the address of rank 0. A reference read of an address outside 0 to 511 returns zero and still takes its
@@ -101,10 +100,38 @@ weights from the finger reads and the references from the reference reads, proje
 Finger selection). A write accepted in cycle 0 or 1 is therefore seen by every read. A write to an address outside
 S - 2 to S + 33 is read by none, and it can change the fingers and references only by moving the reads after it.
 
-The selection ends in cycle r(48) + 16. Writes accepted from cycle 0 to cycle r(48) + 15 count towards no span,
-and later writes count towards the next one. Each write accepted during the selection delays its end by one cycle
-at most. With no write during the selection, the reads take cycles 2 to 33, 39 to 50 and 52 to 68 (every fourth),
-and the selection ends in cycle 84.
+Each weight component is the low 8 bits, in two's complement, of the finger read's I or Q shifted right
+arithmetically by K. This equals the plan's weight unless a write raised the tap after its span read, so that the
+shifted value lies outside -128 to 127. The weight then wraps: at K = 7 a tap with I = -25,600 gives -200, which
+is held as 56. P(0) can be negative only when such a write reached finger 0, or when a write changed finger 0's
+tap between its finger read and its reference read. R is then 0, c_on holds the low 7 bits of P(0) and the other
+references follow the plan with R = 0, so the PHR references count as valid whenever bit 6 of P(0) is set.
+
+The selection ends in cycle r(48) + 16, and each write accepted during it delays its end by one cycle at most.
+With no write during the selection, the reads take cycles 2 to 33, 39 to 50 and 52 to 68 (every fourth), and the
+selection ends in cycle 84. When smp_rst_n falls before the selection has ended, the core aborts the frame
+(Resets), and the selection ends in the cycle of the fourth rising edge of core_clk after the fall, or of the
+fifth when the first stage of the synchronizer misses the first edge, unless it has already ended. A write
+accepted at the fourth edge may therefore count towards the next span or towards none, and writes from the fifth
+edge on count towards the next span.
+
+Span peak
+~~~~~~~~~
+
+The selector keeps a span peak, a CIR address with its magnitude ``|I| + |Q|``. A write counts towards a span
+unless it is accepted during a selection, from cycle 1 to the cycle before the selection ends. A counting write
+replaces the peak when the peak is open or when its magnitude is larger than the peak's, and it closes the peak.
+The end of a selection, finished or aborted, opens the peak and keeps its address. core_rst_n sets the peak to
+address 0 and opens it.
+
+When writes have counted since the previous selection ended, the peak that a selection starts from is the first
+of them with the largest magnitude, in the order they were accepted. Every write of a tap counts, so a tap written
+strongly and then lowered stays the peak, and of two taps of equal magnitude the one written first is the peak,
+whatever their addresses. A write accepted in cycle 0 is stored and seen by every read, but it reaches the peak
+only after S has been taken. An SFD event that finds no counting write since the previous selection ended takes S
+from the kept address, with the SPAN_PRE of its own configuration, and reads the taps as they stand. That address
+is the one the previous selection started from, unless a write in that selection's cycle 0 replaced it, and 0
+after core_rst_n. The CIR store keeps its taps through a reset of either domain.
 
 Byte stream
 -----------
@@ -204,7 +231,15 @@ a CIR write while the finger selector reads     the write is stored and the read
                                                 a write; what each read returns is given under Finger
                                                 selection
 CIR writes between cir_sfd and the end of       stored, and seen by the reads that follow them; they count
-finger selection                                towards no span
+finger selection                                towards no span, except a write in cycle 0 (Span peak)
+two CIR writes to one address, or writes out    the later value is stored, and the peak is the first write of
+of address order, before an SFD event           the largest magnitude (Span peak)
+an SFD event with no CIR write since the        S from the kept peak address (Span peak)
+previous selection
+a CIR write that raises a finger's tap between  the weight wraps in 8 bits (Finger selection)
+its span read and its finger read
+smp_rst_n falling during finger selection       the selection ends at the fourth or fifth core_clk edge after the
+                                                fall (Finger selection)
 cir_sfd during a frame, while ENABLE is 0 or    ignored and counted in SFD_IGNORED
 while the sample domain is in reset
 a ring read of a beat being written             never happens: a window is read only after its last beat is
@@ -228,15 +263,16 @@ reset alone       outcome
 ================  ==========================================================================================
 smp_rst_n         The sample domain clears its write count and smp_overflow. Sample 0 is the first beat taken
                   after release. The core sees the reset through a synchronizer: it aborts the frame in progress
-                  (status 6, bytes closed as under Byte stream), clears its written count W and its release count
-                  R, and holds its ring-ready flag low until the sample domain has left reset. While ring-ready is
-                  low the sample domain flags no overflow.
+                  (status 6, bytes closed as under Byte stream, a finger selection ended as under Finger
+                  selection), clears its written count W and its release count R, and holds its ring-ready flag
+                  low until the sample domain has left reset. While ring-ready is low the sample domain flags no
+                  overflow.
 core_rst_n        The core domain clears everything it holds: the frame in progress and the byte FIFO are
                   dropped and mac_valid falls at once, the counters clear, and the configuration copy returns to
                   its defaults until a copy from the register file arrives, which is due when the core leaves
-                  reset. The core then seeds W from the synchronized write count and R from W (holding no row)
-                  before it raises ring-ready. The register file keeps its last status copy until the next
-                  renewal.
+                  reset. The span peak returns to address 0, and the CIR store keeps its taps. The core then seeds
+                  W from the synchronized write count and R from W (holding no row) before it raises ring-ready.
+                  The register file keeps its last status copy until the next renewal.
 hresetn           The register file returns to its reset values and irq falls. The core keeps its configuration
                   copy, and no copy is due until the next configuration write. The status renewal resumes once
                   hresetn rises, and the next one brings the core's current status back.

@@ -226,8 +226,9 @@ of finger 0, the weight shift K is the smallest value for which ``m0 >> K`` is a
 
 The timing loop needs references from the CIR around finger 0, whose address is ``a0 = span_start + d0``. After
 the list is complete, the selector reads the five taps a0 - 2 to a0 + 2 (a tap outside 0 to 511 reads as zero) and
-projects each on finger 0's weight, ``P(n) = w0I I(a0 + n) + w0Q Q(a0 + n)`` (23 bits, P(0) never negative). R is the
-smallest r (0 to 15) for which ``P(0) >> r`` is at most 127. The references are
+projects each on finger 0's weight, ``P(n) = w0I I(a0 + n) + w0Q Q(a0 + n)`` (23 bits). P(0) is negative only after
+a CIR write during the selection (interface, Finger selection). R is the smallest r (0 to 15) for which
+``P(0) >> r`` is at most 127. The references are
 
 * for the PHR, ``c_on = P(0) >> R`` (0 to 127, unsigned) and ``c_diff = sat_10((P(-1) - P(1)) >>> R)``;
 * for the payload, whose two-chip bursts overlap through the channel,
