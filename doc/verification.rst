@@ -32,7 +32,8 @@ hrp_channel.py      multipath with fractional delays, a raised-cosine pulse, car
                     noise, 8-bit I/Q samples and the 16-bit CIR
 hrp_rx.py           the receiver, bit-exact to the plan: finger selection, combining, the arms, derotation,
                     decision, NCO, timing loop and soft values, with a per-symbol trace; the selector's read
-                    order, for CIR writes that meet it; the window and crossbar position of every sample read
+                    order, for CIR writes that meet it; the CIR store and span peak across frames; the window
+                    and crossbar position of every sample read
 hrp_cases.py        reading and writing the case files
 ==================  ==============================================================================================
 
@@ -40,7 +41,9 @@ tests/gen_cases.py writes the cases in tests/cases (generated files, marked so i
 tests/test_model.py tests the model itself (``python3 -m pytest tests/test_model.py``). Besides the samples, CIR,
 configuration and expectations, a case can hold CIR writes made at given cycles after an SFD event (cir_late.hex)
 and, per frame, the number of bytes after which the MAC stops taking them, the beat from which core_clk runs at
-the frame's own period, and the number of bytes that an aborted frame sends before it is closed.
+the frame's own period, the number of bytes that an aborted frame sends before it is closed, and whether the frame
+keeps the CIR that the frames before it left instead of writing its own. The model carries the CIR store and the
+span peak from frame to frame, so writes after one frame's selection set the next frame's span.
 
 Bench runs
 ----------

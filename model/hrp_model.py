@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -165,22 +166,104 @@ class FrameContext:
     first_sample: int
     history_start: int
     lanes: int
+    # the CIR store and peak search at the frame's first beat (an empty store after core reset when None)
+    port: object = None
+
+
+# A sample-domain reset as the testbench times it: cir_sfd is driven at the first falling core_clk edge after
+# the beat that raises the event and taken at the next rising edge, and smp_rst_n falls 1 ns after the edge
+# that takes the reset beat.
+SMP_PERIOD_NS = 8.012
+RESET_DELAY_NS = 1.0
+
+# The selection that a sample-domain reset aborts ends at the fourth rising core_clk edge after smp_rst_n
+# falls, or at the fifth when the synchronizer's first stage misses the first edge: 3 or 4 cycles after the
+# first edge.
+ABORT_CYCLES = (3, 4)
+
+
+def frame_period_ns(fields):
+    if fields.core_period_ps and not fields.period_from_beat:
+        return fields.core_period_ps / 1000.0
+    return CORE_PERIOD_PS / 1000.0
+
+
+def reset_edges(fields, period_ns=None):
+    """Earliest and latest cycle, counted from the edge that takes the SFD event, of the first rising core_clk
+    edge after smp_rst_n falls."""
+    period = period_ns or frame_period_ns(fields)
+    after = (fields.smp_reset_at_beat - fields.sfd_at_beat) * SMP_PERIOD_NS + RESET_DELAY_NS
+    return math.floor((after - 1.5 * period) / period) + 1, math.floor((after - 0.5 * period) / period) + 1
+
+
+@dataclass
+class CirFrame:
+    """The north port through one frame: its selection's fingers and references (None when a sample-domain
+    reset aborted it) and the CIR port as the frame leaves it."""
+    selection: object
+    port: object
+
+
+def cir_frame(config, fields, cir, context, late_writes=()):
+    """The frame's CIR writes, its finger selection and the writes from its SFD event on.
+
+    A write in cycle 0 counts towards the peak after the span has been taken from it, writes during the
+    selection count towards no span, and later ones towards the next.
+    """
+    port = (context.port or rx.CirPort()).copy()
+    if not fields.cir_kept:
+        for address, tap in enumerate(cir):
+            port.write(address, tap)
+    writes = sorted(late_writes)
+    if fields.core_reset_at_beat != NONE:
+        if writes:
+            raise ModelError("CIR writes after the SFD event of a frame with a core reset")
+        port.reset()
+        return CirFrame(None, port)
+
+    fingers, references, cycles = rx.select_with_writes(port.taps, config.span_pre, writes, port.peak)
+    selection = (fingers, references)
+    end = cycles[-1][0] + rx.SELECTION_TAIL
+    if fields.smp_reset_at_beat != NONE:
+        first, last = reset_edges(fields)
+        if last + ABORT_CYCLES[1] < end:
+            if first < 2:
+                raise ModelError("sample domain reset too close to the SFD event")
+            for cycle, _, _ in writes:
+                if first + ABORT_CYCLES[0] <= cycle < last + ABORT_CYCLES[1]:
+                    raise ModelError(f"CIR write in cycle {cycle} too close to the abort of the selection")
+            selection = None
+            end = last + ABORT_CYCLES[1]
+        elif first + ABORT_CYCLES[0] < end:
+            raise ModelError("sample domain reset too close to the end of the selection")
+
+    ended = False
+    for cycle, address, tap in writes:
+        if cycle >= end and not ended:
+            port.end_selection()
+            ended = True
+        port.write(address, tap, counts=cycle == 0 or cycle >= end)
+    if not ended:
+        port.end_selection()
+    return CirFrame(selection, port)
 
 
 def frame_outcome(config, fields, store, cir, context, trace=None, title="", late_writes=(), receiver=rx.Receiver):
     """Expectation and receiver result of one frame as the testbench plays it.
 
-    late_writes holds the CIR writes taken from the frame's SFD event on, as (cycle, address, (I, Q)).
-    receiver is the receiver's class, which a test may replace with one that models a fault.
+    cir holds the taps that the frame writes at its first beat, unless it keeps the CIR (context.port holds the
+    store before them). late_writes holds the CIR writes taken from the frame's SFD event on, as (cycle,
+    address, (I, Q)). receiver is the receiver's class, which a test may replace with one that models a fault.
     """
     if fields.core_reset_at_beat != NONE:
         return cases.Expectation(STATUS_DROPPED, 0, []), None
 
+    selection = cir_frame(config, fields, cir, context, late_writes).selection
+    if selection is None:
+        return cases.Expectation(STATUS_SMP_RESET, 0, [], 0, 0, NONE, 0, 0), None
+
     sfd_sample = context.first_sample + ((fields.sfd_sample - context.first_sample) & 0xFFFF)
     event_sample = context.first_sample + BEAT_SAMPLES * fields.sfd_at_beat
-    selection = None
-    if late_writes:
-        selection = rx.select_with_writes(cir, config.span_pre, late_writes)[:2]
     result = receiver(config).receive(store, sfd_sample, cir, selection)
     if trace is not None:
         rx.write_trace(trace, result, title)
@@ -226,15 +309,18 @@ def frame_outcome(config, fields, store, cir, context, trace=None, title="", lat
 
 
 class Timeline:
-    """Sample counts across the frames of a case, as the testbench sends them."""
+    """Sample counts and the CIR port across the frames of a case, as the testbench sends them."""
 
     def __init__(self):
         self.count = 0
         self.history_start = 0
+        self.port = rx.CirPort()
 
-    def place(self, fields):
+    def place(self, fields, config, cir, late_writes=()):
+        """The frame's context; the timeline then stands after the frame."""
         first = self.count + BEAT_SAMPLES * fields.gap_beats
-        context = FrameContext(first, self.history_start, 0)
+        context = FrameContext(first, self.history_start, 0, self.port)
+        self.port = cir_frame(config, fields, cir, context, late_writes).port
         if fields.smp_reset_at_beat != NONE:
             self.count = 0
             self.history_start = 0
@@ -266,14 +352,14 @@ def run_case(folder, trace_path=None, only=None, lanes=None):
     misses = 0
     name = os.path.basename(os.path.normpath(folder))
     for index, fields in enumerate(case.frames):
-        context = timeline.place(fields)
+        late = [(cycle, address, tap) for frame, cycle, address, tap in case.late_writes if frame == index]
+        context = timeline.place(fields, config, case.cirs[index], late)
         context.lanes = lanes
         beats = case.beats[position:position + fields.n_beats]
         position += fields.n_beats
         if only is not None and index != only:
             continue
         store = frame_store(context, beats)
-        late = [(cycle, address, tap) for frame, cycle, address, tap in case.late_writes if frame == index]
         expected, result = frame_outcome(config, fields, store, case.cirs[index], context,
                                          trace=trace, title=f"{name} frame {index}", late_writes=late)
         recorded = case.expectations[index]

@@ -1,3 +1,4 @@
+import copy
 import math
 
 import numpy as np
@@ -8,6 +9,7 @@ import hrp_tx as tx
 FINGERS = 12
 SPAN = 32
 SPAN_START_MAX = 480
+CIR_TAPS = 512
 WINDOW = 48
 LATE_ARM_LAST = WINDOW - 3
 MASK32 = 0xFFFFFFFF
@@ -50,6 +52,15 @@ class SampleStore:
         return (np.where(valid, self.sample_i[safe], 0), np.where(valid, self.sample_q[safe], 0))
 
 
+def weight(value, shift):
+    """The low eight bits of value >>> shift, as a signed number.
+
+    A tap raised by a write after its span read can exceed the shift that finger 0's magnitude set, and its
+    weight then wraps.
+    """
+    return ((value >> shift) + 128) % 256 - 128
+
+
 class Fingers:
     def __init__(self, peak, span_start, entries, shift):
         self.peak = peak
@@ -57,18 +68,34 @@ class Fingers:
         self.entries = entries
         self.shift = shift
         self.delay = np.array([e[1] - span_start for e in entries], dtype=np.int64)
-        self.weight_i = np.array([e[2] >> shift for e in entries], dtype=np.int64)
-        self.weight_q = np.array([e[3] >> shift for e in entries], dtype=np.int64)
+        self.weight_i = np.array([weight(e[2], shift) for e in entries], dtype=np.int64)
+        self.weight_q = np.array([weight(e[3], shift) for e in entries], dtype=np.int64)
 
 
-def select_fingers(cir, span_pre):
-    """Peak, span and the twelve strongest taps; cir holds 512 (I, Q) pairs."""
+def first_peak(cir):
+    """The first address of the largest magnitude, the peak that writes in address order leave."""
     magnitude = [abs(i) + abs(q) for i, q in cir]
     peak = 0
     for address, value in enumerate(magnitude):
         if value > magnitude[peak]:
             peak = address
-    span_start = min(max(peak - span_pre, 0), SPAN_START_MAX)
+    return peak
+
+
+def span_of(peak, span_pre):
+    return min(max(peak - span_pre, 0), SPAN_START_MAX)
+
+
+def select_fingers(cir, span_pre, peak=None):
+    """Peak, span and the twelve strongest taps; cir holds 512 (I, Q) pairs.
+
+    peak is the address that the selector's peak search holds; by default the one that writing cir in address
+    order leaves.
+    """
+    magnitude = [abs(i) + abs(q) for i, q in cir]
+    if peak is None:
+        peak = first_peak(cir)
+    span_start = span_of(peak, span_pre)
 
     entries = []
     for address in range(span_start, span_start + SPAN):
@@ -93,6 +120,39 @@ REFERENCE_READ_PACE = 4
 
 # the selection ends this many cycles after its last read, and writes until then count towards no span
 SELECTION_TAIL = 16
+
+
+class CirPort:
+    """The CIR store and the selector's peak search, as the writes accepted at the north port leave them.
+
+    A write that counts towards a span replaces the peak when the peak is open or when its magnitude is larger,
+    and closes it. A selection's end opens the peak and keeps its address, and a core reset sets it to address 0.
+    """
+
+    def __init__(self):
+        self.taps = [(0, 0)] * CIR_TAPS
+        self.reset()
+
+    def reset(self):
+        self.peak = 0
+        self.peak_magnitude = 0
+        self.peak_open = True
+
+    def copy(self):
+        other = copy.copy(self)
+        other.taps = list(self.taps)
+        return other
+
+    def write(self, address, tap, counts=True):
+        self.taps[address] = tap
+        magnitude = abs(tap[0]) + abs(tap[1])
+        if counts and (self.peak_open or magnitude > self.peak_magnitude):
+            self.peak = address
+            self.peak_magnitude = magnitude
+            self.peak_open = False
+
+    def end_selection(self):
+        self.peak_open = True
 
 
 class SelectionReads:
@@ -123,13 +183,14 @@ class SelectionReads:
         return cycle, (self.taps[address] if 0 <= address < len(self.taps) else (0, 0))
 
 
-def select_with_writes(cir, span_pre, writes):
+def select_with_writes(cir, span_pre, writes, peak=None):
     """Fingers and references of a selection whose reads meet CIR writes taken from the SFD event on.
 
-    The span comes from cir, the taps written before the event. Ranks come from the span reads, weights from
-    the finger reads and the references from their own reads. Returns (fingers, references, read cycles).
+    cir holds the taps at the event and peak the address of the peak search (as for select_fingers). Ranks come
+    from the span reads, weights from the finger reads and the references from their own reads. Returns
+    (fingers, references, read cycles).
     """
-    plain = select_fingers(cir, span_pre)
+    plain = select_fingers(cir, span_pre, peak)
     span_start = plain.span_start
     reads = SelectionReads(cir, writes)
 
@@ -177,7 +238,9 @@ class TimingReferences:
         p = projections
         self.projections = p
         self.shift = shift
-        self.c_on = p[2] >> shift
+        # P(0) is negative only when a write turned finger 0's tap between its finger and reference reads,
+        # or wrapped its weight; R is then 0 and c_on keeps the low seven bits
+        self.c_on = (p[2] >> shift) & 0x7F
         self.c_diff = fec.sat((p[1] - p[3]) >> shift, 10)
         self.c_on_pay = fec.sat((2 * p[2] + p[1] + p[3]) >> (shift + 1), 10)
         self.c_diff_pay = fec.sat((2 * (p[1] - p[3]) + p[0] - p[4]) >> (shift + 1), 10)

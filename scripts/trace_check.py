@@ -13,6 +13,7 @@ import shutil
 import subprocess
 import sys
 import time
+from dataclasses import replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -228,22 +229,25 @@ def model_frames(folder):
     frames = []
     position = 0
     for index, fields in enumerate(case.frames):
-        context = timeline.place(fields)
+        late = [(cycle, address, tap) for frame, cycle, address, tap in case.late_writes if frame == index]
+        context = timeline.place(fields, config, case.cirs[index], late)
         context.lanes = model.kit_lanes()
         beats = case.beats[position:position + fields.n_beats]
         position += fields.n_beats
         store = model.frame_store(context, beats)
-        late = [(cycle, address, tap) for frame, cycle, address, tap in getattr(case, "late_writes", ())
-                if frame == index]
-        if late:
-            expectation, result = model.frame_outcome(config, fields, store, case.cirs[index], context,
-                                                      late_writes=late)
-        else:
-            expectation, result = model.frame_outcome(config, fields, store, case.cirs[index], context)
-        if result is None:
+        expectation, result = model.frame_outcome(config, fields, store, case.cirs[index], context,
+                                                  late_writes=late)
+
+        # a frame dropped by a core reset is decided up to the reset; one whose selection a sample-domain
+        # reset aborted decides nothing
+        if result is None and expectation.status == model.STATUS_DROPPED:
+            plain = replace(fields, core_reset_at_beat=cases.NONE)
+            selection = model.cir_frame(config, plain, case.cirs[index], context).selection
             sfd_sample = context.first_sample + ((fields.sfd_sample - context.first_sample) & 0xFFFF)
-            result = rx.Receiver(config).receive(store, sfd_sample, case.cirs[index])
-        frames.append(expected_records(expectation.status, result))
+            result = rx.Receiver(config).receive(store, sfd_sample, case.cirs[index], selection)
+        started = result is not None
+        frames.append(expected_records(expectation.status, result if started else rx.RxResult()))
+        frames[-1]["started"] = started
         frames[-1]["slowed"] = fields.core_period_ps if fields.period_from_beat else 0
     return frames
 
@@ -338,7 +342,7 @@ def check_run(expected_frames, trace, sky130_ring):
     for number, expected in enumerate(expected_frames):
         match = next((j for j in range(cursor, len(trace.frames)) if trace.frames[j]["base"] == expected["base"]), None)
         if match is None:
-            if expected["status"] != model.STATUS_DROPPED:
+            if expected["status"] != model.STATUS_DROPPED and expected["started"]:
                 problems.append(f"frame {number}: the RTL started no frame at base {expected['base']}")
             continue
         for skipped in range(cursor, match):

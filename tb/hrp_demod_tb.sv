@@ -39,7 +39,7 @@ module hrp_demod_tb;
   localparam int MAX_CONFIG = 256;
   localparam int MAX_LATE   = 256;
   localparam int MAX_ERRORS = 10;
-  localparam int FRAME_WORDS = 10;
+  localparam int FRAME_WORDS = 11;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
   // offers that the ports must ignore: a tap stronger than any path, away from the paths of the core_reset case
@@ -162,6 +162,7 @@ module hrp_demod_tb;
   bit          mac_hold [MAX_FRAMES];
   int unsigned hold_after [MAX_FRAMES];
   int unsigned period_from_beat [MAX_FRAMES];
+  bit          cir_kept [MAX_FRAMES];
 
   logic [31:0] expected_status [MAX_FRAMES];
   logic [31:0] expected_length [MAX_FRAMES];
@@ -403,6 +404,7 @@ module hrp_demod_tb;
       mac_hold[f] = frame_words[9 + FRAME_WORDS * f][0];
       hold_after[f] = frame_words[9 + FRAME_WORDS * f][31:8];
       period_from_beat[f] = frame_words[10 + FRAME_WORDS * f];
+      cir_kept[f] = frame_words[11 + FRAME_WORDS * f][0];
 
       expected_status[f] = expect_words[position];
       expected_length[f] = expect_words[position + 1];
@@ -745,7 +747,8 @@ module hrp_demod_tb;
       hold_armed = f;
       hold_deadline = $realtime + real'(frame_beats[f]) * smp_period_ns + 50000.0;
     end
-    if (!cir_started[f]) begin
+    // a frame that keeps the CIR sends no writes before its SFD event
+    if (!cir_started[f] && !cir_kept[f]) begin
       cir_started[f] = 1'b1;
       if (cir_pending)
         fail($sformatf("bench: CIR writes of frame %0d still running at frame %0d", cir_frame, f));
@@ -916,7 +919,7 @@ module hrp_demod_tb;
       last_core_reset_frame = f;
 
       // DR-3: the next frame's CIR writes start at the first accepting edge
-      if (f + 1 < frame_total) begin
+      if (f + 1 < frame_total && !cir_kept[f + 1]) begin
         cir_started[f + 1] = 1'b1;
         cir_frame = f + 1;
         cir_address = 0;

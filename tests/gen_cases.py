@@ -76,6 +76,8 @@ class FrameRequest:
     coded_flips: tuple = ()
     smp_reset_symbol: int = None
     smp_reset_offset: int = 0
+    # a sample-domain reset this many beats after the SFD event's beat, instead of one at a symbol
+    smp_reset_after_sfd: int = None
     core_reset_symbol: int = None
     hclk_reset_symbol: int = None
     core_period_ps: int = 0
@@ -85,6 +87,11 @@ class FrameRequest:
     seeds: int = 1
     accept: object = None
     late_writes: object = None
+    # the carrier phase of the channel instead of a random one, the CIR as the frame writes it (a function of
+    # the channel's CIR), and a frame that writes no CIR
+    phase: float = None
+    cir_edit: object = None
+    cir_kept: bool = False
 
 
 @dataclass
@@ -118,12 +125,20 @@ class CaseBuilder:
     def build(self, request, seed):
         rng = np.random.default_rng(seed)
         paths = request.paths(rng) if callable(request.paths) else request.paths
-        link = channel.Channel(paths, cfo_ppm=request.cfo_ppm, sco_ppm=request.sco_ppm, phase=rng.uniform(0, 6.28),
+        phase = rng.uniform(0, 6.28)
+        if request.phase is not None:
+            phase = request.phase
+        link = channel.Channel(paths, cfo_ppm=request.cfo_ppm, sco_ppm=request.sco_ppm, phase=phase,
                                amplitude=request.amplitude, noise_sigma=request.noise)
         payload = payload_bytes(rng, request.length)
         synthesis = model.synthesize(payload, self.config, link, rng, sfd_at_beat=request.sfd_at_beat,
                                      sfd_latency=request.sfd_latency, phr_flips=request.phr_flips,
                                      rs_errors=request.rs_errors, coded_flips=request.coded_flips)
+        cir = synthesis.cir
+        if request.cir_edit:
+            cir = request.cir_edit(list(cir))
+        if request.cir_kept:
+            cir = [(0, 0)] * len(cir)
         span_start = rx.select_fingers(synthesis.cir, self.config.span_pre).span_start
         n_beats = len(synthesis.sample_i) // model.BEAT_SAMPLES
 
@@ -133,6 +148,8 @@ class CaseBuilder:
             resets[key] = NONE if symbol is None else self.beat_of_symbol(synthesis, symbol, span_start)
         if resets["smp_reset"] != NONE:
             resets["smp_reset"] += request.smp_reset_offset
+        if request.smp_reset_after_sfd is not None:
+            resets["smp_reset"] = request.sfd_at_beat + request.smp_reset_after_sfd
         if resets["core_reset"] != NONE:
             n_beats = resets["core_reset"] + 8
         period_from_beat = 0
@@ -142,17 +159,17 @@ class CaseBuilder:
         first = self.timeline.count + model.BEAT_SAMPLES * request.gap_beats
         fields = cases.FrameFields(request.gap_beats, n_beats, request.sfd_at_beat, (first + synthesis.lead) & 0xFFFF,
                                    resets["smp_reset"], resets["core_reset"], resets["hclk_reset"],
-                                   request.core_period_ps, request.mac_hold, period_from_beat)
+                                   request.core_period_ps, request.mac_hold, period_from_beat,
+                                   int(request.cir_kept))
         samples = n_beats * model.BEAT_SAMPLES
         sample_i = synthesis.sample_i[:samples]
         sample_q = synthesis.sample_q[:samples]
-        context = model.FrameContext(first, self.timeline.history_start, self.lanes)
+        context = model.FrameContext(first, self.timeline.history_start, self.lanes, self.timeline.port)
         store = rx.SampleStore(first, sample_i, sample_q)
-        late = request.late_writes(synthesis.cir, self.config.span_pre) if request.late_writes else []
-        expectation, result = model.frame_outcome(self.config, fields, store, synthesis.cir, context,
-                                                  late_writes=late)
+        late = request.late_writes(cir, self.config.span_pre) if request.late_writes else []
+        expectation, result = model.frame_outcome(self.config, fields, store, cir, context, late_writes=late)
         beats = [cases.pack_beat(sample_i[k:k + 4], sample_q[k:k + 4]) for k in range(0, samples, 4)]
-        return Built(fields, beats, synthesis.cir, expectation, result, store, context, synthesis, late=late)
+        return Built(fields, beats, cir, expectation, result, store, context, synthesis, late=late)
 
     def add(self, request):
         """Build the frame from the first of its seeds that meets the request.
@@ -161,7 +178,7 @@ class CaseBuilder:
         """
         reasons = []
         for seed in range(request.seed, request.seed + request.seeds):
-            saved = (self.timeline.count, self.timeline.history_start)
+            saved = (self.timeline.count, self.timeline.history_start, self.timeline.port)
             try:
                 built = self.build(request, seed)
                 problem = self.check(request, built)
@@ -169,11 +186,11 @@ class CaseBuilder:
                 problem = str(error)
             if problem is None:
                 built.seed = seed
-                self.timeline.place(built.fields)
+                self.timeline.place(built.fields, self.config, built.cir, built.late)
                 self.frames.append(built)
                 return built
             reasons.append(f"seed {seed}: {problem}")
-            self.timeline.count, self.timeline.history_start = saved
+            self.timeline.count, self.timeline.history_start, self.timeline.port = saved
         raise SystemExit(f"{self.name} frame {len(self.frames)}: no seed meets the request\n  " + "\n  ".join(reasons))
 
     def check(self, request, built):
@@ -182,7 +199,7 @@ class CaseBuilder:
         if expectation.status != request.status:
             return f"status {expectation.status}, wanted {request.status}"
         sent = built.synthesis.frame.payload
-        if expectation.status in (model.STATUS_OK, model.STATUS_FIFO_OVERFLOW, model.STATUS_SMP_RESET):
+        if expectation.status in (model.STATUS_OK, model.STATUS_FIFO_OVERFLOW, model.STATUS_SMP_RESET) and result:
             if result.payload != sent or result.rs_failed:
                 return "payload not decoded"
         if expectation.status == model.STATUS_RS_FAIL:
@@ -199,22 +216,30 @@ class CaseBuilder:
                           [b.cir for b in self.frames], list(self.writes), [b.expectation for b in self.frames], late)
 
 
+# receiver names that differs_with can replace
+RECEIVER_RULES = {"late_arm_last": "LATE_ARM_LAST", "weight": "weight", "references": "TimingReferences"}
+
+
 def differs_with(builder, built, **changes):
-    """True when the frame's expected words change with another configuration or receiver rule."""
-    saved = {}
-    for key, value in changes.items():
-        if key == "late_arm_last":
-            saved[key] = rx.LATE_ARM_LAST
-            rx.LATE_ARM_LAST = value
+    """True when the frame's expected words change with another configuration, receiver rule or CIR port.
+
+    writes are configuration writes, port is the CIR port at the frame's first beat, and the keys of
+    RECEIVER_RULES replace those names of the receiver.
+    """
+    saved = {name: getattr(rx, name) for key, name in RECEIVER_RULES.items() if key in changes}
+    for key, name in RECEIVER_RULES.items():
+        if key in changes:
+            setattr(rx, name, changes[key])
     alternative = builder.config
     for offset, value in changes.get("writes", []):
         alternative = alternative.write(offset, value)
+    context = replace(built.context, port=changes["port"]) if "port" in changes else built.context
     try:
-        expectation, _ = model.frame_outcome(alternative, built.fields, built.store, built.cir, built.context,
+        expectation, _ = model.frame_outcome(alternative, built.fields, built.store, built.cir, context,
                                              late_writes=built.late)
     finally:
-        if "late_arm_last" in saved:
-            rx.LATE_ARM_LAST = saved["late_arm_last"]
+        for name, value in saved.items():
+            setattr(rx, name, value)
     return expectation.words() != built.expectation.words() or expectation.byte_words != built.expectation.byte_words
 
 

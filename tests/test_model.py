@@ -252,6 +252,143 @@ def test_selection_reads_move_past_writes():
     assert (fingers.weight_i[0], fingers.weight_q[0]) == (-3000 >> plain.shift, 1000 >> plain.shift)
 
 
+# the north port's peak search across frames
+
+def port_fields(**values):
+    return cases.FrameFields(0, 0, 640, 0, **values)
+
+
+def port_frame(port, cir, late_writes=(), span_pre=8, **values):
+    context = model.FrameContext(0, 0, 4, port)
+    return model.cir_frame(Config().write(0x00C, span_pre), port_fields(**values), cir, context, late_writes)
+
+
+def test_peak_is_the_first_write_of_the_largest_magnitude():
+    port = rx.CirPort()
+    port.write(100, (20000, -5000))
+    port.write(300, (12000, 0))
+    port.write(100, (900, 100))
+    assert (port.peak, port.peak_magnitude) == (100, 25000)
+
+    # a later write of equal magnitude at a lower address leaves the peak where it is
+    port = rx.CirPort()
+    port.write(140, (3000, 4000))
+    port.write(80, (7000, 0))
+    assert port.peak == 140
+
+    # the span comes from the writes, not from the store's final contents
+    before = rx.CirPort()
+    before.write(100, (32767, 32767))
+    cir = [(0, 0)] * 512
+    cir[100] = (10000, 0)
+    cir[300] = (20000, 0)
+    fingers, _ = port_frame(before, cir).selection
+    assert (fingers.peak, fingers.span_start) == (100, 92)
+    assert rx.select_fingers(cir, 8).span_start == 292
+
+
+def test_sfd_event_without_writes_keeps_the_peak():
+    cir = [(0, 0)] * 512
+    cir[100] = (10000, 0)
+    cir[300] = (20000, 0)
+    first = port_frame(rx.CirPort(), cir)
+    assert first.port.peak == 300 and first.port.peak_open
+
+    # the kept peak with the SPAN_PRE of the new event, over the taps as they stand
+    kept = port_frame(first.port, [(0, 0)] * 512, span_pre=20, cir_kept=1)
+    fingers, _ = kept.selection
+    assert (fingers.peak, fingers.span_start) == (300, 280)
+    assert fingers.entries[0][1] == 300
+
+    # after a selection the first write replaces the peak, however weak
+    port = kept.port.copy()
+    port.write(7, (1, 0))
+    assert (port.peak, port.peak_open) == (7, False)
+
+    # a core reset leaves address 0
+    port = kept.port.copy()
+    port.reset()
+    assert port_frame(port, [(0, 0)] * 512, cir_kept=1).selection[0].span_start == 0
+
+
+def test_writes_during_a_selection_count_towards_no_span():
+    cir = [(0, 0)] * 512
+    cir[100] = (10000, 0)
+    end = rx.select_with_writes(cir, 8, [])[2][-1][0] + rx.SELECTION_TAIL
+    assert end == 84
+
+    # the write in cycle 0 comes after the span is taken, but stays as the peak of an event with no writes
+    frame = port_frame(rx.CirPort(), cir, [(0, 200, (20000, 0)), (1, 300, (30000, 0)), (end - 1, 400, (30000, 0))])
+    assert frame.selection[0].span_start == 92
+    assert (frame.port.peak, frame.port.peak_open) == (200, True)
+
+    # the first cycle after the selection counts
+    frame = port_frame(rx.CirPort(), cir, [(end, 400, (5, 0))])
+    assert (frame.port.peak, frame.port.peak_open) == (400, False)
+
+
+def test_sample_domain_reset_in_the_selection():
+    cir = [(0, 0)] * 512
+    cir[100] = (10000, 0)
+    reset = {"smp_reset_at_beat": 660}
+    first, last = model.reset_edges(port_fields(**reset))
+    assert (first, last) == (18, 19)
+
+    # writes up to the third edge after smp_rst_n falls count towards no span, from the fifth towards the next
+    unseen = first + model.ABORT_CYCLES[0] - 1
+    seen = last + model.ABORT_CYCLES[1]
+    frame = port_frame(rx.CirPort(), cir, [(unseen, 200, (30000, 0)), (seen, 300, (20000, 0))], **reset)
+    assert frame.selection is None
+    assert (frame.port.peak, frame.port.peak_magnitude) == (300, 20000)
+
+    # the fourth edge's write may count or not, so the model predicts nothing
+    with pytest.raises(model.ModelError, match="too close to the abort"):
+        port_frame(rx.CirPort(), cir, [(seen - 1, 200, (30000, 0))], **reset)
+
+    # a reset after the selection leaves it alone, one near its end is not predicted
+    assert port_frame(rx.CirPort(), cir, smp_reset_at_beat=740).selection is not None
+    with pytest.raises(model.ModelError, match="end of the selection"):
+        port_frame(rx.CirPort(), cir, smp_reset_at_beat=724)
+
+    synthesis, _ = clean_frame(12, 12)
+    store = rx.SampleStore(0, synthesis.sample_i, synthesis.sample_q)
+    fields = cases.FrameFields(0, len(synthesis.sample_i) // 4, synthesis.sfd_at_beat, synthesis.lead,
+                               smp_reset_at_beat=synthesis.sfd_at_beat + 20)
+    expectation, result = model.frame_outcome(Config(), fields, store, synthesis.cir, model.FrameContext(0, 0, 4))
+    assert result is None
+    assert expectation.words()[:3] == [model.STATUS_SMP_RESET, 0, 0]
+
+
+def test_raised_finger_weight_keeps_eight_bits():
+    cir = [(0, 0)] * 512
+    cir[100] = (12000, 0)
+    cir[104] = (3000, 1000)
+    plain, _, cycles = rx.select_with_writes(cir, 8, [])
+    assert plain.shift == 7
+    between = cycles[rx.SPAN - 1][0] + 2
+    fingers, _, _ = rx.select_with_writes(cir, 8, [(between, 104, (25600, -30000))])
+    assert fingers.entries[1][1] == 104
+    assert (fingers.weight_i[1], fingers.weight_q[1]) == (200 - 256, -235 + 256)
+    assert [rx.weight(v, 7) for v in (16383, 16384, -16384, -16385, 32767)] == [127, -128, -128, 127, -1]
+
+
+def test_negative_center_projection_keeps_low_seven_bits():
+    references = rx.TimingReferences([0, 5000, -1000, 3000, 0], 0)
+    assert references.c_on == -1000 & 0x7F == 24
+    assert not references.phr_valid
+    references = rx.TimingReferences([0, 0, -960, 0, 0], 0)
+    assert references.c_on == 64 and references.phr_valid
+
+    # finger 0 turned between its finger read and its reference read
+    cir = [(0, 0)] * 512
+    cir[100] = (12000, 0)
+    _, _, cycles = rx.select_with_writes(cir, 8, [])
+    center = next(c for c, a in cycles[rx.SPAN + rx.FINGERS:] if a == 100)
+    _, references, _ = rx.select_with_writes(cir, 8, [(center - 2, 100, (-12000, 0))])
+    assert references.projections[2] == -93 * 12000
+    assert (references.shift, references.c_on) == (0, -93 * 12000 & 0x7F)
+
+
 def clean_frame(length, seed, config=Config(), **link):
     rng = np.random.default_rng(seed)
     paths = [(30.0, 1.0), (34.0, 0.3j), (40.0, -0.2)]
@@ -502,7 +639,7 @@ def test_coded_flips_invert_one_code_bit_each():
 # case files
 
 def test_case_files_round_trip(tmp_path):
-    frame = cases.FrameFields(10, 2, 600, 1234, core_period_ps=16667, period_from_beat=1)
+    frame = cases.FrameFields(10, 2, 600, 1234, core_period_ps=16667, period_from_beat=1, cir_kept=1)
     expectation = cases.Expectation(2, 5, [0x12, 0x334], 1, 2, 0xDEADBEEF, 3, 1, 1)
     case = cases.Case([frame], [0x0123456789ABCDEF, 0xFEDCBA9876543210], [[(i - 256, -i) for i in range(512)]],
                       [(0x14, 0x07081407)], [expectation])
