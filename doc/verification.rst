@@ -96,7 +96,15 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
                                    that would move the next frame's span if counted; the span
                                    written again unchanged over 64 cycles; eight taps that rise
                                    towards the peak in steps of 360, each entering the finger
-                                   list at its head, ahead of nearly equal entries
+                                   list at its head, ahead of nearly equal entries; then the
+                                   span peak over the writes: a strong write in the first cycle
+                                   after a selection, lowered by the next frame's own writes;
+                                   an SFD event with no CIR writes, which keeps that peak; a
+                                   tap of equal magnitude written after the peak at a lower
+                                   address; a sample-domain reset 20 beats after an SFD event,
+                                   with a junk write before the abort and a strong write after
+                                   it; a finger tap raised after its span read (weight wraps);
+                                   finger 0 turned before its reference read (negative P(0))
 =================================  ============================================================  ==================
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
@@ -114,7 +122,36 @@ the event, on a read's own cycle, between the read phases and beside the referen
 the selection reads is chosen so that the frame's expected step counts, NCO_FREQ or bytes change if the read that
 it meets saw it when the order says it does not, or the other way round, and the other writes move the reads
 after them. Its fifth frame writes the span again, unchanged, in its first 64 cycles, which moves all 49 reads.
-The end of the selection is checked on one side only: a write in its last cycle must not move the next span.
+A write in the selection's last cycle must not move the next span, and frame 6 checks the other side.
+
+Frames 6 to 13 of the cir_span run hold the span peak and the weights to the interface (Finger selection, Span
+peak). Each frame that shows a rule is written only when the model gives a different outcome under the other
+rule, and the frames that depend on the peak put a decoy tap (30,000) in their own CIR writes, far from the paths,
+so that a span taken from it decodes a bad PHR.
+
+* Frame 6 writes a tap of magnitude 65,534 at frame 7's peak in cycle 84, the first cycle after its selection.
+  Frame 7 writes that tap again with its path value and the decoy above the paths. Its span comes from the first
+  write, which fails if cycle 84 counts towards no span or if the peak is taken over the final contents.
+* Frame 8 writes no CIR. It keeps frame 7's peak, not the decoy nor address 0. After its selection it writes frame
+  9's peak tap with its own value, and frame 9 writes a decoy of equal magnitude 60 taps lower, which the peak
+  must not take.
+* Frame 10 is aborted by a sample-domain reset 20 beats after its SFD event (status 6, no bytes). It writes a
+  junk tap in cycle 15 and a strong tap at frame 11's peak in cycle 23, so frame 11 decodes only if the first
+  counts towards no span and the second towards the next. At the nominal clock the junk write comes before the
+  reset falls and the strong write at the fifth or sixth edge after it. At the trace check's 93.5 MHz and the
+  sky130 reference's 85 MHz the junk write lies in the first three edges after the reset, so the model's
+  expectations hold at all three clocks.
+* Frame 12 writes its CIR at half scale (weight shift 7) and raises finger 1 to (-25,600, 11,943) between its
+  span and finger reads, so its weight is (56, 93). NCO_FREQ differs if the weight is not wrapped or saturates.
+* Frame 13 turns finger 0's tap by half a turn after its finger read, scaled by 0.999 so that bit 6 of the
+  negative P(0) is set (c_on 92). The references then step the window late three times and one RS block fails,
+  where references taken as invalid would decode the frame.
+
+Each of these expectations was replaced, one at a time, by the model's outcome under the other rule, and the
+bench failed on it: bad PHR instead of a good frame 7, 8, 9 or 11 (bytes where none were expected) for the peak
+over the final contents, a cleared peak, cycle 84 not counting, and the write after the abort not counting or the
+one before it counting; NCO_FREQ 0x0000e11b against 0x0000fb1b (unwrapped) and 0x0000f51b (saturated) in frame
+12; and bytes of frame 13 against a model that keeps the sign of c_on.
 
 Own checks
 ----------

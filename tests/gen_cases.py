@@ -847,7 +847,217 @@ def case_cir_span(lanes):
 
     builder.add(FrameRequest(12, rising, seed=1390, seeds=20, gap_beats=300, cfo_ppm=1.0, noise=2.0, amplitude=24.0,
                              accept=ranked))
+    add_peak_frames(builder)
     return builder
+
+
+# The peak search over the CIR writes, the peak that an SFD event without writes keeps, the writes that a
+# sample-domain reset in the selection leaves to the next span, and the weights and references of taps that
+# writes change during the selection. Each frame that shows a rule is accepted only when its outcome changes
+# under the other rule. The decoys are taps stronger than any path, far from the paths, which the frame's own
+# writes put in the CIR, so that a span taken from them finds no signal.
+DECOY = (30000, 0)
+STRONG = (32767, 0)
+PEAK_PATHS = los_paths(np.random.default_rng(1500), 100)
+PEAK_PHASE = 1.1
+TIED_PATHS = los_paths(np.random.default_rng(1510), 140)
+TIED_PHASE = 2.3
+RESET_PATHS = los_paths(np.random.default_rng(1520), 100)
+RESET_PHASE = 4.0
+
+# core_clk periods at which the bench runs the cases: nominal, the trace check's slow clock and the sky130
+# reference's own; the writes around a sample-domain reset hold at all three
+BENCH_PERIODS_NS = (model.CORE_PERIOD_PS / 1000.0, 10.7, 11.765)
+
+
+def channel_cir(paths, phase):
+    return channel.Channel(paths, phase=phase).cir(None)
+
+
+def with_taps(taps):
+    """A CIR edit that puts these (address, tap) pairs into the frame's writes."""
+    def edit(cir):
+        for address, tap in taps:
+            cir[address] = tap
+        return cir
+    return edit
+
+
+def selection_end(cir, span_pre, writes=()):
+    """The first cycle after the SFD event whose write counts towards the next span."""
+    return rx.select_with_writes(cir, span_pre, list(writes))[2][-1][0] + rx.SELECTION_TAIL
+
+
+class ContentsPeak(rx.CirPort):
+    """A peak taken from the store's first largest tap after every write, as from the final CIR contents."""
+
+    def write(self, address, tap, counts=True):
+        super().write(address, tap, counts)
+        if counts:
+            self.peak = rx.first_peak(self.taps)
+
+
+def contents_peak(port):
+    other = ContentsPeak()
+    other.__dict__.update(port.copy().__dict__)
+    other.peak = rx.first_peak(other.taps)
+    return other
+
+
+def port_with(port, **values):
+    other = port.copy()
+    for key, value in values.items():
+        setattr(other, key, value)
+    return other
+
+
+def changed_by(*alternatives):
+    """Accept a frame whose outcome changes under each (name, differs_with keywords) alternative."""
+    def accept(builder, built):
+        for name, changes in alternatives:
+            if not differs_with(builder, built, **changes(built)):
+                return f"outcome does not depend on {name}"
+        return None
+    return accept
+
+
+def unwrapped_weight(value, shift):
+    return value >> shift
+
+
+def saturated_weight(value, shift):
+    return max(-128, min(127, value >> shift))
+
+
+class NegativeCenterInvalid(rx.TimingReferences):
+    """References whose c_on keeps the sign of a negative P(0), so that they are never valid."""
+
+    def __init__(self, projections, shift):
+        super().__init__(projections, shift)
+        self.c_on = projections[2] >> shift
+        self.phr_valid = self.c_on >= rx.ON_MIN
+        self.pay_valid = self.phr_valid and self.c_on_pay >= rx.ON_PAY_MIN
+
+
+def reset_writes(sfd_at_beat, after_sfd, late_tap, late_address):
+    """A junk tap written in the last cycle that surely counts towards no span, and a tap written once the abort
+    has surely ended the selection, at every clock of BENCH_PERIODS_NS.
+
+    At the nominal clock the junk tap comes before smp_rst_n falls, and at the two slower clocks in the first
+    three edges after it.
+    """
+    fields = cases.FrameFields(0, 0, sfd_at_beat, 0, smp_reset_at_beat=sfd_at_beat + after_sfd)
+    edges = [model.reset_edges(fields, period) for period in BENCH_PERIODS_NS]
+    unseen = min(first for first, _ in edges) + model.ABORT_CYCLES[0] - 1
+    seen = max(last for _, last in edges) + model.ABORT_CYCLES[1]
+    if not all(unseen >= last for _, last in edges[1:]):
+        raise SystemExit(f"cir_span: the junk write in cycle {unseen} comes before the reset at a slower clock")
+
+    def writes(cir, span_pre):
+        junk = (outside(rx.select_fingers(cir, span_pre).span_start, 0), JUNK)
+        return [(unseen, *junk), (seen, late_address, late_tap)]
+    return writes
+
+
+def raised_finger(cir, span_pre):
+    """Finger 1's tap raised between the span and finger reads, so that its weight leaves eight bits."""
+    fingers = rx.select_fingers(cir, span_pre)
+    address = fingers.entries[1][1]
+    cycle = rx.select_with_writes(cir, span_pre, [])[2][rx.SPAN - 1][0] + 2
+    tap_i, tap_q = cir[address]
+    factor = (200 << fingers.shift) / max(abs(tap_i), abs(tap_q))
+    return [(cycle, address, (int(round(tap_i * factor)), int(round(tap_q * factor))))]
+
+
+def turned_center(cir, span_pre):
+    """Finger 0's tap turned between its finger read and its reference read, and scaled by the first factor
+    below 1 that leaves bit 6 of the negative P(0) set, so that c_on reads as a valid reference."""
+    fingers = rx.select_fingers(cir, span_pre)
+    address = fingers.entries[0][1]
+    cycles = rx.select_with_writes(cir, span_pre, [])[2]
+    cycle = next(c for c, a in cycles[rx.SPAN + rx.FINGERS:] if a == address) - 2
+    for step in range(1, 100):
+        tap = scaled(cir[address], -(1.0 - 0.001 * step))
+        center = int(fingers.weight_i[0]) * tap[0] + int(fingers.weight_q[0]) * tap[1]
+        if center & 0x40:
+            return [(cycle, address, tap)]
+    raise SystemExit("cir_span: no scale of finger 0's tap sets bit 6 of P(0)")
+
+
+def negative_center(builder, built):
+    if built.result.length != len(built.synthesis.frame.payload):
+        return f"PHR gives L = {built.result.length}"
+    references = built.result.references
+    if references.projections[2] >= 0 or references.c_on < rx.ON_MIN:
+        return f"P(0) {references.projections[2]}, c_on {references.c_on}"
+    return changed_by(("the sign of c_on", lambda b: {"references": NegativeCenterInvalid}))(builder, built)
+
+
+def add_peak_frames(builder):
+    peak_cir = channel_cir(PEAK_PATHS, PEAK_PHASE)
+    tied_cir = channel_cir(TIED_PATHS, TIED_PHASE)
+    reset_cir = channel_cir(RESET_PATHS, RESET_PHASE)
+    peak = rx.first_peak(peak_cir)
+    tied = rx.first_peak(tied_cir)
+    reset_peak = rx.first_peak(reset_cir)
+    contents = ("a peak over the final contents", lambda b: {"port": contents_peak(b.context.port)})
+
+    # a strong tap at the next frame's peak in the first cycle that counts after the selection
+    def before_peak(cir, span_pre):
+        return [(selection_end(cir, span_pre), peak, JUNK)]
+
+    builder.add(FrameRequest(12, los_paths, seed=1500, seeds=10, gap_beats=200, cfo_ppm=1.0, noise=4.0,
+                             late_writes=before_peak))
+
+    # its own writes lower that tap and put a decoy at 300, stronger than the paths but weaker than the first
+    # write; the peak stays at the first write
+    late_write = ("the write in the first cycle after the selection",
+                  lambda b: {"port": port_with(b.context.port, peak_open=True)})
+    builder.add(FrameRequest(12, PEAK_PATHS, seed=1530, seeds=10, phase=PEAK_PHASE, cfo_ppm=1.0, noise=4.0,
+                             cir_edit=with_taps([(300, DECOY)]), accept=changed_by(contents, late_write)))
+
+    # an SFD event with no writes since the last selection keeps that peak, not the decoy and not address 0;
+    # after the selection, the next frame's peak tap is written with its own value
+    def before_tie(cir, span_pre):
+        return [(selection_end(cir, span_pre) + 5, tied, tied_cir[tied])]
+
+    builder.add(FrameRequest(12, PEAK_PATHS, seed=1540, seeds=10, phase=PEAK_PHASE, cfo_ppm=1.0, noise=4.0,
+                             cir_kept=True, late_writes=before_tie,
+                             accept=changed_by(contents, ("a peak cleared by the selection",
+                                                          lambda b: {"port": port_with(b.context.port, peak=0)}))))
+
+    # a tap of equal magnitude at a lower address, written after the one at the peak, does not take the peak
+    decoy = (sum(abs(v) for v in tied_cir[tied]), 0)
+    builder.add(FrameRequest(12, TIED_PATHS, seed=1550, seeds=10, phase=TIED_PHASE, cfo_ppm=1.0, noise=4.0,
+                             cir_edit=with_taps([(tied - 60, decoy)]), accept=changed_by(contents)))
+
+    # a sample-domain reset 20 beats after the SFD event aborts the selection: the junk tap written in the
+    # edges before the abort counts towards no span, the strong tap written after it towards the next
+    builder.add(FrameRequest(12, los_paths, seed=1560, seeds=10, sfd_at_beat=900, cfo_ppm=1.0, noise=4.0,
+                             smp_reset_after_sfd=20, status=model.STATUS_SMP_RESET,
+                             late_writes=reset_writes(900, 20, STRONG, reset_peak)))
+    junk = next(address for _, address, tap in builder.frames[-1].late if tap == JUNK)
+    builder.add(FrameRequest(12, RESET_PATHS, seed=1570, seeds=10, phase=RESET_PHASE, cfo_ppm=1.0, noise=4.0,
+                             cir_edit=with_taps([(350, DECOY)]),
+                             accept=changed_by(("the write after the abort",
+                                                lambda b: {"port": port_with(b.context.port, peak_open=True)}),
+                                               ("the write before the abort",
+                                                lambda b: {"port": port_with(b.context.port, peak=junk,
+                                                                             peak_magnitude=2 * JUNK[0])}))))
+
+    # at half the usual CIR scale the weight shift is 7, so finger 1, raised after its span read until its
+    # larger part is 200 << 7, wraps in eight bits
+    def halved(cir):
+        return [scaled(tap, 0.5) for tap in cir]
+
+    builder.add(FrameRequest(20, los_paths, seed=1580, seeds=20, cfo_ppm=1.0, noise=4.0, cir_edit=halved,
+                             late_writes=raised_finger,
+                             accept=changed_by(("the weight wrap", lambda b: {"weight": unwrapped_weight}),
+                                               ("the weight wrap", lambda b: {"weight": saturated_weight}))))
+
+    # finger 0's tap turned after its finger read: P(0) is negative, R is 0 and c_on keeps its low seven bits
+    builder.add(FrameRequest(20, los_paths, seed=1600, seeds=40, cfo_ppm=1.0, sco_ppm=20.0, noise=4.0,
+                             status=model.STATUS_RS_FAIL, late_writes=turned_center, accept=negative_center))
 
 
 CASE_BUILDERS = {
