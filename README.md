@@ -90,12 +90,16 @@ Open, each with its figure and cause in signoff/pending or below:
   also takes 12 (design review, DR-24).
 * Mutants: three survivors that no port-level test can see are listed with their reasons and the runs that met
   them (Verification, Mutants).
-* The model and the RTL differ where the bench never goes: the model takes the span's peak over the final CIR
-  contents and the RTL over the writes (they differ when a tap is written twice or out of address order), and a
-  write that raises a finger's tap after its span read leaves the RTL with the low 8 bits of the weight. The
-  interface does not yet say which writes count towards the next span after a sample-domain reset aborts a
-  selection, nor the span of an SFD event with no CIR writes since the last selection (the RTL keeps the old
-  peak). The byte latency bound (297 cycles) is checked at the ports only loosely, above 1,430 cycles.
+* CIR writes that meet the finger selector are specified as the RTL handles them (Interface, Finger selection
+  and Span peak), and the model and the cir_span run follow them. Four of those outcomes are weaknesses of the
+  frozen RTL. A write that raises a finger's tap between its span read and its finger read makes the weight wrap
+  in 8 bits instead of saturating, so its sign can flip. A negative P(0), which such a write on finger 0 can
+  cause, leaves c_on with the low 7 bits of P(0), which can pass as valid timing references (cir_span's frame 13
+  steps the window late three times and loses an RS block). A tap written strongly and then lowered stays the span
+  peak. An SFD event with no CIR write since the last selection reuses the old span, or span 0 after a core reset,
+  with no status flag. No bench frame exercises a cycle-0 write that becomes the kept peak, the CIR kept through a
+  reset, or the exact edge at which a sample-domain reset ends a selection.
+* The byte latency bound (297 cycles) is checked at the ports only loosely, above 1,430 cycles.
 * The ECO stage's first shift pass (at ffd8853) ended with `Error: eco.tcl, 165 invalid command name ','` after
   its script's last line, and make deleted its database; the same pass inside a catch, and the release run's
   build, ended clean, and so did the three passes of 9061d2a's route. The cause is not known (run record "Route
