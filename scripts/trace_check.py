@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Runs the top-level testbench on the RTL at two lane counts and with the sky130 ring, with a probe that
 prints every decided symbol, and compares each symbol with the reference model. Fails on any difference, on a
-sample that reaches a window buffer with a wrong value, on a lap of the sky130 ring's FIFO, and on byte streams
-that differ between the configurations."""
+sample that reaches a window buffer with a wrong value, on a lap of the sky130 ring's FIFO, on byte streams
+that differ between the configurations, and on a run without the report of the bench's byte latency monitor,
+which the RTL builds here include (WHITE_BOX)."""
 
 import argparse
 import concurrent.futures
@@ -31,7 +32,7 @@ PROBE = "tb/symbol_trace.sv"
 KIT_MODELS = "tb/kit_models.sv"
 VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-MULTITOP", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-                   "-DFUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique", "-O1"]
+                   "-DFUNCTIONAL", "-DWHITE_BOX", "--x-assign", "unique", "--x-initial", "unique", "-O1"]
 BUILD_TIMEOUT_S = 3600
 RUN_TIMEOUT_S = 3600
 
@@ -68,6 +69,8 @@ LAP_FREE_PERIOD_PS = 13355
 
 RECORD = re.compile(r"^TRACE (\S+) (.*)$", re.MULTILINE)
 STREAM_LINE = re.compile(r"^BYTE (\d+) (\d+) ([0-9a-fA-F]{2}) ([01]) ([01])\s*$", re.MULTILINE)
+# the bench's byte latency monitor, built with WHITE_BOX
+LATENCY_LINE = re.compile(r"^byte latency: (\d+) RS blocks checked, worst (\d+) cycles", re.MULTILINE)
 
 
 class CheckError(Exception):
@@ -167,6 +170,8 @@ class RunTrace:
         self.fifo = None
         self.end = None
         self.stream = STREAM_LINE.findall(text)
+        latency = LATENCY_LINE.search(text)
+        self.latency = (int(latency[1]), int(latency[2])) if latency else None
         lines = [line for line in text.splitlines() if line.strip() and not line.startswith(("- ", "TRACE"))]
         self.bench_pass = (code == 0 and "BENCH PASS" in lines[-1:] and "BENCH FAIL" not in text
                            and "%Error" not in text)
@@ -317,6 +322,8 @@ def check_run(expected_frames, trace, sky130_ring):
         problems.append(f"bench: {trace.bench_verdict}")
     if trace.end is None:
         problems.append("the probe's final line is missing")
+    if trace.latency is None:
+        problems.append("the bench's byte latency monitor did not report")
     problems += [f"probe: {error}" for error in trace.errors]
     for fields in trace.samples:
         text = (f"frame {fields[0]} cycle {fields[1]}: sample {fields[2]} reached a window buffer as {fields[4]}, "
@@ -454,13 +461,14 @@ def main():
 
     failures = 0
     width = max(len(case) for _, case in runs)
-    print(f"{'case':<{width}}  {'config':<9}  {'symbols':>7}  {'s':>5}  {'fifo':>4}  result")
+    print(f"{'case':<{width}}  {'config':<9}  {'symbols':>7}  {'s':>5}  {'fifo':>4}  {'blocks':>6}  {'latency':>7}  result")
     for case_root, case in runs:
         expected_frames = model_frames(case_root / case)
         streams = {}
         for name in args.configs:
             if left_out(name, case):
-                print(f"{case:<{width}}  {name:<9}  {'-':>7}  {'-':>5}  {'-':>4}  skipped: {left_out(name, case)}")
+                print(f"{case:<{width}}  {name:<9}  {'-':>7}  {'-':>5}  {'-':>4}  {'-':>6}  {'-':>7}  "
+                      f"skipped: {left_out(name, case)}")
                 continue
             log = logs / f"{case}.{name}.log"
             rc_file = logs / f"{case}.{name}.rc"
@@ -473,10 +481,11 @@ def main():
                 problems, notes, compared = check_run(expected_frames, trace, sky130_ring)
                 streams[name] = trace.stream
             fifo = str(trace.fifo[0]) if trace is not None and trace.fifo is not None else "-"
+            blocks, latency = trace.latency if trace is not None and trace.latency is not None else ("-", "-")
             took = f"{seconds[(case, name)]:.0f}" if (case, name) in seconds else "-"
             verdict = "match" if not problems else f"FAIL ({len(problems)})"
             failures += bool(problems)
-            print(f"{case:<{width}}  {name:<9}  {compared:>7}  {took:>5}  {fifo:>4}  {verdict}")
+            print(f"{case:<{width}}  {name:<9}  {compared:>7}  {took:>5}  {fifo:>4}  {blocks:>6}  {latency:>7}  {verdict}")
             for problem in problems[:8]:
                 print(f"    {problem}")
             for note in notes[:3]:

@@ -1100,6 +1100,153 @@ module hrp_demod_tb;
     end
   end
 
+`ifdef WHITE_BOX
+  // The byte latency bound starts at a payload decision, which no port shows, so this monitor reads the
+  // decision strobe, the PHR length and the byte FIFO's write enable inside the design. A netlist keeps none of
+  // these names, and the sign-off bench may not reach inside the design, so only the RTL builds of the trace
+  // check define WHITE_BOX.
+  localparam int BYTE_LATENCY_CYCLES = 297;
+  localparam int BIT_DELAY_SYMBOLS = 15;
+  localparam int MAX_PAYLOAD_SYMBOLS = 2048;
+  localparam int MAX_BLOCKS = 4;
+
+  longint unsigned latency_cycle = 0;
+  longint unsigned decision_cycle [MAX_PAYLOAD_SYMBOLS];
+  bit              latency_open = 1'b0;
+  int              latency_frame = 0;
+  int              latency_decided = 0;
+  int              latency_blocks = 0;
+  int              latency_block = 0;
+  int              latency_bytes = 0;
+  int              block_symbol [MAX_BLOCKS];
+  int              block_bytes [MAX_BLOCKS];
+  int              blocks_checked = 0;
+  int              worst_latency = 0;
+  int              worst_frame = -1;
+  int              worst_block = -1;
+
+  function automatic int rs_blocks(input int unsigned length);
+    return ((8 * length + 5) / 6 + 54) / 55;
+  endfunction
+
+  // each block's completing symbol and the byte count through its message symbols
+  function automatic void latency_layout(input int length);
+    int symbols;
+    int last_symbol;
+    int coded;
+    int message;
+    int size;
+    symbols = (8 * length + 5) / 6;
+    latency_blocks = rs_blocks(length);
+    last_symbol = int'(payload_symbols(length)) - 1;
+    coded = 0;
+    message = 0;
+    for (int b = 0; b < latency_blocks; b++) begin
+      size = b + 1 < latency_blocks ? 55 : symbols - 55 * b;
+      coded += 6 * (size + 8);
+      message += 6 * size;
+      block_symbol[b] = coded - 1 + BIT_DELAY_SYMBOLS < last_symbol ? coded - 1 + BIT_DELAY_SYMBOLS : last_symbol;
+      block_bytes[b] = message / 8 < length ? message / 8 : length;
+    end
+  endfunction
+
+  function automatic void latency_byte();
+    int symbol;
+    int latency;
+    if (latency_blocks == 0) begin
+      fail($sformatf("byte latency: frame %0d: a byte entered the FIFO before the PHR length", latency_frame));
+      latency_open = 1'b0;
+      return;
+    end
+    latency_bytes++;
+    if (latency_block >= latency_blocks || latency_bytes != block_bytes[latency_block])
+      return;
+    symbol = block_symbol[latency_block];
+    if (symbol >= latency_decided) begin
+      fail($sformatf("byte latency: frame %0d block %0d: last byte before payload symbol %0d was decided",
+                     latency_frame, latency_block, symbol));
+    end else begin
+      latency = int'(latency_cycle - decision_cycle[symbol]) + 1;
+      blocks_checked++;
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+        worst_frame = latency_frame;
+        worst_block = latency_block;
+      end
+      if (latency > BYTE_LATENCY_CYCLES)
+        fail($sformatf("byte latency: frame %0d block %0d: %0d cycles from symbol %0d to its last byte, bound %0d",
+                       latency_frame, latency_block, latency, symbol, BYTE_LATENCY_CYCLES));
+    end
+    latency_block++;
+    if (latency_block == latency_blocks)
+      latency_open = 1'b0;
+  endfunction
+
+  // a block still short of bytes when its bound runs out
+  function automatic void latency_deadline();
+    int symbol;
+    if (latency_block >= latency_blocks)
+      return;
+    symbol = block_symbol[latency_block];
+    if (symbol < latency_decided && latency_cycle - decision_cycle[symbol] + 1 > BYTE_LATENCY_CYCLES) begin
+      blocks_checked++;
+      fail($sformatf("byte latency: frame %0d block %0d: %0d bytes missing %0d cycles after payload symbol %0d",
+                     latency_frame, latency_block, block_bytes[latency_block] - latency_bytes, BYTE_LATENCY_CYCLES,
+                     symbol));
+      latency_open = 1'b0;
+    end
+  endfunction
+
+  // sampled at the falling edge, half a cycle after the design's registers moved
+  always @(negedge core_clk) begin : byte_latency_monitor
+    latency_cycle++;
+    if (!dut.core_rst_n_sync) begin
+      latency_open = 1'b0;
+    end else begin
+      if (dut.frame_start) begin
+        latency_open = 1'b1;
+        latency_frame = sfd_frame;
+        latency_decided = 0;
+        latency_blocks = 0;
+        latency_block = 0;
+        latency_bytes = 0;
+      end
+
+      // an abort, or a byte that finds the FIFO full (status 5), ends the frame's blocks
+      if (dut.frame_abort)
+        latency_open = 1'b0;
+      if (latency_open) begin
+        if (dut.dec_valid && !dut.dec_phr) begin
+          if (latency_decided < MAX_PAYLOAD_SYMBOLS)
+            decision_cycle[latency_decided] = latency_cycle;
+          latency_decided++;
+        end
+        if (dut.phr_done && dut.phr_ok && latency_blocks == 0)
+          latency_layout(int'(dut.phr_length));
+        if (dut.u_bytes.accept)
+          latency_byte();
+        if (dut.byte_overflow)
+          latency_open = 1'b0;
+        else if (latency_open)
+          latency_deadline();
+      end
+    end
+  end
+
+  function automatic void report_byte_latency();
+    int complete_blocks;
+    complete_blocks = 0;
+    for (int f = 0; f < frame_total; f++)
+      if (frame_class(f) == CLASS_COMPLETE)
+        complete_blocks += rs_blocks(expected_length[f]);
+    $display("byte latency: %0d RS blocks checked, worst %0d cycles (frame %0d block %0d), bound %0d",
+             blocks_checked, worst_latency, worst_frame, worst_block, BYTE_LATENCY_CYCLES);
+    if (blocks_checked == 0 || blocks_checked < complete_blocks)
+      fail($sformatf("byte latency: %0d RS blocks checked, the complete frames alone hold %0d",
+                     blocks_checked, complete_blocks));
+  endfunction
+`endif
+
   // frame ends, over AHB
   logic [15:0] seen_frames = '0;
   logic [15:0] seen_errors = '0;
@@ -1426,6 +1573,12 @@ module hrp_demod_tb;
       fail($sformatf("MISMATCH SFD_IGNORED is %0d at the end, expected %0d", ignored, strays_sent));
 
     check_enable();
+
+`ifdef WHITE_BOX
+    report_byte_latency();
+`else
+    $display("byte latency: not checked, this build has no white-box monitor");
+`endif
 
     // DR-9: the carrier loop's own latency assertion stops any run with a frame, so it needs no check here
     if (error_count == 0) begin
