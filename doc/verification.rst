@@ -109,20 +109,73 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
 
-Two timings that the interface states are not seen at the ports, so no bench assertion checks them directly. The
-byte latency is checked through the overflow run's sixth frame, whose bytes must leave before it is closed. Its
-abort comes 1,430 cycles after the first block's last decision (measured with a probe), so it fails only on a
-latency above that. A frame built like it, with the model's margin cut to one symbol and core_clk slowed from
-payload symbol 380, expected 41 bytes and failed on the RTL ("aborted without bytes, expected its first 41
-bytes").
+Byte latency
+~~~~~~~~~~~~
 
-The finger selector's read order is checked through the cir_span run, whose expectations come from the model's
-copy of the interface's order (Finger selection). Its fourth frame has 18 CIR writes timed against the reads: at
-the event, on a read's own cycle, between the read phases and beside the reference reads. Each write to a tap that
-the selection reads is chosen so that the frame's expected step counts, NCO_FREQ or bytes change if the read that
-it meets saw it when the order says it does not, or the other way round, and the other writes move the reads
-after them. Its fifth frame writes the span again, unchanged, in its first 64 cycles, which moves all 49 reads.
-A write in the selection's last cycle must not move the next span, and frame 6 checks the other side.
+The byte latency bound (Byte stream) starts at a payload decision, which no port shows, so it is checked by a
+white-box monitor in the testbench. The monitor reads three things inside the design: the decision strobe
+(dec_valid with dec_phr low, counted from frame_start), the accepted PHR length (phr_done with phr_ok), and the
+byte FIFO's write enable (accept in byte_out). From the length it finds, for every RS block, the payload symbol
+that completes the block's bits and the bytes whose last bit lies in its message symbols. Cycle 0 is the cycle in
+which that symbol's decision is seen, and the run fails when the block's last byte is written after cycle 296 or
+a byte is still missing then. An abort, or a byte that finds the FIFO full, ends the checks of its frame. Each run
+prints the number of blocks checked and the worst latency (``byte latency: N RS blocks checked, worst W
+cycles``), and fails when it checked fewer blocks than its complete frames hold, or none.
+
+The monitor is built only with the define WHITE_BOX, which every build of the trace check sets. The sign-off
+command rejects a bench that reaches inside the design, and it builds the bench with the same defines for the
+RTL and for the netlists, which lack these names. The sign-off bench runs, the gate-level runs and the reference
+check therefore do not check the bound, and their runs print that they don't. The trace check fails a run whose
+log lacks the monitor's line.
+
+In the trace check at 62a8573 (87 runs: 17 cases in six configurations, less the 15 runs that it leaves out),
+every block was within the bound, and each case gave the same worst latency in every configuration. The worst,
+294 cycles, is cir_span's frame 3, a single block of 54 message symbols with three corrected errors, for which
+the plan's sum (RS code) gives cycle 293.
+
+=============  ==============  ======================
+case           blocks checked  worst latency (cycles)
+=============  ==============  ======================
+basic          2               261
+carrier        3               288
+cir_span       13              294
+core_reset     1               261
+errors         18              288
+hclk_reset     2               266
+idle_long      4               276
+multipath      3               277
+overflow       7               276
+smp_reset      3               276
+timing_steps   7               276
+workload       16              276
+hop_steps      7               288
+ring_even      12              276
+ring_lap       3               256
+ring_odd       12              276
+sfd_margin     2               261
+=============  ==============  ======================
+
+With the bound set to 293 cycles, the cir_span run failed on that block ("frame 3 block 0: 294 cycles from
+symbol 373 to its last byte, bound 293"). With the FIFO's writes ignored, basic failed on each block at its
+bound, and with no frame opened it failed on the count of blocks checked.
+
+At the ports, the overflow run's sixth frame must still send its first block's 41 bytes before it is closed. Its
+abort comes 1,430 cycles after that block's last decision (measured with a probe), so this check alone would fail
+only on a latency above that. The monitor measures 276 cycles for that block. A frame built like it, with the
+model's margin cut to one symbol and core_clk slowed from payload symbol 380, expected 41 bytes and failed on the
+RTL ("aborted without bytes, expected its first 41 bytes").
+
+Finger selection order
+~~~~~~~~~~~~~~~~~~~~~~
+
+The finger selector's read order is not seen at the ports, and no bench assertion checks it directly. It is
+checked through the cir_span run, whose expectations come from the model's copy of the interface's order (Finger
+selection). Its fourth frame has 18 CIR writes timed against the reads: at the event, on a read's own cycle,
+between the read phases and beside the reference reads. Each write to a tap that the selection reads is chosen so
+that the frame's expected step counts, NCO_FREQ or bytes change if the read that it meets saw it when the order
+says it does not, or the other way round, and the other writes move the reads after them. Its fifth frame writes
+the span again, unchanged, in its first 64 cycles, which moves all 49 reads. A write in the selection's last cycle
+must not move the next span, and frame 6 checks the other side.
 
 Frames 6 to 13 of the cir_span run hold the span peak and the weights to the interface (Finger selection, Span
 peak). Each frame that shows a rule is written only when the model gives a different outcome under the other
@@ -173,7 +226,8 @@ check                             what it does
                                   tests/cases_schedule, at 4 and 6 lanes, at 120 and 93.5 MHz and with the
                                   sky130 ring, with a monitor of the sky130 row FIFO and of every sample that
                                   reaches a window buffer; the sky130 ring also runs basic, core_reset,
-                                  hclk_reset and ring_lap at 85 MHz
+                                  hclk_reset and ring_lap at 85 MHz; its builds include the testbench's byte
+                                  latency monitor (WHITE_BOX)
 ================================  ===============================================================================
 
 On the sky130 ring the trace check leaves out the symbols of a frame that runs below the row rate for any part of
@@ -204,8 +258,8 @@ rerun when it changes. With the flags of ``make fourstate`` it stops on:
 
 Each check was seen to fail on a bad input: a netlist with two chain links swapped, a chains file with a wrong
 length, an RTL copy with the mac_valid reset removed, a settings file with a wrong macro orientation, a placed
-database without a clock tree, a saved trace with one theta changed, and the sky130 ring that reads every
-straddling row on its read-write port (ring_lap at 85 MHz).
+database without a clock tree, a saved trace with one theta changed, a saved trace without the byte latency
+monitor's line, and the sky130 ring that reads every straddling row on its read-write port (ring_lap at 85 MHz).
 
 Mutants
 -------
