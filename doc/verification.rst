@@ -113,22 +113,25 @@ Byte latency
 ~~~~~~~~~~~~
 
 The byte latency bound (Byte stream) starts at a payload decision, which no port shows, so it is checked by a
-white-box monitor in the testbench. The monitor reads three things inside the design: the decision strobe
-(dec_valid with dec_phr low, counted from frame_start), the accepted PHR length (phr_done with phr_ok), and the
-byte FIFO's write enable (accept in byte_out). From the length it finds, for every RS block, the payload symbol
-that completes the block's bits and the bytes whose last bit lies in its message symbols. Cycle 0 is the cycle in
-which that symbol's decision is seen, and the run fails when the block's last byte is written after cycle 296 or
-a byte is still missing then. An abort, or a byte that finds the FIFO full, ends the checks of its frame. Each run
-prints the number of blocks checked and the worst latency (``byte latency: N RS blocks checked, worst W
-cycles``), and fails when it checked fewer blocks than its complete frames hold, or none.
+white-box monitor, tb/byte_latency.sv, which the trace check builds beside the testbench, as it does the symbol
+probe. The monitor reads three things inside the design: the decision strobe (dec_valid with dec_phr low, counted
+from frame_start), the accepted PHR length (phr_done with phr_ok), and the byte FIFO's write enable (accept in
+byte_out). From the length it finds, for every RS block, the payload symbol that completes the block's bits and
+the bytes whose last bit lies in its message symbols. Cycle 0 is the cycle in which that symbol's decision is
+seen. A block whose last byte is written after cycle 296, or that still lacks a byte then, is reported through
+the testbench's own error count, so the run ends in BENCH FAIL. An abort, or a byte that finds the FIFO full,
+ends the checks of its frame.
 
-The monitor is built only with the define WHITE_BOX, which every build of the trace check sets. The sign-off
-command rejects a bench that reaches inside the design, and it builds the bench with the same defines for the
-RTL and for the netlists, which lack these names. The sign-off bench runs, the gate-level runs and the reference
-check therefore do not check the bound, and their runs print that they don't. The trace check fails a run whose
-log lacks the monitor's line.
+When the simulation ends, after the testbench's verdict, the monitor prints the number of blocks checked, the
+number that failed and the worst latency (``TRACE LATENCY``). The trace check fails a run whose log lacks this
+line or has a failed block, and a run that checked no block or fewer than the model's complete frames (status 0
+or 2) hold.
 
-In the trace check at 62a8573 (87 runs: 17 cases in six configurations, less the 15 runs that it leaves out),
+The sign-off command rejects a bench that reaches inside the design, and it also runs the bench on the netlists,
+which lack these names. The monitor is therefore kept out of tb/hrp_demod_tb.sv, and the sign-off bench runs,
+the gate-level runs and the reference check do not check the bound.
+
+In the trace check at b8093be (87 runs: 17 cases in six configurations, less the 15 runs that it leaves out),
 every block was within the bound, and each case gave the same worst latency in every configuration. The worst,
 294 cycles, is cir_span's frame 3, a single block of 54 message symbols with three corrected errors, for which
 the plan's sum (RS code) gives cycle 293.
@@ -155,9 +158,10 @@ ring_odd       12              276
 sfd_margin     2               261
 =============  ==============  ======================
 
-With the bound set to 293 cycles, the cir_span run failed on that block ("frame 3 block 0: 294 cycles from
-symbol 373 to its last byte, bound 293"). With the FIFO's writes ignored, basic failed on each block at its
-bound, and with no frame opened it failed on the count of blocks checked.
+With the bound set to 293 cycles, the cir_span run at b8093be failed on that block ("frame 3 block 0: 294 cycles
+from symbol 373 to its last byte, bound 293", then BENCH FAIL). basic's log, with its ``TRACE LATENCY`` line
+removed, garbled, or set to 0 or 1 of its 2 blocks, failed the trace check. The same monitor, built into the
+testbench at 62a8573, failed basic on each block at its bound when the FIFO's writes were ignored.
 
 At the ports, the overflow run's sixth frame must still send its first block's 41 bytes before it is closed. Its
 abort comes 1,430 cycles after that block's last decision (measured with a probe), so this check alone would fail
@@ -226,8 +230,8 @@ check                             what it does
                                   tests/cases_schedule, at 4 and 6 lanes, at 120 and 93.5 MHz and with the
                                   sky130 ring, with a monitor of the sky130 row FIFO and of every sample that
                                   reaches a window buffer; the sky130 ring also runs basic, core_reset,
-                                  hclk_reset and ring_lap at 85 MHz; its builds include the testbench's byte
-                                  latency monitor (WHITE_BOX)
+                                  hclk_reset and ring_lap at 85 MHz; the byte latency monitor of every RS
+                                  block runs beside the testbench
 ================================  ===============================================================================
 
 On the sky130 ring the trace check leaves out the symbols of a frame that runs below the row rate for any part of
