@@ -316,9 +316,33 @@ window_fetch, payload fetch limit (24)        ``pay_index < 57`` for ``pay_index
 sync_cell, core-state synchronizer (10)       its second stage runs on the falling edge of hclk. The configuration copy that
                                               a core reset makes due starts half an hclk cycle earlier, and the interface
                                               bounds the copy only from above. core_reset and hclk_reset meet it.
-rs_decode, previous locator (110, control)    one bit of the previous locator is taken from the carry when the locator's
-                                              length changes. Not analysed, as the control bar is met.
+rs_decode, previous locator (110, control)    bit 3 of previous[5], the x^5 coefficient of B(x), is never written and
+                                              keeps the 0 loaded at the start of the block. It is equivalent at the
+                                              ports, as shown below. No run sets the bit in the unmutated decoder.
 ============================================  ==============================================================================
+
+Mutant 110 clears select bit 21 of the $bwmux that writes previous. That bit comes from output 10 of the index
+decode, whose outputs Yosys numbers by the inverted index, so it is entry 5 and not entry 10. The decoder reads
+previous only as carry, which adds delta times x B(x) to the locator, so coefficient 5 reaches only locator
+coefficient 6. Before iteration r (0 to 7) of Berlekamp-Massey, B(x) has a degree of at most r - L, where L is the
+locator length. The mutant only clears bits of coefficient 5 and of the coefficients it shifts into, so its B(x)
+has no term that the unmutated one lacks. Coefficient 5 therefore reaches the locator only in an iteration with a
+nonzero delta and r - L of at least 5, which means L is at most 2 and 2L is at most r. That iteration raises the
+length to r + 1 - L, which is at least 6, and the length never falls. Up to that iteration both designs hold the
+same locator, deltas and length. A block whose locator the mutant changes so ends with L of at least 6 in both
+designs and fails in both, with no correction and a block_fixed of 0. The Chien search, the error values and omega
+are used only when L is at most 4. In a block that ends with L of at most 4 the bit can differ after it is
+written, but it is never multiplied by a nonzero delta. No frame can kill the mutant.
+
+A unit testbench of rs_decode, which is not kept in the repository, ran the RTL of 93d4df9 beside a copy with the
+mutation on 90,000 frames (185,340 blocks). The frames held 1 to 4 random symbol errors a block, 5 to 12, or
+syndromes built for chosen patterns of zero and nonzero deltas, and the unmutated decoder matched the model on
+every frame. The ports of the two decoders never differed. The unmutated decoder read the bit as 1 in 7,004 frames
+of the first set. The third set held blocks built for L = 1 after S1, L = 2 after S3, zero deltas at S5 to S7 and
+a nonzero one at S8, the only pattern in which a set bit 3 of coefficient 5 meets a nonzero delta. The locators
+differed in 15,760 blocks of that set, and every one of them ended with L of at least 6 in both designs. With bit
+3 of previous[3] held instead, the same testbench saw the ports differ in 10,336 frames of the first set. A probe
+on the 12 bench runs of 93d4df9 saw previous[5] read 655 times, never with bit 3 set.
 
 Set aside by rule, not proved: 91 (control), rtl/timing_loop.sv:521 ``dec_seen <= 1'b0;``, with bit 0 of the
 constant inverted. The sign-off command sets a survivor aside, without a proof, and draws another in its place
