@@ -89,7 +89,10 @@ Open, each with its figure and cause in signoff/pending or below:
   the lanes are working, so it measures the fetch. It matches the lanes' 12 cycles a symbol only because the fetch
   also takes 12 (design review, DR-24).
 * Mutants: three survivors that no port-level test can see are listed with their reasons and the runs that met
-  them (Verification, Mutants).
+  them, and the control survivor 110 of the RS decoder is shown equivalent at the ports (Verification, Mutants).
+* The byte latency bound (297 cycles) is checked on every RS block by a monitor that reads the design's decision
+  strobe and byte FIFO, so it runs in the trace check and not in sign-off's bench runs, which may not reach inside
+  the design, nor on the netlists (Verification, Byte latency).
 * CIR writes that meet the finger selector are specified as the RTL handles them (Interface, Finger selection
   and Span peak), and the model and the cir_span run follow them. Four of those outcomes are weaknesses of the
   frozen RTL. A write that raises a finger's tap between its span read and its finger read makes the weight wrap
@@ -99,7 +102,6 @@ Open, each with its figure and cause in signoff/pending or below:
   peak. An SFD event with no CIR write since the last selection reuses the old span, or span 0 after a core reset,
   with no status flag. No bench frame exercises a cycle-0 write that becomes the kept peak, the CIR kept through a
   reset, or the exact edge at which a sample-domain reset ends a selection.
-* The byte latency bound (297 cycles) is checked at the ports only loosely, above 1,430 cycles.
 * The ECO stage's first shift pass (at ffd8853) ended with `Error: eco.tcl, 165 invalid command name ','` after
   its script's last line, and make deleted its database; the same pass inside a catch, and the release run's
   build, ended clean, and so did the three passes of 9061d2a's route. The cause is not known (run record "Route
