@@ -7,7 +7,7 @@ all four edges, and carries its own power grid up to TopMetal1, whose straps are
 left to the chip. The specification is the plan (HRP BPM-BPSK RAKE demodulator), and what is seen at the ports is
 specified in the interface document.
 
-The block is signed off: release 1.2 is the database from which the views are made, and its release run ends
+The block is signed off: release 1.3 is the database from which the views are made, and its release run ends
 SIGNOFF PASS (README). The README lists what stays open outside sign-off.
 
 Hand-off views
@@ -152,11 +152,11 @@ VDDARRAY! and VSS! pins are joined to VDD and VSS inside the block.
 The chip's TopMetal2 straps must run horizontally across the block and land on the TopMetal1 straps with TopVia2
 arrays wherever they cross them, anywhere along the straps' length (y = 11.12 to 1,992.28 um).
 
-The block's own static drop, from sign-off's ir check on the released database at the testbench workload's power
-(58.1 mW at typ_1p20V_25C), is 2.24 mV on VDD and 2.01 mV on VSS, at most 0.19% of the 1.20 V supply. That check feeds
+The block's own static drop, from sign-off's ir check on the release 1.3 database at the testbench workload's
+power (57.9 mW at typ_1p20V_25C), is 2.19 mV on VDD and 1.96 mV on VSS, at most 0.18% of the 1.20 V supply. That check feeds
 each rail along the whole length of its 13 TopMetal1 pins. Fed only where the chip's straps cross them, the
 TopMetal1 straps add the drop along their own length. Each strap carries the current of a 100 um wide column
-(48.4 mA on 2.69 mm2, or 18 nA/um2), and TopMetal1 has 0.021 ohm/sq, so with chip straps 200 um apart a 6 um
+(48.3 mA on 2.69 mm2, or 18 nA/um2), and TopMetal1 has 0.021 ohm/sq, so with chip straps 200 um apart a 6 um
 strap adds ``18e-9 x 100 x 200^2 x 0.021 / (8 x 6) = 0.03`` mV. This grows with the square of the spacing, to
 0.13 mV at 400 um. Of the 3% (36 mV) allowed for each rail, the block therefore takes 2.3 mV, and the chip's grid
 must deliver the supply to the block's TopMetal1 pins within 33.7 mV (2.8%). The figure is an estimate in one
@@ -228,10 +228,10 @@ Read-back
 * Every line of the SDC files must be a plain SDC command, with no source, variable or Tcl expression.
 
 A figure whose worst path starts or ends at an SRAM pin is marked as an estimate, because the SRAM is timed by
-its Liberty model and not from its layout. The views of the released database (9061d2a's route with the ECO
-passes of af54819) passed every item, with the twelve slack figures equal to sign-off's; the hold figures of both
-modes at the slow and typical corners end at an SRAM and are marked as estimates (run record "Release 1.2",
-Hand-off views). The same check had passed on release 1.1's database and on the routes of 2101841 and c26fc2d
+its Liberty model and not from its layout. The views of the released database (release 1.3, the
+same database as release 1.2) passed every item, with the twelve slack figures equal to sign-off's; the hold
+figures of both modes at the slow and typical corners end at an SRAM and are marked as estimates (run record
+"Release 1.3", Hand-off views). The same check had passed on release 1.2's and release 1.1's databases and on the routes of 2101841 and c26fc2d
 (run records "Release 1.1", "Route of the release candidate, 2101841 and 73e684b" and "Hand-off views of
 c26fc2d's route").
 

@@ -58,6 +58,10 @@ bd5629f, 9061d2a       clock tree       core_clk     -0.328    -0.956    +0.099 
 bd5629f, 9061d2a       global route     core_clk     -0.826    -37.027   +0.018  0                 49,720       1,810,090     route_9061d2a.rst
 bd5629f, 9061d2a       final            core_clk     -0.334    -1.914    -0.048  0         0       49,720       1,810,100     route_9061d2a.rst
 bd5629f, af54819       ECO, sign-off    core_clk     +0.103    0         +0.088            0       49,711       1,816,645     route_9061d2a.rst
+bd5629f, a3a80de       clock tree       core_clk     -0.328    -0.956    +0.099                    49,720       1,769,637     release_1.3.rst
+bd5629f, a3a80de       global route     core_clk     -0.826    -37.027   +0.018  0                 49,720       1,810,090     release_1.3.rst
+bd5629f, a3a80de       final            core_clk     -0.334    -1.914    -0.048  0         0       49,720       1,810,100     release_1.3.rst
+bd5629f, a3a80de       ECO, sign-off    core_clk     +0.103    0         +0.088            0       49,711       1,816,645     release_1.3.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -92,3 +96,6 @@ repair_design after the reroute, stopped in that repair on congestion (GRT-0232)
 is 5c6b718's route (its route and final stages equal 5a57ddb's); the sign-off row is the ECO stage of 5a57ddb on
 it, judged by the sign-off run that wrote runs/signoff.csv.
 
+The rows of a3a80de are its release run, which began with an empty build folder and rebuilt every stage from
+synthesis. Its flow inputs differ from af54819's only by a setting that no stage read, and each stage's figures
+equal those of the rows of 9061d2a and af54819.

@@ -11,43 +11,42 @@ synthesized as a reference that must give the same byte stream on the same testb
 
 ![routed layout of the release database, 9061d2a](runs/route_9061d2a.png)
 
-**The block is signed off.** Release 1.2 (tag v1.2) is the ECO database of af54819's flow on bd5629f's RTL: the
-route of 9061d2a (the AHB clock tree balanced at the tree stage) with the three ECO passes of c969871 and
-af54819. Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of 924d0eb, ends `SIGNOFF
-PASS` with the project's own checks passing (run record "Release 1.2"). The figures below are that run's; they
-equal those of the sign-off run that wrote runs/signoff.csv (run record "Route with the balanced AHB tree,
-9061d2a"). Release 1.1 (tag v1.1, 5a57ddb's ECO on 5c6b718's route) was signed off too, with 0.010 ns of setup
-slack; release 1.0 (tag v1.0) was not, and its misses are in the run record "Release 1.0".
+**The block is signed off.** Release 1.3 (tag v1.3) is the ECO database of bd5629f's RTL with the flow of
+a3a80de: the route with the AHB clock tree balanced at the tree stage, and three ECO passes. Its release run,
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout of a3a80de with an empty build folder, rebuilt every
+stage from synthesis and ends `SIGNOFF PASS` with the project's own checks passing (run record "Release 1.3").
+The figures below are that run's. Its database is the same as release 1.2's (tag v1.2, whose flow differed only by
+a setting that no stage read), byte for byte in DEF and netlist. Release 1.1 (tag v1.1) was signed off too, with
+0.010 ns of setup slack; release 1.0 (tag v1.0) was not, and its misses are in the run record "Release 1.0".
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 924d0eb |
+| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, a3a80de |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
-| coverage of lines and branches | 90% | 99.69% of lines, 98.39% of branches | sign-off coverage, same run |
+| coverage of lines and branches | 90% | 99.69% of lines, 99.04% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass | trace check, 924d0eb |
-| synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, 2101841 |
-| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, 2101841; 85 MHz check, bdf8971 |
-| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 924d0eb |
-| detailed route violations | 0 | 0 (route and the three ECO passes) | 9061d2a, af54819 |
-| setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, 924d0eb |
-| hold, every mode and corner | no negative slack | +0.0876 ns (shift, fast); func +0.0937 ns (fast) | sign-off, 924d0eb |
-| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, 924d0eb |
-| clock-pin slew at typ | 150 ps | 65.2 ps | sign-off clocks, 924d0eb |
-| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | core_clk 0.290 ns, hclk 0.197 ns, smp_clk 0.155 ns (func); 0.671 ns (shift) | sign-off clocks, 924d0eb |
-| static IR drop per rail | 3% | 0.183% (2.19 mV) | sign-off ir, 924d0eb |
-| LVS | clean | passed (11 of 11) | sign-off lvs, 924d0eb |
-| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 924d0eb |
-| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, 924d0eb |
-| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, 924d0eb |
-| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.40 ns mean, 1.16 ns spread at the slow corner; between registers that exchange data 0.995 ns worst on core_clk (0.516 ns at the 99th percentile, not met), 0.201 ns on hclk, 0.163 ns on smp_clk | clock-report, 924d0eb |
-| power at the bench's workload | reported | 57.9 mW | sign-off power, 924d0eb |
-| unknowns after reset (four-state) | none on a control output | pass | fourstate, 924d0eb |
-| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, release database |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, a3a80de; byte latency, b8093be |
+| synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, a3a80de |
+| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, both clocks, a3a80de |
+| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, a3a80de |
+| detailed route violations | 0 | 0 (route and the three ECO passes) | a3a80de |
+| setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, a3a80de |
+| hold, every mode and corner | no negative slack | +0.0876 ns (shift, fast); func +0.0937 ns (fast) | sign-off, a3a80de |
+| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, a3a80de |
+| clock-pin slew at typ | 150 ps | 65.2 ps | sign-off clocks, a3a80de |
+| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | core_clk 0.290 ns, hclk 0.197 ns, smp_clk 0.155 ns (func); 0.671 ns (shift) | sign-off clocks, a3a80de |
+| static IR drop per rail | 3% | 0.183% (2.19 mV) | sign-off ir, a3a80de |
+| LVS | clean | passed (11 of 11) | sign-off lvs, a3a80de |
+| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, a3a80de |
+| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, a3a80de |
+| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, a3a80de |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.40 ns mean, 1.16 ns spread at the slow corner; between registers that exchange data 0.995 ns worst on core_clk (0.516 ns at the 99th percentile, not met), 0.201 ns on hclk, 0.163 ns on smp_clk | clock-report, a3a80de |
+| power at the bench's workload | reported | 57.9 mW | sign-off power, a3a80de |
+| unknowns after reset (four-state) | none on a control output | pass | fourstate, a3a80de |
+| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, a3a80de |
 
-"924d0eb" names the release run on the ECO database of af54819's flow; 924d0eb changes no input of a flow stage
-against af54819. "2101841" names the clean-clone run whose synthesis and placement the later runs share.
-runs/README.rst lists every run and its record.
+"a3a80de" names the release run, which began with an empty build folder, and the reference checks of the same
+commit. runs/README.rst lists every run and its record.
 
 ## Status
 
@@ -59,8 +58,9 @@ Closed: the specification, interface and design review (DR-1 to DR-24); the refe
 bench cases; the whole RTL with LANES = 4; the self-checking testbench; the per-symbol trace check at four and six
 lanes and with the sky130 ring; constraints for the func and shift modes; the flow from synthesis to GDS with a
 three-pass ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views
-with their read-back and the integration notes (Integration notes); `make signoff`; sign-off of the release
-database: setup, hold in both modes, slew, capacitance, clock-pin slew and port skew in both modes are met.
+with their read-back and the integration notes (Integration notes); `make signoff` from an empty build folder;
+sign-off of the release database: setup, hold in both modes, slew, capacitance, clock-pin slew and port skew in
+both modes are met; the CIR span rules of the interface with their bench frames; the byte latency monitor.
 
 Open, each with its figure and cause in signoff/pending or below:
 
@@ -71,7 +71,9 @@ Open, each with its figure and cause in signoff/pending or below:
   leaf brought it to 0.410 ns at the tree stage but lost 0.55 ns of setup at global route, and bounding each leaf
   by its launch slack left it where it was: the crossbar select paths and the widest control fan-outs close only
   with the early launch that the tree builder gives them, and the clock estimate before global routing misses the
-  routed clock wires by up to 0.65 ns.
+  routed clock wires by up to 0.65 ns. Closing it needs those paths shortened in the RTL (u_combiner.group,
+  u_frame.frame_abort and u_timing.te_valid fan out to the most pairs over 0.3 ns), which is an RTL change after
+  the freeze and a new route.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
