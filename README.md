@@ -112,8 +112,8 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
 
-`make ci` passed at 924d0eb, the release run's commit, on a clean clone with an empty HOME (5 passed, 0 failed,
-562 s).
+`make ci` passed at d15dd34, the release record's commit, on a clean clone with an empty HOME and an empty build
+folder (5 passed, 0 failed, 403 s).
 
 ## Use
 
