@@ -309,10 +309,10 @@ survivor                                      change, why no run fails, and the 
 finger_select, finger_wi (3)                  finger_wi has no reset. Every selection shifts in all 12 weights before the
                                               combiner or the projection reads one, and a core reset restarts the selection.
                                               Every run with a frame, and core_reset in mid-PHR, meet it.
-window_fetch, payload fetch limit (24)        ``pay_index < 57`` for ``pay_index < 61``. The fetch waits for the timing
-                                              decisions and was 3 payload windows ahead when the payload length arrived in
-                                              every run (measured with a probe on 8 of the runs), so neither limit is
-                                              reached.
+window_fetch, payload fetch limit (24)        ``pay_index < 57`` for ``pay_index < 61``, the limit on the payload windows
+                                              issued before the payload length is known. It is equivalent at the ports, as
+                                              shown below. Every run with a payload meets it, and none issued a window past
+                                              payload symbol 3 before the length.
 sync_cell, core-state synchronizer (10)       its second stage runs on the falling edge of hclk. The configuration copy that
                                               a core reset makes due starts half an hclk cycle earlier, and the interface
                                               bounds the copy only from above. core_reset and hclk_reset meet it.
@@ -343,6 +343,37 @@ a nonzero one at S8, the only pattern in which a set bit 3 of coefficient 5 meet
 differed in 15,760 blocks of that set, and every one of them ended with L of at least 6 in both designs. With bit
 3 of previous[3] held instead, the same testbench saw the ports differ in 10,336 frames of the first set. A probe
 on the 12 bench runs of 93d4df9 saw previous[5] read 655 times, never with bit 3 set.
+
+Mutant 24 lowers the limit that holds the fetch while pay_len_valid is low. pay_index is the payload symbol of the
+next window. frame_start and the core reset clear it, and it steps when the second candidate's window of a payload
+symbol is issued, so payload symbol p is symbol 21 + p of the frame. A window of symbol k is issued only when the
+count of applied steps equals target, which is k - 2 for a payload symbol, and that count never passes te_count,
+the number of timing decisions since frame_start. A window of payload symbol p therefore needs p + 19 timing
+decisions, those of the 21 PHR symbols and of payload symbols 0 to p - 3. Let D be the cycle of the carrier loop's
+decision of the last PHR symbol (dec_valid with dec_last). Its timing decision is registered two cycles later at
+the earliest, so no window of payload symbol 2 or later is issued before D + 2. From D the PHR result passes
+through pipelines that never stall: 3 cycles of symbol metrics, 2 to the Viterbi decoder's last
+add-compare-select, 14 to the last of its 13 flushed bits and 2 in the PHR decoder, so phr_done comes at D + 21.
+An accepted PHR raises pay_len_valid at D + 23. A bad PHR raises frame_abort at D + 22, which blocks every issue
+and returns the fetch to idle for the rest of the frame. Only frame_abort and the core reset stop these pipelines,
+and both end the fetch's frame as well. Each window takes six ring reads, so the fetch issues at most one window
+every 6 cycles, and the first window of payload symbol 57 follows 110 windows issued from D + 2 on, no earlier
+than D + 662. While pay_len_valid is low, only four windows fit after D + 2, so pay_index never passes 3. Once
+raised, pay_len_valid stays high until the frame ends. An abort blocks the fetch from the next cycle, a normal end
+comes with the last byte, after the fetch has issued the last window and gone idle, and the next frame_start
+clears pay_index. Back-pressure, late samples and a slow core clock only delay the fetch, and the count holds at
+any lane count, because every step of it is counted in core cycles. No frame can kill the mutant.
+
+A probe beside the testbench, which is not kept in the repository, followed the 12 bench runs of d15dd34. Of their
+66 frame starts, 48 accepted the PHR, with pay_len_valid rising 23 cycles after the last PHR decision, and 3
+(errors) were aborted as bad PHRs 22 cycles after it. In each of these 51 frames the largest pay_index issued
+while pay_len_valid was low was 3, the first window of payload symbol 3 and the seventh payload window. The other
+15 frames (the late SFD events at the end of every run and in errors, the core reset in the PHR, and the ring
+overflow at a slow core clock) ended before that decision and issued no payload window. Windows were never issued
+less than 6 cycles apart, and no payload window was issued before its p + 19 timing decisions. With six lanes the
+largest pay_index was 1 or 2. With the mutant in a copy of rtl/window_fetch.sv every run passed and the probe read
+the same figures, and with the limit set to 3 in another copy the probe read 2, so it sees the limit when the
+limit binds. Every run passed with that copy too.
 
 Set aside by rule, not proved: 91 (control), rtl/timing_loop.sv:521 ``dec_seen <= 1'b0;``, with bit 0 of the
 constant inverted. The sign-off command sets a survivor aside, without a proof, and draws another in its place
