@@ -90,8 +90,10 @@ Open, each with its figure and cause in signoff/pending or below:
 * The payload cost counter (COMB_CYCLES) leaves out each cycle in which the fetch waits for samples, even while
   the lanes are working, so it measures the fetch. It matches the lanes' 12 cycles a symbol only because the fetch
   also takes 12 (design review, DR-24).
-* Mutants: three survivors that no port-level test can see are listed with their reasons and the runs that met
-  them, and the control survivor 110 of the RS decoder is shown equivalent at the ports (Verification, Mutants).
+* Mutants: three survivors and one control survivor are listed with the runs that met them (Verification,
+  Mutants). Two are shown equivalent at the ports (24, the window fetch's limit before the payload length, and 110,
+  one bit of the RS decoder's previous locator), and two are argued from the RTL (3, a weight register without a
+  reset, and 10, a synchronizer stage on the falling edge).
 * The byte latency bound (297 cycles) is checked on every RS block by a monitor that reads the design's decision
   strobe and byte FIFO, so it runs in the trace check and not in sign-off's bench runs, which may not reach inside
   the design, nor on the netlists (Verification, Byte latency).
