@@ -96,3 +96,38 @@ does not survive routing. The hclk tree, whose paths have over
 2 ns of slack, could be balanced alone (0.774 to 0.175 ns at the tree stage); that was not routed either.
 
 Not run: attempt 2's global route, and either attempt's detailed route and sign-off.
+
+What a balanced tree would cost, on release 1.3's database
+----------------------------------------------------------
+
+A probe on release 1.3's ECO database (build folder of the release run, the flow's extraction at the slow corner)
+took the 8 worst unique setup paths to each core_clk endpoint from a register, 60,305 paths, and lowered each
+path's slack by the part of its clock skew above the aim of 0.3 ns, so as to see which paths a tree with at most
+0.3 ns between exchanging registers would leave failing if nothing else moved. The skew that the timer reports is
+the capture clock less the launch clock with the derates in, which is smaller than the arrival difference by the
+derates on the branches that the two do not share, so the figures are given with that term at 0 and at 0.25 ns.
+Clock-gate enables are left out. The probe is not kept in the repository.
+
+The worst path of the release is itself such a path: u_combiner.g_lane[2].u_lane.x_wq[8] to term_im[14], 6.9 ns
+of multiplier logic from a gated register, has +0.103 ns with a clock skew of 0.787 ns in its favour::
+
+    3.785 ^ u_combiner.g_lane[2].u_lane.x_wq[8]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   10.723   data arrival time
+
+=================================================  ==========  ==========  ==========
+register endpoints below 0 ns (of 8,619)           aim 0.3,    aim 0.3,    aim 0.5,
+launch to capture                                  term 0      term 0.25   term 0.25
+=================================================  ==========  ==========  ==========
+u_fetch.pipe2_phase to the window rows (crossbar)  29          128         42
+lane multiplier, x_* to term_* in each lane        22          32          25
+u_frame.frame_abort to the select units            7           115         19
+u_fetch.scr and u_frame.pay_symbols to rd_addr     6           11          10
+other                                              0           3           0
+all, worst slack                                   64,         289,        96,
+                                                   -0.562 ns   -0.812 ns   -0.612 ns
+=================================================  ==========  ==========  ==========
+
+The aim therefore needs these five path classes shortened in the RTL. The lane multiplier and the window address
+(rd_addr, which the requirements fix at one cycle from hop position, timing offset and ring base) need faster logic
+rather than a stage, while the crossbar select and frame_abort can take replicated or earlier registers. That is an
+RTL change after the freeze, with a new route; it was not made.
