@@ -109,7 +109,7 @@ derates on the branches that the two do not share, so the figures are given with
 Clock-gate enables are left out. The probe is not kept in the repository.
 
 The worst path of the release is itself such a path: u_combiner.g_lane[2].u_lane.x_wq[8] to term_im[14], 6.9 ns
-of multiplier logic from a gated register, has +0.103 ns with a clock skew of 0.787 ns in its favour::
+from the clock pin of a gated register to the data pin through the multiplier, has +0.103 ns with a clock skew of 0.787 ns in its favour::
 
     3.785 ^ u_combiner.g_lane[2].u_lane.x_wq[8]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
    10.723   data arrival time

@@ -71,9 +71,10 @@ Open, each with its figure and cause in signoff/pending or below:
   leaf brought it to 0.410 ns at the tree stage but lost 0.55 ns of setup at global route, and bounding each leaf
   by its launch slack left it where it was: the crossbar select paths and the widest control fan-outs close only
   with the early launch that the tree builder gives them, and the clock estimate before global routing misses the
-  routed clock wires by up to 0.65 ns. Closing it needs those paths shortened in the RTL (u_combiner.group,
-  u_frame.frame_abort and u_timing.te_valid fan out to the most pairs over 0.3 ns), which is an RTL change after
-  the freeze and a new route.
+  routed clock wires by up to 0.65 ns. On the release database a tree within 0.3 ns would leave 64 to 289 register
+  endpoints below zero, in five path classes: the crossbar select, the lane multiplier, frame_abort's fan-out and
+  the window address (same run record, What a balanced tree would cost). Closing it needs those paths shortened
+  in the RTL after the freeze, and a new route.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
