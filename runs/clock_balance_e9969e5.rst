@@ -108,8 +108,9 @@ the capture clock less the launch clock with the derates in, which is smaller th
 derates on the branches that the two do not share, so the figures are given with that term at 0 and at 0.25 ns.
 Clock-gate enables are left out. The probe is not kept in the repository.
 
-The worst path of the release is itself such a path: u_combiner.g_lane[2].u_lane.x_wq[8] to term_im[14], 6.9 ns
-from the clock pin of a gated register to the data pin through the multiplier, has +0.103 ns with a clock skew of 0.787 ns in its favour::
+The worst path of the release is itself such a path. u_combiner.g_lane[2].u_lane.x_wq[8] to term_im[14] takes
+6.9 ns from the clock pin of a gated register through the multiplier, and has +0.103 ns with a clock skew of
+0.787 ns in its favour::
 
     3.785 ^ u_combiner.g_lane[2].u_lane.x_wq[8]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
    10.723   data arrival time
@@ -127,7 +128,7 @@ all, worst slack                                   64,         289,        96,
                                                    -0.562 ns   -0.812 ns   -0.612 ns
 =================================================  ==========  ==========  ==========
 
-The aim therefore needs these five path classes shortened in the RTL. The lane multiplier and the window address
+The aim therefore needs these four path classes shortened in the RTL. The lane multiplier and the window address
 (rd_addr, which the requirements fix at one cycle from hop position, timing offset and ring base) need faster logic
 rather than a stage, while the crossbar select and frame_abort can take replicated or earlier registers. That is an
 RTL change after the freeze, with a new route; it was not made.

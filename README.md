@@ -72,7 +72,7 @@ Open, each with its figure and cause in signoff/pending or below:
   by its launch slack left it where it was: the crossbar select paths and the widest control fan-outs close only
   with the early launch that the tree builder gives them, and the clock estimate before global routing misses the
   routed clock wires by up to 0.65 ns. On the release database a tree within 0.3 ns would leave 64 to 289 register
-  endpoints below zero, in five path classes: the crossbar select, the lane multiplier, frame_abort's fan-out and
+  endpoints below zero, in four path classes: the crossbar select, the lane multiplier, frame_abort's fan-out and
   the window address (same run record, What a balanced tree would cost). Closing it needs those paths shortened
   in the RTL after the freeze, and a new route.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
