@@ -65,10 +65,13 @@ Checks on the later commits
 
 The commits after a3a80de change no input of a flow stage or of sign-off's bench. b8093be adds the byte latency
 monitor to the trace check (tb/byte_latency.sv), whose run at b8093be passed with every RS block within 294 of
-297 cycles (Verification, Byte latency). 3fd525e shows the control survivor 110 equivalent at the ports. ``signoff run --only
-lock,design,bench,coverage`` passed at 8a92336, b8093be and 3fd525e. ``make reference-check`` at a3a80de gave
-17 of 17 equal streams at the bench's clocks, and ``make reference-check-85`` 4 of 17, as before, with the
-overflow case's stop explained (run record "Reference check at b70f007", The overflow case at 85 MHz).
+297 cycles (Verification, Byte latency). 3fd525e and f271c61 show the survivors 110 and 24 equivalent at the
+ports, and 106759d adds to the clock-tree run record what a balanced tree would cost on this database.
+``signoff run --only lock,design,bench,coverage`` passed at b8093be, 3fd525e and f271c61, as it had at 8a92336
+before the release. ``make ci`` (through .ci/run) on a clean clone of d15dd34 with an empty HOME and an empty build
+folder gave ``5 passed, 0 failed`` in 403 s. ``make reference-check`` at a3a80de gave 17 of 17 equal streams at
+the bench's clocks, and ``make reference-check-85`` 4 of 17, as before, with the overflow case's stop explained
+(run record "Reference check at b70f007", The overflow case at 85 MHz).
 
 Hand-off views
 --------------
