@@ -109,7 +109,7 @@ Open, each with its figure and cause in signoff/pending or below:
   reset, or the exact edge at which a sample-domain reset ends a selection.
 * The ECO stage's first shift pass (at ffd8853) ended with `Error: eco.tcl, 165 invalid command name ','` after
   its script's last line, and make deleted its database; the same pass inside a catch, and the release run's
-  build, ended clean, and so did the three passes of 9061d2a's route. The cause is not known (run record "Route
+  build, ended clean, and so did the three passes of 9061d2a's route and of release 1.3's run. The cause is not known (run record "Route
   with the clock-tree repairs, 5d41aa9 to 5a57ddb").
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
