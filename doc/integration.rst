@@ -228,12 +228,12 @@ Read-back
 * Every line of the SDC files must be a plain SDC command, with no source, variable or Tcl expression.
 
 A figure whose worst path starts or ends at an SRAM pin is marked as an estimate, because the SRAM is timed by
-its Liberty model and not from its layout. The views of the released database (release 1.3, the
-same database as release 1.2) passed every item, with the twelve slack figures equal to sign-off's; the hold
-figures of both modes at the slow and typical corners end at an SRAM and are marked as estimates (run record
-"Release 1.3", Hand-off views). The same check had passed on release 1.2's and release 1.1's databases and on the routes of 2101841 and c26fc2d
-(run records "Release 1.1", "Route of the release candidate, 2101841 and 73e684b" and "Hand-off views of
-c26fc2d's route").
+its Liberty model and not from its layout. The views of the released database (release 1.3, the same database as
+release 1.2) passed every item, with the twelve slack figures equal to sign-off's; the hold figures of both modes
+at the slow and typical corners end at an SRAM and are marked as estimates (run record "Release 1.3", Hand-off
+views). The same check had passed on the databases of releases 1.2 and 1.1 and on the routes of 2101841 and
+c26fc2d (run records "Release 1.2", "Release 1.1", "Route of the release candidate, 2101841 and 73e684b" and
+"Hand-off views of c26fc2d's route").
 
 The sky130 reference
 --------------------
