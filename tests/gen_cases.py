@@ -848,6 +848,7 @@ def case_cir_span(lanes):
     builder.add(FrameRequest(12, rising, seed=1390, seeds=20, gap_beats=300, cfo_ppm=1.0, noise=2.0, amplitude=24.0,
                              accept=ranked))
     add_peak_frames(builder)
+    add_kept_frames(builder)
     return builder
 
 
@@ -1058,6 +1059,64 @@ def add_peak_frames(builder):
     # finger 0's tap turned after its finger read: P(0) is negative, R is 0 and c_on keeps its low seven bits
     builder.add(FrameRequest(20, los_paths, seed=1600, seeds=40, cfo_ppm=1.0, sco_ppm=20.0, noise=4.0,
                              status=model.STATUS_RS_FAIL, late_writes=turned_center, accept=negative_center))
+
+
+# The CIR kept across frames. One frame writes the CIR of two later channels beside its own: the next
+# frame's at 1.2 times the usual scale without its peak tap, and the last frame's at half scale in taps 0 to 31.
+# Its write in cycle 0 puts back the missing peak, stronger than the frame's own, so the next frame, which writes
+# no CIR, starts from it. Two frames that write no CIR follow, one aborted by a sample-domain reset and one
+# dropped by a core reset, and the last frame, which writes no CIR either, takes its span from address 0 and
+# decodes from the taps that the first wrote.
+KEPT_PATHS = los_paths(np.random.default_rng(1610), 220)
+KEPT_PHASE = 0.7
+KEPT_SCALE = 1.2
+LOW_PATHS = los_paths(np.random.default_rng(1620), 12)
+LOW_PHASE = 5.2
+LOW_SCALE = 0.5
+
+
+def add_kept_frames(builder):
+    kept_cir = [scaled(tap, KEPT_SCALE) for tap in channel_cir(KEPT_PATHS, KEPT_PHASE)]
+    low_cir = [scaled(tap, LOW_SCALE) for tap in channel_cir(LOW_PATHS, LOW_PHASE)]
+    kept = rx.first_peak(kept_cir)
+    kept_magnitude = abs(kept_cir[kept][0]) + abs(kept_cir[kept][1])
+
+    def three_channels(cir):
+        own = rx.first_peak(cir)
+        if own <= rx.SPAN or abs(own - kept) <= 2 * rx.SPAN:
+            raise SystemExit(f"cir_span: the frame's own peak {own} meets another channel")
+        merged = [(a[0] + b[0] + c[0], a[1] + b[1] + c[1]) for a, b, c in zip(cir, kept_cir, low_cir)]
+        merged[kept] = cir[kept]
+        return merged
+
+    def peak_in_cycle_0(cir, span_pre):
+        return [(0, kept, kept_cir[kept])]
+
+    before_span = ("a write in cycle 0 that counts before S",
+                   lambda b: {"port": port_with(b.context.port, peak=kept, peak_magnitude=kept_magnitude,
+                                                peak_open=False)})
+    builder.add(FrameRequest(12, lambda rng: los_paths(rng, 100), seed=1610, seeds=10, cfo_ppm=1.0, noise=4.0,
+                             cir_edit=three_channels, late_writes=peak_in_cycle_0, accept=changed_by(before_span)))
+    own_peak = builder.frames[-1].result.fingers.peak
+
+    # no counting write since the selection: the span comes from the write in its cycle 0
+    cycle_0 = ("a write in cycle 0 that counts towards no span",
+               lambda b: {"port": port_with(b.context.port, peak=own_peak)})
+    builder.add(FrameRequest(12, KEPT_PATHS, seed=1630, seeds=10, phase=KEPT_PHASE, cfo_ppm=1.0, noise=4.0,
+                             cir_kept=True, accept=changed_by(cycle_0)))
+
+    # a reset of each domain, with no CIR writes
+    builder.add(FrameRequest(12, KEPT_PATHS, seed=1640, seeds=10, phase=KEPT_PHASE, cfo_ppm=1.0, noise=4.0,
+                             cir_kept=True, smp_reset_after_sfd=20, status=model.STATUS_SMP_RESET))
+    builder.add(FrameRequest(12, KEPT_PATHS, seed=1650, seeds=10, gap_beats=300, phase=KEPT_PHASE, cfo_ppm=1.0,
+                             noise=4.0, cir_kept=True, core_reset_symbol=10, status=model.STATUS_DROPPED))
+
+    # span from address 0 over the taps as the first frame left them
+    kept_peak = ("a peak kept through the core reset", lambda b: {"port": port_with(b.context.port, peak=kept)})
+    cleared = ("a CIR cleared by a reset",
+               lambda b: {"port": port_with(b.context.port, taps=[(0, 0)] * channel.CIR_TAPS)})
+    builder.add(FrameRequest(12, LOW_PATHS, seed=1660, seeds=10, gap_beats=200, phase=LOW_PHASE, cfo_ppm=1.0,
+                             noise=4.0, cir_kept=True, accept=changed_by(kept_peak, cleared)))
 
 
 CASE_BUILDERS = {
