@@ -104,7 +104,11 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
                                    address; a sample-domain reset 20 beats after an SFD event,
                                    with a junk write before the abort and a strong write after
                                    it; a finger tap raised after its span read (weight wraps);
-                                   finger 0 turned before its reference read (negative P(0))
+                                   finger 0 turned before its reference read (negative P(0));
+                                   a write in cycle 0 that becomes the peak kept for the next
+                                   frame, which writes no CIR; a sample-domain reset and a core
+                                   reset in frames that write no CIR, then a frame that takes
+                                   its span from address 0 over the taps kept through both
 =================================  ============================================================  ==================
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
@@ -158,6 +162,9 @@ ring_odd       12              276
 sfd_margin     2               261
 =============  ==============  ======================
 
+The trace check at 039bfdd, with cir_span's frames 14 to 18 added, passed on all 17 cases in the six
+configurations, and cir_span checked 16 blocks with the same worst latency of 294 cycles.
+
 With the bound set to 293 cycles, the cir_span run at b8093be failed on that block ("frame 3 block 0: 294 cycles
 from symbol 373 to its last byte, bound 293", then BENCH FAIL). basic's log, with its ``TRACE LATENCY`` line
 removed, garbled, or set to 0 or 1 of its 2 blocks, failed the trace check. The same monitor, built into the
@@ -181,10 +188,11 @@ says it does not, or the other way round, and the other writes move the reads af
 the span again, unchanged, in its first 64 cycles, which moves all 49 reads. A write in the selection's last cycle
 must not move the next span, and frame 6 checks the other side.
 
-Frames 6 to 13 of the cir_span run hold the span peak and the weights to the interface (Finger selection, Span
-peak). Each frame that shows a rule is written only when the model gives a different outcome under the other
-rule, and the frames that depend on the peak put a decoy tap (30,000) in their own CIR writes, far from the paths,
-so that a span taken from it decodes a bad PHR.
+Frames 6 to 18 of the cir_span run hold the span peak, the weights and the CIR store across resets to the
+interface (Finger selection, Span peak, Resets). Each frame that shows a rule is written only when the model gives
+a different outcome under the other rule. Frames 7 and 11 put a decoy tap (30,000) in their own CIR writes, far
+from the paths, and frame 14 writes the CIR of three channels, so that a span taken from the wrong tap decodes a
+bad PHR.
 
 * Frame 6 writes a tap of magnitude 65,534 at frame 7's peak in cycle 84, the first cycle after its selection.
   Frame 7 writes that tap again with its path value and the decoy above the paths. Its span comes from the first
@@ -203,12 +211,31 @@ so that a span taken from it decodes a bad PHR.
 * Frame 13 turns finger 0's tap by half a turn after its finger read, scaled by 0.999 so that bit 6 of the
   negative P(0) is set (c_on 92). The references then step the window late three times and one RS block fails,
   where references taken as invalid would decode the frame.
+* Frame 14 writes, beside its own channel (peak at tap 100), the CIR of frame 15's channel at 1.2 times the
+  usual scale without its peak tap 220, and that of frame 18's channel at half scale around tap 12. Its write
+  in cycle 0 puts tap 220 back (magnitude 28,799 against its own peak of 24,000). Its span must still start at
+  92; a write that counted before S would move it to 212 and decode a bad PHR.
+* Frame 15 writes no CIR. Its span starts at 212, from the peak that frame 14's cycle-0 write left, and its
+  finger 0 is the tap that this write stored. A cycle-0 write that counts towards no span would keep the peak
+  at 100 and decode a bad PHR.
+* Frame 16 writes no CIR and is aborted by a sample-domain reset 20 beats after its SFD event (status 6, no
+  bytes). Frame 17 writes no CIR and is dropped by a core reset in the PHR.
+* Frame 18 writes no CIR. After the core reset its span starts at address 0 (finger 0 at delay 12), over the
+  taps that frame 14 wrote. A peak kept through the core reset (span from 212), or a CIR store cleared by
+  either reset, decodes a bad PHR.
 
 Each of these expectations was replaced, one at a time, by the model's outcome under the other rule, and the
 bench failed on it: bad PHR instead of a good frame 7, 8, 9 or 11 (bytes where none were expected) for the peak
 over the final contents, a cleared peak, cycle 84 not counting, and the write after the abort not counting or the
 one before it counting; NCO_FREQ 0x0000e11b against 0x0000fb1b (unwrapped) and 0x0000f51b (saturated) in frame
-12; and bytes of frame 13 against a model that keeps the sign of c_on.
+12; and bytes of frame 13 against a model that keeps the sign of c_on. At 039bfdd the same was done for frames 14,
+15 and 18: a bad PHR instead of a good frame for a cycle-0 write that counts before S (frame 14), one that counts
+towards no span (frame 15), and a peak kept through the core reset (frame 18, whose expectation is the same for a
+cleared CIR store). Each of these three runs ended in BENCH FAIL with bytes where none were expected.
+
+The edge at which a sample-domain reset ends a selection (Finger selection) is not checked at the ports. It depends
+on the phase of the reset synchronizer against core_clk, so frames 10 and 16 keep every write away from the
+fourth and fifth edges after the fall.
 
 Own checks
 ----------
