@@ -68,7 +68,12 @@ monitor to the trace check (tb/byte_latency.sv), whose run at b8093be passed wit
 297 cycles (Verification, Byte latency). 3fd525e and f271c61 show the survivors 110 and 24 equivalent at the
 ports, and 106759d adds to the clock-tree run record what a balanced tree would cost on this database.
 ``signoff run --only lock,design,bench,coverage`` passed at b8093be, 3fd525e and f271c61, as it had at 8a92336
-before the release. ``make ci`` (through .ci/run) on a clean clone of d15dd34 with an empty HOME and an empty build
+before the release. 039bfdd adds cir_span's frames 14 to 18 (the cycle-0 write as
+the kept peak, the CIR kept through resets) and lets the testbench take 24 frames a run. A whole sign-off run at
+ab7baa6 on the release database, in the release run's build folder, ended ``SIGNOFF PASS hrp_demod: 30 passed``
+with the record check passing, branch coverage at 99.14%, the same mutant figures (27 of 30, control 19 of 20) and
+every other figure equal, and ``make reference-check`` at ab7baa6 gave 17 of 17 equal streams (cir_span 240
+bytes). ``make ci`` (through .ci/run) on a clean clone of d15dd34 with an empty HOME and an empty build
 folder gave ``5 passed, 0 failed`` in 403 s. ``make reference-check`` at a3a80de gave 17 of 17 equal streams at
 the bench's clocks, and ``make reference-check-85`` 4 of 17, as before, with the overflow case's stop explained
 (run record "Reference check at b70f007", The overflow case at 85 MHz).

@@ -21,9 +21,9 @@ a setting that no stage read), byte for byte in DEF and netlist. Release 1.1 (ta
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, a3a80de |
+| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, ab7baa6 |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
-| coverage of lines and branches | 90% | 99.69% of lines, 99.04% of branches | sign-off coverage, same run |
+| coverage of lines and branches | 90% | 99.69% of lines, 99.14% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, a3a80de; byte latency, b8093be |
 | synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, a3a80de |
@@ -45,8 +45,10 @@ a setting that no stage read), byte for byte in DEF and netlist. Release 1.1 (ta
 | unknowns after reset (four-state) | none on a control output | pass | fourstate, a3a80de |
 | hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, a3a80de |
 
-"a3a80de" names the release run, which began with an empty build folder, and the reference checks of the same
-commit. runs/README.rst lists every run and its record.
+"a3a80de" names the release run, which began with an empty build folder. "ab7baa6" names a whole sign-off run on
+the same database with the bench of that commit (cir_span's frames 14 to 18), which also ends SIGNOFF PASS; its
+other figures equal the release run's. The reference checks ran at a3a80de and, at the bench's clocks, again at
+ab7baa6. runs/README.rst lists every run and its record.
 
 ## Status
 
@@ -105,8 +107,8 @@ Open, each with its figure and cause in signoff/pending or below:
   cause, leaves c_on with the low 7 bits of P(0), which can pass as valid timing references (cir_span's frame 13
   steps the window late three times and loses an RS block). A tap written strongly and then lowered stays the span
   peak. An SFD event with no CIR write since the last selection reuses the old span, or span 0 after a core reset,
-  with no status flag. No bench frame exercises a cycle-0 write that becomes the kept peak, the CIR kept through a
-  reset, or the exact edge at which a sample-domain reset ends a selection.
+  with no status flag. No bench frame checks the exact edge at which a sample-domain reset ends a selection,
+  which depends on the synchronizer's phase.
 * The ECO stage's first shift pass (at ffd8853) ended with `Error: eco.tcl, 165 invalid command name ','` after
   its script's last line, and make deleted its database; the same pass inside a catch, and the release run's
   build, ended clean, and so did the three passes of 9061d2a's route and of release 1.3's run. The cause is not known (run record "Route
