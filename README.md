@@ -117,8 +117,8 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
 
-`make ci` passed at d15dd34, the release record's commit, and again at 8c9a803, each on a clean clone with an
-empty HOME and an empty build folder (5 passed, 0 failed, 403 s and 471 s).
+`make ci` passed at d15dd34, the release record's commit, and again at 8c9a803 and 79dbd45, each on a clean clone
+with an empty HOME and an empty build folder (5 passed, 0 failed, 403 s, 471 s and 409 s).
 
 ## Use
 
