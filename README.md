@@ -40,7 +40,7 @@ a setting that no stage read), byte for byte in DEF and netlist. Release 1.1 (ta
 | DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, a3a80de |
 | scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, a3a80de |
 | floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, a3a80de |
-| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.40 ns mean, 1.16 ns spread at the slow corner; between registers that exchange data 0.995 ns worst on core_clk (0.516 ns at the 99th percentile, not met), 0.201 ns on hclk, 0.163 ns on smp_clk | clock-report, a3a80de |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.40 ns mean, 1.16 ns spread at the slow corner; between registers that exchange data 0.995 ns worst on core_clk (0.516 ns at the 99th percentile, not met, pending), 0.201 ns on hclk, 0.163 ns on smp_clk | clock-report, a3a80de |
 | power at the bench's workload | reported | 57.9 mW | sign-off power, a3a80de |
 | unknowns after reset (four-state) | none on a control output | pass | fourstate, a3a80de |
 | hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, a3a80de |
@@ -76,7 +76,7 @@ Open, each with its figure and cause in signoff/pending or below:
   routed clock wires by up to 0.65 ns. On the release database a tree within 0.3 ns would leave 64 to 289 register
   endpoints below zero, in four path classes: the crossbar select, the lane multiplier, frame_abort's fan-out and
   the window address (same run record, What a balanced tree would cost). Closing it needs those paths shortened
-  in the RTL after the freeze, and a new route.
+  in the RTL after the freeze, and a new route. The item stands in signoff/pending with that figure.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
