@@ -130,7 +130,8 @@ def write_case(folder, case):
         lines += [offset, value & 0xFFFFFFFF]
     _write(os.path.join(folder, "config.hex"), lines, 8)
 
-    # CIR writes from the SFD event on: frame, cycle after the event, address, tap
+    # CIR writes from the SFD event on: frame, cycle after the event (or, with bit 31 set, the rising core_clk
+    # edge after smp_rst_n falls), address, tap
     lines = [len(case.late_writes)]
     for frame, cycle, address, (tap_i, tap_q) in case.late_writes:
         lines += [frame, cycle, address, pack_tap(tap_i, tap_q)]

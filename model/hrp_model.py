@@ -181,6 +181,12 @@ RESET_DELAY_NS = 1.0
 # first edge.
 ABORT_CYCLES = (3, 4)
 
+# A late write whose cycle has this bit set is timed from the fall of smp_rst_n instead of the SFD event: the
+# low bits give the rising core_clk edge after the fall (1 for the first), which the testbench counts itself,
+# so the write meets the same edge at every core_clk period and phase. The testbench drives it at the falling
+# edge before, which for the first edge can come before the fall, so writes start at the second.
+RESET_EDGE = 1 << 31
+
 
 def frame_period_ns(fields):
     if fields.core_period_ps and not fields.period_from_beat:
@@ -208,7 +214,9 @@ def cir_frame(config, fields, cir, context, late_writes=()):
     """The frame's CIR writes, its finger selection and the writes from its SFD event on.
 
     A write in cycle 0 counts towards the peak after the span has been taken from it, writes during the
-    selection count towards no span, and later ones towards the next.
+    selection count towards no span, and later ones towards the next. In a selection that a sample-domain
+    reset aborts, a write timed from the reset counts from the fifth edge after the fall, and towards no span
+    before the fourth.
     """
     port = (context.port or rx.CirPort()).copy()
     if not fields.cir_kept:
@@ -221,7 +229,9 @@ def cir_frame(config, fields, cir, context, late_writes=()):
         port.reset()
         return CirFrame(None, port)
 
-    fingers, references, cycles = rx.select_with_writes(port.taps, config.span_pre, writes, port.peak)
+    timed = [write for write in writes if not write[0] & RESET_EDGE]
+    from_reset = len(timed) < len(writes)
+    fingers, references, cycles = rx.select_with_writes(port.taps, config.span_pre, timed, port.peak)
     selection = (fingers, references)
     end = cycles[-1][0] + rx.SELECTION_TAIL
     if fields.smp_reset_at_beat != NONE:
@@ -229,20 +239,35 @@ def cir_frame(config, fields, cir, context, late_writes=()):
         if last + ABORT_CYCLES[1] < end:
             if first < 2:
                 raise ModelError("sample domain reset too close to the SFD event")
-            for cycle, _, _ in writes:
+            for cycle, _, _ in timed:
                 if first + ABORT_CYCLES[0] <= cycle < last + ABORT_CYCLES[1]:
                     raise ModelError(f"CIR write in cycle {cycle} too close to the abort of the selection")
+                if from_reset and cycle >= first:
+                    raise ModelError(f"CIR write in cycle {cycle} after smp_rst_n may fall, beside writes timed "
+                                     f"from the fall")
+            for cycle, _, _ in writes[len(timed):]:
+                edge = cycle & ~RESET_EDGE
+                if edge < 2:
+                    raise ModelError(f"CIR write at edge {edge} after smp_rst_n falls, before the testbench's reach")
+                if ABORT_CYCLES[0] < edge <= ABORT_CYCLES[1]:
+                    raise ModelError(f"CIR write at edge {edge} after smp_rst_n falls, where the selection may end")
             selection = None
             end = last + ABORT_CYCLES[1]
         elif first + ABORT_CYCLES[0] < end:
             raise ModelError("sample domain reset too close to the end of the selection")
+    if from_reset and selection is not None:
+        raise ModelError("CIR writes timed from a sample-domain reset that aborts no selection")
 
     ended = False
     for cycle, address, tap in writes:
-        if cycle >= end and not ended:
+        if cycle & RESET_EDGE:
+            later = (cycle & ~RESET_EDGE) > ABORT_CYCLES[1]
+        else:
+            later = cycle >= end
+        if later and not ended:
             port.end_selection()
             ended = True
-        port.write(address, tap, counts=cycle == 0 or cycle >= end)
+        port.write(address, tap, counts=cycle == 0 or later)
     if not ended:
         port.end_selection()
     return CirFrame(selection, port)

@@ -359,6 +359,47 @@ def test_sample_domain_reset_in_the_selection():
     assert expectation.words()[:3] == [model.STATUS_SMP_RESET, 0, 0]
 
 
+def test_writes_timed_from_the_reset_fall():
+    cir = [(0, 0)] * 512
+    cir[100] = (10000, 0)
+    reset = {"smp_reset_at_beat": 660}
+
+    def at_edge(edge):
+        return model.RESET_EDGE | edge
+
+    # the third edge counts towards no span, the fifth towards the next, in the order of the edges
+    frame = port_frame(rx.CirPort(), cir, [(at_edge(3), 200, (30000, 0)), (at_edge(5), 300, (20000, 0)),
+                                           (at_edge(6), 400, (10000, 0))], **reset)
+    assert frame.selection is None
+    assert (frame.port.peak, frame.port.peak_magnitude) == (300, 20000)
+    frame = port_frame(rx.CirPort(), cir, [(at_edge(5), 300, (20000, 0)), (at_edge(6), 400, (25000, 0))], **reset)
+    assert (frame.port.peak, frame.port.peak_magnitude) == (400, 25000)
+
+    # with writes only before the fourth edge the peak stays open at the address the selection started from
+    frame = port_frame(rx.CirPort(), cir, [(at_edge(2), 200, (30000, 0)), (at_edge(3), 300, (30000, 0))], **reset)
+    assert (frame.port.peak, frame.port.peak_open) == (100, True)
+    assert frame.port.taps[200] == (30000, 0) and frame.port.taps[300] == (30000, 0)
+
+    # the fourth edge may count or not, the first lies before the testbench's reach
+    with pytest.raises(model.ModelError, match="where the selection may end"):
+        port_frame(rx.CirPort(), cir, [(at_edge(4), 200, (30000, 0))], **reset)
+    with pytest.raises(model.ModelError, match="before the testbench's reach"):
+        port_frame(rx.CirPort(), cir, [(at_edge(1), 200, (30000, 0))], **reset)
+
+    # writes timed from the event may precede them only when they surely come before the fall
+    first, _ = model.reset_edges(port_fields(**reset))
+    frame = port_frame(rx.CirPort(), cir, [(first - 1, 200, (30000, 0)), (at_edge(5), 300, (20000, 0))], **reset)
+    assert frame.port.peak == 300
+    with pytest.raises(model.ModelError, match="beside writes timed from the fall"):
+        port_frame(rx.CirPort(), cir, [(first, 200, (5, 0)), (at_edge(5), 300, (20000, 0))], **reset)
+
+    # a reset that aborts no selection, or none at all, leaves the edges undefined
+    with pytest.raises(model.ModelError, match="aborts no selection"):
+        port_frame(rx.CirPort(), cir, [(at_edge(5), 300, (20000, 0))], smp_reset_at_beat=740)
+    with pytest.raises(model.ModelError, match="aborts no selection"):
+        port_frame(rx.CirPort(), cir, [(at_edge(5), 300, (20000, 0))])
+
+
 def test_raised_finger_weight_keeps_eight_bits():
     cir = [(0, 0)] * 512
     cir[100] = (12000, 0)
