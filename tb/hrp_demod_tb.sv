@@ -229,11 +229,17 @@ module hrp_demod_tb;
   bit          sfd_pending = 1'b0;
   int          sfd_frame = 0;
 
-  // CIR writes from an SFD event on, counted in cycles from the edge that takes the event
+  // CIR writes from an SFD event on, counted in cycles from the edge that takes the event, or with bit 31 of
+  // the cycle set, in rising core_clk edges after smp_rst_n falls (1 is the first)
   int          late_total = 0;
   int          late_next = 0;
   int          late_frame = -1;
   int          late_cycle = 0;
+  int          fall_frame = -1;
+  int          fall_edges = 0;
+  bit          fall_on_edge = 1'b0;
+  realtime     fall_time = -1.0;
+  realtime     core_rise_time = -1.0;
 
   int          sink_frame = 0;
   int unsigned sink_index = 0;
@@ -724,6 +730,10 @@ module hrp_demod_tb;
   task automatic smp_reset_pulse(input int f);
     #1;
     smp_rst_n = 1'b0;
+    fall_frame = f;
+    fall_time = $realtime;
+    fall_edges = 0;
+    fall_on_edge = core_rise_time == $realtime;
     smp_valid = 1'b1;
     for (int edge_count = 1; edge_count <= 4; edge_count++) begin
       smp_data = next_junk();
@@ -823,6 +833,31 @@ module hrp_demod_tb;
     stray_wait = cycles;
   endfunction
 
+  // a rising edge at the time of the fall may or may not meet the synchronizer, so it leaves the count undefined
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
+    if (fall_time == $realtime)
+      fall_on_edge = 1'b1;
+    else
+      fall_edges++;
+  end
+
+  function automatic bit late_due(input logic [31:0] cycle);
+    int edge_number;
+    if (!cycle[31])
+      return int'(cycle) == late_cycle;
+    if (fall_frame != late_frame)
+      return 1'b0;
+    edge_number = int'(cycle[30:0]);
+    if (fall_on_edge)
+      fatal($sformatf("bench: smp_rst_n fell on a rising edge of core_clk in frame %0d, so its edges are not counted",
+                      late_frame));
+    else if (fall_edges >= edge_number)
+      fatal($sformatf("bench: the CIR write at edge %0d after smp_rst_n fell in frame %0d was missed", edge_number,
+                      late_frame));
+    return fall_edges == edge_number - 1;
+  endfunction
+
   // CIR writes and SFD events. With +early_core, every edge before the fourth after core_rst_n rises is
   // offered a CIR write of a tap stronger than any path and an SFD event, which the port must ignore.
   always @(negedge core_clk) begin : cir_driver
@@ -854,8 +889,11 @@ module hrp_demod_tb;
       sfd_raised[sfd_frame] = 1'b1;
       sfd_time[sfd_frame] = $realtime;
       $display("frame %0d: SFD at %0.1f ns", sfd_frame, $realtime);
-      while (late_next < late_total && int'(late_words[1 + 4 * late_next]) < sfd_frame)
+      while (late_next < late_total && int'(late_words[1 + 4 * late_next]) < sfd_frame) begin
+        fail($sformatf("bench: the CIR write %0d of frame %0d was never made", late_next,
+                       late_words[1 + 4 * late_next]));
         late_next++;
+      end
       if (late_next < late_total && int'(late_words[1 + 4 * late_next]) == sfd_frame) begin
         late_frame = sfd_frame;
         late_cycle = 0;
@@ -883,7 +921,7 @@ module hrp_demod_tb;
     // writes that meet the finger selection of the frame whose SFD event was just taken
     if (late_frame >= 0 && core_rst_n) begin
       if (late_next < late_total && int'(late_words[1 + 4 * late_next]) == late_frame
-          && int'(late_words[2 + 4 * late_next]) == late_cycle) begin
+          && late_due(late_words[2 + 4 * late_next])) begin
         if (cir_wr_en)
           fatal($sformatf("bench: a late CIR write of frame %0d meets the frame's own CIR writes", late_frame));
         cir_wr_en = 1'b1;
@@ -1421,6 +1459,8 @@ module hrp_demod_tb;
     for (int f = 0; f < frame_total; f++)
       if (expected_status[f] == 4 && !overflow_seen[f])
         fail($sformatf("frame %0d: ring overflow expected, smp_overflow never rose", f));
+    if (late_next < late_total)
+      fail($sformatf("bench: %0d CIR writes after SFD events were never made", late_total - late_next));
     reg_read(REG_SFD_IGNORED, ignored);
     if (ignored != strays_sent)
       fail($sformatf("MISMATCH SFD_IGNORED is %0d at the end, expected %0d", ignored, strays_sent));
