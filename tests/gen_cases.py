@@ -849,6 +849,7 @@ def case_cir_span(lanes):
                              accept=ranked))
     add_peak_frames(builder)
     add_kept_frames(builder)
+    add_abort_edge_frames(builder)
     return builder
 
 
@@ -1117,6 +1118,63 @@ def add_kept_frames(builder):
                lambda b: {"port": port_with(b.context.port, taps=[(0, 0)] * channel.CIR_TAPS)})
     builder.add(FrameRequest(12, LOW_PATHS, seed=1660, seeds=10, gap_beats=200, phase=LOW_PHASE, cfo_ppm=1.0,
                              noise=4.0, cir_kept=True, accept=changed_by(kept_peak, cleared)))
+
+
+# Writes around a sample-domain reset, timed in rising core_clk edges from the fall of smp_rst_n, which the
+# testbench counts, so that they meet the same edges at every core_clk period. The aborted selection ends at
+# the fourth edge, or at the fifth when the synchronizer's first stage misses the first, and no write falls on
+# the fourth. One aborted frame writes a junk tap at the third edge and a strong tap at the next frame's peak
+# at the fifth, and the next frame writes a decoy: it decodes only if the junk tap counts towards no span and
+# the strong tap towards its own. The other writes the strong tap at the fifth edge and a decoy at the sixth,
+# and the next frame decodes only if the fifth edge counts, ahead of the sixth.
+EDGE_PATHS = los_paths(np.random.default_rng(1670), 140)
+EDGE_PHASE = 3.3
+LATER_PATHS = los_paths(np.random.default_rng(1690), 180)
+LATER_PHASE = 5.6
+
+
+def after_fall(*writes):
+    """Late writes given as (edge after smp_rst_n falls, address, tap)."""
+    def late(cir, span_pre):
+        return [(model.RESET_EDGE | edge, address, tap) for edge, address, tap in writes]
+    return late
+
+
+def aborted_at_every_clock(builder, built):
+    """Accept a frame whose selection the reset aborts at every clock of BENCH_PERIODS_NS."""
+    end = selection_end(built.cir, builder.config.span_pre)
+    for period in BENCH_PERIODS_NS:
+        first, last = model.reset_edges(built.fields, period)
+        if first < 2 or last + model.ABORT_CYCLES[1] >= end:
+            return f"at {period} ns the reset's first edge is cycle {first} to {last}, the selection ends in {end}"
+    return None
+
+
+def add_abort_edge_frames(builder):
+    edge_peak = rx.first_peak(channel_cir(EDGE_PATHS, EDGE_PHASE))
+    later_peak = rx.first_peak(channel_cir(LATER_PATHS, LATER_PHASE))
+    junk = outside(edge_peak, 0)
+    decoy = outside(edge_peak, 14)
+    later_decoy = outside(later_peak, 0)
+
+    builder.add(FrameRequest(12, los_paths, seed=1670, seeds=10, sfd_at_beat=900, cfo_ppm=1.0, noise=4.0,
+                             smp_reset_after_sfd=20, status=model.STATUS_SMP_RESET,
+                             late_writes=after_fall((3, junk, JUNK), (5, edge_peak, STRONG)),
+                             accept=aborted_at_every_clock))
+    third = ("the write at the third edge",
+             lambda b: {"port": port_with(b.context.port, peak=junk, peak_magnitude=2 * JUNK[0])})
+    fifth = ("the write at the fifth edge", lambda b: {"port": port_with(b.context.port, peak_open=True)})
+    builder.add(FrameRequest(12, EDGE_PATHS, seed=1680, seeds=10, phase=EDGE_PHASE, cfo_ppm=1.0, noise=4.0,
+                             cir_edit=with_taps([(decoy, DECOY)]), accept=changed_by(third, fifth)))
+
+    builder.add(FrameRequest(12, los_paths, seed=1700, seeds=10, sfd_at_beat=900, cfo_ppm=1.0, noise=4.0,
+                             smp_reset_after_sfd=20, status=model.STATUS_SMP_RESET,
+                             late_writes=after_fall((5, later_peak, STRONG), (6, later_decoy, DECOY)),
+                             accept=aborted_at_every_clock))
+    sixth = ("the write at the fifth edge, with the sixth counted",
+             lambda b: {"port": port_with(b.context.port, peak=later_decoy, peak_magnitude=DECOY[0])})
+    builder.add(FrameRequest(12, LATER_PATHS, seed=1710, seeds=10, phase=LATER_PHASE, cfo_ppm=1.0, noise=4.0,
+                             accept=changed_by(sixth)))
 
 
 CASE_BUILDERS = {
