@@ -1125,12 +1125,14 @@ def add_kept_frames(builder):
 # the fourth edge, or at the fifth when the synchronizer's first stage misses the first, and no write falls on
 # the fourth. One aborted frame writes a junk tap at the third edge and a strong tap at the next frame's peak
 # at the fifth, and the next frame writes a decoy: it decodes only if the junk tap counts towards no span and
-# the strong tap towards its own. The other writes the strong tap at the fifth edge and a decoy at the sixth,
-# and the next frame decodes only if the fifth edge counts, ahead of the sixth.
+# the strong tap towards its own. The other aborted frame writes the next frame's channel as its own CIR and
+# only the junk tap, at the third edge. The next frame writes no CIR and takes its span from the address that
+# the aborted selection started from, which a junk tap that counted, even one that the end then opened, would
+# have replaced.
 EDGE_PATHS = los_paths(np.random.default_rng(1670), 140)
 EDGE_PHASE = 3.3
-LATER_PATHS = los_paths(np.random.default_rng(1690), 180)
-LATER_PHASE = 5.6
+OPEN_PATHS = los_paths(np.random.default_rng(1690), 180)
+OPEN_PHASE = 5.6
 
 
 def after_fall(*writes):
@@ -1152,10 +1154,8 @@ def aborted_at_every_clock(builder, built):
 
 def add_abort_edge_frames(builder):
     edge_peak = rx.first_peak(channel_cir(EDGE_PATHS, EDGE_PHASE))
-    later_peak = rx.first_peak(channel_cir(LATER_PATHS, LATER_PHASE))
     junk = outside(edge_peak, 0)
     decoy = outside(edge_peak, 14)
-    later_decoy = outside(later_peak, 0)
 
     builder.add(FrameRequest(12, los_paths, seed=1670, seeds=10, sfd_at_beat=900, cfo_ppm=1.0, noise=4.0,
                              smp_reset_after_sfd=20, status=model.STATUS_SMP_RESET,
@@ -1167,14 +1167,18 @@ def add_abort_edge_frames(builder):
     builder.add(FrameRequest(12, EDGE_PATHS, seed=1680, seeds=10, phase=EDGE_PHASE, cfo_ppm=1.0, noise=4.0,
                              cir_edit=with_taps([(decoy, DECOY)]), accept=changed_by(third, fifth)))
 
-    builder.add(FrameRequest(12, los_paths, seed=1700, seeds=10, sfd_at_beat=900, cfo_ppm=1.0, noise=4.0,
-                             smp_reset_after_sfd=20, status=model.STATUS_SMP_RESET,
-                             late_writes=after_fall((5, later_peak, STRONG), (6, later_decoy, DECOY)),
-                             accept=aborted_at_every_clock))
-    sixth = ("the write at the fifth edge, with the sixth counted",
-             lambda b: {"port": port_with(b.context.port, peak=later_decoy, peak_magnitude=DECOY[0])})
-    builder.add(FrameRequest(12, LATER_PATHS, seed=1710, seeds=10, phase=LATER_PHASE, cfo_ppm=1.0, noise=4.0,
-                             accept=changed_by(sixth)))
+    open_peak = rx.first_peak(channel_cir(OPEN_PATHS, OPEN_PHASE))
+    open_junk = outside(open_peak, 0)
+    builder.add(FrameRequest(12, OPEN_PATHS, seed=1700, seeds=10, sfd_at_beat=900, phase=OPEN_PHASE, cfo_ppm=1.0,
+                             noise=4.0, smp_reset_after_sfd=20, status=model.STATUS_SMP_RESET,
+                             late_writes=after_fall((3, open_junk, JUNK)), accept=aborted_at_every_clock))
+    counted = ("the write at the third edge",
+               lambda b: {"port": port_with(b.context.port, peak=open_junk, peak_magnitude=2 * JUNK[0],
+                                            peak_open=False)})
+    opened = ("the write at the third edge, counted and then opened",
+              lambda b: {"port": port_with(b.context.port, peak=open_junk, peak_magnitude=2 * JUNK[0])})
+    builder.add(FrameRequest(12, OPEN_PATHS, seed=1710, seeds=10, phase=OPEN_PHASE, cfo_ppm=1.0, noise=4.0,
+                             cir_kept=True, accept=changed_by(counted, opened)))
 
 
 CASE_BUILDERS = {
