@@ -39,7 +39,8 @@ hrp_cases.py        reading and writing the case files
 
 tests/gen_cases.py writes the cases in tests/cases (generated files, marked so in their first line), and
 tests/test_model.py tests the model itself (``python3 -m pytest tests/test_model.py``). Besides the samples, CIR,
-configuration and expectations, a case can hold CIR writes made at given cycles after an SFD event (cir_late.hex)
+configuration and expectations, a case can hold CIR writes made at given cycles after an SFD event, or at given
+rising edges of core_clk after smp_rst_n falls (cir_late.hex, where bit 31 of the cycle marks the second kind),
 and, per frame, the number of bytes after which the MAC stops taking them, the beat from which core_clk runs at
 the frame's own period, the number of bytes that an aborted frame sends before it is closed, and whether the frame
 keeps the CIR that the frames before it left instead of writing its own. The model carries the CIR store and the
@@ -108,7 +109,12 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
                                    a write in cycle 0 that becomes the peak kept for the next
                                    frame, which writes no CIR; a sample-domain reset and a core
                                    reset in frames that write no CIR, then a frame that takes
-                                   its span from address 0 over the taps kept through both
+                                   its span from address 0 over the taps kept through both;
+                                   writes timed from the fall of smp_rst_n in a selection that
+                                   it aborts: a junk tap at the third core_clk edge and a
+                                   strong tap at the fifth, then the junk tap alone, each
+                                   followed by a frame that decodes only if the third edge
+                                   counts towards no span and the fifth towards the next
 =================================  ============================================================  ==================
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
@@ -163,7 +169,9 @@ sfd_margin     2               261
 =============  ==============  ======================
 
 The trace check at 039bfdd, with cir_span's frames 14 to 18 added, passed on all 17 cases in the six
-configurations, and cir_span checked 16 blocks with the same worst latency of 294 cycles.
+configurations, and cir_span checked 16 blocks with the same worst latency of 294 cycles. At 8bd9e66, with
+frames 19 to 22, it passed again on all 17 cases (87 runs), and cir_span checked 18 blocks, with the same worst
+latency.
 
 With the bound set to 293 cycles, the cir_span run at b8093be failed on that block ("frame 3 block 0: 294 cycles
 from symbol 373 to its last byte, bound 293", then BENCH FAIL). basic's log, with its ``TRACE LATENCY`` line
@@ -188,7 +196,7 @@ says it does not, or the other way round, and the other writes move the reads af
 the span again, unchanged, in its first 64 cycles, which moves all 49 reads. A write in the selection's last cycle
 must not move the next span, and frame 6 checks the other side.
 
-Frames 6 to 18 of the cir_span run hold the span peak, the weights and the CIR store across resets to the
+Frames 6 to 22 of the cir_span run hold the span peak, the weights and the CIR store across resets to the
 interface (Finger selection, Span peak, Resets). Each frame that shows a rule is written only when the model gives
 a different outcome under the other rule. Frames 7 and 11 put a decoy tap (30,000) in their own CIR writes, far
 from the paths, and frame 14 writes the CIR of three channels, so that a span taken from the wrong tap decodes a
@@ -223,6 +231,17 @@ bad PHR.
 * Frame 18 writes no CIR. After the core reset its span starts at address 0 (finger 0 at delay 12), over the
   taps that frame 14 wrote. A peak kept through the core reset (span from 212), or a CIR store cleared by
   either reset, decodes a bad PHR.
+* Frame 19 is aborted by a sample-domain reset 20 beats after its SFD event (status 6, no bytes). Counted from
+  the fall of smp_rst_n, it writes a junk tap (32,767, 32,767) at tap 340 at the third rising core_clk edge and
+  a strong tap (32,767, 0) at frame 20's peak, tap 140, at the fifth. Frame 20 writes its own CIR with a decoy
+  (30,000) at tap 438. Its span starts at 132 only if the junk tap counts towards no span and the strong tap
+  towards the next; otherwise the span comes from the junk tap or the decoy, and the PHR is bad.
+* Frame 21 is aborted in the same way. Its own CIR is frame 22's channel (peak at tap 180), and its only late
+  write is the junk tap at tap 380 at the third edge. Frame 22 writes no CIR and takes its span from 172, the
+  address that the aborted selection started from. A junk tap that counted would have moved that address,
+  even if the end of the selection had opened the peak after it, and frame 22 would decode a bad PHR. A
+  selector that counted the junk tap and then opened the peak would pass frames 19 and 20, because there the
+  strong tap at the fifth edge replaces the opened peak.
 
 Each of these expectations was replaced, one at a time, by the model's outcome under the other rule, and the
 bench failed on it: bad PHR instead of a good frame 7, 8, 9 or 11 (bytes where none were expected) for the peak
@@ -233,9 +252,46 @@ one before it counting; NCO_FREQ 0x0000e11b against 0x0000fb1b (unwrapped) and 0
 towards no span (frame 15), and a peak kept through the core reset (frame 18, whose expectation is the same for a
 cleared CIR store). Each of these three runs ended in BENCH FAIL with bytes where none were expected.
 
-The edge at which a sample-domain reset ends a selection (Finger selection) is not checked at the ports. It depends
-on the phase of the reset synchronizer against core_clk, so frames 10 and 16 keep every write away from the
-fourth and fifth edges after the fall.
+At 8bd9e66 the model's rule for writes timed from the fall of smp_rst_n was changed in a copy, and the bench ran
+the copy's expectations on the RTL. With the selection ending at the third edge, so that the junk tap counts,
+frames 20 and 22 expect a bad PHR, and the run failed on frame 20 ("MISMATCH frame 20 (status 1) sends no
+bytes, got 0x021"); with that expectation for frame 22 alone, it failed there ("MISMATCH frame 22 (status 1)
+sends no bytes, got 0x0f4"). With the selection ending at the sixth edge, so that the strong tap counts towards
+no span, it failed on frame 20 in the same way. With the junk tap counted and the peak opened at the fourth edge
+after it, only frame 22's expectation changes, and the run failed on frame 22. The bench's own checks failed on
+a case with frame 19's first write at the first edge ("the CIR write at edge 1 after smp_rst_n fell in frame 19
+was missed"), on a bench copy that drops smp_rst_n at a rising edge of core_clk ("smp_rst_n fell on a rising
+edge of core_clk in frame 19, so its edges are not counted"), on a case whose write waits for an edge that does
+not come before the next SFD event ("the CIR write 90 of frame 19 was never made"), and on one whose last write
+belongs to a frame without a reset ("1 CIR writes after SFD events were never made").
+
+Reset edge
+~~~~~~~~~~
+
+The edge at which a sample-domain reset ends a selection (Finger selection) is checked on both sides by frames
+19 to 22. The testbench counts the rising edges of core_clk after it drops smp_rst_n and drives a write that is
+timed from the fall at the falling edge before its own edge. The write therefore meets that edge at any core_clk
+period, including the trace check's and the reference check's, and the generator accepts the aborted frames only
+when the reset aborts the selection at all three of the bench's clocks. No write falls on the fourth edge, so
+the frames hold whether the synchronizer's first stage takes the first edge after the fall or misses it. The
+fourth edge itself, at which the interface lets a write count or not, is not checked, and frame 10 keeps its
+writes away from the fourth and fifth edges as before.
+
+Only the first of the two cases occurs in the bench. The reset clears the flag behind the synchronizer at once,
+and with no cell delays the first stage always takes the first rising edge after the fall, so the RTL ends the
+selection at the fourth edge in every run. A fall at the time of a rising edge fails the run instead. With every
+write of frames 19 and 21 moved one edge later in a bench copy, the junk tap at the fourth edge counted and
+frames 20 and 22 decoded a bad PHR ("MISMATCH frame 20: LAST_STATUS 1, expected 0"). Moved one edge earlier,
+the run passed with the strong tap counted at the fourth edge. A selection that ends at the fifth edge needs a
+fall within the first stage's setup window, which neither the RTL simulation nor the netlist simulations (cells
+without delay) model, so that case rests on the frames' construction and is not shown.
+
+The sign-off bench at 8bd9e66 passed its 12 runs, and its coverage run reached 99.69% of lines (2,254 of 2,261)
+and 99.14% of branches (925 of 933), the same points as before these frames. One of them is reached only by
+chance. The bench's closing check of ENABLE writes the last frame's CIR again, and only when that CIR is all
+zero do its reference reads fall outside 0 to 511 (rtl/finger_select.sv, line 463). cir_span therefore ends
+with a frame that writes no CIR. With frames 21 and 22 of 6b8abad, which ended with a frame of its own CIR, that
+branch was missed (924 of 933).
 
 Own checks
 ----------
@@ -297,8 +353,9 @@ Mutants
 
 With the RTL of bd5629f and the current bench, the bench catches 27 of 30 mutants (26 are needed), and 3 more
 were proved equivalent. In control logic it catches 19 of 20 (14 are needed), and one more was set aside. The
-frames named below were added for survivors of this draw, and each was run against its mutant (numbers from
-the draw).
+mutants run at 8bd9e66, with cir_span's frames 19 to 22, drew the same mutants and gave the same counts and
+survivors. The frames named below were added for survivors of this draw, and each was run against its mutant
+(numbers from the draw).
 
 ============================================  ==============================================================================
 mutant                                        change, and the run and check that fail

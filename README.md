@@ -107,8 +107,14 @@ Open, each with its figure and cause in signoff/pending or below:
   cause, leaves c_on with the low 7 bits of P(0), which can pass as valid timing references (cir_span's frame 13
   steps the window late three times and loses an RS block). A tap written strongly and then lowered stays the span
   peak. An SFD event with no CIR write since the last selection reuses the old span, or span 0 after a core reset,
-  with no status flag. No bench frame checks the exact edge at which a sample-domain reset ends a selection,
-  which depends on the synchronizer's phase.
+  with no status flag.
+* The edge at which a sample-domain reset ends a selection is checked on both sides from the ports by
+  cir_span's frames 19 to 22 (from 8bd9e66): a CIR write at the third rising core_clk edge after smp_rst_n falls
+  counts towards no span, also when no later write replaces it, and one at the fifth counts towards the next.
+  The bench counts these edges itself, so the frames hold at any core_clk period and in either synchronizer
+  phase. The fourth edge, where the interface lets a write count or not, is not checked. In simulation the
+  synchronizer's first stage always takes the first edge after the fall, so only a selection that ends at the
+  fourth edge is ever run. The fifth-edge case is argued, not shown (Verification, Reset edge).
 * The ECO stage's first shift pass (at ffd8853) ended with `Error: eco.tcl, 165 invalid command name ','` after
   its script's last line, and make deleted its database; the same pass inside a catch, and the release run's
   build, ended clean, and so did the three passes of 9061d2a's route and of release 1.3's run. The cause is not known (run record "Route
