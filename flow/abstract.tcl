@@ -76,7 +76,7 @@ foreach piece [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique $
 }
 
 # gate and diffusion area behind each signal pin, from the cells' and SRAMs' LEF, so that the chip's antenna
-# check sees what the pin drives inside the block; the block's own wiring to the pin is not counted
+# check sees what the pin drives inside the block
 set cell_areas {}
 foreach path [concat [list $cell_lef] $sram_lefs] {
   set file [open $path]
@@ -113,6 +113,36 @@ foreach bterm [$block getBTerms] {
   dict set pin_areas [$bterm getName] [list $layer $areas]
 }
 
+# the block's own wiring on each signal pin's net, by layer: routed length at the layer's width, the pin
+# shape lying on the wire
+set signal_nets [lmap name [dict keys $pin_areas] { [[$block findBTerm $name] getNet] getName }]
+utl::redirectStringBegin
+report_wire_length -net $signal_nets -detailed_route -verbose
+set report [utl::redirectStringEnd]
+set net_metal {}
+set net ""
+foreach line [split $report "\n"] {
+  if {[regexp {Net (\S+) detailed route wire length} $line -> net]} {
+    set net [string map {\\ {}} $net]
+  } elseif {[regexp {^\s+Layer (\S+):\s+([0-9.]+)um$} $line -> layer length] && $net ne ""} {
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+    dict set net_metal $net $layer [expr {$length * $width}]
+  }
+}
+set partial 0
+dict for {name value} $pin_areas {
+  set net [[$block findBTerm $name] getNet]
+  if {[$net getWire] eq "NULL"} {
+    dict set pin_areas $name [list {*}$value {}]
+    continue
+  }
+  if {![dict exists $net_metal [$net getName]]} {
+    error "no wire length reported for the net of pin $name"
+  }
+  dict set pin_areas $name [list {*}$value [dict get $net_metal [$net getName]]]
+  incr partial
+}
+
 # Metal1 to Metal5 are obstructed over the whole block, so that the chip routes around it. The bloated writer
 # covers TopMetal1 too, over the supply pins that the chip's TopMetal2 straps must reach, so TopMetal1 is
 # obstructed only outside the pins.
@@ -134,7 +164,10 @@ foreach line $lines {
   lappend with_areas $line
   regexp {^  PIN (\S+)$} $line -> pin
   if {$line eq "    USE SIGNAL ;" && [dict exists $pin_areas $pin]} {
-    lassign [dict get $pin_areas $pin] layer areas
+    lassign [dict get $pin_areas $pin] layer areas metal
+    dict for {metal_layer area} $metal {
+      lappend with_areas [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $area $metal_layer]
+    }
     if {[dict get $areas DIFF] > 0} {
       lappend with_areas [format "    ANTENNADIFFAREA %.4f LAYER %s ;" [dict get $areas DIFF] $layer]
     }
@@ -164,4 +197,4 @@ puts -nonewline $lef $lef_text
 close $lef
 set gated [llength [lmap {name value} $pin_areas { expr {[dict get [lindex $value 1] GATE] > 0 ? $name : [continue]} }]]
 puts "abstract: [llength $pins] TopMetal1 pin shapes, TopMetal1 obstructed in [llength $pieces] rectangles around them"
-puts "abstract: gate area on $gated of [dict size $pin_areas] signal pins"
+puts "abstract: gate area on $gated of [dict size $pin_areas] signal pins, wiring area on $partial"
