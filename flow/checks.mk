@@ -1,4 +1,4 @@
-.PHONY: scan-sim fourstate
+.PHONY: scan-sim fourstate antenna-strict antenna-strict-bad
 
 BUILD ?= build/flow
 DESIGN ?= design.json
@@ -18,3 +18,14 @@ scan-sim:
 # no unknown on a control output after reset, in Icarus
 fourstate:
 	python3 scripts/fourstate_sim.py --design $(DESIGN) --netlist $(BUILD)/synth.v --out $(CHECKS)/fourstate
+
+# the kit's antenna rules with a diode counted only where it joins the gate at the layer judged; the second
+# target judges a made-up inverter with a Metal1 plate on its input and must fail
+ANTENNA_GDS ?= $(BUILD)/7_eco.gds
+antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top $(TOP) --work $(CHECKS)/antenna_strict
+antenna-strict-bad:
+	@mkdir -p $(CHECKS)/antenna_bad
+	$(PYTHON_EXE) scripts/antenna_strict.py --bad-input --gds $(CHECKS)/antenna_bad/antenna_bad.gds \
+	  --top antenna_bad --work $(CHECKS)/antenna_bad | tee $(CHECKS)/antenna_bad/result.txt; \
+	  test $${PIPESTATUS[0]} -eq 1 && grep -q '^antenna-strict: Ant.b_Metal1 ' $(CHECKS)/antenna_bad/result.txt

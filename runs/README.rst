@@ -99,3 +99,7 @@ it, judged by the sign-off run that wrote runs/signoff.csv.
 The rows of a3a80de are its release run, which began with an empty build folder and rebuilt every stage from
 synthesis. Its flow inputs differ from af54819's only by a setting that no stage read, and each stage's figures
 equal those of the rows of 9061d2a and af54819.
+
+Runs that are not of the flow have records of their own: the reference checks (reference_check.rst), the first
+hand-off views (views_c26fc2d.rst) and the antenna rules with diodes counted where they join, on release 1.3's
+GDS (antenna_strict_a3a80de.rst).
