@@ -141,7 +141,7 @@ constraint that matches nothing, an illegal macro or an unconnected supply), the
 | `make views-signoff`, `make views-check` | sign-off's slack on the views' database, then every view read back against it |
 | `make views-doc` | the pin table of the integration notes, from the LEF |
 | `make signoff` | the whole flow from a clean checkout, `signoff run` in full, then the project's own checks |
-| `make scan-sim`, `make fourstate`, `make clock-report`, `make check-floorplan-final`, `make trace-check` | the project's own checks |
+| `make scan-sim`, `make fourstate`, `make clock-report`, `make check-floorplan-final`, `make trace-check`, `make antenna-strict` | the project's own checks (`make antenna-strict-bad` shows the last one failing on a made-up layout) |
 | `make reference` | the sky130 reference netlist and its 85 MHz SDC in build/views/reference, and both instance counts |
 | `make reference-check`, `make reference-check-85` | every bench and schedule case on the sky130 and IHP netlists, byte streams compared, at the bench's clocks and with the sky130 netlist at its own 85 MHz |
 | `python3 tests/gen_cases.py` | the bench cases in tests/cases, from the reference model |
