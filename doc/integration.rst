@@ -7,7 +7,7 @@ all four edges, and carries its own power grid up to TopMetal1, whose straps are
 left to the chip. The specification is the plan (HRP BPM-BPSK RAKE demodulator), and what is seen at the ports is
 specified in the interface document.
 
-The block is signed off: release 1.3 is the database from which the views are made, and its release run ends
+The block is signed off: release 1.4 is the database from which the views are made, and its release run ends
 SIGNOFF PASS (README). The README lists what stays open outside sign-off.
 
 Hand-off views
@@ -152,7 +152,7 @@ VDDARRAY! and VSS! pins are joined to VDD and VSS inside the block.
 The chip's TopMetal2 straps must run horizontally across the block and land on the TopMetal1 straps with TopVia2
 arrays wherever they cross them, anywhere along the straps' length (y = 11.12 to 1,992.28 um).
 
-The block's own static drop, from sign-off's ir check on the release 1.3 database at the testbench workload's
+The block's own static drop, from sign-off's ir check on the release 1.4 database at the testbench workload's
 power (57.9 mW at typ_1p20V_25C), is 2.19 mV on VDD and 1.96 mV on VSS, at most 0.18% of the 1.20 V supply. That check feeds
 each rail along the whole length of its 13 TopMetal1 pins. Fed only where the chip's straps cross them, the
 TopMetal1 straps add the drop along their own length. Each strap carries the current of a 100 um wide column
@@ -231,11 +231,11 @@ Read-back
 * Every line of the SDC files must be a plain SDC command, with no source, variable or Tcl expression.
 
 A figure whose worst path starts or ends at an SRAM pin is marked as an estimate, because the SRAM is timed by
-its Liberty model and not from its layout. The views of the released database (release 1.3, the same database as
-release 1.2) passed every item, with the twelve slack figures equal to sign-off's; the hold figures of both modes
-at the slow and typical corners end at an SRAM and are marked as estimates (run record "Release 1.3", Hand-off
-views). The same check had passed on the databases of releases 1.2 and 1.1 and on the routes of 2101841 and
-c26fc2d (run records "Release 1.2", "Release 1.1", "Route of the release candidate, 2101841 and 73e684b" and
+its Liberty model and not from its layout. The views of the released database (release 1.4, the same database as
+releases 1.3 and 1.2) passed every item, with the twelve slack figures equal to sign-off's; the hold figures of both modes
+at the slow and typical corners end at an SRAM and are marked as estimates (run record "Release 1.4", Hand-off
+views). The same check had passed on the databases of releases 1.3, 1.2 and 1.1 and on the routes of 2101841 and
+c26fc2d (run records "Release 1.3", "Release 1.2", "Release 1.1", "Route of the release candidate, 2101841 and 73e684b" and
 "Hand-off views of c26fc2d's route").
 
 The sky130 reference

@@ -62,6 +62,10 @@ bd5629f, a3a80de       clock tree       core_clk     -0.328    -0.956    +0.099 
 bd5629f, a3a80de       global route     core_clk     -0.826    -37.027   +0.018  0                 49,720       1,810,090     release_1.3.rst
 bd5629f, a3a80de       final            core_clk     -0.334    -1.914    -0.048  0         0       49,720       1,810,100     release_1.3.rst
 bd5629f, a3a80de       ECO, sign-off    core_clk     +0.103    0         +0.088            0       49,711       1,816,645     release_1.3.rst
+bd5629f, 13df902       clock tree       core_clk     -0.328    -0.956    +0.099                    49,720       1,769,637     release_1.4.rst
+bd5629f, 13df902       global route     core_clk     -0.826    -37.027   +0.018  0                 49,720       1,810,090     release_1.4.rst
+bd5629f, 13df902       final            core_clk     -0.334    -1.914    -0.048  0         0       49,720       1,810,100     release_1.4.rst
+bd5629f, 13df902       ECO, sign-off    core_clk     +0.103    0         +0.088            0       49,711       1,816,645     release_1.4.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -98,7 +102,8 @@ it, judged by the sign-off run that wrote runs/signoff.csv.
 
 The rows of a3a80de are its release run, which began with an empty build folder and rebuilt every stage from
 synthesis. Its flow inputs differ from af54819's only by a setting that no stage read, and each stage's figures
-equal those of the rows of 9061d2a and af54819.
+equal those of the rows of 9061d2a and af54819. The rows of 13df902 are release 1.4's run, also from an empty build folder; every
+stage's slack lines and the ECO database equal a3a80de's.
 
 Runs that are not of the flow have records of their own: the reference checks (reference_check.rst), the first
 hand-off views (views_c26fc2d.rst) and the antenna rules with diodes counted where they join, on release 1.3's

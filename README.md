@@ -11,44 +11,44 @@ synthesized as a reference that must give the same byte stream on the same testb
 
 ![routed layout of the release database, 9061d2a](runs/route_9061d2a.png)
 
-**The block is signed off.** Release 1.3 (tag v1.3) is the ECO database of bd5629f's RTL with the flow of
-a3a80de: the route with the AHB clock tree balanced at the tree stage, and three ECO passes. Its release run,
-`make signoff SIGNOFF_ARGS=--release` in a clean checkout of a3a80de with an empty build folder, rebuilt every
-stage from synthesis and ends `SIGNOFF PASS` with the project's own checks passing (run record "Release 1.3").
-The figures below are that run's. Its database is the same as release 1.2's (tag v1.2, whose flow differed only by
-a setting that no stage read), byte for byte in DEF and netlist. Release 1.1 (tag v1.1) was signed off too, with
-0.010 ns of setup slack; release 1.0 (tag v1.0) was not, and its misses are in the run record "Release 1.0".
+**The block is signed off.** Release 1.4 (tag v1.4) is the ECO database of bd5629f's RTL with the flow of
+13df902: the route with the AHB clock tree balanced at the tree stage, and three ECO passes. Its release run,
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout of 13df902 with an empty build folder, rebuilt every
+stage from synthesis and ends `SIGNOFF PASS` with the project's own checks passing (run record "Release 1.4").
+The figures below are that run's. Its database is that of releases 1.3 and 1.2 (tags v1.3 and v1.2), byte for
+byte in DEF and netlist; release 1.4 adds bench frames, an own antenna check and antenna data in the abstract.
+Release 1.1 (tag v1.1) was signed off too, with 0.010 ns of setup slack; release 1.0 (tag v1.0) was not, and its
+misses are in the run record "Release 1.0".
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, ab7baa6 |
+| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 13df902 |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
 | coverage of lines and branches | 90% | 99.69% of lines, 99.14% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, a3a80de; byte latency, b8093be |
-| synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, a3a80de |
-| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, both clocks, a3a80de |
-| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, a3a80de |
-| detailed route violations | 0 | 0 (route and the three ECO passes) | a3a80de |
-| setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, a3a80de |
-| hold, every mode and corner | no negative slack | +0.0876 ns (shift, fast); func +0.0937 ns (fast) | sign-off, a3a80de |
-| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, a3a80de |
-| clock-pin slew at typ | 150 ps | 65.2 ps | sign-off clocks, a3a80de |
-| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | core_clk 0.290 ns, hclk 0.197 ns, smp_clk 0.155 ns (func); 0.671 ns (shift) | sign-off clocks, a3a80de |
-| static IR drop per rail | 3% | 0.183% (2.19 mV) | sign-off ir, a3a80de |
-| LVS | clean | passed (11 of 11) | sign-off lvs, a3a80de |
-| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, a3a80de |
-| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, a3a80de |
-| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, a3a80de |
-| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.40 ns mean, 1.16 ns spread at the slow corner; between registers that exchange data 0.995 ns worst on core_clk (0.516 ns at the 99th percentile, not met, pending), 0.201 ns on hclk, 0.163 ns on smp_clk | clock-report, a3a80de |
-| power at the bench's workload | reported | 57.9 mW | sign-off power, a3a80de |
-| unknowns after reset (four-state) | none on a control output | pass | fourstate, a3a80de |
-| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, a3a80de |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, 13df902 |
+| synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, 13df902 |
+| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, both clocks, 13df902; cell counts, a3a80de |
+| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 13df902 |
+| detailed route violations | 0 | 0 (route and the three ECO passes) | 13df902 |
+| setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, 13df902 |
+| hold, every mode and corner | no negative slack | +0.0876 ns (shift, fast); func +0.0937 ns (fast) | sign-off, 13df902 |
+| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, 13df902 |
+| clock-pin slew at typ | 150 ps | 65.2 ps | sign-off clocks, 13df902 |
+| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | core_clk 0.290 ns, hclk 0.197 ns, smp_clk 0.155 ns (func); 0.671 ns (shift) | sign-off clocks, 13df902 |
+| static IR drop per rail | 3% | 0.183% (2.19 mV) | sign-off ir, 13df902 |
+| LVS | clean | passed (11 of 11) | sign-off lvs, 13df902 |
+| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 13df902 |
+| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, 13df902 |
+| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, 13df902 |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.40 ns mean, 1.16 ns spread at the slow corner; between registers that exchange data 0.995 ns worst on core_clk (0.516 ns at the 99th percentile, not met, pending), 0.201 ns on hclk, 0.163 ns on smp_clk | clock-report, 13df902 |
+| power at the bench's workload | reported | 57.9 mW | sign-off power, 13df902 |
+| unknowns after reset (four-state) | none on a control output | pass | fourstate, 13df902 |
+| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, 13df902 |
+| antenna rules with diodes counted where they join | no marker | 0 of 31 rules | antenna-strict, 13df902 |
 
-"a3a80de" names the release run, which began with an empty build folder. "ab7baa6" names a whole sign-off run on
-the same database with the bench of that commit (cir_span's frames 14 to 18), which also ends SIGNOFF PASS; its
-other figures equal the release run's. The reference checks ran at a3a80de and, at the bench's clocks, again at
-ab7baa6. runs/README.rst lists every run and its record.
+"13df902" names the release run, which began with an empty build folder. The reference checks ran at 13df902
+beside it, in another build folder. runs/README.rst lists every run and its record.
 
 ## Status
 
@@ -62,7 +62,9 @@ lanes and with the sky130 ring; constraints for the func and shift modes; the fl
 three-pass ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views
 with their read-back and the integration notes (Integration notes); `make signoff` from an empty build folder;
 sign-off of the release database: setup, hold in both modes, slew, capacitance, clock-pin slew and port skew in
-both modes are met; the CIR span rules of the interface with their bench frames; the byte latency monitor.
+both modes are met; the CIR span rules of the interface with their bench frames; the byte latency monitor; the
+antenna rules with a diode counted only where it joins the gate, on the release GDS, and each pin's own wiring in
+the abstract.
 
 Open, each with its figure and cause in signoff/pending or below:
 
@@ -117,14 +119,14 @@ Open, each with its figure and cause in signoff/pending or below:
   fourth edge is ever run. The fifth-edge case is argued, not shown (Verification, Reset edge).
 * The ECO stage's first shift pass (at ffd8853) ended with `Error: eco.tcl, 165 invalid command name ','` after
   its script's last line, and make deleted its database; the same pass inside a catch, and the release run's
-  build, ended clean, and so did the three passes of 9061d2a's route and of release 1.3's run. The cause is not known (run record "Route
-  with the clock-tree repairs, 5d41aa9 to 5a57ddb").
+  build, ended clean, and so did the three passes of 9061d2a's route and of the runs of releases 1.3 and 1.4. The
+  cause is not known (run record "Route with the clock-tree repairs, 5d41aa9 to 5a57ddb").
 * The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
 
-`make ci` passed at d15dd34, the release record's commit, and again at 8c9a803 and 79dbd45, each on a clean clone
-with an empty HOME and an empty build folder (5 passed, 0 failed, 403 s, 471 s and 409 s).
+`make ci` passed at 13df902, the release run's commit, on a clean clone with an empty HOME and an empty build
+folder (5 passed, 0 failed, 401 s).
 
 ## Use
 
