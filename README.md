@@ -18,7 +18,9 @@ stage from synthesis and ends `SIGNOFF PASS` with the project's own checks passi
 The figures below are that run's. Its database is that of releases 1.3 and 1.2 (tags v1.3 and v1.2), byte for
 byte in DEF and netlist; release 1.4 adds bench frames, an own antenna check and antenna data in the abstract.
 Release 1.1 (tag v1.1) was signed off too, with 0.010 ns of setup slack; release 1.0 (tag v1.0) was not, and its
-misses are in the run record "Release 1.0".
+misses are in the run record "Release 1.0". Two aims outside sign-off are not met and stand in signoff/pending:
+the core_clk skew between registers that exchange data (0.995 ns against about 0.3 ns) and equal byte streams from
+the sky130 reference at its own 85 MHz (4 of 17 cases), both explained under Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
