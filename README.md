@@ -127,8 +127,8 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
   synthesized netlist.
 
-`make ci` passed at 13df902, the release run's commit, on a clean clone with an empty HOME and an empty build
-folder (5 passed, 0 failed, 401 s).
+`make ci` passed at 13df902, the release run's commit, and again at f63642b, each on a clean clone with an empty
+HOME and an empty build folder (5 passed, 0 failed, 401 s and 369 s).
 
 ## Use
 
