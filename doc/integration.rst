@@ -196,8 +196,9 @@ The abstract gives each signal pin the gate and diffusion area that it connects 
 (ANTENNAGATEAREA and ANTENNADIFFAREA, summed from the cells' and SRAMs' LEF) and the block's own wiring on the
 pin's net, layer by layer (ANTENNAPARTIALMETALAREA, the routed length at the layer's width). That wiring counts the
 whole net on each layer, not only the part joined to the pin at that layer, so it is an upper bound, and the cut
-area of its vias (ANTENNAPARTIALCUTAREA) is not given. The abstract has no detail of the metal under its
-obstructions.
+area of its vias (ANTENNAPARTIALCUTAREA) is not given. Inside the block, the GDS has no antenna marker even when
+a diode counts only where it joins the gate at the layer judged (make antenna-strict, release 1.4). The abstract
+has no detail of the metal under its obstructions.
 
 The Liberty models are written in func mode, with test_mode and scan_en at 0, so those two pins have no arcs,
 and shift mode is timed only on the netlist with the shift SDC. hreadyout and hresp are constant and haddr[1:0],
