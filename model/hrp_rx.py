@@ -53,12 +53,12 @@ class SampleStore:
 
 
 def weight(value, shift):
-    """The low eight bits of value >>> shift, as a signed number.
+    """value >>> shift, limited to -128 to 127.
 
     A tap raised by a write after its span read can exceed the shift that finger 0's magnitude set, and its
-    weight then wraps.
+    weight then saturates.
     """
-    return ((value >> shift) + 128) % 256 - 128
+    return max(-128, min(127, value >> shift))
 
 
 class Fingers:
@@ -238,12 +238,15 @@ class TimingReferences:
         p = projections
         self.projections = p
         self.shift = shift
-        # P(0) is negative only when a write turned finger 0's tap between its finger and reference reads,
-        # or wrapped its weight; R is then 0 and c_on keeps the low seven bits
-        self.c_on = (p[2] >> shift) & 0x7F
-        self.c_diff = fec.sat((p[1] - p[3]) >> shift, 10)
-        self.c_on_pay = fec.sat((2 * p[2] + p[1] + p[3]) >> (shift + 1), 10)
-        self.c_diff_pay = fec.sat((2 * (p[1] - p[3]) + p[0] - p[4]) >> (shift + 1), 10)
+        # P(0) is negative only when a write turned finger 0's tap between its finger and reference reads;
+        # every reference is then 0, so none is valid
+        if p[2] < 0:
+            self.c_on = self.c_diff = self.c_on_pay = self.c_diff_pay = 0
+        else:
+            self.c_on = p[2] >> shift
+            self.c_diff = fec.sat((p[1] - p[3]) >> shift, 10)
+            self.c_on_pay = fec.sat((2 * p[2] + p[1] + p[3]) >> (shift + 1), 10)
+            self.c_diff_pay = fec.sat((2 * (p[1] - p[3]) + p[0] - p[4]) >> (shift + 1), 10)
         self.phr_valid = self.c_on >= ON_MIN
         self.pay_valid = self.phr_valid and self.c_on_pay >= ON_PAY_MIN
 

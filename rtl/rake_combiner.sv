@@ -586,7 +586,7 @@ module rake_combiner
       assign slot_load = pop || (push && (count == 2'(k)));
     end else begin : g_top
       assign above     = result;
-      assign slot_load = push && (count == 2'(k + int'(pop)));
+      assign slot_load = push && (count == 2'(2'(k) + pop));
     end
 
     clock_gate u_slot_gate (
@@ -599,7 +599,7 @@ module rake_combiner
     always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n)
         slot_q <= '0;
-      else if (push && (count == 2'(k + int'(pop))))
+      else if (push && (count == 2'(2'(k) + pop)))
         slot_q <= result;
       else
         slot_q <= above;

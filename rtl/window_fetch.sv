@@ -514,7 +514,7 @@ module window_fetch
 
   always_comb begin
     for (int k = 0; k < 8; k++)
-      wb_data[k] = rd_data[3'(k + int'(pipe2_phase))];
+      wb_data[k] = rd_data[3'(3'(k) + pipe2_phase)];
   end
 
   // the last row lands two cycles after this pulse, in time for the

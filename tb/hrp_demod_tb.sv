@@ -34,7 +34,7 @@ module hrp_demod_tb;
 
   // case limits
   localparam int MAX_BEATS  = 1 << 18;
-  localparam int MAX_FRAMES = 24;
+  localparam int MAX_FRAMES = 32;
   localparam int MAX_EXPECT = 1 << 14;
   localparam int MAX_CONFIG = 256;
   localparam int MAX_LATE   = 256;
