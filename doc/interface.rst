@@ -51,7 +51,10 @@ Sample bus
 A beat is accepted at each rising edge of smp_clk at which smp_valid is high, from the fourth rising edge after
 ``smp_rst_n`` rises. The sender keeps smp_valid low until then. Sample k of beat m is sample ``4 m + k``. The ring
 keeps the last 2,048 samples. smp_overflow is updated at each accepted beat and is high after a beat that
-overwrote a row which the core had not released. It keeps its value between beats and is low after reset.
+overwrote a row which the core had not released. It keeps its value between beats and is low after reset. The
+compare is modulo 8,192 rows, so once the writes lead the release count by 4,096 rows or more, which only a
+core_clk far below its rated frequency can cause (65.6 us of beats with core_clk stopped), smp_overflow is free
+until the core has caught up. The block recovers by itself when the clock returns.
 
 CIR write port and SFD event
 ----------------------------
@@ -65,7 +68,9 @@ end of the CIR, and only the writes accepted before the event set the frame's sp
 counted as on the sample bus (modulo 65,536), at which the PHR's first chip arrives through tap 0, so a path at tap
 a brings it a samples later and the frame is combined from ``cir_sfd_sample + span_start``. The span's 32 taps lie
 within taps 0 to 511 (span_start is limited to 0 to 480) and never wrap. cir_sfd_sample must lie no more than
-1,024 samples before the count of samples written when the event is taken, or the frame ends as a late SFD.
+1,024 samples before the count of samples written when the event is taken, or the frame ends as a late SFD. The
+history starts again when either reset ends, so a frame whose sample ``base - 1`` was written before that also
+ends as a late SFD.
 
 Finger selection
 ~~~~~~~~~~~~~~~~
@@ -104,8 +109,10 @@ Each weight component is the finger read's I or Q shifted right arithmetically b
 (8 bits, two's complement). This equals the plan's weight unless a write raised the tap after its span read, so
 that the shifted value lies outside that range. The component is then held at the nearer limit. At K = 7 a tap
 with I = -25,600 gives -200, and the weight's I component is -128. A held weight keeps the sign of its tap, so
-P(0) can be negative only when a write changed finger 0's tap between its finger read and its reference read. R
-is then 0, and c_on, c_diff, c_on_pay and c_diff_pay are all 0, so neither the PHR nor the payload references
+P(0) can be negative only when a write changed finger 0's tap between its finger read and its reference read, or
+when finger 0's weight is held at -128 in I and in Q and its reference tap is -32,768 in both. P(n) is a 24-bit
+two's complement sum, and that one sum, 2^23, wraps to a negative value. R runs from 0 to 16, and when P(0) is
+negative R is 0, and c_on, c_diff, c_on_pay and c_diff_pay are all 0, so neither the PHR nor the payload references
 count as valid. When P(0) is 0, c_on is 0 and the other references follow the plan with R = 0.
 
 Release 1.4's database keeps the earlier outcome of both cases. There each weight component is the low 8 bits of
@@ -157,10 +164,12 @@ effect on this timing.
 The byte FIFO holds 64 bytes. A frame that completes sends exactly L bytes, the last with mac_last, and with
 mac_err when one of its RS blocks was uncorrectable. A frame that is aborted after some of its bytes have entered
 the FIFO is closed: the newest of its bytes still in the FIFO gets mac_last and mac_err, or, when the MAC has
-already taken them all, one byte 0x00 with mac_last and mac_err follows. A frame aborted before any of its bytes
-entered the FIFO sends nothing. A frame whose next byte finds the FIFO full (mac_ready held low for longer than
-the FIFO covers) is aborted in this way, with status 5. The decoder never waits for the FIFO, so a stalled MAC
-cannot hold back the ring: the sample count runs on and the next frame is decoded as usual.
+already taken them all, one byte 0x00 with mac_last and mac_err follows. A byte shown on mac_data has left the FIFO
+and keeps its flags, so when it is the aborted frame's newest byte, one byte 0x00 with mac_last and mac_err follows
+it. A frame aborted before any of its bytes entered the FIFO sends nothing. A frame whose next byte finds the FIFO
+full (mac_ready held low for longer than the FIFO covers) is aborted in this way, with status 5. The decoder never
+waits for the FIFO, so a stalled MAC cannot hold back the ring: the sample count runs on and the next frame is
+decoded as usual.
 
 AHB-Lite slave
 --------------
@@ -207,8 +216,9 @@ The reset values of the loop registers are the defaults of the plan's loops (PHR
 KI_SHIFT 10, SOFT_SHIFT 10; payload: 7, 20, 8, 7). LAST_STATUS codes are 0 ok, 1 bad PHR, 2 RS block
 uncorrectable, 3 late SFD, 4 ring overflow, 5 byte FIFO overflow, 6 sample domain reset. A frame whose last byte
 enters the FIFO ends with 0 or 2, even when a cause of abort arises in the same cycle. When causes of abort meet
-in one cycle, the code is the first of 6, 3, 4, 1 and 5. LAST_LENGTH is the PHR's L, or 0 when the PHR was not
-decoded. Counters count in the core domain from its reset and wrap.
+in one cycle, the code is the first of 6, 3, 4, 1 and 5. LAST_LENGTH is the PHR's L when the PHR was accepted,
+otherwise 0. A frame ends with an error when its LAST_STATUS is not 0, and ERROR_COUNT and IRQ_STATUS.ERROR count
+those frames. Counters count in the core domain from its reset and wrap.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -259,6 +269,8 @@ while a copy is under way                       makes another copy due
 an AHB read while a status renewal loads        the read returns the old or the new renewal whole
 mac_ready low for long                          see Byte stream
 an SFD event during finger selection            ignored and counted
+an abort in the cycle in which a payload        the order is free: PAY_SYMBOLS, NCO_FREQ and TIMING_STEPS may each
+symbol is decided                               include or leave out that symbol
 ==============================================  ================================================================
 
 Resets

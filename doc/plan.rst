@@ -52,6 +52,11 @@ the clock trees.
 Signal format
 -------------
 
+The frame after the SFD follows the HRP UWB PHY of IEEE 802.15.4 (BPM-BPSK, a 0.85 Mb/s PHR with SECDED, a
+6.81 Mb/s payload with RS(63,55)). Where the definitions below differ from the standard's, as for the
+convolutional code's generators and the scrambler's use for hop positions and chip signs, the block receives the
+format defined here.
+
 One sample is taken per chip (499.2 Msample/s). Sample k of a beat (k = 0..3) is ``smp_data[16k+15:16k]``, with
 I in the low byte and Q in the high byte. Sample 0 is the first beat accepted after ``smp_rst_n`` is released.
 
@@ -146,8 +151,10 @@ symbol is padded with zero bits, giving ``n = ceil(8 L / 6)`` message symbols. T
 message symbols is sent as its k message symbols followed by 8 parity symbols. Its first symbol is the
 coefficient of x^(k+7); the parity is ``m(x) x^8 mod g(x)``, highest coefficient first.
 
-The decoder corrects up to four symbol errors in a block. A block is uncorrectable when the error locator's
-degree is above four, or when the number of its roots among the block's k + 8 positions differs from its degree.
+The decoder corrects up to four symbol errors in a block. A block is uncorrectable when the Berlekamp-Massey
+length of its error locator is above four, or when the number of the locator's roots among the block's k + 8
+positions differs from that length. A locator whose top coefficient cancels has a degree below its length and is
+refused.
 An uncorrectable block is passed on as received. The bytes are cut from the corrected message bits, and the pad
 bits are dropped.
 
@@ -165,7 +172,7 @@ Viterbi decoder to the block's last bit               3, or 16 for the payload's
 6-bit symbol, syndromes and start of the decoder      3
 Berlekamp-Massey, iteration i in i + 1 and 9 cycles   108
 error evaluator, iteration i in i + 1 cycles          36
-degree check                                          1
+length check                                          1
 Chien search with Forney values                       k + 8, and 2 more for each root
 decision                                              1
 a short block moved to the end of its buffer          56 - k (1 for a full block)
@@ -227,9 +234,9 @@ after its span read reaches a limit.
 
 The timing loop needs references from the CIR around finger 0, whose address is ``a0 = span_start + d0``. After
 the list is complete, the selector reads the five taps a0 - 2 to a0 + 2 (a tap outside 0 to 511 reads as zero) and
-projects each on finger 0's weight, ``P(n) = w0I I(a0 + n) + w0Q Q(a0 + n)`` (23 bits). P(0) is negative only after
-a CIR write during the selection (interface, Finger selection). R is the smallest r (0 to 15) for which
-``P(0) >> r`` is at most 127. When P(0) is negative, R is 0 and c_on, c_diff, c_on_pay and c_diff_pay are all 0.
+projects each on finger 0's weight, ``P(n) = w0I I(a0 + n) + w0Q Q(a0 + n)`` (24 bits, two's complement).
+P(0) is negative only after a CIR write during the selection (interface, Finger selection). R is the smallest r
+(0 to 16) for which ``P(0) >> r`` is at most 127. When P(0) is negative, R is 0 and c_on, c_diff, c_on_pay and c_diff_pay are all 0.
 Otherwise the references are
 
 * for the PHR, ``c_on = P(0) >> R`` (0 to 127, unsigned) and ``c_diff = sat_10((P(-1) - P(1)) >>> R)``;
@@ -308,7 +315,8 @@ depend on the signal level. In a payload burst of two chips with opposite signs 
 sample, so those bursts are left out.
 
 A 25-bit accumulator adds te. It is cleared at the start of the PHR, at the start of the payload and after each
-step. When it exceeds TE_THRESHOLD of the symbol's segment, step_k = -1 (a step early), and when it falls below
+step. te_k is added before the comparison, so step_k follows from the sum that includes te_k. When the sum
+exceeds TE_THRESHOLD of the symbol's segment, step_k = -1 (a step early), and when it falls below
 -TE_THRESHOLD, step_k = +1 (a step late). Otherwise step_k = 0. The defaults (4 in the PHR, 19 in the payload) let
 the timing drift about 0.1 sample past the dead zone before a step at a sample-clock offset of 40 ppm. The timing
 offset of symbol k is ``toff_k = step_0 + ... + step_{k-2}`` (toff_0 = toff_1 = 0), so a step decided on symbol k
@@ -359,7 +367,9 @@ Performance counters
 COMB_CYCLES counts the core cycles from the first ring read of a frame's first payload window to the decision of
 its last payload symbol, less the cycles in which the fetch has its next ring read ready but the samples of that
 read are not yet written. Stalls for a buffer, for a decision or for the carrier loop are counted. PAY_SYMBOLS
-counts the payload symbols decided. Their ratio is the cost of one payload symbol when samples are waiting, which
+counts the payload symbols decided. An abort that meets a payload symbol being decided leaves the order of its
+count, carrier update and timing step free (interface, Requests that meet). The ratio of COMB_CYCLES to PAY_SYMBOLS is
+the cost of one payload symbol when samples are waiting, which
 must not exceed 15.38 cycles (120 MHz over 7.8 Msymbol/s). At LANES = 4 the lanes take 12 cycles and the fetch 12
 reads, overlapped, and the payload's ring reads never wait for a decision.
 
