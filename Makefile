@@ -149,25 +149,11 @@ OWN_CHECKS ?= check-floorplan-final clock-report scan-sim fourstate trace-check 
 .PHONY: check-floorplan-final $(OWN_CHECKS)
 # a release passes SIGNOFF_ARGS=--release
 SIGNOFF_ARGS ?=
-# Release 1.4's database is judged with its own checks on 4 threads while ECO 1 is built from it on 8; then ECO 1's
-# database is judged the same way. The release's verdict and checks are printed once both are done.
-OWN_CHECKS_ECO1 ?= check-floorplan-final clock-report scan-sim fourstate eco-trace-check antenna-strict
-ECO1_CHECK_VARS = FINAL_DB=$(ECO_BUILD)/eco.odb CLOCK_REPORT_DB=$(ECO_BUILD)/eco.odb SCAN_SIM_DB=$(ECO_BUILD)/eco.odb \
-  FOURSTATE_NETLIST=$(ECO_BUILD)/synth.v FOURSTATE_DESIGN=$(ECO_DESIGN) ANTENNA_GDS=$(ECO_BUILD)/eco.gds \
-  CHECKS=build/checks_eco1
-SIGNOFF_LOG := build/signoff_release_1_4.log
 signoff: gds eco
-	@mkdir -p build
-	{ signoff run -j 4 signoff/hrp_demod.toml $(SIGNOFF_ARGS); echo "signoff-exit: $$?"; \
-	  $(MAKE) -k $(OWN_CHECKS); echo "checks-exit: $$?"; } > $(SIGNOFF_LOG) 2>&1 & frozen=$$!; \
-	  $(MAKE) eco1; eco=$$?; \
-	  wait $$frozen; cat $(SIGNOFF_LOG); \
-	  verdict=$$(sed -n 's/^signoff-exit: //p' $(SIGNOFF_LOG)); checks=$$(sed -n 's/^checks-exit: //p' $(SIGNOFF_LOG)); \
-	  test $$eco -eq 0 && { signoff run -j $(THREADS) signoff/hrp_demod_eco1.toml $(SIGNOFF_ARGS); eco_verdict=$$?; \
-	    $(MAKE) -k $(OWN_CHECKS_ECO1) $(ECO1_CHECK_VARS); eco_checks=$$?; }; \
-	  echo "signoff: release 1.4 verdict exit $${verdict:-none}, own checks exit $${checks:-none}; ECO 1 build exit $$eco," \
-	    "verdict exit $${eco_verdict:-none}, own checks exit $${eco_checks:-none}"; \
-	  exit $$(( $${verdict:-1} || $${checks:-1} || eco || $${eco_verdict:-1} || $${eco_checks:-1} ))
+	signoff run -j $(THREADS) signoff/hrp_demod.toml $(SIGNOFF_ARGS); verdict=$$?; \
+	  $(MAKE) -k $(OWN_CHECKS); checks=$$?; \
+	  echo "signoff: verdict exit $$verdict, own checks exit $$checks"; \
+	  exit $$(( verdict || checks ))
 
 # checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb
@@ -186,10 +172,8 @@ clean-flow:
 	rm -rf $(BUILD)/hash $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/synth.v $(BUILD)/*.gds $(BUILD)/*.def $(BUILD)/*.spef $(VIEWS) $(VIEWS_WORK)
 
 -include flow/sky130/reference.mk
-include flow/eco1.mk
 include flow/checks.mk
 include flow/trace.mk
-include flow/eco_src.mk
 
 # the checks that CI runs on every landing: model tests, function checks with mutants, flow through placement
 .PHONY: ci

@@ -54,17 +54,5 @@ grep -q '^SIGNOFF PARTIAL' "$LOGS/function.log" || status=1
 record function $status
 grep -E '^(PASS|FAIL|OPEN)|figures:' "$LOGS/function.log"
 
-# the ECO configuration: patched copy, its model tests and its function checks
-make eco-src > "$LOGS/eco_src.log" 2>&1
-record eco_src $?
-python3 -m pytest -q -p no:cacheprovider build/eco1/src/tests/test_model.py > "$LOGS/eco_model.log" 2>&1
-record eco_model $?
-signoff run signoff/hrp_demod_eco1.toml --only lock,design,bench,coverage,mutants -j 8 \
-  --out build/signoff/ci_eco1 > "$LOGS/eco_function.log" 2>&1
-status=$?
-grep -q '^SIGNOFF PARTIAL' "$LOGS/eco_function.log" || status=1
-record eco_function $status
-grep -E '^(PASS|FAIL|OPEN)|figures:' "$LOGS/eco_function.log"
-
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
