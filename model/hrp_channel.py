@@ -4,11 +4,12 @@ CHIP_RATE_HZ = 499.2e6
 CARRIER_HZ = 6489.6e6
 PULSE_ROLLOFF = 0.5
 PULSE_SPAN = 6
+PULSE_GAUSSIAN_FWHM = 1.0
 CIR_TAPS = 512
 NCO_UNITS_PER_PPM = CARRIER_HZ * 1e-6 / CHIP_RATE_HZ * 2.0 ** 32
 
 
-def pulse(t):
+def raised_cosine_pulse(t):
     """Raised-cosine pulse (roll-off 0.5, one chip period, about 2 ns wide); t in chips."""
     t = np.asarray(t, dtype=float)
     beta = PULSE_ROLLOFF
@@ -21,11 +22,54 @@ def pulse(t):
     return np.where(np.abs(t) <= PULSE_SPAN, value, 0.0)
 
 
+def root_raised_cosine_pulse(t):
+    """IEEE 802.15.4 HRP reference pulse (root raised cosine, roll-off 0.5, one chip), peak 1."""
+    t = np.asarray(t, dtype=float)
+    beta = PULSE_ROLLOFF
+    peak = 1.0 - beta + 4.0 * beta / np.pi
+    scaled = 4.0 * beta * t
+    singular = np.abs(np.abs(scaled) - 1.0) < 1e-9
+    centre = np.abs(t) < 1e-9
+    safe_t = np.where(centre | singular, 1.0, t)
+    value = (np.sin(np.pi * safe_t * (1.0 - beta)) + 4.0 * beta * safe_t * np.cos(np.pi * safe_t * (1.0 + beta))) \
+        / (np.pi * safe_t * (1.0 - (4.0 * beta * safe_t) ** 2))
+    edge = beta / np.sqrt(2.0) * ((1.0 + 2.0 / np.pi) * np.sin(np.pi / (4.0 * beta))
+                                  + (1.0 - 2.0 / np.pi) * np.cos(np.pi / (4.0 * beta)))
+    value = np.where(singular, edge, value)
+    value = np.where(centre, peak, value)
+    return np.where(np.abs(t) <= PULSE_SPAN, value / peak, 0.0)
+
+
+def triangular_pulse(t):
+    """Triangle two samples wide at its base, peak 1."""
+    t = np.asarray(t, dtype=float)
+    return np.clip(1.0 - np.abs(t), 0.0, None)
+
+
+def gaussian_pulse(t):
+    """Gaussian pulse of one chip full width at half maximum, peak 1."""
+    t = np.asarray(t, dtype=float)
+    sigma = PULSE_GAUSSIAN_FWHM / (2.0 * np.sqrt(2.0 * np.log(2.0)))
+    value = np.exp(-0.5 * (t / sigma) ** 2)
+    return np.where(np.abs(t) <= PULSE_SPAN, value, 0.0)
+
+
+PULSES = {
+    "raised_cosine": raised_cosine_pulse,
+    "root_raised_cosine": root_raised_cosine_pulse,
+    "triangular": triangular_pulse,
+    "gaussian": gaussian_pulse,
+}
+
+
 class Channel:
-    """Paths as (delay in samples from the CIR reference, complex gain)."""
+    """Paths as (delay in samples from the CIR reference, complex gain).
+
+    pulse names the chip pulse, one of PULSES.
+    """
 
     def __init__(self, paths, cfo_ppm=0.0, sco_ppm=0.0, phase=0.0, amplitude=48.0, noise_sigma=0.0,
-                 cir_peak=24000.0, cir_noise_sigma=0.0):
+                 cir_peak=24000.0, cir_noise_sigma=0.0, pulse="raised_cosine"):
         self.paths = [(float(delay), complex(gain)) for delay, gain in paths]
         self.cfo_ppm = cfo_ppm
         self.sco_ppm = sco_ppm
@@ -34,6 +78,7 @@ class Channel:
         self.noise_sigma = noise_sigma
         self.cir_peak = cir_peak
         self.cir_noise_sigma = cir_noise_sigma
+        self.pulse = PULSES[pulse]
 
     @property
     def nco_freq(self):
@@ -45,7 +90,7 @@ class Channel:
         delays = np.asarray(delays, dtype=float)
         total = np.zeros(delays.shape, dtype=complex)
         for delay, gain in self.paths:
-            total += gain * pulse(delays - delay)
+            total += gain * self.pulse(delays - delay)
         return total
 
     def render(self, chips, count, origin, rng):
@@ -63,7 +108,7 @@ class Channel:
                 centre = (chip_index + delay) * stretch
                 samples = np.floor(centre)[:, None] + offsets[None, :]
                 t = samples / stretch - chip_index[:, None] - delay
-                contribution = gain * chip_value[:, None] * pulse(t)
+                contribution = gain * chip_value[:, None] * self.pulse(t)
                 index = samples.astype(np.int64) + origin
                 keep = (index >= 0) & (index < count)
                 np.add.at(signal, index[keep], contribution[keep])
