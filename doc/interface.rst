@@ -188,7 +188,7 @@ offset   name              access  reset        fields
                                                 [27:24] SOFT_SHIFT, for the PHR
 0x014    PAY_LOOP          RW      0x07081407   the same fields for the payload
 0x018    PHR_TE_THRESHOLD  RW      0x00000004   [23:0] timing step threshold in symbols, PHR
-0x01C    PAY_TE_THRESHOLD  RW      0x00000013   [23:0] timing step threshold in symbols, payload
+0x01C    PAY_TE_THRESHOLD  RW      0x00000004   [23:0] timing step threshold in symbols, payload
 0x020    NCO_FREQ_INIT     RW      0x00000000   [31:0] NCO frequency at the start of a frame
 0x024    IRQ_ENABLE        RW      0x00000000   [0] DONE, [1] ERROR
 0x028    IRQ_STATUS        RW1C    0x00000000   [0] DONE: a frame ended, [1] ERROR: a frame ended with an error

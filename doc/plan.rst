@@ -304,19 +304,45 @@ err is zero when finger 0 keeps the timing at which the CIR was taken, not merel
 so a single path between two samples does not bias it. On a single path the dead zone is about half a sample wide,
 so a whole-sample step lands inside it and is not undone. Its width follows the channel, and on some two-path
 channels it is much wider or narrower (design review, DR-13). Because te is only a sign, the loop's speed does not
-depend on the signal level. In a payload burst of two chips with opposite signs the on-time arm fades near half a
-sample, so those bursts are left out.
+depend on the signal level. In a payload burst of two chips with opposite signs the on-time arm fades at 0.6 to 0.7
+sample (table below), so those bursts are left out.
 
 A 25-bit accumulator adds te. It is cleared at the start of the PHR, at the start of the payload and after each
 step. When it exceeds TE_THRESHOLD of the symbol's segment, step_k = -1 (a step early), and when it falls below
--TE_THRESHOLD, step_k = +1 (a step late). Otherwise step_k = 0. The defaults (4 in the PHR, 19 in the payload) let
-the timing drift about 0.1 sample past the dead zone before a step at a sample-clock offset of 40 ppm. The timing
-offset of symbol k is ``toff_k = step_0 + ... + step_{k-2}`` (toff_0 = toff_1 = 0), so a step decided on symbol k
-moves the windows from symbol k+2 on, and combining symbol k+2 waits for the decision of symbol k. In the PHR the
-fetch of symbol k+2 waits for it too. A payload window has room to spare, so the fetch reads symbol k+2's window
+-TE_THRESHOLD, step_k = +1 (a step late). Otherwise step_k = 0. The timing offset of symbol k is
+``toff_k = step_0 + ... + step_{k-2}`` (toff_0 = toff_1 = 0), so a step decided on symbol k moves the windows from
+symbol k+2 on, and combining symbol k+2 waits for the decision of symbol k. In the PHR the fetch of symbol k+2
+waits for it too. A payload window has room to spare, so the fetch reads symbol k+2's window
 one sample early with the offset of symbol k+1, and the step of symbol k moves the crossbar's index instead. The
 ring reads then never wait for a decision. To keep the lanes' wait short, the terms of te are formed for each
 candidate as its arms arrive, and the decision only selects one.
+
+The defaults (4 in the PHR and 4 in the payload) are set for a sample-clock offset of 40 ppm, at which the timing
+drifts 0.0205 sample a PHR symbol and 0.00256 sample a payload symbol. In the PHR every symbol gives te, so a step
+comes about 6 symbols, or 0.12 sample, after the timing leaves the dead zone. The PHR's 16-chip bursts do not fade.
+In the payload only the same-sign bursts give te, about every second symbol, so a step comes about
+(2 T + 3) x 0.00256 sample past the zone's edge: T + 1 counts of te, and the two symbols before a step reaches the
+windows. With T = 4 that is 0.028 sample.
+
+The payload window must step before the on-time value of an opposite-sign burst, ``2 g(t) - g(t - 1) - g(t + 1)``
+for a chip pulse g and a timing error of t samples, passes zero. After the step the error is t - 1, which must lie
+inside the zone on the other side, so the step must not come before 1 less the zone's edge either. On a single path
+at 40 ppm (run record "Payload timing loop at 40 ppm"), in samples:
+
+========================================  ==========  ==========  ================  ===========  =============
+chip pulse                                zone edge   fade        step, expected    margin       step, model
+========================================  ==========  ==========  ================  ===========  =============
+raised cosine, roll-off 0.5               0.525       0.671       0.553             0.118        0.52 to 0.56
+root raised cosine, roll-off 0.5          0.525       0.615       0.553             0.062        0.53 to 0.59
+triangle two samples wide                 0.585       0.667       0.613             0.054        0.57 to 0.64
+Gaussian, one chip at half maximum        0.560       0.625       0.588             0.037        0.56 to 0.63
+========================================  ==========  ==========  ================  ===========  =============
+
+The zone edge is the error at which half of the same-sign bursts give te (noiseless), the fade is where the
+on-time value above passes zero, the expected step is the edge plus 0.028, and the margin is the fade less the
+expected step. The model's steps spread by up to 0.07 sample with the pattern of same-sign bursts and the carrier phase, so the latest
+step of the Gaussian pulse reaches its fade. A lower threshold steps earlier, but on channels whose zone is narrower
+than a sample (design review, DR-13) it makes a step and its return more likely.
 
 Symbol metrics and Viterbi decoder
 ----------------------------------

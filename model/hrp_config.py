@@ -20,7 +20,7 @@ class LoopGains:
 
 # loop defaults, the reset values of PHR_LOOP, PAY_LOOP and the two thresholds
 PHR_GAINS = LoopGains(pd_shift=10, kp_shift=21, ki_shift=10, soft_shift=10, te_threshold=4)
-PAY_GAINS = LoopGains(pd_shift=7, kp_shift=20, ki_shift=8, soft_shift=7, te_threshold=19)
+PAY_GAINS = LoopGains(pd_shift=7, kp_shift=20, ki_shift=8, soft_shift=7, te_threshold=4)
 
 CTRL = 0x004
 SCR_SEED = 0x008

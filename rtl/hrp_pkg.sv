@@ -29,7 +29,7 @@ package hrp_pkg;
   // packed in field order: pd_shift, kp_shift, ki_shift, soft_shift, te_threshold
   localparam loop_gains_t PHR_GAINS_DEFAULT = {4'd10, 5'd21, 5'd10, 4'd10, 24'd4};
 
-  localparam loop_gains_t PAY_GAINS_DEFAULT = {4'd7, 5'd20, 5'd8, 4'd7, 24'd19};
+  localparam loop_gains_t PAY_GAINS_DEFAULT = {4'd7, 5'd20, 5'd8, 4'd7, 24'd4};
 
   // packed in field order: enable, scr_seed, span_pre, phr, pay, nco_freq_init
   localparam cfg_t CFG_DEFAULT = {1'b1, 15'h5A5A, 5'd8, PHR_GAINS_DEFAULT, PAY_GAINS_DEFAULT, 32'd0};

@@ -588,7 +588,7 @@ module hrp_demod_tb;
     expect_read(REG_PHR_LOOP, 32'h0A0A_150A, what);
     expect_read(REG_PAY_LOOP, 32'h0708_1407, what);
     expect_read(REG_PHR_TE_THRESHOLD, 32'h0000_0004, what);
-    expect_read(REG_PAY_TE_THRESHOLD, 32'h0000_0013, what);
+    expect_read(REG_PAY_TE_THRESHOLD, 32'h0000_0004, what);
     expect_read(REG_NCO_FREQ_INIT, 32'h0000_0000, what);
     expect_read(REG_IRQ_ENABLE, 32'h0000_0000, what);
     expect_read(REG_IRQ_STATUS, 32'h0000_0000, what);

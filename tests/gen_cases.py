@@ -25,7 +25,7 @@ TRACKING = [
     (config.PHR_LOOP, 0x0A0A150A),
     (config.PAY_LOOP, 0x07081407),
     (config.PHR_TE_THRESHOLD, 4),
-    (config.PAY_TE_THRESHOLD, 19),
+    (config.PAY_TE_THRESHOLD, 4),
 ]
 
 
