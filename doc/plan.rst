@@ -236,8 +236,8 @@ The timing loop needs references from the CIR around finger 0, whose address is 
 the list is complete, the selector reads the five taps a0 - 2 to a0 + 2 (a tap outside 0 to 511 reads as zero) and
 projects each on finger 0's weight, ``P(n) = w0I I(a0 + n) + w0Q Q(a0 + n)`` (24 bits, two's complement).
 P(0) is negative only after a CIR write during the selection (interface, Finger selection). R is the smallest r
-(0 to 16) for which ``P(0) >> r`` is at most 127. When P(0) is negative, R is 0 and c_on, c_diff, c_on_pay and c_diff_pay are all 0.
-Otherwise the references are
+(0 to 16) for which ``P(0) >> r`` is at most 127. When P(0) is negative, R is 0 and c_on, c_diff, c_on_pay and
+c_diff_pay are all 0. Otherwise the references are
 
 * for the PHR, ``c_on = P(0) >> R`` (0 to 127, unsigned) and ``c_diff = sat_10((P(-1) - P(1)) >>> R)``;
 * for the payload, whose two-chip bursts overlap through the channel,
