@@ -7,8 +7,13 @@ source flow/rc.tcl
 source flow/repair_tools.tcl
 set_dont_use $dont_use
 
+# The repairs below reroute incrementally after each change. With -allow_congestion a reroute that leaves a
+# gcell over capacity goes on, and the whole route after the repairs stops the stage instead: on 8102f7b's
+# placement at 4 threads repair_design's first reroute stopped on one track over capacity in the crossbar
+# (GRT-0232), which later reroutes had the chance to clear.
 set_route_layers
-global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/5_1_grt_congestion.rpt \
+  -verbose
 
 # repair with global-route parasitics, then reroute what moved
 estimate_parasitics -global_routing
@@ -31,14 +36,16 @@ puts "grt: [buffer_weak_drivers grt_drv_buf] drivers buffered after the reroute"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_drivers.rpt
 
+# a whole route of the repaired placement, which stops on any gcell over capacity (GRT-0232)
+global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt_congestion_final.rpt -verbose
+
 # antennas
 repair_antennas $antenna_cell -iterations $antenna_iterations
 check_placement -verbose
 global_connect
 check_antennas -report_file $build/5_1_grt_antennas.rpt
 
-# judged before detailed routing: the router stops on overflow, and setup may miss by little; the
-# estimate is kept to compare with extraction
+# judged before detailed routing: setup may miss by little; the estimate is kept to compare with extraction
 estimate_parasitics -global_routing -spef_file $build/5_1_grt.spef
 report_slack $build/5_1_grt_slack.rpt
 report_design_area
