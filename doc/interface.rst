@@ -280,7 +280,10 @@ core_rst_n        The core domain clears everything it holds: the frame in progr
                   its defaults until a copy from the register file arrives, which is due when the core leaves
                   reset. The span peak returns to address 0, and the CIR store keeps its taps. The core then seeds
                   W from the synchronized write count and R from W (holding no row) before it raises ring-ready.
-                  The register file keeps its last status copy until the next renewal.
+                  The register file keeps its last status copy until the next renewal. A renewal under way when
+                  the reset falls is loaded whole or not at all. The core takes its next status snapshot and its
+                  configuration copy only after the register file has seen the reset with neither handshake
+                  under way.
 hresetn           The register file returns to its reset values and irq falls. The core keeps its configuration
                   copy, and no copy is due until the next configuration write. The status renewal resumes once
                   hresetn rises, and the next one brings the core's current status back.

@@ -404,6 +404,7 @@ hclk                           core_clk       configuration, held registers qual
                                               acknowledge handshake
 core_clk                       hclk           status, counters and events, the same handshake; core domain in
                                               reset, synchronizer
+hclk                           core_clk       core reset seen with both handshakes idle, synchronizer
 core_rst_n, smp_rst_n          own domain     reset synchronizer, bypassed by test_mode
 =============================  =============  ====================================================================
 

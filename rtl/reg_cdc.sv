@@ -16,14 +16,24 @@ module reg_cdc
 );
 
   // each side waits until its synchronizers show the other side
-  logic [1:0] core_alive;
+  logic core_up;
+  logic core_ready;
+  logic core_gone_sync;
   logic [2:0] hclk_alive;
 
+  // a core reset can cut off a handshake that the hclk side still finishes, so after the reset the core
+  // raises core_up only on core_gone, and takes snapshots and loads copies only once core_gone has fallen
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_alive <= '0;
+      core_up <= 1'b0;
+      core_ready <= 1'b0;
     end else begin
-      core_alive <= {core_alive[0], 1'b1};
+      if (core_gone_sync) begin
+        core_up <= 1'b1;
+      end
+      if (core_up & ~core_gone_sync) begin
+        core_ready <= 1'b1;
+      end
     end
   end
 
@@ -45,6 +55,7 @@ module reg_cdc
   logic status_ack;
   logic status_ack_sync;
   logic core_running_sync;
+  logic core_gone;
 
   sync_cell #(.WIDTH(1)) u_cfg_request_sync (
     .clk   (core_clk),
@@ -77,8 +88,15 @@ module reg_cdc
   sync_cell #(.WIDTH(1)) u_core_state_sync (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     (core_alive[1]),
+    .d     (core_up),
     .q     (core_running_sync)
+  );
+
+  sync_cell #(.WIDTH(1)) u_core_gone_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (core_gone),
+    .q     (core_gone_sync)
   );
 
   // configuration copy, hclk side
@@ -91,7 +109,7 @@ module reg_cdc
 
   // hclk_alive[2] hides the rise that the synchronizer shows after an hclk reset alone
   assign core_left_reset = core_running_sync & ~running_seen & hclk_alive[2];
-  assign copy_start = copy_due & ~cfg_request & ~cfg_ack_sync & hclk_alive[2];
+  assign copy_start = copy_due & ~cfg_request & ~cfg_ack_sync & core_running_sync & hclk_alive[2];
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -101,9 +119,10 @@ module reg_cdc
     end else begin
       running_seen <= core_running_sync;
       copy_due <= (copy_due & ~copy_start) | cfg_written | core_left_reset;
+      // a copy cut off by a core reset is dropped, and the core's leaving reset makes it due again
       if (copy_start) begin
         cfg_request <= 1'b1;
-      end else if (cfg_ack_sync) begin
+      end else if (cfg_ack_sync | ~core_running_sync) begin
         cfg_request <= 1'b0;
       end
     end
@@ -125,7 +144,7 @@ module reg_cdc
   logic cfg_load;
   logic cfg_core_clk;
 
-  assign cfg_load = cfg_request_sync & ~cfg_ack & ~core_busy;
+  assign cfg_load = cfg_request_sync & ~cfg_ack & ~core_busy & core_ready;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -160,7 +179,7 @@ module reg_cdc
   status_t status_events;
   status_t status_snapshot;
 
-  assign snapshot_take = ~status_request & ~status_ack_sync & core_alive[1];
+  assign snapshot_take = ~status_request & ~status_ack_sync & core_ready;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -217,6 +236,18 @@ module reg_cdc
       end else if (!status_request_sync) begin
         status_ack <= 1'b0;
       end
+    end
+  end
+
+  // core seen in reset with both handshakes idle; a status request taken in before the reset shows in
+  // status_request_sync no later than the reset shows in core_running_sync
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      core_gone <= 1'b0;
+    end else if (core_running_sync) begin
+      core_gone <= 1'b0;
+    end else if (~cfg_request & ~cfg_ack_sync & ~status_request_sync & ~status_ack & hclk_alive[2]) begin
+      core_gone <= 1'b1;
     end
   end
 

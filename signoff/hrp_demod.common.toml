@@ -37,8 +37,8 @@ reason = "registers are word-aligned and every transfer reads or writes the whol
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.beat_gray", "u_ring.rel_gray", "u_fetch.ring_ready", "u_reg_cdc.cfg_request", "u_reg_cdc.cfg_ack", "u_reg_cdc.status_request", "u_reg_cdc.status_ack", "u_reg_cdc.core_alive[1]", "u_ring.port_open"]
-reason = "Gray write and release counts, the ring-ready flag, the two request and acknowledge handshakes, and each domain's out-of-reset flag, each through a two-stage synchronizer"
+from = ["u_ring.beat_gray", "u_ring.rel_gray", "u_fetch.ring_ready", "u_reg_cdc.cfg_request", "u_reg_cdc.cfg_ack", "u_reg_cdc.status_request", "u_reg_cdc.status_ack", "u_reg_cdc.core_up", "u_reg_cdc.core_gone", "u_ring.port_open"]
+reason = "Gray write and release counts, the ring-ready flag, the two request and acknowledge handshakes, each domain's out-of-reset flag and the AHB side's answer to a core reset, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
