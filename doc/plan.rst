@@ -202,6 +202,13 @@ The smp_clk side flags an overflow when it writes a beat whose row lies 256 or m
 while the core's ring-ready flag is set (interface document, Resets). The core aborts a frame with a ring
 overflow when ``(W div 8) - (H div 8)``, taken modulo 8,192 and read as unsigned below 4,096, reaches 256.
 
+The first payload read waits for the decoded PHR, while H stays at symbol 20. In the testbench cases the wait is
+86 cycles from the read of the last PHR window at LANES = 4 and 70 at LANES = 6, which is the lanes' work on
+that candidate and 38 cycles of decoding, and about 360 samples arrive in it. By then the PHR fetch reads each
+window as soon as it is written, because the lanes take 96 cycles a PHR symbol at LANES = 4 while its 512
+samples take 123.1 cycles to arrive, so the 1,920 samples that R can leave behind at the SFD event are made up
+within 18 symbols. The ring so holds at most about 850 samples (106 rows) during the wait.
+
 A window that starts at sample s reads six rows. Read r (r = 0..5) addresses bank b at
 ``(s + 8 r)[10:3] + (b < (s + 8 r)[2:0])`` and returns samples ``s + 8 r`` to ``s + 8 r + 7``, which a rotation by
 s[2:0] puts in order. A window is read only when ``W - (s + 48)``, taken modulo 65,536, is below 32,768, so a
@@ -345,7 +352,8 @@ has no other effect. A frame runs through these steps.
 2. The fetch checks that sample ``base - 1`` is not older than the release count (row ``(base - 1) div 8`` at or
    after R). Otherwise the frame ends as a late SFD.
 3. The 21 PHR symbols are combined and decoded. A bad PHR ends the frame. Otherwise the payload symbol count
-   ``6 (n + 8 b) + 2`` follows from L.
+   ``6 (n + 8 b) + 2`` follows from L. No payload window is read before the PHR is accepted, so a frame with a
+   bad PHR leaves the counters and both loops as PHR symbol 20 left them.
 4. The payload symbols are combined and decoded, and the bytes enter the byte FIFO.
 5. The frame ends when its last byte enters the FIFO, with mac_err set on that byte if an RS block was
    uncorrectable.

@@ -25,6 +25,8 @@ RING_SAMPLES = 2048
 RING_HISTORY = 1024
 FIFO_BYTES = 64
 SELECT_CYCLES = 40
+# from the last PHR window's combine to the first payload read, which waits for the decoded length
+PHR_DECODE_CYCLES = 38
 CORE_PERIOD_PS = 8333
 
 STATUS_OK = 0
@@ -126,6 +128,8 @@ def overflow_symbol(base, event_sample, symbols, clock, lanes, phr_extra, pay_cy
             return k
         now = clock.after(now, cycles)
         now = max(now, clock.after((start + nsym // 2 + 7 * ncpb + rx.WINDOW) / SAMPLE_RATE_HZ, cycles / 2))
+        if k == tx.PHR_SYMBOLS - 1:
+            now = clock.after(now, PHR_DECODE_CYCLES)
     return None
 
 
@@ -315,7 +319,8 @@ def frame_outcome(config, fields, store, cir, context, trace=None, title="", lat
         return cases.Expectation(STATUS_RING_OVERFLOW, result.length, entered, entered=len(entered)), result
 
     if result.status == rx.STATUS_BAD_PHR:
-        return cases.Expectation(STATUS_BAD_PHR, 0, [], NONE, NONE, NONE, 0, 0), result
+        return cases.Expectation(STATUS_BAD_PHR, 0, [], result.steps_early, result.steps_late, result.nco_freq,
+                                 0, 0), result
 
     words = result.byte_words
     if fields.smp_reset_at_beat != NONE:

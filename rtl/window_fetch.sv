@@ -316,7 +316,7 @@ module window_fetch
   logic [2:0] rd_row;
 
   assign read_free = !rd_en || (rd_row == 3'd5);
-  assign sym_ok    = sym_phr || (pay_len_valid ? (pay_index < pay_symbols) : (pay_index < 11'd61));
+  assign sym_ok    = sym_phr || (pay_len_valid && (pay_index < pay_symbols));
   assign issue     = (state == FETCH_RUN) && !frame_abort && read_free && (!buf_full[fill_buf] || buf_release[fill_buf])
                      && settled && avail && (applied == target) && sym_ok;
 
