@@ -187,4 +187,20 @@ DR-24  medium    Found on a proposed fetch of five reads a  Not adopted: the fet
                  against the lanes' floor of 12, because    listed in the README.
                  it leaves out the fetch's waits for
                  samples while the lanes work.
+DR-25  high      Found after the freeze: at a sample-clock  The payload threshold's default is 4,   run idle_long: four 127-byte
+                 offset of 40 ppm, the plan's design        so that a step comes about 0.03 sample  frames on one path at +40
+                 point, the payload threshold of 19 let     past the zone's edge, ahead of the      and -40 ppm with the
+                 the window reach 0.6 to 0.7 sample         fade for the four chip pulses of the    triangular and the root
+                 before a step, where opposite-sign         plan's table (plan, Timing loop). On    raised cosine pulse, each
+                 two-chip bursts fade. With the IEEE        multipath channels at 0 ppm it steps    to decode with no RS
+                 802.15.4 reference pulse every noiseless   more often (README, weaknesses).        correction; run record
+                 127-byte frame needed RS corrections and                                           "Payload timing loop at 40
+                 some were lost.                                                                    ppm"
+DR-26  high      Found after the freeze: a core reset of    After a core reset the core takes no    own check cdc-reset: resets
+                 up to about 20 ns that fell while the AHB  snapshot and loads no configuration     of each domain alone, 5 to
+                 side held a status request left the        until the AHB side has answered that    30 ns wide at 200 offsets
+                 handshake out of step, so the register     it holds no request in flight           from each handshake's
+                 file could load a snapshot within 8 ns of  (interface, Resets).                    request, with any load within
+                 its change, and the configuration copy                                             8 ns of its source's change
+                 the same.                                                                          failing
 =====  ========  =========================================  ======================================  ===========================
