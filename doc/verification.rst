@@ -417,6 +417,9 @@ check                             what it does
                                   with scan, in shift mode, and checks each scan_out against the chain length
 ``make fourstate``                Icarus four-state simulation of the synthesized netlist with the three resets;
                                   no control output may be unknown after its reset has acted
+``make fetch-fourstate``          Icarus four-state simulation of the window fetch's RTL over eight frames with
+                                  a behavioural ring; no window row and no control output may be unknown after
+                                  reset, and the windows must take all eight rotations
 ``make check-floorplan``          holds the placed design and the flow settings to the floorplan and scan targets
 ``make clock-report``             skew, insertion delay and fanout of each routed clock tree
 ``make reference-check``          the sky130 reference, with core_clk at 85 MHz, and the IHP netlist at the
@@ -459,6 +462,15 @@ rerun when it changes. With the flags of ``make fourstate`` it stops on:
 * packed-array parameters in rtl/gf64_inv.sv (line 36) and rtl/phr_decode.sv (line 14),
 * the ``'{default: 1'b0}`` resets of the unpacked buffer-choice copies in rtl/rake_combiner.sv (lines 340
   and 341).
+
+The window fetch compiles in Icarus on its own, so ``make fetch-fourstate`` runs its RTL with the package, the
+clock gate wrapper and the kit cell models. Eight frames of 21 PHR symbols and 4 payload symbols start one sample
+apart, so the PHR windows take each rotation once (400 windows, 2,400 rows). Every row that reaches a window
+buffer must hold eight consecutive samples, and a PHR window must start at ``base - 1`` modulo 8. The check runs
+in CI and fails on a missing tool, a compile error, a time-out or a log without its summary and verdict. It
+passes on the RTL of 8102f7b. With the rotation index written as the signed ``3'(k + int'(pipe2_phase))`` in a
+copy of rtl/window_fetch.sv, every one of the 2,400 rows held unknown lanes (the first read
+``xxxxxxxxxxxxa41ba41aa419a418xxxx``) and the check failed.
 
 Each check was seen to fail on a bad input: a netlist with two chain links swapped, a chains file with a wrong
 length, an RTL copy with the mac_valid reset removed, a settings file with a wrong macro orientation, a placed

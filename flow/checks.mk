@@ -1,4 +1,4 @@
-.PHONY: scan-sim fourstate antenna-strict antenna-strict-bad
+.PHONY: scan-sim fourstate fetch-fourstate antenna-strict antenna-strict-bad
 
 BUILD ?= build/flow
 DESIGN ?= design.json
@@ -20,6 +20,11 @@ FOURSTATE_DESIGN ?= $(DESIGN)
 FOURSTATE_NETLIST ?= $(BUILD)/synth.v
 fourstate:
 	python3 scripts/fourstate_sim.py --design $(FOURSTATE_DESIGN) --netlist $(FOURSTATE_NETLIST) --out $(CHECKS)/fourstate
+
+# the window fetch's RTL in Icarus, which the whole block's RTL does not compile in; no unknown window data
+# at any rotation
+fetch-fourstate:
+	python3 scripts/fetch_fourstate.py --design $(FOURSTATE_DESIGN) --out $(CHECKS)/fetch_fourstate
 
 # the kit's antenna rules with a diode counted only where it joins the gate at the layer judged; the second
 # target judges a made-up inverter with a Metal1 plate on its input and must fail

@@ -29,6 +29,10 @@ record() {
 python3 -m pytest -q -p no:cacheprovider tests/test_model.py > "$LOGS/model.log" 2>&1
 record model $?
 
+# the window fetch's RTL in a four-state simulator
+make fetch-fourstate > "$LOGS/fetch_fourstate.log" 2>&1
+record fetch_fourstate $?
+
 # function checks and mutants, beside the flow: 6 cores here, 8 in the flow
 signoff run signoff/hrp_demod.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci > "$LOGS/function.log" 2>&1 &
