@@ -420,6 +420,10 @@ check                             what it does
 ``make fetch-fourstate``          Icarus four-state simulation of the window fetch's RTL over eight frames with
                                   a behavioural ring; no window row and no control output may be unknown after
                                   reset, and the windows must take all eight rotations
+``make cdc-reset``                timed simulation of reg_cdc with the kit cell models through resets of
+                                  core_rst_n or hresetn alone, 5 to 30 ns wide, at 200 offsets from the rise of
+                                  either handshake's request; no held value may be loaded within 8 ns of its
+                                  change, and every value taken must be loaded
 ``make check-floorplan``          holds the placed design and the flow settings to the floorplan and scan targets
 ``make clock-report``             skew, insertion delay and fanout of each routed clock tree
 ``make reference-check``          the sky130 reference, with core_clk at 85 MHz, and the IHP netlist at the
@@ -471,6 +475,37 @@ in CI and fails on a missing tool, a compile error, a time-out or a log without 
 passes on the RTL of 8102f7b. With the rotation index written as the signed ``3'(k + int'(pipe2_phase))`` in a
 copy of rtl/window_fetch.sv, every one of the 2,400 rows held unknown lanes (the first read
 ``xxxxxxxxxxxxa41ba41aa419a418xxxx``) and the check failed.
+
+``make cdc-reset`` runs reg_cdc in Icarus with the reset synchronizer in front of it, core_clk at 8.333 ns and
+hclk at 20 ns, as the testbench phases them. The core's status changes in every cycle and a configuration write
+comes every fifth hclk cycle, the first one at the second edge after hresetn rises, so both handshakes run
+without pause and every value that they carry differs from the one before. Each of four sweeps times a reset of
+one domain from the rise of one request: widths of 5 to 30 ns in steps of 2.5 ns, offsets of 0 to 99.5 ns in
+steps of 0.5 ns, and 1.5 us between resets. core_rst_n is released at any time and hresetn 1 ns after an hclk
+edge, because it is released synchronously. The check fails when a side loads a held value (the status snapshot
+or the configuration copy register) less than 8 ns after it changed, which the crossings' maximum delay does not
+cover, when a value is replaced before it was loaded, unless a reset of the side that took it came in between,
+and when either handshake loads nothing in the 1 us after a reset ends.
+
+On the RTL of 8102f7b the check failed on the status handshake after core resets of up to 22.5 ns. The core took
+its first snapshot after the reset while the register file still answered the request that the reset had cut
+off, so the new snapshot was dropped, and a later one was loaded as little as 0.066 ns after it changed. The
+configuration handshake and every hclk reset passed.
+
+==================  ======  =======  ===========================  ==============================
+reset, timed from   points  failing  status: loads within 8 ns,   configuration: loads within
+                                     snapshots never loaded       8 ns, copies never loaded
+==================  ======  =======  ===========================  ==============================
+core_rst_n, status  2,200   102      67, 102                      0, 0
+core_rst_n, config  2,200   100      68, 100                      0, 0
+hresetn, status     2,200   0        0, 0                         0, 0
+hresetn, config     2,200   0        0, 0                         0, 0
+==================  ======  =======  ===========================  ==============================
+
+The failing points lie at every core reset width from 5 to 20 ns (27, 23, 20, 15, 10, 6 and 1 of 200 offsets
+when timed from the status request) and at 22.5 ns for one offset from the configuration request. With hclk's
+status request synchronizer left out of hresetn in a copy of rtl/reg_cdc.sv, the hresetn sweeps failed at 136
+and 75 points, so they see a stale request on the hclk side. The check takes about 20 s.
 
 Each check was seen to fail on a bad input: a netlist with two chain links swapped, a chains file with a wrong
 length, an RTL copy with the mac_valid reset removed, a settings file with a wrong macro orientation, a placed

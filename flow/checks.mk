@@ -1,4 +1,4 @@
-.PHONY: scan-sim fourstate fetch-fourstate antenna-strict antenna-strict-bad
+.PHONY: scan-sim fourstate fetch-fourstate cdc-reset antenna-strict antenna-strict-bad
 
 BUILD ?= build/flow
 DESIGN ?= design.json
@@ -25,6 +25,10 @@ fourstate:
 # at any rotation
 fetch-fourstate:
 	python3 scripts/fetch_fourstate.py --design $(FOURSTATE_DESIGN) --out $(CHECKS)/fetch_fourstate
+
+# the register crossings through short resets of core_clk and hclk, timed with the kit cell models
+cdc-reset:
+	python3 scripts/cdc_reset_sim.py --design $(DESIGN) --out $(CHECKS)/cdc_reset
 
 # the kit's antenna rules with a diode counted only where it joins the gate at the layer judged; the second
 # target judges a made-up inverter with a Metal1 plate on its input and must fail

@@ -33,6 +33,10 @@ record model $?
 make fetch-fourstate > "$LOGS/fetch_fourstate.log" 2>&1
 record fetch_fourstate $?
 
+# the register crossings through short resets of one domain
+make cdc-reset > "$LOGS/cdc_reset.log" 2>&1
+record cdc_reset $?
+
 # function checks and mutants, beside the flow: 6 cores here, 8 in the flow
 signoff run signoff/hrp_demod.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci > "$LOGS/function.log" 2>&1 &
