@@ -46,15 +46,22 @@ the frame's own period, the number of bytes that an aborted frame sends before i
 keeps the CIR that the frames before it left instead of writing its own. The model carries the CIR store and the
 span peak from frame to frame, so writes after one frame's selection set the next frame's span.
 
+A frame with a bad PHR has no expected step counts or NCO_FREQ in expect.hex, so the generator writes them to
+phr_end.hex of its case. They are what PHR symbol 20 leaves. The generator checks that the model decided exactly
+the 21 PHR symbols, sums the model's phase errors and timing errors by the plan's rules (Carrier loop, Timing
+loop) and stops if the sum differs from the model's result. It also classifies the PHR by the plan's SECDED table
+and fields, as sent and as decoded, apart from the model's decoder.
+
 Bench runs
 ----------
 
 Each run of tb/hrp_demod_tb.sv streams one case and checks every byte, mac_last and mac_err, the status registers
 after each frame end (deltas of the step and RS counters, NCO_FREQ, LAST_STATUS, LAST_LENGTH, FRAME_COUNT,
-ERROR_COUNT, SFD_IGNORED, PAY_SYMBOLS), the interrupt, the register reset values and that no output is unknown
-after reset. An aborted frame may close after any prefix of its listed bytes unless the case gives the number
-that must leave first. Every run also offers transfers on each port during its reset and at the first three
-edges after it, which must be ignored.
+ERROR_COUNT, SFD_IGNORED, PAY_SYMBOLS, COMB_CYCLES), the interrupt, the register reset values and that no output
+is unknown after reset. A frame with a bad PHR or a late SFD must leave PAY_SYMBOLS and COMB_CYCLES unchanged,
+and a frame with a bad PHR must leave the step counters and NCO_FREQ as phr_end.hex gives them. An aborted frame
+may close after any prefix of its listed bytes unless the case gives the number that must leave first. Every run
+also offers transfers on each port during its reset and at the first three edges after it, which must be ignored.
 
 =================================  ============================================================  ==================
 run                                what it checks                                                design review
@@ -78,7 +85,11 @@ test=errors +seed=7                bad PHRs, uncorrectable and correctable RS bl
                                    then a good frame; a frame whose soft values saturate, with
                                    inverted code bits that leave the decoder between paths of
                                    equal or nearly equal metric, so that its RS counts change
-                                   with the tie rule or with a soft limit of 126 on either side
+                                   with the tie rule or with a soft limit of 126 on either
+                                   side; on one path at 3 ppm, an uncorrectable PHR, rates 0
+                                   and 3 and L = 0, each followed by the payload symbols of 4
+                                   bytes, then a good frame; two of these PHRs step the window
+                                   (path 0.3 sample off the grid, sample-clock offset 40 ppm)
 test=overflow                      ring overflow at a slow core clock, byte FIFO overflow with   DR-20
                                    mac_ready held low from the start, a good frame, a MAC that
                                    stops after 20 of 100 bytes (status 5, byte 83 closes the
@@ -123,6 +134,27 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
 =================================  ============================================================  ==================
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
+
+Frames with a bad PHR
+~~~~~~~~~~~~~~~~~~~~~
+
+The generator accepts each of the errors case's frames 11 to 14 only when the model, made to accept its PHR,
+would move NCO_FREQ with payload symbol 0. The bench, with its error limit raised to 1,000 in a copy, was run on
+the RTL of 8102f7b with f217821's reset value of PAY_TE_THRESHOLD. It failed on each of the case's seven bad PHRs, where the fetch
+had decided a payload symbol before the PHR was decoded, and the NCO_FREQ that the RTL left is the model's value
+after payload symbol 0. The other 11 runs passed with the new checks.
+
+=====  ==============  ==========  ===========  ===========  ===========
+frame  PHR             NCO_FREQ    expected     PAY_SYMBOLS  COMB_CYCLES
+=====  ==============  ==========  ===========  ===========  ===========
+0      uncorrectable   0x0000d91b  0x0000d61b   +1           +45
+4      uncorrectable   0x0000d31b  0x0000d61b   +1           +46
+5      uncorrectable   0x0000d81b  0x0000da1b   +1           +46
+11     uncorrectable   0x0002bd1b  0x0002c61b   +1           +45
+12     rate 0          0x0003211b  0x0003261b   +1           +44
+13     rate 3          0x0002ca1b  0x0002d21b   +1           +45
+14     L = 0           0x00031d1b  0x0003221b   +1           +44
+=====  ==============  ==========  ===========  ===========  ===========
 
 Byte latency
 ~~~~~~~~~~~~

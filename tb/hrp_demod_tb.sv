@@ -149,6 +149,7 @@ module hrp_demod_tb;
   logic [31:0] config_words [1 + 2 * MAX_CONFIG];
   logic [31:0] expect_words [MAX_EXPECT];
   logic [31:0] late_words [1 + 4 * MAX_LATE];
+  logic [31:0] phr_end_words [1 + 4 * MAX_FRAMES];
 
   int          frame_total = 0;
   int unsigned gap_beats [MAX_FRAMES];
@@ -174,6 +175,12 @@ module hrp_demod_tb;
   logic [31:0] expected_rs_failed [MAX_FRAMES];
   int unsigned expected_first_byte [MAX_FRAMES];
   int unsigned expected_entered [MAX_FRAMES];
+
+  // steps and NCO_FREQ that PHR symbol 20 leaves in a frame with a bad PHR
+  bit          phr_end_known [MAX_FRAMES];
+  logic [15:0] phr_end_early [MAX_FRAMES];
+  logic [15:0] phr_end_late [MAX_FRAMES];
+  logic [31:0] phr_end_nco [MAX_FRAMES];
 
   // run state
   int          error_count = 0;
@@ -360,6 +367,10 @@ module hrp_demod_tb;
       cir_words[i] = '0;
     foreach (late_words[i])
       late_words[i] = '0;
+    foreach (phr_end_words[i])
+      phr_end_words[i] = '0;
+    foreach (phr_end_known[i])
+      phr_end_known[i] = 1'b0;
     foreach (name_list[i]) begin
       name = {case_dir, "/", test_name, "/", name_list[i]};
       if (!file_exists(name)) begin
@@ -391,6 +402,26 @@ module hrp_demod_tb;
     if (frame_total < 1 || frame_total > MAX_FRAMES) begin
       fatal($sformatf("frames.hex gives %0d frames", frame_total));
       return;
+    end
+
+    // only cases with a bad PHR have this file
+    name = {case_dir, "/", test_name, "/phr_end.hex"};
+    if (file_exists(name))
+      $readmemh(name, phr_end_words);
+    if (phr_end_words[0] > MAX_FRAMES) begin
+      fatal($sformatf("phr_end.hex gives %0d frames", phr_end_words[0]));
+      return;
+    end
+    for (int i = 0; i < int'(phr_end_words[0]); i++) begin
+      position = int'(phr_end_words[1 + 4 * i]);
+      if (position >= frame_total) begin
+        fatal($sformatf("phr_end.hex names frame %0d of %0d", position, frame_total));
+        return;
+      end
+      phr_end_known[position] = 1'b1;
+      phr_end_early[position] = phr_end_words[2 + 4 * i][15:0];
+      phr_end_late[position] = phr_end_words[3 + 4 * i][15:0];
+      phr_end_nco[position] = phr_end_words[4 + 4 * i];
     end
     if (config_words[0] > MAX_CONFIG) begin
       fatal($sformatf("config.hex gives %0d writes", config_words[0]));
@@ -440,6 +471,9 @@ module hrp_demod_tb;
       if (period_from_beat[f] >= frame_beats[f] || period_from_beat[f] != 0 && core_period_ps[f] == 0)
         fatal($sformatf("frame %0d: core_clk period changes at beat %0d of %0d", f, period_from_beat[f],
                         frame_beats[f]));
+      if ((expected_status[f] == 1) != phr_end_known[f])
+        fatal($sformatf("frame %0d: status %0d, and phr_end.hex %s it", f, expected_status[f],
+                        phr_end_known[f] ? "lists" : "does not list"));
     end
   endfunction
 
@@ -1146,6 +1180,7 @@ module hrp_demod_tb;
   logic [15:0] seen_rs_fixed = '0;
   logic [15:0] seen_rs_failed = '0;
   logic [31:0] seen_pay_symbols = '0;
+  logic [31:0] seen_comb_cycles = '0;
 
   function automatic bit frame_overdue(input int f);
     if (f + 1 < frame_total)
@@ -1172,6 +1207,7 @@ module hrp_demod_tb;
     seen_rs_fixed = '0;
     seen_rs_failed = '0;
     seen_pay_symbols = '0;
+    seen_comb_cycles = '0;
   endtask
 
   task automatic check_frame_end(input int f);
@@ -1182,6 +1218,7 @@ module hrp_demod_tb;
     logic [31:0] rs;
     logic [31:0] errors;
     logic [31:0] symbols;
+    logic [31:0] cycles;
     logic [31:0] ignored;
     logic [31:0] events;
     logic [31:0] cleared;
@@ -1216,6 +1253,7 @@ module hrp_demod_tb;
     ahb_read(REG_RS_COUNTS, rs);
     ahb_read(REG_ERROR_COUNT, errors);
     ahb_read(REG_PAY_SYMBOLS, symbols);
+    ahb_read(REG_COMB_CYCLES, cycles);
     ahb_read(REG_SFD_IGNORED, ignored);
     ahb_read(REG_IRQ_STATUS, events);
     irq_seen = irq;
@@ -1238,6 +1276,16 @@ module hrp_demod_tb;
     delta = steps[31:16] - seen_late;
     if (expected_late[f] != NONE && delta != expected_late[f][15:0])
       fail($sformatf("MISMATCH frame %0d: DR-2 late steps %0d, expected %0d", f, delta, expected_late[f]));
+
+    // a bad PHR ends the frame with the loops as PHR symbol 20 left them
+    if (phr_end_known[f]) begin
+      if (steps[15:0] - seen_early != phr_end_early[f] || steps[31:16] - seen_late != phr_end_late[f])
+        fail($sformatf("MISMATCH frame %0d (bad PHR): early and late steps %0d and %0d, expected %0d and %0d", f,
+                       steps[15:0] - seen_early, steps[31:16] - seen_late, phr_end_early[f], phr_end_late[f]));
+      if (nco !== phr_end_nco[f])
+        fail($sformatf("MISMATCH frame %0d (bad PHR): NCO_FREQ 0x%08h, expected 0x%08h", f, nco, phr_end_nco[f]));
+    end
+
     seen_early = steps[15:0];
     seen_late = steps[31:16];
 
@@ -1262,10 +1310,14 @@ module hrp_demod_tb;
     if (frame_class(f) == CLASS_COMPLETE && symbols - seen_pay_symbols != payload_symbols(expected_length[f]))
       fail($sformatf("MISMATCH frame %0d: PAY_SYMBOLS rose by %0d, expected %0d",
                      f, symbols - seen_pay_symbols, payload_symbols(expected_length[f])));
-    if (expected_status[f] == 3 && symbols != seen_pay_symbols)
+    if ((expected_status[f] == 1 || expected_status[f] == 3) && symbols != seen_pay_symbols)
       fail($sformatf("MISMATCH frame %0d: PAY_SYMBOLS rose by %0d in a frame without payload",
                      f, symbols - seen_pay_symbols));
+    if ((expected_status[f] == 1 || expected_status[f] == 3) && cycles != seen_comb_cycles)
+      fail($sformatf("MISMATCH frame %0d: COMB_CYCLES rose by %0d in a frame without payload",
+                     f, cycles - seen_comb_cycles));
     seen_pay_symbols = symbols;
+    seen_comb_cycles = cycles;
 
     // every ignored event of this frame and the ones before it came before its end
     floor = 0;

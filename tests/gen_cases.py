@@ -72,6 +72,8 @@ class FrameRequest:
     sfd_at_beat: int = 640
     sfd_latency: int = model.SFD_LATENCY
     phr_flips: tuple = ()
+    # PHR fields instead of the payload's own (length, rate, ...), for a PHR that announces another payload
+    phr_fields: dict = None
     rs_errors: tuple = ()
     coded_flips: tuple = ()
     smp_reset_symbol: int = None
@@ -133,7 +135,8 @@ class CaseBuilder:
         payload = payload_bytes(rng, request.length)
         synthesis = model.synthesize(payload, self.config, link, rng, sfd_at_beat=request.sfd_at_beat,
                                      sfd_latency=request.sfd_latency, phr_flips=request.phr_flips,
-                                     rs_errors=request.rs_errors, coded_flips=request.coded_flips)
+                                     rs_errors=request.rs_errors, phr_fields=request.phr_fields,
+                                     coded_flips=request.coded_flips)
         cir = synthesis.cir
         if request.cir_edit:
             cir = request.cir_edit(list(cir))
@@ -667,7 +670,133 @@ def case_errors(lanes):
     saturated = FrameRequest(40, los_paths, seed=1280, gap_beats=300, cfo_ppm=1.0, noise=2.0, amplitude=115.0,
                              accept=decoder_rules_matter)
     builder.add(replace(saturated, coded_flips=decoder_flips(builder, saturated)))
+    add_bad_phr_frames(builder)
     return builder
+
+
+# A bad PHR ends the frame after PHR symbol 20 (plan, Frame control), so it decides no payload symbol: PAY_SYMBOLS
+# and COMB_CYCLES keep their values, and NCO_FREQ and TIMING_STEPS are what symbol 20 left. The frame's
+# expectations leave that state open, so it is summed here by the plan's rules from the decisions in the model's
+# trace, checked against the model and written to phr_end.hex.
+PHR_POSITIONS = (3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18)
+
+
+def phr_kind(bits):
+    """Why 19 PHR bits make a bad PHR by the plan's SECDED table and fields, or None for a good PHR."""
+    data = list(bits[:13])
+    syndrome = 0
+    for i in range(5):
+        recomputed = 0
+        for bit, position in zip(data, PHR_POSITIONS):
+            if position >> i & 1:
+                recomputed ^= bit
+        syndrome |= (recomputed ^ bits[13 + i]) << i
+    odd = sum(bits) % 2
+    if syndrome and not odd:
+        return "uncorrectable"
+    if odd and syndrome & (syndrome - 1):
+        if syndrome not in PHR_POSITIONS:
+            return "uncorrectable"
+        data[PHR_POSITIONS.index(syndrome)] ^= 1
+    if data[0] + 2 * data[1] != 1:
+        return "rate"
+    if not any(data[2:9]):
+        return "length"
+    return None
+
+
+def phr_end_state(config, result):
+    """Early steps, late steps and NCO frequency after PHR symbol 20 of a frame with a bad PHR."""
+    if [s.k for s in result.symbols] != list(range(tx.PHR_SYMBOLS)):
+        raise SystemExit(f"the model decides symbols {[s.k for s in result.symbols]} of a frame with a bad PHR")
+    gains = config.phr
+    frequency = config.nco_freq_init
+    accumulator = 0
+    early = 0
+    late = 0
+    for s in result.symbols:
+        if s.f != frequency:
+            raise SystemExit(f"symbol {s.k}: the model's f {s.f:08x} differs from the plan's {frequency:08x}")
+        frequency = (frequency + (s.error << gains.ki_shift)) & 0xFFFFFFFF
+        accumulator += s.te
+        if accumulator > gains.te_threshold:
+            early += 1
+            accumulator = 0
+        elif accumulator < -gains.te_threshold:
+            late += 1
+            accumulator = 0
+    state = (early, late, frequency)
+    if state != (result.steps_early, result.steps_late, result.nco_freq):
+        raise SystemExit(f"PHR end state {state} by the plan, {(result.steps_early, result.steps_late, result.nco_freq)} "
+                         f"by the model")
+    return state
+
+
+def first_payload_frequency(builder, built):
+    """NCO_FREQ after payload symbol 0 decided with the payload gains, as if the PHR had been accepted."""
+    length = len(built.synthesis.frame.payload)
+    decode = fec.phr_decode
+    fec.phr_decode = lambda bits: (True, length, fec.PHR_OK)
+    try:
+        _, result = model.frame_outcome(builder.config, built.fields, built.store, built.cir, built.context,
+                                        late_writes=built.late)
+    finally:
+        fec.phr_decode = decode
+    first = result.symbols[tx.PHR_SYMBOLS]
+    return (first.f + (first.error << builder.config.pay.ki_shift)) & 0xFFFFFFFF
+
+
+def bad_phr(kind, stepped=False):
+    """Accept a frame whose PHR is bad for this reason as sent and as decoded, whose NCO_FREQ would move if
+    payload symbol 0 were decided, and, when stepped, whose PHR steps the window."""
+    def accept(builder, built):
+        sent = phr_kind(built.synthesis.frame.phr_bits)
+        received = phr_kind(built.result.phr_bits)
+        if (sent, received) != (kind, kind):
+            return f"PHR sent as {sent}, decoded as {received}"
+        early, late, frequency = phr_end_state(builder.config, built.result)
+        if stepped and not early + late:
+            return "no step in the PHR"
+        if first_payload_frequency(builder, built) == frequency:
+            return "payload symbol 0 leaves NCO_FREQ unchanged"
+        return None
+    return accept
+
+
+def write_phr_end(folder, builder):
+    """phr_end.hex: the count, then frame, early steps, late steps and NCO_FREQ of each frame with a bad PHR."""
+    entries = [(index, *phr_end_state(builder.config, built.result)) for index, built in enumerate(builder.frames)
+               if built.expectation.status == model.STATUS_BAD_PHR]
+    path = os.path.join(folder, "phr_end.hex")
+    if not entries:
+        if os.path.exists(path):
+            os.remove(path)
+        return
+    with open(path, "w") as stream:
+        stream.write(cases.HEADER + "\n")
+        stream.write(f"{len(entries):08x}\n")
+        for entry in entries:
+            stream.write(" ".join(f"{value:08x}" for value in entry) + "\n")
+
+
+# one path with a carrier offset, so that every decision moves the NCO; each PHR is followed
+# by the 4 payload bytes that it would announce if it were good. Two frames put the path 0.3 sample off the grid
+# with a sample-clock offset of 40 ppm, so that the PHR steps the window.
+BAD_PHR_PATHS = [(30.0, 1.0)]
+BAD_PHR_DRIFT = dict(paths=[(30.3, 1.0)], sco_ppm=40.0)
+
+
+def add_bad_phr_frames(builder):
+    frame = FrameRequest(4, BAD_PHR_PATHS, seed=0, seeds=10, cfo_ppm=3.0, noise=1.0, status=model.STATUS_BAD_PHR)
+
+    # L bit 2 and the ranging bit inverted: even parity, syndrome 9 ^ 14
+    builder.add(replace(frame, seed=1800, phr_flips=(4, 9), accept=bad_phr("uncorrectable")))
+    builder.add(replace(frame, seed=1820, phr_fields={"length": 4, "rate": 0}, **BAD_PHR_DRIFT,
+                        accept=bad_phr("rate", stepped=True)))
+    builder.add(replace(frame, seed=1840, phr_fields={"length": 4, "rate": 3}, accept=bad_phr("rate")))
+    builder.add(replace(frame, seed=1860, phr_fields={"length": 0}, **BAD_PHR_DRIFT,
+                        accept=bad_phr("length", stepped=True)))
+    builder.add(replace(frame, seed=1880, status=model.STATUS_OK))
 
 
 def case_overflow(lanes):
@@ -1279,6 +1408,7 @@ def main():
         builder = CASE_BUILDERS[name](lanes)
         folder = os.path.join(args.out, name)
         cases.write_case(folder, builder.case())
+        write_phr_end(folder, builder)
         for index, built in enumerate(builder.frames):
             e = built.expectation
             print(f"{name} frame {index}: status {e.status} L {e.last_length} bytes {len(e.byte_words)} "
