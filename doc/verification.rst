@@ -71,6 +71,10 @@ test=multipath +seed=11            dense channel with RS corrections, SPAN_PRE =
                                    leaves a chip out of the timing arms), random back-pressure
 test=workload                      four 127-byte frames; prints FIGURE payload_symbol_cycles     DR-12, DR-14
 test=idle_long                     120 us idle, then a 127-byte frame; smp_overflow never rises  DR-1
+                                   (all runs); PAY_TE_THRESHOLD at its reset value, four
+                                   127-byte frames on one path at tap 30 at +40 and -40 ppm
+                                   with the triangular and the root-raised-cosine pulse, noise
+                                   sigma 0.3, each decoded with no RS correction
 test=timing_steps +seed=5          line of sight, finger 0 at delay 0, sample-clock offsets of   DR-2, DR-11
                                    both signs; step counts and NCO_FREQ equal the model's; a
                                    weak frame with finger 0 at delay 19 (span held at 480),
@@ -134,6 +138,26 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
 =================================  ============================================================  ==================
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
+
+Payload timing at 40 ppm
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+idle_long writes no PAY_TE_THRESHOLD, so its frames at 40 ppm check the threshold's reset value. The generator
+writes such a frame only when the model decodes it without a correction and would need a correction, or lose a
+block, with a payload threshold of 19. The bench, with its error limit raised to 1,000 in a copy, was run on the
+RTL with the reset value of PAY_TE_THRESHOLD set back to 19 in a copy of rtl/hrp_pkg.sv. It failed on the reset
+value and on every frame, and each frame at 40 ppm gave the model's outcome for a threshold of 19. The first frame
+(10 ppm, no drift frame) failed on its step counts. With the reset value of 4 (f217821) the run passes.
+
+=====  ========================  ==============================  ================================
+frame  pulse, offset             model, threshold 19             RTL with a reset value of 19
+=====  ========================  ==============================  ================================
+1      triangular, +40 ppm       status 0, 2 corrections         2 RS symbols corrected
+2      triangular, -40 ppm       status 0, 3 corrections         3 RS symbols corrected
+3      root raised cosine, +40   status 2, 3 corrections, 1      LAST_STATUS 2, bytes 50 to 54
+                                 block failed                    wrong, 3 corrected, 1 failed
+4      root raised cosine, -40   status 0, 6 corrections         6 RS symbols corrected
+=====  ========================  ==============================  ================================
 
 Frames with a bad PHR
 ~~~~~~~~~~~~~~~~~~~~~

@@ -69,6 +69,8 @@ class FrameRequest:
     sco_ppm: float = 0.0
     noise: float = 0.0
     amplitude: float = 48.0
+    # chip pulse of the channel, one of channel.PULSES
+    pulse: str = "raised_cosine"
     sfd_at_beat: int = 640
     sfd_latency: int = model.SFD_LATENCY
     phr_flips: tuple = ()
@@ -131,7 +133,7 @@ class CaseBuilder:
         if request.phase is not None:
             phase = request.phase
         link = channel.Channel(paths, cfo_ppm=request.cfo_ppm, sco_ppm=request.sco_ppm, phase=phase,
-                               amplitude=request.amplitude, noise_sigma=request.noise)
+                               amplitude=request.amplitude, noise_sigma=request.noise, pulse=request.pulse)
         payload = payload_bytes(rng, request.length)
         synthesis = model.synthesize(payload, self.config, link, rng, sfd_at_beat=request.sfd_at_beat,
                                      sfd_latency=request.sfd_latency, phr_flips=request.phr_flips,
@@ -388,11 +390,13 @@ def case_workload(lanes):
     return builder
 
 
+# the payload threshold keeps its reset value, which the frames at 40 ppm check
 def case_idle_long(lanes):
-    writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(2.0))]
+    writes = [w for w in TRACKING if w[0] != config.PAY_TE_THRESHOLD] + [(config.NCO_FREQ_INIT, nco_word(2.0))]
     builder = CaseBuilder("idle_long", writes, lanes)
     builder.add(FrameRequest(127, los_paths, seed=400, seeds=20, gap_beats=16000, cfo_ppm=2.0, sco_ppm=10.0,
                              noise=4.0))
+    add_drift_frames(builder)
     return builder
 
 
@@ -835,6 +839,41 @@ def case_overflow(lanes):
     builder.add(FrameRequest(12, los_paths, seed=1420, seeds=10, gap_beats=200, sfd_at_beat=1700, cfo_ppm=1.0,
                              noise=4.0))
     return builder
+
+
+# One clean path at a sample-clock offset of 40 ppm, the plan's design point for the payload timing loop, with the
+# chip pulses whose opposite-sign two-chip bursts fade earliest. The window must step before they fade, so that every
+# 127-byte frame decodes with no RS correction. The payload threshold keeps its reset value, and a frame is written
+# only when a threshold of 19 would need a correction or lose it.
+DRIFT_PULSES = (("triangular", 40.0), ("triangular", -40.0), ("root_raised_cosine", 40.0),
+                ("root_raised_cosine", -40.0))
+DRIFT_OLD_THRESHOLD = 19
+
+
+def threshold_outcome(builder, built, threshold):
+    alternative = builder.config.write(config.PAY_TE_THRESHOLD, threshold)
+    expectation, _ = model.frame_outcome(alternative, built.fields, built.store, built.cir, built.context,
+                                         late_writes=built.late)
+    return expectation
+
+
+def steps_before_fade(builder, built):
+    if built.result.rs_corrected or built.result.rs_failed:
+        return f"rs counts {built.result.rs_corrected}/{built.result.rs_failed}"
+    if any(offset == config.PAY_TE_THRESHOLD for offset, _ in builder.writes):
+        raise SystemExit(f"{builder.name}: the frames at 40 ppm need the reset value of PAY_TE_THRESHOLD")
+    if builder.config.pay.te_threshold == DRIFT_OLD_THRESHOLD:
+        return f"the payload threshold is {DRIFT_OLD_THRESHOLD}"
+    old = threshold_outcome(builder, built, DRIFT_OLD_THRESHOLD)
+    if old.status == model.STATUS_OK and not old.rs_corrected:
+        return f"a payload threshold of {DRIFT_OLD_THRESHOLD} decodes it without a correction too"
+    return None
+
+
+def add_drift_frames(builder):
+    for index, (pulse, sco_ppm) in enumerate(DRIFT_PULSES):
+        builder.add(FrameRequest(127, [(30.0, 1.0)], seed=2000 + 20 * index, seeds=10, gap_beats=1500, cfo_ppm=1.0,
+                                 sco_ppm=sco_ppm, noise=0.3, pulse=pulse, accept=steps_before_fade))
 
 
 def case_carrier(lanes):
