@@ -478,8 +478,9 @@ check                             what it does
                                   reset, and the windows must take all eight rotations
 ``make cdc-reset``                timed simulation of reg_cdc with the kit cell models through resets of
                                   core_rst_n or hresetn alone, 5 to 30 ns wide, at 200 offsets from the rise of
-                                  either handshake's request; no held value may be loaded within 8 ns of its
-                                  change, and every value taken must be loaded
+                                  either handshake's request, with synchronizer inputs on time and 7.5 ns late;
+                                  no held value may be loaded within 8 ns of its change, every value taken must
+                                  be loaded, and both copies must stay within 1 us
 ``make check-floorplan``          holds the placed design and the flow settings to the floorplan and scan targets
 ``make clock-report``             skew, insertion delay and fanout of each routed clock tree
 ``make reference-check``          the sky130 reference, with core_clk at 85 MHz, and the IHP netlist at the
@@ -538,30 +539,41 @@ comes every fifth hclk cycle, the first one at the second edge after hresetn ris
 without pause and every value that they carry differs from the one before. Each of four sweeps times a reset of
 one domain from the rise of one request: widths of 5 to 30 ns in steps of 2.5 ns, offsets of 0 to 99.5 ns in
 steps of 0.5 ns, and 1.5 us between resets. core_rst_n is released at any time and hresetn 1 ns after an hclk
-edge, because it is released synchronously. The check fails when a side loads a held value (the status snapshot
-or the configuration copy register) less than 8 ns after it changed, which the crossings' maximum delay does not
-cover, when a value is replaced before it was loaded, unless a reset of the side that took it came in between,
-and when either handshake loads nothing in the 1 us after a reset ends.
+edge, because it is released synchronously. Every sweep runs twice, once with the synchronizers' inputs taken as
+they change and once with them arriving 7.5 ns late (FLOP_INPUT_DELAY in tb/kit_models.sv), because the
+crossings' maximum delay of 8 ns lets a request or an acknowledge arrive that late.
 
-On the RTL of 8102f7b the check failed on the status handshake after core resets of up to 22.5 ns. The core took
-its first snapshot after the reset while the register file still answered the request that the reset had cut
-off, so the new snapshot was dropped, and a later one was loaded as little as 0.066 ns after it changed. The
-configuration handshake and every hclk reset passed.
+The check fails when a side loads a held value (the status snapshot or the configuration copy register) less than
+8 ns after it changed, which the crossings' maximum delay does not cover, and when a value is replaced before it
+was loaded. A snapshot cut off by a core reset is exempt, and so is a configuration copy cut off by either reset
+or taken less than 100 ns after core_rst_n fell, since a copy is due again when the core leaves reset. At the end of each
+point the register file's status must be at most 1 us old and the core's copy must hold every write made more
+than 1 us before (Configuration copy, Status copy), and each handshake must have loaded in the 1 us after the
+reset ended.
 
-==================  ======  =======  ===========================  ==============================
-reset, timed from   points  failing  status: loads within 8 ns,   configuration: loads within
-                                     snapshots never loaded       8 ns, copies never loaded
-==================  ======  =======  ===========================  ==============================
-core_rst_n, status  2,200   102      67, 102                      0, 0
-core_rst_n, config  2,200   100      68, 100                      0, 0
-hresetn, status     2,200   0        0, 0                         0, 0
-hresetn, config     2,200   0        0, 0                         0, 0
-==================  ======  =======  ===========================  ==============================
+On the RTL of 8102f7b the check failed after core resets. The core took its first snapshot after the reset while
+the register file still answered the request that the reset had cut off, so the new snapshot was dropped, and a
+later one was loaded as little as 0.066 ns after it changed. With the late inputs the configuration copy was also
+loaded within 8 ns of its change. Every hclk reset passed.
 
-The failing points lie at every core reset width from 5 to 20 ns (27, 23, 20, 15, 10, 6 and 1 of 200 offsets
-when timed from the status request) and at 22.5 ns for one offset from the configuration request. With hclk's
-status request synchronizer left out of hresetn in a copy of rtl/reg_cdc.sv, the hresetn sweeps failed at 136
-and 75 points, so they see a stale request on the hclk side. The check takes about 20 s.
+=====  ==================  ======  =======  ==========================  ==========================
+input  reset, timed from   points  failing  status: loads within 8 ns,  configuration: loads
+delay                                       snapshots never loaded      within 8 ns, never loaded
+=====  ==================  ======  =======  ==========================  ==========================
+0      core_rst_n, status  2,200   102      67, 102                     0, 0
+0      core_rst_n, config  2,200   100      68, 100                     0, 0
+0      hresetn, both       4,400   0        0, 0                        0, 0
+7.5    core_rst_n, status  2,200   354      94, 1,582                   17, 0
+7.5    core_rst_n, config  2,200   375      89, 1,731                   55, 0
+7.5    hresetn, both       4,400   0        0, 0                        0, 0
+=====  ==================  ======  =======  ==========================  ==========================
+
+Without the input delay the failing points lie at every core reset width from 5 to 20 ns (27, 23, 20, 15, 10, 6
+and 1 of 200 offsets when timed from the status request), with it at every width up to 30 ns. With hclk's status
+request synchronizer left out of hresetn in a copy of rtl/reg_cdc.sv, the hresetn sweeps failed at 136 and 75
+points (516 and 157 with the late inputs), so they see a stale request on the hclk side. The lag checks were not
+seen to fail on their own. With the reg_cdc of f935f1e every sweep passed at both input delays. The check takes
+about 40 s.
 
 Each check was seen to fail on a bad input: a netlist with two chain links swapped, a chains file with a wrong
 length, an RTL copy with the mac_valid reset removed, a settings file with a wrong macro orientation, a placed

@@ -8,12 +8,34 @@ module sg13g2_dfrbpq_1 (
   input  logic RESET_B
 );
 
+`ifdef FLOP_INPUT_DELAY
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // D reaches the flop this much later, with every pulse kept, as through a crossing's wire; the delay must stay
+  // below the shortest clock period, because it applies to every flop of this type
+  logic late_d;
+
+  initial
+    #0.001 late_d = D;
+
+  always @(D)
+    late_d <= #(`FLOP_INPUT_DELAY) D;
+
+  always_ff @(posedge CLK or negedge RESET_B) begin
+    if (!RESET_B)
+      Q <= 1'b0;
+    else
+      Q <= late_d;
+  end
+`else
   always_ff @(posedge CLK or negedge RESET_B) begin
     if (!RESET_B)
       Q <= 1'b0;
     else
       Q <= D;
   end
+`endif
 
 endmodule
 

@@ -8,8 +8,14 @@ module reg_cdc_tb;
   localparam real CORE_PERIOD_NS = 8.333;
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam real CROSSING_NS = 8.0;
+`ifdef FLOP_INPUT_DELAY
+  localparam real WIRE_NS = `FLOP_INPUT_DELAY;
+`else
+  localparam real WIRE_NS = 0.0;
+`endif
   localparam real SETTLE_NS = 1500.0;
   localparam real RENEWAL_NS = 1000.0;
+  localparam real CUT_NS = 100.0;
   localparam int  WIDTHS = 11;
   localparam real WIDTH_FIRST_NS = 5.0;
   localparam real WIDTH_STEP_NS = 2.5;
@@ -131,6 +137,7 @@ module reg_cdc_tb;
   int      close_loads [SWEEPS][2];
   int      lost_copies [SWEEPS][2];
   int      stalls [SWEEPS];
+  int      lags [SWEEPS];
   int      failed_points [SWEEPS];
   int      failed_widths [SWEEPS][WIDTHS];
   real     closest [SWEEPS];
@@ -195,9 +202,12 @@ module reg_cdc_tb;
   real cfg_changed_at = -1.0e9;
   bit  cfg_cut = 1'b0;
   int  cfg_loads = 0;
+  real core_reset_at = -1.0e9;
 
+  // a copy may also be dropped when the hclk side sees a core reset that came shortly before it, because a
+  // copy is due again once the core leaves reset; the lag check below still demands the current registers
   always @(dut.cfg_snapshot) begin
-    if (cfg_taken > 0 && cfg_loaded != cfg_taken && !cfg_cut) begin
+    if (cfg_taken > 0 && cfg_loaded != cfg_taken && !cfg_cut && cfg_changed_at - core_reset_at > CUT_NS) begin
       if (sweep >= 0)
         lost_copies[sweep][1]++;
       report($sformatf("configuration copy %0d, taken at %0.3f ns, was never loaded", cfg_taken, cfg_changed_at));
@@ -216,10 +226,39 @@ module reg_cdc_tb;
     end
   end
 
-  // an hclk reset may drop the copy in flight
-  always @(negedge hresetn)
+  // an hclk reset or a core reset may drop the copy in flight
+  always @(negedge hresetn or negedge core_rst_n)
     if (cfg_loaded != cfg_taken)
       cfg_cut = 1'b1;
+
+  always @(negedge core_rst_n)
+    core_reset_at = $realtime;
+
+  // write history, for the lag of the core's copy
+  localparam int HISTORY = 64;
+  real write_time [HISTORY];
+
+  always @(write_count)
+    write_time[write_count % HISTORY] = $realtime;
+
+  // the status copy lags the core, and the core's copy the register file, by at most 1 us
+  function automatic void check_lags();
+    logic [31:0] oldest;
+    real lag;
+    lag = real'(core_tick - status_hclk.comb_cycles) * CORE_PERIOD_NS;
+    if (lag > RENEWAL_NS) begin
+      lags[sweep]++;
+      report($sformatf("the register file's status is %0.0f ns old", lag));
+    end
+    oldest = write_count;
+    while (oldest > 0 && write_count - oldest < HISTORY - 1 && $realtime - write_time[oldest % HISTORY] < RENEWAL_NS)
+      oldest--;
+    if (cfg_core.nco_freq_init < oldest) begin
+      lags[sweep]++;
+      report($sformatf("the core's copy holds write %0d, while write %0d is %0.0f ns old", cfg_core.nco_freq_init,
+                       oldest, $realtime - write_time[oldest % HISTORY]));
+    end
+  endfunction
 
   // one reset, from the rise of the chosen request
   task automatic reset_pulse(input int which, input real width, input real offset);
@@ -255,6 +294,7 @@ module reg_cdc_tb;
                        status_loads - status_before, cfg_loads - cfg_before, RENEWAL_NS));
     end
     #(SETTLE_NS - RENEWAL_NS);
+    check_lags();
   endtask
 
   initial begin : main
@@ -279,6 +319,7 @@ module reg_cdc_tb;
         lost_copies[s][c] = 0;
       end
       stalls[s] = 0;
+      lags[s] = 0;
       failed_points[s] = 0;
       closest[s] = 1.0e9;
       for (int w = 0; w < WIDTHS; w++) begin
@@ -297,10 +338,11 @@ module reg_cdc_tb;
     end
 
     points = WIDTHS * OFFSETS;
+    $display("CDC synchronizer input delay %0.1f ns", WIRE_NS);
     for (int s = 0; s < SWEEPS; s++) begin
-      $display("CDC sweep %s points %0d failed %0d status_close %0d status_lost %0d config_close %0d config_lost %0d stalls %0d closest %0.3f",
+      $display("CDC sweep %s points %0d failed %0d status_close %0d status_lost %0d config_close %0d config_lost %0d stalls %0d lags %0d closest %0.3f",
                sweep_name(s), points, failed_points[s], close_loads[s][0], lost_copies[s][0], close_loads[s][1],
-               lost_copies[s][1], stalls[s], closest[s] < 1.0e9 ? closest[s] : -1.0);
+               lost_copies[s][1], stalls[s], lags[s], closest[s] < 1.0e9 ? closest[s] : -1.0);
       for (int w = 0; w < WIDTHS; w++)
         if (failed_widths[s][w] != 0)
           $display("CDC width %s %0.1f ns: %0d of %0d offsets fail", sweep_name(s), WIDTH_FIRST_NS + WIDTH_STEP_NS * w,
