@@ -46,11 +46,11 @@ the frame's own period, the number of bytes that an aborted frame sends before i
 keeps the CIR that the frames before it left instead of writing its own. The model carries the CIR store and the
 span peak from frame to frame, so writes after one frame's selection set the next frame's span.
 
-A frame with a bad PHR has no expected step counts or NCO_FREQ in expect.hex, so the generator writes them to
-phr_end.hex of its case. They are what PHR symbol 20 leaves. The generator checks that the model decided exactly
-the 21 PHR symbols, sums the model's phase errors and timing errors by the plan's rules (Carrier loop, Timing
-loop) and stops if the sum differs from the model's result. It also classifies the PHR by the plan's SECDED table
-and fields, as sent and as decoded, apart from the model's decoder.
+The expected step counts and NCO_FREQ of a frame with a bad PHR are what PHR symbol 20 leaves. For every such
+frame the generator checks that the model decided exactly the 21 PHR symbols, sums the model's phase errors and
+timing errors by the plan's rules (Carrier loop, Timing loop) and stops if the sum differs from the model's result
+or from the expectation. It also classifies the PHR by the plan's SECDED table and fields, as sent and as decoded,
+apart from the model's decoder.
 
 Bench runs
 ----------
@@ -59,9 +59,9 @@ Each run of tb/hrp_demod_tb.sv streams one case and checks every byte, mac_last 
 after each frame end (deltas of the step and RS counters, NCO_FREQ, LAST_STATUS, LAST_LENGTH, FRAME_COUNT,
 ERROR_COUNT, SFD_IGNORED, PAY_SYMBOLS, COMB_CYCLES), the interrupt, the register reset values and that no output
 is unknown after reset. A frame with a bad PHR or a late SFD must leave PAY_SYMBOLS and COMB_CYCLES unchanged,
-and a frame with a bad PHR must leave the step counters and NCO_FREQ as phr_end.hex gives them. An aborted frame
-may close after any prefix of its listed bytes unless the case gives the number that must leave first. Every run
-also offers transfers on each port during its reset and at the first three edges after it, which must be ignored.
+and the bench stops on a case that gives no step counts or NCO_FREQ for a bad PHR. An aborted frame may close
+after any prefix of its listed bytes unless the case gives the number that must leave first. Every run also offers
+transfers on each port during its reset and at the first three edges after it, which must be ignored.
 
 =================================  ============================================================  ==================
 run                                what it checks                                                design review
@@ -164,9 +164,9 @@ Frames with a bad PHR
 
 The generator accepts each of the errors case's frames 11 to 14 only when the model, made to accept its PHR,
 would move NCO_FREQ with payload symbol 0. The bench, with its error limit raised to 1,000 in a copy, was run on
-the RTL of 8102f7b with f217821's reset value of PAY_TE_THRESHOLD. It failed on each of the case's seven bad PHRs, where the fetch
-had decided a payload symbol before the PHR was decoded, and the NCO_FREQ that the RTL left is the model's value
-after payload symbol 0. The other 11 runs passed with the new checks.
+the RTL with the window fetch of 8102f7b. It failed on each of the case's seven bad PHRs, where the fetch had
+decided a payload symbol before the PHR was decoded, and the NCO_FREQ that the RTL left is the model's value after
+payload symbol 0. With the window fetch of 55614f6 all 12 runs pass.
 
 =====  ==============  ==========  ===========  ===========  ===========
 frame  PHR             NCO_FREQ    expected     PAY_SYMBOLS  COMB_CYCLES

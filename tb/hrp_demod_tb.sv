@@ -149,7 +149,6 @@ module hrp_demod_tb;
   logic [31:0] config_words [1 + 2 * MAX_CONFIG];
   logic [31:0] expect_words [MAX_EXPECT];
   logic [31:0] late_words [1 + 4 * MAX_LATE];
-  logic [31:0] phr_end_words [1 + 4 * MAX_FRAMES];
 
   int          frame_total = 0;
   int unsigned gap_beats [MAX_FRAMES];
@@ -175,12 +174,6 @@ module hrp_demod_tb;
   logic [31:0] expected_rs_failed [MAX_FRAMES];
   int unsigned expected_first_byte [MAX_FRAMES];
   int unsigned expected_entered [MAX_FRAMES];
-
-  // steps and NCO_FREQ that PHR symbol 20 leaves in a frame with a bad PHR
-  bit          phr_end_known [MAX_FRAMES];
-  logic [15:0] phr_end_early [MAX_FRAMES];
-  logic [15:0] phr_end_late [MAX_FRAMES];
-  logic [31:0] phr_end_nco [MAX_FRAMES];
 
   // run state
   int          error_count = 0;
@@ -367,10 +360,6 @@ module hrp_demod_tb;
       cir_words[i] = '0;
     foreach (late_words[i])
       late_words[i] = '0;
-    foreach (phr_end_words[i])
-      phr_end_words[i] = '0;
-    foreach (phr_end_known[i])
-      phr_end_known[i] = 1'b0;
     foreach (name_list[i]) begin
       name = {case_dir, "/", test_name, "/", name_list[i]};
       if (!file_exists(name)) begin
@@ -402,26 +391,6 @@ module hrp_demod_tb;
     if (frame_total < 1 || frame_total > MAX_FRAMES) begin
       fatal($sformatf("frames.hex gives %0d frames", frame_total));
       return;
-    end
-
-    // only cases with a bad PHR have this file
-    name = {case_dir, "/", test_name, "/phr_end.hex"};
-    if (file_exists(name))
-      $readmemh(name, phr_end_words);
-    if (phr_end_words[0] > MAX_FRAMES) begin
-      fatal($sformatf("phr_end.hex gives %0d frames", phr_end_words[0]));
-      return;
-    end
-    for (int i = 0; i < int'(phr_end_words[0]); i++) begin
-      position = int'(phr_end_words[1 + 4 * i]);
-      if (position >= frame_total) begin
-        fatal($sformatf("phr_end.hex names frame %0d of %0d", position, frame_total));
-        return;
-      end
-      phr_end_known[position] = 1'b1;
-      phr_end_early[position] = phr_end_words[2 + 4 * i][15:0];
-      phr_end_late[position] = phr_end_words[3 + 4 * i][15:0];
-      phr_end_nco[position] = phr_end_words[4 + 4 * i];
     end
     if (config_words[0] > MAX_CONFIG) begin
       fatal($sformatf("config.hex gives %0d writes", config_words[0]));
@@ -471,9 +440,9 @@ module hrp_demod_tb;
       if (period_from_beat[f] >= frame_beats[f] || period_from_beat[f] != 0 && core_period_ps[f] == 0)
         fatal($sformatf("frame %0d: core_clk period changes at beat %0d of %0d", f, period_from_beat[f],
                         frame_beats[f]));
-      if ((expected_status[f] == 1) != phr_end_known[f])
-        fatal($sformatf("frame %0d: status %0d, and phr_end.hex %s it", f, expected_status[f],
-                        phr_end_known[f] ? "lists" : "does not list"));
+      // a bad PHR ends the frame with the loops as PHR symbol 20 left them, which the case must give
+      if (expected_status[f] == 1 && (expected_early[f] == NONE || expected_late[f] == NONE || expected_nco[f] == NONE))
+        fatal($sformatf("frame %0d: a bad PHR without expected step counts and NCO_FREQ", f));
     end
   endfunction
 
@@ -1276,15 +1245,6 @@ module hrp_demod_tb;
     delta = steps[31:16] - seen_late;
     if (expected_late[f] != NONE && delta != expected_late[f][15:0])
       fail($sformatf("MISMATCH frame %0d: DR-2 late steps %0d, expected %0d", f, delta, expected_late[f]));
-
-    // a bad PHR ends the frame with the loops as PHR symbol 20 left them
-    if (phr_end_known[f]) begin
-      if (steps[15:0] - seen_early != phr_end_early[f] || steps[31:16] - seen_late != phr_end_late[f])
-        fail($sformatf("MISMATCH frame %0d (bad PHR): early and late steps %0d and %0d, expected %0d and %0d", f,
-                       steps[15:0] - seen_early, steps[31:16] - seen_late, phr_end_early[f], phr_end_late[f]));
-      if (nco !== phr_end_nco[f])
-        fail($sformatf("MISMATCH frame %0d (bad PHR): NCO_FREQ 0x%08h, expected 0x%08h", f, nco, phr_end_nco[f]));
-    end
 
     seen_early = steps[15:0];
     seen_late = steps[31:16];

@@ -679,9 +679,8 @@ def case_errors(lanes):
 
 
 # A bad PHR ends the frame after PHR symbol 20 (plan, Frame control), so it decides no payload symbol: PAY_SYMBOLS
-# and COMB_CYCLES keep their values, and NCO_FREQ and TIMING_STEPS are what symbol 20 left. The frame's
-# expectations leave that state open, so it is summed here by the plan's rules from the decisions in the model's
-# trace, checked against the model and written to phr_end.hex.
+# and COMB_CYCLES keep their values, and NCO_FREQ and TIMING_STEPS are what symbol 20 left. That state is summed
+# here by the plan's rules from the decisions in the model's trace and held against the frame's expectations.
 PHR_POSITIONS = (3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18)
 
 
@@ -709,8 +708,9 @@ def phr_kind(bits):
     return None
 
 
-def phr_end_state(config, result):
+def phr_end_state(config, built):
     """Early steps, late steps and NCO frequency after PHR symbol 20 of a frame with a bad PHR."""
+    result = built.result
     if [s.k for s in result.symbols] != list(range(tx.PHR_SYMBOLS)):
         raise SystemExit(f"the model decides symbols {[s.k for s in result.symbols]} of a frame with a bad PHR")
     gains = config.phr
@@ -730,10 +730,17 @@ def phr_end_state(config, result):
             late += 1
             accumulator = 0
     state = (early, late, frequency)
-    if state != (result.steps_early, result.steps_late, result.nco_freq):
-        raise SystemExit(f"PHR end state {state} by the plan, {(result.steps_early, result.steps_late, result.nco_freq)} "
-                         f"by the model")
+    expected = (built.expectation.steps_early, built.expectation.steps_late, built.expectation.nco_freq)
+    if state != (result.steps_early, result.steps_late, result.nco_freq) or state != expected:
+        model_state = (result.steps_early, result.steps_late, result.nco_freq)
+        raise SystemExit(f"PHR end state {state} by the plan, {model_state} by the model, {expected} expected")
     return state
+
+
+def check_phr_ends(builder):
+    for built in builder.frames:
+        if built.expectation.status == model.STATUS_BAD_PHR:
+            phr_end_state(builder.config, built)
 
 
 def first_payload_frequency(builder, built):
@@ -758,29 +765,13 @@ def bad_phr(kind, stepped=False):
         received = phr_kind(built.result.phr_bits)
         if (sent, received) != (kind, kind):
             return f"PHR sent as {sent}, decoded as {received}"
-        early, late, frequency = phr_end_state(builder.config, built.result)
+        early, late, frequency = phr_end_state(builder.config, built)
         if stepped and not early + late:
             return "no step in the PHR"
         if first_payload_frequency(builder, built) == frequency:
             return "payload symbol 0 leaves NCO_FREQ unchanged"
         return None
     return accept
-
-
-def write_phr_end(folder, builder):
-    """phr_end.hex: the count, then frame, early steps, late steps and NCO_FREQ of each frame with a bad PHR."""
-    entries = [(index, *phr_end_state(builder.config, built.result)) for index, built in enumerate(builder.frames)
-               if built.expectation.status == model.STATUS_BAD_PHR]
-    path = os.path.join(folder, "phr_end.hex")
-    if not entries:
-        if os.path.exists(path):
-            os.remove(path)
-        return
-    with open(path, "w") as stream:
-        stream.write(cases.HEADER + "\n")
-        stream.write(f"{len(entries):08x}\n")
-        for entry in entries:
-            stream.write(" ".join(f"{value:08x}" for value in entry) + "\n")
 
 
 # one path with a carrier offset, so that every decision moves the NCO; each PHR is followed
@@ -1446,8 +1437,8 @@ def main():
     for name in args.names or CASE_BUILDERS:
         builder = CASE_BUILDERS[name](lanes)
         folder = os.path.join(args.out, name)
+        check_phr_ends(builder)
         cases.write_case(folder, builder.case())
-        write_phr_end(folder, builder)
         for index, built in enumerate(builder.frames):
             e = built.expectation
             print(f"{name} frame {index}: status {e.status} L {e.last_length} bytes {len(e.byte_words)} "
