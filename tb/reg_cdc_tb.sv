@@ -264,7 +264,6 @@ module reg_cdc_tb;
   task automatic reset_pulse(input int which, input real width, input real offset);
     int status_before;
     int cfg_before;
-    real released;
     if (which == 0 || which == 2)
       @(posedge dut.status_request);
     else
@@ -282,7 +281,6 @@ module reg_cdc_tb;
       #1.0;
       hresetn = 1'b1;
     end
-    released = $realtime;
     status_before = status_loads;
     cfg_before = cfg_loads;
 
