@@ -234,6 +234,11 @@ configurations, and cir_span checked 16 blocks with the same worst latency of 29
 frames 19 to 22, it passed again on all 17 cases (87 runs), and cir_span checked 18 blocks, with the same worst
 latency.
 
+At bb99a37, with the bad PHRs of errors and the 40 ppm frames of idle_long, the trace check matched on 86 of its
+87 runs and failed on sfd_margin at 4 lanes and 93.5 MHz: smp_overflow rose in its only frame after 21 symbols,
+where the model decides 233. The run matched with the window fetch of 8102f7b, which reads payload windows before
+the PHR is decoded. This miss stands until the fetch's wait for the PHR decision is settled at that clock.
+
 With the bound set to 293 cycles, the cir_span run at b8093be failed on that block ("frame 3 block 0: 294 cycles
 from symbol 373 to its last byte, bound 293", then BENCH FAIL). basic's log, with its ``TRACE LATENCY`` line
 removed, garbled, or set to 0 or 1 of its 2 blocks, failed the trace check. The same monitor, built into the
