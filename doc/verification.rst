@@ -46,15 +46,22 @@ the frame's own period, the number of bytes that an aborted frame sends before i
 keeps the CIR that the frames before it left instead of writing its own. The model carries the CIR store and the
 span peak from frame to frame, so writes after one frame's selection set the next frame's span.
 
+The expected step counts and NCO_FREQ of a frame with a bad PHR are what PHR symbol 20 leaves. For every such
+frame the generator checks that the model decided exactly the 21 PHR symbols, sums the model's phase errors and
+timing errors by the plan's rules (Carrier loop, Timing loop) and stops if the sum differs from the model's result
+or from the expectation. It also classifies the PHR by the plan's SECDED table and fields, as sent and as decoded,
+apart from the model's decoder.
+
 Bench runs
 ----------
 
 Each run of tb/hrp_demod_tb.sv streams one case and checks every byte, mac_last and mac_err, the status registers
 after each frame end (deltas of the step and RS counters, NCO_FREQ, LAST_STATUS, LAST_LENGTH, FRAME_COUNT,
-ERROR_COUNT, SFD_IGNORED, PAY_SYMBOLS), the interrupt, the register reset values and that no output is unknown
-after reset. An aborted frame may close after any prefix of its listed bytes unless the case gives the number
-that must leave first. Every run also offers transfers on each port during its reset and at the first three
-edges after it, which must be ignored.
+ERROR_COUNT, SFD_IGNORED, PAY_SYMBOLS, COMB_CYCLES), the interrupt, the register reset values and that no output
+is unknown after reset. A frame with a bad PHR or a late SFD must leave PAY_SYMBOLS and COMB_CYCLES unchanged,
+and the bench stops on a case that gives no step counts or NCO_FREQ for a bad PHR. An aborted frame may close
+after any prefix of its listed bytes unless the case gives the number that must leave first. Every run also offers
+transfers on each port during its reset and at the first three edges after it, which must be ignored.
 
 =================================  ============================================================  ==================
 run                                what it checks                                                design review
@@ -64,6 +71,10 @@ test=multipath +seed=11            dense channel with RS corrections, SPAN_PRE =
                                    leaves a chip out of the timing arms), random back-pressure
 test=workload                      four 127-byte frames; prints FIGURE payload_symbol_cycles     DR-12, DR-14
 test=idle_long                     120 us idle, then a 127-byte frame; smp_overflow never rises  DR-1
+                                   (all runs); PAY_TE_THRESHOLD at its reset value, four
+                                   127-byte frames on one path at tap 30 at +40 and -40 ppm
+                                   with the triangular and the root-raised-cosine pulse, noise
+                                   sigma 0.3, each decoded with no RS correction
 test=timing_steps +seed=5          line of sight, finger 0 at delay 0, sample-clock offsets of   DR-2, DR-11
                                    both signs; step counts and NCO_FREQ equal the model's; a
                                    weak frame with finger 0 at delay 19 (span held at 480),
@@ -78,7 +89,11 @@ test=errors +seed=7                bad PHRs, uncorrectable and correctable RS bl
                                    then a good frame; a frame whose soft values saturate, with
                                    inverted code bits that leave the decoder between paths of
                                    equal or nearly equal metric, so that its RS counts change
-                                   with the tie rule or with a soft limit of 126 on either side
+                                   with the tie rule or with a soft limit of 126 on either
+                                   side; on one path at 3 ppm, an uncorrectable PHR, rates 0
+                                   and 3 and L = 0, each followed by the payload symbols of 4
+                                   bytes, then a good frame; two of these PHRs step the window
+                                   (path 0.3 sample off the grid, sample-clock offset 40 ppm)
 test=overflow                      ring overflow at a slow core clock, byte FIFO overflow with   DR-20
                                    mac_ready held low from the start, a good frame, a MAC that
                                    stops after 20 of 100 bytes (status 5, byte 83 closes the
@@ -123,6 +138,47 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
 =================================  ============================================================  ==================
 
 The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
+
+Payload timing at 40 ppm
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+idle_long writes no PAY_TE_THRESHOLD, so its frames at 40 ppm check the threshold's reset value. The generator
+writes such a frame only when the model decodes it without a correction and would need a correction, or lose a
+block, with a payload threshold of 19. The bench, with its error limit raised to 1,000 in a copy, was run on the
+RTL with the reset value of PAY_TE_THRESHOLD set back to 19 in a copy of rtl/hrp_pkg.sv. It failed on the reset
+value and on every frame, and each frame at 40 ppm gave the model's outcome for a threshold of 19. The first frame
+(10 ppm, no drift frame) failed on its step counts. With the reset value of 4 (f217821) the run passes.
+
+=====  ========================  ==============================  ================================
+frame  pulse, offset             model, threshold 19             RTL with a reset value of 19
+=====  ========================  ==============================  ================================
+1      triangular, +40 ppm       status 0, 2 corrections         2 RS symbols corrected
+2      triangular, -40 ppm       status 0, 3 corrections         3 RS symbols corrected
+3      root raised cosine, +40   status 2, 3 corrections, 1      LAST_STATUS 2, bytes 50 to 54
+                                 block failed                    wrong, 3 corrected, 1 failed
+4      root raised cosine, -40   status 0, 6 corrections         6 RS symbols corrected
+=====  ========================  ==============================  ================================
+
+Frames with a bad PHR
+~~~~~~~~~~~~~~~~~~~~~
+
+The generator accepts each of the errors case's frames 11 to 14 only when the model, made to accept its PHR,
+would move NCO_FREQ with payload symbol 0. The bench, with its error limit raised to 1,000 in a copy, was run on
+the RTL with the window fetch of 8102f7b. It failed on each of the case's seven bad PHRs, where the fetch had
+decided a payload symbol before the PHR was decoded, and the NCO_FREQ that the RTL left is the model's value after
+payload symbol 0. With the window fetch of 55614f6 all 12 runs pass.
+
+=====  ==============  ==========  ===========  ===========  ===========
+frame  PHR             NCO_FREQ    expected     PAY_SYMBOLS  COMB_CYCLES
+=====  ==============  ==========  ===========  ===========  ===========
+0      uncorrectable   0x0000d91b  0x0000d61b   +1           +45
+4      uncorrectable   0x0000d31b  0x0000d61b   +1           +46
+5      uncorrectable   0x0000d81b  0x0000da1b   +1           +46
+11     uncorrectable   0x0002bd1b  0x0002c61b   +1           +45
+12     rate 0          0x0003211b  0x0003261b   +1           +44
+13     rate 3          0x0002ca1b  0x0002d21b   +1           +45
+14     L = 0           0x00031d1b  0x0003221b   +1           +44
+=====  ==============  ==========  ===========  ===========  ===========
 
 Byte latency
 ~~~~~~~~~~~~
@@ -177,6 +233,11 @@ The trace check at 039bfdd, with cir_span's frames 14 to 18 added, passed on all
 configurations, and cir_span checked 16 blocks with the same worst latency of 294 cycles. At 8bd9e66, with
 frames 19 to 22, it passed again on all 17 cases (87 runs), and cir_span checked 18 blocks, with the same worst
 latency.
+
+At bb99a37, with the bad PHRs of errors and the 40 ppm frames of idle_long, the trace check matched on 86 of its
+87 runs and failed on sfd_margin at 4 lanes and 93.5 MHz: smp_overflow rose in its only frame after 21 symbols,
+where the model decides 233. The run matched with the window fetch of 8102f7b, which reads payload windows before
+the PHR is decoded. This miss stands until the fetch's wait for the PHR decision is settled at that clock.
 
 With the bound set to 293 cycles, the cir_span run at b8093be failed on that block ("frame 3 block 0: 294 cycles
 from symbol 373 to its last byte, bound 293", then BENCH FAIL). basic's log, with its ``TRACE LATENCY`` line
@@ -417,6 +478,14 @@ check                             what it does
                                   with scan, in shift mode, and checks each scan_out against the chain length
 ``make fourstate``                Icarus four-state simulation of the synthesized netlist with the three resets;
                                   no control output may be unknown after its reset has acted
+``make fetch-fourstate``          Icarus four-state simulation of the window fetch's RTL over eight frames with
+                                  a behavioural ring; no window row and no control output may be unknown after
+                                  reset, and the windows must take all eight rotations
+``make cdc-reset``                timed simulation of reg_cdc with the kit cell models through resets of
+                                  core_rst_n or hresetn alone, 5 to 30 ns wide, at 200 offsets from the rise of
+                                  either handshake's request, with synchronizer inputs on time and 7.5 ns late;
+                                  no held value may be loaded within 8 ns of its change, every value taken must
+                                  be loaded, and both copies must stay within 1 us
 ``make check-floorplan``          holds the placed design and the flow settings to the floorplan and scan targets
 ``make clock-report``             skew, insertion delay and fanout of each routed clock tree
 ``make reference-check``          the sky130 reference, with core_clk at 85 MHz, and the IHP netlist at the
@@ -459,6 +528,57 @@ rerun when it changes. With the flags of ``make fourstate`` it stops on:
 * packed-array parameters in rtl/gf64_inv.sv (line 36) and rtl/phr_decode.sv (line 14),
 * the ``'{default: 1'b0}`` resets of the unpacked buffer-choice copies in rtl/rake_combiner.sv (lines 340
   and 341).
+
+The window fetch compiles in Icarus on its own, so ``make fetch-fourstate`` runs its RTL with the package, the
+clock gate wrapper and the kit cell models. Eight frames of 21 PHR symbols and 4 payload symbols start one sample
+apart, so the PHR windows take each rotation once (400 windows, 2,400 rows). Every row that reaches a window
+buffer must hold eight consecutive samples, and a PHR window must start at ``base - 1`` modulo 8. The check runs
+in CI and fails on a missing tool, a compile error, a time-out or a log without its summary and verdict. It
+passes on the RTL of 8102f7b. With the rotation index written as the signed ``3'(k + int'(pipe2_phase))`` in a
+copy of rtl/window_fetch.sv, every one of the 2,400 rows held unknown lanes (the first read
+``xxxxxxxxxxxxa41ba41aa419a418xxxx``) and the check failed.
+
+``make cdc-reset`` runs reg_cdc in Icarus with the reset synchronizer in front of it, core_clk at 8.333 ns and
+hclk at 20 ns, as the testbench phases them. The core's status changes in every cycle and a configuration write
+comes every fifth hclk cycle, the first one at the second edge after hresetn rises, so both handshakes run
+without pause and every value that they carry differs from the one before. Each of four sweeps times a reset of
+one domain from the rise of one request: widths of 5 to 30 ns in steps of 2.5 ns, offsets of 0 to 99.5 ns in
+steps of 0.5 ns, and 1.5 us between resets. core_rst_n is released at any time and hresetn 1 ns after an hclk
+edge, because it is released synchronously. Every sweep runs twice, once with the synchronizers' inputs taken as
+they change and once with them arriving 7.5 ns late (FLOP_INPUT_DELAY in tb/kit_models.sv), because the
+crossings' maximum delay of 8 ns lets a request or an acknowledge arrive that late.
+
+The check fails when a side loads a held value (the status snapshot or the configuration copy register) less than
+8 ns after it changed, which the crossings' maximum delay does not cover, and when a value is replaced before it
+was loaded. A snapshot cut off by a core reset is exempt, and so is a configuration copy cut off by either reset
+or taken less than 100 ns after core_rst_n fell, since a copy is due again when the core leaves reset. At the end of each
+point the register file's status must be at most 1 us old and the core's copy must hold every write made more
+than 1 us before (Configuration copy, Status copy), and each handshake must have loaded in the 1 us after the
+reset ended.
+
+On the RTL of 8102f7b the check failed after core resets. The core took its first snapshot after the reset while
+the register file still answered the request that the reset had cut off, so the new snapshot was dropped, and a
+later one was loaded as little as 0.066 ns after it changed. With the late inputs the configuration copy was also
+loaded within 8 ns of its change. Every hclk reset passed.
+
+=====  ==================  ======  =======  ==========================  ==========================
+input  reset, timed from   points  failing  status: loads within 8 ns,  configuration: loads
+delay                                       snapshots never loaded      within 8 ns, never loaded
+=====  ==================  ======  =======  ==========================  ==========================
+0      core_rst_n, status  2,200   102      67, 102                     0, 0
+0      core_rst_n, config  2,200   100      68, 100                     0, 0
+0      hresetn, both       4,400   0        0, 0                        0, 0
+7.5    core_rst_n, status  2,200   354      94, 1,582                   17, 0
+7.5    core_rst_n, config  2,200   375      89, 1,731                   55, 0
+7.5    hresetn, both       4,400   0        0, 0                        0, 0
+=====  ==================  ======  =======  ==========================  ==========================
+
+Without the input delay the failing points lie at every core reset width from 5 to 20 ns (27, 23, 20, 15, 10, 6
+and 1 of 200 offsets when timed from the status request), with it at every width up to 30 ns. With hclk's status
+request synchronizer left out of hresetn in a copy of rtl/reg_cdc.sv, the hresetn sweeps failed at 136 and 75
+points (516 and 157 with the late inputs), so they see a stale request on the hclk side. The lag checks were not
+seen to fail on their own. With the reg_cdc of f935f1e every sweep passed at both input delays. The check takes
+about 40 s.
 
 Each check was seen to fail on a bad input: a netlist with two chain links swapped, a chains file with a wrong
 length, an RTL copy with the mac_valid reset removed, a settings file with a wrong macro orientation, a placed

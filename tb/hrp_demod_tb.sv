@@ -440,6 +440,9 @@ module hrp_demod_tb;
       if (period_from_beat[f] >= frame_beats[f] || period_from_beat[f] != 0 && core_period_ps[f] == 0)
         fatal($sformatf("frame %0d: core_clk period changes at beat %0d of %0d", f, period_from_beat[f],
                         frame_beats[f]));
+      // a bad PHR ends the frame with the loops as PHR symbol 20 left them, which the case must give
+      if (expected_status[f] == 1 && (expected_early[f] == NONE || expected_late[f] == NONE || expected_nco[f] == NONE))
+        fatal($sformatf("frame %0d: a bad PHR without expected step counts and NCO_FREQ", f));
     end
   endfunction
 
@@ -1146,6 +1149,7 @@ module hrp_demod_tb;
   logic [15:0] seen_rs_fixed = '0;
   logic [15:0] seen_rs_failed = '0;
   logic [31:0] seen_pay_symbols = '0;
+  logic [31:0] seen_comb_cycles = '0;
 
   function automatic bit frame_overdue(input int f);
     if (f + 1 < frame_total)
@@ -1172,6 +1176,7 @@ module hrp_demod_tb;
     seen_rs_fixed = '0;
     seen_rs_failed = '0;
     seen_pay_symbols = '0;
+    seen_comb_cycles = '0;
   endtask
 
   task automatic check_frame_end(input int f);
@@ -1182,6 +1187,7 @@ module hrp_demod_tb;
     logic [31:0] rs;
     logic [31:0] errors;
     logic [31:0] symbols;
+    logic [31:0] cycles;
     logic [31:0] ignored;
     logic [31:0] events;
     logic [31:0] cleared;
@@ -1216,6 +1222,7 @@ module hrp_demod_tb;
     ahb_read(REG_RS_COUNTS, rs);
     ahb_read(REG_ERROR_COUNT, errors);
     ahb_read(REG_PAY_SYMBOLS, symbols);
+    ahb_read(REG_COMB_CYCLES, cycles);
     ahb_read(REG_SFD_IGNORED, ignored);
     ahb_read(REG_IRQ_STATUS, events);
     irq_seen = irq;
@@ -1238,6 +1245,7 @@ module hrp_demod_tb;
     delta = steps[31:16] - seen_late;
     if (expected_late[f] != NONE && delta != expected_late[f][15:0])
       fail($sformatf("MISMATCH frame %0d: DR-2 late steps %0d, expected %0d", f, delta, expected_late[f]));
+
     seen_early = steps[15:0];
     seen_late = steps[31:16];
 
@@ -1262,10 +1270,14 @@ module hrp_demod_tb;
     if (frame_class(f) == CLASS_COMPLETE && symbols - seen_pay_symbols != payload_symbols(expected_length[f]))
       fail($sformatf("MISMATCH frame %0d: PAY_SYMBOLS rose by %0d, expected %0d",
                      f, symbols - seen_pay_symbols, payload_symbols(expected_length[f])));
-    if (expected_status[f] == 3 && symbols != seen_pay_symbols)
+    if ((expected_status[f] == 1 || expected_status[f] == 3) && symbols != seen_pay_symbols)
       fail($sformatf("MISMATCH frame %0d: PAY_SYMBOLS rose by %0d in a frame without payload",
                      f, symbols - seen_pay_symbols));
+    if ((expected_status[f] == 1 || expected_status[f] == 3) && cycles != seen_comb_cycles)
+      fail($sformatf("MISMATCH frame %0d: COMB_CYCLES rose by %0d in a frame without payload",
+                     f, cycles - seen_comb_cycles));
     seen_pay_symbols = symbols;
+    seen_comb_cycles = cycles;
 
     // every ignored event of this frame and the ones before it came before its end
     floor = 0;

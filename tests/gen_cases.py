@@ -69,9 +69,13 @@ class FrameRequest:
     sco_ppm: float = 0.0
     noise: float = 0.0
     amplitude: float = 48.0
+    # chip pulse of the channel, one of channel.PULSES
+    pulse: str = "raised_cosine"
     sfd_at_beat: int = 640
     sfd_latency: int = model.SFD_LATENCY
     phr_flips: tuple = ()
+    # PHR fields instead of the payload's own (length, rate, ...), for a PHR that announces another payload
+    phr_fields: dict = None
     rs_errors: tuple = ()
     coded_flips: tuple = ()
     smp_reset_symbol: int = None
@@ -129,11 +133,12 @@ class CaseBuilder:
         if request.phase is not None:
             phase = request.phase
         link = channel.Channel(paths, cfo_ppm=request.cfo_ppm, sco_ppm=request.sco_ppm, phase=phase,
-                               amplitude=request.amplitude, noise_sigma=request.noise)
+                               amplitude=request.amplitude, noise_sigma=request.noise, pulse=request.pulse)
         payload = payload_bytes(rng, request.length)
         synthesis = model.synthesize(payload, self.config, link, rng, sfd_at_beat=request.sfd_at_beat,
                                      sfd_latency=request.sfd_latency, phr_flips=request.phr_flips,
-                                     rs_errors=request.rs_errors, coded_flips=request.coded_flips)
+                                     rs_errors=request.rs_errors, phr_fields=request.phr_fields,
+                                     coded_flips=request.coded_flips)
         cir = synthesis.cir
         if request.cir_edit:
             cir = request.cir_edit(list(cir))
@@ -385,11 +390,13 @@ def case_workload(lanes):
     return builder
 
 
+# the payload threshold keeps its reset value, which the frames at 40 ppm check
 def case_idle_long(lanes):
-    writes = TRACKING + [(config.NCO_FREQ_INIT, nco_word(2.0))]
+    writes = [w for w in TRACKING if w[0] != config.PAY_TE_THRESHOLD] + [(config.NCO_FREQ_INIT, nco_word(2.0))]
     builder = CaseBuilder("idle_long", writes, lanes)
     builder.add(FrameRequest(127, los_paths, seed=400, seeds=20, gap_beats=16000, cfo_ppm=2.0, sco_ppm=10.0,
                              noise=4.0))
+    add_drift_frames(builder)
     return builder
 
 
@@ -667,7 +674,124 @@ def case_errors(lanes):
     saturated = FrameRequest(40, los_paths, seed=1280, gap_beats=300, cfo_ppm=1.0, noise=2.0, amplitude=115.0,
                              accept=decoder_rules_matter)
     builder.add(replace(saturated, coded_flips=decoder_flips(builder, saturated)))
+    add_bad_phr_frames(builder)
     return builder
+
+
+# A bad PHR ends the frame after PHR symbol 20 (plan, Frame control), so it decides no payload symbol: PAY_SYMBOLS
+# and COMB_CYCLES keep their values, and NCO_FREQ and TIMING_STEPS are what symbol 20 left. That state is summed
+# here by the plan's rules from the decisions in the model's trace and held against the frame's expectations.
+PHR_POSITIONS = (3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18)
+
+
+def phr_kind(bits):
+    """Why 19 PHR bits make a bad PHR by the plan's SECDED table and fields, or None for a good PHR."""
+    data = list(bits[:13])
+    syndrome = 0
+    for i in range(5):
+        recomputed = 0
+        for bit, position in zip(data, PHR_POSITIONS):
+            if position >> i & 1:
+                recomputed ^= bit
+        syndrome |= (recomputed ^ bits[13 + i]) << i
+    odd = sum(bits) % 2
+    if syndrome and not odd:
+        return "uncorrectable"
+    if odd and syndrome & (syndrome - 1):
+        if syndrome not in PHR_POSITIONS:
+            return "uncorrectable"
+        data[PHR_POSITIONS.index(syndrome)] ^= 1
+    if data[0] + 2 * data[1] != 1:
+        return "rate"
+    if not any(data[2:9]):
+        return "length"
+    return None
+
+
+def phr_end_state(config, built):
+    """Early steps, late steps and NCO frequency after PHR symbol 20 of a frame with a bad PHR."""
+    result = built.result
+    if [s.k for s in result.symbols] != list(range(tx.PHR_SYMBOLS)):
+        raise SystemExit(f"the model decides symbols {[s.k for s in result.symbols]} of a frame with a bad PHR")
+    gains = config.phr
+    frequency = config.nco_freq_init
+    accumulator = 0
+    early = 0
+    late = 0
+    for s in result.symbols:
+        if s.f != frequency:
+            raise SystemExit(f"symbol {s.k}: the model's f {s.f:08x} differs from the plan's {frequency:08x}")
+        frequency = (frequency + (s.error << gains.ki_shift)) & 0xFFFFFFFF
+        accumulator += s.te
+        if accumulator > gains.te_threshold:
+            early += 1
+            accumulator = 0
+        elif accumulator < -gains.te_threshold:
+            late += 1
+            accumulator = 0
+    state = (early, late, frequency)
+    expected = (built.expectation.steps_early, built.expectation.steps_late, built.expectation.nco_freq)
+    if state != (result.steps_early, result.steps_late, result.nco_freq) or state != expected:
+        model_state = (result.steps_early, result.steps_late, result.nco_freq)
+        raise SystemExit(f"PHR end state {state} by the plan, {model_state} by the model, {expected} expected")
+    return state
+
+
+def check_phr_ends(builder):
+    for built in builder.frames:
+        if built.expectation.status == model.STATUS_BAD_PHR:
+            phr_end_state(builder.config, built)
+
+
+def first_payload_frequency(builder, built):
+    """NCO_FREQ after payload symbol 0 decided with the payload gains, as if the PHR had been accepted."""
+    length = len(built.synthesis.frame.payload)
+    decode = fec.phr_decode
+    fec.phr_decode = lambda bits: (True, length, fec.PHR_OK)
+    try:
+        _, result = model.frame_outcome(builder.config, built.fields, built.store, built.cir, built.context,
+                                        late_writes=built.late)
+    finally:
+        fec.phr_decode = decode
+    first = result.symbols[tx.PHR_SYMBOLS]
+    return (first.f + (first.error << builder.config.pay.ki_shift)) & 0xFFFFFFFF
+
+
+def bad_phr(kind, stepped=False):
+    """Accept a frame whose PHR is bad for this reason as sent and as decoded, whose NCO_FREQ would move if
+    payload symbol 0 were decided, and, when stepped, whose PHR steps the window."""
+    def accept(builder, built):
+        sent = phr_kind(built.synthesis.frame.phr_bits)
+        received = phr_kind(built.result.phr_bits)
+        if (sent, received) != (kind, kind):
+            return f"PHR sent as {sent}, decoded as {received}"
+        early, late, frequency = phr_end_state(builder.config, built)
+        if stepped and not early + late:
+            return "no step in the PHR"
+        if first_payload_frequency(builder, built) == frequency:
+            return "payload symbol 0 leaves NCO_FREQ unchanged"
+        return None
+    return accept
+
+
+# one path with a carrier offset, so that every decision moves the NCO; each PHR is followed
+# by the 4 payload bytes that it would announce if it were good. Two frames put the path 0.3 sample off the grid
+# with a sample-clock offset of 40 ppm, so that the PHR steps the window.
+BAD_PHR_PATHS = [(30.0, 1.0)]
+BAD_PHR_DRIFT = dict(paths=[(30.3, 1.0)], sco_ppm=40.0)
+
+
+def add_bad_phr_frames(builder):
+    frame = FrameRequest(4, BAD_PHR_PATHS, seed=0, seeds=10, cfo_ppm=3.0, noise=1.0, status=model.STATUS_BAD_PHR)
+
+    # L bit 2 and the ranging bit inverted: even parity, syndrome 9 ^ 14
+    builder.add(replace(frame, seed=1800, phr_flips=(4, 9), accept=bad_phr("uncorrectable")))
+    builder.add(replace(frame, seed=1820, phr_fields={"length": 4, "rate": 0}, **BAD_PHR_DRIFT,
+                        accept=bad_phr("rate", stepped=True)))
+    builder.add(replace(frame, seed=1840, phr_fields={"length": 4, "rate": 3}, accept=bad_phr("rate")))
+    builder.add(replace(frame, seed=1860, phr_fields={"length": 0}, **BAD_PHR_DRIFT,
+                        accept=bad_phr("length", stepped=True)))
+    builder.add(replace(frame, seed=1880, status=model.STATUS_OK))
 
 
 def case_overflow(lanes):
@@ -706,6 +830,41 @@ def case_overflow(lanes):
     builder.add(FrameRequest(12, los_paths, seed=1420, seeds=10, gap_beats=200, sfd_at_beat=1700, cfo_ppm=1.0,
                              noise=4.0))
     return builder
+
+
+# One clean path at a sample-clock offset of 40 ppm, the plan's design point for the payload timing loop, with the
+# chip pulses whose opposite-sign two-chip bursts fade earliest. The window must step before they fade, so that every
+# 127-byte frame decodes with no RS correction. The payload threshold keeps its reset value, and a frame is written
+# only when a threshold of 19 would need a correction or lose it.
+DRIFT_PULSES = (("triangular", 40.0), ("triangular", -40.0), ("root_raised_cosine", 40.0),
+                ("root_raised_cosine", -40.0))
+DRIFT_OLD_THRESHOLD = 19
+
+
+def threshold_outcome(builder, built, threshold):
+    alternative = builder.config.write(config.PAY_TE_THRESHOLD, threshold)
+    expectation, _ = model.frame_outcome(alternative, built.fields, built.store, built.cir, built.context,
+                                         late_writes=built.late)
+    return expectation
+
+
+def steps_before_fade(builder, built):
+    if built.result.rs_corrected or built.result.rs_failed:
+        return f"rs counts {built.result.rs_corrected}/{built.result.rs_failed}"
+    if any(offset == config.PAY_TE_THRESHOLD for offset, _ in builder.writes):
+        raise SystemExit(f"{builder.name}: the frames at 40 ppm need the reset value of PAY_TE_THRESHOLD")
+    if builder.config.pay.te_threshold == DRIFT_OLD_THRESHOLD:
+        return f"the payload threshold is {DRIFT_OLD_THRESHOLD}"
+    old = threshold_outcome(builder, built, DRIFT_OLD_THRESHOLD)
+    if old.status == model.STATUS_OK and not old.rs_corrected:
+        return f"a payload threshold of {DRIFT_OLD_THRESHOLD} decodes it without a correction too"
+    return None
+
+
+def add_drift_frames(builder):
+    for index, (pulse, sco_ppm) in enumerate(DRIFT_PULSES):
+        builder.add(FrameRequest(127, [(30.0, 1.0)], seed=2000 + 20 * index, seeds=10, gap_beats=1500, cfo_ppm=1.0,
+                                 sco_ppm=sco_ppm, noise=0.3, pulse=pulse, accept=steps_before_fade))
 
 
 def case_carrier(lanes):
@@ -1278,6 +1437,7 @@ def main():
     for name in args.names or CASE_BUILDERS:
         builder = CASE_BUILDERS[name](lanes)
         folder = os.path.join(args.out, name)
+        check_phr_ends(builder)
         cases.write_case(folder, builder.case())
         for index, built in enumerate(builder.frames):
             e = built.expectation
