@@ -145,7 +145,7 @@ clock-report: $(CLOCK_REPORT_DB)
 	DB=$(CLOCK_REPORT_DB) openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
 
 # whole flow from a clean checkout, then signoff and the project's own checks
-OWN_CHECKS ?= check-floorplan-final clock-report scan-sim fourstate trace-check antenna-strict
+OWN_CHECKS ?= check-floorplan-final clock-report scan-sim fourstate fetch-fourstate cdc-reset trace-check antenna-strict
 .PHONY: check-floorplan-final $(OWN_CHECKS)
 # a release passes SIGNOFF_ARGS=--release
 SIGNOFF_ARGS ?=
