@@ -216,6 +216,11 @@ window as soon as it is written, because the lanes take 96 cycles a PHR symbol a
 samples take 123.1 cycles to arrive, so the 1,920 samples that R can leave behind at the SFD event are made up
 within 18 symbols. The ring so holds at most about 850 samples (106 rows) during the wait.
 
+These figures hold at 120 MHz. At a core period of 10.683 ns or more (93.6 MHz or less), 96 cycles last at least
+the 1,025.6 ns of a PHR symbol, so the fetch makes up none of the lag that it has at the SFD event. The lanes are
+then still busy when the last PHR window is read, which lengthens the wait to about 129 cycles at LANES = 4, and a
+frame whose SFD event comes late in its PHR can overflow the ring during the wait.
+
 A window that starts at sample s reads six rows. Read r (r = 0..5) addresses bank b at
 ``(s + 8 r)[10:3] + (b < (s + 8 r)[2:0])`` and returns samples ``s + 8 r`` to ``s + 8 r + 7``, which a rotation by
 s[2:0] puts in order. A window is read only when ``W - (s + 48)``, taken modulo 65,536, is below 32,768, so a

@@ -235,9 +235,44 @@ frames 19 to 22, it passed again on all 17 cases (87 runs), and cir_span checked
 latency.
 
 At bb99a37, with the bad PHRs of errors and the 40 ppm frames of idle_long, the trace check matched on 86 of its
-87 runs and failed on sfd_margin at 4 lanes and 93.5 MHz: smp_overflow rose in its only frame after 21 symbols,
-where the model decides 233. The run matched with the window fetch of 8102f7b, which reads payload windows before
-the PHR is decoded. This miss stands until the fetch's wait for the PHR decision is settled at that clock.
+87 runs and failed on sfd_margin at 4 lanes and 93.5 MHz. Its first frame ended with a ring overflow after 21
+symbols (LAST_STATUS 4, smp_overflow raised), where the expectation decides 233. The run matched with the window
+fetch of 8102f7b, which read payload windows before the PHR was decoded and so moved the hold on.
+
+The overflow follows from the plan's rules at that clock (Sample ring, Combining, Frame control). A probe of the
+window fetch on the trace check's ihp4 simulation at 99e90ca gave the figures below for that frame, with the ring's
+occupancy W - H in samples taken at window reads.
+
+==========================================  ===============  ==================
+sfd_margin frame 0                          120 MHz          93.5 MHz
+==========================================  ===============  ==================
+first PHR read (cycle)                      1,265            1,038
+W - H at the first PHR read                 1,148            1,424
+highest W - H at a PHR read                 1,368            1,724
+W - H at the last PHR read                  424              1,468
+last PHR read to decoded length (cycles)    86               129 (frame 1)
+W - H at the decoded length                 784              2,056 at the abort
+==========================================  ===============  ==================
+
+The SFD event comes 800 samples into the PHR, and at 93.5 MHz the testbench holds it another 178 samples until
+the frame's 512 CIR writes are done. At 120 MHz a PHR symbol's 512 samples take 123.1 cycles and the lanes 96, so
+the fetch reaches the samples by symbol 8. At 93.5 MHz the samples take 95.85 cycles, so the fetch, held to 96
+cycles a symbol by the lanes, keeps its lag through the PHR. Its last PHR window is read while the lanes still
+work on the candidate before it, and the decoded length comes 129 cycles after that read instead of 86 (measured
+on the second frame of the same run, which completes). Those 129 cycles bring 689 samples
+while H stays at symbol 20, and 1,468 + 689 = 2,157 exceeds the ring's 2,048. The RTL aborts at cycle 3073 with
+W - H = 2,056, about 19 cycles before the length would have been decoded.
+
+The trace check cannot predict this outcome, because it runs the 93.5 MHz configurations against the
+expectations of the nominal clock (the case's expect.hex, and the model at the case's own core period). Asked at
+10.7 ns, the model's coarse schedule does not bracket the frame either. Its slow combiner overflows at PHR symbol
+10 and its fast one at payload symbol 90, so it raises a model error. The schedule compares the occupancy with the
+hold of the symbol that the fetch starts, which during the wait is 512 samples short of the hold at symbol 20,
+and its fast combiner takes 100 cycles a PHR symbol and 13 a payload symbol, where the RTL takes 96 and 12.02
+when it is behind the samples. A prediction at that clock needs the held symbol in the occupancy, bounds that
+bracket the RTL when the lanes or the reads set the pace, the testbench's hold of the SFD event behind the CIR
+writes, and expectations computed at each configuration's period. Until the trace check has them, this run stands
+as a miss.
 
 With the bound set to 293 cycles, the cir_span run at b8093be failed on that block ("frame 3 block 0: 294 cycles
 from symbol 373 to its last byte, bound 293", then BENCH FAIL). basic's log, with its ``TRACE LATENCY`` line
