@@ -8,10 +8,9 @@ source flow/repair_tools.tcl
 set_dont_use $dont_use
 
 # The repairs below reroute incrementally after each change. They allow a gcell over capacity and take two
-# congestion iterations a reroute, and the whole route after them stops the stage on any overflow instead. On
-# 8102f7b's placement at 4 threads repair_design's first reroute stopped on one track over capacity in the
-# crossbar (GRT-0232); allowed with the first route's 100 iterations, its reroutes iterated on that congestion, and
-# repair_design had not finished after 40 minutes on 29d9242's placement.
+# congestion iterations a reroute, and the whole route after them stops the stage on any overflow instead. Without
+# that, repair_design stopped on one track over capacity (GRT-0232) on 8102f7b's placement at 4 threads, in the
+# crossbar, and on 29d9242's at 8 threads, in five gcells between the SRAM column and the crossbar.
 set repair_congestion_iterations 2
 set_route_layers
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/5_1_grt_congestion.rpt \
