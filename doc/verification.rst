@@ -129,9 +129,9 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
                                    it aborts: a junk tap at the third core_clk edge and a
                                    strong tap at the fifth, then the junk tap alone, each
                                    followed by a frame that decodes only if the third edge
-                                   counts towards no span and the fifth towards the next; in
-                                   the ECO configuration the raised finger saturates, the
-                                   turned finger 0 gives zero references and decodes, and two
+                                   counts towards no span and the fifth towards the next; the
+                                   raised finger saturates, the turned finger 0 gives zero
+                                   references and decodes, and two
                                    frames follow: fingers raised past both weight limits with
                                    both signs, and finger 0 turned in a frame that writes no
                                    CIR
@@ -316,11 +316,11 @@ bad PHR.
   sky130 reference's 85 MHz the junk write lies in the first three edges after the reset, so the model's
   expectations hold at all three clocks.
 * Frame 12 writes its CIR at half scale (weight shift 7) and raises finger 1 to (-25,600, 11,943) between its
-  span and finger reads, so its weight is (56, 93). NCO_FREQ differs if the weight is not wrapped or saturates.
-  The ECO configuration expects (-128, 93) (ECO configuration, below).
+  span and finger reads, so its weight saturates at (-128, 93). NCO_FREQ differs if the weight wraps to (56, 93),
+  as in release 1.4's RTL (Weight saturation and zero references, below).
 * Frame 13 turns finger 0's tap by half a turn after its finger read, scaled by 0.999 so that bit 6 of the
-  negative P(0) is set (c_on 92). The references then step the window late three times and one RS block fails,
-  where references taken as invalid would decode the frame. The ECO configuration expects it decoded.
+  negative P(0) is set. Every reference is then zero and the frame decodes. Release 1.4's RTL took c_on 92 from
+  the low bits of P(0), stepped the window late three times and lost an RS block.
 * Frame 14 writes, beside its own channel (peak at tap 100), the CIR of frame 15's channel at 1.2 times the
   usual scale without its peak tap 220, and that of frame 18's channel at half scale around tap 12. Its write
   in cycle 0 puts tap 220 back (magnitude 28,799 against its own peak of 24,000). Its span must still start at
@@ -395,13 +395,15 @@ zero do its reference reads fall outside 0 to 511 (rtl/finger_select.sv, line 46
 with a frame that writes no CIR. With frames 21 and 22 of 6b8abad, which ended with a frame of its own CIR, that
 branch was missed (924 of 933).
 
-ECO configuration
-~~~~~~~~~~~~~~~~~
+Weight saturation and zero references
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO configuration saturates the finger weights and holds every reference at zero when P(0) is negative
-(interface, Finger selection). ``make eco-src`` builds it in build/eco1/src from the frozen rtl/, model/, tb/ and
-tests/ with the patches eco/rtl.patch, eco/model.patch and eco/bench.patch applied, and writes its bench and
-schedule cases there with the patched generators. Only cir_span's files differ from tests/cases. Every bench run
+The RTL saturates the finger weights and holds every reference at zero when P(0) is negative (interface, Finger
+selection). These changes were first made as ECO 1 on release 1.4's routed database, whose configuration is
+described here and runs at a047abc: ``make eco-src`` built it in build/eco1/src from release 1.4's rtl/, model/,
+tb/ and tests/ with the patches eco/rtl.patch, eco/model.patch and eco/bench.patch applied, and wrote its bench
+and schedule cases there with the patched generators. Since 8102f7b the patches are applied in rtl/, model/, tb/
+and tests/ themselves. Only cir_span's files differ from tests/cases. Every bench run
 of eco/design.json names these cases with ``+cases=``, because the testbench reads tests/cases otherwise, and
 ``make eco-src`` fails on a run that does not. The model's tests (57, as patched) pass on the copy, and the two
 that the patch rewrites fail on release 1.4's model.
@@ -533,8 +535,8 @@ check                             what it does
                                   reaches a window buffer; the sky130 ring also runs basic, core_reset,
                                   hclk_reset and ring_lap at 85 MHz; the byte latency monitor of every RS
                                   block runs beside the testbench
-``make eco-trace-check``          the same on the ECO configuration in build/eco1/src
-``make eco-reference-check``      the ECO configuration's sky130 and IHP netlists at the testbench's clocks on
+``make eco-trace-check``          at a047abc: the same on ECO 1's configuration in build/eco1/src
+``make eco-reference-check``      at a047abc: ECO 1's sky130 and IHP netlists at the testbench's clocks on
                                   every bench and schedule case of build/eco1/src, byte streams compared
 ================================  ===============================================================================
 
@@ -623,11 +625,11 @@ monitor's line, and the sky130 ring that reads every straddling row on its read-
 Mutants
 -------
 
-With the RTL of bd5629f and the current bench, the bench catches 27 of 30 mutants (26 are needed), and 3 more
-were proved equivalent. In control logic it catches 19 of 20 (14 are needed), and one more was set aside. The
-mutants run at 8bd9e66, with cir_span's frames 19 to 22, drew the same mutants and gave the same counts and
-survivors. The frames named below were added for survivors of this draw, and each was run against its mutant
-(numbers from the draw).
+With the RTL and bench of 99e90ca, the bench catches 28 of 30 mutants (26 are needed), and 3 more were proved
+equivalent. In control logic it catches 19 of 20 (14 are needed), and one more was set aside. The draws of
+bd5629f and 8bd9e66 caught 27 of 30 and 19 of 20, with mutant 24 among the survivors, whose line the payload hold
+of 55614f6 removed. The frames named below were added for survivors of the earlier draws, and each was run
+against its mutant (numbers from the draw).
 
 ============================================  ==============================================================================
 mutant                                        change, and the run and check that fail
@@ -665,10 +667,6 @@ survivor                                      change, why no run fails, and the 
 finger_select, finger_wi (3)                  finger_wi has no reset. Every selection shifts in all 12 weights before the
                                               combiner or the projection reads one, and a core reset restarts the selection.
                                               Every run with a frame, and core_reset in mid-PHR, meet it.
-window_fetch, payload fetch limit (24)        ``pay_index < 57`` for ``pay_index < 61``, the limit on the payload windows
-                                              issued before the payload length is known. It is equivalent at the ports, as
-                                              shown below. Every run with a payload meets it, and none issued a window past
-                                              payload symbol 3 before the length.
 sync_cell, core-state synchronizer (10)       its second stage runs on the falling edge of hclk. The configuration copy that
                                               a core reset makes due starts half an hclk cycle earlier, and the interface
                                               bounds the copy only from above. core_reset and hclk_reset meet it.
@@ -699,37 +697,6 @@ a nonzero one at S8, the only pattern in which a set bit 3 of coefficient 5 meet
 differed in 15,760 blocks of that set, and every one of them ended with L of at least 6 in both designs. With bit
 3 of previous[3] held instead, the same testbench saw the ports differ in 10,336 frames of the first set. A probe
 on the 12 bench runs of 93d4df9 saw previous[5] read 655 times, never with bit 3 set.
-
-Mutant 24 lowers the limit that holds the fetch while pay_len_valid is low. pay_index is the payload symbol of the
-next window. frame_start and the core reset clear it, and it steps when the second candidate's window of a payload
-symbol is issued, so payload symbol p is symbol 21 + p of the frame. A window of symbol k is issued only when the
-count of applied steps equals target, which is k - 2 for a payload symbol, and that count never passes te_count,
-the number of timing decisions since frame_start. A window of payload symbol p therefore needs p + 19 timing
-decisions, those of the 21 PHR symbols and of payload symbols 0 to p - 3. Let D be the cycle of the carrier loop's
-decision of the last PHR symbol (dec_valid with dec_last). Its timing decision is registered two cycles later at
-the earliest, so no window of payload symbol 2 or later is issued before D + 2. From D the PHR result passes
-through pipelines that never stall: 3 cycles of symbol metrics, 2 to the Viterbi decoder's last
-add-compare-select, 14 to the last of its 13 flushed bits and 2 in the PHR decoder, so phr_done comes at D + 21.
-An accepted PHR raises pay_len_valid at D + 23. A bad PHR raises frame_abort at D + 22, which blocks every issue
-and returns the fetch to idle for the rest of the frame. Only frame_abort and the core reset stop these pipelines,
-and both end the fetch's frame as well. Each window takes six ring reads, so the fetch issues at most one window
-every 6 cycles, and the first window of payload symbol 57 follows 110 windows issued from D + 2 on, no earlier
-than D + 662. While pay_len_valid is low, only four windows fit after D + 2, so pay_index never passes 3. Once
-raised, pay_len_valid stays high until the frame ends. An abort blocks the fetch from the next cycle, a normal end
-comes with the last byte, after the fetch has issued the last window and gone idle, and the next frame_start
-clears pay_index. Back-pressure, late samples and a slow core clock only delay the fetch, and the count holds at
-any lane count, because every step of it is counted in core cycles. No frame can kill the mutant.
-
-A probe beside the testbench, which is not kept in the repository, followed the 12 bench runs of d15dd34. Of their
-66 frame starts, 48 accepted the PHR, with pay_len_valid rising 23 cycles after the last PHR decision, and 3
-(errors) were aborted as bad PHRs 22 cycles after it. In each of these 51 frames the largest pay_index issued
-while pay_len_valid was low was 3, the first window of payload symbol 3 and the seventh payload window. The other
-15 frames (the late SFD events at the end of every run and in errors, the core reset in the PHR, and the ring
-overflow at a slow core clock) ended before that decision and issued no payload window. Windows were never issued
-less than 6 cycles apart, and no payload window was issued before its p + 19 timing decisions. With six lanes the
-largest pay_index was 1 or 2. With the mutant in a copy of rtl/window_fetch.sv every run passed and the probe read
-the same figures, and with the limit set to 3 in another copy the probe read 2, so it sees the limit when the
-limit binds. Every run passed with that copy too.
 
 Set aside by rule, not proved: 91 (control), rtl/timing_loop.sv:521 ``dec_seen <= 1'b0;``, with bit 0 of the
 constant inverted. The sign-off command sets a survivor aside, without a proof, and draws another in its place
