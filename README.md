@@ -173,10 +173,9 @@ run, the README, the run records and the integration notes.
 
 The test command is `make ci`. It runs the model's tests, `signoff run signoff/hrp_demod.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check, and
-`signoff run --early` on the placed database, then `make eco-src`, the patched model's tests and `signoff run
-signoff/hrp_demod_eco1.toml --only lock,design,bench,coverage,mutants` on the ECO configuration. It ends with a
-line `N passed, N failed`.
+constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check,
+`signoff run --early` on the placed database, the window fetch's four-state check and the register crossings'
+reset check. It ends with a line `N passed, N failed`.
 
 | target | what it makes |
 |---|---|
@@ -185,17 +184,17 @@ line `N passed, N failed`.
 | `make views` | GDS, LEF, netlist, and Liberty, SPEF and stand-alone SDC per corner in build/views |
 | `make views-signoff`, `make views-check` | sign-off's slack on the views' database, then every view read back against it |
 | `make views-doc` | the pin table of the integration notes, from the LEF |
-| `make signoff` | the whole flow from a clean checkout; `signoff run` in full on release 1.4's database with the project's own checks, beside the ECO stage; then the same on the ECO database with signoff/hrp_demod_eco1.toml |
-| `make scan-sim`, `make fourstate`, `make clock-report`, `make check-floorplan-final`, `make trace-check`, `make antenna-strict` | the project's own checks (`make antenna-strict-bad` shows the last one failing on a made-up layout) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run` in full and the project's own checks |
+| `make scan-sim`, `make fourstate`, `make fetch-fourstate`, `make cdc-reset`, `make clock-report`, `make check-floorplan-final`, `make trace-check`, `make antenna-strict` | the project's own checks (`make antenna-strict-bad` shows the last one failing on a made-up layout) |
 | `make reference` | the sky130 reference netlist and its 85 MHz SDC in build/views/reference, and both instance counts |
 | `make reference-check`, `make reference-check-85` | every bench and schedule case on the sky130 and IHP netlists, byte streams compared, at the bench's clocks and with the sky130 netlist at its own 85 MHz |
 | `python3 tests/gen_cases.py` | the bench cases in tests/cases, from the reference model |
-| `make eco-src` | the ECO configuration's sources in build/eco1/src: rtl/, model/, tb/ and tests/ with the patches of eco/ applied and the cases written by the patched generators |
-| `make eco1` | the ECO on release 1.4's routed database: the patched copy's synthesis (build/eco1/synth.v), the changed registers' cones (build/eco1/cones.json), their copy into the database with placement, repair and an incremental route, a repair pass on its extraction, GDS and layout pictures (build/eco1/eco.odb, eco.gds, eco.png) |
-| `make eco1-except` | signoff/hrp_demod_eco1.frozen.toml, the frozen table's list of the cells that the copy swept |
-| `make eco1-views`, `make eco1-views-check` | the hand-off views of the ECO database in build/views_eco1, and their read-back against its sign-off run |
-| `make eco-trace-check` | the per-symbol trace check on the ECO configuration |
-| `make eco-reference-check` | the IHP and sky130 netlists of the ECO configuration and every one of its bench and schedule cases on both, byte streams compared (run record "Reference check of the ECO configuration") |
+
+ECO 1, the functional ECO on release 1.4's routed database that made release 1.5, keeps its patches (eco/), its
+make stage (flow/eco1.mk, flow/eco1.tcl, flow/eco_src.mk, scripts/eco_cones.py, scripts/eco_except.py) and its
+sign-off configuration (signoff/hrp_demod_eco1.toml) in the tree. The RTL holds its changes since 8102f7b, so
+they are outside make and CI now; they run at a047abc, where `make signoff` builds and judges both databases
+(run record "ECO 1 on release 1.4's routed database").
 
 The project needs yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and
 pytest (tests/requirements.txt), the IHP SG13G2 and sky130 kits in `$PDK_ROOT`, and the machine's sign-off command
@@ -211,6 +210,7 @@ pytest (tests/requirements.txt), the IHP SG13G2 and sky130 kits in `$PDK_ROOT`, 
 | model/, tests/ | reference model, case generator, model tests, bench cases |
 | constraints/ | SDC by mode; constraints/sky130 for the reference |
 | flow/ | flow scripts by stage, settings in flow/config.tcl and flow/config_route.tcl |
+| eco/ | ECO 1's patches and design descriptions, which run at a047abc |
 | scripts/ | own checks and the flow's utilities (GDS stream, NCO table) |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | runs/ | runs table, run records, layout pictures |
