@@ -72,6 +72,8 @@ bd5629f, 419e5cf       final            core_clk     -0.334    -1.914    -0.048 
 bd5629f, 419e5cf       ECO, sign-off    core_clk     +0.103    0         +0.088            0       49,711       1,816,645     release_run_419e5cf.rst
 ECO 1, a028c12         ECO 1 copy       core_clk     -0.925    -20.717   +0.100            0       49,936                     eco1_stage.rst
 ECO 1, fcec134         ECO 1, sign-off  core_clk     +0.103    0         +0.088            0       49,936                     eco1_stage.rst
+bd5629f, a047abc       ECO, sign-off    core_clk     +0.103    0         +0.088            0       49,711       1,816,645     release_run_a047abc.rst
+ECO 1, a047abc         ECO 1, sign-off  core_clk     +0.103    0         +0.088            0       49,936                     release_run_a047abc.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
