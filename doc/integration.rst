@@ -7,14 +7,17 @@ all four edges, and carries its own power grid up to TopMetal1, whose straps are
 left to the chip. The specification is the plan (HRP BPM-BPSK RAKE demodulator), and what is seen at the ports is
 specified in the interface document.
 
-The block is signed off: release 1.4 is the released database, and its release run ends SIGNOFF PASS (README).
-Release 1.5, which adds ECO 1, is not released yet; its views below come from the ECO database of the
-development build and are to be made again from its release run. The README lists what stays open.
+Release 1.4 is the delivered database. Its release run ended SIGNOFF PASS under the limits of its time; under
+the present limits its netlist exceeds the size check's 49,500 cells, so the block is not signed off now
+(README). Release 1.5, which adds ECO 1, passed every check but the lock in its release run and is not released.
+The RTL since 8102f7b holds ECO 1's changes and four repairs, and its first layout has not been routed yet. For
+software, that RTL changes the reset value of PAY_TE_THRESHOLD from 0x13 to 0x4, and after a core reset the
+configuration copy reaches the core about 270 ns after the reset ends. The README lists what stays open.
 
 Release 1.5 against release 1.4
 -------------------------------
 
-Release 1.5 is to be release 1.4's routed database with one functional ECO (ECO 1): the finger weights saturate,
+Release 1.5 was to be release 1.4's routed database with one functional ECO (ECO 1), built at a047abc: the finger weights saturate,
 and a negative P(0) holds the timing references at zero (interface, Finger selection). Nothing changes at the
 block's boundary. The outline, the pins with their shapes, layers and order, the supply pins, the obstructions and
 the clock trees are release 1.4's, every cell of release 1.4 that the ECO keeps stays in its place with its master,
@@ -24,17 +27,16 @@ block and none reaches a pin, so the LEF abstract is release 1.4's byte for byte
 To move from release 1.4 to release 1.5, replace the GDS, the netlist, the SPEF and the Liberty models of every
 corner. The models' area grows by 1,250 um2 and their arcs move by at most 8.4 ps (slow corner), 4.9 ps (typical)
 and 2.7 ps (fast). The stand-alone SDC files keep every value; each mode and corner may name another register on
-the same clock as the reference pin nearest the tree's mean arrival, so take them too. Release 1.4's database
-stays buildable: ``make eco`` gives it in build/flow, and ``make signoff`` judges both databases. ``make
-eco1-views`` writes release 1.5's views into build/views_eco1, and ``make views`` writes release 1.4's into
-build/views.
+the same clock as the reference pin nearest the tree's mean arrival, so take them too. At a047abc ``make eco``
+gives release 1.4's database in build/flow, ``make signoff`` judges both databases, ``make eco1-views`` writes
+release 1.5's views into build/views_eco1, and ``make views`` writes release 1.4's into build/views.
 
 Hand-off views
 --------------
 
-``make eco1-views`` writes release 1.5's views into build/views_eco1 from the ECO 1 database (build/eco1/eco),
-and ``make eco1-views-check`` reads each of them back (see Read-back). ``make views`` and ``make views-check`` do
-the same for release 1.4's database (build/flow/7_eco) in build/views.
+``make views`` writes the views into build/views from the ECO stage's database (build/flow/7_eco), and ``make
+views-check`` reads each of them back (see Read-back). At a047abc that database is release 1.4's, and ``make
+eco1-views`` and ``make eco1-views-check`` do the same for release 1.5's (build/eco1/eco) in build/views_eco1.
 
 ======================================  =====================================================================
 file                                    content

@@ -74,6 +74,17 @@ ECO 1, a028c12         ECO 1 copy       core_clk     -0.925    -20.717   +0.100 
 ECO 1, fcec134         ECO 1, sign-off  core_clk     +0.103    0         +0.088            0       49,936                     eco1_stage.rst
 bd5629f, a047abc       ECO, sign-off    core_clk     +0.103    0         +0.088            0       49,711       1,816,645     release_run_a047abc.rst
 ECO 1, a047abc         ECO 1, sign-off  core_clk     +0.103    0         +0.088            0       49,936                     release_run_a047abc.rst
+8102f7b, 4 threads     placement        core_clk     -0.092    -0.149                              50,093       1,636,332     release_2.0.rst
+8102f7b, 4 threads     clock tree       core_clk     -0.145    -1.229    +0.097                    50,093       1,774,790     release_2.0.rst
+8102f7b, 4 threads     grt, GRT-0232    core_clk                                                   50,093                     release_2.0.rst
+8102f7b, Han-Carlson   placement        core_clk     -0.651    -1.201                              49,005       1,625,434     release_2.0.rst
+faf5e5c, 4 threads     placement        core_clk     -0.307    -0.629                              49,066       1,628,091     release_2.0.rst
+06cbe4e                placement        core_clk     -0.148    -0.479                              48,998       1,624,092     release_2.0.rst
+06cbe4e                clock tree       core_clk     -0.187    -0.649    +0.098                    48,998       1,761,997     release_2.0.rst
+29d9242                placement        core_clk     -0.301    -1.498                              49,120       1,625,941     release_2.0.rst
+29d9242                clock tree       core_clk     -0.155    -0.799    +0.096                    49,120       1,764,191     release_2.0.rst
+29d9242, 47be9d9       grt, GRT-0232    core_clk                                                   49,120                     release_2.0.rst
+29d9242, 1d5354f       global route     core_clk     -1.056    -28.009   -0.090  0                 49,120       1,814,651     release_2.0.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -121,3 +132,4 @@ GDS (antenna_strict_a3a80de.rst), and the reference check of the ECO configurati
 The ECO 1 rows start from release 1.4's routed database, with the patched RTL's synthesis (49,936 logic cells) for
 the cones. Their logic cells are the patched synthesis's, and their area column is empty because the ECO stage
 does not report the design area; sign-off's cell area is in the run records.
+

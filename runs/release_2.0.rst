@@ -1,0 +1,90 @@
+Release 2.0: first layout of the repaired RTL, stopped at global route
+======================================================================
+
+Release 2.0 is to be the first layout of the RTL that holds ECO 1's changes (8102f7b) and the four repairs of
+55614f6, f935f1e, f217821 and 8102f7b: the payload held until the PHR is accepted, the status and configuration
+handshakes after a core reset, the payload timing threshold's default of 4, and the unsigned lane index of the
+window rotation. Its release run has not got past global route. The runs below are those that decided the
+synthesis and the global route script; every one was at 8 threads unless the row of runs/README.rst says 4.
+
+Synthesis within the cell limit
+-------------------------------
+
+With the locked limits' 33,000 planned cells the size check allows 49,500 cells, buffers and ties aside. At
+2fab466's RTL the netlist with Kogge-Stone adders throughout had 50,084 (sign-off's count). Han-Carlson adders
+throughout gave 49,005, Sklansky 49,173. At placement (4 threads) Han-Carlson read -0.651 ns on core_clk against
+-0.092 ns, on the window address path, so the adders of the window fetch, the timing loop and the combiner keep
+Kogge-Stone, the units with the least slack in both placements, and the rest take Han-Carlson (faf5e5c). That
+netlist had 49,066 cells, and 49,120 with the repairs (29d9242), within the limit. Adding the carrier loop to the
+Kogge-Stone set gave 49,746, above it.
+
+Global route
+------------
+
+The global route stage routes, repairs slew, capacitance, setup and hold on the route's parasitics, reroutes,
+buffers weak drivers and checks setup against the flow's limit of -0.85 ns. Its repairs reroute incrementally
+after every change.
+
+* 8102f7b's placement at 4 threads: the first route needed 77 extra congestion iterations, and repair_design's
+  first reroute stopped::
+
+      [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+  on one track over capacity at (612, 1,382) um, inside the crossbar box.
+* 29d9242's placement, release 1.4's script (47be9d9's grt.tcl), run twice on the same tree database with the
+  same figures: repair_design stopped on GRT-0232 after about 25 minutes, on five gcells one track over capacity,
+  vertical, at x 432 to 540 um and y 1,137 to 1,231 um, between the SRAM column and the crossbar box (x from
+  541 um). The nets there are the ring banks' read data, window rows of the combiner and their clocks.
+* 29d9242's placement, 1d5354f's script, in which the repairs' reroutes allow congestion with two congestion
+  iterations each and a whole route after them must end without overflow: the repairs ran to the end and the
+  whole route ended with no overflow (33.02% of the resources used, 5 minutes 53 seconds). Setup then missed the
+  limit, and the stage stopped::
+
+      slack: setup  slow   core_clk            26214     -1.056    -28.009
+      slack: hold   fast   core_clk            26214     -0.090     -1.625
+      Error: grt.tcl, 61 setup slack -1.056 ns at global route, below -0.85 ns
+
+  The same script on the same tree database in another build folder gave the same lines. repair_timing had
+  taken setup from -2.984 ns (958 endpoints) to -0.984 ns (88) before the hold repair.
+
+An earlier commit (4cd71b2) returned to release 1.4's script on the belief that the allowed congestion made the
+repairs slow: two runs with congestion allowed had been stopped by hand, one after about 10 and one after about
+20 minutes in repair_design. The run of release 1.4's script on the same placement then spent as long in the same
+step before it stopped, so the belief was wrong, and ebb352e restored the allowed congestion.
+
+The worst path at global route runs from u_frame.pay_symbols[5], on a gated clock of frame control, through the
+compare with the fetch's payload index into the enable of the fetch's symbol clock gate
+(u_fetch.u_sym_gate.u_gate/GATE), a clock-gating check. Its data arrive at 11.21 ns against 10.16 ns required.
+The launch clock reaches the counter 3.99 ns after the edge, through frame control's clock gate, and the capture
+clock reaches the fetch's gate 2.05 ns after it, so the tree takes 1.9 ns of the period. The data spend 1.3 ns
+in six buffers of a long wire from frame control and 0.6 ns in two more before the gate, and the o21ai_1 in
+front of them drives a 1.31 ns slew.
+The hold repair stopped at -0.090 ns on core_clk and -0.028 ns on smp_clk.
+
+What it needs
+-------------
+
+The enable of the fetch's symbol gate has to be taken from a register: the compare of pay_index against
+pay_symbols, and pay_len_valid, registered one cycle ahead of their use, so that the gate's enable starts at a
+flop beside it, or the counter moved off its late gated clock. That is an RTL change of the window fetch, to be run through the bench, the trace check and a new
+route. No route was started from the stopped database, because its setup lay 0.2 ns past the limit that the flow
+sets for its estimate's accuracy.
+
+A placement with the crossbar box at density 0.6 instead of 0.7 (a clone of 410cab0, not committed) stopped in
+the clock tree stage::
+
+    Error: cts.tcl, 155 no core_clk arrival at delaybuf_126_core_clk/X
+
+so the tree script's arrival query fails on some placements. That was not pursued.
+
+======================================  ==========  ==========  ==============
+29d9242, 8 threads                      WNS (ns)    TNS (ns)    hold, fast (ns)
+======================================  ==========  ==========  ==============
+placement                               -0.301      -1.498
+clock tree                              -0.155      -0.799      +0.096
+global route, 1d5354f's script          -1.056      -28.009     -0.090
+======================================  ==========  ==========  ==============
+
+Not run: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on the layout. The
+reference check at the bench's clocks ran on the synthesized netlist of this RTL and passed (17 of 17 cases),
+with 49,120 IHP against 50,262 sky130 logic cells.

@@ -11,23 +11,23 @@ synthesized as a reference that must give the same byte stream on the same testb
 
 ![routed layout of the release database, 9061d2a](runs/route_9061d2a.png)
 
-**The block is signed off.** Release 1.4 (release run at 13df902, see Releases) is the released database: the ECO
-database of bd5629f's RTL with the flow of 13df902, the route with the AHB clock tree balanced at the tree stage,
-and three ECO passes. Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of 13df902 with
-an empty build folder, rebuilt every stage from synthesis and ended `SIGNOFF PASS` with the project's own checks
-passing (run record "Release 1.4"). The figures below are that run's. The release run of 419e5cf rebuilt the same
-database from an empty build folder, byte for byte in DEF and netlist, and signed it off again (`SIGNOFF PASS`,
-30 passed).
+**The block is not signed off under the present limits.** Release 1.4 (release run at 13df902, see Releases) is
+the last database that ended `SIGNOFF PASS`, and its figures are below. The locked limits now plan 33,000 cells,
+so sign-off's size check holds the synthesized netlist to 49,500 cells, and release 1.4's netlist has 49,711
+(sign-off's count). The release run of a047abc rebuilt release 1.4's database from an empty build folder, applied
+ECO 1 and judged both: every check passed on both except the lock, and with the present lock in place the size
+check fails both (run record "Release run of a047abc: release 1.4 and ECO 1"). Release 1.5, the ECO 1 database,
+is therefore not released.
 
-ECO 1 (saturated finger weights, zero references on a negative P(0)) is a make stage on that routed database with
-its own sign-off configuration, signoff/hrp_demod_eco1.toml. Release 1.5, its database, is not released yet: the
-release run of 419e5cf stopped at the ECO stage on a make rule missing in an empty build folder (fixed at 0bb810c
-and 0d04801), so no single clean-checkout `make signoff` has judged it. The ECO database of the development build
-(fcec134's stage) passed every sign-off check but one goal, whose bound was then changed, and the own checks but
-the SRAMs' placement status, which 419e5cf fixes (run record "Release run of 419e5cf"). Two aims outside sign-off
-are not met and stand in signoff/pending: the core_clk skew between registers that exchange data (0.995 ns
-against about 0.3 ns) and equal byte streams from the sky130 reference at its own 85 MHz (4 of 17 cases), both
-explained under Status.
+The RTL since 8102f7b holds ECO 1's changes and four repairs: a frame with a bad PHR no longer moves the payload
+counters or the loops, the payload timing threshold defaults to 4 so that the window steps ahead of the fade of
+opposite-sign bursts at 40 ppm, the window rotation uses an unsigned lane index, and after a short core reset the
+status and configuration handshakes wait for the AHB side. Its synthesis maps most adders to Han-Carlson and has
+49,120 logic cells, within the limit. Its first layout, release 2.0, stopped at global route on setup (-1.056 ns
+against the flow's limit of -0.85 ns), so it has no routed database yet (Status). Two aims outside sign-off are not met and stand in signoff/pending: the core_clk skew between registers
+that exchange data (0.995 ns against about 0.3 ns) and equal byte streams from the sky130 reference at its own
+85 MHz (4 of 17 cases); the trace check misses one run at 93.5 MHz, below the rated clock. All are explained
+under Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,8 +36,8 @@ explained under Status.
 | coverage of lines and branches | 90% | 99.69% of lines, 99.14% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, 13df902 |
-| synthesized cells, LANES = 4 | about 33,000 (estimate) | 49,720 logic cells (pending, see below) | synthesis, 13df902 |
-| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,720 IHP against 50,012 sky130 logic cells | reference check, both clocks, 13df902; cell counts, a3a80de |
+| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met); 49,120 at the present RTL | sign-off size, a047abc with the present lock; synthesis, 29d9242 |
+| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,120 IHP against 50,262 sky130 logic cells | reference check at the bench's clocks and cell counts, 1d5354f; at 85 MHz, 13df902 |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 13df902 |
 | detailed route violations | 0 | 0 (route and the three ECO passes) | 13df902 |
 | setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, 13df902 |
@@ -71,7 +71,8 @@ of that commit, and by the commit that recorded the run. Tags are not part of th
 | 1.2 | 924d0eb | c5dc005 | ECO database of af54819's flow on 9061d2a's route | SIGNOFF PASS | run record "Release 1.2" |
 | 1.3 | a3a80de | d15dd34 | release 1.2's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.3" |
 | 1.4 | 13df902 | 5acb0db | release 1.3's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.4" |
-| 1.5 | not yet | | release 1.4's with ECO 1 | release run of 419e5cf stopped at the ECO stage; release 1.4's database signed off again | run record "Release run of 419e5cf" |
+| 1.5 | a047abc | c8a2408 | release 1.4's with ECO 1 | SIGNOFF FAIL on both configurations, the lock alone; under the present lock the size check fails too; not released | run record "Release run of a047abc: release 1.4 and ECO 1" |
+| 2.0 | not yet | | first layout of the repaired RTL | stopped at global route on setup | run record "Release 2.0: first layout of the repaired RTL, stopped at global route" |
 
 ## Status
 
@@ -79,24 +80,32 @@ RTL freeze was declared at 16d86ab (plan, Floorplan): the outline is fixed at a 
 1,980.72 um and a die of 1,340.16 x 2,003.40 um. A later RTL change needs a reason from a report, a review or a
 failing test, given with the change.
 
-Closed: the specification, interface and design review (DR-1 to DR-24); the reference model and the generated
+Closed: the specification, interface and design review (DR-1 to DR-26); the reference model and the generated
 bench cases; the whole RTL with LANES = 4; the self-checking testbench; the per-symbol trace check at four and six
 lanes and with the sky130 ring; constraints for the func and shift modes; the flow from synthesis to GDS with a
 three-pass ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views
-with their read-back and the integration notes (Integration notes); `make signoff` from an empty build folder;
-sign-off of the release database: setup, hold in both modes, slew, capacitance, clock-pin slew and port skew in
-both modes are met; the CIR span rules of the interface with their bench frames; the byte latency monitor; the
-antenna rules with a diode counted only where it joins the gate, on the release GDS, and each pin's own wiring in
-the abstract; ECO 1 (saturated finger weights, zero references on a negative P(0)) as patches in eco/ and a make
-stage on release 1.4's routed database, with its own sign-off configuration, views and reference check.
+with their read-back and the integration notes (Integration notes); `make signoff` from an empty build folder; the
+CIR span rules of the interface with their bench frames; the byte latency monitor; the antenna rules with a diode
+counted only where it joins the gate, and each pin's own wiring in the abstract; ECO 1 (saturated finger weights,
+zero references on a negative P(0)) and its release run, and its changes in the RTL; the four RTL repairs with a
+test each that failed before and passes after (Verification: Frames with a bad PHR, Payload timing at 40 ppm, and
+the own checks fetch-fourstate and cdc-reset); the synthesized netlist within the locked cell limit.
 
 Open, each with its figure and cause in signoff/pending or below:
 
-* Release 1.5: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder that
-  rebuilds release 1.4's database, applies ECO 1 and judges both configurations. The run of 419e5cf did the first
-  part and stopped at the ECO stage (run record "Release run of 419e5cf"); its hand-off views and its reference
-  check rest on the development build and the patched RTL.
-
+* Release 2.0, the first layout of the RTL since 8102f7b, has not been routed. With the repairs' reroutes
+  allowing congestion (1d5354f) global route ends without overflow, where release 1.4's script stopped on five
+  gcells one track over capacity between the SRAM column and the crossbar (GRT-0232), but setup then reads
+  -1.056 ns at global route, past the flow's limit of -0.85 ns. The worst path runs from frame control's
+  pay_symbols into the enable of the window fetch's symbol clock gate, with 1.9 ns of clock skew between them and
+  a long wire; the enable has to come from a register, an RTL change, before a new route (run record
+  "Release 2.0: first layout of the repaired RTL, stopped at global route").
+* Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
+  49,500), and no database has signed off under it yet.
+* The trace check matches 86 of its 87 runs (signoff/pending). sfd_margin at 4 lanes and 93.5 MHz, below the
+  rated 120 MHz, ends its first frame with a ring overflow that the plan's rules require at that clock: the fetch
+  cannot catch up during the PHR, and the payload waits for the decoded PHR, so the ring reaches 2,056 samples.
+  The check compares that run with the nominal clock's expectations (Verification, Byte latency).
 * Skew between registers that exchange data on core_clk: up to 0.995 ns against the aim of about 0.3 ns, as the
   clock report measures it from 7d310b8 (arrival against arrival, clock-gate enables apart; the old 2.54 ns was a
   gate enable with the derates in). hclk (0.201 ns, from 0.756 ns on release 1.1) and smp_clk (0.163 ns) meet it.
@@ -110,6 +119,24 @@ Open, each with its figure and cause in signoff/pending or below:
   in the RTL after the freeze, and a new route. The item stands in signoff/pending with that figure.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
+* The payload threshold's default of 4 (DR-25) makes the window step more often on multipath channels at 0 ppm
+  than 19 did. In the model, the workload channel at 5 ppm and noise sigma 4 took 4.5 steps a frame against 0.75,
+  a line of sight 0.25 sample off the grid at 20 ppm 3.6 against 1.0, a two-path channel (second path one sample
+  late at 0.95, opposite phase) 0.44 steps a frame against none, with RS corrections, and a moderate multipath
+  channel at 0 ppm and sigma 9 lost 2 of 32 frames against 1. Every bench case still decodes, the bench's
+  workload frame 0 with 2 RS corrections. The Gaussian pulse's latest step in the model reaches its fade, and the
+  bench checks one path with the triangular and root-raised-cosine pulses only (run record "Payload timing loop at
+  40 ppm"). A leak of the accumulator towards zero, measured in the model only, restored the 0 ppm figures but
+  adds logic and was not adopted.
+* After a core reset the core loads its configuration copy about 270 ns after the reset ends, about 100 ns later
+  than before the handshake repair, and a frame that starts sooner runs on the default configuration. After an
+  hclk reset alone both handshakes are safe by timing alone (about 19 ns of margin at 50 and 120 MHz, with hresetn
+  released in step with hclk); resets of both domains at once were only partly analysed. The reset check reads
+  reg_cdc's internal signal names and applies its 7.5 ns input delay to every kit flop.
+* The payload's first window is read 86 cycles after the last PHR window (LANES = 4), against 37 to 38 before the
+  repair, because it waits for the decoded PHR. In the bench's frames the ring held at most 98 rows of 256 during
+  that wait at 120 MHz; the 38 cycles of decoding in the model were measured with a probe, not derived from the
+  RTL.
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
   12 ring rows a payload symbol, 141.2 ns against 128.2 ns (DR-7), so longer frames end in a ring overflow after
   about 290 payload symbols, and 13 of the 17 cases differ from the IHP stream (signoff/pending). The sky130 ring
@@ -124,30 +151,24 @@ Open, each with its figure and cause in signoff/pending or below:
 * The payload cost counter (COMB_CYCLES) leaves out each cycle in which the fetch waits for samples, even while
   the lanes are working, so it measures the fetch. It matches the lanes' 12 cycles a symbol only because the fetch
   also takes 12 (design review, DR-24).
-* Mutants: three survivors and one control survivor are listed with the runs that met them (Verification,
-  Mutants). Two are shown equivalent at the ports (24, the window fetch's limit before the payload length, and 110,
-  one bit of the RS decoder's previous locator), and two are argued from the RTL (3, a weight register without a
-  reset, and 10, a synchronizer stage on the falling edge).
+* Mutants: two survivors and one control survivor are listed with the runs that met them (Verification,
+  Mutants). 110, one bit of the RS decoder's previous locator, is shown equivalent at the ports, and two are
+  argued from the RTL (3, a weight register without a reset, and 10, a synchronizer stage on the falling edge).
 * The byte latency bound (297 cycles) is checked on every RS block by a monitor that reads the design's decision
   strobe and byte FIFO, so it runs in the trace check and not in sign-off's bench runs, which may not reach inside
   the design, nor on the netlists (Verification, Byte latency).
 * CIR writes that meet the finger selector are specified as the RTL handles them (Interface, Finger selection
-  and Span peak), and the model and the cir_span run follow them. Four of those outcomes are weaknesses of the
-  frozen RTL. Two of them are fixed by ECO 1 in release 1.5, and release 1.4's database keeps them. A write that
-  raises a finger's tap between its span read and its finger read makes the weight wrap in 8 bits instead of
-  saturating, so its sign can flip. A negative P(0), which such a write on finger 0 can cause, leaves c_on with
-  the low 7 bits of P(0), which can pass as valid timing references (cir_span's frame 13 steps the window late
-  three times and loses an RS block). The other two stand in both. A tap written strongly and then lowered stays
-  the span peak. An SFD event with no CIR write since the last selection reuses the old span, or span 0 after a
+  and Span peak), and the model and the cir_span run follow them. Two weaknesses of release 1.4's RTL, a weight
+  that wraps in 8 bits and a negative P(0) whose low bits pass as valid references, are mended since 8102f7b
+  (ECO 1's changes). Two stand. A tap written strongly and then lowered stays the span peak. An SFD event with no CIR write since the last selection reuses the old span, or span 0 after a
   core reset, with no status flag.
-* ECO 1's bench loses one branch that release 1.4's reaches (a timing error towards zero, reached only by the old
-  frame 13), and no run shows whether c_diff, c_on_pay and c_diff_pay are cleared with c_on on a negative P(0):
-  with c_on at zero no reference is valid, so the three are not seen at the ports (Verification, ECO
-  configuration). The ECO stage selects the changed registers by random simulation of both syntheses' cones, not
-  by proof; sign-off's equivalence check proves the result. Its new cells are placed at the mean of their pins
-  and legalized, not by a timing-driven placer, and its repair step sizes cells but inserts no buffer. Its bound
-  on rerouted nets was raised from 1,084 to 1,414 after a run rerouted 1,181 (run record "ECO 1 on release 1.4's
-  routed database").
+* No run shows whether c_diff, c_on_pay and c_diff_pay are cleared with c_on on a negative P(0): with c_on at
+  zero no reference is valid, so the three are not seen at the ports (Verification, Weight saturation and zero
+  references). ECO 1's stage (at a047abc) selects the changed registers by random simulation of both syntheses'
+  cones, not by proof; sign-off's equivalence check proves the result. Its new cells are placed at the mean of
+  their pins and legalized, not by a timing-driven placer, and its repair step sizes cells but inserts no buffer.
+  Its bound on rerouted nets was raised from 1,084 to 1,414 after a run rerouted 1,181 (run record "ECO 1 on
+  release 1.4's routed database").
 * The edge at which a sample-domain reset ends a selection is checked on both sides from the ports by
   cir_span's frames 19 to 22 (from 8bd9e66): a CIR write at the third rising core_clk edge after smp_rst_n falls
   counts towards no span, also when no later write replaces it, and one at the fifth counts towards the next.
@@ -161,13 +182,12 @@ Open, each with its figure and cause in signoff/pending or below:
   reproduced on a three-line script, and an ECO 1 copy step whose script was edited during its route ended with
   `invalid command name "sult}_drc.rpt]"` and a damaged database, so it was run again untouched. Whether
   eco.tcl was edited during the ffd8853 pass is not recorded, so that cause is likely but not shown.
-* The locked limits plan 66,000 cells, twice the requirements' estimate of about 33,000 (signoff/pending).
-* Icarus cannot compile the RTL (Verification lists the constructs), so the four-state simulation runs the
-  synthesized netlist.
+* Icarus cannot compile the whole RTL (Verification lists the constructs), so the four-state simulation of the
+  block runs the synthesized netlist, and the RTL's own four-state check covers the window fetch alone.
 
-`make ci` passed at 419e5cf, the commit of the last release run, on a clean clone with an empty HOME and an empty
-build folder (8 passed, 0 failed, 919 s). The commits after it change the ECO stage's make rules, which CI does not
-run, the README, the run records and the integration notes.
+`make ci` passed at 419e5cf on a clean clone with an empty HOME and an empty build folder (8 passed, 0 failed,
+919 s). It has not been run on a clean clone since the RTL repairs; its function checks, run by hand at 99e90ca,
+passed (lock, design, bench 17 of 17, coverage, mutants 28 of 30 and 19 of 20 control).
 
 ## Use
 
