@@ -36,7 +36,7 @@ under Status.
 | coverage of lines and branches | 90% | 99.69% of lines, 99.14% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, 13df902 |
-| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met); 49,120 at the present RTL | sign-off size, a047abc with the present lock; synthesis, 29d9242 |
+| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 49,111 at the present RTL | sign-off size, a047abc with the present lock and 1d5354f |
 | sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,120 IHP against 50,262 sky130 logic cells | reference check at the bench's clocks and cell counts, 1d5354f; at 85 MHz, 13df902 |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 13df902 |
 | detailed route violations | 0 | 0 (route and the three ECO passes) | 13df902 |
