@@ -316,7 +316,28 @@ module window_fetch
   logic [2:0] rd_row;
 
   assign read_free = !rd_en || (rd_row == 3'd5);
-  assign sym_ok    = sym_phr || (pay_len_valid && (pay_index < pay_symbols));
+  logic       pay_more;
+
+  // The payload term of sym_ok is registered, so that the symbol clock gate's enable starts at a
+  // register of this clock and not at frame control's length register behind its own clock gate.
+  // It trails its inputs by one cycle. pay_index moves only on an issue, and the cycle after an
+  // issue has settled low, so no issue reads pay_more before it has taken the moved pay_index;
+  // pay_symbols moves only while pay_len_valid is low. A late pay_more can only hold an issue back
+  // by one cycle, never let one through: the assertion below holds the bench to that.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pay_more <= 1'b0;
+    else
+      pay_more <= pay_len_valid && (pay_index < pay_symbols);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && issue && !sym_phr)
+      assert (pay_len_valid && (pay_index < pay_symbols))
+      else $error("window fetch: payload window issued beyond the payload symbol count");
+  end
+
+  assign sym_ok    = sym_phr || pay_more;
   assign issue     = (state == FETCH_RUN) && !frame_abort && read_free && (!buf_full[fill_buf] || buf_release[fill_buf])
                      && settled && avail && (applied == target) && sym_ok;
 

@@ -70,6 +70,31 @@ flop beside it, or the counter moved off its late gated clock. That is an RTL ch
 route. No route was started from the stopped database, because its setup lay 0.2 ns past the limit that the flow
 sets for its estimate's accuracy.
 
+The next endpoints of the stopped database, read with the clock tree propagated and the stage's global-route
+parasitics (slow corner, 37 endpoints below +0.1 ns)::
+
+    -0.874 u_fetch.u_sym_gate.u_gate/GATE
+    -0.473 u_timing.g_cand[0].zone_low_ones$_DFF_PN0_/D
+    -0.457 u_timing.g_cand[1].zone_low_ones$_DFF_PN0_/D
+    -0.437 u_timing.acc[33]$_DFF_PN0_/D
+    -0.379 u_combiner.g_select[1].unit_q[28]$_DFF_PN0_/D
+    -0.312 u_carrier.nco_freq[31]$_DFF_PN0_/D
+    -0.312 u_timing.g_cand[0].zone_negative$_DFF_PN0_/D
+
+(This reading gives the gate -0.874 ns where the stage's report gave -1.056 ns; the stage read the parasitics
+that it estimated itself, this reading the SPEF files that it wrote.) After the gate, the timing loop's zone flags
+lead: zone_low_ones tests the low 33 bits of the final sum for all ones, which the two carry-save rows give
+without the carry chain (the sum is all ones exactly where the rows' bits differ everywhere). That is not
+changed yet.
+
+The window fetch now takes the payload term of the gate's enable from a register, pay_more, one cycle behind
+pay_len_valid and the compare of pay_index against pay_symbols. pay_index moves only on an issue, and the cycle
+after an issue has settled low, so no issue reads pay_more before it has taken the moved index; pay_symbols moves
+only while pay_len_valid is low. An assertion in the window fetch fails on any payload issue with pay_len_valid
+low or pay_index at the count. ``signoff run --only design,bench`` passes 17 of 17 with it; with pay_more held
+at 1 (a copy, not committed) the assertion fails in the carrier and cir_span runs. Coverage, mutants, the trace
+check and the layout have not been run on this RTL.
+
 A placement with the crossbar box at density 0.6 instead of 0.7 (a clone of 410cab0, not committed) stopped in
 the clock tree stage::
 

@@ -98,8 +98,10 @@ Open, each with its figure and cause in signoff/pending or below:
   gcells one track over capacity between the SRAM column and the crossbar (GRT-0232), but setup then reads
   -1.056 ns at global route, past the flow's limit of -0.85 ns. The worst path runs from frame control's
   pay_symbols into the enable of the window fetch's symbol clock gate, with 1.9 ns of clock skew between them and
-  a long wire; the enable has to come from a register, an RTL change, before a new route (run record
-  "Release 2.0: first layout of the repaired RTL, stopped at global route").
+  a long wire. The window fetch now registers the payload term of that enable (pay_more), so the enable starts at
+  a register of core_clk; the bench passes 17 of 17 with it, and an assertion holds every payload issue within the
+  payload symbol count. No layout of that RTL has been run yet: its synthesis, placement and route are open (run
+  record "Release 2.0: first layout of the repaired RTL, stopped at global route").
 * Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
   49,500), and no database has signed off under it yet.
 * The trace check matches 86 of its 87 runs (signoff/pending). sfd_margin at 4 lanes and 93.5 MHz, below the
