@@ -187,9 +187,8 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the whole RTL (Verification lists the constructs), so the four-state simulation of the
   block runs the synthesized netlist, and the RTL's own four-state check covers the window fetch alone.
 
-`make ci` passed at 875b76b on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
-436 s: bench 17 of 17, mutants 28 of 30 and 19 of 20 control). The commits after it change only the README and
-signoff/pending.
+`make ci` passed at a72fd48 on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
+about 400 s: bench 17 of 17, mutants 28 of 30 and 19 of 20 control).
 
 ## Use
 
