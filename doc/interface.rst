@@ -218,7 +218,10 @@ uncorrectable, 3 late SFD, 4 ring overflow, 5 byte FIFO overflow, 6 sample domai
 enters the FIFO ends with 0 or 2, even when a cause of abort arises in the same cycle. When causes of abort meet
 in one cycle, the code is the first of 6, 3, 4, 1 and 5. LAST_LENGTH is the PHR's L when the PHR was accepted,
 otherwise 0. A frame ends with an error when its LAST_STATUS is not 0, and ERROR_COUNT and IRQ_STATUS.ERROR count
-those frames. Counters count in the core domain from its reset and wrap.
+those frames. Counters count in the core domain from its reset and wrap. Payload symbols decided before the PHR
+is accepted, their combiner cycles and their timing steps enter COMB_CYCLES, PAY_SYMBOLS and TIMING_STEPS when
+the PHR is accepted. A frame that ends before then leaves these counters, and NCO_FREQ, as its PHR symbols left
+them.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~

@@ -209,17 +209,14 @@ The smp_clk side flags an overflow when it writes a beat whose row lies 256 or m
 while the core's ring-ready flag is set (interface document, Resets). The core aborts a frame with a ring
 overflow when ``(W div 8) - (H div 8)``, taken modulo 8,192 and read as unsigned below 4,096, reaches 256.
 
-The first payload read waits for the decoded PHR, while H stays at symbol 20. In the testbench cases the wait is
-86 cycles from the read of the last PHR window at LANES = 4 and 70 at LANES = 6, which is the lanes' work on
-that candidate and 38 cycles of decoding, and about 360 samples arrive in it. By then the PHR fetch reads each
-window as soon as it is written, because the lanes take 96 cycles a PHR symbol at LANES = 4 while its 512
-samples take 123.1 cycles to arrive, so the 1,920 samples that R can leave behind at the SFD event are made up
-within 18 symbols. The ring so holds at most about 850 samples (106 rows) during the wait.
+While the PHR is decoded, the fetch reads on into the payload (Frame control, step 3), so H moves on from
+symbol 20 as in any other symbol. The PHR fetch reads each window as soon as it is written, because the lanes take
+96 cycles a PHR symbol at LANES = 4 while its 512 samples take 123.1 cycles to arrive, so the 1,920 samples that R
+can leave behind at the SFD event are made up within 18 symbols.
 
-These figures hold at 120 MHz. At a core period of 10.683 ns or more (93.6 MHz or less), 96 cycles last at least
-the 1,025.6 ns of a PHR symbol, so the fetch makes up none of the lag that it has at the SFD event. The lanes are
-then still busy when the last PHR window is read, which lengthens the wait to about 129 cycles at LANES = 4, and a
-frame whose SFD event comes late in its PHR can overflow the ring during the wait.
+This holds at 120 MHz. At a core period of 10.683 ns or more (93.6 MHz or less), 96 cycles last at least the
+1,025.6 ns of a PHR symbol, so the fetch makes up none of the lag that it has at the SFD event, and a frame keeps
+that lag into its payload.
 
 A window that starts at sample s reads six rows. Read r (r = 0..5) addresses bank b at
 ``(s + 8 r)[10:3] + (b < (s + 8 r)[2:0])`` and returns samples ``s + 8 r`` to ``s + 8 r + 7``, which a rotation by
@@ -391,8 +388,12 @@ has no other effect. A frame runs through these steps.
 2. The fetch checks that sample ``base - 1`` is not older than the release count (row ``(base - 1) div 8`` at or
    after R). Otherwise the frame ends as a late SFD.
 3. The 21 PHR symbols are combined and decoded. A bad PHR ends the frame. Otherwise the payload symbol count
-   ``6 (n + 8 b) + 2`` follows from L. No payload window is read before the PHR is accepted, so a frame with a
-   bad PHR leaves the counters and both loops as PHR symbol 20 left them.
+   ``6 (n + 8 b) + 2`` follows from L. While the PHR is decoded, the fetch reads on into the payload, up to 61
+   payload symbols, fewer than any accepted PHR gives, and those symbols are combined and decided and move both
+   loops. Until the PHR is accepted, their counts are held apart from PAY_SYMBOLS, COMB_CYCLES and
+   TIMING_STEPS, which take them in the cycle in which the PHR is accepted. A frame that ends before then drops
+   them, and the carrier loop's NCO frequency returns to its value before the frame's first payload update, so
+   the frame leaves the counters, NCO_FREQ and TIMING_STEPS as its PHR symbols left them.
 4. The payload symbols are combined and decoded, and the bytes enter the byte FIFO.
 5. The frame ends when its last byte enters the FIFO, with mac_err set on that byte if an RS block was
    uncorrectable.
@@ -406,7 +407,8 @@ Performance counters
 COMB_CYCLES counts the core cycles from the first ring read of a frame's first payload window to the decision of
 its last payload symbol, less the cycles in which the fetch has its next ring read ready but the samples of that
 read are not yet written. Stalls for a buffer, for a decision or for the carrier loop are counted. PAY_SYMBOLS
-counts the payload symbols decided. An abort that meets a payload symbol being decided leaves the order of its
+counts the payload symbols decided. Both count the payload read before the PHR is accepted only once it is
+accepted (Frame control). An abort that meets a payload symbol being decided leaves the order of its
 count, carrier update and timing step free (interface, Requests that meet). The ratio of COMB_CYCLES to PAY_SYMBOLS is
 the cost of one payload symbol when samples are waiting, which
 must not exceed 15.38 cycles (120 MHz over 7.8 Msymbol/s). At LANES = 4 the lanes take 12 cycles and the fetch 12

@@ -25,8 +25,6 @@ RING_SAMPLES = 2048
 RING_HISTORY = 1024
 FIFO_BYTES = 64
 SELECT_CYCLES = 40
-# from the last PHR window's combine to the first payload read, which waits for the decoded length
-PHR_DECODE_CYCLES = 38
 CORE_PERIOD_PS = 8333
 
 STATUS_OK = 0
@@ -128,8 +126,6 @@ def overflow_symbol(base, event_sample, symbols, clock, lanes, phr_extra, pay_cy
             return k
         now = clock.after(now, cycles)
         now = max(now, clock.after((start + nsym // 2 + 7 * ncpb + rx.WINDOW) / SAMPLE_RATE_HZ, cycles / 2))
-        if k == tx.PHR_SYMBOLS - 1:
-            now = clock.after(now, PHR_DECODE_CYCLES)
     return None
 
 

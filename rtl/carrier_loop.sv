@@ -9,6 +9,7 @@ module carrier_loop
   input  logic [31:0] nco_freq_init,
   input  logic        frame_start,
   input  logic        frame_abort,
+  input  logic        pay_drop,
   input  logic        met_valid,
   output logic        met_ready,
   input  win_desc_t   met_desc,
@@ -288,9 +289,17 @@ module carrier_loop
   // NCO update
   logic nco_gclk;
 
+  logic        pay_seen;
+  logic        restore;
+  logic [31:0] phr_freq;
+  logic        phr_gclk;
+
+  // a frame that ends before its PHR is accepted returns to the frequency before its first payload update
+  assign restore = pay_drop & pay_seen;
+
   clock_gate u_gate_nco (
     .clk         (clk),
-    .enable      (frame_start | err_valid),
+    .enable      (frame_start | err_valid | restore),
     .test_enable (scan_en),
     .gclk        (nco_gclk)
   );
@@ -302,10 +311,35 @@ module carrier_loop
     end else if (frame_start) begin
       theta    <= '0;
       nco_freq <= nco_freq_init;
+    end else if (restore) begin
+      nco_freq <= phr_freq;
     end else begin
       theta    <= theta_base + theta_step;
       nco_freq <= nco_freq + freq_step;
     end
+  end
+
+  clock_gate u_gate_phr_freq (
+    .clk         (clk),
+    .enable      (err_valid & ~dec_phr & ~pay_seen),
+    .test_enable (scan_en),
+    .gclk        (phr_gclk)
+  );
+
+  always_ff @(posedge phr_gclk or negedge rst_n) begin
+    if (!rst_n)
+      phr_freq <= '0;
+    else
+      phr_freq <= nco_freq;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pay_seen <= 1'b0;
+    else if (frame_start)
+      pay_seen <= 1'b0;
+    else if (err_valid & ~dec_phr)
+      pay_seen <= 1'b1;
   end
 
   // rotation table for the next symbol

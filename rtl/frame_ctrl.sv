@@ -22,6 +22,9 @@ module frame_ctrl
   input  logic [6:0]  phr_length,
   output logic        pay_len_valid,
   output logic [10:0] pay_symbols,
+  output logic        pay_open,
+  output logic        pay_commit,
+  output logic        pay_drop,
   input  logic        comb_busy,
   input  logic        dec_valid,
   input  logic        dec_phr,
@@ -230,6 +233,22 @@ module frame_ctrl
                      + 11'({blocks, 4'd0}) + 11'd2;
   end
 
+  // payload symbols decided before the PHR is accepted are held apart, then committed or dropped
+  assign pay_commit = phr_accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pay_open <= 1'b0;
+      pay_drop <= 1'b0;
+    end else begin
+      pay_drop <= frame_end & ~end_normal & running & ~pay_open;
+      if (sfd_accept)
+        pay_open <= 1'b0;
+      else if (phr_accept)
+        pay_open <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length_step   <= 1'b0;
@@ -291,6 +310,10 @@ module frame_ctrl
   logic [15:0] sfd_ignored;
   logic [31:0] comb_cycles;
   logic [31:0] pay_count;
+  logic [9:0]  comb_held;
+  logic [5:0]  pay_held;
+  logic        pay_inc;
+  logic        held_gclk;
   logic [15:0] rs_fixed;
   logic [15:0] rs_failed;
   logic        frame_count_gclk;
@@ -322,18 +345,27 @@ module frame_ctrl
     .gclk        (ignored_gclk)
   );
 
+  assign pay_inc = dec_valid & ~dec_phr;
+
   clock_gate u_gate_comb (
     .clk         (clk),
-    .enable      (comb_busy),
+    .enable      ((comb_busy & pay_open) | pay_commit),
     .test_enable (scan_en),
     .gclk        (comb_gclk)
   );
 
   clock_gate u_gate_pay (
     .clk         (clk),
-    .enable      (dec_valid & ~dec_phr),
+    .enable      ((pay_inc & pay_open) | pay_commit),
     .test_enable (scan_en),
     .gclk        (pay_gclk)
+  );
+
+  clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (((comb_busy | pay_inc) & ~pay_open) | pay_commit | frame_start),
+    .test_enable (scan_en),
+    .gclk        (held_gclk)
   );
 
   clock_gate u_gate_fixed (
@@ -375,14 +407,34 @@ module frame_ctrl
     if (!rst_n)
       comb_cycles <= '0;
     else
-      comb_cycles <= comb_cycles + 32'd1;
+      comb_cycles <= comb_cycles + 32'(comb_held) + 32'(comb_busy);
   end
 
   always_ff @(posedge pay_gclk or negedge rst_n) begin
     if (!rst_n)
       pay_count <= '0;
     else
-      pay_count <= pay_count + 32'd1;
+      pay_count <= pay_count + 32'(pay_held) + 32'(pay_inc);
+  end
+
+  // counts of the read-ahead payload before the PHR is accepted
+  always_ff @(posedge held_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      comb_held <= '0;
+      pay_held  <= '0;
+    end else if (frame_start | pay_commit) begin
+      comb_held <= '0;
+      pay_held  <= '0;
+    end else begin
+      comb_held <= comb_held + 10'(comb_busy);
+      pay_held  <= pay_held + 6'(pay_inc);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !pay_open && !pay_commit && !frame_start)
+      assert (!(comb_busy && (comb_held == '1)) && !(pay_inc && (pay_held == '1)))
+      else $error("frame control: held payload count wraps before the PHR is accepted");
   end
 
   always_ff @(posedge fixed_gclk or negedge rst_n) begin

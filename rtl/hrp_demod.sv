@@ -130,6 +130,9 @@ module hrp_demod
   logic        ring_overflow;
   logic        pay_len_valid;
   logic [10:0] pay_symbols;
+  logic        pay_open;
+  logic        pay_commit;
+  logic        pay_drop;
   logic        comb_busy;
 
   // fingers
@@ -276,6 +279,7 @@ module hrp_demod
     .nco_freq_init (cfg.nco_freq_init),
     .frame_start   (frame_start),
     .frame_abort   (frame_abort),
+    .pay_drop      (pay_drop),
     .met_valid     (met_valid),
     .met_ready     (met_ready),
     .met_desc      (met_desc),
@@ -318,6 +322,8 @@ module hrp_demod
     .dec_valid   (dec_valid),
     .dec_pos     (dec_pos),
     .dec_phr     (dec_phr),
+    .pay_open    (pay_open),
+    .pay_commit  (pay_commit),
     .te_valid    (te_valid),
     .step_early  (step_early),
     .step_late   (step_late),
@@ -463,6 +469,9 @@ module hrp_demod
     .phr_length     (phr_length),
     .pay_len_valid  (pay_len_valid),
     .pay_symbols    (pay_symbols),
+    .pay_open       (pay_open),
+    .pay_commit     (pay_commit),
+    .pay_drop       (pay_drop),
     .comb_busy      (comb_busy),
     .dec_valid      (dec_valid),
     .dec_phr        (dec_phr),

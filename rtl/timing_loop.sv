@@ -24,6 +24,8 @@ module timing_loop
   input  logic        dec_valid,
   input  logic        dec_pos,
   input  logic        dec_phr,
+  input  logic        pay_open,
+  input  logic        pay_commit,
   output logic        te_valid,
   output logic        step_early,
   output logic        step_late,
@@ -416,6 +418,8 @@ module timing_loop
   // te is the sign of 16 err where |16 err| passes the dead zone; the addend was 16 err when negative and
   // its complement otherwise, so the zone is passed at a sum below zero or below -1 respectively. The sum's
   // signs are kept per candidate and te is formed in the decision cycle, off the multiply-accumulate path.
+  // A sum of -1 is taken from the carry-save rows without the carry chain: two rows add to all ones exactly
+  // when they differ in every bit.
   logic [1:0][1:0] te_cand;
 
   for (genvar c = 0; c < 2; c++) begin : g_cand
@@ -442,7 +446,7 @@ module timing_loop
         usable        <= stage_usable[4];
         negative      <= acc[33];
         zone_negative <= mac_sum[33];
-        zone_low_ones <= &mac_sum[32:0];
+        zone_low_ones <= &(final_rows[0] ^ final_rows[1]);
       end
     end
 
@@ -554,36 +558,72 @@ module timing_loop
     end
   end
 
-  // cumulative step counters
-  logic early_gclk;
-  logic late_gclk;
+  // cumulative step counters; payload steps before the PHR is accepted are held apart
+  logic       early_now;
+  logic       late_now;
+  logic       held_now;
+  logic [4:0] early_held;
+  logic [4:0] late_held;
+  logic       early_gclk;
+  logic       late_gclk;
+  logic       held_gclk;
+
+  assign early_now = decide & ~clear & over;
+  assign late_now  = decide & ~clear & under;
+  assign held_now  = ~dec_phr & ~pay_open;
 
   clock_gate u_gate_early (
     .clk         (clk),
-    .enable      (decide & ~clear & over),
+    .enable      ((early_now & ~held_now) | pay_commit),
     .test_enable (scan_en),
     .gclk        (early_gclk)
   );
 
   clock_gate u_gate_late (
     .clk         (clk),
-    .enable      (decide & ~clear & under),
+    .enable      ((late_now & ~held_now) | pay_commit),
     .test_enable (scan_en),
     .gclk        (late_gclk)
+  );
+
+  clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (((early_now | late_now) & held_now) | pay_commit | frame_start),
+    .test_enable (scan_en),
+    .gclk        (held_gclk)
   );
 
   always_ff @(posedge early_gclk or negedge rst_n) begin
     if (!rst_n)
       steps_early <= '0;
     else
-      steps_early <= steps_early + 16'd1;
+      steps_early <= steps_early + 16'(early_held) + 16'(early_now);
   end
 
   always_ff @(posedge late_gclk or negedge rst_n) begin
     if (!rst_n)
       steps_late <= '0;
     else
-      steps_late <= steps_late + 16'd1;
+      steps_late <= steps_late + 16'(late_held) + 16'(late_now);
+  end
+
+  always_ff @(posedge held_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_held <= '0;
+      late_held  <= '0;
+    end else if (frame_start | pay_commit) begin
+      early_held <= '0;
+      late_held  <= '0;
+    end else begin
+      early_held <= early_held + 5'(early_now);
+      late_held  <= late_held + 5'(late_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && held_now && !pay_commit)
+      assert (!(early_now && (early_held == '1)) && !(late_now && (late_held == '1)))
+      else $error("timing loop: held step count wraps before the PHR is accepted");
   end
 
 endmodule

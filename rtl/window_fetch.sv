@@ -318,22 +318,22 @@ module window_fetch
   assign read_free = !rd_en || (rd_row == 3'd5);
   logic       pay_more;
 
-  // The payload term of sym_ok is registered, so that the symbol clock gate's enable starts at a
-  // register of this clock and not at frame control's length register behind its own clock gate.
-  // It trails its inputs by one cycle. pay_index moves only on an issue, and the cycle after an
-  // issue has settled low, so no issue reads pay_more before it has taken the moved pay_index;
-  // pay_symbols moves only while pay_len_valid is low. A late pay_more can only hold an issue back
-  // by one cycle, never let one through: the assertion below holds the bench to that.
+  // While the PHR is decoded the fetch reads on into the payload, up to 61 symbols, fewer than any accepted
+  // PHR gives. The term is registered, so that the symbol clock gate's enable starts at a register of this
+  // clock and not at frame control's length register behind its own clock gate. It trails its inputs by one
+  // cycle: pay_index moves only on an issue, and the cycle after an issue has settled low; pay_symbols moves
+  // only while pay_len_valid is low, and at the rise of pay_len_valid both branches are true. The assertion
+  // holds the bench to that.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       pay_more <= 1'b0;
     else
-      pay_more <= pay_len_valid && (pay_index < pay_symbols);
+      pay_more <= pay_len_valid ? (pay_index < pay_symbols) : (pay_index < 11'd61);
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && issue && !sym_phr)
-      assert (pay_len_valid && (pay_index < pay_symbols))
+      assert (pay_len_valid ? (pay_index < pay_symbols) : (pay_index < 11'd61))
       else $error("window fetch: payload window issued beyond the payload symbol count");
   end
 
