@@ -163,10 +163,13 @@ Frames with a bad PHR
 ~~~~~~~~~~~~~~~~~~~~~
 
 The generator accepts each of the errors case's frames 11 to 14 only when the model, made to accept its PHR,
-would move NCO_FREQ with payload symbol 0. The bench, with its error limit raised to 1,000 in a copy, was run on
-the RTL with the window fetch of 8102f7b. It failed on each of the case's seven bad PHRs, where the fetch had
-decided a payload symbol before the PHR was decoded, and the NCO_FREQ that the RTL left is the model's value after
-payload symbol 0. With the window fetch of 55614f6 all 12 runs pass.
+would move NCO_FREQ with payload symbol 0. In each of the case's seven bad PHRs the fetch reads and decides
+payload symbol 0 before the PHR is decoded. Two copies of the RTL of 1ec5d6f were run on the bench, one without
+the carrier loop's return to the NCO frequency before the first payload update, and one in which PAY_SYMBOLS and
+COMB_CYCLES count the payload read before the PHR at once. The errors run failed in each on all seven bad PHRs,
+with the values below, and the other 16 runs passed. With the RTL as it stands all 17 runs pass. No run has a
+timing step among the payload symbols read before the PHR is accepted, so the held step counts are not shown
+to matter by these runs.
 
 =====  ==============  ==========  ===========  ===========  ===========
 frame  PHR             NCO_FREQ    expected     PAY_SYMBOLS  COMB_CYCLES

@@ -312,6 +312,8 @@ module frame_ctrl
   logic [31:0] pay_count;
   logic [9:0]  comb_held;
   logic [5:0]  pay_held;
+  logic [9:0]  comb_held_next;
+  logic [5:0]  pay_held_next;
   logic        pay_inc;
   logic        held_gclk;
   logic [15:0] rs_fixed;
@@ -346,6 +348,8 @@ module frame_ctrl
   );
 
   assign pay_inc = dec_valid & ~dec_phr;
+  assign comb_held_next = comb_held + 10'(comb_busy);
+  assign pay_held_next = pay_held + 6'(pay_inc);
 
   clock_gate u_gate_comb (
     .clk         (clk),
@@ -407,14 +411,14 @@ module frame_ctrl
     if (!rst_n)
       comb_cycles <= '0;
     else
-      comb_cycles <= comb_cycles + 32'(comb_held) + 32'(comb_busy);
+      comb_cycles <= comb_cycles + 32'(pay_commit ? comb_held_next : 10'(comb_busy));
   end
 
   always_ff @(posedge pay_gclk or negedge rst_n) begin
     if (!rst_n)
       pay_count <= '0;
     else
-      pay_count <= pay_count + 32'(pay_held) + 32'(pay_inc);
+      pay_count <= pay_count + 32'(pay_commit ? pay_held_next : 6'(pay_inc));
   end
 
   // counts of the read-ahead payload before the PHR is accepted
@@ -426,8 +430,8 @@ module frame_ctrl
       comb_held <= '0;
       pay_held  <= '0;
     end else begin
-      comb_held <= comb_held + 10'(comb_busy);
-      pay_held  <= pay_held + 6'(pay_inc);
+      comb_held <= comb_held_next;
+      pay_held  <= pay_held_next;
     end
   end
 

@@ -564,6 +564,8 @@ module timing_loop
   logic       held_now;
   logic [4:0] early_held;
   logic [4:0] late_held;
+  logic [4:0] early_held_next;
+  logic [4:0] late_held_next;
   logic       early_gclk;
   logic       late_gclk;
   logic       held_gclk;
@@ -571,6 +573,8 @@ module timing_loop
   assign early_now = decide & ~clear & over;
   assign late_now  = decide & ~clear & under;
   assign held_now  = ~dec_phr & ~pay_open;
+  assign early_held_next = early_held + 5'(early_now);
+  assign late_held_next  = late_held + 5'(late_now);
 
   clock_gate u_gate_early (
     .clk         (clk),
@@ -597,14 +601,14 @@ module timing_loop
     if (!rst_n)
       steps_early <= '0;
     else
-      steps_early <= steps_early + 16'(early_held) + 16'(early_now);
+      steps_early <= steps_early + 16'(pay_commit ? early_held_next : 5'(early_now));
   end
 
   always_ff @(posedge late_gclk or negedge rst_n) begin
     if (!rst_n)
       steps_late <= '0;
     else
-      steps_late <= steps_late + 16'(late_held) + 16'(late_now);
+      steps_late <= steps_late + 16'(pay_commit ? late_held_next : 5'(late_now));
   end
 
   always_ff @(posedge held_gclk or negedge rst_n) begin
@@ -615,8 +619,8 @@ module timing_loop
       early_held <= '0;
       late_held  <= '0;
     end else begin
-      early_held <= early_held + 5'(early_now);
-      late_held  <= late_held + 5'(late_now);
+      early_held <= early_held_next;
+      late_held  <= late_held_next;
     end
   end
 
