@@ -397,6 +397,7 @@ def case_idle_long(lanes):
     builder.add(FrameRequest(127, los_paths, seed=400, seeds=20, gap_beats=16000, cfo_ppm=2.0, sco_ppm=10.0,
                              noise=4.0))
     add_drift_frames(builder)
+    add_fade_frames(builder)
     return builder
 
 
@@ -865,6 +866,65 @@ def add_drift_frames(builder):
     for index, (pulse, sco_ppm) in enumerate(DRIFT_PULSES):
         builder.add(FrameRequest(127, [(30.0, 1.0)], seed=2000 + 20 * index, seeds=10, gap_beats=1500, cfo_ppm=1.0,
                                  sco_ppm=sco_ppm, noise=0.3, pulse=pulse, accept=steps_before_fade))
+
+
+# The same frames with the path between two samples, where the fade comes earlier: 0.2 and 0.3 sample past a tap
+# at +40 ppm, and the mirror positions at -40 ppm. The fade is the timing error at which the on-time value of an
+# opposite-sign burst, combined over the frame's own fingers, passes zero. Every payload symbol must be combined
+# ahead of it, and the frame must decode with no RS correction.
+FADE_PATHS = ((30.2, 40.0), (30.3, 40.0), (30.8, -40.0), (30.7, -40.0))
+
+
+def opposite_burst(pulse, distance):
+    return 2.0 * pulse(distance) - pulse(distance - 1.0) - pulse(distance + 1.0)
+
+
+def fade_errors(fingers, delay, pulse):
+    """Timing errors, late and early, at which an opposite-sign burst over these fingers fades."""
+    address = fingers.span_start + fingers.delay
+    weight = fingers.weight_i + 1j * fingers.weight_q
+    projected = np.real(weight * np.conj(weight[0])) / abs(weight[0])
+    errors = np.arange(0.0, 1.5, 0.001)
+    fades = []
+    for sign in (1.0, -1.0):
+        value = np.array([np.sum(projected * opposite_burst(pulse, address - delay - sign * t)) for t in errors])
+        passed = np.nonzero(value <= 0.0)[0]
+        if not len(passed):
+            raise SystemExit(f"no fade within {errors[-1]} sample for a path at {delay}")
+        fades.append(sign * errors[passed[0]])
+    return tuple(fades)
+
+
+def payload_errors(result, delay, sco_ppm):
+    """Timing error of each payload symbol's windows against the CIR, in samples (positive: signal late)."""
+    errors = []
+    for s in result.symbols[tx.PHR_SYMBOLS:]:
+        chip = s.start - result.base - s.toff
+        errors.append((chip + delay) * sco_ppm * 1e-6 - s.toff)
+    return np.array(errors)
+
+
+def ahead_of_fade(delay, sco_ppm, pulse):
+    def accept(builder, built):
+        result = built.result
+        late, early = fade_errors(result.fingers, delay, channel.PULSES[pulse])
+        errors = payload_errors(result, delay, sco_ppm)
+        problems = []
+        if result.status != rx.STATUS_OK or result.rs_corrected or result.rs_failed:
+            problems.append(f"status {result.status}, rs counts {result.rs_corrected}/{result.rs_failed}")
+        beyond = np.nonzero((errors >= late) | (errors <= early))[0]
+        if len(beyond):
+            problems.append(f"{len(beyond)} payload symbols past the fade ({early:.3f}, {late:.3f}) from payload "
+                            f"symbol {beyond[0]}, error {errors.min():.3f} to {errors.max():.3f}")
+        return "; ".join(problems) or None
+    return accept
+
+
+def add_fade_frames(builder):
+    for index, (delay, sco_ppm) in enumerate(FADE_PATHS):
+        builder.add(FrameRequest(127, [(delay, 1.0)], seed=2100 + 20 * index, seeds=10, gap_beats=1500, cfo_ppm=1.0,
+                                 sco_ppm=sco_ppm, noise=0.3, pulse="root_raised_cosine",
+                                 accept=ahead_of_fade(delay, sco_ppm, "root_raised_cosine")))
 
 
 def case_carrier(lanes):
@@ -1433,9 +1493,16 @@ def main():
     parser.add_argument("--out", default=CASES, help="folder of the cases")
     args = parser.parse_args()
 
+    # a case with a frame that no seed meets is left as it stands, and the others are still written
     lanes = model.kit_lanes()
+    missed = []
     for name in args.names or CASE_BUILDERS:
-        builder = CASE_BUILDERS[name](lanes)
+        try:
+            builder = CASE_BUILDERS[name](lanes)
+        except SystemExit as stop:
+            print(f"{name}: NOT WRITTEN: {stop}")
+            missed.append(name)
+            continue
         folder = os.path.join(args.out, name)
         check_phr_ends(builder)
         cases.write_case(folder, builder.case())
@@ -1445,6 +1512,9 @@ def main():
                   f"beats {built.fields.n_beats} seed {built.seed} raw errors {raw_errors(built) if built.result else '-'}")
         if model.run_case(folder, lanes=lanes):
             raise SystemExit(f"{name}: the written files do not reproduce the expectations")
+    if missed:
+        print(f"cases not written: {', '.join(missed)}")
+        return 1
     return 0
 
 
