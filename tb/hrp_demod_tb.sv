@@ -455,6 +455,11 @@ module hrp_demod_tb;
     endcase
   endfunction
 
+  // a frame that ends before its PHR is accepted counts no payload symbol, read ahead or not
+  function automatic bit no_payload(input int f);
+    return expected_status[f] == 1 || expected_status[f] == 3 || (expected_status[f] == 6 && expected_length[f] == 0);
+  endfunction
+
   function automatic logic [9:0] expected_byte(input int f, input int unsigned index);
     return expect_words[expected_first_byte[f] + index][9:0];
   endfunction
@@ -1270,10 +1275,10 @@ module hrp_demod_tb;
     if (frame_class(f) == CLASS_COMPLETE && symbols - seen_pay_symbols != payload_symbols(expected_length[f]))
       fail($sformatf("MISMATCH frame %0d: PAY_SYMBOLS rose by %0d, expected %0d",
                      f, symbols - seen_pay_symbols, payload_symbols(expected_length[f])));
-    if ((expected_status[f] == 1 || expected_status[f] == 3) && symbols != seen_pay_symbols)
+    if (no_payload(f) && symbols != seen_pay_symbols)
       fail($sformatf("MISMATCH frame %0d: PAY_SYMBOLS rose by %0d in a frame without payload",
                      f, symbols - seen_pay_symbols));
-    if ((expected_status[f] == 1 || expected_status[f] == 3) && cycles != seen_comb_cycles)
+    if (no_payload(f) && cycles != seen_comb_cycles)
       fail($sformatf("MISMATCH frame %0d: COMB_CYCLES rose by %0d in a frame without payload",
                      f, cycles - seen_comb_cycles));
     seen_pay_symbols = symbols;
