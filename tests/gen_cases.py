@@ -251,10 +251,12 @@ def differs_with(builder, built, **changes):
 # A frame that ends between the PHR's last decision and the PHR's acceptance leaves the counters, NCO_FREQ and
 # TIMING_STEPS as PHR symbol 20 left them (plan, Frame control), although the fetch has read on into the payload.
 # The model predicts a sample-domain reset only well inside the payload, so such a frame's outcome is formed here
-# from the model's PHR decisions, and only when the reset's abort falls in PHR_OPEN_CYCLES, counted in core
+# from the model's PHR decisions, and only when the reset's abort falls in PHR_RESET_CYCLES, counted in core
 # cycles from the last PHR window's read (LANES = 4). The read is taken to end ROW_READ_CYCLES after the beat
-# that holds the window's last sample: the write count's synchronizer, then one cycle a row.
-PHR_OPEN_CYCLES = (38, 86)
+# that holds the window's last sample: the write count's synchronizer, then one cycle a row. With the fetch
+# reading on into the payload from cycle 38, payload symbol 0 (hop 0 at the reset value of SCR_SEED) is decided
+# by about cycle 65 and symbol 1 not before about cycle 78, and the PHR is accepted at about cycle 86.
+PHR_RESET_CYCLES = (66, 80)
 ROW_READ_CYCLES = 3 + rx.WINDOW // 8
 MODEL_OUTCOME = model.frame_outcome
 
@@ -306,7 +308,7 @@ def frame_outcome(config, fields, store, cir, context, **options):
         if result is None or expectation.status not in (model.STATUS_OK, model.STATUS_RS_FAIL):
             raise
         first, last = abort_after_phr_read(fields, result, context)
-        if not PHR_OPEN_CYCLES[0] <= first and last <= PHR_OPEN_CYCLES[1]:
+        if not (PHR_RESET_CYCLES[0] <= first and last <= PHR_RESET_CYCLES[1]):
             raise
         early, late, frequency = phr_state(config, result.symbols[:tx.PHR_SYMBOLS])
         return cases.Expectation(model.STATUS_SMP_RESET, 0, [], early, late, frequency, 0, 0), result
@@ -537,12 +539,8 @@ def cancelling_error(aborted_errors, aborted_length, length, position):
     return (0, position, fec.gf_div(1, fec.gf_mul(carry, fec.gf_pow(top - position))))
 
 
-# The reset falls about 70 core cycles after the last PHR window's read. With the fetch reading on into the
-# payload from cycle 38, payload symbol 0 (hop 0 at the reset value of SCR_SEED) is decided by about cycle 65 and
-# symbol 1 not before about cycle 78, so the abort must fall in PHR_RESET_CYCLES: after the first payload decision
-# that a read-ahead makes, and before the PHR is accepted.
+# the reset falls about 70 core cycles after the last PHR window's read
 PHR_OPEN_RESET_BEATS = 181
-PHR_RESET_CYCLES = (66, 80)
 
 
 def counted_at_once(builder, built):
@@ -554,7 +552,7 @@ def counted_at_once(builder, built):
 
 def reset_before_phr_accepted(builder, built):
     first, last = abort_after_phr_read(built.fields, built.result, built.context)
-    if not PHR_RESET_CYCLES[0] <= first and last <= PHR_RESET_CYCLES[1]:
+    if not (PHR_RESET_CYCLES[0] <= first and last <= PHR_RESET_CYCLES[1]):
         return f"abort {first:.1f} to {last:.1f} cycles after the last PHR window's read"
     expectation = built.expectation
     if expectation.last_length or expectation.byte_words or not built.result.phr_ok:
