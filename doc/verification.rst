@@ -80,7 +80,8 @@ test=timing_steps +seed=5          line of sight, finger 0 at delay 0, sample-cl
                                    weak frame with finger 0 at delay 19 (span held at 480),
                                    whose early arm reads window row 2 through the crossbar
 test=smp_reset +seed=3             sample-domain reset in the payload: status 6, bytes closed;   DR-3, DR-4
-                                   next beat at the fourth edge is sample 0
+                                   next beat at the fourth edge is sample 0; a good PHR ended
+                                   by the reset before it is accepted
 test=core_reset +early_core        core reset in the PHR; CIR writes at the first accepting      DR-3, DR-4, DR-5
                                    edge; gains reloaded after three writes
 test=hclk_reset                    hclk reset in a frame: registers read defaults, frames keep   DR-3, DR-5
@@ -158,6 +159,67 @@ frame  pulse, offset             model, threshold 19             RTL with a rese
                                  block failed                    wrong, 3 corrected, 1 failed
 4      root raised cosine, -40   status 0, 6 corrections         6 RS symbols corrected
 =====  ========================  ==============================  ================================
+
+Paths between samples at 40 ppm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator adds four more 127-byte frames to idle_long, with the root-raised-cosine pulse, one path, noise
+sigma 0.3 and the reset value of PAY_TE_THRESHOLD. The path lies 0.2 and 0.3 sample past a CIR tap at +40 ppm, and
+0.8 and 0.7 past a tap at -40 ppm. A frame is accepted only when the model decodes it with status 0 and no RS
+correction, and when every payload symbol is combined ahead of the fade on both sides. The fade is the timing
+error at which the on-time value of an opposite-sign burst, summed over the frame's own fingers with their
+weights, passes zero. For a single finger on a tap this is the plan's ``2 g(t) - g(t - 1) - g(t + 1)``. The
+timing error of a symbol is the sample-clock drift at its first chip less its timing offset.
+
+With the present timing loop no seed meets the first of these frames, so idle_long is not rewritten and its
+files hold only the frames before them. The generator writes every other case and exits with an error. Each frame,
+built on its ten seeds after idle_long's first five frames with the generator of d9cb6e4, failed on every seed:
+
+=====================  ================  ============  ===========================================
+path past a tap, ppm   fade, samples     RS corrected  payload symbols past the fade, first one
+=====================  ================  ============  ===========================================
+0.2, +40               0.441 to 0.445    4 or 5        45 to 64, from symbol 4 to 6
+0.3, +40               0.404 to 0.409    0 to 2        6 to 20, from symbol 380 to 382
+0.8, -40               -0.445 to -0.441  3 to 7        40 to 52, from symbol 4 to 6
+0.7, -40               -0.410 to -0.403  0 to 2        6 to 20, from symbol 380 to 1162
+=====================  ================  ============  ===========================================
+
+Every frame decoded with status 0. Nine of the 20 frames 0.3 and 0.7 past a tap needed no RS correction, and the
+fade alone failed them. The same frames with the path on a tap were accepted on all ten seeds at both offsets.
+
+For paths 0, 0.1, 0.2 and 0.3 sample past a tap the sum gives fades of 0.597, 0.512, 0.441 and 0.409. On a tap,
+finger 0 alone gives the plan's 0.615.
+
+Frames ended before the PHR is accepted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame 4 of smp_reset has a good PHR, and smp_rst_n falls 181 beats after the first beat of PHR symbol 20. The
+abort comes 71 to 73 core cycles after the read of the last PHR window ends, after PHR symbol 20 is decided and
+before the PHR is accepted (about cycle 86 at LANES = 4). A fetch that reads on into the payload has read the
+windows of payload symbol 0 from cycle 38 and decided it by about cycle 65. The frame is expected with status 6,
+LAST_LENGTH 0, no bytes, no RS counts, and the step counts and NCO_FREQ that PHR symbol 20 left. The bench holds
+PAY_SYMBOLS and COMB_CYCLES unchanged in every status-6 frame with LAST_LENGTH 0. Frame 5 is a good 20-byte frame
+after the reset.
+
+The model predicts a sample-domain reset only well inside the payload, so the generator forms this outcome from
+the model's PHR decisions by the plan's rules, and only for an abort 66 to 80 cycles after that read. The read
+is taken to end 9 cycles after the beat that holds the window's last sample, for the write count's synchronizer
+and six row reads. The frame is accepted only in that window, when PHR symbol 20 moves NCO_FREQ, so that an end
+before its decision would differ, and when counting payload symbol 0 at once would change NCO_FREQ. The
+acceptance refused the reset at 150, 170, 175 and 190 beats (aborts at 41, 61, 65 and 80 to 82 cycles).
+
+=====================================  ============
+NCO_FREQ                               value
+=====================================  ============
+before PHR symbol 20's update          0x0002ca1b
+after PHR symbol 20 (expected)         0x0002b21b
+payload symbol 0 counted at once       0x0002b01b
+=====================================  ============
+
+On the RTL of 773aa3a, which reads no payload window before the PHR is accepted, the frame passes. With the
+frame's expected NCO_FREQ set to the counted-at-once value in a copy, the run failed with "MISMATCH frame 4:
+NCO_FREQ 0x0002b21b, expected 0x0002b01b". With frame 0's LAST_LENGTH set to 0 in a copy, it failed on
+LAST_LENGTH and with "PAY_SYMBOLS rose by 468 in a frame without payload" and "COMB_CYCLES rose by 5628".
 
 Frames with a bad PHR
 ~~~~~~~~~~~~~~~~~~~~~
