@@ -207,6 +207,9 @@ is taken to end 9 cycles after the beat that holds the window's last sample, for
 and six row reads. The frame is accepted only in that window, when PHR symbol 20 moves NCO_FREQ, so that an end
 before its decision would differ, and when counting payload symbol 0 at once would change NCO_FREQ. The
 acceptance refused the reset at 150, 170, 175 and 190 beats (aborts at 41, 61, 65 and 80 to 82 cycles).
+Run on its own (``python3 model/hrp_model.py tests/cases/smp_reset``), and so in ``make trace-check``, the model
+stops on this frame with "sample domain reset is not well inside the payload", until it predicts such a reset
+itself.
 
 =====================================  ============
 NCO_FREQ                               value
