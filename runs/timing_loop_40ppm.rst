@@ -109,3 +109,132 @@ The RTL was not run on the pulses other than the raised cosine. The bench's 17 r
 lock,design,bench``) passed with the new default and the regenerated cases, and the lock check failed on the
 limits file, whose cell count differs from the locked copy. No run was made at LANES = 6 or on the sky130
 reference. The rise in steps on multipath channels at low offsets is not answered by this default.
+
+Paths between two samples
+=========================
+
+These were runs of the reference model only. They changed no default and no RTL: the rule that fixed the
+single-path fault below failed on a two-path channel at 0 ppm, and no rule was found in the time that held on
+both, so the fault stands open.
+
+Cause
+-----
+
+The plan's table holds for a path on a CIR tap. When the path lies between two samples, the fade of
+opposite-sign bursts and the zone's edge both move, and on the side towards which the path lies (positive timing
+error for a path 0.1 to 0.3 sample past a tap, negative for 0.7 to 0.9) the fade moves further than the edge. With
+the reference pulse the expected step (edge plus 0.028) then comes after the fade. In addition the PHR's zone is
+wider than its 0.43 sample of drift at 40 ppm, so the PHR never steps and the payload starts 0.43 sample off,
+which for paths 0.2 to 0.3 past a tap is at or past the fade already.
+
+Open loop, both thresholds 0xFFFFFF, 10 ppm (the mirror, -10 ppm, gave the same figures for the mirrored path),
+noiseless, seeds 1 to 8, a single path at tap 30 plus the offset, the CIR from the same path. The edge is the
+0.01-sample bin from which half of the same-sign bursts give te, the fade is the first opposite-sign burst decided
+wrongly, and the margin is the fade less the edge and 0.028. At 10 ppm the payload spans errors of about 0.11 to
+0.86 sample, and "none" means that no fade was seen in that span:
+
+=============  ========================  ========================  ========================  ========================
+path past tap  raised cosine             root raised cosine        triangle                  Gaussian
+               (edge, fade, margin)      (edge, fade, margin)      (edge, fade, margin)      (edge, fade, margin)
+=============  ========================  ========================  ========================  ========================
+0              0.525, 0.667, 0.114       0.535, 0.596, 0.033       0.585, 0.659, 0.046       0.565, 0.633, 0.040
+0.1            0.505, 0.621, 0.088       0.495, 0.509, -0.014      0.535, 0.605, 0.042       0.485, 0.555, 0.042
+0.2            0.475, 0.596, 0.093       0.445, 0.438, -0.035      0.495, 0.574, 0.051       0.415, 0.479, 0.036
+0.3            0.435, 0.626, 0.163       0.395, 0.403, -0.020      0.445, 0.606, 0.133       0.355, 0.474, 0.091
+0.4            0.395, 0.781, 0.358       0.355, 0.565, 0.182       0.395, none               0.315, 0.848, 0.505
+0.5            0.375, none               0.315, none               0.355, none               0.315, none
+0.6            0.555, none               0.605, none               0.675, none               0.765, none
+0.7            0.565, 0.856, 0.263       0.615, 0.857, 0.214       0.685, none               0.755, none
+0.8            0.565, 0.794, 0.201       0.615, 0.772, 0.129       0.665, 0.832, 0.139       0.705, 0.809, 0.076
+0.9            0.545, 0.731, 0.158       0.585, 0.682, 0.069       0.635, 0.753, 0.090       0.635, 0.725, 0.062
+=============  ========================  ========================  ========================  ========================
+
+The PHR's edge, read the same way from frames at a fixed timing error (signal path moved against the CIR, 0 ppm,
+steps of 0.02 sample), lies at 0.62, 0.54, 0.50 and 0.42 sample for the reference pulse with the path 0, 0.1, 0.2
+and 0.3 past a tap. With the path 0.1 and 0.2 past a tap every frame therefore started its payload at 0.43
+sample, and at 0.3 the PHR stepped in its last symbols and the payload started at -0.57.
+
+Closed loop, present rule: a frame with the path 0.2 past a tap at +40 ppm (seed 1 below) needs 6 RS corrections
+and shows the run of wrong decisions from the first payload symbol to the first payload step. Frames with the
+PHR's starting error taken out (signal moved 0.43 sample early against the CIR, seeds 1 to 4) still needed 18 and
+14 corrections at 0.2 and 0.3 past a tap, because the payload's own step comes after the fade there.
+
+Rule tried
+----------
+
+Only half of the c_diff term was taken off the error (``err = 2 p c - q cd`` against ``lim = (Z q c) >> 3``), in
+both segments, with the PHR's zone factor 14 in place of 20 and a PHR threshold default of 2 in place of 4.
+In the RTL it is a rewiring and a changed constant (not synthesized): the multiplier's first coefficient becomes
+``{cd[9], cd, 3'd0}`` in place of ``{cd, 4'd0}``, and 14 c_on is ``(c_on << 4) - (c_on << 1)``. Halving the
+c_diff term moves the zone's centre away from the side that fades first, by an amount that grows with the
+path's distance from the tap, and the narrower PHR zone makes the PHR step at 0.2 to 0.3 past a tap, so the
+payload starts on the safe side.
+
+RS symbols corrected / frames with a correction / frames lost, offsets 0 to 0.9 past a tap, seeds 1 to 4 at each
+offset and sign of 40 ppm (80 frames a cell), 127 bytes, steps a frame on average (largest offset mean):
+
+==================  ======  ==========================  ==========================  ==============================
+pulse               sigma   present rule                tried rule                  PHR zone and threshold only
+==================  ======  ==========================  ==========================  ==============================
+raised cosine       0.3     0 / 0 / 0, 5.00 (16.50)     0 / 0 / 0, 3.73 (6.00)      0 / 0 / 0, 5.25 (18.50)
+raised cosine       4       6 / 3 / 0, 6.97 (17.00)     3 / 1 / 0, 4.28 (8.50)      4 / 3 / 0, 7.40 (19.00)
+root raised cosine  0.3     57 / 17 / 0, 4.92 (16.00)   0 / 0 / 0, 3.45 (4.00)      36 / 17 / 0, 4.92 (16.00)
+root raised cosine  4       99 / 27 / 1, 6.67 (18.25)   13 / 6 / 0, 3.96 (7.00)     73 / 26 / 1, 6.89 (21.00)
+triangle            0.3     0 / 0 / 0, 3.39 (4.50)      0 / 0 / 0, 3.45 (4.00)      0 / 0 / 0, 3.39 (4.50)
+triangle            4       4 / 2 / 0, 3.92 (9.00)      7 / 3 / 0, 3.46 (4.00)      4 / 2 / 0, 3.92 (9.00)
+Gaussian            0.3     0 / 0 / 0, 3.45 (4.00)      0 / 0 / 0, 3.45 (4.00)      0 / 0 / 0, 3.45 (4.00)
+Gaussian            4       22 / 10 / 0, 3.95 (9.00)    12 / 7 / 0, 3.48 (4.00)     5 / 4 / 0, 3.95 (9.00)
+==================  ======  ==========================  ==========================  ==============================
+
+The last column keeps the present payload rule and changes only the PHR (c_diff at half weight in the PHR,
+rounded to the nearest integer, zone factor 14, threshold 2): the payload then starts on the safe side, but its own step still comes after the fade
+at 0.1 to 0.3 past a tap. With the tried rule the mid-sample paths also stopped stepping back and forth (at most
+8.5 steps a frame on average against 16 to 18).
+
+Other channels, the run record's channels above as far as their description goes (raised-cosine pulse, sigma 4
+where none is given, 16 seeds, 32 for the 127-byte frames at 0 ppm), frames lost / RS symbols corrected / steps
+a frame:
+
+==============================================================  ==================  ==================
+channel                                                         present rule        tried rule
+==============================================================  ==================  ==================
+line of sight, +40 ppm, sigma 4, 90 bytes                       0 / 0 / 3.38        0 / 0 / 3.38
+line of sight, -40 ppm, sigma 4, 90 bytes                       0 / 0 / 3.00        0 / 0 / 3.00
+dense multipath, 0 ppm, sigma 9, 24 bytes                       1 / 0 / 0.12        1 / 2 / 0.31
+two paths, second two samples early at 0.9, +40 ppm             16 / 8 / 3.00       16 / 8 / 2.00
+the same, -40 ppm                                               14 / 62 / 3.00      0 / 2 / 4.00
+line of sight 0.25 sample off the grid, +20 ppm, 60 bytes       0 / 0 / 3.38        0 / 0 / 2.38
+moderate multipath, +5 ppm, sigma 4, 127 bytes                  0 / 0 / 4.50        1 / 4 / 5.12
+moderate multipath, 0 ppm, sigma 9, 127 bytes                   1 / 3 / 1.16        4 / 7 / 1.66
+two paths, second one sample late at 0.95 and 180 degrees,      0 / 12 / 0.38       32 / 4 / 40.31
+0 ppm, sigma 4, 127 bytes
+single path 0 to 0.9 past a tap, reference pulse, 0 ppm,        0 / 0 / 0.00        0 / 0 / 0 (0.5 past
+sigma 0.3 and 4, 4 seeds each                                                       a tap: 1.5 to 2.0)
+==============================================================  ==================  ==================
+
+The last two-path channel rules the tried rule out. Its CIR is strongly asymmetric around finger 0 for a reason
+other than the path's position, so the halved c_diff term leaves the zone's centre far off the CIR's timing and
+the payload loop steps back and forth from the first symbols on (67.7 steps a frame with the payload part alone,
+17.4 with c_diff at three quarters in the payload). The PHR changes alone leave that channel as it was. The
+schedule generator's hop_steps case also rejected every seed of its fourth frame with the tried rule (first PHR
+step at symbol 0, then every two to three symbols, CIR 0.5 sample off the signal, PHR threshold 0), while its
+other cases and every case of the testbench generator were accepted.
+
+Frame for a test
+----------------
+
+A frame that fails with the present rule, in the form of the runs above: seed 1, 127 bytes,
+``Channel([(30.2, 1.0)], sco_ppm=40, phase=rng.uniform(0, 6.28), amplitude=48.0, noise_sigma=0.3,
+pulse="root_raised_cosine")``, default registers. It ends with status 0 and 6 RS symbols corrected, 4 payload
+steps and none in the PHR. Seeds 2 to 6 need 4 to 6 corrections, and the mirror (path at 30.8, -40 ppm) 3 to 7.
+With the tried rule all twelve decode with no correction (one PHR step and three payload steps each).
+
+Not run
+-------
+
+No RTL, bench, synthesis or sign-off run was made for this record, because nothing in the design changed. The
+tried rule was written into the model, RTL, testbench register check and cases in a working copy and was not
+committed. On it the model tests failed in 2 of 57 (test_two_ray_burst_gives_no_timing_error_on_time and
+test_stale_symbol_and_segment_change_clear_the_error), which were not examined further. A zone centre that follows the path's position but not an
+asymmetric multipath CIR, a payload step rule that does not wait for T + 1 counts of te near the fade, and the
+PHR part combined with a different payload rule remain to be tried.
