@@ -194,8 +194,13 @@ DR-25  high      Found after the freeze: at a sample-clock  The payload threshol
                  before a step, where opposite-sign         plan's table (plan, Timing loop). On    raised cosine pulse, each
                  two-chip bursts fade. With the IEEE        multipath channels at 0 ppm it steps    to decode with no RS
                  802.15.4 reference pulse every noiseless   more often (README, weaknesses).        correction; run record
-                 127-byte frame needed RS corrections and                                           "Payload timing loop at 40
-                 some were lost.                                                                    ppm"
+                 127-byte frame needed RS corrections and   For a path 0.1 to 0.3 sample past a     "Payload timing loop at 40
+                 some were lost.                            tap the reference pulse's margin is     ppm"
+                                                            negative (-0.014 to -0.035) and such
+                                                            frames need RS corrections. That case
+                                                            is open (plan, Timing loop; run
+                                                            record "Payload timing loop at 40
+                                                            ppm", Paths between two samples).
 DR-26  high      Found after the freeze: a core reset of    After a core reset the core takes no    own check cdc-reset: resets
                  up to about 20 ns that fell while the AHB  snapshot and loads no configuration     of each domain alone, 5 to
                  side held a status request left the        until the AHB side has answered that    30 ns wide at 200 offsets

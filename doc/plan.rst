@@ -364,6 +364,27 @@ step. The model's steps spread by up to 0.07 sample with the pattern of same-sig
 the latest step of the Gaussian pulse reaches its fade. A lower threshold steps earlier, but on channels whose zone
 is narrower than a sample (design review, DR-13) it makes a step and its return more likely.
 
+The table holds for a path on a CIR tap. When the path lies between two samples the fade on the side towards
+which it lies moves in further than the zone's edge, and the PHR, whose edge lies beyond its 0.43 sample of drift
+at 40 ppm for a path up to 0.2 past a tap, hands the payload over without a step. With the root raised
+cosine the margin is then negative for a path 0.1 to 0.3 sample past a tap (0.7 to 0.9 at -40 ppm), and such
+frames need RS corrections (run record "Payload timing loop at 40 ppm", Paths between two samples):
+
+==================  ==========================  ==========================  ==========================
+path past a tap     zone edge                   fade                        margin
+==================  ==========================  ==========================  ==========================
+0                   0.535                       0.596                       0.033
+0.1                 0.495                       0.509                       -0.014
+0.2                 0.445                       0.438                       -0.035
+0.3                 0.395                       0.403                       -0.020
+0.4                 0.355                       0.565                       0.182
+0.5                 0.315                       none up to 0.86             -
+==================  ==========================  ==========================  ==========================
+
+These figures are for the root raised cosine, open loop at 10 ppm. The other three pulses keep a margin of at
+least 0.036 at every position, and the run record gives their figures. The present rule does not keep the
+reference pulse's window ahead of the fade for these paths.
+
 Symbol metrics and Viterbi decoder
 ----------------------------------
 

@@ -130,6 +130,12 @@ Open, each with its figure and cause in signoff/pending or below:
   bench checks one path with the triangular and root-raised-cosine pulses only (run record "Payload timing loop at
   40 ppm"). A leak of the accumulator towards zero, measured in the model only, restored the 0 ppm figures but
   adds logic and was not adopted.
+* At 40 ppm a single path 0.1 to 0.3 sample past a CIR tap (0.7 to 0.9 at -40 ppm) puts the payload window in
+  the fade of opposite-sign bursts with the IEEE 802.15.4 reference pulse: the PHR hands over 0.43 sample off
+  without a step, and the payload steps after the fade (plan, Timing loop). In the model frames with the path 0.2
+  past a tap need 3 to 7 RS corrections at noise sigma 0.3. A rule that clears them, with half the c_diff term,
+  loses every frame of a two-path channel at 0 ppm and was not adopted (run record "Payload timing loop at
+  40 ppm", Paths between two samples).
 * After a core reset the core loads its configuration copy about 270 ns after the reset ends, about 100 ns later
   than before the handshake repair, and a frame that starts sooner runs on the default configuration. After an
   hclk reset alone both handshakes are safe by timing alone (about 19 ns of margin at 50 and 120 MHz, with hresetn
