@@ -215,7 +215,11 @@ sigma 0.3 and 4, 4 seeds each                                                   
 The last two-path channel rules the tried rule out. Its CIR is strongly asymmetric around finger 0 for a reason
 other than the path's position, so the halved c_diff term leaves the zone's centre far off the CIR's timing and
 the payload loop steps back and forth from the first symbols on (67.7 steps a frame with the payload part alone,
-17.4 with c_diff at three quarters in the payload). The PHR changes alone leave that channel as it was. The
+17.4 with c_diff at three quarters in the payload). The PHR changes alone leave that channel as it was.
+Taking the single-chip references (c_on, c_diff) for the payload moves the payload zone much as the halved term
+does (edge 0.46, 0.40 and 0.34 at 0.1, 0.2 and 0.3 past a tap) and fails the same way on that channel (76.6 steps
+a frame, all 32 frames lost). Any payload zone that is not centred on the CIR's timing seems to meet this, so the
+mend is more likely to lie in the step rule than in the zone. The
 schedule generator's hop_steps case also rejected every seed of its fourth frame with the tried rule (first PHR
 step at symbol 0, then every two to three symbols, CIR 0.5 sample off the signal, PHR threshold 0), while its
 other cases and every case of the testbench generator were accepted.
