@@ -4,7 +4,7 @@ import math
 import os
 import re
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -273,6 +273,53 @@ def cir_frame(config, fields, cir, context, late_writes=()):
     return CirFrame(selection, port)
 
 
+# A frame that ends between the PHR's last decision and the PHR's acceptance leaves the counters, NCO_FREQ and
+# TIMING_STEPS as PHR symbol 20 left them (plan, Frame control), although the fetch has read on into the payload.
+# A sample-domain reset is predicted there only when its abort falls in PHR_RESET_CYCLES, counted in core cycles
+# from the last PHR window's read (LANES = 4). The read is taken to end ROW_READ_CYCLES after the beat that holds
+# the window's last sample: the write count's synchronizer, then one cycle a row. With the fetch reading on into
+# the payload from cycle 38, payload symbol 0 (hop 0 at the reset value of SCR_SEED) is decided by about cycle 65
+# and symbol 1 not before about cycle 78, and the PHR is accepted at about cycle 86.
+PHR_RESET_CYCLES = (66, 80)
+ROW_READ_CYCLES = 3 + rx.WINDOW // 8
+
+
+def phr_state(config, symbols):
+    """Early steps, late steps and NCO frequency after these PHR decisions, summed by the plan's rules."""
+    gains = config.phr
+    frequency = config.nco_freq_init
+    accumulator = 0
+    early = 0
+    late = 0
+    for s in symbols:
+        if s.f != frequency:
+            raise ModelError(f"symbol {s.k}: the model's f {s.f:08x} differs from the plan's {frequency:08x}")
+        frequency = (frequency + (s.error << gains.ki_shift)) & 0xFFFFFFFF
+        accumulator += s.te
+        if accumulator > gains.te_threshold:
+            early += 1
+            accumulator = 0
+        elif accumulator < -gains.te_threshold:
+            late += 1
+            accumulator = 0
+    return early, late, frequency
+
+
+def beat_ready_ns(context, sample):
+    """Time from the frame's first beat at which the beat holding this sample has been taken."""
+    return ((sample - context.first_sample) // BEAT_SAMPLES + 1) * SMP_PERIOD_NS
+
+
+def abort_after_phr_read(fields, result, context):
+    """Earliest and latest core cycle of the reset's abort, counted from the end of the last PHR window's read."""
+    last = result.symbols[tx.PHR_SYMBOLS - 1]
+    window_end = last.start + tx.PHR_NSYM // 2 - 1 + rx.WINDOW - 1
+    read_ns = beat_ready_ns(context, window_end) + ROW_READ_CYCLES * CORE_PERIOD_PS / 1000.0
+    fall_ns = fields.smp_reset_at_beat * SMP_PERIOD_NS + RESET_DELAY_NS
+    cycles = (fall_ns - read_ns) / (CORE_PERIOD_PS / 1000.0)
+    return cycles + ABORT_CYCLES[0], cycles + ABORT_CYCLES[1] + 1
+
+
 def frame_outcome(config, fields, store, cir, context, trace=None, title="", late_writes=(), receiver=rx.Receiver):
     """Expectation and receiver result of one frame as the testbench plays it.
 
@@ -324,7 +371,7 @@ def frame_outcome(config, fields, store, cir, context, trace=None, title="", lat
         payload_start = result.base + tx.symbol_offset(tx.PHR_SYMBOLS)
         payload_end = result.base + tx.symbol_offset(symbols)
         if not payload_start + 64 * 64 <= reset_sample <= payload_end - 64 * 64:
-            raise ModelError("sample domain reset is not well inside the payload")
+            return reset_before_acceptance(config, fields, store, cir, context, trace, title, late_writes, receiver)
         return cases.Expectation(STATUS_SMP_RESET, result.length, words), result
 
     if fields.mac_hold & cases.HOLD and result.length - fields.mac_hold // cases.HOLD_TAKEN > FIFO_BYTES:
@@ -332,6 +379,19 @@ def frame_outcome(config, fields, store, cir, context, trace=None, title="", lat
 
     return cases.Expectation(result.status, result.length, words, result.steps_early, result.steps_late,
                              result.nco_freq, result.rs_corrected, result.rs_failed), result
+
+
+def reset_before_acceptance(config, fields, store, cir, context, trace, title, late_writes, receiver):
+    """Outcome of a good PHR's frame whose sample-domain reset aborts it before the PHR is accepted."""
+    plain = replace(fields, smp_reset_at_beat=cases.NONE)
+    expectation, result = frame_outcome(config, plain, store, cir, context, trace, title, late_writes, receiver)
+    if result is None or expectation.status not in (STATUS_OK, STATUS_RS_FAIL):
+        raise ModelError("sample domain reset is not well inside the payload")
+    first, last = abort_after_phr_read(fields, result, context)
+    if not (PHR_RESET_CYCLES[0] <= first and last <= PHR_RESET_CYCLES[1]):
+        raise ModelError("sample domain reset is neither well inside the payload nor before the PHR's acceptance")
+    early, late, frequency = phr_state(config, result.symbols[:tx.PHR_SYMBOLS])
+    return cases.Expectation(STATUS_SMP_RESET, 0, [], early, late, frequency, 0, 0), result
 
 
 class Timeline:

@@ -172,7 +172,7 @@ class CaseBuilder:
         context = model.FrameContext(first, self.timeline.history_start, self.lanes, self.timeline.port)
         store = rx.SampleStore(first, sample_i, sample_q)
         late = request.late_writes(cir, self.config.span_pre) if request.late_writes else []
-        expectation, result = frame_outcome(self.config, fields, store, cir, context, late_writes=late)
+        expectation, result = model.frame_outcome(self.config, fields, store, cir, context, late_writes=late)
         beats = [cases.pack_beat(sample_i[k:k + 4], sample_q[k:k + 4]) for k in range(0, samples, 4)]
         return Built(fields, beats, cir, expectation, result, store, context, synthesis, late=late)
 
@@ -246,72 +246,6 @@ def differs_with(builder, built, **changes):
         for name, value in saved.items():
             setattr(rx, name, value)
     return expectation.words() != built.expectation.words() or expectation.byte_words != built.expectation.byte_words
-
-
-# A frame that ends between the PHR's last decision and the PHR's acceptance leaves the counters, NCO_FREQ and
-# TIMING_STEPS as PHR symbol 20 left them (plan, Frame control), although the fetch has read on into the payload.
-# The model predicts a sample-domain reset only well inside the payload, so such a frame's outcome is formed here
-# from the model's PHR decisions, and only when the reset's abort falls in PHR_RESET_CYCLES, counted in core
-# cycles from the last PHR window's read (LANES = 4). The read is taken to end ROW_READ_CYCLES after the beat
-# that holds the window's last sample: the write count's synchronizer, then one cycle a row. With the fetch
-# reading on into the payload from cycle 38, payload symbol 0 (hop 0 at the reset value of SCR_SEED) is decided
-# by about cycle 65 and symbol 1 not before about cycle 78, and the PHR is accepted at about cycle 86.
-PHR_RESET_CYCLES = (66, 80)
-ROW_READ_CYCLES = 3 + rx.WINDOW // 8
-MODEL_OUTCOME = model.frame_outcome
-
-
-def phr_state(config, symbols):
-    """Early steps, late steps and NCO frequency after these PHR decisions, summed by the plan's rules."""
-    gains = config.phr
-    frequency = config.nco_freq_init
-    accumulator = 0
-    early = 0
-    late = 0
-    for s in symbols:
-        if s.f != frequency:
-            raise SystemExit(f"symbol {s.k}: the model's f {s.f:08x} differs from the plan's {frequency:08x}")
-        frequency = (frequency + (s.error << gains.ki_shift)) & 0xFFFFFFFF
-        accumulator += s.te
-        if accumulator > gains.te_threshold:
-            early += 1
-            accumulator = 0
-        elif accumulator < -gains.te_threshold:
-            late += 1
-            accumulator = 0
-    return early, late, frequency
-
-
-def beat_ready_ns(context, sample):
-    """Time from the frame's first beat at which the beat holding this sample has been taken."""
-    return ((sample - context.first_sample) // model.BEAT_SAMPLES + 1) * model.SMP_PERIOD_NS
-
-
-def abort_after_phr_read(fields, result, context):
-    """Earliest and latest core cycle of the reset's abort, counted from the end of the last PHR window's read."""
-    last = result.symbols[tx.PHR_SYMBOLS - 1]
-    window_end = last.start + tx.PHR_NSYM // 2 - 1 + rx.WINDOW - 1
-    read_ns = beat_ready_ns(context, window_end) + ROW_READ_CYCLES * model.CORE_PERIOD_PS / 1000.0
-    fall_ns = fields.smp_reset_at_beat * model.SMP_PERIOD_NS + model.RESET_DELAY_NS
-    cycles = (fall_ns - read_ns) / (model.CORE_PERIOD_PS / 1000.0)
-    return cycles + model.ABORT_CYCLES[0], cycles + model.ABORT_CYCLES[1] + 1
-
-
-def frame_outcome(config, fields, store, cir, context, **options):
-    try:
-        return MODEL_OUTCOME(config, fields, store, cir, context, **options)
-    except model.ModelError:
-        if fields.smp_reset_at_beat == NONE:
-            raise
-        plain = replace(fields, smp_reset_at_beat=NONE)
-        expectation, result = MODEL_OUTCOME(config, plain, store, cir, context, **options)
-        if result is None or expectation.status not in (model.STATUS_OK, model.STATUS_RS_FAIL):
-            raise
-        first, last = abort_after_phr_read(fields, result, context)
-        if not (PHR_RESET_CYCLES[0] <= first and last <= PHR_RESET_CYCLES[1]):
-            raise
-        early, late, frequency = phr_state(config, result.symbols[:tx.PHR_SYMBOLS])
-        return cases.Expectation(model.STATUS_SMP_RESET, 0, [], early, late, frequency, 0, 0), result
 
 
 def same_at_lanes(lanes_list):
@@ -551,13 +485,13 @@ def counted_at_once(builder, built):
 
 
 def reset_before_phr_accepted(builder, built):
-    first, last = abort_after_phr_read(built.fields, built.result, built.context)
-    if not (PHR_RESET_CYCLES[0] <= first and last <= PHR_RESET_CYCLES[1]):
+    first, last = model.abort_after_phr_read(built.fields, built.result, built.context)
+    if not (model.PHR_RESET_CYCLES[0] <= first and last <= model.PHR_RESET_CYCLES[1]):
         return f"abort {first:.1f} to {last:.1f} cycles after the last PHR window's read"
     expectation = built.expectation
     if expectation.last_length or expectation.byte_words or not built.result.phr_ok:
         return "not a good PHR ended before its acceptance"
-    _, _, before = phr_state(builder.config, built.result.symbols[:tx.PHR_SYMBOLS - 1])
+    _, _, before = model.phr_state(builder.config, built.result.symbols[:tx.PHR_SYMBOLS - 1])
     if before == expectation.nco_freq:
         return "PHR symbol 20 leaves NCO_FREQ unchanged"
     if counted_at_once(builder, built).words() == expectation.words():
@@ -812,7 +746,7 @@ def phr_end_state(config, built):
     result = built.result
     if [s.k for s in result.symbols] != list(range(tx.PHR_SYMBOLS)):
         raise SystemExit(f"the model decides symbols {[s.k for s in result.symbols]} of a frame with a bad PHR")
-    early, late, frequency = phr_state(config, result.symbols)
+    early, late, frequency = model.phr_state(config, result.symbols)
     state = (early, late, frequency)
     expected = (built.expectation.steps_early, built.expectation.steps_late, built.expectation.nco_freq)
     if state != (result.steps_early, result.steps_late, result.nco_freq) or state != expected:
@@ -1593,11 +1527,7 @@ def main():
             e = built.expectation
             print(f"{name} frame {index}: status {e.status} L {e.last_length} bytes {len(e.byte_words)} "
                   f"beats {built.fields.n_beats} seed {built.seed} raw errors {raw_errors(built) if built.result else '-'}")
-        model.frame_outcome = frame_outcome
-        try:
-            misses = model.run_case(folder, lanes=lanes)
-        finally:
-            model.frame_outcome = MODEL_OUTCOME
+        misses = model.run_case(folder, lanes=lanes)
         if misses:
             raise SystemExit(f"{name}: the written files do not reproduce the expectations")
     if missed:
