@@ -193,36 +193,27 @@ finger 0 alone gives the plan's 0.615.
 Frames ended before the PHR is accepted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Frame 4 of smp_reset has a good PHR, and smp_rst_n falls 181 beats after the first beat of PHR symbol 20. The
-abort comes 71 to 73 core cycles after the read of the last PHR window ends, after PHR symbol 20 is decided and
-before the PHR is accepted (about cycle 86 at LANES = 4). A fetch that reads on into the payload has read the
-windows of payload symbol 0 from cycle 38 and decided it by about cycle 65. The frame is expected with status 6,
+Frame 4 of smp_reset has a good PHR, and smp_rst_n falls 187 beats after the first beat of PHR symbol 20. The
+abort comes 77 to 79 core cycles after the read of the last PHR window ends, after payload symbol 0, read ahead,
+is decided and before the PHR is accepted (LANES = 4, 120 MHz). The frame is expected with status 6,
 LAST_LENGTH 0, no bytes, no RS counts, and the step counts and NCO_FREQ that PHR symbol 20 left. The bench holds
 PAY_SYMBOLS and COMB_CYCLES unchanged in every status-6 frame with LAST_LENGTH 0. Frame 5 is a good 20-byte frame
 after the reset.
 
-The model predicts a sample-domain reset only well inside the payload, so the generator forms this outcome from
-the model's PHR decisions by the plan's rules, and only for an abort 66 to 80 cycles after that read. The read
-is taken to end 9 cycles after the beat that holds the window's last sample, for the write count's synchronizer
-and six row reads. The frame is accepted only in that window, when PHR symbol 20 moves NCO_FREQ, so that an end
-before its decision would differ, and when counting payload symbol 0 at once would change NCO_FREQ. The
-acceptance refused the reset at 150, 170, 175 and 190 beats (aborts at 41, 61, 65 and 80 to 82 cycles).
-Run on its own (``python3 model/hrp_model.py tests/cases/smp_reset``), and so in ``make trace-check``, the model
-stops on this frame with "sample domain reset is not well inside the payload", until it predicts such a reset
-itself.
+The model predicts such a reset only for an abort 66 to 80 cycles after that read, taken to end 9 cycles after
+the beat that holds the window's last sample, for the write count's synchronizer and six row reads. The generator
+accepts the frame only in that window, when PHR symbol 20 moves NCO_FREQ, so that an end before its decision
+would differ, and when counting payload symbol 0 at once would change NCO_FREQ.
 
-=====================================  ============
-NCO_FREQ                               value
-=====================================  ============
-before PHR symbol 20's update          0x0002ca1b
-after PHR symbol 20 (expected)         0x0002b21b
-payload symbol 0 counted at once       0x0002b01b
-=====================================  ============
+Two copies of the RTL of 9daa36d were run on the bench with this frame. Without the carrier loop's return to the
+NCO frequency, smp_reset failed with "MISMATCH frame 4: NCO_FREQ 0x0002b01b, expected 0x0002b21b". With
+PAY_SYMBOLS and COMB_CYCLES counting the read-ahead at once, it failed with "PAY_SYMBOLS rose by 1 in a frame
+without payload" and "COMB_CYCLES rose by 37". With the reset at 181 beats, as first written, the abort met the
+decision of payload symbol 0, whose order the interface leaves free, and the copy without the NCO return passed.
 
-On the RTL of 773aa3a, which reads no payload window before the PHR is accepted, the frame passes. With the
-frame's expected NCO_FREQ set to the counted-at-once value in a copy, the run failed with "MISMATCH frame 4:
-NCO_FREQ 0x0002b21b, expected 0x0002b01b". With frame 0's LAST_LENGTH set to 0 in a copy, it failed on
-LAST_LENGTH and with "PAY_SYMBOLS rose by 468 in a frame without payload" and "COMB_CYCLES rose by 5628".
+The frame's timing holds only at LANES = 4 and 120 MHz. At LANES = 6 the PHR is accepted before the abort, and
+at 93.5 MHz the abort falls at other cycles, so the trace check fails smp_reset in its ihp6, sky130 and ihp4_slow
+configurations (signoff/pending).
 
 Frames with a bad PHR
 ~~~~~~~~~~~~~~~~~~~~~

@@ -474,7 +474,7 @@ def cancelling_error(aborted_errors, aborted_length, length, position):
 
 
 # the reset falls about 70 core cycles after the last PHR window's read
-PHR_OPEN_RESET_BEATS = 181
+PHR_OPEN_RESET_BEATS = 187
 
 
 def counted_at_once(builder, built):
