@@ -104,10 +104,11 @@ Open, each with its figure and cause in signoff/pending or below:
   record "Release 2.0: first layout of the repaired RTL, stopped at global route").
 * Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
   49,500), and no database has signed off under it yet.
-* The trace check matches 86 of its 87 runs (signoff/pending). sfd_margin at 4 lanes and 93.5 MHz, below the
-  rated 120 MHz, ends its first frame with a ring overflow that the plan's rules require at that clock: the fetch
-  cannot catch up during the PHR, and the payload waits for the decoded PHR, so the ring reaches 2,056 samples.
-  The check compares that run with the nominal clock's expectations (Verification, Byte latency).
+* The trace check matches 84 of its 87 runs at 6b9c7b9 (signoff/pending). smp_reset's frame 4, which checks a
+  good PHR ended by a sample-domain reset before its acceptance, is timed for LANES = 4 at 120 MHz: at LANES = 6
+  (ihp6 and sky130) the PHR is accepted before the abort, and at 93.5 MHz (ihp4_slow) the abort falls at other
+  cycles, and the model predicts the frame only in its window (Verification, Frames ended before the PHR is
+  accepted).
 * Skew between registers that exchange data on core_clk: up to 0.995 ns against the aim of about 0.3 ns, as the
   clock report measures it from 7d310b8 (arrival against arrival, clock-gate enables apart; the old 2.54 ns was a
   gate enable with the derates in). hclk (0.201 ns, from 0.756 ns on release 1.1) and smp_clk (0.163 ns) meet it.
@@ -141,13 +142,15 @@ Open, each with its figure and cause in signoff/pending or below:
   hclk reset alone both handshakes are safe by timing alone (about 19 ns of margin at 50 and 120 MHz, with hresetn
   released in step with hclk); resets of both domains at once were only partly analysed. The reset check reads
   reg_cdc's internal signal names and applies its 7.5 ns input delay to every kit flop.
-* The payload's first window is read 86 cycles after the last PHR window (LANES = 4), against 37 to 38 before the
-  repair, because it waits for the decoded PHR. In the bench's frames the ring held at most 98 rows of 256 during
-  that wait at 120 MHz; the 38 cycles of decoding in the model were measured with a probe, not derived from the
-  RTL.
+* Payload symbols read ahead while the PHR is decoded are held apart from PAY_SYMBOLS, COMB_CYCLES and
+  TIMING_STEPS until the PHR is accepted (plan, Frame control). No bench run has a timing step among them, so the
+  held step counts are not shown to matter by a failing run. The bench frame that ends a good PHR before its
+  acceptance rests on a schedule estimate of the abort's cycle, checked by its failure on two altered copies of
+  the RTL, not derived from the RTL.
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
   12 ring rows a payload symbol, 141.2 ns against 128.2 ns (DR-7), so longer frames end in a ring overflow after
-  about 290 payload symbols, and 13 of the 17 cases differ from the IHP stream (signoff/pending). The sky130 ring
+  290 to 293 payload symbols, and 13 of the 17 cases differ from the IHP stream (reference check at 85 MHz,
+  651ddff; signoff/pending). The sky130 ring
   itself keeps up down to 74.9 MHz (plan, The sky130 reference). The 12 reads follow from the requirements' one
   48-sample window per candidate burst; a fetch of five reads a payload window gave 15 of 17 equal streams at
   85 MHz but departs from that requirement and was not adopted (run record "Payload fetch of five reads, tried
