@@ -413,8 +413,8 @@ has no other effect. A frame runs through these steps.
    payload symbols, fewer than any accepted PHR gives, and those symbols are combined and decided and move both
    loops. Until the PHR is accepted, their counts are held apart from PAY_SYMBOLS, COMB_CYCLES and
    TIMING_STEPS, which take them in the cycle in which the PHR is accepted. A frame that ends before then drops
-   them, and the carrier loop's NCO frequency returns to its value before the frame's first payload update, so
-   the frame leaves the counters, NCO_FREQ and TIMING_STEPS as its PHR symbols left them.
+   them, and NCO_FREQ shows the carrier loop's frequency from before the frame's first payload update until the
+   next frame starts, so the frame leaves the counters, NCO_FREQ and TIMING_STEPS as its PHR symbols left them.
 4. The payload symbols are combined and decoded, and the bytes enter the byte FIFO.
 5. The frame ends when its last byte enters the FIFO, with mac_err set on that byte if an RS block was
    uncorrectable.

@@ -21,12 +21,13 @@ module carrier_loop
   output logic        dec_last,
   output logic [26:0] dec_d0,
   output logic [26:0] dec_d1,
-  output logic [31:0] nco_freq
+  output logic [31:0] nco_freq_shown
 );
 
   logic        take;
   logic        clear;
   logic [31:0] theta;
+  logic [31:0] nco_freq;
   logic [7:0]  rot_cos;
   logic [7:0]  rot_sin;
   logic [7:0]  rot_nsin;
@@ -289,17 +290,9 @@ module carrier_loop
   // NCO update
   logic nco_gclk;
 
-  logic        pay_seen;
-  logic        restore;
-  logic [31:0] phr_freq;
-  logic        phr_gclk;
-
-  // a frame that ends before its PHR is accepted returns to the frequency before its first payload update
-  assign restore = pay_drop & pay_seen;
-
   clock_gate u_gate_nco (
     .clk         (clk),
-    .enable      (frame_start | err_valid | restore),
+    .enable      (frame_start | err_valid),
     .test_enable (scan_en),
     .gclk        (nco_gclk)
   );
@@ -311,13 +304,18 @@ module carrier_loop
     end else if (frame_start) begin
       theta    <= '0;
       nco_freq <= nco_freq_init;
-    end else if (restore) begin
-      nco_freq <= phr_freq;
     end else begin
       theta    <= theta_base + theta_step;
       nco_freq <= nco_freq + freq_step;
     end
   end
+
+  // a frame that ends before its PHR is accepted shows the frequency before its first payload update;
+  // the loop's own register is left alone, off its one-cycle update path
+  logic        pay_seen;
+  logic        phr_shown;
+  logic [31:0] phr_freq;
+  logic        phr_gclk;
 
   clock_gate u_gate_phr_freq (
     .clk         (clk),
@@ -334,13 +332,21 @@ module carrier_loop
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      pay_seen <= 1'b0;
-    else if (frame_start)
-      pay_seen <= 1'b0;
-    else if (err_valid & ~dec_phr)
-      pay_seen <= 1'b1;
+    if (!rst_n) begin
+      pay_seen  <= 1'b0;
+      phr_shown <= 1'b0;
+    end else if (frame_start) begin
+      pay_seen  <= 1'b0;
+      phr_shown <= 1'b0;
+    end else begin
+      if (err_valid & ~dec_phr)
+        pay_seen <= 1'b1;
+      if (pay_drop & pay_seen)
+        phr_shown <= 1'b1;
+    end
   end
+
+  assign nco_freq_shown = phr_shown ? phr_freq : nco_freq;
 
   // rotation table for the next symbol
   logic       rot_load;

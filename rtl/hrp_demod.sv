@@ -291,7 +291,7 @@ module hrp_demod
     .dec_last      (dec_last),
     .dec_d0        (dec_d0),
     .dec_d1        (dec_d1),
-    .nco_freq      (nco_freq)
+    .nco_freq_shown (nco_freq)
   );
 
   // timing loop
