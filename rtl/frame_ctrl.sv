@@ -310,9 +310,9 @@ module frame_ctrl
   logic [15:0] sfd_ignored;
   logic [31:0] comb_cycles;
   logic [31:0] pay_count;
-  logic [9:0]  comb_held;
+  logic [6:0]  comb_held;
   logic [5:0]  pay_held;
-  logic [9:0]  comb_held_next;
+  logic [6:0]  comb_held_next;
   logic [5:0]  pay_held_next;
   logic        pay_inc;
   logic        held_gclk;
@@ -348,7 +348,7 @@ module frame_ctrl
   );
 
   assign pay_inc = dec_valid & ~dec_phr;
-  assign comb_held_next = comb_held + 10'(comb_busy);
+  assign comb_held_next = comb_held + 7'(comb_busy);
   assign pay_held_next = pay_held + 6'(pay_inc);
 
   clock_gate u_gate_comb (
@@ -411,7 +411,7 @@ module frame_ctrl
     if (!rst_n)
       comb_cycles <= '0;
     else
-      comb_cycles <= comb_cycles + 32'(pay_commit ? comb_held_next : 10'(comb_busy));
+      comb_cycles <= comb_cycles + 32'(pay_commit ? comb_held_next : 7'(comb_busy));
   end
 
   always_ff @(posedge pay_gclk or negedge rst_n) begin
@@ -421,7 +421,8 @@ module frame_ctrl
       pay_count <= pay_count + 32'(pay_commit ? pay_held_next : 6'(pay_inc));
   end
 
-  // counts of the read-ahead payload before the PHR is accepted
+  // counts of the read-ahead payload before the PHR is accepted; the PHR is accepted a fixed decode time after
+  // its last decision, which bounds the combiner cycles held to about 100 (the assertion holds the bench to 127)
   always_ff @(posedge held_gclk or negedge rst_n) begin
     if (!rst_n) begin
       comb_held <= '0;
