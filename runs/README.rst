@@ -85,6 +85,12 @@ faf5e5c, 4 threads     placement        core_clk     -0.307    -0.629           
 29d9242                clock tree       core_clk     -0.155    -0.799    +0.096                    49,120       1,764,191     release_2.0.rst
 29d9242, 47be9d9       grt, GRT-0232    core_clk                                                   49,120                     release_2.0.rst
 29d9242, 1d5354f       global route     core_clk     -1.056    -28.009   -0.090  0                 49,120       1,814,651     release_2.0.rst
+651ddff                placement        core_clk     -0.489    -3.611                              49,389       1,639,110     release_2.0.rst
+651ddff                clock tree       core_clk     -0.765    -6.479    +0.084                    49,389       1,775,369     release_2.0.rst
+651ddff                grt, stopped     core_clk                                                   49,389                     release_2.0.rst
+9daa36d                placement        core_clk     -0.184    -1.066                              49,321       1,635,000     release_2.0.rst
+9daa36d                clock tree       core_clk     -0.365    -2.203    +0.060                    49,321       1,776,445     release_2.0.rst
+9daa36d                global route     core_clk     -1.784    -35.427   +0.003  0                 49,321       1,818,459     release_2.0.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -95,7 +101,8 @@ was committed; they count cells and show the placement step's repair (the 23:06 
 placement, the later ones do). Runs of the reference model that decided the timing error are in
 timing_error_detector.rst. The detailed route of 73ce4f7 was stopped during the router's third pass. Its timing is
 that of global route, and its DRC count that of the router after the second pass. 9356df7 lies on a side branch
-that was not landed, and its run was stopped in placement.
+that was not landed, and its run was stopped in placement. The run of 651ddff was stopped by hand in global route, after its setup
+repair had ended at -1.703 ns on a path that 7057476 removes.
 
 The run of 16d86ab with 47d7a52 rebuilt the frozen RTL's route in a new build folder, to compare the global-route
 estimate with extraction; its figures equal those of 9d1ccd1. The runs of bd5629f are in the build folders flow2

@@ -1,11 +1,12 @@
 Release 2.0: first layout of the repaired RTL, stopped at global route
 ======================================================================
 
-Release 2.0 is to be the first layout of the RTL that holds ECO 1's changes (8102f7b) and the four repairs of
-55614f6, f935f1e, f217821 and 8102f7b: the payload held until the PHR is accepted, the status and configuration
-handshakes after a core reset, the payload timing threshold's default of 4, and the unsigned lane index of the
-window rotation. Its release run has not got past global route. The runs below are those that decided the
-synthesis and the global route script; every one was at 8 threads unless the row of runs/README.rst says 4.
+Release 2.0 is to be the first layout of the RTL that holds ECO 1's changes (8102f7b) and the RTL repairs since
+then: the status and configuration handshakes after a core reset, the payload timing threshold's default of 4,
+the unsigned lane index of the window rotation, and the payload read ahead during the PHR decode with its counts
+held until the PHR is accepted (1ec5d6f to ca1471d, which replaced 55614f6's wait for the decoded PHR). No run has
+got past global route yet. The runs below are those that decided the synthesis, the global route script and the
+RTL's timing repairs; every one was at 8 threads unless the row of runs/README.rst says 4.
 
 Synthesis within the cell limit
 -------------------------------
@@ -113,3 +114,56 @@ global route, 1d5354f's script          -1.056      -28.009     -0.090
 Not run: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on the layout. The
 reference check at the bench's clocks ran on the synthesized netlist of this RTL and passed (17 of 17 cases),
 with 49,120 IHP against 50,262 sky130 logic cells.
+
+Runs of 651ddff and 9daa36d
+---------------------------
+
+651ddff restored the payload read-ahead and added the held counts. A run of it in the working build folder
+(placement -0.489 ns, clock tree -0.765 ns) led at the clock tree with frame control's counters::
+
+    -0.765 u_frame.pay_count[30]$_DFF_PN0_/D
+    -0.69  u_frame.comb_cycles[30]$_DFF_PN0_/D
+
+The path ran from the byte FIFO's count through frame_end and phr_accept, the select of the held count, into a
+32-stage ripple sum. Its global route was stopped by hand after repair_timing ended at -1.703 ns on the same
+endpoint. 7057476 registers the commit (pay_commit one cycle after the PHR is accepted), so the sums start at
+registers.
+
+The release run of 9daa36d (``make signoff SIGNOFF_ARGS="--release --record"`` in a clean clone with an empty
+build folder) passed placement (-0.184 ns) and the clock tree (-0.365 ns, hold +0.060 ns at the fast corner).
+Global route ended with no overflow (31.05% of the resources) and stopped on setup::
+
+    slack: setup  slow   core_clk            26406     -1.784    -35.427
+    Error: grt.tcl, 61 setup slack -1.784 ns at global route, below -0.85 ns
+
+The stopped database, read with the tree propagated and the stage's parasitics (slow corner)::
+
+    -1.05 u_carrier.nco_freq[31]$_DFF_PN0_/D
+    -0.88 u_carrier.nco_freq[30]$_DFF_PN0_/D
+    -0.70 u_carrier.theta[31]$_DFFE_PN0P_/D
+    -0.26 u_combiner.g_slot[0].slot_q[181]$_DFF_PN0_/D
+    -0.13 u_carrier.rot_q[26]$_DFF_PN0_/D
+    -0.08 u_bytes.entry_last[6]$_DFFE_PN0P_/D
+
+The NCO's frequency sum from freq_step[1] was mapped as a ripple of 32 nand3 stages (7.9 ns of the 8.33 ns period)
+with 0.61 ns of clock skew against it (launch 3.66 ns, capture 3.05 ns). 1ec5d6f had put a restore branch
+(nco_freq from the copy taken before the first payload update) in the NCO register, with theta held in that
+branch, and its synthesis chose the ripple; 29d9242's run had the same endpoint at -0.31 ns. 8045441 leaves the
+NCO register as it was and shows the copy through a multiplexer on the status output instead (phr_shown, set on
+pay_drop). Its netlist had 49,518 cells by sign-off's count, over the size check's 49,500, and ca1471d holds the
+combiner cycles of the read-ahead in 7 bits instead of 10 (at most about 100 cycles, 37 to 46 in the bench), which
+gave 49,472 (flow's count) and passes the size check.
+
+==============================  ==========  ==========  ================  ========
+run                             WNS (ns)    TNS (ns)    hold, fast (ns)   overflow
+==============================  ==========  ==========  ================  ========
+651ddff placement               -0.489      -3.611
+651ddff clock tree              -0.765      -6.479      +0.084
+9daa36d placement               -0.184      -1.066
+9daa36d clock tree              -0.365      -2.203      +0.060
+9daa36d global route            -1.784      -35.427     +0.003            0
+==============================  ==========  ==========  ================  ========
+
+The bench passed 17 of 17 at each of these commits. The trace check at 6b9c7b9 matched 84 of its 87 runs
+(signoff/pending), and the reference check at 85 MHz at 651ddff gave 4 of 17 equal streams, with overflows after
+290 to 293 payload symbols, as before 55614f6.
