@@ -19,15 +19,18 @@ ECO 1 and judged both: every check passed on both except the lock, and with the 
 check fails both (run record "Release run of a047abc: release 1.4 and ECO 1"). Release 1.5, the ECO 1 database,
 is therefore not released.
 
-The RTL since 8102f7b holds ECO 1's changes and four repairs: a frame with a bad PHR no longer moves the payload
-counters or the loops, the payload timing threshold defaults to 4 so that the window steps ahead of the fade of
-opposite-sign bursts at 40 ppm, the window rotation uses an unsigned lane index, and after a short core reset the
-status and configuration handshakes wait for the AHB side. Its synthesis maps most adders to Han-Carlson and has
-49,120 logic cells, within the limit. Its first layout, release 2.0, stopped at global route on setup (-1.056 ns
-against the flow's limit of -0.85 ns), so it has no routed database yet (Status). Two aims outside sign-off are not met and stand in signoff/pending: the core_clk skew between registers
-that exchange data (0.995 ns against about 0.3 ns) and equal byte streams from the sky130 reference at its own
-85 MHz (4 of 17 cases); the trace check misses one run at 93.5 MHz, below the rated clock. All are explained
-under Status.
+The RTL since 8102f7b holds ECO 1's changes and four repairs: a frame that ends before its PHR is accepted, a
+bad PHR among them, leaves the payload counters, TIMING_STEPS and NCO_FREQ as its PHR left them, while the fetch
+still reads ahead into the payload during the PHR decode; the payload timing threshold defaults to 4; the window
+rotation uses an unsigned lane index; and after a short core reset the status and configuration handshakes wait
+for the AHB side. Its synthesis maps most adders to Han-Carlson and has 49,463 logic cells (sign-off's count at
+ca1471d), within the limit. Its layout, release 2.0, has not got past global route on setup, so it has no routed
+database yet (Status). At 40 ppm a single path 0.1 to 0.3 sample past a CIR tap still puts the payload window in
+the fade of opposite-sign bursts, with RS corrections on clean frames, and no mend is in the RTL (Status). Two
+aims outside sign-off are not met and stand in signoff/pending: the core_clk skew between registers that exchange
+data (0.995 ns against about 0.3 ns) and equal byte streams from the sky130 reference at its own 85 MHz (4 of 17
+cases); the trace check misses three runs of one frame outside LANES = 4 at 120 MHz. All are explained under
+Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +39,7 @@ under Status.
 | coverage of lines and branches | 90% | 99.69% of lines, 99.14% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, 13df902 |
-| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 49,111 at the present RTL | sign-off size, a047abc with the present lock and 1d5354f |
+| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 49,463 at the present RTL | sign-off size, a047abc with the present lock and ca1471d |
 | sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,120 IHP against 50,262 sky130 logic cells | reference check at the bench's clocks and cell counts, 1d5354f; at 85 MHz, 13df902 |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 13df902 |
 | detailed route violations | 0 | 0 (route and the three ECO passes) | 13df902 |
@@ -88,8 +91,9 @@ with their read-back and the integration notes (Integration notes); `make signof
 CIR span rules of the interface with their bench frames; the byte latency monitor; the antenna rules with a diode
 counted only where it joins the gate, and each pin's own wiring in the abstract; ECO 1 (saturated finger weights,
 zero references on a negative P(0)) and its release run, and its changes in the RTL; the four RTL repairs with a
-test each that failed before and passes after (Verification: Frames with a bad PHR, Payload timing at 40 ppm, and
-the own checks fetch-fourstate and cdc-reset); the synthesized netlist within the locked cell limit.
+test each that failed before and passes after (Verification: Frames with a bad PHR, Frames ended before the PHR
+is accepted, Payload timing at 40 ppm, and the own checks fetch-fourstate and cdc-reset), except the payload timing
+loop's case of a path between two samples; the synthesized netlist within the locked cell limit.
 
 Open, each with its figure and cause in signoff/pending or below:
 
