@@ -173,6 +173,9 @@ proc feed_test_input {mux clock core_mean taps stage_reach stage_delay} {
     set driver [$net getFirstOutput]
     set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
     if {$loads >= $cts_fanout_limit} continue
+
+    # a tap that fed only this select drives nothing now, and timing gives its driver no arrival
+    if {$loads == 0} continue
     lassign [iterm_center $driver] tx ty
     set distance [expr {(abs($mx - $tx) + abs($my - $ty)) / double($dbu)}]
     set stages [expr {max(1, int(ceil($distance / $stage_reach)))}]
