@@ -179,7 +179,12 @@ proc feed_test_input {mux clock core_mean taps stage_reach stage_delay} {
     lassign [iterm_center $driver] tx ty
     set distance [expr {(abs($mx - $tx) + abs($my - $ty)) / double($dbu)}]
     set stages [expr {max(1, int(ceil($distance / $stage_reach)))}]
-    set at [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] core_clk]
+    set driver_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    if {![dict exists [clock_arrivals [sta::find_pin $driver_pin]] core_clk]} {
+      puts "cts: $mux: tap [$net getName] left out, no core_clk arrival at $driver_pin"
+      continue
+    }
+    set at [clock_arrival $driver_pin core_clk]
     lappend candidates [list [expr {abs($at + $stages * $stage_delay - $target)}] $net $tx $ty $stages $at]
   }
   if {![llength $candidates]} {
