@@ -242,3 +242,121 @@ committed. On it the model tests failed in 2 of 57 (test_two_ray_burst_gives_no_
 test_stale_symbol_and_segment_change_clear_the_error), which were not examined further. A zone centre that follows the path's position but not an
 asymmetric multipath CIR, a payload step rule that does not wait for T + 1 counts of te near the fade, and the
 PHR part combined with a different payload rule remain to be tried.
+
+Step rule for paths between two samples, not adopted
+====================================================
+
+These were runs of the reference model, followed by the regenerated cases, the model tests and the bench on a
+copy of the RTL with the rule below (af93f98, on a side branch that was not landed). The rule is not adopted: at
+the PHR's hand-over frames with the reference pulse still pass the fade, and its netlist fails the size check.
+
+Cause
+-----
+
+A step at an error t lands at t - 1, which must lie inside the fade on the other side. The step must therefore
+come between 1 less the other side's fade and this side's fade: 0.23 to 0.44 sample for the reference pulse with
+the path 0.2 past a tap, and 0.56 to 0.77 with the path 0.8 past a tap (open-loop fades of the first section). A
+zone narrowed by the same amount at every position cannot meet both, so the narrowing must follow the path's
+position, as the c_diff term does. At full weight the zone's edge lies past the fade for 0.1 to 0.3 past a tap,
+and the PHR does not step within its 0.43 sample of drift.
+
+Rule
+----
+
+c_diff is taken at half weight, ``e16 = 16 p c - 8 q cd``, where ``4 |cd| < 3 c``. The PHR does so from its first
+symbol, the payload only once the window has stepped in the frame (in the PHR or in the payload). Otherwise the
+weight is full. The PHR's zone factor is 14 in place of 20. The bound keeps the full weight on the 180-degree
+two-path channel, whose CIR gives ``cd / c`` of 0.95 in the PHR and 1.8 in the payload, against at most 0.55 and
+0.44 for one path up to 0.3 sample past a tap with any of the four pulses. The payload's wait for a step keeps the
+0 ppm channels as they were. In the RTL the rule is two flags taken with the zone factors after frame_start, one
+flag set by the frame's first step, and a wider select of the multiply-accumulate's stage-1 coefficient
+(``{cd[9], cd, 3'd0}`` for half weight).
+
+Runs
+----
+
+Closed loop as in the first sections: 127 bytes, a single path at 30 plus 0 to 0.9, a random carrier phase,
+default registers, seeds 1 to 4 at +40 and -40 ppm, 80 frames a row. A symbol is past the fade when its timing
+error lies beyond the fade computed from the frame's own fingers, as the idle_long case accepts it (Verification,
+Paths between samples at 40 ppm). Frames with a symbol past the fade (symbols), RS symbols corrected / frames with
+a correction, frames lost, steps a frame:
+
+==================  ======  ==========================  ==========================
+pulse               sigma   full weight, PHR zone 20    rule
+==================  ======  ==========================  ==========================
+raised cosine       0.3     0 (0), 0 / 0, 0, 5.00       0 (0), 0 / 0, 0, 5.17
+raised cosine       4       1 (6), 6 / 3, 0, 6.97       0 (0), 0 / 0, 0, 5.96
+root raised cosine  0.3     24 (622), 57 / 17, 0, 4.92  6 (71), 11 / 4, 0, 4.97
+root raised cosine  4       24 (650), 99 / 27, 1, 6.67  10 (101), 24 / 11, 0, 5.94
+triangle            0.3     0 (0), 0 / 0, 0, 3.39       0 (0), 0 / 0, 0, 3.58
+triangle            4       0 (0), 4 / 2, 0, 3.92       0 (0), 5 / 2, 0, 3.81
+Gaussian            0.3     0 (0), 0 / 0, 0, 3.45       0 (0), 0 / 0, 0, 3.55
+Gaussian            4       4 (9), 22 / 10, 0, 3.95     4 (9), 22 / 11, 0, 3.58
+==================  ======  ==========================  ==========================
+
+The plan gives the reference pulse by position. The frames still past the fade at sigma 0.3 are 0.1 and 0.2 past
+a tap at +40 ppm and 0.8 and 0.9 at -40 ppm: the PHR stepped in its last symbols or not at all, the payload
+started 0.43 sample off, and its first step came with the full weight.
+
+Other channels, as in the first section (16 seeds, 32 for the 127-byte frames at 0 ppm), frames lost / RS symbols
+corrected / steps a frame:
+
+==============================================================  ==================  ==================
+channel                                                         full weight         rule
+==============================================================  ==================  ==================
+line of sight, +40 ppm, sigma 4, 90 bytes                       0 / 0 / 3.38        0 / 0 / 3.38
+line of sight, -40 ppm, sigma 4, 90 bytes                       0 / 0 / 3.00        0 / 0 / 3.00
+dense multipath, 0 ppm, sigma 9, 24 bytes                       1 / 0 / 0.12        1 / 0 / 0.12
+two paths, second two samples early at 0.9, +40 ppm             16 / 8 / 3.00       16 / 4 / 2.00
+the same, -40 ppm                                               14 / 62 / 3.00      0 / 25 / 4.00
+line of sight 0.25 sample off the grid, +20 ppm, 60 bytes       0 / 0 / 3.38        0 / 0 / 1.00
+moderate multipath, +5 ppm, sigma 4, 127 bytes                  0 / 0 / 4.50        0 / 0 / 4.75
+moderate multipath, 0 ppm, sigma 9, 127 bytes                   1 / 3 / 1.16        1 / 3 / 1.16
+two paths, second one sample late at 0.95 and 180 degrees,      0 / 12 / 0.38       0 / 12 / 0.38
+0 ppm, sigma 4, 127 bytes
+single path 0 to 0.9 past a tap, reference pulse, 0 ppm,        0 / 0 / 0.00        0 / 0 / 0.00
+sigma 0.3 and 4, 4 seeds each
+==============================================================  ==================  ==================
+
+With the rule, ``python3 tests/gen_cases.py`` exits 0 and writes idle_long. Its four frames with a path between samples take
+seeds 2100, 2120, 2141 and 2160, each with four steps and no correction. Built alone on their ten seeds,
+the frames 0.2 and 0.3 past a tap at +40 ppm and 0.7 past a tap at -40 ppm passed on all ten, and the frame 0.8
+past a tap at -40 ppm on 2 of 10; the other eight needed 2 or 3 RS corrections and had 12 to 21 payload symbols
+past the fade (error down to -0.496 against a fade of -0.44). Of the other bench cases, multipath (PHR
+threshold 0) now steps in frames 1 and 2 (1 and 1, 2 and 2 steps, frame 1 with 3 RS corrections) and workload
+frame 2 steps 2 and 2 times (3 and 4). ``python3 tests/gen_schedule_cases.py`` exited 0. The model tests passed
+(57), and the bench passed 17 of 17 (``signoff run --only design,bench``, payload symbol cycles 12.02).
+
+Rules tried
+-----------
+
+All with the PHR threshold 4 written, as idle_long writes it. Over the 640 frames of the first table: frames with
+a symbol past the fade (symbols), RS symbols corrected / frames, lost; full weight 53 (1,287), 188 / 59, 1; the
+rule 20 (181), 62 / 28, 0.
+
+* The zone's centre moved towards the direction of the last step by 3/16 or 5/16 of ``q c`` in the payload (the
+  narrow zone on the side of the drift, a wider one for a step back): the reference pulse at sigma 0.3 got worse,
+  32 frames (793) and 50 frames (2,243, 9 lost) against 24 (622), because the steps at 0.7 to 0.9 past a tap
+  then come before 1 less the other side's fade.
+* Half weight in the payload after the first step, with the direction of the last step as state (kept on a step
+  back), the PHR's accumulator sign at the hand-over, no bound and a PHR zone of 12: 7 frames (55), 31 / 18, but
+  the 180-degree two-path channel lost 32 of 32 frames at 61.3 steps a frame. With the state cleared by a step
+  back, 7 lost at 9.2 steps; with the state from steps alone, 10 lost at 10.9 steps.
+* The PHR's half weight with zone 12 alone: 3 of 32 frames lost on the 180-degree channel. Zone 14 keeps it as it
+  was.
+* Half weight in the payload from the first symbol where ``|cd| < c``, with no wait for a step and the PHR at
+  half weight throughout: 13 frames (138), 68 / 31, but the moderate multipath channel lost 3 of 32 at 0 ppm and
+  1 of 16 at +5 ppm (1 and 0 with the rule).
+* The PHR's accumulator carried into the payload, limited to the payload threshold, with either of the two rules
+  above: every frame at sigma 0.3 ahead of the fade (4 and 6 frames over all 640), but the 180-degree channel lost
+  1 frame with 62 corrections, because the PHR's noise reached the payload's first step.
+
+Not run
+-------
+
+The size check fails: ``signoff run --only lock,size`` on the synthesis of af93f98 counted 49,654 logic cells
+against the limit of 49,500, where 9daa36d synthesized to 49,321 (the flow's count). A plain gate-level synthesis
+of the timing loop alone gave 5,494 cells against 5,365, so about 130 of the 333 come from the rule and the rest
+from the mapping's spread; a second synthesis with a ones' complement bound and a shared coefficient select
+gave 49,728 and was not kept. No mutant, coverage, trace check, LANES = 6 or sky130 reference run was made. The schedule cases were regenerated but not run on the RTL. The RTL was run on
+the bench's raised-cosine cases and the root-raised-cosine and triangular frames of idle_long only.
