@@ -91,6 +91,9 @@ faf5e5c, 4 threads     placement        core_clk     -0.307    -0.629           
 9daa36d                placement        core_clk     -0.184    -1.066                              49,321       1,635,000     release_2.0.rst
 9daa36d                clock tree       core_clk     -0.365    -2.203    +0.060                    49,321       1,776,445     release_2.0.rst
 9daa36d                global route     core_clk     -1.784    -35.427   +0.003  0                 49,321       1,818,459     release_2.0.rst
+ca1471d                placement        core_clk     -0.598    -5.473                              49,472       1,636,540     release_2.0.rst
+ca1471d, 096f55d       tree, stopped    core_clk                                                   49,472                     release_2.0.rst
+ca1471d, 8f7d0a1       clock tree       core_clk     -1.525    -20.310   +0.099                    49,472       1,779,798     release_2.0.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the

@@ -167,3 +167,45 @@ run                             WNS (ns)    TNS (ns)    hold, fast (ns)   overfl
 The bench passed 17 of 17 at each of these commits. The trace check at 6b9c7b9 matched 84 of its 87 runs
 (signoff/pending), and the reference check at 85 MHz at 651ddff gave 4 of 17 equal streams, with overflows after
 290 to 293 payload symbols, as before 55614f6.
+
+Run of ca1471d
+--------------
+
+The run of ca1471d (``make grt`` in a clean clone with an empty build folder) placed at -0.598 ns and stopped in
+the tree stage::
+
+    Error: cts.tcl, 155 no core_clk arrival at delaybuf_144_core_clk/X
+
+The stage feeds each scan clock mux's test input from a core_clk tap chosen by its arrival, and two taps driven by
+the tree builder's delay buffers (delaybuf_144_core_clk and delaybuf_145_core_clk) had none at the slow corner.
+096f55d leaves out an empty tap, which was not the cause, and 8f7d0a1 leaves out a tap whose driver has no
+core_clk arrival and names it in the log. Why those two buffers have no arrival was not found. With that, the
+tree stage ended at -1.525 ns (hold +0.099 ns at the fast corner), led by the one-cycle window address::
+
+    -1.53 u_fetch.rd_addr[22]$_DFF_PN0_/D
+    -1.36 u_fetch.rd_addr[38]$_DFF_PN0_/D
+    -1.02 u_fetch.u_sym_gate.u_gate/GATE
+    -0.66 u_frame.comb_cycles[31]$_DFF_PN0_/D
+
+The worst path starts at u_fetch.sym_pay on the fetch's gated symbol clock, 0.70 ns later than the capture
+clock, and spends 1.5 ns in two long wires (0.72 and 0.75 ns) on its way through the window's start sum. On
+9daa36d's placement the same endpoints lay above -0.31 ns at this stage. The global route was stopped by hand at
+its start, because the other runs lost 1.1 to 1.4 ns from the tree stage to global route, which puts this one far
+past the flow's limit of -0.85 ns.
+
+The three runs show the window address, the carrier NCO and frame control's counters each in turn at the head of
+the setup list after small RTL changes elsewhere, because synthesis restructures the whole flat netlist (49,321,
+49,389 and 49,472 cells) and placement follows it. The next attempt needs those paths made robust in the RTL
+rather than a fourth run of the same kind: the window address from registers on one clock, and the NCO sums with
+a carry network that synthesis keeps.
+
+==============================  ==========  ==========  ================
+run                             WNS (ns)    TNS (ns)    hold, fast (ns)
+==============================  ==========  ==========  ================
+ca1471d placement               -0.598      -5.473
+ca1471d clock tree              -1.525      -20.310     +0.099
+==============================  ==========  ==========  ================
+
+Not run on any of these RTLs: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on
+a layout.
+

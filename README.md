@@ -75,7 +75,7 @@ of that commit, and by the commit that recorded the run. Tags are not part of th
 | 1.3 | a3a80de | d15dd34 | release 1.2's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.3" |
 | 1.4 | 13df902 | 5acb0db | release 1.3's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.4" |
 | 1.5 | a047abc | c8a2408 | release 1.4's with ECO 1 | SIGNOFF FAIL on both configurations, the lock alone; under the present lock the size check fails too; not released | run record "Release run of a047abc: release 1.4 and ECO 1" |
-| 2.0 | not yet | | first layout of the repaired RTL | stopped at global route on setup | run record "Release 2.0: first layout of the repaired RTL, stopped at global route" |
+| 2.0 | not yet | | layout of the repaired RTL | runs of 29d9242 and 9daa36d stopped at global route on setup, of ca1471d after the clock tree | run record "Release 2.0: first layout of the repaired RTL, stopped at global route" |
 
 ## Status
 
@@ -97,15 +97,15 @@ loop's case of a path between two samples; the synthesized netlist within the lo
 
 Open, each with its figure and cause in signoff/pending or below:
 
-* Release 2.0, the first layout of the RTL since 8102f7b, has not been routed. With the repairs' reroutes
-  allowing congestion (1d5354f) global route ends without overflow, where release 1.4's script stopped on five
-  gcells one track over capacity between the SRAM column and the crossbar (GRT-0232), but setup then reads
-  -1.056 ns at global route, past the flow's limit of -0.85 ns. The worst path runs from frame control's
-  pay_symbols into the enable of the window fetch's symbol clock gate, with 1.9 ns of clock skew between them and
-  a long wire. The window fetch now registers the payload term of that enable (pay_more), so the enable starts at
-  a register of core_clk; the bench passes 17 of 17 with it, and an assertion holds every payload issue within the
-  payload symbol count. No layout of that RTL has been run yet: its synthesis, placement and route are open (run
-  record "Release 2.0: first layout of the repaired RTL, stopped at global route").
+* Release 2.0, the layout of the RTL since 8102f7b, has not been routed. Three runs of this stop each met a
+  different path at the head of the setup list after small RTL changes elsewhere, because synthesis restructures
+  the flat netlist and placement follows it: frame control's counters (651ddff, fixed by 7057476), the carrier
+  NCO's frequency sum, mapped as a 32-stage ripple (9daa36d, global route with no overflow but -1.784 ns against
+  the flow's limit of -0.85 ns, answered by 8045441), and the one-cycle window address from the fetch's gated
+  symbol register (ca1471d, -1.525 ns after the clock tree, stopped by hand). The tree stage also stopped on a
+  tap with no clock arrival, which 8f7d0a1 leaves out; why those delay buffers have none was not found. The next
+  attempt needs the window address and the NCO sums made robust in the RTL (run record "Release 2.0: first layout
+  of the repaired RTL, stopped at global route").
 * Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
   49,500), and no database has signed off under it yet.
 * The trace check matches 84 of its 87 runs at 6b9c7b9 (signoff/pending). smp_reset's frame 4, which checks a
