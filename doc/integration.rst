@@ -12,7 +12,9 @@ the present limits its netlist exceeds the size check's 49,500 cells, so the blo
 (README). Release 1.5, which adds ECO 1, passed every check but the lock in its release run and is not released.
 The RTL since 8102f7b holds ECO 1's changes and four repairs, and its first layout has not been routed yet. For
 software, that RTL changes the reset value of PAY_TE_THRESHOLD from 0x13 to 0x4, and after a core reset the
-configuration copy reaches the core about 270 ns after the reset ends. The README lists what stays open.
+configuration copy reaches the core about 270 ns after the reset ends. A frame that ends before its PHR is
+accepted, a bad PHR among them, leaves PAY_SYMBOLS, COMB_CYCLES, TIMING_STEPS and NCO_FREQ as its PHR left them
+(interface, Registers). The README lists what stays open.
 
 Release 1.5 against release 1.4
 -------------------------------
