@@ -206,6 +206,13 @@ ca1471d placement               -0.598      -5.473
 ca1471d clock tree              -1.525      -20.310     +0.099
 ==============================  ==========  ==========  ================
 
+A trial on ca1471d's RTL (a copy, not committed) took the window's read addresses and rotation from win_start,
+the core_clk register of start_now, in place of start_now itself. An issue needs a settled cycle, so the two
+are equal at every issue, and an assertion held the bench to that: 17 of 17 passed, and the trace check matched
+the same 84 of 87 runs. It removes the fetch's gated symbol registers from the address path. Its synthesis had
+49,657 logic cells (the flow's count), over the size check's 49,500, so it was not taken further. A copy with
+settled forced high did not make the assertion fail in the bench, so the assertion was not seen to fail.
+
 Not run on any of these RTLs: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on
 a layout.
 
