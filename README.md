@@ -140,7 +140,14 @@ Open, each with its figure and cause in signoff/pending or below:
   without a step, and the payload steps after the fade (plan, Timing loop). In the model frames with the path 0.2
   past a tap need 3 to 7 RS corrections at noise sigma 0.3. A rule that clears them, with half the c_diff term,
   loses every frame of a two-path channel at 0 ppm and was not adopted (run record "Payload timing loop at
-  40 ppm", Paths between two samples).
+  40 ppm", Paths between two samples). A second rule, the half weight bounded to 4 |cd| < 3 c and taken in the
+  payload only after a step, with a PHR zone of 14, left the other channels as they were but still let 6 of 80
+  reference-pulse frames pass the fade at sigma 0.3, and its netlist had 49,654 cells against 49,500, so it was
+  not adopted either (same run record, Step rule for paths between two samples, not adopted). The bench frames
+  for this case are written into the case generator: idle_long's four 127-byte frames with the path 0.2, 0.3,
+  0.8 and 0.7 sample past a tap at +40 and -40 ppm are refused by their own acceptance on the present timing
+  loop, so `python3 tests/gen_cases.py` writes every other case and exits with an error (Verification, Paths
+  between samples at 40 ppm).
 * After a core reset the core loads its configuration copy about 270 ns after the reset ends, about 100 ns later
   than before the handshake repair, and a frame that starts sooner runs on the default configuration. After an
   hclk reset alone both handshakes are safe by timing alone (about 19 ns of margin at 50 and 120 MHz, with hresetn
