@@ -40,7 +40,7 @@ Status.
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, 13df902 |
 | synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 49,463 at the present RTL | sign-off size, a047abc with the present lock and ca1471d |
-| sky130 reference: same byte stream | all cases equal | 17 of 17 at the bench's clocks; 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,120 IHP against 50,262 sky130 logic cells | reference check at the bench's clocks and cell counts, 1d5354f; at 85 MHz, 13df902 |
+| sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,472 IHP against 50,408 sky130 logic cells | reference check at the bench's clocks and cell counts, ca1471d; at 85 MHz, 651ddff |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 13df902 |
 | detailed route violations | 0 | 0 (route and the three ECO passes) | 13df902 |
 | setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, 13df902 |
@@ -112,7 +112,10 @@ Open, each with its figure and cause in signoff/pending or below:
   good PHR ended by a sample-domain reset before its acceptance, is timed for LANES = 4 at 120 MHz: at LANES = 6
   (ihp6 and sky130) the PHR is accepted before the abort, and at 93.5 MHz (ihp4_slow) the abort falls at other
   cycles, and the model predicts the frame only in its window (Verification, Frames ended before the PHR is
-  accepted).
+  accepted). For the same reason the reference check at the bench's clocks gives 16 of 17 equal streams at
+  ca1471d: the six-lane sky130 netlist accepts that frame's PHR before the reset's abort. A window that holds at
+  both lane counts is about 6 core cycles wide by the traces, so the frame needs the model to place the abort by
+  lane count before it can serve both.
 * Skew between registers that exchange data on core_clk: up to 0.995 ns against the aim of about 0.3 ns, as the
   clock report measures it from 7d310b8 (arrival against arrival, clock-gate enables apart; the old 2.54 ns was a
   gate enable with the derates in). hclk (0.201 ns, from 0.756 ns on release 1.1) and smp_clk (0.163 ns) meet it.
