@@ -213,7 +213,11 @@ decision of payload symbol 0, whose order the interface leaves free, and the cop
 
 The frame's timing holds only at LANES = 4 and 120 MHz. At LANES = 6 the PHR is accepted before the abort, and
 at 93.5 MHz the abort falls at other cycles, so the trace check fails smp_reset in its ihp6, sky130 and ihp4_slow
-configurations (signoff/pending).
+configurations, and the reference check fails it on the sky130 netlist (signoff/pending). A probe of the accept
+and end strobes in the trace check's ihp4 and ihp6 runs at 4a9e6dc placed the abort at core cycle 40,815 of the
+run in both. PHR symbol 20 is decided at 40,798 and the PHR accepted at about 40,819 at LANES = 4, against 40,782
+and 40,803 at LANES = 6. An end that leaves the PHR's state at both lane counts must fall after 40,800 (PHR
+symbol 20's NCO update at LANES = 4) and before 40,803, which is narrower than the abort's spread.
 
 Frames with a bad PHR
 ~~~~~~~~~~~~~~~~~~~~~
