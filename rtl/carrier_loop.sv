@@ -310,8 +310,9 @@ module carrier_loop
     end
   end
 
-  // a frame that ends before its PHR is accepted shows the frequency before its first payload update;
-  // the loop's own register is left alone, off its one-cycle update path
+  // a frame that ends before its PHR is accepted shows the frequency before its first payload update, from
+  // the cycle after the frame end, which is the status snapshot's first chance to carry it; the loop's own
+  // register is left alone, off its one-cycle update path
   logic        pay_seen;
   logic        phr_shown;
   logic [31:0] phr_freq;
@@ -341,7 +342,7 @@ module carrier_loop
     end else begin
       if (err_valid & ~dec_phr)
         pay_seen <= 1'b1;
-      if (pay_drop & pay_seen)
+      if (pay_drop & (pay_seen | (err_valid & ~dec_phr)))
         phr_shown <= 1'b1;
     end
   end

@@ -234,14 +234,14 @@ module frame_ctrl
   end
 
   // payload symbols decided before the PHR is accepted are held apart, then committed or dropped
+  assign pay_drop = frame_end & ~end_normal & running & ~pay_open;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pay_open   <= 1'b0;
       pay_commit <= 1'b0;
-      pay_drop   <= 1'b0;
     end else begin
       pay_commit <= phr_accept;
-      pay_drop   <= frame_end & ~end_normal & running & ~pay_open;
       if (sfd_accept)
         pay_open <= 1'b0;
       else if (phr_accept)
