@@ -93,13 +93,15 @@ module window_fetch
 
   assign seed = (settle == 3'd4) && !seeded;
 
+  logic [15:0] written_next;
+
+  assign written_next = (settle[2] && !smp_in_reset) ? {wr_beats, 2'b00} : '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       written <= '0;
-    else if (settle[2] && !smp_in_reset)
-      written <= {wr_beats, 2'b00};
     else
-      written <= '0;
+      written <= written_next;
   end
 
   // release policy
@@ -292,7 +294,7 @@ module window_fetch
 
   assign cand_offset = sym_phr ? {7'd0, cand, 1'b0, hop, 4'd0} : {10'd0, cand, 1'b0, hop, 1'b0};
   assign start_now   = sym_base + cand_offset + toff - (sym_phr ? 16'd1 : 16'd2);
-  assign row_base    = start_now[10:3];
+  assign row_base    = win_start[10:3];
   assign row_next    = row_base + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -305,8 +307,35 @@ module window_fetch
     end
   end
 
+  // An issue needs a settled cycle, in which no register that forms start_now has just changed, so the window
+  // is addressed from win_start, a register of this clock, and not through the symbol's gated registers.
+  always_ff @(posedge clk) begin
+    if (rst_n && issue)
+      assert (win_start == start_now)
+      else $error("window fetch: window issued from a start that has not settled");
+  end
+
+  // Samples for the window are judged a cycle ahead, from the next write count and start_now, so that the
+  // issue, and the symbol clock gate's enable behind it, start at registers. Every use of avail also needs a
+  // settled cycle, in which start_now equals that of the cycle before, so the result is the same.
+  logic [15:0] lead_next;
+
+  assign lead_next = written_next - start_now - 16'd48;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      avail <= 1'b0;
+    else
+      avail <= !lead_next[15];
+  end
+
   assign win_lead = written - win_start - 16'd48;
-  assign avail    = !win_lead[15];
+
+  always_ff @(posedge clk) begin
+    if (rst_n && settled)
+      assert (avail == !win_lead[15])
+      else $error("window fetch: samples of the window judged from a start that has moved");
+  end
 
   // issue
   logic       fill_buf;
@@ -450,7 +479,7 @@ module window_fetch
       for (int b = 0; b < 8; b++) begin
         if (!issue)
           rd_addr[b] <= rd_addr[b] + 8'd1;
-        else if (b[2:0] < start_now[2:0])
+        else if (b[2:0] < win_start[2:0])
           rd_addr[b] <= row_next;
         else
           rd_addr[b] <= row_base;
@@ -471,7 +500,7 @@ module window_fetch
       rd_buf   <= 1'b0;
       rd_desc  <= '0;
     end else begin
-      rd_phase      <= start_now[2:0];
+      rd_phase      <= win_start[2:0];
       rd_buf        <= fill_buf;
       rd_desc.phr   <= sym_phr;
       rd_desc.cand  <= cand;
