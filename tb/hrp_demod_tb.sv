@@ -34,13 +34,14 @@ module hrp_demod_tb;
 
   // case limits
   localparam int MAX_BEATS  = 1 << 18;
-  localparam int MAX_FRAMES = 32;
+  localparam int MAX_FRAMES = 40;
   localparam int MAX_EXPECT = 1 << 14;
   localparam int MAX_CONFIG = 256;
   localparam int MAX_LATE   = 256;
   localparam int MAX_ERRORS = 10;
   localparam int FRAME_WORDS = 11;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
+  localparam int STATUS_READS = 10;
 
   // offers that the ports must ignore: a tap stronger than any path, away from the paths of the core_reset case
   localparam logic [8:0]  JUNK_TAP_ADDRESS = 9'd400;
@@ -535,6 +536,25 @@ module hrp_demod_tb;
     ahb_idle();
     ahb_wait_ready();
     ahb_take_read(address, readback);
+  endtask
+
+  // back-to-back reads, each address phase in the data phase of the read before it; the first address is
+  // driven at once while hclk is low
+  task automatic ahb_read_burst(input logic [11:0] address [STATUS_READS], output logic [31:0] data [STATUS_READS]);
+    if (hclk !== 1'b0)
+      @(negedge hclk);
+    ahb_address(1'b0, address[0], HSIZE_WORD);
+    ahb_wait_ready();
+    for (int i = 1; i < STATUS_READS; i++) begin
+      @(negedge hclk);
+      ahb_address(1'b0, address[i], HSIZE_WORD);
+      ahb_wait_ready();
+      ahb_take_read(address[i - 1], data[i - 1]);
+    end
+    @(negedge hclk);
+    ahb_idle();
+    ahb_wait_ready();
+    ahb_take_read(address[STATUS_READS - 1], data[STATUS_READS - 1]);
   endtask
 
   task automatic bus_acquire();
@@ -1200,9 +1220,17 @@ module hrp_demod_tb;
     logic [15:0] delta;
     logic        is_error;
     int          floor;
+    logic [11:0] address [STATUS_READS];
+    logic [31:0] value [STATUS_READS];
 
-    // the status copy lags the core by up to 1 us
+    // Wait for irq, as software does, and poll FRAME_COUNT every 240 ns as well, so that an end without irq
+    // is still read. The reads start at the first falling edge of hclk with irq high, so the first of them
+    // come from the renewal that carries the frame end.
     forever begin
+      for (int i = 0; i < 12 && irq !== 1'b1; i++)
+        @(negedge hclk);
+      if (irq === 1'b1)
+        break;
       reg_read(REG_FRAME_COUNT, count);
       if (count[15:0] == seen_frames + 16'd1)
         break;
@@ -1215,24 +1243,34 @@ module hrp_demod_tb;
         fatal($sformatf("frame %0d: no frame end seen (FRAME_COUNT stays %0d)", f, seen_frames));
         return;
       end
-      #250;
     end
-    seen_frames++;
 
-    // one hold of the bus, so that an hclk reset can't fall between the reads
+    // registers that a frame end changes first; one hold of the bus, so that an hclk reset can't fall
+    // between the reads
+    address = '{REG_NCO_FREQ, REG_FRAME_COUNT, REG_STATUS, REG_TIMING_STEPS, REG_PAY_SYMBOLS, REG_COMB_CYCLES,
+                REG_RS_COUNTS, REG_ERROR_COUNT, REG_SFD_IGNORED, REG_IRQ_STATUS};
     bus_acquire();
-    ahb_read(REG_STATUS, status);
-    ahb_read(REG_TIMING_STEPS, steps);
-    ahb_read(REG_NCO_FREQ, nco);
-    ahb_read(REG_RS_COUNTS, rs);
-    ahb_read(REG_ERROR_COUNT, errors);
-    ahb_read(REG_PAY_SYMBOLS, symbols);
-    ahb_read(REG_COMB_CYCLES, cycles);
-    ahb_read(REG_SFD_IGNORED, ignored);
-    ahb_read(REG_IRQ_STATUS, events);
+    ahb_read_burst(address, value);
     irq_seen = irq;
     ahb_write_read(REG_IRQ_STATUS, 32'h3, cleared);
     bus_release();
+    nco = value[0];
+    count = value[1];
+    status = value[2];
+    steps = value[3];
+    symbols = value[4];
+    cycles = value[5];
+    rs = value[6];
+    errors = value[7];
+    ignored = value[8];
+    events = value[9];
+
+    if (count[15:0] != seen_frames + 16'd1) begin
+      fatal($sformatf("frame %0d: FRAME_COUNT reads 0x%08h with irq high, expected %0d", f, count,
+                      seen_frames + 16'd1));
+      return;
+    end
+    seen_frames++;
 
     if (status[2:0] != expected_status[f][2:0])
       fail($sformatf("MISMATCH frame %0d: LAST_STATUS %0d, expected %0d", f, status[2:0], expected_status[f]));

@@ -708,6 +708,7 @@ def case_errors(lanes):
                              accept=decoder_rules_matter)
     builder.add(replace(saturated, coded_flips=decoder_flips(builder, saturated)))
     add_bad_phr_frames(builder)
+    add_renewal_sweep(builder)
     return builder
 
 
@@ -762,13 +763,16 @@ def check_phr_ends(builder):
 
 
 def first_payload_frequency(builder, built):
-    """NCO_FREQ after payload symbol 0 decided with the payload gains, as if the PHR had been accepted."""
+    """NCO_FREQ after payload symbol 0 decided with the payload gains, as if the PHR had been accepted.
+
+    The frame is run at the nominal core_clk, whose schedule keeps a whole payload from the ring's limit.
+    """
     length = len(built.synthesis.frame.payload)
     decode = fec.phr_decode
     fec.phr_decode = lambda bits: (True, length, fec.PHR_OK)
     try:
-        _, result = model.frame_outcome(builder.config, built.fields, built.store, built.cir, built.context,
-                                        late_writes=built.late)
+        _, result = model.frame_outcome(builder.config, replace(built.fields, core_period_ps=0, period_from_beat=0),
+                                        built.store, built.cir, built.context, late_writes=built.late)
     finally:
         fec.phr_decode = decode
     first = result.symbols[tx.PHR_SYMBOLS]
@@ -810,6 +814,51 @@ def add_bad_phr_frames(builder):
     builder.add(replace(frame, seed=1860, phr_fields={"length": 0}, **BAD_PHR_DRIFT,
                         accept=bad_phr("length", stepped=True)))
     builder.add(replace(frame, seed=1880, status=model.STATUS_OK))
+
+
+# Bad PHRs at core_clk 100 MHz, where the samples hold the fetch back through the PHR and payload symbol 0, read
+# ahead, is decided before the verdict. The renewal that carries the frame end must show PHR symbol 20's NCO_FREQ,
+# and the bench reads it on irq. Its snapshot can be taken in the cycle after the end, and at these clocks the RTL
+# takes one every 160 ns. The frames are equal in length and timing, and each starts 9.5 ns later against that
+# period than the one before, so that the sweep puts the end once in each of its 16 cycles.
+SWEEP_FRAMES = 18
+SWEEP_GAP_BEATS = 98
+SWEEP_CORE_PS = 10000
+RENEWAL_PS = 160000
+SWEEP_KINDS = (("uncorrectable", dict(phr_flips=(4, 9))), ("rate", dict(phr_fields={"length": 4, "rate": 3})),
+               ("length", dict(phr_fields={"length": 0})), ("rate", dict(phr_fields={"length": 4, "rate": 0})))
+
+
+def last_phr_offset(built):
+    return built.result.symbols[tx.PHR_SYMBOLS - 1].start - built.context.first_sample
+
+
+def swept(kind, first):
+    """A bad PHR as bad_phr accepts it, with no step and the sweep's length and last PHR window."""
+    def accept(builder, built):
+        problem = bad_phr(kind)(builder, built)
+        if problem:
+            return problem
+        if built.result.steps_early or built.result.steps_late:
+            return "the PHR steps the window"
+        if first and (built.fields.n_beats, last_phr_offset(built)) != (first.fields.n_beats, last_phr_offset(first)):
+            return "length or last PHR window differs from the sweep's first frame"
+        return None
+    return accept
+
+
+def add_renewal_sweep(builder):
+    first = None
+    for index in range(SWEEP_FRAMES):
+        kind, fields = SWEEP_KINDS[index % len(SWEEP_KINDS)]
+        built = builder.add(FrameRequest(4, BAD_PHR_PATHS, seed=3000 + 20 * index, seeds=10,
+                                         gap_beats=SWEEP_GAP_BEATS, cfo_ppm=3.0, noise=1.0,
+                                         core_period_ps=SWEEP_CORE_PS, status=model.STATUS_BAD_PHR,
+                                         accept=swept(kind, first), **fields))
+        first = first or built
+    step = round((first.fields.n_beats + SWEEP_GAP_BEATS) * model.SMP_PERIOD_NS * 1000) % RENEWAL_PS
+    if not 0 < step < SWEEP_CORE_PS or (SWEEP_FRAMES - 1) * step < RENEWAL_PS:
+        raise SystemExit(f"errors: the sweep steps {step} ps a frame against the status renewal")
 
 
 def case_overflow(lanes):
