@@ -1247,7 +1247,7 @@ module hrp_demod_tb;
 
     // registers that a frame end changes first; one hold of the bus, so that an hclk reset can't fall
     // between the reads
-    address = '{REG_NCO_FREQ, REG_FRAME_COUNT, REG_STATUS, REG_TIMING_STEPS, REG_PAY_SYMBOLS, REG_COMB_CYCLES,
+    address = '{REG_NCO_FREQ, REG_FRAME_COUNT, REG_TIMING_STEPS, REG_PAY_SYMBOLS, REG_COMB_CYCLES, REG_STATUS,
                 REG_RS_COUNTS, REG_ERROR_COUNT, REG_SFD_IGNORED, REG_IRQ_STATUS};
     bus_acquire();
     ahb_read_burst(address, value);
@@ -1256,10 +1256,10 @@ module hrp_demod_tb;
     bus_release();
     nco = value[0];
     count = value[1];
-    status = value[2];
-    steps = value[3];
-    symbols = value[4];
-    cycles = value[5];
+    steps = value[2];
+    symbols = value[3];
+    cycles = value[4];
+    status = value[5];
     rs = value[6];
     errors = value[7];
     ignored = value[8];
