@@ -55,13 +55,15 @@ apart from the model's decoder.
 Bench runs
 ----------
 
-Each run of tb/hrp_demod_tb.sv streams one case and checks every byte, mac_last and mac_err, the status registers
-after each frame end (deltas of the step and RS counters, NCO_FREQ, LAST_STATUS, LAST_LENGTH, FRAME_COUNT,
-ERROR_COUNT, SFD_IGNORED, PAY_SYMBOLS, COMB_CYCLES), the interrupt, the register reset values and that no output
-is unknown after reset. A frame with a bad PHR or a late SFD must leave PAY_SYMBOLS and COMB_CYCLES unchanged,
-and the bench stops on a case that gives no step counts or NCO_FREQ for a bad PHR. An aborted frame may close
-after any prefix of its listed bytes unless the case gives the number that must leave first. Every run also offers
-transfers on each port during its reset and at the first three edges after it, which must be ignored.
+Each run of tb/hrp_demod_tb.sv streams one case and checks every byte, mac_last and mac_err, the status registers at
+each frame end (deltas of the step and RS counters, NCO_FREQ, LAST_STATUS, LAST_LENGTH, FRAME_COUNT, ERROR_COUNT,
+SFD_IGNORED, PAY_SYMBOLS, COMB_CYCLES), the interrupt, the register reset values and that no output is unknown after
+reset. The status registers are read as software reads them, when irq rises, back to back from the next falling edge
+of hclk and NCO_FREQ first, and FRAME_COUNT must already show the frame in that read. A frame with a bad PHR or a
+late SFD must leave PAY_SYMBOLS and COMB_CYCLES unchanged, and the bench stops on a case that gives no step counts
+or NCO_FREQ for a bad PHR. An aborted frame may close after any prefix of its listed bytes unless the case gives the
+number that must leave first. Every run also offers transfers on each port during its reset and at the first three
+edges after it, which must be ignored.
 
 =================================  ============================================================  ==================
 run                                what it checks                                                design review
@@ -94,7 +96,9 @@ test=errors +seed=7                bad PHRs, uncorrectable and correctable RS bl
                                    side; on one path at 3 ppm, an uncorrectable PHR, rates 0
                                    and 3 and L = 0, each followed by the payload symbols of 4
                                    bytes, then a good frame; two of these PHRs step the window
-                                   (path 0.3 sample off the grid, sample-clock offset 40 ppm)
+                                   (path 0.3 sample off the grid, sample-clock offset 40 ppm),
+                                   and 18 more bad PHRs at core_clk 100 MHz, whose ends fall in
+                                   each cycle of the status renewal
 test=overflow                      ring overflow at a slow core clock, byte FIFO overflow with   DR-20
                                    mac_ready held low from the start, a good frame, a MAC that
                                    stops after 20 of 100 bytes (status 5, byte 83 closes the
@@ -242,6 +246,50 @@ frame  PHR             NCO_FREQ    expected     PAY_SYMBOLS  COMB_CYCLES
 13     rate 3          0x0002ca1b  0x0002d21b   +1           +45
 14     L = 0           0x00031d1b  0x0003221b   +1           +44
 =====  ==============  ==========  ===========  ===========  ===========
+
+The status snapshot that carries a frame end is taken in the core cycle after the end at the earliest, and it
+must already hold the NCO_FREQ that the frame leaves (interface, Registers and Status copy). In a bad PHR's frame
+payload symbol 0 has moved the carrier loop's own NCO register by then. The bench therefore reads the status on
+irq. The first address phase comes one hclk cycle after irq rises, and the renewal repeats every 6 or 7 hclk
+cycles at core_clk 120 MHz and every 8 at 100 MHz, so NCO_FREQ, FRAME_COUNT, TIMING_STEPS, PAY_SYMBOLS and
+COMB_CYCLES were read from the renewal that set DONE at every frame end of the errors run (a probe of the
+renewal's load beside the bench at 0a34d0d).
+
+The snapshot falls in the cycle after the end only when the handshake is idle then, which happens in about one frame
+in 16. Frames 16 to 33 of the errors case are bad PHRs at core_clk 100 MHz, where the samples hold the fetch back
+through the PHR and the NCO register takes payload symbol 0's update 8 core cycles before the frame end at LANES = 4
+(10 or 11 at LANES = 6). They take an uncorrectable PHR, rate 3, L = 0 and rate 0 in turn, on one path at tap 30
+with a carrier offset of 3 ppm and no window step. Each is accepted only when payload symbol 0 would move NCO_FREQ.
+The frames are equal in length and timing and start 4,794 beats apart, which is 9.5 ns more than 240 periods of the
+RTL's renewal at these clocks (160 ns). The end so moves through the renewal by at most one core cycle a frame and
+meets each of its 16 cycles. The generator stops when the frame length or the gap makes that step 10 ns or more, or
+the sweep shorter than one renewal. The sweep rests on the renewal's period, so a design that renews at another
+period may leave the cycle after the end unmet.
+
+The errors run was made on a copy of the RTL of 336ffa1, before the NCO frequency was shown from the cycle after
+the end, in the trace check's configurations at 0a34d0d. The frames of the sweep run at 100 MHz in every
+configuration, and the nominal clock sets only the phase at which the sweep starts. Every value read is the
+model's NCO_FREQ after payload symbol 0 (first_payload_frequency in the generator). With the RTL as it stands the
+errors run passes in all five configurations.
+
+=====================  ======  =============================================
+configuration          frame   NCO_FREQ read on irq, expected
+=====================  ======  =============================================
+4 lanes, 120 MHz       23      0x00030b1b, 0x0003121b
+6 lanes, 120 MHz       5       0x0000d81b, 0x0000da1b
+                       23      0x00030b1b, 0x0003121b
+4 lanes, 93.5 MHz      11      0x0002bd1b, 0x0002c61b
+                       20      0x0002ee1b, 0x0002f61b
+6 lanes, 93.5 MHz      20      0x0002ee1b, 0x0002f61b
+sky130 ring, 120 MHz   20      0x0002ee1b, 0x0002f61b
+=====================  ======  =============================================
+
+Frames 5 and 11 run at the nominal clock and met the cycle after the end by chance. The bench of 47d02ca, which
+polled FRAME_COUNT and then read one register at a time, passed the copy with these frames (its frame limit raised
+to 40). The present bench passed it with frames 0 to 15 alone. The bench stops when FRAME_COUNT does not show the
+frame in the reads after irq, and it did so on a copy of the RTL that counts FRAME_COUNT one cycle after the end
+("frame 6: FRAME_COUNT reads 0x00000006 with irq high, expected 7"). The generator's check of the step stopped on a
+gap of 99 beats, a step of 17.5 ns.
 
 Byte latency
 ~~~~~~~~~~~~
