@@ -284,6 +284,10 @@ configuration          frame   NCO_FREQ read on irq, expected
 sky130 ring, 120 MHz   20      0x0002ee1b, 0x0002f61b
 =====================  ======  =============================================
 
+The reference check was run on errors alone with the bench and cases of 0a34d0d and netlists synthesized from
+each RTL. On the RTL of 336ffa1 the IHP netlist failed at frame 23 and the six-lane sky130 netlist at frame 20, with
+the values above. On the present RTL both passed with equal byte streams.
+
 Frames 5 and 11 run at the nominal clock and met the cycle after the end by chance. The bench of 47d02ca, which
 polled FRAME_COUNT and then read one register at a time, passed the copy with these frames (its frame limit raised
 to 40). The present bench passed it with frames 0 to 15 alone. The bench stops when FRAME_COUNT does not show the
