@@ -311,10 +311,11 @@ module carrier_loop
   end
 
   // a frame that ends before its PHR is accepted shows the frequency before its first payload update, from
-  // the cycle after the frame end, which is the status snapshot's first chance to carry it; the loop's own
-  // register is left alone, off its one-cycle update path
+  // the cycle after the frame end, which is the status snapshot's first chance to carry it; a payload update
+  // still in flight at the end is copied first, so the shown value never changes after the end. The loop's own
+  // register is left alone, off its one-cycle update path.
   logic        pay_seen;
-  logic        phr_shown;
+  logic        dropped;
   logic [31:0] phr_freq;
   logic        phr_gclk;
 
@@ -334,20 +335,20 @@ module carrier_loop
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pay_seen  <= 1'b0;
-      phr_shown <= 1'b0;
+      pay_seen <= 1'b0;
+      dropped  <= 1'b0;
     end else if (frame_start) begin
-      pay_seen  <= 1'b0;
-      phr_shown <= 1'b0;
+      pay_seen <= 1'b0;
+      dropped  <= 1'b0;
     end else begin
       if (err_valid & ~dec_phr)
         pay_seen <= 1'b1;
-      if (pay_drop & (pay_seen | (err_valid & ~dec_phr)))
-        phr_shown <= 1'b1;
+      if (pay_drop)
+        dropped <= 1'b1;
     end
   end
 
-  assign nco_freq_shown = phr_shown ? phr_freq : nco_freq;
+  assign nco_freq_shown = (dropped & pay_seen) ? phr_freq : nco_freq;
 
   // rotation table for the next symbol
   logic       rot_load;
