@@ -12,6 +12,9 @@ EXPECT_WORDS = 9
 HOLD = 1
 HOLD_TAKEN = 256
 
+# core_period_ps word: bit 31 starts the period at a core_clk edge a fixed time after the frame's first beat
+CORE_ALIGNED = 1 << 31
+
 
 @dataclass
 class FrameFields:

@@ -190,7 +190,7 @@ RESET_EDGE = 1 << 31
 
 def frame_period_ns(fields):
     if fields.core_period_ps and not fields.period_from_beat:
-        return fields.core_period_ps / 1000.0
+        return (fields.core_period_ps & ~cases.CORE_ALIGNED) / 1000.0
     return CORE_PERIOD_PS / 1000.0
 
 
@@ -347,7 +347,7 @@ def frame_outcome(config, fields, store, cir, context, trace=None, title="", lat
     switch = None
     if fields.period_from_beat:
         switch = (context.first_sample + BEAT_SAMPLES * fields.period_from_beat) / SAMPLE_RATE_HZ
-    clock = CoreClock(fields.core_period_ps, switch)
+    clock = CoreClock(fields.core_period_ps & ~cases.CORE_ALIGNED, switch)
     slow = overflow_symbol(result.base, event_sample, symbols, clock, context.lanes, 20, 14)
     fast = overflow_symbol(result.base, event_sample, symbols, clock, context.lanes, 4, 12)
     if slow is not None or fast is not None:

@@ -43,6 +43,13 @@ module hrp_demod_tb;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
   localparam int STATUS_READS = 10;
 
+  // a frame aligned to its first beat gets its first core_clk edge this long after that beat
+  localparam real CORE_ALIGN_NS = 30.0;
+
+  // NCO_FREQ of a frame that ends without payload is read again until the next frame's SFD event, for at most
+  // this long after irq
+  localparam real HOLD_READ_NS = 2000.0;
+
   // offers that the ports must ignore: a tap stronger than any path, away from the paths of the core_reset case
   localparam logic [8:0]  JUNK_TAP_ADDRESS = 9'd400;
   localparam logic [31:0] JUNK_TAP = 32'h7FFF_7FFF;
@@ -160,6 +167,7 @@ module hrp_demod_tb;
   logic [31:0] core_reset_at [MAX_FRAMES];
   logic [31:0] hclk_reset_at [MAX_FRAMES];
   int unsigned core_period_ps [MAX_FRAMES];
+  bit          core_aligned [MAX_FRAMES];
   bit          mac_hold [MAX_FRAMES];
   int unsigned hold_after [MAX_FRAMES];
   int unsigned period_from_beat [MAX_FRAMES];
@@ -181,6 +189,7 @@ module hrp_demod_tb;
   bit          stop_run = 1'b0;
   real         nominal_core_ns = 8.333;
   real         core_period_ns = 8.333;
+  realtime     core_align_at = 0;
   real         smp_period_ns = 8.012;
   real         hclk_period_ns = 20.0;
   bit          random_ready = 1'b0;
@@ -295,7 +304,16 @@ module hrp_demod_tb;
       core_clk = 1'b1;
       #(high_ns(period));
       core_clk = 1'b0;
-      #(low_ns(period));
+
+      // a frame aligned to its first beat gets its first rising edge at core_align_at, by one long low phase
+      if (core_align_at > 0 && core_align_at - $realtime < low_ns(period) + period) begin
+        if (core_align_at - $realtime < low_ns(period))
+          fatal("bench error: core_clk can't reach its aligned edge without a short low phase");
+        #(core_align_at - $realtime);
+        core_align_at = 0;
+      end else begin
+        #(low_ns(period));
+      end
     end
   end
 
@@ -407,7 +425,8 @@ module hrp_demod_tb;
       smp_reset_at[f] = frame_words[5 + FRAME_WORDS * f];
       core_reset_at[f] = frame_words[6 + FRAME_WORDS * f];
       hclk_reset_at[f] = frame_words[7 + FRAME_WORDS * f];
-      core_period_ps[f] = frame_words[8 + FRAME_WORDS * f];
+      core_period_ps[f] = frame_words[8 + FRAME_WORDS * f][30:0];
+      core_aligned[f] = frame_words[8 + FRAME_WORDS * f][31];
       mac_hold[f] = frame_words[9 + FRAME_WORDS * f][0];
       hold_after[f] = frame_words[9 + FRAME_WORDS * f][31:8];
       period_from_beat[f] = frame_words[10 + FRAME_WORDS * f];
@@ -441,6 +460,8 @@ module hrp_demod_tb;
       if (period_from_beat[f] >= frame_beats[f] || period_from_beat[f] != 0 && core_period_ps[f] == 0)
         fatal($sformatf("frame %0d: core_clk period changes at beat %0d of %0d", f, period_from_beat[f],
                         frame_beats[f]));
+      if (core_aligned[f] && (core_period_ps[f] == 0 || period_from_beat[f] != 0))
+        fatal($sformatf("frame %0d: core_clk aligned to the first beat without a period of its own", f));
       // a bad PHR ends the frame with the loops as PHR symbol 20 left them, which the case must give
       if (expected_status[f] == 1 && (expected_early[f] == NONE || expected_late[f] == NONE || expected_nco[f] == NONE))
         fatal($sformatf("frame %0d: a bad PHR without expected step counts and NCO_FREQ", f));
@@ -810,6 +831,11 @@ module hrp_demod_tb;
       for (int unsigned b = 0; b < frame_beats[f]; b++) begin
         send_beat(beat_words[first + b]);
         accepted = b + 1;
+        if (accepted == 1 && core_aligned[f]) begin
+          core_align_at = $realtime + CORE_ALIGN_NS;
+          $display("frame %0d: core_clk rises at %0.3f ns, %0.1f ns after the first beat", f, core_align_at,
+                   CORE_ALIGN_NS);
+        end
         if (accepted == sfd_at_beat[f]) begin
           if (sfd_pending)
             fail($sformatf("bench: SFD of frame %0d still pending at frame %0d", sfd_frame, f));
@@ -1204,6 +1230,27 @@ module hrp_demod_tb;
     seen_comb_cycles = '0;
   endtask
 
+  // A frame that ends without payload shows one NCO_FREQ until the next frame starts, also when a payload
+  // symbol is decided in the cycle of the end, so every renewal after irq must give the value read on irq.
+  // The reads hold the bus, so that no hclk reset falls among them.
+  task automatic check_nco_held(input int f, input logic [31:0] first, input realtime irq_time);
+    logic [31:0] nco;
+    int          reads;
+    reads = 0;
+    bus_acquire();
+    while (!(f + 1 < frame_total && sfd_raised[f + 1]) && $realtime < irq_time + HOLD_READ_NS) begin
+      ahb_read(REG_NCO_FREQ, nco);
+      reads++;
+      if (nco !== first) begin
+        fail($sformatf("MISMATCH frame %0d: NCO_FREQ 0x%08h %0.1f ns after irq, 0x%08h on irq", f, nco,
+                       $realtime - irq_time, first));
+        break;
+      end
+    end
+    bus_release();
+    $display("frame %0d: NCO_FREQ read %0d times after irq, 0x%08h", f, reads + 1, first);
+  endtask
+
   task automatic check_frame_end(input int f);
     logic [31:0] count;
     logic [31:0] status;
@@ -1217,6 +1264,7 @@ module hrp_demod_tb;
     logic [31:0] events;
     logic [31:0] cleared;
     logic        irq_seen;
+    realtime     irq_time;
     logic [15:0] delta;
     logic        is_error;
     int          floor;
@@ -1244,6 +1292,8 @@ module hrp_demod_tb;
         return;
       end
     end
+
+    irq_time = $realtime;
 
     // registers that a frame end changes first; one hold of the bus, so that an hclk reset can't fall
     // between the reads
@@ -1340,6 +1390,9 @@ module hrp_demod_tb;
       @(posedge hclk);
     if (irq !== 1'b0)
       fail($sformatf("frame %0d: irq stays high after IRQ_STATUS was cleared", f));
+
+    if (no_payload(f))
+      check_nco_held(f, nco, irq_time);
 
     frame_end_seen[f] = 1'b1;
   endtask

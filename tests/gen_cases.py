@@ -709,6 +709,7 @@ def case_errors(lanes):
     builder.add(replace(saturated, coded_flips=decoder_flips(builder, saturated)))
     add_bad_phr_frames(builder)
     add_renewal_sweep(builder)
+    add_end_cycle_frames(builder)
     return builder
 
 
@@ -762,8 +763,8 @@ def check_phr_ends(builder):
             phr_end_state(builder.config, built)
 
 
-def first_payload_frequency(builder, built):
-    """NCO_FREQ after payload symbol 0 decided with the payload gains, as if the PHR had been accepted.
+def accepted_result(builder, built):
+    """The model's result of the frame as if its PHR had been accepted.
 
     The frame is run at the nominal core_clk, whose schedule keeps a whole payload from the ring's limit.
     """
@@ -775,7 +776,12 @@ def first_payload_frequency(builder, built):
                                         built.store, built.cir, built.context, late_writes=built.late)
     finally:
         fec.phr_decode = decode
-    first = result.symbols[tx.PHR_SYMBOLS]
+    return result
+
+
+def first_payload_frequency(builder, built):
+    """NCO_FREQ after payload symbol 0 decided with the payload gains, as if the PHR had been accepted."""
+    first = accepted_result(builder, built).symbols[tx.PHR_SYMBOLS]
     return (first.f + (first.error << builder.config.pay.ki_shift)) & 0xFFFFFFFF
 
 
@@ -859,6 +865,96 @@ def add_renewal_sweep(builder):
     step = round((first.fields.n_beats + SWEEP_GAP_BEATS) * model.SMP_PERIOD_NS * 1000) % RENEWAL_PS
     if not 0 < step < SWEEP_CORE_PS or (SWEEP_FRAMES - 1) * step < RENEWAL_PS:
         raise SystemExit(f"errors: the sweep steps {step} ps a frame against the status renewal")
+
+
+# Bad PHRs whose frame ends in the very cycle in which payload symbol 0 is decided, the order that the interface
+# leaves free (Requests that meet). NCO_FREQ must still hold one value from the end to the next frame. The
+# bench starts core_clk CORE_ALIGN_PS after the frame's first beat, so every core_clk edge of the frame follows
+# from the beats. At this period the samples hold back the fetch at both windows that set the two cycles: the
+# second window of PHR symbol 20, which sets the end, and the second window of payload symbol 0, which sets the
+# decision.
+END_CYCLE_CORE_PS = 6009
+CORE_ALIGN_PS = 30000
+SMP_PS = 8012
+EDGE_MARGIN_PS = 1000
+
+# RTL latencies at LANES = 4, measured with a probe of the fetch, the decision and the frame end: a window is
+# issued at the fourth rising core_clk edge after the beat count that completes it moves, which is one sample
+# clock after its last beat is taken; a bad PHR ends its frame 84 cycles after the issue of PHR symbol 20's
+# second window; a payload symbol whose second window is issued with the lanes free is decided 21 cycles later,
+# and the lanes start on a window 8 cycles after its issue.
+ISSUE_RISE = 4
+END_AFTER_ISSUE = 84
+DECIDED_AFTER_ISSUE = 21
+COMBINE_AFTER_ISSUE = 8
+END_CYCLE_LANES = 4
+
+# the SFD event can leave the fetch this many samples behind (Sample ring)
+SFD_LAG_SAMPLES = 1920
+
+
+def issue_rise(built, window_start, period_ps):
+    """Rising core_clk edge of the frame (0 for the aligned one) at which a window waiting for its samples is
+    issued, or None when the beat count moves within EDGE_MARGIN_PS of an edge."""
+    beats = -(-(window_start + rx.WINDOW) // model.BEAT_SAMPLES) - built.context.first_sample // model.BEAT_SAMPLES
+    after = beats * SMP_PS - CORE_ALIGN_PS
+    first = after // period_ps + 1
+    if min(after - (first - 1) * period_ps, first * period_ps - after) < EDGE_MARGIN_PS:
+        return None
+    return first + ISSUE_RISE - 1
+
+
+def decided_at_end(kind):
+    """A bad PHR as swept accepts it, whose frame ends in the cycle of payload symbol 0's decision."""
+    def accept(builder, built):
+        problem = swept(kind, None)(builder, built)
+        if problem:
+            return problem
+        if builder.lanes != END_CYCLE_LANES:
+            return f"the latencies are measured at LANES = {END_CYCLE_LANES}"
+        period = built.fields.core_period_ps & ~cases.CORE_ALIGNED
+        if not built.fields.core_period_ps & cases.CORE_ALIGNED:
+            return "core_clk is not aligned to the first beat"
+
+        # the fetch makes up the SFD event's lag in 18 PHR symbols, so it waits for samples from symbol 19 on
+        symbol_ps = tx.PHR_NSYM // model.BEAT_SAMPLES * SMP_PS
+        phr_lanes = 16 * -(-rx.FINGERS // builder.lanes)
+        pay_lanes = 2 * -(-rx.FINGERS // builder.lanes)
+        if 18 * (symbol_ps - 2 * phr_lanes * period) < SFD_LAG_SAMPLES // model.BEAT_SAMPLES * SMP_PS:
+            return "the fetch may still lag the samples at PHR symbol 20"
+
+        phr = built.result.symbols[tx.PHR_SYMBOLS - 1]
+        pay = accepted_result(builder, built).symbols[tx.PHR_SYMBOLS]
+        rises = [issue_rise(built, phr.start - 1, period),
+                 issue_rise(built, phr.start + tx.PHR_NSYM // 2 - 1, period),
+                 issue_rise(built, pay.start - 2, period),
+                 issue_rise(built, pay.start + tx.PAY_NSYM // 2 - 2, period)]
+        if None in rises:
+            return "a window's beat count moves too close to a core_clk edge"
+        phr_first, phr_second, pay_first, pay_second = rises
+
+        # the lanes are free at each issue: PHR symbol 20's first window is done before its second is issued, and
+        # both windows before payload symbol 0's second one
+        if phr_second < phr_first + COMBINE_AFTER_ISSUE + phr_lanes:
+            return "PHR symbol 20's second window waits for the lanes"
+        lanes_free = max(phr_second + COMBINE_AFTER_ISSUE + phr_lanes, pay_first + COMBINE_AFTER_ISSUE) + pay_lanes
+        if pay_second + COMBINE_AFTER_ISSUE < lanes_free:
+            return "payload symbol 0's second window waits for the lanes"
+
+        end = phr_second + END_AFTER_ISSUE
+        decided = pay_second + DECIDED_AFTER_ISSUE
+        if decided != end:
+            return f"payload symbol 0 is decided {decided - end} cycles after the frame end"
+        return None
+    return accept
+
+
+def add_end_cycle_frames(builder):
+    period = END_CYCLE_CORE_PS | cases.CORE_ALIGNED
+    for index, (kind, fields) in enumerate(SWEEP_KINDS):
+        builder.add(FrameRequest(4, BAD_PHR_PATHS, seed=3400 + 20 * index, seeds=10, gap_beats=SWEEP_GAP_BEATS,
+                                 cfo_ppm=3.0, noise=1.0, core_period_ps=period, status=model.STATUS_BAD_PHR,
+                                 accept=decided_at_end(kind), **fields))
 
 
 def case_overflow(lanes):
