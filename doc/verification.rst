@@ -61,9 +61,10 @@ SFD_IGNORED, PAY_SYMBOLS, COMB_CYCLES), the interrupt, the register reset values
 reset. The status registers are read as software reads them, when irq rises, back to back from the next falling edge
 of hclk and NCO_FREQ first, and FRAME_COUNT must already show the frame in that read. A frame with a bad PHR or a
 late SFD must leave PAY_SYMBOLS and COMB_CYCLES unchanged, and the bench stops on a case that gives no step counts
-or NCO_FREQ for a bad PHR. An aborted frame may close after any prefix of its listed bytes unless the case gives the
-number that must leave first. Every run also offers transfers on each port during its reset and at the first three
-edges after it, which must be ignored.
+or NCO_FREQ for a bad PHR. After a frame that ends without payload, NCO_FREQ is read again back to back until the
+next frame's SFD event or 2 us after irq, and every read must equal the one on irq. An aborted frame may close
+after any prefix of its listed bytes unless the case gives the number that must leave first. Every run also offers
+transfers on each port during its reset and at the first three edges after it, which must be ignored.
 
 =================================  ============================================================  ==================
 run                                what it checks                                                design review
@@ -97,8 +98,9 @@ test=errors +seed=7                bad PHRs, uncorrectable and correctable RS bl
                                    and 3 and L = 0, each followed by the payload symbols of 4
                                    bytes, then a good frame; two of these PHRs step the window
                                    (path 0.3 sample off the grid, sample-clock offset 40 ppm),
-                                   and 18 more bad PHRs at core_clk 100 MHz, whose ends fall in
-                                   each cycle of the status renewal
+                                   18 more bad PHRs at core_clk 100 MHz, whose ends fall in
+                                   each cycle of the status renewal, and four at 166.4 MHz
+                                   that end in the cycle of payload symbol 0's decision
 test=overflow                      ring overflow at a slow core clock, byte FIFO overflow with   DR-20
                                    mac_ready held low from the start, a good frame, a MAC that
                                    stops after 20 of 100 bytes (status 5, byte 83 closes the
@@ -290,10 +292,63 @@ the values above. On the present RTL both passed with equal byte streams.
 
 Frames 5 and 11 run at the nominal clock and met the cycle after the end by chance. The bench of 47d02ca, which
 polled FRAME_COUNT and then read one register at a time, passed the copy with these frames (its frame limit raised
-to 40). The present bench passed it with frames 0 to 15 alone. The bench stops when FRAME_COUNT does not show the
+to 40). The bench of 0a34d0d passed it with frames 0 to 15 alone. The bench stops when FRAME_COUNT does not show the
 frame in the reads after irq, and it did so on a copy of the RTL that counts FRAME_COUNT one cycle after the end
 ("frame 6: FRAME_COUNT reads 0x00000006 with irq high, expected 7"). The generator's check of the step stopped on a
 gap of 99 beats, a step of 17.5 ns.
+
+Frame end in the cycle of a payload decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frames 34 to 37 of the errors case are bad PHRs (uncorrectable, rate 3, L = 0 and rate 0) whose frame ends in the
+cycle in which payload symbol 0 is decided, where the interface leaves the order free (Requests that meet).
+NCO_FREQ must still keep one value from the end until the next frame starts (Frame control). The bench expects
+PHR symbol 20's value, as for every bad PHR. In these frames that is stricter than the interface, which would also
+allow the value after payload symbol 0, so it holds the RTL to the order it takes.
+
+The frames run at core_clk 6.009 ns (166.4 MHz), at which the samples hold back the fetch at both windows that
+set the two cycles. The bench starts core_clk 30 ns after the frame's first beat (bit 31 of the frame's period
+word), so every core edge of the frame follows from the beats. From the beats the generator finds the edge at
+which each window is issued, and it adds the RTL's latencies at LANES = 4, which a probe of the fetch, the decision
+strobe and the frame end gave.
+
+==========================================================================  ======
+step                                                                        cycles
+==========================================================================  ======
+issue of a window, from the first core_clk edge after its beat count moves  3
+frame end of a bad PHR, from the issue of PHR symbol 20's second window     84
+decision of a payload symbol, from the issue of its second window           21
+start of the lanes on a window, from its issue                              8
+==========================================================================  ======
+
+A frame is accepted only when the decision falls in the end cycle, when every beat count that sets an issue moves
+at least 1 ns away from a core_clk edge, and when the lanes (48 cycles a PHR candidate, 6 a payload candidate) are
+free at each issue. The generator stopped at 6.070 ns and at 5.900 ns, with the decision one cycle before and one
+cycle after the end, and a probe of the RTL on frames written without that check gave the same cycles. At 6.009 ns
+the probe saw dec_valid of payload symbol 0 in the frame end's cycle in all four frames.
+
+The errors run of the bench and case of 1586882 gave these results. With the carrier_loop.sv of 47d02ca, payload
+symbol 0's update reached the loop's register in the second cycle after the end, and the renewal that set DONE
+came later than that in all four frames.
+
+===========================  =====  ============================================================================
+carrier_loop.sv              lanes  errors run
+===========================  =====  ============================================================================
+present                      4      pass (all 12 runs pass)
+of 47d02ca                   4      fails on frames 34 to 37 in the read on irq, for example "MISMATCH frame 34:
+                                    NCO_FREQ 0x0002ec1b, expected 0x0002f61b" (the other 11 runs pass)
+present                      6      pass
+of 47d02ca                   6      pass
+===========================  =====  ============================================================================
+
+At LANES = 6 a PHR candidate takes 32 lane cycles, and the frame ends 68 cycles after the issue of PHR symbol 20's
+second window. That is 5 cycles after payload symbol 0's second window is issued and before any payload decision,
+so these frames do not meet the free order at six lanes. The trace check on errors alone, in its ihp4 and ihp6
+configurations, matched the model on every symbol.
+
+The reads after irq were seen to fail on a copy of carrier_loop.sv that shows the loop's register again 64 cycles
+after the end. The errors run failed on each bad PHR from frame 0 to frame 18, where the bench's limit of ten
+errors stopped it, first with "MISMATCH frame 0: NCO_FREQ 0x0000d91b 560.0 ns after irq, 0x0000d61b on irq".
 
 Byte latency
 ~~~~~~~~~~~~
