@@ -144,7 +144,20 @@ test=cir_span                      the strongest path 100 samples after cir_sfd_
                                    CIR
 =================================  ============================================================  ==================
 
-The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail.
+The carrier loop's 7-cycle latency (DR-9) is an RTL assertion that any run with a frame would fail. Three more
+assertions hold timing restructures to the logic that they replace, and each failed every bench run on a copy that
+breaks it:
+
+==========================================  ==============================================  ==============================
+assertion                                   holds                                           broken copy
+==========================================  ==============================================  ==============================
+window fetch, window issued from a start    every issue reads win_start equal to start_now  win_start loaded only at frame
+that has not settled                                                                        start
+window fetch, samples judged from a start   avail, registered a cycle ahead, equals the     avail taken from the present
+that has moved                              compare of W and win_start in a settled cycle   write count
+timing loop, stages 3 and 4 in one cycle    the stage-3 sum and the stage-4 zone sums may   stage 4 also set by stage 2
+                                            use separate adders
+==========================================  ==============================================  ==============================
 
 Payload timing at 40 ppm
 ~~~~~~~~~~~~~~~~~~~~~~~~

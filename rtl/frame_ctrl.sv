@@ -314,6 +314,8 @@ module frame_ctrl
   logic [5:0]  pay_held;
   logic [6:0]  comb_held_next;
   logic [5:0]  pay_held_next;
+  logic [31:0] comb_base;
+  logic [31:0] pay_base;
   logic        pay_inc;
   logic        held_gclk;
   logic [15:0] rs_fixed;
@@ -350,6 +352,10 @@ module frame_ctrl
   assign pay_inc = dec_valid & ~dec_phr;
   assign comb_held_next = comb_held + 7'(comb_busy);
   assign pay_held_next = pay_held + 6'(pay_inc);
+
+  // sums formed from registers alone; this cycle's count only selects the one with its carry
+  assign comb_base = comb_cycles + 32'(pay_commit ? comb_held : 7'd0);
+  assign pay_base = pay_count + 32'(pay_commit ? pay_held : 6'd0);
 
   clock_gate u_gate_comb (
     .clk         (clk),
@@ -411,14 +417,14 @@ module frame_ctrl
     if (!rst_n)
       comb_cycles <= '0;
     else
-      comb_cycles <= comb_cycles + 32'(pay_commit ? comb_held_next : 7'(comb_busy));
+      comb_cycles <= comb_busy ? comb_base + 32'd1 : comb_base;
   end
 
   always_ff @(posedge pay_gclk or negedge rst_n) begin
     if (!rst_n)
       pay_count <= '0;
     else
-      pay_count <= pay_count + 32'(pay_commit ? pay_held_next : 6'(pay_inc));
+      pay_count <= pay_inc ? pay_base + 32'd1 : pay_base;
   end
 
   // counts of the read-ahead payload before the PHR is accepted; the PHR is accepted a fixed decode time after

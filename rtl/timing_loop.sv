@@ -302,8 +302,12 @@ module timing_loop
   logic [1:0][33:0] mac_tree;
   logic [1:0][33:0] mac_save;
   logic             save_gclk;
-  logic [33:0]      final_addend;
-  logic [1:0][33:0] final_rows;
+  logic [1:0][33:0] zone_rows_neg;
+  logic [1:0][33:0] zone_rows_pos;
+  logic [33:0]      zone_sum_neg;
+  logic [33:0]      zone_sum_pos;
+  logic             zone_ones_neg;
+  logic             zone_ones_pos;
   logic [33:0]      mac_sum;
   logic [33:0]      acc;
   logic             acc_gclk;
@@ -396,10 +400,22 @@ module timing_loop
       mac_save <= mac_tree;
   end
 
-  // final add of the carry-save rows; stage 4 adds the complement of a positive 16 err
-  assign final_addend = stage[4] ? (acc ^ {34{~acc[33]}}) : '0;
-  assign final_rows = compress(final_addend, mac_save[0], mac_save[1]);
-  assign mac_sum = final_rows[0] + final_rows[1];
+  // Stage 3 adds the carry-save rows into 16 err. Stage 4 adds 16 err when it is negative and its complement
+  // otherwise to the zone rows; both sums are formed and the sign of acc picks one, to keep the complement off
+  // the carry chain.
+  assign mac_sum = mac_save[0] + mac_save[1];
+  assign zone_rows_neg = compress(acc, mac_save[0], mac_save[1]);
+  assign zone_rows_pos = compress(~acc, mac_save[0], mac_save[1]);
+  assign zone_sum_neg = zone_rows_neg[0] + zone_rows_neg[1];
+  assign zone_sum_pos = zone_rows_pos[0] + zone_rows_pos[1];
+  assign zone_ones_neg = &(zone_rows_neg[0] ^ zone_rows_neg[1]);
+  assign zone_ones_pos = &(zone_rows_pos[0] ^ zone_rows_pos[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(stage[3] && stage[4]))
+      else $error("timing loop: stages 3 and 4 in one cycle");
+  end
 
   clock_gate u_gate_acc_mac (
     .clk         (clk),
@@ -445,8 +461,8 @@ module timing_loop
       end else begin
         usable        <= stage_usable[4];
         negative      <= acc[33];
-        zone_negative <= mac_sum[33];
-        zone_low_ones <= &(final_rows[0] ^ final_rows[1]);
+        zone_negative <= acc[33] ? zone_sum_neg[33] : zone_sum_pos[33];
+        zone_low_ones <= acc[33] ? zone_ones_neg : zone_ones_pos;
       end
     end
 
@@ -559,22 +575,28 @@ module timing_loop
   end
 
   // cumulative step counters; payload steps before the PHR is accepted are held apart
-  logic       early_now;
-  logic       late_now;
-  logic       held_now;
-  logic [4:0] early_held;
-  logic [4:0] late_held;
-  logic [4:0] early_held_next;
-  logic [4:0] late_held_next;
-  logic       early_gclk;
-  logic       late_gclk;
-  logic       held_gclk;
+  logic        early_now;
+  logic        late_now;
+  logic        held_now;
+  logic [4:0]  early_held;
+  logic [4:0]  late_held;
+  logic [4:0]  early_held_next;
+  logic [4:0]  late_held_next;
+  logic [15:0] early_base;
+  logic [15:0] late_base;
+  logic        early_gclk;
+  logic        late_gclk;
+  logic        held_gclk;
 
   assign early_now = decide & ~clear & over;
   assign late_now  = decide & ~clear & under;
   assign held_now  = ~dec_phr & ~pay_open;
   assign early_held_next = early_held + 5'(early_now);
   assign late_held_next  = late_held + 5'(late_now);
+
+  // sums formed from registers alone; the step decided in this cycle only selects the one with its carry
+  assign early_base = steps_early + 16'(pay_commit ? early_held : 5'd0);
+  assign late_base  = steps_late + 16'(pay_commit ? late_held : 5'd0);
 
   clock_gate u_gate_early (
     .clk         (clk),
@@ -601,14 +623,14 @@ module timing_loop
     if (!rst_n)
       steps_early <= '0;
     else
-      steps_early <= steps_early + 16'(pay_commit ? early_held_next : 5'(early_now));
+      steps_early <= early_now ? early_base + 16'd1 : early_base;
   end
 
   always_ff @(posedge late_gclk or negedge rst_n) begin
     if (!rst_n)
       steps_late <= '0;
     else
-      steps_late <= steps_late + 16'(pay_commit ? late_held_next : 5'(late_now));
+      steps_late <= late_now ? late_base + 16'd1 : late_base;
   end
 
   always_ff @(posedge held_gclk or negedge rst_n) begin
