@@ -37,7 +37,7 @@ SDC := constraints/flow.sdc constraints/func.sdc
 
 # synthesis
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(call hashed,flow/synth.tcl flow/config.tcl flow/abc.script $(RTL_FILES)) $(HASH)/design.rtl
+$(BUILD)/synth.v: $(call hashed,flow/synth.tcl flow/config.tcl flow/abc.script flow/abc_fast.script $(RTL_FILES)) $(HASH)/design.rtl
 	@mkdir -p $(BUILD)
 	$(call run,yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log,synth_run)
 	@cat $(BUILD)/synth_cells.txt

@@ -44,6 +44,13 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load"
 close $constraints
+# The combiner's lanes and crossbar, a third of the cells, are mapped for area. Everything else is mapped for
+# delay without area recovery first: recovered against the combiner's deepest path, the timing loop's dead-zone
+# sum and frame control's counters became ripple chains, 1.15 ns short after the clock tree.
+set kit_stops [join [lmap cell [concat $kit_cells $ring_master $cir_master] { string cat - $cell }] :]
+select -set fast_cone $top/t:sg13g2_dfrbpq_1 $top/u_combiner.* %d %ci*:$kit_stops $top/t:\$_*_ %i
+abc -D $synth_clock_ps -script flow/abc_fast.script -liberty [lindex $slow_libs 0] {*}$dont_use_args \
+  -constr $out/abc.constr @fast_cone
 abc -D $synth_clock_ps -script flow/abc.script -liberty [lindex $slow_libs 0] {*}$dont_use_args \
   -constr $out/abc.constr
 
