@@ -216,3 +216,47 @@ settled forced high did not make the assertion fail in the bench, so the asserti
 Not run on any of these RTLs: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on
 a layout.
 
+Synthesis mapping, 8428f23 to 92c01d8
+-------------------------------------
+
+8428f23 takes the window address from win_start and registers the samples-ready flag a cycle ahead (both held by
+assertions, run record above and Verification). Its placement and tree (8 threads, build folder dev26) read
+-0.277 and -0.023 ns, led by frame control's comb_cycles, whose 25-bit carry was a chain of nand2 and nor2b
+stages::
+
+    u_fetch.comb_busy/Q ... 25 x (sg13g2_nand2_1, sg13g2_nor2b_1) ... u_frame.comb_cycles[31]/D   -0.28 slack
+
+Its netlist had 49,502 logic cells by sign-off's count, 2 over the size check, and 5ac3b89, which changes one
+register of the carrier loop, gave 49,903 by the flow's count. The cause is ABC's single mapping of the flat
+netlist. Its map command reported a critical delay of 218 ns in its own wire-load model, took no delay target
+(``-D`` and ``map -D`` gave the same netlist), and recovered area on every other path up to that depth. Which
+sum became a ripple chain, and the count, then follow from small changes anywhere: the carrier NCO at 9daa36d,
+frame control's counters at 651ddff and 8428f23, the timing loop with the mapping below.
+
+Trials at 8 threads on the same placement script, each from synthesis (build folders dev26 to dev28). Cells are
+the flow's count:
+
+=====================================================  =======  ==========  ==========  ==========  ==========
+synthesis                                              cells    placement   TNS         tree        TNS
+=====================================================  =======  ==========  ==========  ==========  ==========
+8428f23, map (present script)                          49,511   -0.277      -1.492      -0.023      -0.102
+8428f23, ``dch -f`` before map                         49,236   -0.364      -2.263      -0.340      -0.628
+8428f23, &nf for the whole netlist                     42,881   -0.677      -3.229      -1.154      -4.053
+5ac3b89, &nf, map for delay on the cones of the        43,565   -0.346      -2.043      -0.429      -2.262
+timing loop's zone and acc, the counters, the NCO
+5ac3b89, &nf, map for delay outside the combiner       42,917   -0.505      -1.612      -0.564      -3.759
+the same with the two-sum dead zone (w1)               42,957   -0.473      -7.624      -0.432      -2.615
+cf0f203 (the same with the counters' carry select)     43,170   -0.221      -0.758      -0.323      -2.250
+=====================================================  =======  ==========  ==========  ==========  ==========
+
+With &nf alone, the timing loop's dead-zone sum led at -1.154 ns after the tree: 36 gates from acc[33] through its
+complement, the 3:2 row and an alternating o21ai and a21oi carry chain. The cones of the registers outside the
+combiner are now mapped first with area recovery off, and the combiner with &nf (92c01d8). The timing loop forms
+both dead-zone sums and picks the sign by acc[33], and the step and payload counters add the late count of the
+cycle as a select between a sum and its increment (cf0f203). Hold after the tree of cf0f203 reads +0.077 ns at
+the fast corner, and the design area 1,769,547 um2 against 1,781,355 um2 for 8428f23.
+
+Not run on these trials: the global route, except where a row below says so. The 8428f23 run's global route was
+stopped by hand during its setup repair, after its first route (76 congestion iterations, 48 gcells over, 15.5
+minutes) and its repair_design (about 50 minutes); it began its setup repair at -0.539 ns.
+
