@@ -222,7 +222,8 @@ class CaseBuilder:
 
 
 # receiver names that differs_with can replace
-RECEIVER_RULES = {"late_arm_last": "LATE_ARM_LAST", "weight": "weight", "references": "TimingReferences"}
+RECEIVER_RULES = {"late_arm_last": "LATE_ARM_LAST", "weight": "weight", "references": "TimingReferences",
+                  "timing_error": "timing_error"}
 
 
 def differs_with(builder, built, **changes):
@@ -425,6 +426,65 @@ def arm_row_bit_matters(builder, built):
     return None
 
 
+# The dead zone's edge on the positive side. 16 err and Z q c are compared in one sum, so a fault in a low
+# bit of that sum moves the edge by a small step and shows only where err lies that close to lim. The frame
+# with a weak path keeps the timing at the edge: the generator counts the usable symbols whose err is not
+# negative and lies within EDGE_MARGIN of lim, and moves the positive edge up and down by EDGE_MARGIN, which
+# must change the outcome both ways.
+EDGE_MARGIN = 64
+EDGE_SYMBOLS = 8
+
+
+def error_above_limit(early, late, ontime, c_on, c_diff, shift, zone):
+    """err and err - lim of one candidate, by the plan's rules."""
+    on = [fec.sat(x >> shift, 10) for x in ontime]
+    delta = [fec.sat((e - l) >> shift, 10) for e, l in zip(early, late)]
+    power = on[0] * on[0] + on[1] * on[1]
+    error = (delta[0] * on[0] + delta[1] * on[1]) * c_on - power * c_diff
+    return error, error - ((zone * power * c_on) >> 4)
+
+
+def positive_edge_moved(move):
+    """The model's timing error with the edge for err >= 0 at lim + move."""
+    plain = rx.timing_error
+
+    def timing_error(early, late, ontime, c_on, c_diff, shift, zone):
+        error, above = error_above_limit(early, late, ontime, c_on, c_diff, shift, zone)
+        if error < 0:
+            return plain(early, late, ontime, c_on, c_diff, shift, zone)
+        return 1 if above > move else 0
+    return timing_error
+
+
+def near_positive_edge(builder, built):
+    result = built.result
+    references = result.references
+    scrambler = tx.Scrambler(builder.config.scr_seed)
+    near = 0
+    stepped = False
+    for symbol in result.symbols:
+        _, signs = scrambler.symbol(tx.segment_shape(symbol.k)[1])
+        early, late, ontime = (symbol.e1, symbol.l1, symbol.o1) if symbol.position else (symbol.e0, symbol.l0,
+                                                                                         symbol.o0)
+        if symbol.phr:
+            usable = references.phr_valid
+            error, above = error_above_limit(early, late, ontime, references.c_on, references.c_diff,
+                                             builder.config.phr.pd_shift, rx.ZONE_PHR)
+        else:
+            usable = references.pay_valid and signs[0] == signs[1]
+            error, above = error_above_limit(early, late, ontime, references.c_on_pay, references.c_diff_pay,
+                                             builder.config.pay.pd_shift, rx.ZONE_PAY)
+        if usable and not stepped and error >= 0 and abs(above) <= EDGE_MARGIN:
+            near += 1
+        stepped = symbol.step != 0
+    if near < EDGE_SYMBOLS:
+        return f"{near} usable symbols within {EDGE_MARGIN} of the positive edge"
+    for move in (EDGE_MARGIN, -EDGE_MARGIN):
+        if not differs_with(builder, built, timing_error=positive_edge_moved(move)):
+            return f"outcome does not change with the positive edge moved by {move}"
+    return None
+
+
 def case_timing_steps(lanes):
     writes = TRACKING + [(config.SPAN_PRE, 0), (config.NCO_FREQ_INIT, nco_word(1.5))]
     builder = CaseBuilder("timing_steps", writes, lanes)
@@ -449,6 +509,10 @@ def case_timing_steps(lanes):
     # window's early arm reads window samples 20 and 21, the late arm 22 and 23
     builder.add(FrameRequest(20, lambda rng: los_paths(rng, 499), seed=560, seeds=20, cfo_ppm=1.5, noise=4.0,
                              amplitude=24.0, sfd_latency=800, accept=arm_row_bit_matters))
+
+    # a weak path on a tap, drifting at -20 ppm, whose timing error lingers at the dead zone's edges
+    builder.add(FrameRequest(40, [(30.0, 1.0)], seed=580, seeds=20, cfo_ppm=1.5, sco_ppm=-20.0, noise=0.5,
+                             amplitude=6.0, accept=near_positive_edge))
     return builder
 
 
