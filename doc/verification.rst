@@ -81,7 +81,9 @@ test=idle_long                     120 us idle, then a 127-byte frame; smp_overf
 test=timing_steps +seed=5          line of sight, finger 0 at delay 0, sample-clock offsets of   DR-2, DR-11
                                    both signs; step counts and NCO_FREQ equal the model's; a
                                    weak frame with finger 0 at delay 19 (span held at 480),
-                                   whose early arm reads window row 2 through the crossbar
+                                   whose early arm reads window row 2 through the crossbar; a
+                                   weaker one at -20 ppm whose err stays near the dead zone's
+                                   positive edge
 test=smp_reset +seed=3             sample-domain reset in the payload: status 6, bytes closed;   DR-3, DR-4
                                    next beat at the fourth edge is sample 0; a good PHR ended
                                    by the reset before it is accepted
@@ -827,6 +829,9 @@ rake_combiner, crossbar row 2 (28)            Q bit 6 of the arm unit's share in
                                               for the row's first six samples (16 to 21); timing_steps, the third frame:
                                               LAST_STATUS 2, early steps 1, NCO_FREQ 0x00014b28, expected status 0, no steps
                                               and 0x00014528
+timing_loop, dead-zone sum (26)               bit 10 of ~acc ^ mac_save[0] in zone_rows_pos stuck at 0, which moves the
+                                              dead zone's positive edge by 64 in err wherever the bit is 1;
+                                              timing_steps, the fourth frame: NCO_FREQ 0x00014e28, expected 0x00015228
 ============================================  ==============================================================================
 
 The arm unit carries the early and late reads of finger 0. At the usual finger delay of 8 the arm reads of a
@@ -838,6 +843,28 @@ samples 16 to 21. Its weak signal (amplitude 24) keeps every Q value between -37
 has bit 6 set. The generator models the fault in the receiver (ArmRowBit in tests/gen_cases.py) and accepts
 the frame only when its outcome changes, which rejected seeds 560 to 563. Under the fault the model gives
 status 2, one early step, NCO_FREQ 0x00014b28 and one failed RS block, exactly as the mutated RTL did.
+
+For a 16 err that is not negative, the dead zone is passed when the sum of its complement and Z q c falls
+below -1, and that sum is formed from acc and the carry-save rows of Z q c by a 3:2 compressor. Mutant 26 holds
+bit 10 of the compressor's first XOR at 0. Where that bit is 1 the sum moves by 1,024 up or down, so the edge
+moves by 64 in err, and only a symbol whose err lies within 64 of lim can change its te. In the payload of
+timing_steps' first frame the medians of q and lim are 2,845 and 226,533, so few symbols come that close, and
+the bench of 84506e3 passed every run on the mutant.
+
+The fourth frame of timing_steps carries 40 bytes on one weak path on a tap (amplitude 6, noise sigma 0.5) at
+-20 ppm. Over its payload symbols the medians of q and lim are 26 and 1,711, and c_diff_pay is 0, so each step
+of p moves err by c_on_pay (81). The generator accepts the frame only when at least 8 usable symbols have an
+err that is not negative and lies within 64 of lim, and when moving the positive edge 64 up and 64 down each
+changes the outcome. Seed 581 has 10 such symbols. Seed 580 was rejected with 6, and with the count's bar
+at 0 the moved edges rejected seeds 582 and 587. The check does not model the fault, so the frame was run
+against it on a scratch copy of the RTL that holds the bit at 0 in the compress() call of zone_rows_pos. The
+bench of the commit before the frame passed all 12 runs on that copy. With the frame, timing_steps failed with
+"MISMATCH frame 3: NCO_FREQ 0x00014e28, expected 0x00015228" and the other 11 runs passed. The trace check on
+timing_steps alone, in its ihp4 and ihp6 configurations, first differed at symbol 244, whose window started one
+sample early. A model of the fault, not kept, finds the bit at 1 in 146 of the frame's 272 symbols with
+err >= 0. It gave te = +1 at symbol 221, where err lies 5 below lim, the first step at symbol 242 instead of 262,
+and the NCO_FREQ that the mutated RTL gave. On the present RTL the 12 runs pass at LANES = 4, and the trace
+check passes timing_steps in the five configurations that run it.
 
 The check that an aborted frame sends its first bytes before it is closed failed on a copy of the overflow case
 whose sixth frame lists 42 bytes ("closed by byte 41, before its first 42 bytes had left").
