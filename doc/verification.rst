@@ -810,11 +810,12 @@ monitor's line, and the sky130 ring that reads every straddling row on its read-
 Mutants
 -------
 
-With the RTL and bench of 99e90ca, the bench catches 28 of 30 mutants (26 are needed), and 3 more were proved
-equivalent. In control logic it catches 19 of 20 (14 are needed), and one more was set aside. The draws of
-bd5629f and 8bd9e66 caught 27 of 30 and 19 of 20, with mutant 24 among the survivors, whose line the payload hold
-of 55614f6 removed. The frames named below were added for survivors of the earlier draws, and each was run
-against its mutant (numbers from the draw).
+The draw of 2d2e91c (``--only lock,design,bench,mutants``) catches 28 of 30 mutants (26 are needed), and 3 more
+were proved equivalent. In control logic it catches 20 of 20 (14 are needed), and 91 was set aside. Its survivors
+are 3 and 10 below. Its mutant 26, which the bench of 84506e3 left standing, fails timing_steps. The draw of
+99e90ca caught 28 of 30 and 19 of 20, with 110 among the survivors, and those of bd5629f and 8bd9e66 caught 27 of
+30 and 19 of 20, with mutant 24 among the survivors, whose line the payload hold of 55614f6 removed. The frames
+named below were added for survivors of the draws, and each was run against its mutant (numbers from the draw).
 
 ============================================  ==============================================================================
 mutant                                        change, and the run and check that fail
