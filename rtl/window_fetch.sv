@@ -454,30 +454,25 @@ module window_fetch
   end
 
   // window address, formed in one cycle
-  logic       addr_load;
-  logic       addr_clk;
+  // The address registers sit at the macros, across the ring from the issue logic, so their load does not wait
+  // for the issue: they take the next window's rows in every cycle that is not a row step. The macros read
+  // them only with rd_en, which rises with the first row.
+  logic       addr_step;
   logic       read_load;
   logic       read_clk;
   logic [2:0] rd_phase;
   logic       rd_buf;
   win_desc_t  rd_desc;
 
-  assign addr_load = issue || (rd_en && (rd_row != 3'd5));
+  assign addr_step = rd_en && (rd_row != 3'd5);
   assign read_load = issue;
 
-  clock_gate u_addr_gate (
-    .clk         (clk),
-    .enable      (addr_load),
-    .test_enable (scan_en),
-    .gclk        (addr_clk)
-  );
-
-  always_ff @(posedge addr_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_addr <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        if (!issue)
+        if (addr_step)
           rd_addr[b] <= rd_addr[b] + 8'd1;
         else if (b[2:0] < win_start[2:0])
           rd_addr[b] <= row_next;
