@@ -94,6 +94,12 @@ faf5e5c, 4 threads     placement        core_clk     -0.307    -0.629           
 ca1471d                placement        core_clk     -0.598    -5.473                              49,472       1,636,540     release_2.0.rst
 ca1471d, 096f55d       tree, stopped    core_clk                                                   49,472                     release_2.0.rst
 ca1471d, 8f7d0a1       clock tree       core_clk     -1.525    -20.310   +0.099                    49,472       1,779,798     release_2.0.rst
+8428f23                placement        core_clk     -0.277    -1.492                              49,511       1,639,547     release_2.0.rst
+8428f23                clock tree       core_clk     -0.023    -0.102    +0.093                    49,511       1,783,870     release_2.0.rst
+8428f23                grt, stopped     core_clk                                 48                49,511                     release_2.0.rst
+92c01d8, release run   placement        core_clk     -0.221    -0.758                              43,170       1,622,749     release_2.0.rst
+92c01d8, release run   clock tree       core_clk     -0.323    -2.250    +0.077                    43,170       1,772,584     release_2.0.rst
+92c01d8, release run   grt, GRT-0116    core_clk     (-1.040)  (-213.5)          2                 43,170                     release_2.0.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -105,7 +111,11 @@ placement, the later ones do). Runs of the reference model that decided the timi
 timing_error_detector.rst. The detailed route of 73ce4f7 was stopped during the router's third pass. Its timing is
 that of global route, and its DRC count that of the router after the second pass. 9356df7 lies on a side branch
 that was not landed, and its run was stopped in placement. The run of 651ddff was stopped by hand in global route, after its setup
-repair had ended at -1.703 ns on a path that 7057476 removes.
+repair had ended at -1.703 ns on a path that 7057476 removes. The run of 8428f23 was stopped by hand in its global-route setup
+repair; its overflow is that of the first route, before the repairs. The rows of 92c01d8 are its release run
+(``make signoff SIGNOFF_ARGS="--release --record"`` from an empty build folder), whose global route stopped on the
+overflow of the whole route after the repairs; the figures in brackets are those of its setup repair, before the
+stop. A run of the same commit in another build folder (dev28) gave the same lines up to that stop.
 
 The run of 16d86ab with 47d7a52 rebuilt the frozen RTL's route in a new build folder, to compare the global-route
 estimate with extraction; its figures equal those of 9d1ccd1. The runs of bd5629f are in the build folders flow2

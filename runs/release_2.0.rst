@@ -256,7 +256,43 @@ both dead-zone sums and picks the sign by acc[33], and the step and payload coun
 cycle as a select between a sum and its increment (cf0f203). Hold after the tree of cf0f203 reads +0.077 ns at
 the fast corner, and the design area 1,769,547 um2 against 1,781,355 um2 for 8428f23.
 
-Not run on these trials: the global route, except where a row below says so. The 8428f23 run's global route was
-stopped by hand during its setup repair, after its first route (76 congestion iterations, 48 gcells over, 15.5
-minutes) and its repair_design (about 50 minutes); it began its setup repair at -0.539 ns.
+The 8428f23 run's global route was stopped by hand during its setup repair, after its first route (76 congestion
+iterations, 48 gcells over, 15.5 minutes) and its repair_design (about 50 minutes); it began its setup repair at
+-0.539 ns. The other trials stopped after the tree.
+
+Release run of 92c01d8
+----------------------
+
+``make signoff SIGNOFF_ARGS="--release --record"`` in a clean clone with an empty build folder. Placement and the
+tree equal the trial's last row. The first global route needed 31 congestion iterations and ended without
+overflow in 3 minutes 35 seconds (33.21% of the resources), against 76 iterations and 48 gcells over for
+8428f23's netlist. repair_design then buffered 1,519 long wires (2,794 buffers, +2.7% area) and the setup repair
+began and ended::
+
+       0* |  ... |   -2.949 |     -398.1 |     -356.4 |    770 | u_fetch.rd_addr\[31\]$_DFF_PN0_/D
+    final |  ... |   -1.040 |     -213.5 |      -34.5 |     83 | u_combiner.g_lane\[0\].u_lane.term_im\[15\]
+
+The hold repair ended at +0.011 ns. The whole route after the repairs then stopped the stage::
+
+    Total          1743869        639421           36.67%             1 /  0 /  2
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+on two gcells one track over capacity, horizontal, at (626.4, 1548.0) and (583.2, 1332.0) um in the crossbar box,
+among repair buffers, lane sample nets and two window-row clock nets. A run of the same commit in the build folder
+dev28 gave the same lines.
+
+.. image:: place_92c01d8.png
+
+The placement (runs/place_92c01d8.png, the placement stage's own picture, reduced): the eight ring macros in the
+west column, the CIR macro at the north edge, the logic at 62% of the free area.
+
+The window address path at the start of the repair ran from u_fetch.sym_pay through the issue terms into the
+select of all 64 address registers, which sit at the macros. After the tree it read +0.026 ns with 3 ns of
+buffered wire on the issue net; with the route's wires it led at -2.949 ns. 0a137ab loads the registers in
+every cycle that is not a row step, so issue no longer reaches them. The combiner lane's product at -1.040 ns is
+the &nf mapping of the lane multiplier, the one unit mapped for area; mapping the combiner with the map script
+instead gave 49,938 cells, over the limit.
+
+Not run: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on any layout of this
+RTL. 0a137ab's global route was started in the build folder dev29 and had not ended when this was written.
 

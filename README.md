@@ -20,12 +20,14 @@ check fails both (run record "Release run of a047abc: release 1.4 and ECO 1"). R
 is therefore not released.
 
 The RTL since 8102f7b holds ECO 1's changes and four repairs: a frame that ends before its PHR is accepted, a
-bad PHR among them, leaves the payload counters, TIMING_STEPS and NCO_FREQ as its PHR left them, while the fetch
-still reads ahead into the payload during the PHR decode; the payload timing threshold defaults to 4; the window
-rotation uses an unsigned lane index; and after a short core reset the status and configuration handshakes wait
-for the AHB side. Its synthesis maps most adders to Han-Carlson and has 49,463 logic cells (sign-off's count at
-ca1471d), within the limit. Its layout, release 2.0, has not got past global route on setup, so it has no routed
-database yet (Status). At 40 ppm a single path 0.1 to 0.3 sample past a CIR tap still puts the payload window in
+bad PHR among them, leaves the payload counters, TIMING_STEPS and NCO_FREQ as its PHR left them, from the status
+renewal that carries the frame end on, while the fetch still reads ahead into the payload during the PHR decode;
+the payload timing threshold defaults to 4; the window rotation uses an unsigned lane index; and after a short
+core reset the status and configuration handshakes wait for the AHB side. Synthesis maps the combiner for area
+and the other units for delay, and the netlist has 43,161 logic cells (sign-off's count at 92c01d8), well within
+the limit. Its layout, release 2.0, has not got past global route, so it has no routed database yet: the release
+run of 92c01d8 stopped on two gcells one track over capacity in the crossbar box after its repairs, whose setup
+repair had ended at -1.040 ns (Status). At 40 ppm a single path 0.1 to 0.3 sample past a CIR tap still puts the payload window in
 the fade of opposite-sign bursts, with RS corrections on clean frames, and no mend is in the RTL (Status). Two
 aims outside sign-off are not met and stand in signoff/pending: the core_clk skew between registers that exchange
 data (0.995 ns against about 0.3 ns) and equal byte streams from the sky130 reference at its own 85 MHz (4 of 17
@@ -39,8 +41,8 @@ Status.
 | coverage of lines and branches | 90% | 99.69% of lines, 99.14% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, 13df902 |
-| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 49,463 at the present RTL | sign-off size, a047abc with the present lock and ca1471d |
-| sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 49,472 IHP against 50,408 sky130 logic cells | reference check at the bench's clocks and cell counts, ca1471d; at 85 MHz, 651ddff |
+| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 43,161 at the present RTL | sign-off size, a047abc with the present lock and 92c01d8 |
+| sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 43,159 IHP against 50,501 sky130 logic cells | reference check at the bench's clocks and cell counts, 0a137ab; at 85 MHz, 651ddff |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 13df902 |
 | detailed route violations | 0 | 0 (route and the three ECO passes) | 13df902 |
 | setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, 13df902 |
@@ -75,7 +77,7 @@ of that commit, and by the commit that recorded the run. Tags are not part of th
 | 1.3 | a3a80de | d15dd34 | release 1.2's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.3" |
 | 1.4 | 13df902 | 5acb0db | release 1.3's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.4" |
 | 1.5 | a047abc | c8a2408 | release 1.4's with ECO 1 | SIGNOFF FAIL on both configurations, the lock alone; under the present lock the size check fails too; not released | run record "Release run of a047abc: release 1.4 and ECO 1" |
-| 2.0 | not yet | | layout of the repaired RTL | runs of 29d9242 and 9daa36d stopped at global route on setup, of ca1471d after the clock tree | run record "Release 2.0: first layout of the repaired RTL, stopped at global route" |
+| 2.0 | not yet | | layout of the repaired RTL | runs of 29d9242 and 9daa36d stopped at global route on setup, of ca1471d after the clock tree, the release run of 92c01d8 at global route on two gcells over capacity | run record "Release 2.0: first layout of the repaired RTL, stopped at global route" |
 
 ## Status
 
@@ -91,29 +93,32 @@ with their read-back and the integration notes (Integration notes); `make signof
 CIR span rules of the interface with their bench frames; the byte latency monitor; the antenna rules with a diode
 counted only where it joins the gate, and each pin's own wiring in the abstract; ECO 1 (saturated finger weights,
 zero references on a negative P(0)) and its release run, and its changes in the RTL; the four RTL repairs with a
-test each that failed before and passes after (Verification: Frames with a bad PHR, Frames ended before the PHR
-is accepted, Payload timing at 40 ppm, and the own checks fetch-fourstate and cdc-reset), except the payload timing
+test each that failed before and passes after (Verification: Frames with a bad PHR, including the status
+renewal that carries the frame end, Frames ended before the PHR is accepted, Payload timing at 40 ppm, and the own checks fetch-fourstate and cdc-reset), except the payload timing
 loop's case of a path between two samples; the synthesized netlist within the locked cell limit.
 
 Open, each with its figure and cause in signoff/pending or below:
 
 * Release 2.0, the layout of the RTL since 8102f7b, has not been routed. Three runs of this stop each met a
-  different path at the head of the setup list after small RTL changes elsewhere, because synthesis restructures
-  the flat netlist and placement follows it: frame control's counters (651ddff, fixed by 7057476), the carrier
-  NCO's frequency sum, mapped as a 32-stage ripple (9daa36d, global route with no overflow but -1.784 ns against
-  the flow's limit of -0.85 ns, answered by 8045441), and the one-cycle window address from the fetch's gated
-  symbol register (ca1471d, -1.525 ns after the clock tree, stopped by hand). The tree stage also stopped on a
-  tap with no clock arrival, which 8f7d0a1 leaves out; why those delay buffers have none was not found. The next
-  attempt needs the window address and the NCO sums made robust in the RTL (run record "Release 2.0: first layout
-  of the repaired RTL, stopped at global route").
+  different path at the head of the setup list after small RTL changes elsewhere (frame control's counters at
+  651ddff, the carrier NCO's frequency sum at 9daa36d, the window address at ca1471d), and the netlist's count
+  moved by several hundred cells with them. The cause was ABC's single mapping of the flat netlist, which
+  recovered area on every path up to the depth of the deepest one, so sums outside it became ripple chains
+  (92c01d8 maps the combiner for area and the rest for delay). With cf0f203's dead-zone sign and counters, the
+  tree stage of that netlist read -0.323 ns. The release run of 92c01d8 routed globally without overflow in 3.5
+  minutes, but its long-wire repair added 2,794 buffers, its setup repair began at -2.949 ns on the window
+  address registers and ended at -1.040 ns on a combiner lane's product, and the whole route after the repairs
+  left two gcells one track over capacity in the crossbar box (GRT-0116), which stops the stage. 0a137ab takes the
+  issue off the address registers' load; its global route has not been judged (run record "Release 2.0: first
+  layout of the repaired RTL, stopped at global route", Synthesis mapping).
 * Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
   49,500), and no database has signed off under it yet.
-* The trace check matches 84 of its 87 runs at 6b9c7b9 (signoff/pending). smp_reset's frame 4, which checks a
+* The trace check matches 84 of its 87 runs at 0a137ab (signoff/pending). smp_reset's frame 4, which checks a
   good PHR ended by a sample-domain reset before its acceptance, is timed for LANES = 4 at 120 MHz: at LANES = 6
   (ihp6 and sky130) the PHR is accepted before the abort, and at 93.5 MHz (ihp4_slow) the abort falls at other
   cycles, and the model predicts the frame only in its window (Verification, Frames ended before the PHR is
   accepted). For the same reason the reference check at the bench's clocks gives 16 of 17 equal streams at
-  ca1471d: the six-lane sky130 netlist accepts that frame's PHR before the reset's abort. A window that holds at
+  0a137ab: the six-lane sky130 netlist accepts that frame's PHR before the reset's abort. A window that holds at
   both lane counts is about 6 core cycles wide by the traces, so the frame needs the model to place the abort by
   lane count before it can serve both.
 * Skew between registers that exchange data on core_clk: up to 0.995 ns against the aim of about 0.3 ns, as the
@@ -160,7 +165,12 @@ Open, each with its figure and cause in signoff/pending or below:
   TIMING_STEPS until the PHR is accepted (plan, Frame control). No bench run has a timing step among them, so the
   held step counts are not shown to matter by a failing run. The bench frame that ends a good PHR before its
   acceptance rests on a schedule estimate of the abort's cycle, checked by its failure on two altered copies of
-  the RTL, not derived from the RTL.
+  the RTL, not derived from the RTL. The errors case's sweep that puts a bad PHR's end in each cycle of the
+  status renewal rests on the renewal's period at 100 MHz (160 ns), which the interface does not state; a change
+  of reg_cdc could leave the sweep valid but short of the cycle after the end. The four frames whose end falls in
+  the cycle of payload symbol 0's decision run at 166.4 MHz, in simulation only, and hold NCO_FREQ to PHR symbol
+  20's value, which is stricter than the interface's free order there; at LANES = 6 they do not reach that cycle
+  (Verification).
 * At its own 85 MHz core clock the sky130 reference decodes frames of up to about 30 bytes: the shared fetch reads
   12 ring rows a payload symbol, 141.2 ns against 128.2 ns (DR-7), so longer frames end in a ring overflow after
   290 to 293 payload symbols, and 13 of the 17 cases differ from the IHP stream (reference check at 85 MHz,
@@ -176,9 +186,10 @@ Open, each with its figure and cause in signoff/pending or below:
 * The payload cost counter (COMB_CYCLES) leaves out each cycle in which the fetch waits for samples, even while
   the lanes are working, so it measures the fetch. It matches the lanes' 12 cycles a symbol only because the fetch
   also takes 12 (design review, DR-24).
-* Mutants: two survivors and one control survivor are listed with the runs that met them (Verification,
-  Mutants). 110, one bit of the RS decoder's previous locator, is shown equivalent at the ports, and two are
-  argued from the RTL (3, a weight register without a reset, and 10, a synchronizer stage on the falling edge).
+* Mutants: at 2d2e91c, 28 of 30 are caught and 20 of 20 in the control logic. The two survivors are argued from
+  the RTL (3, a weight register without a reset, and 10, a synchronizer stage on the falling edge). Mutant 26 of
+  the new dead-zone sum survived at 84506e3 and is caught by timing_steps' frame 3, whose seed was chosen by its
+  own acceptance; another seed that passes that acceptance would not catch it (Verification, Mutants).
 * The byte latency bound (297 cycles) is checked on every RS block by a monitor that reads the design's decision
   strobe and byte FIFO, so it runs in the trace check and not in sign-off's bench runs, which may not reach inside
   the design, nor on the netlists (Verification, Byte latency).
