@@ -221,8 +221,9 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the whole RTL (Verification lists the constructs), so the four-state simulation of the
   block runs the synthesized netlist, and the RTL's own four-state check covers the window fetch alone.
 
-`make ci` passed at 4a9e6dc on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
-468 s: bench 17 of 17, lines 99.57% and branches 99.18%, mutants 28 of 30 and 20 of 20 control).
+`make ci` passed at c9fab44 on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
+about 8 minutes: bench 17 of 17, lines 99.57% and branches 99.20%, mutants 28 of 30 and 20 of 20 control). The
+figures in this README come from the runs named beside them; the present RTL is 0a137ab's.
 
 ## Use
 
