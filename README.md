@@ -151,7 +151,8 @@ Open, each with its figure and cause in signoff/pending or below:
   40 ppm", Paths between two samples). A second rule, the half weight bounded to 4 |cd| < 3 c and taken in the
   payload only after a step, with a PHR zone of 14, left the other channels as they were but still let 6 of 80
   reference-pulse frames pass the fade at sigma 0.3, and its netlist then had 49,654 cells against 49,500, so it
-  was not adopted either (the present synthesis has room for its logic, but the rule does not mend the case) (same run record, Step rule for paths between two samples, not adopted). The bench frames
+  was not adopted either (same run record, Step rule for paths between two samples, not adopted). The present
+  synthesis has room for its logic, but the rule does not mend the case. The bench frames
   for this case are written into the case generator: idle_long's four 127-byte frames with the path 0.2, 0.3,
   0.8 and 0.7 sample past a tap at +40 and -40 ppm are refused by their own acceptance on the present timing
   loop, so `python3 tests/gen_cases.py` writes every other case and exits with an error (Verification, Paths
