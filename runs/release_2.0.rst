@@ -293,6 +293,32 @@ every cycle that is not a row step, so issue no longer reaches them. The combine
 the &nf mapping of the lane multiplier, the one unit mapped for area; mapping the combiner with the map script
 instead gave 49,938 cells, over the limit.
 
+Global route of 0a137ab
+-----------------------
+
+``make grt`` of 0a137ab's tree in the build folder dev29 (8 threads, 43,159 cells). With the issue off the address
+registers, the first route used 28.93% of the resources with no overflow, the long-wire repair added 1,875
+buffers, and the setup repair began at -2.108 ns on the crossbar select (u_combiner.g_select[5].unit_q) and ended
+at -1.568 ns on the carrier's rotation. The whole route after the repairs ended without overflow (29.61%), and
+the stage stopped on setup::
+
+    slack: setup  slow   core_clk            26380     -1.644    -56.860
+    slack: hold   fast   core_clk            26380      0.043      0.000
+    Error: grt.tcl, 61 setup slack -1.644 ns at global route, below -0.85 ns
+
+The stopped database, read with the tree propagated and the stage's parasitics (slow corner)::
+
+    -1.19 u_carrier.rot_q[26]$_DFF_PN0_/D
+    -0.85 u_carrier.rot_q[24]$_DFF_PN0_/D
+    -0.83 u_combiner.g_select[0].unit_q[39]$_DFF_PN0_/D
+    -0.72 u_fingers.proj_high[15]$_DFF_PN0_/D
+    -0.50 u_combiner.g_slot[0].slot_q[181]$_DFF_PN0_/D
+    -0.42 u_carrier.nco_freq[31]$_DFF_PN0_/D
+
+The rotation's worst path runs from u_carrier.prod_q[5] through about 30 adder stages of small cells (slews up
+to 0.48 ns), mapped for delay but still a chain. The next attempt needs the carrier's rotation sum, the crossbar
+select and the finger projection shortened in the RTL, then a new route.
+
 Not run: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on any layout of this
-RTL. 0a137ab's global route was started in the build folder dev29 and had not ended when this was written.
+RTL.
 

@@ -109,7 +109,9 @@ Open, each with its figure and cause in signoff/pending or below:
   minutes, but its long-wire repair added 2,794 buffers, its setup repair began at -2.949 ns on the window
   address registers and ended at -1.040 ns on a combiner lane's product, and the whole route after the repairs
   left two gcells one track over capacity in the crossbar box (GRT-0116), which stops the stage. 0a137ab takes the
-  issue off the address registers' load; its global route has not been judged (run record "Release 2.0: first
+  issue off the address registers' load: its global route (build folder dev29) ended without overflow but
+  stopped on setup at -1.644 ns, led by the carrier's rotation sum, the crossbar select and the finger
+  projection (run record "Release 2.0: first
   layout of the repaired RTL, stopped at global route", Synthesis mapping).
 * Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
   49,500), and no database has signed off under it yet.
