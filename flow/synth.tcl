@@ -15,7 +15,7 @@ setattr -set keep 1 {*}[lmap cell $kit_cells { string cat */t:$cell }]
 
 # Adders of the window fetch, the timing loop and the combiner take the Kogge-Stone carry network, because those
 # units hold the least setup slack after placement. The rest take Han-Carlson, one level deeper with half the
-# prefix cells, which keeps the netlist within the cell limit (about 1,000 fewer cells than Kogge-Stone throughout).
+# prefix cells.
 synth -flatten -top $top -run :fine
 opt -fast -full
 memory_map
@@ -23,7 +23,9 @@ opt -full
 techmap -map +/techmap.v -map +/choices/kogge-stone.v \
   a:src=*window_fetch.sv* a:src=*timing_loop.sv* a:src=*rake_combiner.sv* %u %u {t:$alu} %i
 techmap -map +/techmap.v -map +/choices/han-carlson.v
-synth -top $top -run fine:check
+# the generic ABC pass of synth is left out: it turned the prefix adders above into carry chains before the
+# mapping below could see them
+synth -top $top -noabc -run fine:check
 chformal -remove
 delete t:\$print
 
