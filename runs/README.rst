@@ -101,6 +101,8 @@ ca1471d, 8f7d0a1       clock tree       core_clk     -1.525    -20.310   +0.099 
 92c01d8, release run   clock tree       core_clk     -0.323    -2.250    +0.077                    43,170       1,772,584     release_2.0.rst
 92c01d8, release run   grt, GRT-0116    core_clk     (-1.040)  (-213.5)          2                 43,170                     release_2.0.rst
 0a137ab                global route     core_clk     -1.644    -56.860   +0.043  0                 43,159       1,789,502     release_2.0.rst
+0a137ab, 8ee4ea5       placement        core_clk     -0.020    -0.020                              44,055       1,617,874     release_2.0.rst
+0a137ab, 8ee4ea5       clock tree       core_clk     -0.072    -0.287    +0.089                    44,055       1,748,405     release_2.0.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the

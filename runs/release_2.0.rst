@@ -319,6 +319,24 @@ The rotation's worst path runs from u_carrier.prod_q[5] through about 30 adder s
 to 0.48 ns), mapped for delay but still a chain. The next attempt needs the carrier's rotation sum, the crossbar
 select and the finger projection shortened in the RTL, then a new route.
 
+synth's generic ABC pass, 8ee4ea5
+---------------------------------
+
+The rotation's chain came from synthesis, not from the mapping for delay: ``synth -run fine:check`` runs ``abc
+-fast`` on the generic gates after the prefix techmaps and turns their networks into carry chains before the
+final mapping sees them. 8ee4ea5 leaves that pass out (``-noabc``). On 0a137ab's RTL, in the netlist alone
+(OpenSTA, ideal clocks, no wires), the rotation sum to rot_q[26] went from 33 gates and 5.22 ns to 23 gates and
+3.81 ns, and the finger projection to proj[23] from 6.76 to 5.23 ns. The run in the build folder dev30 (8 threads):
+
+=====================================  =======  ==========  ==========  ==========  ==========
+synthesis, 0a137ab's RTL               cells    placement   TNS         tree        TNS
+=====================================  =======  ==========  ==========  ==========  ==========
+with synth's abc -fast (dev29)         43,159   -0.558      -2.299      -0.679      -3.157
+without it, 8ee4ea5 (dev30)            44,055   -0.020      -0.020      -0.072      -0.287
+=====================================  =======  ==========  ==========  ==========  ==========
+
+Hold after the tree reads +0.089 ns at the fast corner, and sign-off's size check counts 44,046 cells.
+
 Not run: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on any layout of this
 RTL.
 

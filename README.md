@@ -24,8 +24,8 @@ bad PHR among them, leaves the payload counters, TIMING_STEPS and NCO_FREQ as it
 renewal that carries the frame end on, while the fetch still reads ahead into the payload during the PHR decode;
 the payload timing threshold defaults to 4; the window rotation uses an unsigned lane index; and after a short
 core reset the status and configuration handshakes wait for the AHB side. Synthesis maps the combiner for area
-and the other units for delay, and the netlist has 43,161 logic cells (sign-off's count at 92c01d8), well within
-the limit. Its layout, release 2.0, has not got past global route, so it has no routed database yet: the release
+and the other units for delay, and the netlist has 44,046 logic cells (sign-off's count at 8ee4ea5's synthesis of
+0a137ab's RTL), well within the limit. Its layout, release 2.0, has not got past global route, so it has no routed database yet: the release
 run of 92c01d8 stopped on two gcells one track over capacity in the crossbar box after its repairs, whose setup
 repair had ended at -1.040 ns (Status). At 40 ppm a single path 0.1 to 0.3 sample past a CIR tap still puts the payload window in
 the fade of opposite-sign bursts, with RS corrections on clean frames, and no mend is in the RTL (Status). Two
@@ -41,7 +41,7 @@ Status.
 | coverage of lines and branches | 90% | 99.69% of lines, 99.14% of branches | sign-off coverage, same run |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, 13df902 |
-| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 43,161 at the present RTL | sign-off size, a047abc with the present lock and 92c01d8 |
+| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 44,046 at the present RTL | sign-off size, a047abc with the present lock and 8ee4ea5 |
 | sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 43,159 IHP against 50,501 sky130 logic cells | reference check at the bench's clocks and cell counts, 0a137ab; at 85 MHz, 651ddff |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 13df902 |
 | detailed route violations | 0 | 0 (route and the three ECO passes) | 13df902 |
@@ -111,7 +111,9 @@ Open, each with its figure and cause in signoff/pending or below:
   left two gcells one track over capacity in the crossbar box (GRT-0116), which stops the stage. 0a137ab takes the
   issue off the address registers' load: its global route (build folder dev29) ended without overflow but
   stopped on setup at -1.644 ns, led by the carrier's rotation sum, the crossbar select and the finger
-  projection (run record "Release 2.0: first
+  projection. Those sums were carry chains because synth's own generic ABC pass rewrote the prefix adders, and
+  8ee4ea5 leaves it out, and the same RTL then read -0.020 ns at placement and -0.072 ns after the tree, with
+  44,046 logic cells (run record "Release 2.0: first
   layout of the repaired RTL, stopped at global route", Synthesis mapping).
 * Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
   49,500), and no database has signed off under it yet.
