@@ -111,7 +111,7 @@ Open, each with its figure and cause in signoff/pending or below:
   left two gcells one track over capacity in the crossbar box (GRT-0116), which stops the stage. 0a137ab takes the
   issue off the address registers' load: its global route (build folder dev29) ended without overflow but
   stopped on setup at -1.644 ns, led by the carrier's rotation sum, the crossbar select and the finger
-  projection. Those sums were carry chains because synth's own generic ABC pass rewrote the prefix adders, and
+  projection. Those sums were carry chains because synth's own generic ABC pass rewrote the prefix adders.
   8ee4ea5 leaves it out, and the same RTL then read -0.020 ns at placement and -0.072 ns after the tree, with
   44,046 logic cells (run record "Release 2.0: first
   layout of the repaired RTL, stopped at global route", Synthesis mapping).
