@@ -42,7 +42,7 @@ Status.
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, 13df902 |
 | synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 44,046 at the present RTL | sign-off size, a047abc with the present lock and 8ee4ea5 |
-| sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 43,159 IHP against 50,501 sky130 logic cells | reference check at the bench's clocks and cell counts, 0a137ab; at 85 MHz, 651ddff |
+| sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 44,055 IHP against 50,501 sky130 logic cells | reference check at the bench's clocks and cell counts, 8ee4ea5's synthesis of 0a137ab; at 85 MHz, 651ddff |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 13df902 |
 | detailed route violations | 0 | 0 (route and the three ECO passes) | 13df902 |
 | setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, 13df902 |
