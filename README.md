@@ -226,9 +226,10 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the whole RTL (Verification lists the constructs), so the four-state simulation of the
   block runs the synthesized netlist, and the RTL's own four-state check covers the window fetch alone.
 
-`make ci` passed at c9fab44 on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
+`make ci` passed at 8ee4ea5 on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
 about 8 minutes: bench 17 of 17, lines 99.57% and branches 99.20%, mutants 28 of 30 and 20 of 20 control). The
-figures in this README come from the runs named beside them; the present RTL is 0a137ab's.
+commits after it change documents only. The figures in this README come from the runs named beside them, and the
+present RTL is 0a137ab's.
 
 ## Use
 
