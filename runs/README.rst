@@ -103,6 +103,7 @@ ca1471d, 8f7d0a1       clock tree       core_clk     -1.525    -20.310   +0.099 
 0a137ab                global route     core_clk     -1.644    -56.860   +0.043  0                 43,159       1,789,502     release_2.0.rst
 0a137ab, 8ee4ea5       placement        core_clk     -0.020    -0.020                              44,055       1,617,874     release_2.0.rst
 0a137ab, 8ee4ea5       clock tree       core_clk     -0.072    -0.287    +0.089                    44,055       1,748,405     release_2.0.rst
+0a137ab, 8ee4ea5       global route     core_clk     -0.695    -11.546   +0.057  0                 44,055       1,777,697     release_2.0.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the

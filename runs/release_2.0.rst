@@ -337,6 +337,17 @@ without it, 8ee4ea5 (dev30)            44,055   -0.020      -0.020      -0.072  
 
 Hold after the tree reads +0.089 ns at the fast corner, and sign-off's size check counts 44,046 cells.
 
+Its global route (dev30) is the first of the repaired RTL to pass the stage. The first route needed no
+congestion iteration beyond the stock ones and ended without overflow in 34 seconds (27.82% of the resources).
+The long-wire repair added 1,386 buffers, the setup repair ended at -0.691 ns (u_timing.mac_factor[17]), the hold
+repair at +0.058 ns, and the whole route after the repairs had no overflow (27.93%)::
+
+    slack: setup  slow   core_clk            26443     -0.695    -11.546
+    slack: hold   fast   core_clk            26443      0.057      0.000
+    [INFO GRT-0012] Found 0 antenna violations.
+
+Its detailed route was started from that database in the same build folder.
+
 Not run: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on any layout of this
 RTL.
 

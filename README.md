@@ -112,8 +112,10 @@ Open, each with its figure and cause in signoff/pending or below:
   issue off the address registers' load: its global route (build folder dev29) ended without overflow but
   stopped on setup at -1.644 ns, led by the carrier's rotation sum, the crossbar select and the finger
   projection. Those sums were carry chains because synth's own generic ABC pass rewrote the prefix adders.
-  8ee4ea5 leaves it out, and the same RTL then read -0.020 ns at placement and -0.072 ns after the tree, with
-  44,046 logic cells (run record "Release 2.0: first
+  8ee4ea5 leaves it out, and the same RTL then read -0.020 ns at placement, -0.072 ns after the tree and
+  -0.695 ns at global route, within the flow's limit of -0.85 ns, with no overflow and 44,046 logic cells. That
+  is the first layout of the repaired RTL past global route. Its detailed route, the ECO stage and sign-off have
+  not been run to the end, and a release run of the present commit is the next step (run record "Release 2.0: first
   layout of the repaired RTL, stopped at global route", Synthesis mapping).
 * Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
   49,500), and no database has signed off under it yet.
