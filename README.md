@@ -77,7 +77,7 @@ of that commit, and by the commit that recorded the run. Tags are not part of th
 | 1.3 | a3a80de | d15dd34 | release 1.2's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.3" |
 | 1.4 | 13df902 | 5acb0db | release 1.3's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.4" |
 | 1.5 | a047abc | c8a2408 | release 1.4's with ECO 1 | SIGNOFF FAIL on both configurations, the lock alone; under the present lock the size check fails too; not released | run record "Release run of a047abc: release 1.4 and ECO 1" |
-| 2.0 | not yet | | layout of the repaired RTL | runs of 29d9242 and 9daa36d stopped at global route on setup, of ca1471d after the clock tree, the release run of 92c01d8 at global route on two gcells over capacity | run record "Release 2.0: first layout of the repaired RTL, stopped at global route" |
+| 2.0 | not yet | | layout of the repaired RTL | runs of 29d9242 and 9daa36d stopped at global route on setup, of ca1471d after the clock tree, the release run of 92c01d8 at global route on two gcells over capacity; a run of 8ee4ea5 passed global route at -0.695 ns, its detailed route not judged | run record "Release 2.0: first layout of the repaired RTL, stopped at global route" |
 
 ## Status
 
