@@ -346,7 +346,9 @@ repair at +0.058 ns, and the whole route after the repairs had no overflow (27.9
     slack: hold   fast   core_clk            26443      0.057      0.000
     [INFO GRT-0012] Found 0 antenna violations.
 
-Its detailed route was started from that database in the same build folder.
+Its detailed route was started from that database in the same build folder. When this record was written it
+was in its fourth pass, with 25,240, 8,987 and 8,109 violations after the first three, and its end, the final
+stage, the ECO stage and sign-off had not been seen.
 
 Not run: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on any layout of this
 RTL.
