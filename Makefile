@@ -94,7 +94,7 @@ $(BUILD)/5_2_route.odb: $(call hashed,$(BUILD)/5_1_grt.odb flow/route.tcl $(ROUT
 
 # final database, netlist, parasitics and picture
 route: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(call hashed,$(BUILD)/5_2_route.odb flow/final.tcl $(ROUTE_COMMON) $(SDC))
+$(BUILD)/6_final.odb: $(call hashed,$(BUILD)/5_2_route.odb flow/final.tcl flow/clock_tools.tcl $(ROUTE_COMMON) $(SDC))
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl,final)
 	@grep '^slack:' $(BUILD)/final.log
 

@@ -349,13 +349,18 @@ proc clock_input {inst} {
 
 # a string of buffers between a node's clock input and the net that fed it, beside the node
 proc pad_input {node count cell prefix} {
+  pad_pin [clock_input $node] $count $cell $prefix
+}
+
+# a string of buffers between a clock input pin and the net that fed it, beside the pin's cell
+proc pad_pin {input count cell prefix} {
   global pad_index
   if {![info exists pad_index]} {
     set pad_index 0
   }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
-  set input [clock_input $node]
+  set node [$input getInst]
   set feed [$input getNet]
   $input disconnect
   set box [$node getBBox]
@@ -372,4 +377,90 @@ proc pad_input {node count cell prefix} {
     set feed $out
   }
   $input connect $feed
+}
+
+# Flip-flops on the paths from the data inputs and to the outputs, as {instance {clock arrival}} at the slow
+# corner. Clock ports are left out, and so are the ports that functional mode holds constant, which reach every
+# scan flop and clock gate when the flow's constraints time the scan paths.
+proc port_registers {held} {
+  set skipped $held
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skipped [get_name $source]
+    }
+  }
+  set found {}
+  set insts {}
+  foreach port [all_inputs] {
+    if {[get_name $port] in $skipped} continue
+    lappend insts {*}[get_fanout -from $port -endpoints_only -only_cells -trace_arcs timing]
+  }
+  foreach port [all_outputs] {
+    lappend insts {*}[get_fanin -to $port -startpoints_only -only_cells -trace_arcs timing]
+  }
+  sta::worst_slack_cmd max
+  foreach inst $insts {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} continue
+    set master [$db_inst getMaster]
+    if {![$master isSequential] || [$db_inst findITerm Q] eq "NULL" || [$db_inst findITerm CLK] eq "NULL"} continue
+    set name [$db_inst getName]
+    if {[dict exists $found $name]} continue
+    set arrivals [clock_arrivals [sta::find_pin $name/CLK]]
+    if {[dict size $arrivals] != 1} continue
+    dict set found $name $arrivals
+  }
+  return $found
+}
+
+# count, mean, earliest and latest arrival of the port registers of each clock, and how far the farthest lies
+# from the clock's mean over all its registers
+proc report_port_arrivals {label held} {
+  set means [dict map {clock figures} [register_arrivals] { lindex $figures 1 }]
+  set times {}
+  dict for {name arrivals} [port_registers $held] {
+    dict for {clock time} $arrivals {
+      dict lappend times $clock $time
+    }
+  }
+  dict for {clock values} $times {
+    set mean [dict get $means $clock]
+    set min [tcl::mathfunc::min {*}$values]
+    set max [tcl::mathfunc::max {*}$values]
+    puts [format "port: %-12s %-9s %6d port registers, %.3f to %.3f ns at the slow corner, at most %.3f ns from\
+      the clock's mean %.3f ns" $label $clock [llength $values] $min $max \
+      [expr {max($mean - $min, $max - $mean)}] $mean]
+  }
+}
+
+# Each port register whose clock comes more than the window ahead of its clock's mean arrival over all registers
+# gets a string of buffers of its own at its clock pin, as many stages as bring it nearest the mean, and no more
+# than the setup slack of the paths that it launches, less a reserve for the wires that the estimate does not yet
+# see. A port register later than the window is reported; the tree is not sped up for it.
+proc pad_port_registers {held window setup_reserve stage_cell stage_delay prefix} {
+  set block [ord::get_db_block]
+  set means [dict map {clock figures} [register_arrivals] { lindex $figures 1 }]
+  set padded 0
+  set stages 0
+  dict for {name arrivals} [port_registers $held] {
+    dict for {clock time} $arrivals {
+      set mean [dict get $means $clock]
+      if {$time > $mean + $window} {
+        puts [format "port: %s (%s) at %.3f ns, %.3f ns after the mean, left as it is" $name $clock $time \
+          [expr {$time - $mean}]]
+        continue
+      }
+      if {$time >= $mean - $window} continue
+      set slack [get_property [sta::find_pin $name/Q] slack_max]
+      set room [expr {min($mean - $time, $slack - $setup_reserve)}]
+      set count [expr {int(floor($room / $stage_delay + 0.5))}]
+      puts [format "port: %s (%s) at %.3f ns, %.3f ns ahead of the mean, launch slack %.3f ns: %d stages" $name \
+        $clock $time [expr {$mean - $time}] $slack [expr {max(0, $count)}]]
+      if {$count <= 0} continue
+      pad_pin [[$block findInst $name] findITerm CLK] $count $stage_cell $prefix
+      incr padded
+      incr stages $count
+    }
+  }
+  return [list $padded $stages]
 }

@@ -5,6 +5,8 @@ set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_fanout_limit 8
 set cts_split_buffer sg13g2_buf_8
+# the ports that functional mode holds constant (constraints/func.sdc); the flow's constraints time them
+set func_constant_ports {test_mode scan_en}
 set hold_margin 0.1
 # Hold at global route keeps the placement stages' margin; the ECO repairs what extraction shows. On fd7d29b's
 # clock trees the fast-corner estimate put 10,463 endpoints below 0.25 ns, 1,799 below 0.15 ns and 255 below

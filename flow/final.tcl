@@ -19,6 +19,9 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 # parasitics by corner
 extract_corners $build/6_final $rcx_rules $rc_spread
 report_slack $build/6_final_slack.rpt
+source flow/clock_tools.tcl
+report_register_arrivals route
+report_port_arrivals route $func_constant_ports
 report_clock_skew > $build/6_final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_drv.rpt
 report_design_area
