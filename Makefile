@@ -116,14 +116,15 @@ $(BUILD)/6_final.gds: $(call hashed,$(BUILD)/6_final.odb scripts/stream_gds.py)
 
 # ECO on the routed database, with the flow's extraction of each pass's input; a clean one passes through
 # unchanged. The func pass repairs setup, slew, capacitance and hold with the flow's constraints, the shift pass
-# hold with the shift-mode constraints. The func pass runs twice: on 9061d2a's route the first ended at -0.170 ns
-# on the crossbar select class, whose wires its own buffers had changed, and the second starts from their
-# extraction. A pass that finds nothing to repair copies its input.
+# hold with the shift-mode constraints; a func pass first gives each register on a port path far ahead of its
+# clock's mean a clock string of its own (flow/eco.tcl). The func pass runs twice: on 9061d2a's route the first
+# ended at -0.170 ns on the crossbar select class, whose wires its own buffers had changed, and the second starts
+# from their extraction. A pass that finds nothing to repair copies its input.
 eco: $(BUILD)/7_eco.gds
-$(BUILD)/7_1_eco.odb: $(call hashed,$(BUILD)/6_final.odb flow/eco.tcl flow/repair_tools.tcl $(ROUTE_COMMON) $(SDC))
+$(BUILD)/7_1_eco.odb: $(call hashed,$(BUILD)/6_final.odb flow/eco.tcl flow/repair_tools.tcl flow/clock_tools.tcl $(ROUTE_COMMON) $(SDC))
 	$(call run,ECO_MODE=func ECO_IN=6_final ECO_OUT=7_1_eco $(OPENROAD) flow/eco.tcl,eco)
 	@grep '^eco:' $(BUILD)/eco.log
-$(BUILD)/7_2_eco.odb: $(call hashed,$(BUILD)/7_1_eco.odb flow/eco.tcl flow/repair_tools.tcl $(ROUTE_COMMON) $(SDC))
+$(BUILD)/7_2_eco.odb: $(call hashed,$(BUILD)/7_1_eco.odb flow/eco.tcl flow/repair_tools.tcl flow/clock_tools.tcl $(ROUTE_COMMON) $(SDC))
 	$(call run,ECO_MODE=func ECO_IN=7_1_eco ECO_OUT=7_2_eco $(OPENROAD) flow/eco.tcl,eco_func2)
 	@grep '^eco:' $(BUILD)/eco_func2.log
 $(BUILD)/7_eco.odb: $(call hashed,$(BUILD)/7_2_eco.odb flow/eco.tcl flow/repair_tools.tcl $(ROUTE_COMMON) \

@@ -1,4 +1,5 @@
-# Clock-tree edits after the tree builder, and the arrivals that steer them. Sourced by the clock-tree stages.
+# Clock-tree edits after the tree builder, and the arrivals that steer them. Sourced by the clock-tree stages, the
+# final stage and the ECO stage.
 
 # sinks of a net regrouped, each group under a buffer of its own at its middle
 proc split_loads {net groups prefix} {
@@ -433,15 +434,13 @@ proc report_port_arrivals {label held} {
   }
 }
 
-# Each port register whose clock comes more than the window ahead of its clock's mean arrival over all registers
-# gets a string of buffers of its own at its clock pin, as many stages as bring it nearest the mean, and no more
-# than the setup slack of the paths that it launches, less a reserve for the wires that the estimate does not yet
-# see. A port register later than the window is reported; the tree is not sped up for it.
-proc pad_port_registers {held window setup_reserve stage_cell stage_delay prefix} {
-  set block [ord::get_db_block]
+# Each port register whose clock comes more than the window ahead of its clock's mean arrival over all registers,
+# as {instance stages}: as many buffer stages as bring it nearest the mean, and no more than the setup slack of the
+# paths that it launches, less a reserve. A port register later than the window is reported; the tree is not
+# sped up for it.
+proc plan_port_pads {held window setup_reserve stage_delay} {
   set means [dict map {clock figures} [register_arrivals] { lindex $figures 1 }]
-  set padded 0
-  set stages 0
+  set plan {}
   dict for {name arrivals} [port_registers $held] {
     dict for {clock time} $arrivals {
       set mean [dict get $means $clock]
@@ -453,14 +452,13 @@ proc pad_port_registers {held window setup_reserve stage_cell stage_delay prefix
       if {$time >= $mean - $window} continue
       set slack [get_property [sta::find_pin $name/Q] slack_max]
       set room [expr {min($mean - $time, $slack - $setup_reserve)}]
-      set count [expr {int(floor($room / $stage_delay + 0.5))}]
+      set count [expr {max(0, int(floor($room / $stage_delay + 0.5)))}]
       puts [format "port: %s (%s) at %.3f ns, %.3f ns ahead of the mean, launch slack %.3f ns: %d stages" $name \
-        $clock $time [expr {$mean - $time}] $slack [expr {max(0, $count)}]]
-      if {$count <= 0} continue
-      pad_pin [[$block findInst $name] findITerm CLK] $count $stage_cell $prefix
-      incr padded
-      incr stages $count
+        $clock $time [expr {$mean - $time}] $slack $count]
+      if {$count > 0} {
+        dict set plan $name $count
+      }
     }
   }
-  return [list $padded $stages]
+  return $plan
 }

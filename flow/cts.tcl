@@ -153,19 +153,6 @@ foreach net [$block getNets] {
 foreach {mux clock} {u_smp_clk_mux.u_mux smp_clk u_hclk_mux.u_mux hclk} {
   feed_test_input $mux $clock $core_mean $taps 250.0 0.14
 }
-
-# Port budgets count from each clock's mean arrival over its registers, and sign-off holds the registers on
-# port paths within 500 ps of it (3% of the period or 500 ps, with macros). The tree builder hangs a few of them,
-# such as the end of a scan chain among the status counters, on leaves far ahead of the mean, and core_clk's
-# tree is otherwise left as built. Each port register more than 0.3 ns ahead of the mean at this estimate gets a
-# string of buf_2 stages of its own at its clock pin, as many as bring it nearest the mean, within the setup slack
-# of its launches less 0.7 ns, as the hclk leaves do. The window leaves 0.2 ns for the difference between this
-# estimate, before setup repair, and the extracted route.
-report_port_arrivals tree $func_constant_ports
-lassign [pad_port_registers $func_constant_ports 0.3 0.7 sg13g2_buf_2 0.1 port_pad] padded stages
-puts "cts: $padded port registers given strings of their own, $stages buffers in all"
-estimate_parasitics -placement
-report_port_arrivals padded $func_constant_ports
 detailed_placement
 
 # port budgets now count from the tree's mean arrival
@@ -187,7 +174,6 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_register_arrivals func
-report_port_arrivals func $func_constant_ports
 report_slack $build/4_cts_slack.rpt
 report_clock_skew > $build/4_cts_skew.rpt
 report_design_area

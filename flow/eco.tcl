@@ -27,6 +27,19 @@ foreach corner {slow fast} {
 }
 puts "eco: $mode mode, parasitics of the flow's extraction"
 
+# Port budgets count from each clock's mean arrival over its registers, and sign-off holds the registers on port
+# paths within 500 ps of it (3% of the period or 500 ps, with macros). The tree builder hangs a few of them, such
+# as the end of a scan chain among the status counters, on leaves far ahead of the mean, and core_clk's tree is
+# otherwise left as built. A func pass gives each port register more than 0.35 ns ahead of the mean on this
+# extraction a string of buf_2 stages of its own at its clock pin, about 0.1 ns each, as many as bring it nearest
+# the mean, within the setup slack of its launches less 0.3 ns. Hold repair below then takes the paths into it.
+set port_pads {}
+if {$mode eq "func"} {
+  source flow/clock_tools.tcl
+  report_port_arrivals input $func_constant_ports
+  set port_pads [plan_port_pads $func_constant_ports 0.35 0.3 0.1]
+}
+
 proc misses {} {
   return [dict create \
     setup [expr {min(0.0, [sta::worst_slack -max])}] \
@@ -39,7 +52,7 @@ puts "eco: before $before"
 
 # a clean database passes through unchanged
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0 \
-  && [dict get $before capacitance] == 0} {
+  && [dict get $before capacitance] == 0 && ![dict size $port_pads]} {
   puts "eco: nothing to repair"
   write_db $build/$result.odb
   write_def $build/$result.def
@@ -72,6 +85,11 @@ foreach net [$block getNets] {
 set_route_layers
 global_route -start_incremental
 
+dict for {name count} $port_pads {
+  pad_pin [[$block findInst $name] findITerm CLK] $count sg13g2_buf_2 eco_port_pad_$result
+}
+puts "eco: [dict size $port_pads] port registers given clock strings of their own,\
+  [tcl::mathop::+ 0 {*}[dict values $port_pads]] buffers in all"
 if {$mode eq "func"} {
   puts "eco: [buffer_weak_drivers eco_drv_buf] drivers buffered"
   puts "eco: [buffer_slow_drivers eco_slow_buf 0.8] slow drivers on violating paths buffered"
@@ -149,4 +167,7 @@ write_verilog -remove_cells $fill_cells $build/$result.v
 source flow/config_route.tcl
 extract_corners $build/$result $rcx_rules $rc_spread
 puts "eco: after [misses]"
+if {$mode eq "func"} {
+  report_port_arrivals $result $func_constant_ports
+}
 report_slack $build/${result}_slack.rpt
