@@ -51,8 +51,9 @@ set before [misses]
 puts "eco: before $before"
 
 # a clean database passes through unchanged
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0 \
-  && [dict get $before capacitance] == 0 && ![dict size $port_pads]} {
+set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0 \
+  && [dict get $before capacitance] == 0}]
+if {$clean && ![dict size $port_pads]} {
   puts "eco: nothing to repair"
   write_db $build/$result.odb
   write_def $build/$result.def
@@ -90,14 +91,20 @@ dict for {name count} $port_pads {
 }
 puts "eco: [dict size $port_pads] port registers given clock strings of their own,\
   [tcl::mathop::+ 0 {*}[dict values $port_pads]] buffers in all"
-if {$mode eq "func"} {
+if {$mode eq "func" && !$clean} {
   puts "eco: [buffer_weak_drivers eco_drv_buf] drivers buffered"
   puts "eco: [buffer_slow_drivers eco_slow_buf 0.8] slow drivers on violating paths buffered"
   repair_design
   repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 }
+
+# Hold is repaired to 0.03 ns on this extraction, not to the 0.1 ns of the stages before the route, so that a
+# pass takes only the paths that its own edits or the route left short: sign-off passes a route that the flow's
+# extraction reads at +0.04 ns, and the buffers for every path between 0.03 and 0.1 ns (about 150 endpoints on
+# this floorplan) congest the incremental route's guides, which stops the detailed router (DRT-0352).
+set margin 0.03
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $margin
 set_dont_use $hold_cells
 
 # only new and resized cells move
