@@ -104,6 +104,13 @@ ca1471d, 8f7d0a1       clock tree       core_clk     -1.525    -20.310   +0.099 
 0a137ab, 8ee4ea5       placement        core_clk     -0.020    -0.020                              44,055       1,617,874     release_2.0.rst
 0a137ab, 8ee4ea5       clock tree       core_clk     -0.072    -0.287    +0.089                    44,055       1,748,405     release_2.0.rst
 0a137ab, 8ee4ea5       global route     core_clk     -0.695    -11.546   +0.057  0                 44,055       1,777,697     release_2.0.rst
+c72b70a, release run   clock tree       core_clk     -0.072    -0.287    +0.089                    44,055       1,747,153     release_2.0.rst
+c72b70a, release run   global route     core_clk     -0.963    -10.029   -0.006  0                 44,055       1,779,466     release_2.0.rst
+008a8f8, release run   placement        core_clk     -0.020    -0.020                              44,055       1,617,874     release_2.0.rst
+008a8f8, release run   clock tree       core_clk     -0.072    -0.287    +0.089                    44,055       1,747,001     release_2.0.rst
+008a8f8, release run   global route     core_clk     -0.695    -11.546   +0.057  0                 44,055       1,777,697     release_2.0.rst
+008a8f8, release run   final            core_clk     +0.158    0         +0.027  0         0       44,055       1,777,735     release_2.0.rst
+09446f6, 571cac6       ECO, sign-off    core_clk     +0.158    0         +0.034            0       44,046       1,778,675     release_2.0.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -119,7 +126,11 @@ repair had ended at -1.703 ns on a path that 7057476 removes. The run of 8428f23
 repair; its overflow is that of the first route, before the repairs. The rows of 92c01d8 are its release run
 (``make signoff SIGNOFF_ARGS="--release --record"`` from an empty build folder), whose global route stopped on the
 overflow of the whole route after the repairs; the figures in brackets are those of its setup repair, before the
-stop. A run of the same commit in another build folder (dev28) gave the same lines up to that stop.
+stop. A run of the same commit in another build folder (dev28) gave the same lines up to that stop. The rows of
+c72b70a and 008a8f8 are release runs from an empty build folder; c72b70a's stopped at its global route's bar.
+008a8f8's stopped in its ECO stage (DRT-0352) and went on at 09446f6 in the same build folder from that stage;
+its sign-off row is the sign-off of that ECO database at 571cac6, with sign-off's cell count and the design area
+that the clock report gives.
 
 The run of 16d86ab with 47d7a52 rebuilt the frozen RTL's route in a new build folder, to compare the global-route
 estimate with extraction; its figures equal those of 9d1ccd1. The runs of bd5629f are in the build folders flow2

@@ -1,12 +1,13 @@
-Release 2.0: first layout of the repaired RTL, stopped at global route
-======================================================================
+Release 2.0: layout of the repaired RTL
+=======================================
 
 Release 2.0 is to be the first layout of the RTL that holds ECO 1's changes (8102f7b) and the RTL repairs since
 then: the status and configuration handshakes after a core reset, the payload timing threshold's default of 4,
 the unsigned lane index of the window rotation, and the payload read ahead during the PHR decode with its counts
-held until the PHR is accepted (1ec5d6f to ca1471d, which replaced 55614f6's wait for the decoded PHR). No run has
-got past global route yet. The runs below are those that decided the synthesis, the global route script and the
-RTL's timing repairs; every one was at 8 threads unless the row of runs/README.rst says 4.
+held until the PHR is accepted (1ec5d6f to ca1471d, which replaced 55614f6's wait for the decoded PHR). Its
+database is that of the release run of 008a8f8, continued at 09446f6 from the ECO stage, and signs off (Release
+run of 008a8f8). The runs below are those that decided the synthesis, the global route script, the RTL's timing
+repairs and the port registers' clocks; every one was at 8 threads unless the row of runs/README.rst says 4.
 
 Synthesis within the cell limit
 -------------------------------
@@ -346,10 +347,160 @@ repair at +0.058 ns, and the whole route after the repairs had no overflow (27.9
     slack: hold   fast   core_clk            26443      0.057      0.000
     [INFO GRT-0012] Found 0 antenna violations.
 
-Its detailed route was started from that database in the same build folder. When this record was written it
-was in its fourth pass, with 25,240, 8,987 and 8,109 violations after the first three, and its end, the final
-stage, the ECO stage and sign-off had not been seen.
+Its detailed route was started from that database in the same build folder and was in its fourth pass, with
+25,240, 8,987 and 8,109 violations after the first three, when that build folder was given up; its end was not
+seen. The release run of 008a8f8 below builds the same global route (the same slack lines) and routes it.
 
-Not run: detailed routing, the ECO stage, sign-off, the hand-off views and the own checks on any layout of this
-RTL.
+Port skew of 7acf7f2's route
+----------------------------
 
+A run of ``make signoff`` of 7acf7f2 from a clean checkout, in a build folder that is not one of this
+project's, failed on four items that signoff/pending does not cover (its flow is that of the dev30 global route
+above)::
+
+    hrp_demod:clocks:port_skew/func/slow_1p08V_125C/core_clk: 0.63058 ns (at most 0.5), u_frame.comb_cycles[21]$_DFF_PN0_/CLK at 2.358, mean 2.989; 1 of 741 port registers over
+    hrp_demod:record:cell_area_um2: 1.2422e+06, recorded as 1.2768e+06 (within 2.55e+04)
+    hrp_demod:record:synth_cells: 45781, recorded as 51415 (within 1.03e+03)
+    hrp_demod:record:wire_length_um: 3.5894e+06, recorded as 3.9851e+06 (within 7.97e+04)
+
+That run's other figures are not in this record.
+u_frame.comb_cycles[21] ends scan chain 2 (build/flow/scan_chains.txt), so in func mode it launches the
+scan_out[2] port path. The tree builder hangs it on a leaf near the root: the flow's extraction of the same route
+(release run of 008a8f8 below, final stage) puts it 0.661 ns ahead of core_clk's mean (2.476 against 3.137 ns),
+and the other 742 registers on core_clk's port paths within 0.3 ns of it.
+
+The three record items compare with release 1.4's figures in runs/signoff.csv. The synthesis since 92c01d8 and
+8ee4ea5 (Synthesis mapping, synth's generic ABC pass) has 5,634 fewer cells than release 1.4's by the record's
+count, and cell area and wire length follow. The record is renewed from release 2.0's database (Release run of
+008a8f8).
+
+Clock strings at the tree stage, c72b70a
+----------------------------------------
+
+c72b70a gave each register on a port path more than 0.3 ns ahead of its clock's mean, at the clock-tree stage's
+placement estimate, a string of buf_2 stages at its clock pin. On 7acf7f2's placement (build folder dev32) the
+stage found 743 port registers on core_clk, 422 on hclk and 68 on smp_clk; on core_clk comb_cycles[21] lay
+0.551 ns ahead of the mean (2.922 against 3.474 ns) and three more 0.31 to 0.33 ns ahead. Four strings of 15
+buffers brought them within 0.296 ns, and setup and hold after the stage read as on 7acf7f2 (-0.072 ns, TNS
+-0.287 ns; hold +0.089 ns at the fast corner). A window of 0.2 ns took 141 registers and 289 buffers, and setup
+after the stage fell to -0.122 ns (TNS -0.656 ns).
+
+Its release run (clean clone, empty build folder) stopped at global route::
+
+    slack: setup  slow   core_clk            26443     -0.963    -10.029
+    slack: hold   fast   core_clk            26443     -0.006     -0.006
+    Error: grt.tcl, 61 setup slack -0.963 ns at global route, below -0.85 ns
+
+The first route had no overflow (27.86%), the long-wire repair added 1,407 buffers, and the setup repair began at
+-1.965 ns at u_fetch.u_release_gate's enable and ended at -0.690 ns on u_timing.mac_factor[17]. After the reroute
+the release gate's path led again: it runs from u_ring.u_open_sync.g_bit[0].u_stage2, whose first buffer stands at
+(225, 1792) um, through a nand4 and a nand2 placed 1.4 mm south, at (748, 435) um, and back to the gate at (246,
+1890) um, 3.5 ns of it in wire buffers. The placement is 7acf7f2's, whose global route read -0.695 ns; the 15
+buffers and their legalization changed the course of the repair. The strings moved to the ECO stage (008a8f8),
+where the flow's extraction of the routed database gives the arrivals that sign-off judges, and every stage
+before it is 7acf7f2's.
+
+Release run of 008a8f8
+----------------------
+
+``make signoff`` of 008a8f8 in a clean clone with an empty build folder (build folder rel36, 8 threads). Every
+stage to the final database has 7acf7f2's inputs, and the slack lines up to global route equal dev30's:
+
+=======================  ==========  ==========  ===================================
+stage                    WNS (ns)    TNS (ns)    hold, fast (ns)
+=======================  ==========  ==========  ===================================
+placement                -0.020      -0.020
+clock tree               -0.072      -0.287      +0.089
+global route             -0.695      -11.546     +0.057
+final, extracted         +0.158      0           +0.040 core_clk, +0.027 smp_clk
+=======================  ==========  ==========  ===================================
+
+Synthesis gave 44,055 logic cells by the flow's count (44,046 by sign-off's). Global route took 28 minutes and
+detailed route 40, with three antenna rounds (5, 1 and 1 diodes); the router ended with 0 violations, and
+check_antennas still read one net after the third round, which sign-off's antenna check does not find (0 nets).
+The utilization after routing is 68.0%.
+
+The final stage read core_clk's 743 port registers on the flow's extraction at 2.476 to 3.381 ns against
+core_clk's mean of 3.137 ns, at most 0.661 ns from it (comb_cycles[21]); hclk's 422 lay within 0.130 ns and
+smp_clk's 68 within 0.324 ns. The first func ECO pass gave comb_cycles[21] seven buf_2 stages (launch slack
+4.957 ns) and then ran the repairs meant for an input that misses: repair_design buffered one net, and the hold
+repair at the stage's margin of 0.1 ns took 150 endpoints with 144 buffers. The incremental route
+left congested guides and the detailed router stopped::
+
+    [ERROR DRT-0352] Input route guides are congested.
+    Error: eco.tcl, 155 DRT-0352
+
+09446f6 repairs a clean input's strings for hold alone, and every pass to 0.03 ns. The run went on in the same
+build folder at 09446f6, where make redid the ECO stage alone, since its script alone had changed:
+
+* func, first pass: seven stages for comb_cycles[21], 3 hold endpoints with 5 buffers, 16 nets changed, 0
+  router violations. core_clk's port registers then lay within 0.293 ns of the mean.
+* func, second pass: nothing to repair.
+* shift: hold began at -0.168 ns (u_ring.beat_data[3], a sample input's register, with the sample tree below
+  core_clk's) and 50 endpoints took 48 buffers, 0 router violations.
+
+``--release`` and ``--record`` together end in ``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``, so ``signoff run signoff/hrp_demod.toml --record`` judged the ECO database first:
+SIGNOFF PASS, 29 checks passed (frozen, rebuilt, levels, faults and record not applicable), and it wrote
+runs/signoff.csv (571cac6). ``make signoff SIGNOFF_ARGS=--release`` at 571cac6 then ran in the same build folder,
+where make rebuilt nothing::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS hrp_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal the record run's, the RTL simulation's run time aside.
+
+Sign-off's figures:
+
+==========================================  ==========================================================
+item                                        figure
+==========================================  ==========================================================
+setup, slow corner, func                    +0.158 ns, u_fetch.win_start[5] to u_fetch.rd_addr[39]
+hold, fast corner                           +0.034 ns (func and shift); +0.084 ns at the slow corner
+port skew, func, slow corner                core_clk 0.279 ns (of 0.5), hclk 0.123 ns (of 0.6), smp_clk 0.282 ns (of 0.5)
+port skew, shift, slow corner               0.701 ns (of 1.2)
+clock-pin slew at typ                       96.9 ps (of 150)
+static IR drop                              0.356% on VDD (4.27 mV), 0.157% on VSS
+cells, area                                 44,046 logic cells; cell area 1,238,791 um2; 68.0% of the core
+wire length                                 3,584,339 um; 0 router violations, 0 opens, 0 shorts
+DRC, LVS, antenna                           590 rules passed; LVS passed; 0 nets break an antenna rule
+power at the bench's workload               57.0 mW
+bench, coverage, mutants                    17 of 17; lines 99.57%, branches 99.20%; 28 of 30, 20 of 20 control
+==========================================  ==========================================================
+
+The sign-off item that failed on 7acf7f2 now reads::
+
+    port_skew/func/slow_1p08V_125C/core_clk: 0.2787 ns (at most 0.5), u_rs.g_store[1].stages[1]$_DFF_PN0_/CLK at 2.709, mean 2.988; 0 of 741 port registers over
+
+Sign-off's rtl check passed with a note that 30 of its 29,954 compare points (u_timing.mac_factor and others)
+rest on 20,000 random cycles, not on a proof; its mutants check names survivors 3 and 10, argued under
+Verification, Mutants.
+
+The own checks of the release run's make, at 571cac6 on the ECO database:
+
+==========================  ====================================================================================
+check                       result
+==========================  ====================================================================================
+check-floorplan-final       29,460 passed, 0 failed; 68.0% placed
+clock-report                core_clk registers 2.334 to 3.552 ns, mean 2.988 ns (slow); between registers that
+                            exchange data 0.779 ns worst on core_clk, 0.536 ns at the 99th percentile (pending),
+                            0.340 ns on smp_clk, 0.155 ns on hclk; 3,938 clock buffers
+scan-sim                    8 of 8 chains
+fourstate                   pass
+fetch-fourstate             pass
+cdc-reset                   pass
+trace-check                 84 of 87 runs; smp_reset's frame 4 fails in ihp6, sky130 and ihp4_slow (pending);
+                            every RS block's bytes within 296 of the interface's 297 cycles
+antenna-strict              0 violations of 31 rules
+==========================  ====================================================================================
+
+``make signoff`` therefore ends with exit 1 on the trace check, as the same make did at 09446f6; the sign-off
+verdict is SIGNOFF PASS.
+
+.. image:: route_008a8f8.png
+
+The routed database (runs/route_008a8f8.png, the final stage's picture, before the ECO stage's 60 cells): the
+eight ring macros in the west column, the CIR macro at the north edge.
+
+Not run on release 2.0's database: the hand-off views and their read-back (``make views``, ``make views-check``),
+so the integration notes still describe release 1.4's views, and the reference check at 85 MHz.

@@ -9,65 +9,63 @@ Software sees an AHB-Lite register file. The block is one flat level with three 
 120 MHz, smp_clk 124.8 MHz, hclk 50 MHz), closed at the IHP slow corner. A sky130 netlist of the same RTL is
 synthesized as a reference that must give the same byte stream on the same testbench.
 
-![routed layout of the release database, 9061d2a](runs/route_9061d2a.png)
+![routed layout of release 2.0, the final stage's picture of 008a8f8's route](runs/route_008a8f8.png)
 
-**The block is not signed off under the present limits.** Release 1.4 (release run at 13df902, see Releases) is
-the last database that ended `SIGNOFF PASS`, and its figures are below. The locked limits now plan 33,000 cells,
-so sign-off's size check holds the synthesized netlist to 49,500 cells, and release 1.4's netlist has 49,711
-(sign-off's count). The release run of a047abc rebuilt release 1.4's database from an empty build folder, applied
-ECO 1 and judged both: every check passed on both except the lock, and with the present lock in place the size
-check fails both (run record "Release run of a047abc: release 1.4 and ECO 1"). Release 1.5, the ECO 1 database,
-is therefore not released.
+**Release 2.0 signs off: `SIGNOFF PASS`, with `--release`.** Its database is that of the release run of 008a8f8,
+begun in a clean clone with an empty build folder, continued at 09446f6 from the ECO stage (whose script alone
+had changed), and judged at 571cac6, whose sole change is the record, where make rebuilt nothing (run record
+"Release 2.0: layout of the repaired RTL", Release run of 008a8f8). A release run of one commit from an empty
+build folder to the verdict has not been made since. The figures below are that database's.
 
 The RTL since 8102f7b holds ECO 1's changes and four repairs: a frame that ends before its PHR is accepted, a
 bad PHR among them, leaves the payload counters, TIMING_STEPS and NCO_FREQ as its PHR left them, from the status
 renewal that carries the frame end on, while the fetch still reads ahead into the payload during the PHR decode;
 the payload timing threshold defaults to 4; the window rotation uses an unsigned lane index; and after a short
 core reset the status and configuration handshakes wait for the AHB side. Synthesis maps the combiner for area
-and the other units for delay, and the netlist has 44,046 logic cells (sign-off's count at 8ee4ea5's synthesis of
-0a137ab's RTL), well within the limit. Its layout, release 2.0, has not got past global route, so it has no routed database yet: the release
-run of 92c01d8 stopped on two gcells one track over capacity in the crossbar box after its repairs, whose setup
-repair had ended at -1.040 ns (Status). At 40 ppm a single path 0.1 to 0.3 sample past a CIR tap still puts the payload window in
-the fade of opposite-sign bursts, with RS corrections on clean frames, and no mend is in the RTL (Status). Two
-aims outside sign-off are not met and stand in signoff/pending: the core_clk skew between registers that exchange
-data (0.995 ns against about 0.3 ns) and equal byte streams from the sky130 reference at its own 85 MHz (4 of 17
-cases); the trace check misses three runs of one frame outside LANES = 4 at 120 MHz. All are explained under
-Status.
+and the other units for delay, and the netlist has 44,046 logic cells (sign-off's count), within the locked
+limit of 49,500. The ECO stage gives each register on a port path that the clock tree leaves more than 0.35 ns
+ahead of its clock's mean a string of clock buffers of its own, on the routed database's extraction. At 40 ppm a
+single path 0.1 to 0.3 sample past a CIR tap still puts the payload window in the fade of opposite-sign bursts,
+with RS corrections on clean frames, and no mend is in the RTL (Status). Two aims outside sign-off are not met
+and stand in signoff/pending: the core_clk skew between registers that exchange data (0.779 ns against about
+0.3 ns) and equal byte streams from the sky130 reference at its own 85 MHz (4 of 17 cases); the trace check
+misses three runs of one frame outside LANES = 4 at 120 MHz. All are explained under Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 13df902 |
+| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 571cac6 |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
-| coverage of lines and branches | 90% | 99.69% of lines, 99.14% of branches | sign-off coverage, same run |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | sign-off mutants, same run |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 17 cases, 6 configurations, pass; every RS block's bytes within 294 of the interface's 297 cycles | trace check, 13df902 |
-| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 49,711 on release 1.4 (not met, pending); 44,046 at the present RTL | sign-off size, a047abc with the present lock and 8ee4ea5 |
-| sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 44,055 IHP against 50,501 sky130 logic cells | reference check at the bench's clocks and cell counts, 8ee4ea5's synthesis of 0a137ab; at 85 MHz, 651ddff |
-| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 69.5% after routing | sign-off, 13df902 |
-| detailed route violations | 0 | 0 (route and the three ECO passes) | 13df902 |
-| setup, slow corner, func | no negative slack | +0.1032 ns | sign-off, 13df902 |
-| hold, every mode and corner | no negative slack | +0.0876 ns (shift, fast); func +0.0937 ns (fast) | sign-off, 13df902 |
-| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, 13df902 |
-| clock-pin slew at typ | 150 ps | 65.2 ps | sign-off clocks, 13df902 |
-| port skew | 0.5 ns core_clk, 0.6 ns hclk (func); 1.2 ns (shift) | core_clk 0.290 ns, hclk 0.197 ns, smp_clk 0.155 ns (func); 0.671 ns (shift) | sign-off clocks, 13df902 |
-| static IR drop per rail | 3% | 0.183% (2.19 mV) | sign-off ir, 13df902 |
-| LVS | clean | passed (11 of 11) | sign-off lvs, 13df902 |
-| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 13df902 |
-| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, 13df902 |
-| floorplan and scan targets on the routed database | all pass | 29,199 passed, 0 failed | check-floorplan, 13df902 |
-| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 3.40 ns mean, 1.16 ns spread at the slow corner; between registers that exchange data 0.995 ns worst on core_clk (0.516 ns at the 99th percentile, not met, pending), 0.201 ns on hclk, 0.163 ns on smp_clk | clock-report, 13df902 |
-| power at the bench's workload | reported | 57.9 mW | sign-off power, 13df902 |
-| unknowns after reset (four-state) | none on a control output | pass | fourstate, 13df902 |
-| hand-off views read back | setup and hold equal to sign-off's | 12 of 12 equal | views-check, 13df902 |
-| antenna rules with diodes counted where they join | no marker | 0 of 31 rules | antenna-strict, 13df902 |
+| coverage of lines and branches | 90% | 99.57% of lines, 99.20% of branches | sign-off coverage, same run |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | sign-off mutants, same run |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 84 of 87 runs (smp_reset's frame 4 in three configurations, pending); every RS block's bytes within 296 of the interface's 297 cycles | trace check, 571cac6 |
+| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 44,046 | sign-off size, 571cac6 |
+| sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 44,055 IHP against 50,501 sky130 logic cells | reference check at the bench's clocks and cell counts, 8ee4ea5's synthesis, which release 2.0's equals; at 85 MHz, 651ddff |
+| outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 68.0% after routing | sign-off, 571cac6 |
+| detailed route violations | 0 | 0 (route and the three ECO passes) | release run of 008a8f8 and 09446f6 |
+| setup, slow corner, func | no negative slack | +0.158 ns | sign-off, 571cac6 |
+| hold, every mode and corner | no negative slack | +0.034 ns (func and shift, fast) | sign-off, 571cac6 |
+| slew and capacitance | Liberty and SDC limits | met | sign-off electrical, 571cac6 |
+| clock-pin slew at typ | 150 ps | 96.9 ps | sign-off clocks, 571cac6 |
+| port skew | 0.5 ns core_clk and smp_clk, 0.6 ns hclk (func); 1.2 ns (shift) | core_clk 0.279 ns, hclk 0.123 ns, smp_clk 0.282 ns (func); 0.701 ns (shift) | sign-off clocks, 571cac6 |
+| static IR drop per rail | 3% | 0.356% (4.27 mV) | sign-off ir, 571cac6 |
+| LVS | clean | passed (11 of 11) | sign-off lvs, 571cac6 |
+| DRC | clean | passed (590 rules; the extra rules left out as at a release, density not checked) | sign-off drc, 571cac6 |
+| scan shift through the eight chains | all pass | 8 of 8 on the ECO database | scan-sim, 571cac6 |
+| floorplan and scan targets on the routed database | all pass | 29,460 passed, 0 failed | check-floorplan, 571cac6 |
+| clock trees: insertion delay and skew | reported; about 0.3 ns between registers that exchange data | core_clk 2.99 ns mean, 1.22 ns spread at the slow corner; between registers that exchange data 0.779 ns worst on core_clk (0.536 ns at the 99th percentile, not met, pending), 0.155 ns on hclk, 0.340 ns on smp_clk | clock-report, 571cac6 |
+| power at the bench's workload | reported | 57.0 mW | sign-off power, 571cac6 |
+| unknowns after reset (four-state) | none on a control output | pass | fourstate, 571cac6 |
+| hand-off views read back | setup and hold equal to sign-off's | not built for release 2.0; 12 of 12 equal on release 1.4 | views-check, 13df902 |
+| antenna rules with diodes counted where they join | no marker | 0 of 31 rules | antenna-strict, 571cac6 |
 
-"13df902" names the release run, which began with an empty build folder. The reference checks ran at 13df902
-beside it, in another build folder. runs/README.rst lists every run and its record.
+"571cac6" names the sign-off run and the own checks of release 2.0's release run (Releases). runs/README.rst lists
+every run and its record.
 
 ## Releases
 
 Each release is named by the commit of its release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout
-of that commit, and by the commit that recorded the run. Tags are not part of the delivered repository.
+of that commit, and by the commit that recorded the run; release 2.0's run went through three commits (Status).
+Tags are not part of the delivered repository.
 
 | release | release run at | recorded at | database | verdict | record |
 |---|---|---|---|---|---|
@@ -77,7 +75,7 @@ of that commit, and by the commit that recorded the run. Tags are not part of th
 | 1.3 | a3a80de | d15dd34 | release 1.2's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.3" |
 | 1.4 | 13df902 | 5acb0db | release 1.3's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.4" |
 | 1.5 | a047abc | c8a2408 | release 1.4's with ECO 1 | SIGNOFF FAIL on both configurations, the lock alone; under the present lock the size check fails too; not released | run record "Release run of a047abc: release 1.4 and ECO 1" |
-| 2.0 | not yet | | layout of the repaired RTL | runs of 29d9242 and 9daa36d stopped at global route on setup, of ca1471d after the clock tree, the release run of 92c01d8 at global route on two gcells over capacity; a run of 8ee4ea5 passed global route at -0.695 ns, its detailed route not judged | run record "Release 2.0: first layout of the repaired RTL, stopped at global route" |
+| 2.0 | 008a8f8 from an empty build folder, 09446f6 from the ECO stage, 571cac6 for the verdict | RECORDED | ECO database of 7acf7f2's route (RTL 0a137ab, synthesis 8ee4ea5), with one port register's clock string | SIGNOFF PASS | run record "Release 2.0: layout of the repaired RTL" |
 
 ## Status
 
@@ -89,55 +87,50 @@ Closed: the specification, interface and design review (DR-1 to DR-26); the refe
 bench cases; the whole RTL with LANES = 4; the self-checking testbench; the per-symbol trace check at four and six
 lanes and with the sky130 ring; constraints for the func and shift modes; the flow from synthesis to GDS with a
 three-pass ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views
-with their read-back and the integration notes (Integration notes); `make signoff` from an empty build folder; the
+with their read-back and the integration notes (Integration notes) for release 1.4; `make signoff` from an empty
+build folder; the
 CIR span rules of the interface with their bench frames; the byte latency monitor; the antenna rules with a diode
 counted only where it joins the gate, and each pin's own wiring in the abstract; ECO 1 (saturated finger weights,
 zero references on a negative P(0)) and its release run, and its changes in the RTL; the four RTL repairs with a
 test each that failed before and passes after (Verification: Frames with a bad PHR, including the status
 renewal that carries the frame end, Frames ended before the PHR is accepted, Payload timing at 40 ppm, and the own checks fetch-fourstate and cdc-reset), except the payload timing
-loop's case of a path between two samples; the synthesized netlist within the locked cell limit.
+loop's case of a path between two samples; the synthesized netlist within the locked cell limit; release 2.0, the
+layout of the repaired RTL, signed off with port skew within its limits (the ECO stage's clock strings for
+registers on port paths) and the record renewed from its database.
 
 Open, each with its figure and cause in signoff/pending or below:
 
-* Release 2.0, the layout of the RTL since 8102f7b, has not been routed. Three runs of this stop each met a
-  different path at the head of the setup list after small RTL changes elsewhere (frame control's counters at
-  651ddff, the carrier NCO's frequency sum at 9daa36d, the window address at ca1471d), and the netlist's count
-  moved by several hundred cells with them. The cause was ABC's single mapping of the flat netlist, which
-  recovered area on every path up to the depth of the deepest one, so sums outside it became ripple chains
-  (92c01d8 maps the combiner for area and the rest for delay). With cf0f203's dead-zone sign and counters, the
-  tree stage of that netlist read -0.323 ns. The release run of 92c01d8 routed globally without overflow in 3.5
-  minutes, but its long-wire repair added 2,794 buffers, its setup repair began at -2.949 ns on the window
-  address registers and ended at -1.040 ns on a combiner lane's product, and the whole route after the repairs
-  left two gcells one track over capacity in the crossbar box (GRT-0116), which stops the stage. 0a137ab takes the
-  issue off the address registers' load: its global route (build folder dev29) ended without overflow but
-  stopped on setup at -1.644 ns, led by the carrier's rotation sum, the crossbar select and the finger
-  projection. Those sums were carry chains because synth's own generic ABC pass rewrote the prefix adders.
-  8ee4ea5 leaves it out, and the same RTL then read -0.020 ns at placement, -0.072 ns after the tree and
-  -0.695 ns at global route, within the flow's limit of -0.85 ns, with no overflow and 44,046 logic cells. That
-  is the first layout of the repaired RTL past global route. Its detailed route, the ECO stage and sign-off have
-  not been run to the end, and a release run of the present commit is the next step (run record "Release 2.0: first
-  layout of the repaired RTL, stopped at global route", Synthesis mapping).
+* Release 2.0's database comes from one release run that changed commit twice: it began at 008a8f8 in a clean
+  clone with an empty build folder, stopped in the ECO stage's detailed route on congested guides after a hold
+  repair of 150 endpoints (DRT-0352), went on at 09446f6, where make redid the ECO stage alone, and was judged at
+  571cac6, which changes only runs/signoff.csv, since sign-off does not write the record in a release run. No
+  release run of a single commit has gone from an empty build folder to the verdict since a047abc's (run
+  record "Release 2.0: layout of the repaired RTL", Release run of 008a8f8).
+* The hand-off views (GDS, LEF, Liberty, SPEF and SDC per corner) and their read-back were not rebuilt for release
+  2.0, so the integration notes and their pin table still describe release 1.4's views.
 * Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
-  49,500), and no database has signed off under it yet.
-* The trace check matches 84 of its 87 runs at 0a137ab (signoff/pending). smp_reset's frame 4, which checks a
-  good PHR ended by a sample-domain reset before its acceptance, is timed for LANES = 4 at 120 MHz: at LANES = 6
-  (ihp6 and sky130) the PHR is accepted before the abort, and at 93.5 MHz (ihp4_slow) the abort falls at other
-  cycles, and the model predicts the frame only in its window (Verification, Frames ended before the PHR is
-  accepted). For the same reason the reference check at the bench's clocks gives 16 of 17 equal streams at
-  0a137ab: the six-lane sky130 netlist accepts that frame's PHR before the reset's abort. A window that holds at
-  both lane counts is about 6 core cycles wide by the traces, so the frame needs the model to place the abort by
-  lane count before it can serve both.
-* Skew between registers that exchange data on core_clk: up to 0.995 ns against the aim of about 0.3 ns, as the
-  clock report measures it from 7d310b8 (arrival against arrival, clock-gate enables apart; the old 2.54 ns was a
-  gate enable with the derates in). hclk (0.201 ns, from 0.756 ns on release 1.1) and smp_clk (0.163 ns) meet it.
+  49,500); release 2.0's netlist has 44,046.
+* The trace check matches 84 of its 87 runs at 0a137ab and in release 2.0's release run (signoff/pending).
+  smp_reset's frame 4, which checks a good PHR ended by a sample-domain reset before its acceptance, is timed for
+  LANES = 4 at 120 MHz: at LANES = 6 (ihp6 and sky130) the PHR is accepted before the abort, and at 93.5 MHz
+  (ihp4_slow) the abort falls at other cycles, and the model predicts the frame only in its window (Verification,
+  Frames ended before the PHR is accepted). For the same reason the reference check at the bench's clocks gives 16
+  of 17 equal streams at 0a137ab: the six-lane sky130 netlist accepts that frame's PHR before the reset's abort. A
+  window that holds at both lane counts is about 6 core cycles wide by the traces, so the frame needs the model to
+  place the abort by lane count before it can serve both.
+* Skew between registers that exchange data on core_clk: up to 0.779 ns on release 2.0 (0.536 ns at the 99th
+  percentile; clock report, 571cac6) and 0.995 ns on release 1.3, against the aim of about 0.3 ns, as the clock
+  report measures it from 7d310b8 (arrival against arrival, clock-gate enables apart; the old 2.54 ns was a
+  gate enable with the derates in). hclk meets it (0.155 ns on release 2.0, from 0.756 ns on release 1.1), and
+  smp_clk reads 0.340 ns on release 2.0 (0.163 ns on release 1.3).
   Three core_clk trees have missed it (run record "Clock-tree balancing, e9969e5 and 75a842b"). Balancing every
   leaf brought it to 0.410 ns at the tree stage but lost 0.55 ns of setup at global route, and bounding each leaf
   by its launch slack left it where it was: the crossbar select paths and the widest control fan-outs close only
   with the early launch that the tree builder gives them, and the clock estimate before global routing misses the
-  routed clock wires by up to 0.65 ns. On the release database a tree within 0.3 ns would leave 64 to 289 register
+  routed clock wires by up to 0.65 ns. On release 1.3's database a tree within 0.3 ns would leave 64 to 289 register
   endpoints below zero, in four path classes: the crossbar select, the lane multiplier, frame_abort's fan-out and
   the window address (same run record, What a balanced tree would cost). Closing it needs those paths shortened
-  in the RTL after the freeze, and a new route. The item stands in signoff/pending with that figure.
+  in the RTL after the freeze, and a new route. The item stands in signoff/pending with release 2.0's figure.
 * The timing loop's dead zone follows the channel (design review, DR-13), so some two-path channels keep the
   window a sample late. DR-15 and DR-16 are smaller weaknesses of the same loop.
 * The payload threshold's default of 4 (DR-25) makes the window step more often on multipath channels at 0 ppm
@@ -228,10 +221,10 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the whole RTL (Verification lists the constructs), so the four-state simulation of the
   block runs the synthesized netlist, and the RTL's own four-state check covers the window fetch alone.
 
-`make ci` passed at 8ee4ea5 on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
-about 8 minutes: bench 17 of 17, lines 99.57% and branches 99.20%, mutants 28 of 30 and 20 of 20 control). The
-commits after it change documents only. The figures in this README come from the runs named beside them, and the
-present RTL is 0a137ab's.
+`make ci` passed at 571cac6 on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
+about 8 minutes: bench 17 of 17, coverage and mutants passed). The commits after it change documents and the
+pending list only. The figures in this README come from the runs named beside them, and the present RTL is
+0a137ab's.
 
 ## Use
 
