@@ -75,7 +75,7 @@ Tags are not part of the delivered repository.
 | 1.3 | a3a80de | d15dd34 | release 1.2's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.3" |
 | 1.4 | 13df902 | 5acb0db | release 1.3's, rebuilt from an empty build folder | SIGNOFF PASS | run record "Release 1.4" |
 | 1.5 | a047abc | c8a2408 | release 1.4's with ECO 1 | SIGNOFF FAIL on both configurations, the lock alone; under the present lock the size check fails too; not released | run record "Release run of a047abc: release 1.4 and ECO 1" |
-| 2.0 | 008a8f8 from an empty build folder, 09446f6 from the ECO stage, 571cac6 for the verdict | RECORDED | ECO database of 7acf7f2's route (RTL 0a137ab, synthesis 8ee4ea5), with one port register's clock string | SIGNOFF PASS | run record "Release 2.0: layout of the repaired RTL" |
+| 2.0 | 008a8f8 from an empty build folder, 09446f6 from the ECO stage, 571cac6 for the verdict | 603440d | ECO database of 7acf7f2's route (RTL 0a137ab, synthesis 8ee4ea5), with one port register's clock string | SIGNOFF PASS | run record "Release 2.0: layout of the repaired RTL" |
 
 ## Status
 
