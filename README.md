@@ -14,8 +14,8 @@ synthesized as a reference that must give the same byte stream on the same testb
 **Release 2.0 signs off: `SIGNOFF PASS`, with `--release`.** Its database is that of the release run of 008a8f8,
 begun in a clean clone with an empty build folder, continued at 09446f6 from the ECO stage (whose script alone
 had changed), and judged at 571cac6, whose sole change is the record, where make rebuilt nothing (run record
-"Release 2.0: layout of the repaired RTL", Release run of 008a8f8). A release run of one commit from an empty
-build folder to the verdict has not been made since. The figures below are that database's.
+"Release 2.0: layout of the repaired RTL", Release run of 008a8f8). No release run of a single commit has yet
+gone from an empty build folder to this verdict. The figures below are that database's.
 
 The RTL since 8102f7b holds ECO 1's changes and four repairs: a frame that ends before its PHR is accepted, a
 bad PHR among them, leaves the payload counters, TIMING_STEPS and NCO_FREQ as its PHR left them, from the status
