@@ -230,6 +230,7 @@ def select_with_writes(cir, span_pre, writes, peak=None):
 ON_MIN = 64
 ON_PAY_MIN = 16
 ZONE_PHR = 20
+ZONE_PHR_HALF = 12
 ZONE_PAY = 13
 
 
@@ -249,6 +250,18 @@ class TimingReferences:
             self.c_diff_pay = fec.sat((2 * (p[1] - p[3]) + p[0] - p[4]) >> (shift + 1), 10)
         self.phr_valid = self.c_on >= ON_MIN
         self.pay_valid = self.phr_valid and self.c_on_pay >= ON_PAY_MIN
+        # c_diff is taken at half weight where the taps around finger 0 look like one path off the sample
+        # grid; a strong neighbour of another path keeps the full weight
+        self.phr_half = 4 * abs(self.c_diff) < 3 * self.c_on
+        self.pay_half = 4 * abs(self.c_diff_pay) < self.c_on_pay
+        self.pay_half_stepped = 4 * abs(self.c_diff_pay) < 3 * self.c_on_pay
+
+    def rule(self, phr, stepped):
+        """(c_on, c_diff, dead zone, half weight) of a symbol; stepped tells whether the frame has stepped."""
+        if phr:
+            return self.c_on, self.c_diff, ZONE_PHR_HALF if self.phr_half else ZONE_PHR, self.phr_half
+        half = self.pay_half or (stepped and self.pay_half_stepped)
+        return self.c_on_pay, self.c_diff_pay, ZONE_PAY, half
 
 
 def cir_references(cir, fingers):
@@ -273,14 +286,14 @@ def cir_references(cir, fingers):
     return TimingReferences(projections, shift)
 
 
-def timing_error(early, late, ontime, c_on, c_diff, shift, zone):
-    """Sign of the CIR-referenced early-late error outside a dead zone of zone/16 q c_on."""
+def timing_error(early, late, ontime, c_on, c_diff, shift, zone, half=False):
+    """Sign of the CIR-referenced early-late error outside a dead zone of zone/16 q c_on, in sixteenths."""
     on = [fec.sat(x >> shift, 10) for x in ontime]
     delta = [fec.sat((e - l) >> shift, 10) for e, l in zip(early, late)]
     projected = delta[0] * on[0] + delta[1] * on[1]
     power = on[0] * on[0] + on[1] * on[1]
-    error = projected * c_on - power * c_diff
-    limit = (zone * power * c_on) >> 4
+    error = 16 * projected * c_on - (8 if half else 16) * power * c_diff
+    limit = zone * power * c_on
     if error > limit:
         return 1
     if error < -limit:
@@ -433,15 +446,15 @@ class Receiver:
                 theta = (theta + (freq << int(math.log2(nsym))) + (error << gains.kp_shift)) & MASK32
                 freq = (freq + (error << gains.ki_shift)) & MASK32
 
-                # a symbol right after a step was combined at the old offset, so it is left out
-                if ncpb == tx.PHR_NCPB:
+                phr = ncpb == tx.PHR_NCPB
+                if phr:
                     usable = references.phr_valid
-                    te = timing_error(early, late, ontime, references.c_on, references.c_diff, gains.pd_shift,
-                                      ZONE_PHR)
                 else:
                     usable = references.pay_valid and signs[0] == signs[1]
-                    te = timing_error(early, late, ontime, references.c_on_pay, references.c_diff_pay,
-                                      gains.pd_shift, ZONE_PAY)
+                c_on, c_diff, zone, half = references.rule(phr, any(steps))
+                te = timing_error(early, late, ontime, c_on, c_diff, gains.pd_shift, zone, half)
+
+                # a symbol right after a step was combined at the old offset, so it is left out
                 if not usable or (steps and steps[-1]):
                     te = 0
                 accumulator = fec.wrap_signed(accumulator + te, 32)

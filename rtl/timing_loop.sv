@@ -111,7 +111,8 @@ module timing_loop
   assign take = met_valid & met_ready;
 
   // CIR references; they hold from fingers_valid to the end of the frame, because a selection starts only
-  // between frames. The dead zone factors 20 c_on and 13 c_on_pay are taken in the cycle after frame_start.
+  // between frames. The dead zone factors (20 or 12 c_on, 13 c_on_pay) and the weights of c_diff are taken in
+  // the cycle after frame_start.
   logic        phr_ref_valid;
   logic        pay_ref_valid;
   logic        zone_load;
@@ -125,6 +126,30 @@ module timing_loop
   assign pay_ref_valid = c_on[6] & ($signed(c_on_pay) >= 10'sd16);
   assign phr_on = 12'(c_on);
   assign pay_on = 14'($signed(c_on_pay));
+
+  // c_diff at half weight where the taps around finger 0 look like one path off the sample grid:
+  // 4 |c_diff| < 3 c_on in the PHR, 4 |c_diff_pay| < c_on_pay in the payload, and < 3 c_on_pay once the
+  // frame has stepped
+  logic [9:0]  phr_diff_size;
+  logic [9:0]  pay_diff_size;
+  logic [11:0] phr_diff_4;
+  logic [11:0] pay_diff_4;
+  logic [11:0] phr_on_3;
+  logic [11:0] pay_on_1;
+  logic [11:0] pay_on_3;
+  logic        phr_half_next;
+  logic        phr_half;
+  logic        pay_half;
+  logic        pay_half_stepped;
+
+  assign phr_diff_size = c_diff[9] ? 10'(-c_diff) : c_diff;
+  assign pay_diff_size = c_diff_pay[9] ? 10'(-c_diff_pay) : c_diff_pay;
+  assign phr_diff_4 = {phr_diff_size, 2'b00};
+  assign pay_diff_4 = {pay_diff_size, 2'b00};
+  assign phr_on_3 = (phr_on << 1) + phr_on;
+  assign pay_on_1 = c_on_pay[9] ? '0 : 12'(c_on_pay);
+  assign pay_on_3 = (pay_on_1 << 1) + pay_on_1;
+  assign phr_half_next = phr_diff_4 < phr_on_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -142,11 +167,17 @@ module timing_loop
 
   always_ff @(posedge zone_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      phr_ref_zone <= '0;
-      pay_ref_zone <= '0;
+      phr_ref_zone     <= '0;
+      pay_ref_zone     <= '0;
+      phr_half         <= 1'b0;
+      pay_half         <= 1'b0;
+      pay_half_stepped <= 1'b0;
     end else begin
-      phr_ref_zone <= (phr_on << 4) + (phr_on << 2);
-      pay_ref_zone <= (pay_on << 3) + (pay_on << 2) + pay_on;
+      phr_ref_zone     <= phr_half_next ? (phr_on << 3) + (phr_on << 2) : (phr_on << 4) + (phr_on << 2);
+      pay_ref_zone     <= (pay_on << 3) + (pay_on << 2) + pay_on;
+      phr_half         <= phr_half_next;
+      pay_half         <= pay_diff_4 < pay_on_1;
+      pay_half_stepped <= pay_diff_4 < pay_on_3;
     end
   end
 
@@ -287,11 +318,12 @@ module timing_loop
       power <= dot[18:0];
   end
 
-  // one multiply-accumulate for the error terms: -16 q cd in stage 1, + 16 p c in stage 2 gives 16 err in
-  // carry-save form, stage 3 resolves it and forms q times the zone factor, 20 c_on or 13 c_on_pay, and stage
-  // 4 sets 16 err against that dead zone. Factor and Booth digits are registered one stage ahead. The top
-  // digit of the 14-bit coefficient has no row above it for its +1: it enters as the addend in stage 1, and it
-  // is zero in stages 2 and 3, whose coefficients are not negative whenever the references are valid.
+  // one multiply-accumulate for the error terms: -16 q cd (-8 q cd at half weight) in stage 1, + 16 p c in
+  // stage 2 gives 16 err in carry-save form, stage 3 resolves it and forms q times the zone factor, 20 or 12
+  // c_on or 13 c_on_pay, and stage 4 sets 16 err against that dead zone. Factor and Booth digits are registered
+  // one stage ahead. The top digit of the 14-bit coefficient has no row above it for its +1: it enters as the
+  // addend in stage 1, and it is zero in stages 2 and 3, whose coefficients are not negative whenever the
+  // references are valid.
   logic [20:0]      mac_factor;
   logic [20:0]      mac_digits;
   logic [13:0]      coef_next;
@@ -312,11 +344,17 @@ module timing_loop
   logic [33:0]      acc;
   logic             acc_gclk;
 
+  logic       frame_stepped;
+  logic       half_weight;
+  logic [9:0] diff_ref;
+
   assign coef_phr = (start & raw_phr) | (stage[1] & stage_phr[1]) | (stage[2] & stage_phr[2]);
+  assign half_weight = raw_phr ? phr_half : (pay_half | (pay_half_stepped & frame_stepped));
+  assign diff_ref = raw_phr ? c_diff : c_diff_pay;
 
   always_comb begin
     if (start)
-      coef_next = {coef_phr ? c_diff : c_diff_pay, 4'd0};
+      coef_next = half_weight ? {diff_ref[9], diff_ref, 3'd0} : {diff_ref, 4'd0};
     else if (stage[1])
       coef_next = coef_phr ? {3'd0, c_on, 4'd0} : {c_on_pay, 4'd0};
     else
@@ -514,21 +552,23 @@ module timing_loop
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_seen   <= 1'b0;
-      te_seen    <= 1'b0;
-      stepped    <= 1'b0;
-      last_phr   <= 1'b1;
-      te_valid   <= 1'b0;
-      step_early <= 1'b0;
-      step_late  <= 1'b0;
+      dec_seen      <= 1'b0;
+      te_seen       <= 1'b0;
+      stepped       <= 1'b0;
+      last_phr      <= 1'b1;
+      te_valid      <= 1'b0;
+      step_early    <= 1'b0;
+      step_late     <= 1'b0;
+      frame_stepped <= 1'b0;
     end else if (clear) begin
-      dec_seen   <= 1'b0;
-      te_seen    <= 1'b0;
-      stepped    <= 1'b0;
-      last_phr   <= 1'b1;
-      te_valid   <= 1'b0;
-      step_early <= 1'b0;
-      step_late  <= 1'b0;
+      dec_seen      <= 1'b0;
+      te_seen       <= 1'b0;
+      stepped       <= 1'b0;
+      last_phr      <= 1'b1;
+      te_valid      <= 1'b0;
+      step_early    <= 1'b0;
+      step_late     <= 1'b0;
+      frame_stepped <= 1'b0;
     end else begin
       te_valid   <= decide;
       step_early <= decide & over;
@@ -537,6 +577,8 @@ module timing_loop
         stepped  <= over | under;
         last_phr <= dec_phr;
       end
+      if (decide & (over | under))
+        frame_stepped <= 1'b1;
       if (decide)
         dec_seen <= 1'b0;
       else if (dec_valid)

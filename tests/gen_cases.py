@@ -430,28 +430,28 @@ def arm_row_bit_matters(builder, built):
 # bit of that sum moves the edge by a small step and shows only where err lies that close to lim. The frame
 # with a weak path keeps the timing at the edge: the generator counts the usable symbols whose err is not
 # negative and lies within EDGE_MARGIN of lim, and moves the positive edge up and down by EDGE_MARGIN, which
-# must change the outcome both ways.
-EDGE_MARGIN = 64
+# must change the outcome both ways. Both are in sixteenths, as the sum is.
+EDGE_MARGIN = 1024
 EDGE_SYMBOLS = 8
 
 
-def error_above_limit(early, late, ontime, c_on, c_diff, shift, zone):
-    """err and err - lim of one candidate, by the plan's rules."""
+def error_above_limit(early, late, ontime, c_on, c_diff, shift, zone, half=False):
+    """16 err and 16 err - Z q c of one candidate, by the plan's rules."""
     on = [fec.sat(x >> shift, 10) for x in ontime]
     delta = [fec.sat((e - l) >> shift, 10) for e, l in zip(early, late)]
     power = on[0] * on[0] + on[1] * on[1]
-    error = (delta[0] * on[0] + delta[1] * on[1]) * c_on - power * c_diff
-    return error, error - ((zone * power * c_on) >> 4)
+    error = 16 * (delta[0] * on[0] + delta[1] * on[1]) * c_on - (8 if half else 16) * power * c_diff
+    return error, error - zone * power * c_on
 
 
 def positive_edge_moved(move):
     """The model's timing error with the edge for err >= 0 at lim + move."""
     plain = rx.timing_error
 
-    def timing_error(early, late, ontime, c_on, c_diff, shift, zone):
-        error, above = error_above_limit(early, late, ontime, c_on, c_diff, shift, zone)
+    def timing_error(early, late, ontime, c_on, c_diff, shift, zone, half=False):
+        error, above = error_above_limit(early, late, ontime, c_on, c_diff, shift, zone, half)
         if error < 0:
-            return plain(early, late, ontime, c_on, c_diff, shift, zone)
+            return plain(early, late, ontime, c_on, c_diff, shift, zone, half)
         return 1 if above > move else 0
     return timing_error
 
@@ -462,21 +462,23 @@ def near_positive_edge(builder, built):
     scrambler = tx.Scrambler(builder.config.scr_seed)
     near = 0
     stepped = False
+    frame_stepped = False
     for symbol in result.symbols:
         _, signs = scrambler.symbol(tx.segment_shape(symbol.k)[1])
         early, late, ontime = (symbol.e1, symbol.l1, symbol.o1) if symbol.position else (symbol.e0, symbol.l0,
                                                                                          symbol.o0)
         if symbol.phr:
             usable = references.phr_valid
-            error, above = error_above_limit(early, late, ontime, references.c_on, references.c_diff,
-                                             builder.config.phr.pd_shift, rx.ZONE_PHR)
+            shift = builder.config.phr.pd_shift
         else:
             usable = references.pay_valid and signs[0] == signs[1]
-            error, above = error_above_limit(early, late, ontime, references.c_on_pay, references.c_diff_pay,
-                                             builder.config.pay.pd_shift, rx.ZONE_PAY)
+            shift = builder.config.pay.pd_shift
+        c_on, c_diff, zone, half = references.rule(symbol.phr, frame_stepped)
+        error, above = error_above_limit(early, late, ontime, c_on, c_diff, shift, zone, half)
         if usable and not stepped and error >= 0 and abs(above) <= EDGE_MARGIN:
             near += 1
         stepped = symbol.step != 0
+        frame_stepped = frame_stepped or stepped
     if near < EDGE_SYMBOLS:
         return f"{near} usable symbols within {EDGE_MARGIN} of the positive edge"
     for move in (EDGE_MARGIN, -EDGE_MARGIN):

@@ -618,7 +618,8 @@ def test_stale_symbol_and_segment_change_clear_the_error():
     frame, result = frame_through(late_paths, paths, length=20)
     steps = [s.k for s in result.symbols if s.step]
     assert steps and steps[0] < tx.PHR_SYMBOLS
-    assert [s.step for s in result.symbols if s.step] == [1]
+    moves = [s.step for s in result.symbols if s.step]
+    assert moves[0] == 1 and sum(moves) == 1
     for s in result.symbols[1:]:
         if result.symbols[s.k - 1].step:
             assert s.te == 0
