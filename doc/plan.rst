@@ -306,22 +306,44 @@ Timing loop
 -----------
 
 The timing error of symbol k is formed from the arms of its decided candidate. S is the PD_SHIFT of the symbol's
-segment, and (c, cd, Z) is (c_on, c_diff, 20) in the PHR and (c_on_pay, c_diff_pay, 13) in the payload.
+segment, and (c, cd) is (c_on, c_diff) in the PHR and (c_on_pay, c_diff_pay) in the payload.
 
 * ``o = sat_10(O >>> S)`` and ``delta = sat_10((E - L) >>> S)``, each component.
 * ``p = delta_I o_I + delta_Q o_Q`` (21 bits) and ``q = o_I^2 + o_Q^2`` (19 bits, unsigned).
-* ``err = p c - q cd`` (30 bits) and the dead zone ``lim = (Z q c) >> 4`` (28 bits, unsigned).
-* te is +1 when err > lim, -1 when err < -lim, and 0 otherwise.
+* ``e = 16 p c - w q cd`` and the dead zone ``lim = Z q c``, both in sixteenths of the error, where the weight w
+  of cd is 16 (full) or 8 (half) and Z is the zone factor.
+* te is +1 when e > lim, -1 when e < -lim, and 0 otherwise.
 
 te is forced to 0 when the segment's references are not valid, for a payload symbol whose two chips have opposite
 signs, and for the symbol after a step, which was combined at the old offset.
 
-err is zero when finger 0 keeps the timing at which the CIR was taken, not merely when it sits on the sample grid,
-so a single path between two samples does not bias it. On a single path the dead zone is about half a sample wide,
-so a whole-sample step lands inside it and is not undone. Its width follows the channel, and on some two-path
-channels it is much wider or narrower (design review, DR-13). Because te is only a sign, the loop's speed does not
-depend on the signal level. In a payload burst of two chips with opposite signs the on-time arm fades at 0.6 to 0.7
-sample (table below), so those bursts are left out.
+With full weight, e is zero when finger 0 keeps the timing at which the CIR was taken, not merely when it sits on
+the sample grid, so a single path between two samples does not bias it. On a single path the dead zone is then
+about half a sample wide, so a whole-sample step lands inside it and is not undone. Its width follows the channel,
+and on some two-path channels it is much wider or narrower (design review, DR-13). Because te is only a sign, the
+loop's speed does not depend on the signal level. In a payload burst of two chips with opposite signs the on-time
+arm fades from about 0.4 sample on (table below), so those bursts are left out.
+
+The opposite-sign bursts fade first on the side towards which the path lies from its nearest tap. Half weight
+moves the zone's centre away from that side, by an amount that grows with the path's distance from the tap. It is
+used only where the taps beside finger 0 look like one path off the grid, which a bound on cd against c tells. A
+strong neighbouring path, such as a bounce one sample late at 0.95 and 180 degrees (cd/c of 0.95 in the PHR and
+1.8 in the payload), keeps the full weight. The weights and zone factors are fixed per frame from the references:
+
+=======  =================================================  ======  ===============
+segment  condition                                          w       Z
+=======  =================================================  ======  ===============
+PHR      4 abs(c_diff) < 3 c_on                             8       12
+PHR      otherwise                                          16      20
+payload  4 abs(c_diff_pay) < c_on_pay                       8       13
+payload  4 abs(c_diff_pay) < 3 c_on_pay, after a step in    8       13
+         the frame (PHR or payload)
+payload  otherwise                                          16      13
+=======  =================================================  ======  ===============
+
+The PHR's narrower zone makes it step within its 0.43 sample of drift at 40 ppm for a path 0.2 to 0.4 sample
+past a tap, so the payload starts on the safe side. The payload's wider bound waits for a step because on
+multipath channels at 0 ppm, where no step is due, the shifted zone would add steps and lose frames.
 
 A 25-bit accumulator adds te. It is cleared at the start of the PHR, at the start of the payload and after each
 step. te_k is added before the comparison, so step_k follows from the sum that includes te_k. When the sum
@@ -332,7 +354,9 @@ symbol k+2 on, and combining symbol k+2 waits for the decision of symbol k. In t
 waits for it too. A payload window has room to spare, so the fetch reads symbol k+2's window
 one sample early with the offset of symbol k+1, and the step of symbol k moves the crossbar's index instead. The
 ring reads then never wait for a decision. To keep the lanes' wait short, the terms of te are formed for each
-candidate as its arms arrive, and the decision only selects one.
+candidate as its arms arrive, and the decision only selects one. The flag of a step in the frame is set in the
+cycle after the decision, so it is in place for the terms of the symbol after next, and the next symbol's te is
+dropped anyway.
 
 The defaults (4 in the PHR and 4 in the payload) are set for a sample-clock offset of 40 ppm, at which the timing
 drifts 0.0205 sample a PHR symbol and 0.00256 sample a payload symbol. In the PHR every symbol gives te, so a step
@@ -342,45 +366,33 @@ In the payload only the same-sign bursts give te, about every second symbol, so 
 windows. With T = 4 that is 0.028 sample.
 
 The payload window must step before the on-time value of an opposite-sign burst, ``2 g(t) - g(t - 1) - g(t + 1)``
-for a chip pulse g and a timing error of t samples, passes zero. After the step the error is t - 1, which must lie
-inside the zone on the other side, so the step must not come before 1 less the zone's edge either. On a single path
-at 40 ppm (run record "Payload timing loop at 40 ppm"), in samples:
+summed over the fingers for a chip pulse g and a timing error of t samples, passes zero. After the step the error
+is t - 1, which must lie inside the zone and ahead of the fade on the other side. For the IEEE 802.15.4
+reference pulse (root raised cosine, roll-off 0.5) and a single path at +40 ppm (run record "Payload timing loop
+at 40 ppm", Half weight for one path off the grid), in samples, with -40 ppm mirroring the path's position:
 
-========================================  ==========  ==========  ================  ===========  =============
-chip pulse                                zone edge   fade        step, expected    margin       step, model
-========================================  ==========  ==========  ================  ===========  =============
-raised cosine, roll-off 0.5               0.525       0.671       0.553             0.118        0.52 to 0.56
-root raised cosine, roll-off 0.5          0.525       0.615       0.553             0.062        0.53 to 0.59
-triangle two samples wide                 0.585       0.667       0.613             0.054        0.57 to 0.64
-Gaussian, one chip at half maximum        0.560       0.625       0.588             0.037        0.56 to 0.63
-========================================  ==========  ==========  ================  ===========  =============
+=============  =======  =====================  =============  ==============  ==============
+path past a    fade     payload zone edge,     PHR step at    latest error    margin
+tap                     before / after a step                 in the payload
+=============  =======  =====================  =============  ==============  ==============
+0              0.596    0.535 / 0.535          none           0.561           0.037
+0.1            0.512    0.465 / 0.465          none           0.506           0.008
+0.2            0.442    0.445 / 0.395          0.374          0.431           0.011
+0.3            0.408    0.395 / 0.325          0.251          0.356           0.048
+0.4            0.578    0.355 / 0.255          0.329          0.293           0.275
+0.5            0.964    0.315 / 0.315          none           0.500           0.466
+0.6            0.934    0.605 / 0.785          none           0.839           0.095
+0.7            0.860    0.615 / 0.735          none           0.781           0.079
+0.8            0.774    0.665 / 0.675          none           0.708           0.067
+0.9            0.686    0.615 / 0.615          none           0.649           0.035
+=============  =======  =====================  =============  ==============  ==============
 
-The zone edge is the error at which half of the same-sign bursts give te (noiseless), the fade is where the on-time
-value above passes zero, the expected step is the edge plus 0.028, and the margin is the fade less the expected
-step. The model's steps spread by up to 0.07 sample with the pattern of same-sign bursts and the carrier phase, so
-the latest step of the Gaussian pulse reaches its fade. A lower threshold steps earlier, but on channels whose zone
-is narrower than a sample (design review, DR-13) it makes a step and its return more likely.
-
-The table holds for a path on a CIR tap. When the path lies between two samples the fade on the side towards
-which it lies moves in further than the zone's edge, and the PHR, whose edge lies beyond its 0.43 sample of drift
-at 40 ppm for a path up to 0.2 past a tap, hands the payload over without a step. With the root raised
-cosine the margin is then negative for a path 0.1 to 0.3 sample past a tap (0.7 to 0.9 at -40 ppm), and such
-frames need RS corrections (run record "Payload timing loop at 40 ppm", Paths between two samples):
-
-==================  ==========================  ==========================  ==========================
-path past a tap     zone edge                   fade                        margin
-==================  ==========================  ==========================  ==========================
-0                   0.535                       0.596                       0.033
-0.1                 0.495                       0.509                       -0.014
-0.2                 0.445                       0.438                       -0.035
-0.3                 0.395                       0.403                       -0.020
-0.4                 0.355                       0.565                       0.182
-0.5                 0.315                       none up to 0.86             -
-==================  ==========================  ==========================  ==========================
-
-These figures are for the root raised cosine, open loop at 10 ppm. The other three pulses keep a margin of at
-least 0.036 at every position, and the run record gives their figures. The present rule does not keep the
-reference pulse's window ahead of the fade for these paths.
+The fade is summed over the frame's fingers, the zone edge is the error at which half of the same-sign bursts
+give te (open loop, 10 ppm, noiseless), and the latest error and the margin (fade less the latest error) are the
+worst of eight frames at noise sigma 0.3. The raised cosine, triangular and Gaussian pulses keep a margin of at
+least 0.011 at every position, and where the PHR steps it does so at 0.25 to 0.42 sample. With full weight alone
+the margin was -0.035 to -0.014 for a path 0.1 to 0.3 past a tap. A lower threshold steps earlier, but on
+channels whose zone is narrower than a sample (design review, DR-13) it makes a step and its return more likely.
 
 Symbol metrics and Viterbi decoder
 ----------------------------------
