@@ -192,24 +192,11 @@ error at which the on-time value of an opposite-sign burst, summed over the fram
 weights, passes zero. For a single finger on a tap this is the plan's ``2 g(t) - g(t - 1) - g(t + 1)``. The
 timing error of a symbol is the sample-clock drift at its first chip less its timing offset.
 
-With the present timing loop no seed meets the first of these frames, so idle_long is not rewritten and its
-files hold only the frames before them. The generator writes every other case and exits with an error. Each frame,
-built on its ten seeds after idle_long's first five frames with the generator of d9cb6e4, failed on every seed:
-
-=====================  ================  ============  ===========================================
-path past a tap, ppm   fade, samples     RS corrected  payload symbols past the fade, first one
-=====================  ================  ============  ===========================================
-0.2, +40               0.441 to 0.445    4 or 5        45 to 64, from symbol 4 to 6
-0.3, +40               0.404 to 0.409    0 to 2        6 to 20, from symbol 380 to 382
-0.8, -40               -0.445 to -0.441  3 to 7        40 to 52, from symbol 4 to 6
-0.7, -40               -0.410 to -0.403  0 to 2        6 to 20, from symbol 380 to 1162
-=====================  ================  ============  ===========================================
-
-Every frame decoded with status 0. Nine of the 20 frames 0.3 and 0.7 past a tap needed no RS correction, and the
-fade alone failed them. The same frames with the path on a tap were accepted on all ten seeds at both offsets.
-
-For paths 0, 0.1, 0.2 and 0.3 sample past a tap the sum gives fades of 0.597, 0.512, 0.441 and 0.409. On a tap,
-finger 0 alone gives the plan's 0.615.
+The four frames are accepted on their first seeds (2100, 2120, 2140 and 2160), each with four steps and no
+correction. The check was seen to fail: the bench of the RTL before the half-weight rule (be46fb4) on these cases
+fails idle_long on frames 5 to 8, where the first three need 5, 1 and 3 RS corrections and frame 8 ends with
+another NCO_FREQ. For paths 0, 0.1, 0.2 and 0.3 sample past a tap the sum gives fades of 0.596, 0.512, 0.442
+and 0.408. On a tap, finger 0 alone gives the plan's 0.615.
 
 Frames ended before the PHR is accepted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
