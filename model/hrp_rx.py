@@ -253,7 +253,7 @@ class TimingReferences:
         # c_diff is taken at half weight where the taps around finger 0 look like one path off the sample
         # grid; a strong neighbour of another path keeps the full weight
         self.phr_half = 4 * abs(self.c_diff) < 3 * self.c_on
-        self.pay_half = 4 * abs(self.c_diff_pay) < self.c_on_pay
+        self.pay_half = 4 * abs(self.c_diff_pay) < 2 * self.c_on_pay
         self.pay_half_stepped = 4 * abs(self.c_diff_pay) < 3 * self.c_on_pay
 
     def rule(self, phr, stepped):

@@ -128,7 +128,7 @@ module timing_loop
   assign pay_on = 14'($signed(c_on_pay));
 
   // c_diff at half weight where the taps around finger 0 look like one path off the sample grid:
-  // 4 |c_diff| < 3 c_on in the PHR, 4 |c_diff_pay| < c_on_pay in the payload, and < 3 c_on_pay once the
+  // 4 |c_diff| < 3 c_on in the PHR, 4 |c_diff_pay| < 2 c_on_pay in the payload, and < 3 c_on_pay once the
   // frame has stepped
   logic [9:0]  phr_diff_size;
   logic [9:0]  pay_diff_size;
@@ -136,6 +136,7 @@ module timing_loop
   logic [11:0] pay_diff_4;
   logic [11:0] phr_on_3;
   logic [11:0] pay_on_1;
+  logic [11:0] pay_on_2;
   logic [11:0] pay_on_3;
   logic        phr_half_next;
   logic        phr_half;
@@ -148,7 +149,8 @@ module timing_loop
   assign pay_diff_4 = {pay_diff_size, 2'b00};
   assign phr_on_3 = (phr_on << 1) + phr_on;
   assign pay_on_1 = c_on_pay[9] ? '0 : 12'(c_on_pay);
-  assign pay_on_3 = (pay_on_1 << 1) + pay_on_1;
+  assign pay_on_2 = pay_on_1 << 1;
+  assign pay_on_3 = pay_on_2 + pay_on_1;
   assign phr_half_next = phr_diff_4 < phr_on_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,7 +178,7 @@ module timing_loop
       phr_ref_zone     <= phr_half_next ? (phr_on << 3) + (phr_on << 2) : (phr_on << 4) + (phr_on << 2);
       pay_ref_zone     <= (pay_on << 3) + (pay_on << 2) + pay_on;
       phr_half         <= phr_half_next;
-      pay_half         <= pay_diff_4 < pay_on_1;
+      pay_half         <= pay_diff_4 < pay_on_2;
       pay_half_stepped <= pay_diff_4 < pay_on_3;
     end
   end

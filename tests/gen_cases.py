@@ -1097,10 +1097,11 @@ def add_drift_frames(builder):
 
 
 # The same frames with the path between two samples, where the fade comes earlier: 0.2 and 0.3 sample past a tap
-# at +40 ppm, and the mirror positions at -40 ppm. The fade is the timing error at which the on-time value of an
+# at +40 ppm, the mirror positions at -40 ppm, and 0.25 past a tap at +20 ppm with its mirror at -20 ppm, where the
+# PHR drifts too little to step. The fade is the timing error at which the on-time value of an
 # opposite-sign burst, combined over the frame's own fingers, passes zero. Every payload symbol must be combined
 # ahead of it, and the frame must decode with no RS correction.
-FADE_PATHS = ((30.2, 40.0), (30.3, 40.0), (30.8, -40.0), (30.7, -40.0))
+FADE_PATHS = ((30.2, 40.0), (30.3, 40.0), (30.8, -40.0), (30.7, -40.0), (30.25, 20.0), (30.75, -20.0))
 
 
 def opposite_burst(pulse, distance):
