@@ -196,11 +196,10 @@ DR-25  high      Found after the freeze: at a sample-clock  The payload threshol
                  802.15.4 reference pulse every noiseless   more often (README, weaknesses).        correction; run record
                  127-byte frame needed RS corrections and   For a path 0.1 to 0.3 sample past a     "Payload timing loop at 40
                  some were lost.                            tap the reference pulse's margin is     ppm"
-                                                            negative (-0.014 to -0.035) and such
-                                                            frames need RS corrections. That case
-                                                            is open (plan, Timing loop; run
-                                                            record "Payload timing loop at 40
-                                                            ppm", Paths between two samples).
+                                                            negative (-0.014 to -0.035) with full
+                                                            weight. The half weight of c_diff for
+                                                            one path off the grid answers it
+                                                            (plan, Timing loop; DR-27).
 DR-26  high      Found after the freeze: a core reset of    After a core reset the core takes no    own check cdc-reset: resets
                  up to about 20 ns that fell while the AHB  snapshot and loads no configuration     of each domain alone, 5 to
                  side held a status request left the        until the AHB side has answered that    30 ns wide at 200 offsets
@@ -208,4 +207,17 @@ DR-26  high      Found after the freeze: a core reset of    After a core reset t
                  file could load a snapshot within 8 ns of  (interface, Resets).                    request, with any load within
                  its change, and the configuration copy                                             8 ns of its source's change
                  the same.                                                                          failing
+DR-27  high      Found on the half-weight rule of          The payload's first-symbol bound is     run idle_long: frames at
+                 dc52287: below 40 ppm the PHR drifts too   4 abs(c_diff_pay) < 2 c_on_pay. With    +20 and -20 ppm with the
+                 little to step, and with the path 0.2 to   it no frame of the reference pulse at   path 0.25 and 0.75 past a
+                 0.3 past a tap c_diff_pay/c_on_pay (0.26   +-20 and +-30 ppm needs a correction    tap, each to decode with no
+                 to 0.34) lay above the first-symbol bound  in the model. Open: with the path 0.12  RS correction and every
+                 of 1/4, so the payload ran at full         to 0.17 past a tap at 40 ppm a frame    payload symbol ahead of the
+                 weight. A path at 30.25, +20 ppm, sigma    can still pass the fade by up to 0.02   fade; run record "Payload
+                 0.3 needed RS corrections on 8 of 8        sample (1 correction in 160 frames),    timing loop at 40 ppm"
+                 seeds. Also found: a gap at 0.12 to 0.17   and the dense multipath channel at 0
+                 past a tap at 40 ppm, 2 more frames of     ppm loses 10 of 256 frames against 8.
+                 256 lost on dense multipath at 0 ppm,      A PHR zone factor of 10 closes the gap
+                 and less margin on the far side at low     but loses 12. Listed in the README.
+                 signal levels (amplitude 6).
 =====  ========  =========================================  ======================================  ===========================

@@ -335,15 +335,18 @@ segment  condition                                          w       Z
 =======  =================================================  ======  ===============
 PHR      4 abs(c_diff) < 3 c_on                             8       12
 PHR      otherwise                                          16      20
-payload  4 abs(c_diff_pay) < c_on_pay                       8       13
+payload  4 abs(c_diff_pay) < 2 c_on_pay                     8       13
 payload  4 abs(c_diff_pay) < 3 c_on_pay, after a step in    8       13
          the frame (PHR or payload)
 payload  otherwise                                          16      13
 =======  =================================================  ======  ===============
 
 The PHR's narrower zone makes it step within its 0.43 sample of drift at 40 ppm for a path 0.2 to 0.4 sample
-past a tap, so the payload starts on the safe side. The payload's wider bound waits for a step because on
-multipath channels at 0 ppm, where no step is due, the shifted zone would add steps and lose frames.
+past a tap, so the payload starts on the safe side. At lower offsets the PHR drifts too little to step, and the
+payload's own half weight from its first symbol keeps its window ahead of the fade. The payload's wider bound
+waits for a step because on multipath channels at 0 ppm, where no step is due, the shifted zone would add steps
+and lose frames. The rule still costs some frames there: the model loses 10 of 256 dense-multipath frames at 0 ppm
+and noise sigma 9, against 8 with full weight.
 
 A 25-bit accumulator adds te. It is cleared at the start of the PHR, at the start of the payload and after each
 step. te_k is added before the comparison, so step_k follows from the sum that includes te_k. When the sum
@@ -377,20 +380,22 @@ tap                     before / after a step                 in the payload
 =============  =======  =====================  =============  ==============  ==============
 0              0.596    0.535 / 0.535          none           0.561           0.037
 0.1            0.512    0.465 / 0.465          none           0.506           0.008
-0.2            0.442    0.445 / 0.395          0.374          0.431           0.011
-0.3            0.408    0.395 / 0.325          0.251          0.356           0.048
+0.2            0.442    0.395 / 0.395          0.374          0.431           0.011
+0.3            0.408    0.325 / 0.325          0.251          0.356           0.048
 0.4            0.578    0.355 / 0.255          0.329          0.293           0.275
 0.5            0.964    0.315 / 0.315          none           0.500           0.466
 0.6            0.934    0.605 / 0.785          none           0.839           0.095
-0.7            0.860    0.615 / 0.735          none           0.781           0.079
-0.8            0.774    0.665 / 0.675          none           0.708           0.067
+0.7            0.860    0.735 / 0.735          none           0.777           0.083
+0.8            0.774    0.675 / 0.675          none           0.711           0.065
 0.9            0.686    0.615 / 0.615          none           0.649           0.035
 =============  =======  =====================  =============  ==============  ==============
 
 The fade is summed over the frame's fingers, the zone edge is the error at which half of the same-sign bursts
 give te (open loop, 10 ppm, noiseless), and the latest error and the margin (fade less the latest error) are the
 worst of eight frames at noise sigma 0.3. The raised cosine, triangular and Gaussian pulses keep a margin of at
-least 0.011 at every position, and where the PHR steps it does so at 0.25 to 0.42 sample. With full weight alone
+least 0.011 at every position, and where the PHR steps it does so at 0.25 to 0.42 sample. Between the rows, a path
+0.12 to 0.17 past a tap can still pass the fade by up to 0.02 sample, because the PHR does not step and the
+payload's first step comes late (1 RS correction in 160 frames of the model at sigma 0.3). With full weight alone
 the margin was -0.035 to -0.014 for a path 0.1 to 0.3 past a tap. A lower threshold steps earlier, but on
 channels whose zone is narrower than a sample (design review, DR-13) it makes a step and its return more likely.
 

@@ -111,6 +111,8 @@ c72b70a, release run   global route     core_clk     -0.963    -10.029   -0.006 
 008a8f8, release run   global route     core_clk     -0.695    -11.546   +0.057  0                 44,055       1,777,697     release_2.0.rst
 008a8f8, release run   final            core_clk     +0.158    0         +0.027  0         0       44,055       1,777,735     release_2.0.rst
 09446f6, 571cac6       ECO, sign-off    core_clk     +0.158    0         +0.034            0       44,046       1,778,675     release_2.0.rst
+dc52287, release run   clock tree       core_clk     -0.088    -0.088    +0.099                    44,184                     timing_loop_40ppm.rst
+dc52287, release run   global route     core_clk     -0.624    -8.311    +0.050                    44,184                     timing_loop_40ppm.rst
 =====================  ===============  ===========  ========  ========  ======  ========  ======  ===========  ============  ==========================
 
 The first column names the commit of the RTL and, where they differ, of the flow. Hold is the worst group at the
@@ -130,7 +132,8 @@ stop. A run of the same commit in another build folder (dev28) gave the same lin
 c72b70a and 008a8f8 are release runs from an empty build folder; c72b70a's stopped at its global route's bar.
 008a8f8's stopped in its ECO stage (DRT-0352) and went on at 09446f6 in the same build folder from that stage;
 its sign-off row is the sign-off of that ECO database at 571cac6, with sign-off's cell count and the design area
-that the clock report gives.
+that the clock report gives. The release run of dc52287 began from an empty build folder and was stopped by hand at the start of its
+detailed route, because 997a062 changed the timing loop's RTL; its overflow and area were not read.
 
 The run of 16d86ab with 47d7a52 rebuilt the frozen RTL's route in a new build folder, to compare the global-route
 estimate with extraction; its figures equal those of 9d1ccd1. The runs of bd5629f are in the build folders flow2

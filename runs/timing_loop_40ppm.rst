@@ -494,6 +494,53 @@ The trace check at dc52287 matches on 85 of its 88 runs, idle_long in all five c
 three misses are smp_reset's frame 4 outside LANES = 4 at 120 MHz, as before (signoff/pending). CI passed at
 dc52287: coverage 99.57% of lines and 99.11% of branches, mutants 28 of 30 and 20 of 20 control.
 
+Review of the rule and the wider first-symbol bound
+---------------------------------------------------
+
+A review of dc52287's rule in the model (design review, DR-27) found that offsets below 40 ppm kept the fault.
+At +20 ppm the PHR drifts 0.21 sample and never steps, and with the path 0.2 to 0.3 past a tap
+c_diff_pay/c_on_pay is 0.26 to 0.34, above the first-symbol bound of 1/4, so the payload ran at full weight until
+its own late step. A path at 30.25, +20 ppm, reference pulse, sigma 0.3 needed corrections on 8 of 8 seeds. Since
+997a062 the payload takes the half weight from its first symbol where ``4 |c_diff_pay| < 2 c_on_pay``.
+
+Reference pulse, sigma 0.3, paths 0 to 0.95 past a tap in steps of 0.05; RS symbols corrected / frames with a
+correction / frames with a symbol past the fade, and frames lost at 0 ppm:
+
+========================================================  ============  ============  ============
+run                                                       full weight   dc52287       997a062
+========================================================  ============  ============  ============
++-40 ppm, seeds 1 to 4 (160 frames)                       136 / 32 / 44 1 / 1 / 2     1 / 1 / 2
++-20 and +-30 ppm, seeds 1 and 2 (160 frames)             56 / 22 / 31  18 / 9 / 13   0 / 0 / 0
+Gaussian, +-40 ppm, seeds 1 and 2 (80 frames)             2 / 1 / 4     0 / 0 / 0     0 / 0 / 0
+dense multipath, 0 ppm, sigma 9, 24 bytes, 256 seeds      8 lost        10 lost       10 lost
+moderate multipath, 0 ppm, sigma 9, 127 bytes, 96 seeds   5 lost        5 lost        4 lost
+========================================================  ============  ============  ============
+
+The one frame left with a correction at 40 ppm has the path 0.15 past a tap: the PHR does not step and the
+payload's first step comes 0.01 to 0.02 sample after the fade. A PHR zone factor of 10 closed that gap in the
+review's runs but lost 12 dense-multipath frames, and carrying the PHR's accumulator into the payload closed it
+too but lost 12 of 256 dense frames, so neither was taken. The review also found that at a low level (amplitude
+6, -40 ppm, path 0.2 and 0.4 past a tap) the far side loses margin: 3 corrections where full weight had none. The
+margins of the plan's table are those of 997a062.
+
+idle_long gains the frames 0.25 past a tap at +20 ppm and 0.75 at -20 ppm (seeds 2180 and 2200). On the RTL of
+dc52287 the bench fails them (``MISMATCH frame 9: RS symbols corrected 4, expected 0``, frame 10: 3), and on
+997a062 it passes 17 of 17 with payload symbol cycles 12.02. No other case changed.
+
+Release run of dc52287
+----------------------
+
+``make signoff SIGNOFF_ARGS=--release`` began at dc52287 in a clean clone with an empty build folder. Synthesis
+gave 45,919 cells (44,184 logic), the clock tree stage -0.088 ns (TNS -0.088 ns, hold +0.099 ns at fast) and
+global route -0.624 ns (TNS -8.311 ns, hold +0.050 ns). It was stopped at the start of its detailed route
+because 997a062 changed the RTL. A release run of 997a062 was begun and stopped in synthesis, because it could
+not end within the time left for this work, so the RTL of 997a062 has no layout.
+
+The reference check on dc52287's synthesis (``make reference-check`` and ``reference-check-85`` with that
+netlist) gave 16 of 17 equal byte streams at the bench's clocks, smp_reset's frame 4 differing as before, and 4
+of 17 at 85 MHz (basic, core_reset, hclk_reset and ring_lap, as before), with 44,184 IHP against 50,902 sky130
+logic cells. 997a062 changes one comparison of the payload bound, and these checks were not rerun on it.
+
 Not run
 -------
 

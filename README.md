@@ -11,34 +11,36 @@ synthesized as a reference that must give the same byte stream on the same testb
 
 ![routed layout of release 2.0, the final stage's picture of 008a8f8's route](runs/route_008a8f8.png)
 
-**Release 2.0 signs off: `SIGNOFF PASS`, with `--release`.** Its database is that of the release run of 008a8f8,
-begun in a clean clone with an empty build folder, continued at 09446f6 from the ECO stage (whose script alone
-had changed), and judged at 571cac6, whose sole change is the record, where make rebuilt nothing (run record
-"Release 2.0: layout of the repaired RTL", Release run of 008a8f8). No release run of a single commit has yet
-gone from an empty build folder to this verdict. The figures below are that database's.
+**The design is not signed off.** The RTL at 997a062 mends the payload timing loop for a single path between
+two samples (plan, Timing loop) and has no layout yet: its release run was not made, and a release run of the
+previous step, dc52287, was stopped at the start of its detailed route. The figures below are those of release
+2.0, the layout of the RTL before that mend (0a137ab), whose sign-off gave `SIGNOFF PASS` with `--release` in a
+release run that crossed three commits (008a8f8, 09446f6, 571cac6; run record "Release 2.0: layout of the
+repaired RTL"), while its own trace check missed three runs, so `make signoff` exited 1 there. Rows marked
+997a062 or dc52287 come from the RTL runs of the mend.
 
-The RTL since 8102f7b holds ECO 1's changes and four repairs: a frame that ends before its PHR is accepted, a
+The RTL since 8102f7b holds ECO 1's changes and five repairs: a frame that ends before its PHR is accepted, a
 bad PHR among them, leaves the payload counters, TIMING_STEPS and NCO_FREQ as its PHR left them, from the status
 renewal that carries the frame end on, while the fetch still reads ahead into the payload during the PHR decode;
-the payload timing threshold defaults to 4; the window rotation uses an unsigned lane index; and after a short
-core reset the status and configuration handshakes wait for the AHB side. Synthesis maps the combiner for area
-and the other units for delay, and the netlist has 44,046 logic cells (sign-off's count), within the locked
-limit of 49,500. The ECO stage gives each register on a port path that the clock tree leaves more than 0.35 ns
-ahead of its clock's mean a string of clock buffers of its own, on the routed database's extraction. At 40 ppm a
-single path 0.1 to 0.3 sample past a CIR tap still puts the payload window in the fade of opposite-sign bursts,
-with RS corrections on clean frames, and no mend is in the RTL (Status). Two aims outside sign-off are not met
-and stand in signoff/pending: the core_clk skew between registers that exchange data (0.779 ns against about
-0.3 ns) and equal byte streams from the sky130 reference at its own 85 MHz (4 of 17 cases); the trace check
-misses three runs of one frame outside LANES = 4 at 120 MHz. All are explained under Status.
+the payload timing threshold defaults to 4; the window rotation uses an unsigned lane index; after a short
+core reset the status and configuration handshakes wait for the AHB side; and the timing error takes c_diff at
+half weight where the taps beside finger 0 look like one path off the sample grid. Synthesis maps the combiner
+for area and the other units for delay; dc52287's netlist has 44,184 logic cells (the flow's count), within the
+locked limit of 49,500. The ECO stage gives each register on a port path that the clock tree leaves more than
+0.35 ns ahead of its clock's mean a string of clock buffers of its own, on the routed database's extraction. Two
+aims outside sign-off are not met and stand in signoff/pending: the core_clk skew between registers that
+exchange data (0.779 ns against about 0.3 ns) and equal byte streams from the sky130 reference at its own 85 MHz
+(4 of 17 cases); the trace check misses three runs of one frame outside LANES = 4 at 120 MHz. All are explained
+under Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 17 of 17 | sign-off bench, 571cac6 |
+| bench runs on the RTL | all pass | 17 of 17 | sign-off bench (design, bench), 997a062 |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
-| coverage of lines and branches | 90% | 99.57% of lines, 99.20% of branches | sign-off coverage, same run |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | sign-off mutants, same run |
+| coverage of lines and branches | 90% | 99.57% of lines, 99.20% of branches | sign-off coverage, 571cac6 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | sign-off mutants, 571cac6 |
 | per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 84 of 87 runs (smp_reset's frame 4 in three configurations, pending); every RS block's bytes within 296 of the interface's 297 cycles | trace check, 571cac6 |
-| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 44,046 | sign-off size, 571cac6 |
+| synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 44,184 logic cells (flow count; 44,046 in release 2.0 by sign-off) | synthesis of dc52287's release run |
 | sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 44,055 IHP against 50,501 sky130 logic cells | reference check at the bench's clocks and cell counts, 8ee4ea5's synthesis, which release 2.0's equals; at 85 MHz, 651ddff |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 68.0% after routing | sign-off, 571cac6 |
 | detailed route violations | 0 | 0 (route and the three ECO passes) | release run of 008a8f8 and 09446f6 |
@@ -83,7 +85,7 @@ RTL freeze was declared at 16d86ab (plan, Floorplan): the outline is fixed at a 
 1,980.72 um and a die of 1,340.16 x 2,003.40 um. A later RTL change needs a reason from a report, a review or a
 failing test, given with the change.
 
-Closed: the specification, interface and design review (DR-1 to DR-26); the reference model and the generated
+Closed: the specification, interface and design review (DR-1 to DR-27); the reference model and the generated
 bench cases; the whole RTL with LANES = 4; the self-checking testbench; the per-symbol trace check at four and six
 lanes and with the sky130 ring; constraints for the func and shift modes; the flow from synthesis to GDS with a
 three-pass ECO stage on the routed database; the own checks; the sky130 reference and its views; the hand-off views
@@ -93,13 +95,19 @@ CIR span rules of the interface with their bench frames; the byte latency monito
 counted only where it joins the gate, and each pin's own wiring in the abstract; ECO 1 (saturated finger weights,
 zero references on a negative P(0)) and its release run, and its changes in the RTL; the four RTL repairs with a
 test each that failed before and passes after (Verification: Frames with a bad PHR, including the status
-renewal that carries the frame end, Frames ended before the PHR is accepted, Payload timing at 40 ppm, and the own checks fetch-fourstate and cdc-reset), except the payload timing
-loop's case of a path between two samples; the synthesized netlist within the locked cell limit; release 2.0, the
+renewal that carries the frame end, Frames ended before the PHR is accepted, Payload timing at 40 ppm, and the
+own checks fetch-fourstate and cdc-reset); the payload timing loop at 40 ppm with a single path between two
+samples, mended in the RTL by a half weight of c_diff for one path off the grid (Verification, Paths between
+samples at 40 ppm), apart from the gap listed below; the synthesized netlist within the locked cell limit; release 2.0, the
 layout of the repaired RTL, signed off with port skew within its limits (the ECO stage's clock strings for
 registers on port paths) and the record renewed from its database.
 
 Open, each with its figure and cause in signoff/pending or below:
 
+* The RTL at 997a062, with the timing loop's half weight, has no layout. Its release run (layout, sign-off with
+  `--release`, the own checks and the hand-off views of that database) was not made; dc52287's release run was
+  stopped at its detailed route when 997a062 changed the RTL (run record "Payload timing loop at 40 ppm", Release
+  run of dc52287). Release 2.0 remains the last signed-off layout, of the RTL before the mend.
 * Release 2.0's database comes from one release run that changed commit twice: it began at 008a8f8 in a clean
   clone with an empty build folder, stopped in the ECO stage's detailed route on congested guides after a hold
   repair of 150 endpoints (DRT-0352), went on at 09446f6, where make redid the ECO stage alone, and was judged at
@@ -138,24 +146,22 @@ Open, each with its figure and cause in signoff/pending or below:
   a line of sight 0.25 sample off the grid at 20 ppm 3.6 against 1.0, a two-path channel (second path one sample
   late at 0.95, opposite phase) 0.44 steps a frame against none, with RS corrections, and a moderate multipath
   channel at 0 ppm and sigma 9 lost 2 of 32 frames against 1. Every bench case still decodes, the bench's
-  workload frame 0 with 2 RS corrections. The Gaussian pulse's latest step in the model reaches its fade, and the
-  bench checks one path with the triangular and root-raised-cosine pulses only (run record "Payload timing loop at
-  40 ppm"). A leak of the accumulator towards zero, measured in the model only, restored the 0 ppm figures but
+  workload frame 0 with 2 RS corrections. The bench checks one path with the triangular and root-raised-cosine
+  pulses only (run record "Payload timing loop at 40 ppm"). A leak of the accumulator towards zero, measured in the model only, restored the 0 ppm figures but
   adds logic and was not adopted.
-* At 40 ppm a single path 0.1 to 0.3 sample past a CIR tap (0.7 to 0.9 at -40 ppm) puts the payload window in
-  the fade of opposite-sign bursts with the IEEE 802.15.4 reference pulse: the PHR hands over 0.43 sample off
-  without a step, and the payload steps after the fade (plan, Timing loop). In the model frames with the path 0.2
-  past a tap need 3 to 7 RS corrections at noise sigma 0.3. A rule that clears them, with half the c_diff term,
-  loses every frame of a two-path channel at 0 ppm and was not adopted (run record "Payload timing loop at
-  40 ppm", Paths between two samples). A second rule, the half weight bounded to 4 |cd| < 3 c and taken in the
-  payload only after a step, with a PHR zone of 14, left the other channels as they were but still let 6 of 80
-  reference-pulse frames pass the fade at sigma 0.3, and its netlist then had 49,654 cells against 49,500, so it
-  was not adopted either (same run record, Step rule for paths between two samples, not adopted). The present
-  synthesis has room for its logic, but the rule does not mend the case. The bench frames
-  for this case are written into the case generator: idle_long's four 127-byte frames with the path 0.2, 0.3,
-  0.8 and 0.7 sample past a tap at +40 and -40 ppm are refused by their own acceptance on the present timing
-  loop, so `python3 tests/gen_cases.py` writes every other case and exits with an error (Verification, Paths
-  between samples at 40 ppm).
+* The timing loop's half weight for one path off the grid (plan, Timing loop) keeps a clean single path at 40 ppm
+  ahead of the fade at the plan's positions, but with little room: the reference pulse's margin is 0.008 sample
+  with the path 0.1 past a tap and 0.011 at 0.2, and the Gaussian pulse's 0.011 on a tap. With the path 0.12 to
+  0.17 past a tap the PHR does not step and the payload's first step can come up to 0.02 sample after the fade
+  (1 RS correction in 160 model frames at sigma 0.3), and at a low level (amplitude 6) the far side loses margin
+  (3 corrections at -40 ppm where full weight had none; design review, DR-27). At noise sigma 4 the
+  reference pulse still needs 15 RS corrections in 8 of 80 such frames, 6 of them with symbols past the fade
+  (99 in 27 with full weight). The narrower PHR zone makes the PHR step where no step is due: on the dense
+  multipath channel at 0 ppm and sigma 9 the model loses 10 of 256 24-byte frames against 8, and a CIR taken 0.45
+  to 0.62 sample off the signal's timing at 0 ppm steps back and forth (2 to 3 steps a frame against 0 or 1),
+  though every such frame decoded (run record "Payload timing loop at 40 ppm", Half weight for one path off the
+  grid). The bound that tells one path from a strong neighbour is fixed, so a channel whose neighbouring path
+  gives a ratio of c_diff to c_on near a single off-grid path's is treated as one.
 * After a core reset the core loads its configuration copy about 270 ns after the reset ends, about 100 ns later
   than before the handshake repair, and a frame that starts sooner runs on the default configuration. After an
   hclk reset alone both handshakes are safe by timing alone (about 19 ns of margin at 50 and 120 MHz, with hresetn
