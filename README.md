@@ -37,9 +37,9 @@ under Status.
 |---|---|---|---|
 | bench runs on the RTL | all pass | 17 of 17 | sign-off bench (design, bench), 997a062 |
 | payload cost (bench_payload_symbol_cycles) | at most 15.38 cycles | 12.02 | bench workload, same run |
-| coverage of lines and branches | 90% | 99.57% of lines, 99.20% of branches | sign-off coverage, 571cac6 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | sign-off mutants, 571cac6 |
-| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 84 of 87 runs (smp_reset's frame 4 in three configurations, pending); every RS block's bytes within 296 of the interface's 297 cycles | trace check, 571cac6 |
+| coverage of lines and branches | 90% | 99.57% of lines, 99.11% of branches | sign-off coverage in CI, 997a062 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | sign-off mutants in CI, 997a062 |
+| per-symbol trace against the model, 4 and 6 lanes | every symbol equal | 85 of 88 runs (smp_reset's frame 4 in three configurations, pending); every RS block's bytes within 290 of the interface's 297 cycles | trace check, 997a062 |
 | synthesized cells, LANES = 4 | at most 49,500 (1.5 times the 33,000 planned) | 44,184 logic cells (flow count; 44,046 in release 2.0 by sign-off) | synthesis of dc52287's release run |
 | sky130 reference: same byte stream | all cases equal | 16 of 17 at the bench's clocks (smp_reset's frame 4 is timed for four lanes, pending); 4 of 17 with the sky130 netlist at 85 MHz (pending); 44,055 IHP against 50,501 sky130 logic cells | reference check at the bench's clocks and cell counts, 8ee4ea5's synthesis, which release 2.0's equals; at 85 MHz, 651ddff |
 | outline | 52% at 1.5:1, long side west | core 1,320.00 x 1,980.72 um, die 1,340.16 x 2,003.40 um (2.685 mm2); 68.0% after routing | sign-off, 571cac6 |
@@ -118,7 +118,7 @@ Open, each with its figure and cause in signoff/pending or below:
   2.0, so the integration notes and their pin table still describe release 1.4's views.
 * Release 1.4 and release 1.5 fail the size check under the present lock (49,711 and 49,927 logic cells against
   49,500); release 2.0's netlist has 44,046.
-* The trace check matches 84 of its 87 runs at 0a137ab and in release 2.0's release run (signoff/pending).
+* The trace check matches 85 of its 88 runs at 997a062 (84 of 87 in release 2.0's release run; signoff/pending).
   smp_reset's frame 4, which checks a good PHR ended by a sample-domain reset before its acceptance, is timed for
   LANES = 4 at 120 MHz: at LANES = 6 (ihp6 and sky130) the PHR is accepted before the abort, and at 93.5 MHz
   (ihp4_slow) the abort falls at other cycles, and the model predicts the frame only in its window (Verification,
@@ -227,10 +227,9 @@ Open, each with its figure and cause in signoff/pending or below:
 * Icarus cannot compile the whole RTL (Verification lists the constructs), so the four-state simulation of the
   block runs the synthesized netlist, and the RTL's own four-state check covers the window fetch alone.
 
-`make ci` passed at 571cac6 on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
-about 8 minutes: bench 17 of 17, coverage and mutants passed). The commits after it change documents and the
-pending list only. The figures in this README come from the runs named beside them, and the present RTL is
-0a137ab's.
+`make ci` passed at 997a062 on a clean clone with an empty HOME and an empty build folder (7 passed, 0 failed,
+about 8 minutes: bench 17 of 17, coverage and mutants passed). The commits after it change documents only. The
+figures in this README come from the runs named beside them, and the present RTL is 997a062's.
 
 ## Use
 
