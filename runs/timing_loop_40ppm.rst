@@ -406,7 +406,7 @@ Gaussian            4       22 / 10, 0, 4 (9), 3.95             7 / 6, 0, 1 (4),
 ==================  ======  ==================================  ==================================
 
 With seeds 1 to 8 for the reference pulse at sigma 0.3 (160 frames), full weight gave 113 corrections in 48
-frames and 1,224 symbols past the fade, and the rule none. The issue's own frame, one path at 25.19 samples
+frames and 1,224 symbols past the fade, and the rule none. A frame with one path at 25.19 samples
 with the reference pulse at +40 ppm and sigma 0.3, needed 4 corrections on each of 32 seeds with full weight and
 none with the rule (4 steps each). The same path at 30.2 and sigma 6 lost 5 of 32 frames with 230 corrections,
 and with the rule none with 47 corrections in 21 frames.
